@@ -1,0 +1,562 @@
+Line upstream
+=============
+
+Two units on ln_clk send the upstream bursts. ``us_grant`` keeps the grants
+that ``ds_pcbd`` finds for our Alloc-IDs, numbers them and hands each one to
+the grant record FIFO and, in the same order, to ``us_burst``. ``us_burst``
+holds the upstream frame counter, reads each grant's words from ``u_stage``
+before the grant is due, and builds the burst: preamble, delimiter, BIP,
+ONU-ID and Ind, then the grant bytes with RS(255,239) parity where the grant
+asks for it, scrambled and shifted to the exact line time. The line formats
+are those of the Interface page, which follows the thesis "Ethernet over
+Passive Optical Networks", section 2.2.
+
+Ports
+-----
+
+Both units run on clk_ln and reset on rst_ln_n. ``NT`` is ``NUM_TCONT``.
+
+.. list-table:: us_grant
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk_ln, rst_ln_n
+     - in
+     - 1, 1
+     - clock and asynchronous reset
+   * - scan_en
+     - in
+     - 1
+     - test enable of the clock gates
+   * - up_flush_ln
+     - in
+     - 1
+     - from us_burst, empties the queue while high
+   * - gr_valid, gr_tcont, gr_frame, gr_time, gr_len, gr_ploam, gr_fec, gr_dbru, gr_first
+     - in
+     - 1, 5, 3, 19, 16, 1, 1, 2, 1
+     - grants from ds_pcbd
+   * - rec_valid, rec_data
+     - out
+     - 1, 34
+     - write side of the grant record FIFO (wr_valid, wr_data)
+   * - rec_ready
+     - in
+     - 1
+     - wr_ready of the grant record FIFO
+   * - hd_valid, hd_seq, hd_frame, hd_time, hd_len, hd_fec, hd_first
+     - out
+     - 1, 8, 3, 19, 16, 1, 1
+     - head grant for us_burst
+   * - hd_ready
+     - in
+     - 1
+     - us_burst takes the head grant
+   * - gq_drop, gq_drop_seq
+     - out
+     - 1, 8
+     - a grant dropped for want of room, to us_burst
+
+``rec_data`` is {seq, tcont, len, ploam, fec, dbru, first}, seq in bits
+33:26. A transfer takes place at a rising edge where valid and ready are
+both high, on both outputs.
+
+.. list-table:: us_burst
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk_ln, rst_ln_n
+     - in
+     - 1, 1
+     - clock and asynchronous reset
+   * - scan_en
+     - in
+     - 1
+     - test enable of the clock gates
+   * - ctr_load, ctr_load_value
+     - in
+     - 1, 19
+     - frame counter load from ds_framer
+   * - cur_frame, cur_time
+     - out
+     - 3, 19
+     - frame counter
+   * - fr_sync, core_reset_ln
+     - in
+     - 1, 1
+     - causes of a flush
+   * - up_flush_ack
+     - in
+     - 1
+     - from us_payload, asynchronous
+   * - up_flush_req
+     - out
+     - 1
+     - register, to us_payload
+   * - up_flush_ln
+     - out
+     - 1
+     - high while the line side flushes, to clear us_grant and the write side of the grant record FIFO
+   * - sh_valid, sh_up_en, sh_onu_id, sh_pre_byte, sh_pre_len, sh_delim
+     - in
+     - 1, 1, 8, 8, 5, 24
+     - line-side settings from cfg_shadow
+   * - hd_valid, hd_seq, hd_frame, hd_time, hd_len, hd_fec, hd_first
+     - in
+     - 1, 8, 3, 19, 16, 1, 1
+     - head grant from us_grant
+   * - hd_ready
+     - out
+     - 1
+     - takes the head grant
+   * - gq_drop, gq_drop_seq
+     - in
+     - 1, 8
+     - drops from us_grant
+   * - st_b_men, st_b_ren, st_b_addr
+     - out
+     - 1, 1, 8
+     - port B of u_stage
+   * - st_b_dout
+     - in
+     - 32
+     - port B read data
+   * - stage_wr_gray
+     - in
+     - 9
+     - write pointer of u_stage, asynchronous
+   * - stage_rd_gray
+     - out
+     - 9
+     - read pointer of u_stage, register
+   * - tx_data, tx_burst_en, tx_phase
+     - out
+     - 16, 1, 1
+     - PHY transmit, each from a register at the pin
+   * - ev_grant_drop, ev_drop_seq
+     - out
+     - 1, 8
+     - a grant dropped, with its sequence number
+   * - ev_grant_skip, ev_skip_seq
+     - out
+     - 1, 8
+     - a grant skipped for its staging header, with its sequence number
+
+Both event strobes are registers and last one cycle. ev_grant_drop carries
+the drops of us_grant as well, so the top connects only us_burst's strobes to
+``ds_cdc`` (ev_strobe bits 8 and 9).
+
+Sub-modules of us_burst, one per file: ``us_frame_counter``,
+``us_start_compare``, ``us_stage_reader``, ``us_codeword_plan``,
+``us_byte_step`` (two instances, one for each byte of a cycle),
+``us_rs_encoder``, ``us_scrambler``, ``us_align_shifter`` and ``us_flush``.
+
+Grant queue
+-----------
+
+Every grant that arrives while there is room gets the next 8-bit sequence
+number and is written into the queue. Numbers restart at 0 after a line
+reset and run on over flushes. Grants leave the queue in arrival order, which
+is start-time order, first towards the grant record FIFO and then towards
+us_burst, so us_burst never takes a grant before its record has been read out
+for the FIFO. Forwarding waits while rec_ready is low.
+
+The queue holds 4 x NT grants (64 at NT = 16), enough for NT grants of ours
+in each of four consecutive bandwidth maps. Three more wait in registers
+behind it (us_grant's head register and two slots in us_burst), so 4 x NT + 3
+grants can be outstanding. A grant that arrives when all of these are taken,
+or while ``up_flush_ln`` is high, is dropped and reported on gq_drop. It gets
+no sequence number, so its event carries the number that the next grant kept
+will get.
+
+A map may carry up to 2 x NT grants of ours. The queue accepts one grant in
+every cycle.
+
+Frame counter
+-------------
+
+The counter holds a 3-bit frame number and a 19-bit time in downstream bit
+times. It adds 32 at every ln_clk edge and wraps from 311,040 to 0, when the
+frame number advances. At an edge where ``ctr_load`` is high it takes
+``ctr_load_value`` instead. The frame number then advances when the load
+moves the time back by more than half a frame, and goes back by one when the
+load moves it forward by more than half a frame, so that a load behaves like a
+wrap. In steady state the loaded value equals the value that the counter
+would have reached.
+
+The framer's constant is C = 65 (Line downstream, "Frame counter load"). The
+counter reads V at an ln_clk edge that coincides with rx_pclk edge *n* when
+16 *n* = P + 65 + V (mod 311,040), where P is the stream index of the
+Psync's first bit and 16 *n* the stream index of the first bit of the rx word
+registered at edge *n*.
+
+Burst timing
+------------
+
+Line time of a tx word
+~~~~~~~~~~~~~~~~~~~~~~
+
+The word that the tx registers take at an ln_clk edge is said to leave the
+pins at that edge. When that edge coincides with rx_pclk edge *n*, bit 15 of
+the word has line time 16 *n*, bit 14 has 16 *n* + 2, and so on, two
+downstream bit times to an upstream bit. The counter reads V at the same edge,
+so the word carries counter times V to V + 31.
+
+Start time and T_FIX
+~~~~~~~~~~~~~~~~~~~~
+
+A grant is due at counter frame ``gr_frame`` and time ``gr_time``. us_burst
+places the first bit of the grant's first byte at exactly that counter time,
+or one downstream bit time earlier when that time and the counter's readings
+differ in their lowest bit.
+The first preamble bit of a burst therefore leaves at counter time
+G - 16 (PRE_LEN + 6), with the same rounding, where G is the due time of the
+burst's first grant.
+
+The start compare aims at 160 bit times before that point, which is the
+latency of the start path, so the second part of T_FIX is zero and
+
+   T_FIX = C = 65 downstream bit times.
+
+For a grant of the map of frame N, its first byte leaves the pins at line
+time P(N) + 65 + 87,091 + 2 EQD + 16 SStart, and the burst's first preamble
+bit 16 (PRE_LEN + 6) earlier, each less one bit time where the rounding above
+applies. Across Psync offsets the burst moves by at most one downstream bit
+time (half an upstream bit), and for a given offset it lands at the same line
+time after every reset, re-lock and divider phase.
+
+Start compare
+~~~~~~~~~~~~~
+
+When a grant enters us_burst, its target, the first preamble time less 160,
+is worked out once, with a borrow into the frame number. The compare then
+subtracts the counter from the target in every cycle, frame and time apart,
+and joins them as one signed difference D:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target frame less counter frame (mod 8)
+     - D
+   * - 0
+     - time difference
+   * - 1
+     - time difference + 311,040
+   * - 2 or 3
+     - positive, the grant lies ahead
+   * - 4 to 7
+     - negative, the grant has passed
+
+The burst starts when 0 <= D < 32, and bits 4:1 of D give the shift of the
+burst within the tx word. A first grant with D < 0 is late. Grants up to three
+frames ahead are therefore told apart from grants already missed. G.984.3
+keeps StartTime inside the upstream frame, which puts a grant at most 2.97
+frames after its map. A larger SStart can put a grant four frame numbers
+ahead, where it counts as passed and is dropped.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - stage
+   * - 1
+     - frame and time differences registered
+   * - 2
+     - start hit and shift registered
+   * - 3
+     - first two burst bytes registered, from the burst state
+   * - 4
+     - RS parity filled in
+   * - 5
+     - scrambled, shifted and taken into the tx registers
+
+The first burst bit leaves the pins 5 ln_clk cycles after the counter value
+that was compared, within the limit of 6.
+
+Burst contents
+--------------
+
+A burst is a continuous string of bytes, sent most significant bit first, two
+bytes for each ln_clk cycle, with no gap between the grants of the burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - field
+     - bytes
+     - content
+   * - preamble
+     - PRE_LEN
+     - PRE_BYTE, not scrambled
+   * - delimiter
+     - 3
+     - DELIMITER, bits 23:16 first, not scrambled
+   * - BIP
+     - 1
+     - see below
+   * - ONU-ID
+     - 1
+     - ONU_ID
+   * - Ind
+     - 1
+     - bits 23:16 of the staging header word of the burst's first grant
+   * - grants
+     - L each
+     - the grant bytes in order
+
+PRE_LEN may be 0 to 31. The tx word that holds the first preamble bit and the
+word that holds the last burst bit are padded with zero bits, and every bit
+outside a burst is zero. ``tx_burst_en`` is high for every tx word that holds
+a burst bit, including the word that takes the bits spilled by the shift.
+``tx_phase`` toggles at every ln_clk edge from reset on, whatever is sent.
+
+Grant bytes
+~~~~~~~~~~~
+
+A grant without FEC carries its D = L data bytes from u_stage. A grant with
+FEC carries codewords from its first byte: 239 data bytes and 16 parity
+bytes for as long as 255 or more bytes remain, then, with r bytes left,
+r - 16 data bytes and 16 parity bytes when r > 16, or r zero bytes when
+r <= 16. The code is RS(255,239) over GF(2^8) with field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 and generator polynomial the product of
+(x + a^i) for i = 0 to 15, a = 2, as in G.984.3. Parity bytes follow their
+data highest degree first. Each grant uses its own FEC flag, so grants with
+and without FEC can alternate within one burst.
+
+Scrambling and BIP
+~~~~~~~~~~~~~~~~~~
+
+The scrambler x^7 + x^6 + 1 is set to all ones at the first bit of the BIP
+byte and runs over every following byte of the burst, across grants. Its
+first bytes are 0xFE, 0x04, 0x18, 0x51. It is XORed onto the bytes, so the
+parity bytes are computed before scrambling.
+
+The BIP byte is the XOR of every byte of the previous burst that was sent,
+from its BIP byte to its last byte, taken as on the line (scrambled). It is
+then scrambled like the bytes after it. After a line reset or a flush the BIP
+starts from zero, so the first burst sends 0x00 scrambled (0xFE on the line).
+A burst cut by a flush is not carried into the next BIP, and a burst cut
+short for a missing byte is carried as far as it was sent.
+
+Staging read side
+-----------------
+
+us_payload writes a header word {seq, Ind, D} and then the grant's D data
+bytes, four to a word, for every grant in order. The read side takes the
+write pointer through a two-stage synchronizer and never reads a word before
+the pointer has passed it. It publishes its own read pointer in Gray code, one
+cycle after the macro has taken the read. Read data is registered at the
+macro.
+
+Each grant's header is read as soon as the words of the grant before it have
+been read, and compared with the grant's sequence number and its data byte
+count D, which us_burst works out from L and the FEC flag. When both match,
+the grant's data words are read into an eight-word queue as room frees up, so
+the first words are there before the grant is due and no SRAM read lies on
+the start path. A header is held until a grant is there to compare it with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - header found
+     - outcome
+   * - same seq and D
+     - the grant matches and its words are read
+   * - same seq, other D
+     - the grant is marked bad, the header and the D words it gives are discarded
+   * - older seq
+     - a header left by a grant that was skipped. It is discarded with its D words, and the next header is read
+   * - newer seq
+     - the grant is marked bad, and the header is kept for its own grant
+   * - none yet
+     - the grant stays pending
+
+The header word must be written into u_stage at least 10 ln_clk cycles
+before the cycle whose tx word holds the burst's first bit, with its data
+words following at one word per cycle or faster. A grant whose header has not
+matched when the grant is due is skipped.
+
+For each grant the read side spends 3 cycles on the header and one on each
+data word, against two bytes sent per cycle. Back-to-back grants of 12 bytes
+or more are therefore sent without a gap. A run of shorter grants can fall
+behind, and then a grant is skipped and its burst ends there.
+
+Grant outcomes
+--------------
+
+us_burst takes one grant at a time from the queue and decides it at its
+start time. Each grant that is not sent is counted once, on ev_grant_drop or
+ev_grant_skip with its own sequence number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - case
+     - on the line
+     - event
+   * - first grant, header matched, sh_valid and UP_EN high, start hit
+     - burst starts
+     - none
+   * - first grant at its start hit, header bad or not yet matched
+     - nothing
+     - skip
+   * - first grant at its start hit, sh_valid or UP_EN low
+     - nothing
+     - drop
+   * - first grant already past, also when an earlier burst still runs
+     - nothing
+     - drop
+   * - grant that follows a grant of the burst, header matched in time
+     - sent with no gap
+     - none
+   * - grant that follows a grant of the burst, not matched when the grant before it ends
+     - burst ends after the grant before it
+     - skip
+   * - grant behind a skipped, dropped or cut grant of its burst
+     - nothing
+     - drop (skip if its own header is bad)
+   * - a data byte missing from u_stage while the grant is sent
+     - burst cut at once
+     - skip of that grant
+   * - burst running when a flush starts
+     - burst cut at once
+     - drop of the grant being sent
+
+The words of every grant whose header matched but which is not sent are read
+and discarded at one word per cycle, before the next grant is decided. A
+burst that is cut never loses bytes silently, since its grant is always
+counted.
+
+The laser stays off for every grant that is not sent. While sh_valid or UP_EN
+is low, grants still pass through the queue and their records go to
+us_payload, and each first grant is dropped as it falls due, with the rest of
+its burst.
+
+Settings
+--------
+
+PRE_BYTE, DELIMITER and ONU_ID are taken from the shadow registers in every
+cycle without a burst, and held for the length of a burst. PRE_LEN is taken
+when a grant enters us_burst, because the start time of that grant's burst
+depends on it. A change of PRE_LEN therefore applies to grants that enter
+us_burst after the change arrives on the line side. sh_valid and UP_EN are
+looked at only when a first grant falls due, so a burst that has started runs
+to its end.
+
+Flush and resets
+----------------
+
+us_burst owns the line side of the four-phase flush in Units and their
+connections. It raises ``up_flush_req`` while ``core_reset_ln`` is high or
+``fr_sync`` is low, and at the same edge raises ``up_flush_ln``. While
+``up_flush_ln`` is high:
+
+* The tx registers and the burst pipeline are cleared, so the laser goes off
+  at the next edge.
+* us_grant is emptied and drops every arriving grant.
+* us_burst empties its grant slots and its word queue, sets its read pointer
+  to 0 and does not look at ``stage_wr_gray``.
+* The BIP and the scrambler start again.
+
+When the synchronized ``up_flush_ack`` is seen high, us_burst waits two more
+cycles and then drops the request as soon as neither cause is present. It
+lowers ``up_flush_ln`` when it sees the acknowledge low again. Grants that
+were waiting when a flush began are discarded without an event of their own.
+Only the grant of a burst that the flush cuts is reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - reset
+     - effect on the line upstream units
+   * - line side (rx_rst_n)
+     - every register resets. The flush starts with the request high and stays until the framer is in sync. Sequence numbers and the frame counter start from 0, and tx_burst_en is low from the reset on.
+   * - core side alone (core_rst_n)
+     - core_reset_ln starts a flush, which cuts a running burst and drops every grant that arrives until the core side has left reset and acknowledged the flush. The frame counter keeps running.
+   * - loss of sync (fr_sync low)
+     - the same flush as a core reset, held until sync is found again.
+
+After the flush ends, the first grant that arrives is accepted in the same
+cycle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - ctr_load at the edge where the counter would wrap
+     - the load wins, and the frame number follows the load rule
+   * - a grant arrives in the cycle in which the head grant leaves a full queue
+     - the grant is dropped, because room is judged at the start of the cycle
+   * - record forwarding and the head read want the queue's one read port
+     - they take turns, and the order does not change what either side sees
+   * - a drop in us_grant and a drop in us_burst in the same cycle
+     - us_grant's event goes first. us_burst holds its own and makes no further drop until it has gone out, so no event is lost
+   * - a header matches in the cycle its grant is dropped or skipped
+     - the grant's words are read and discarded
+   * - a new burst starts while the last word of the previous one is still in the pipeline
+     - each word is shifted by its own burst's shift and the two are ORed. The bits meet only when the two bursts overlap on the line
+   * - u_stage read and write of one address
+     - cannot happen, because the reader stays behind the synchronized write pointer and the writer behind the published read pointer
+
+Implementation figures
+----------------------
+
+First synthesis of each unit alone, at the slow corner (1.08 V, 125 C) with
+the kit's technology LEF, ln_clk at 12.86 ns, 3% uncertainty and 5% derates,
+inputs at 3.0 ns from the clock. The netlists were not placed, so wire delays
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - unit
+     - cells
+     - registers
+     - worst path
+   * - us_burst
+     - 5,045
+     - 1,180
+     - RS step of two symbols, stage 1 to the RS remainder, 21 cells, 2.28 ns slack
+   * - us_grant, NT = 8
+     - 3,395
+     - 1,702
+     -
+   * - us_grant, NT = 16
+     - 6,451
+     - 3,245
+     - up_flush_ln to the occupancy count, 16 cells, 5.11 ns slack
+   * - us_grant, NT = 32
+     - 12,384
+     - 6,324
+     -
+
+Both units exceed the plan's estimate of 3,500 cells each. The queue of
+us_grant is 4 x NT entries of 48 bits in registers (3,072 at NT = 16) with a
+one-in-64 read, about 390 cells for each T-CONT. In us_burst the word queue,
+the two grant slots and the RS remainder take most of the registers. The
+build for area deepens the RS step to 21 cells, past the guide of 18 for
+ln_clk, but it keeps 2.28 ns of slack, and a build for speed of the same unit
+reaches a period of 3.5 ns.
