@@ -1,0 +1,495 @@
+Core upstream
+=============
+
+Two units on core_clk prepare the upstream data. ``us_queue`` holds the GEM
+frames that east_rx takes from e_up, one queue per T-CONT, in a shared pool
+of pages in the four queue macros. ``us_payload`` takes the grant records in
+the order us_grant sends them and writes, for each grant, a header word and
+the grant's data bytes into the staging macro ``u_stage``: PLOAMu, DBRu, GEM
+frames of the grant's T-CONT with their fragments, idle GEM frames and a
+zero tail. us_burst reads these words on ln_clk. The formats are those of the
+Interface page, which follows the thesis "Ethernet over Passive Optical
+Networks", section 2.2.
+
+Both units run on clk_core and reset on rst_core_n. ``NT`` is ``NUM_TCONT``.
+
+Frame queues
+------------
+
+The four macros u_queue0..3 form one pool of 2,048 words of 64 bits, cut
+into 128 pages of 16 words (128 bytes). Page p lies in macro p[6:5] at
+addresses {p[4:0], word}. Every frame starts on a fresh page:
+
+* word 0 of its first page is the descriptor, the e_up data header word
+  unchanged in bits 63:32 and zeros in bits 31:0;
+* the payload follows from word 1, eight bytes to a word with the first
+  byte in bits 63:56, and the last word is padded with zeros;
+* further pages hold 16 payload words each.
+
+A frame of L bytes therefore takes ceil((L + 8) / 128) pages. A frame of
+1,518 or 1,522 bytes takes 12 pages, and one of 2,047 bytes takes 17.
+
+The pages of each T-CONT form a linked list of whole frames, in arrival
+order. The free pages form one more list. The links, the list heads and
+tails and the free list are registers, so a list operation takes one cycle.
+After a reset every page is free.
+
+Admission
+~~~~~~~~~
+
+us_queue decides at the descriptor whether a frame is kept. With ``need``
+the frame's page count, ``occ`` the T-CONT's occupancy and ``cap`` its
+TCONT_CFG cap, the frame is kept when
+
+   occ + need <= cap   and   need <= free pages
+
+and otherwise dropped whole. A drop raises ev_tail_drop for one cycle with
+the T-CONT on ev_tail_tcont, and cfg_regs counts it in TCONT_DROP. uq_ready
+never depends on the pool or a cap, so a full T-CONT never holds up e_up.
+
+The pages of a kept frame are reserved at the descriptor and taken from the
+free list as the words arrive. When the frame's last beat arrives the frame
+is appended to its T-CONT's list, and only then can us_payload see it.
+
+Some frames are discarded without a count, because east_rx counts them as
+malformed:
+
+* a descriptor with a T-CONT at or above NT, with length 0, or with uq_last
+  set;
+* a frame whose uq_last comes with uq_error;
+* a frame whose uq_last does not fall on beat ceil(L / 4) after the
+  descriptor. A frame that runs longer is cut at that beat and its remaining
+  beats are ignored up to uq_last.
+
+The pages of a discarded frame go back to the free list in one cycle, and
+its reservation leaves the occupancy.
+
+Occupancy
+~~~~~~~~~
+
+tcont_occ gives, for each T-CONT, the pages of its list plus the whole
+reservation of a frame that is being written into it. It rises by the
+frame's page count at admission and falls by one for each page that
+us_payload frees, so a frame that is partly sent counts only its pages not
+yet read. The value feeds the TCONT_OCC registers and the DBRu.
+frame_ready[t] is 1 while the list of T-CONT t holds at least one complete
+frame, a partly sent one included, and feeds the Ind byte.
+
+Reading the queue
+~~~~~~~~~~~~~~~~~
+
+us_payload drives one command at a time on the qc port. A command is taken
+when qc_valid and qc_ready are both high, and qc_ready is low while the
+previous command waits, so at most one command is taken every two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - command
+     - effect
+   * - read (qc_free = 0)
+     - reads word qc_word of the head page of T-CONT qc_tcont. The word appears on qr_data with qr_valid four or more cycles after the command is taken. Words come back in command order and cannot be held, so the reader must have room for every read it has issued.
+   * - free (qc_free = 1)
+     - returns the head page of T-CONT qc_tcont to the free list, and the next page of the list becomes the head. qc_end must be 1 when the page is the last of its frame.
+
+The macros have one port. Queue writes go through a four-word write buffer,
+and a read and a buffered write take turns when both want the port. A read
+waits while its page still has a word in the write buffer.
+
+us_queue ports
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk_core, rst_core_n
+     - in
+     - 1, 1
+     - clock and asynchronous reset
+   * - scan_en
+     - in
+     - 1
+     - test enable of the clock gates
+   * - uq_valid, uq_first, uq_data, uq_last, uq_error
+     - in
+     - 1, 1, 32, 1, 1
+     - frame beats from east_rx. uq_first marks the descriptor, and uq_error qualifies uq_last
+   * - uq_ready
+     - out
+     - 1
+     - a beat moves when uq_valid and uq_ready are both high
+   * - tcont_cap
+     - in
+     - 7 NT
+     - cap of each T-CONT in pages, T-CONT t in bits 7t+6:7t
+   * - tcont_occ
+     - out
+     - 7 NT
+     - occupancy of each T-CONT in pages, packed like tcont_cap
+   * - frame_ready
+     - out
+     - NT
+     - the T-CONT's list holds a complete frame
+   * - ev_tail_drop, ev_tail_tcont
+     - out
+     - 1, 5
+     - one-cycle strobe for each frame dropped at admission, with its T-CONT
+   * - qc_valid, qc_free, qc_end, qc_tcont, qc_word
+     - in
+     - 1, 1, 1, 5, 4
+     - commands from us_payload
+   * - qc_ready
+     - out
+     - 1
+     - the command is taken
+   * - qr_valid, qr_data
+     - out
+     - 1, 64
+     - read words, in command order
+   * - q_men, q_wen, q_ren
+     - out
+     - 4, 4, 4
+     - enables of u_queue0..3, macro i in bit i
+   * - q_addr, q_din
+     - out
+     - 36, 256
+     - address and data, macro i in bits 9i+8:9i and 64i+63:64i
+   * - q_dout
+     - in
+     - 256
+     - read data of u_queue0..3, registered next to each macro
+
+Grant payload
+-------------
+
+us_payload takes one grant record at a time from the grant record FIFO
+(rd_data = {seq, tcont, len, ploam, fec, dbru, first}, 34 bits) and writes
+the grant into u_stage before it takes the next one.
+
+Data bytes
+~~~~~~~~~~
+
+A grant of L bytes without FEC carries D = L data bytes. With FEC, and with
+n = floor(L / 255) and r = L - 255 n, it carries D = 239 n + max(0, r - 16).
+The FEC parity is added by us_burst and is not written into u_stage. L must
+be below 65,535, which every grant meets since an upstream frame holds
+19,440 bytes.
+
+Staging words
+~~~~~~~~~~~~~
+
+For each grant us_payload writes a header word {seq, Ind, D} and then the D
+data bytes, four to a word with the first byte in bits 31:24. The last word
+is padded with zero bytes, so a grant takes 1 + ceil(D / 4) words. Ind is
+zero unless the record's first bit is set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Ind bit
+     - value for the first grant of a burst
+   * - 7
+     - a PLOAMu message still waits in east_rx's buffer after this grant has taken its own
+   * - 6
+     - the grant's FEC flag
+   * - 5
+     - cfg_rdi
+   * - 4, 3, 2, 1
+     - frame_ready of some T-CONT of type 2, 3, 4 or 5 (tcont_type 0, 1, 2 or 3)
+   * - 0
+     - zero
+
+The data bytes come in this order:
+
+1. The PLOAMu, when the record's ploam bit is set: cfg_onu_id, the
+   Message-ID and 10 data bytes of the oldest message (pu_data), and a CRC-8
+   over these 12 bytes. The message is taken from the buffer (pu_pop) when
+   the grant starts. With no message waiting, Message-ID 0x04 and ten zero
+   bytes are sent.
+2. The DBRu, when dbru is 1, 2 or 3 (mode 0, 1 or 2): the T-CONT's
+   occupancy as the first DBA byte, zero for the other DBA bytes (none, one
+   or three), and a CRC-8 over the DBA bytes. The occupancy is taken when the
+   grant starts.
+3. GEM frames of the grant's T-CONT, with G the bytes that are left:
+
+   * a frame whose remaining R bytes fit (G >= R + 5) is sent whole, or as
+     its last fragment, with PLI = R and PTI = 001;
+   * a frame that does not fit is fragmented when G >= 6, with PLI = G - 5
+     and PTI = 000, and the rest is sent in the T-CONT's next grant;
+   * when G = 5 and a frame is waiting, one idle GEM frame is sent.
+
+4. When the T-CONT holds no frame at a GEM boundary, the rest of the grant
+   is floor(G / 5) idle GEM frames (B6 AB 31 E0 F0) and G mod 5 zero bytes.
+   A tail of G < 5 is sent as zero bytes.
+
+The Port-ID of each GEM header is that of the frame's descriptor, and the
+HEC is the BCH code and parity of the Interface page, sent XORed with
+0xB6AB31E0F0. A grant shorter than its PLOAMu and DBRu carries only their
+first D bytes, and its message is still taken from the buffer.
+
+A frame that has begun to be sent stays the T-CONT's current frame until
+its last byte is sent. us_payload keeps, for each T-CONT, the current
+frame's Port-ID, the bytes still to send and the place of the next byte in
+the head page. A frame whose descriptor was read but of which no fragment
+was sent is read again at the next grant.
+
+Pages are freed as soon as they have been read, and a page that holds the
+end of a fragment but not the end of its frame stays the head page.
+
+Staging FIFO
+~~~~~~~~~~~~
+
+us_payload writes u_stage port A from registers at its 9-bit write pointer,
+which starts at 0 after every flush. stage_wr_gray is the Gray code of the
+pointer and changes one cycle after the macro has taken the word, so the
+line side never reads a word before it is written. stage_rd_gray is taken
+through gtc_sync. A word is written only while the room flag, taken from the
+pointers one cycle earlier, shows fewer than 254 words in use. Since one more
+word may be under way when the flag is taken, at most 255 of the 256 words
+are ever in use, and a word that the line side has not read is never
+overwritten.
+
+Rate
+~~~~
+
+The line sends 16 bits per ln_clk cycle, which is 1.30 bytes per core_clk
+cycle, and u_stage holds 1 KB ahead of it. us_payload writes at most one word
+per cycle. A grant costs about seven cycles before its header word, a GEM
+frame about 16 cycles for its descriptor read and header, and a page about
+two cycles for its free command. Queue reads can run at one word every two
+cycles.
+
+Measured in the unit testbench, with grants of 1,000 to 1,500 bytes and the
+staging FIFO never full:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - frames in the grants
+     - bytes per core_clk cycle
+     - against the line
+   * - none (idle fill)
+     - 2.96
+     - 2.3 times
+   * - 16 bytes
+     - 1.32
+     - 1.02 times
+   * - 24 bytes
+     - 1.62
+     - 1.25 times
+   * - 64 bytes
+     - 2.29
+     - 1.8 times
+   * - 256 bytes
+     - 2.85
+     - 2.2 times
+   * - 1,518 bytes
+     - 2.81
+     - 2.2 times
+
+The line is kept fed for frames of 16 bytes and more, with a margin from
+about 24 bytes. A grant made mostly of shorter frames is written more slowly
+than the line sends it, and only the 1 KB in u_stage covers the difference,
+so a long run of such grants can starve the burst. Ethernet frames are at
+least 60 bytes, so this does not arise in normal traffic.
+
+us_payload ports
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk_core, rst_core_n
+     - in
+     - 1, 1
+     - clock and asynchronous reset
+   * - scan_en
+     - in
+     - 1
+     - test enable of the clock gates
+   * - ln_reset_core
+     - in
+     - 1
+     - line side in reset, a synchronous clear that starts and holds a flush
+   * - rd_valid, rd_data
+     - in
+     - 1, 34
+     - read side of the grant record FIFO
+   * - rd_ready
+     - out
+     - 1
+     - a record moves when rd_valid and rd_ready are both high
+   * - up_flush_req
+     - in
+     - 1
+     - flush request from us_burst, asynchronous
+   * - up_flush_ack
+     - out
+     - 1
+     - flush acknowledge, a register
+   * - up_flush_core
+     - out
+     - 1
+     - high while the core side flushes, clears the record FIFO's read side
+   * - cfg_onu_id, cfg_rdi
+     - in
+     - 8, 1
+     - ONU_ID and CTRL.RDI
+   * - tcont_type
+     - in
+     - 2 NT
+     - type code of each T-CONT (0 to 3 for types 2 to 5)
+   * - tcont_occ, frame_ready
+     - in
+     - 7 NT, NT
+     - from us_queue
+   * - pu_valid, pu_data
+     - in
+     - 1, 88
+     - oldest PLOAMu message: Message-ID in bits 87:80, then 10 data bytes
+   * - pu_pop
+     - out
+     - 1
+     - removes the oldest message
+   * - qc_valid, qc_free, qc_end, qc_tcont, qc_word
+     - out
+     - 1, 1, 1, 5, 4
+     - commands to us_queue
+   * - qc_ready
+     - in
+     - 1
+     - from us_queue
+   * - qr_valid, qr_data
+     - in
+     - 1, 64
+     - read words from us_queue
+   * - st_a_men, st_a_wen, st_a_addr, st_a_din
+     - out
+     - 1, 1, 8, 32
+     - port A of u_stage
+   * - stage_wr_gray
+     - out
+     - 9
+     - write pointer in Gray code, a register
+   * - stage_rd_gray
+     - in
+     - 9
+     - read pointer from us_burst, asynchronous
+   * - ev_flush_drop, ev_flush_tcont
+     - out
+     - 1, 5
+     - one-cycle strobe for each frame released by a flush, with its T-CONT
+
+Flush and resets
+----------------
+
+us_payload owns the core side of the four-phase flush of Units and their
+connections. It starts a flush when it sees up_flush_req high through its
+synchronizer, or when ln_reset_core is high. It then:
+
+1. drops the grant in progress and stops writing u_stage;
+2. lets the commands already issued to us_queue finish and discards the
+   words that come back;
+3. releases every frame that has begun to be sent. For each such T-CONT it
+   frees the frame's remaining pages with free commands and raises
+   ev_flush_drop. Frames not yet begun stay in the queues;
+4. holds the write pointer and stage_wr_gray at 0 and up_flush_core high.
+
+It then raises up_flush_ack once the synchronized request is high and
+ln_reset_core is low, and it leaves the flush when it sees the request low
+again. While ln_reset_core is high the acknowledge stays low, so after a
+line reset the core side waits for a whole request and acknowledge. rd_ready
+is low during the flush. us_queue takes no part in a flush and keeps
+accepting frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - reset
+     - effect on the core upstream units
+   * - core side (core_rst_n)
+     - every register resets. The pool is empty and every queued frame is lost, every TCONT_OCC reads 0, and us_payload starts in the flush and waits for the line side's request and its release, which core_reset_ln brings. uq_ready and qc_ready are low during the reset and in the first cycle after it.
+   * - line side alone (rx_rst_n)
+     - ln_reset_core starts a flush as above. Partly sent frames are released, and the queues keep every other frame and keep taking frames from e_up. us_payload stays in the flush until the line side has left reset and completed a flush.
+   * - loss of sync
+     - us_burst raises the request, and the flush is the same as for a line reset without ln_reset_core.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - an admission and a page free in the same cycle
+     - the admission sees the pool and the occupancy without that free, so a frame that needs the freed page is dropped. Frees and discards of earlier cycles are always counted.
+   * - a new page for a frame being written and a page free in the same cycle
+     - the writer takes the freed page directly, and the free list is unchanged
+   * - a free and the append of a finished frame, or a free and a discard
+     - the free waits one cycle, so that one link changes per cycle and a list never sees an append and a removal together
+   * - a queue read and a buffered queue write want the macro port
+     - they take turns
+   * - a read of a page that still has a buffered write
+     - the read waits until the write is done
+   * - a grant record and a flush request in the same cycle
+     - the flush wins and the record stays in the FIFO, which the flush then clears
+   * - the last free of a release and the end of the flush
+     - the acknowledge is raised only after the release has issued its last free
+   * - pu_pop and a message written into the buffer
+     - free, since the buffer belongs to east_rx. us_payload needs pu_valid to show the next message within two cycles after pu_pop
+
+Checks in the RTL
+-----------------
+
+Two assertions in us_queue hold in every cycle after reset:
+
+* the free pages, the occupancies of all T-CONTs less the part of a
+  reservation not yet taken, and the pages of the frame being written add
+  up to exactly 128;
+* a free of a list's last page carries qc_end.
+
+Synthesis
+---------
+
+Synthesis at the slow corner (1.08 V, 125 C) with an 8.333 ns clock, 3%
+uncertainty, 5% derate and 2.5 ns on the unit's ports, at NT = 16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - unit
+     - cells
+     - registers
+     - worst path
+   * - us_queue
+     - 7,552
+     - 2,121
+     - beat decision to a T-CONT's occupancy, 0.41 ns slack
+   * - us_payload
+     - 5,705
+     - 1,269
+     - PLOAMu field to its CRC byte, 0.16 ns slack
+
+Both units are above their estimates in the plan (4,500 and 3,000 cells).
+In us_queue the 128 links take 896 registers and 128 clock gates, and the
+read data registers of the four macros take 256. In us_payload the
+per-T-CONT frame contexts take 480 registers at NT = 16. Each T-CONT costs
+about 160 cells in us_queue and 75 in us_payload (6,267 and 5,108 cells at
+NT = 8, 10,069 and 6,926 at NT = 32).

@@ -1,0 +1,988 @@
+// Upstream grant payload builder
+
+module us_payload #(
+  parameter int NUM_TCONT = 16
+) (
+  input  logic                   clk_core,
+  input  logic                   rst_core_n,
+  input  logic                   scan_en,
+  input  logic                   ln_reset_core,
+
+  // Grant records
+  input  logic                   rd_valid,
+  output logic                   rd_ready,
+  input  logic [33:0]            rd_data,
+
+  // Flush handshake
+  input  logic                   up_flush_req,
+  output logic                   up_flush_ack,
+  output logic                   up_flush_core,
+
+  // Settings and queue state
+  input  logic [7:0]             cfg_onu_id,
+  input  logic                   cfg_rdi,
+  input  logic [2*NUM_TCONT-1:0] tcont_type,
+  input  logic [7*NUM_TCONT-1:0] tcont_occ,
+  input  logic [NUM_TCONT-1:0]   frame_ready,
+
+  // PLOAMu buffer
+  input  logic                   pu_valid,
+  input  logic [87:0]            pu_data,
+  output logic                   pu_pop,
+
+  // Queue commands and read data
+  output logic                   qc_valid,
+  input  logic                   qc_ready,
+  output logic                   qc_free,
+  output logic                   qc_end,
+  output logic [4:0]             qc_tcont,
+  output logic [3:0]             qc_word,
+  input  logic                   qr_valid,
+  input  logic [63:0]            qr_data,
+
+  // Port A of u_stage
+  output logic                   st_a_men,
+  output logic                   st_a_wen,
+  output logic [7:0]             st_a_addr,
+  output logic [31:0]            st_a_din,
+  output logic [8:0]             stage_wr_gray,
+  input  logic [8:0]             stage_rd_gray,
+
+  // Frames released by a flush
+  output logic                   ev_flush_drop,
+  output logic [4:0]             ev_flush_tcont
+);
+
+  typedef enum logic [4:0] {
+    S_HOLD,
+    S_DRAIN,
+    S_SCAN,
+    S_SCAN_FREE,
+    S_IDLE,
+    S_CALC1,
+    S_CALC2,
+    S_CALC3,
+    S_WAIT1,
+    S_WAIT2,
+    S_HEAD,
+    S_DBRU,
+    S_FIELD,
+    S_GEM,
+    S_DESC,
+    S_DESC_WAIT,
+    S_GEM_HEADER,
+    S_PAYLOAD,
+    S_GEM_WAIT,
+    S_IDLE_FILL,
+    S_ZERO,
+    S_END
+  } state_t;
+
+  state_t state;
+  state_t field_next;
+
+  logic        flush_req_sync;
+  logic        flush_start;
+  logic        grant_clk;
+  logic        field_clk;
+  logic        pack_clk;
+
+  // Grant record
+  logic [7:0]  grant_seq;
+  logic [4:0]  grant_tcont;
+  logic [15:0] grant_len;
+  logic        grant_ploam;
+  logic        grant_fec;
+  logic [1:0]  grant_dbru;
+  logic        grant_first;
+  logic        grant_tcont_ok;
+  logic        grant_active;
+  logic [8:0]  codewords;
+  logic [7:0]  fec_tail;
+  logic [15:0] fec_full;
+  logic [15:0] data_bytes;
+  logic [15:0] budget;
+  logic [6:0]  grant_occ;
+  logic [87:0] message;
+  logic        grant_take;
+  logic        field_load;
+  logic        field_shift;
+  logic [103:0] field_next_value;
+  logic [3:0]  field_left_next;
+  logic [3:0]  traffic;
+  logic [7:0]  ind;
+
+  // Frame context of the grant's T-CONT
+  logic [11:0] frame_pid;
+  logic [10:0] frame_rem;
+  logic [6:0]  frame_pos;
+  logic        frame_begun;
+  logic [11:0] gem_pli;
+  logic [2:0]  gem_pti;
+  logic [11:0] gem_pid;
+
+  // Stored contexts
+  logic [11:0] ctx_pid [NUM_TCONT];
+  logic [10:0] ctx_rem [NUM_TCONT];
+  logic [6:0]  ctx_pos [NUM_TCONT];
+  logic        ctx_write;
+  logic [4:0]  ctx_tcont;
+  logic [11:0] ctx_pid_in;
+  logic [10:0] ctx_rem_in;
+  logic [6:0]  ctx_pos_in;
+  logic [11:0] ctx_pid_sel;
+  logic [10:0] ctx_rem_sel;
+  logic [6:0]  ctx_pos_sel;
+  logic [6:0]  occ_sel;
+
+  // Byte sources
+  logic [103:0] field;
+  logic [3:0]   field_left;
+  logic [2:0]   byte_offset;
+  logic [10:0]  payload_left;
+  logic [31:0]  payload_chunk;
+  logic         tcont_has_frame;
+  logic [31:0]  chunk;
+  logic [2:0]   chunk_bytes;
+  logic         emit;
+  logic         pop_word;
+
+  // Packer
+  logic [55:0]  pack;
+  logic [2:0]   pack_bytes;
+  logic [55:0]  pack_merged;
+  logic [3:0]   pack_total;
+  logic [31:0]  chunk_masked;
+  logic         stage_write;
+  logic [31:0]  stage_data;
+  logic         stage_room;
+
+  // Fetcher
+  logic         fetch_active;
+  logic [10:0]  fetch_bytes;
+  logic [6:0]   fetch_pos;
+  logic [10:0]  fetch_rem;
+  logic         fetch_free;
+  logic         fetch_free_end;
+  logic [3:0]   fetch_step;
+  logic [3:0]   word_room;
+  logic [7:0]   fetch_pos_next;
+  logic [2:0]   in_flight;
+  logic         issue_read;
+  logic         issue_fetch_read;
+  logic         issue_fetch_free;
+  logic         credit;
+
+  // Read word buffer
+  logic [63:0]  word_buffer [4];
+  logic [1:0]   word_rd_ptr;
+  logic [1:0]   word_wr_ptr;
+  logic [2:0]   word_count;
+  logic [63:0]  word_head;
+  logic         words_clear;
+
+  // Idle fill
+  logic [2:0]   idle_pos;
+  logic [2:0]   idle_tail;
+  logic         idle_last;
+  logic [5:0]   nibble_sum;
+  logic [2:0]   budget_mod5;
+  logic [31:0]  idle_chunk;
+
+  // Release after a flush
+  logic [4:0]   scan_tcont;
+  logic [4:0]   scan_pages;
+  logic         scan_last;
+
+  // CRCs
+  logic [7:0]   ploam_crc;
+  logic [7:0]   dbru_crc1;
+  logic [7:0]   dbru_crc2;
+  logic [7:0]   dbru_crc4;
+  logic [39:0]  gem_header;
+
+  // Synchronize the flush request
+  gtc_sync u_flush_sync (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .async_in(up_flush_req),
+    .sync_out(flush_req_sync)
+  );
+
+  assign flush_start = (flush_req_sync || ln_reset_core) && state != S_HOLD && state != S_DRAIN && state != S_SCAN && state != S_SCAN_FREE;
+
+  assign up_flush_core = state == S_HOLD || state == S_DRAIN || state == S_SCAN || state == S_SCAN_FREE;
+
+  assign rd_ready = state == S_IDLE && !flush_req_sync && !ln_reset_core;
+
+  // Summarize waiting traffic by T-CONT type
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      traffic <= '0;
+    end else begin
+      traffic <= '0;
+      for (int t = 0; t < NUM_TCONT; t++) begin
+        if (frame_ready[t]) begin
+          traffic[tcont_type[2*t +: 2]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Select the stored context of the grant's T-CONT
+  always_comb begin
+    ctx_pid_sel = '0;
+    ctx_rem_sel = '0;
+    ctx_pos_sel = '0;
+    occ_sel     = '0;
+    for (int t = 0; t < NUM_TCONT; t++) begin
+      if ((state == S_SCAN ? scan_tcont : grant_tcont) == 5'(t)) begin
+        ctx_pid_sel = ctx_pid[t];
+        ctx_rem_sel = ctx_rem[t];
+        ctx_pos_sel = ctx_pos[t];
+        occ_sel     = tcont_occ[7*t +: 7];
+      end
+    end
+  end
+
+  // Build the CRCs and the GEM header
+  up_crc8 #(
+    .BYTES(12)
+  ) u_ploam_crc (
+    .data(field[103:8]),
+    .crc (ploam_crc)
+  );
+
+  up_crc8 #(
+    .BYTES(1)
+  ) u_dbru_crc1 (
+    .data({1'b0, grant_occ}),
+    .crc (dbru_crc1)
+  );
+
+  up_crc8 #(
+    .BYTES(2)
+  ) u_dbru_crc2 (
+    .data({1'b0, grant_occ, 8'h00}),
+    .crc (dbru_crc2)
+  );
+
+  up_crc8 #(
+    .BYTES(4)
+  ) u_dbru_crc4 (
+    .data({1'b0, grant_occ, 24'h000000}),
+    .crc (dbru_crc4)
+  );
+
+  up_hec u_hec (
+    .pli    (gem_pli),
+    .port_id(gem_pid),
+    .pti    (gem_pti),
+    .header (gem_header)
+  );
+
+  assign ind = grant_first ? {pu_valid, grant_fec, cfg_rdi, traffic[0], traffic[1], traffic[2], traffic[3], 1'b0} : 8'h00;
+
+  // Pick the bytes of this cycle
+  always_comb begin
+    payload_chunk = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int position = 0; position < 8; position++) begin
+        if (32'(byte_offset) + 32'(lane) == 32'(position)) begin
+          payload_chunk[31-8*lane -: 8] = word_head[63-8*position -: 8];
+        end
+      end
+    end
+  end
+
+  // Take the budget modulo 5 from its hex digits, since 16 leaves 1
+  assign nibble_sum  = {2'b0, budget[15:12]} + {2'b0, budget[11:8]} + {2'b0, budget[7:4]} + {2'b0, budget[3:0]};
+  assign budget_mod5 = 3'(nibble_sum % 6'd5);
+  assign idle_last   = budget <= {13'b0, idle_tail} + 16'd4;
+
+  // Repeat the idle header B6 AB 31 E0 F0 from its current byte
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      case ((32'(idle_pos) + 32'(lane)) % 5)
+        0: idle_chunk[31-8*lane -: 8] = 8'hB6;
+        1: idle_chunk[31-8*lane -: 8] = 8'hAB;
+        2: idle_chunk[31-8*lane -: 8] = 8'h31;
+        3: idle_chunk[31-8*lane -: 8] = 8'hE0;
+        default: idle_chunk[31-8*lane -: 8] = 8'hF0;
+      endcase
+    end
+  end
+
+  // Look up whether the grant's T-CONT holds a frame
+  always_comb begin
+    tcont_has_frame = 1'b0;
+    for (int t = 0; t < NUM_TCONT; t++) begin
+      if (grant_tcont == 5'(t)) begin
+        tcont_has_frame = frame_ready[t];
+      end
+    end
+  end
+
+  always_comb begin
+    chunk       = '0;
+    chunk_bytes = '0;
+    emit        = 1'b0;
+    pop_word    = 1'b0;
+    case (state)
+      S_FIELD: begin
+        chunk = field[103:72];
+        if (budget != 16'd0) begin
+          emit = stage_room;
+        end
+        if (field_left < 4'd4 && {12'b0, field_left} <= budget) begin
+          chunk_bytes = field_left[2:0];
+        end else if (budget < 16'd4) begin
+          chunk_bytes = budget[2:0];
+        end else begin
+          chunk_bytes = 3'd4;
+        end
+      end
+      S_PAYLOAD: begin
+        chunk = payload_chunk;
+        emit  = stage_room && word_count != 3'd0;
+        if (byte_offset >= 3'd5 && {8'b0, 3'd0 - byte_offset} <= payload_left) begin
+          chunk_bytes = 3'd0 - byte_offset;
+        end else if (payload_left < 11'd4) begin
+          chunk_bytes = payload_left[2:0];
+        end else begin
+          chunk_bytes = 3'd4;
+        end
+        pop_word = emit && ({1'b0, byte_offset} + {1'b0, chunk_bytes} == 4'd8 || {8'b0, chunk_bytes} == payload_left);
+      end
+      S_IDLE_FILL: begin
+        chunk = idle_chunk;
+        emit  = stage_room;
+        if (idle_last) begin
+          chunk_bytes = budget[2:0] - idle_tail;
+        end else begin
+          chunk_bytes = 3'd4;
+        end
+      end
+      S_ZERO: begin
+        emit = stage_room;
+        if (budget < 16'd4) begin
+          chunk_bytes = budget[2:0];
+        end else begin
+          chunk_bytes = 3'd4;
+        end
+      end
+      default: begin
+        emit = 1'b0;
+      end
+    endcase
+  end
+
+  // Pack bytes into staging words
+  always_comb begin
+    chunk_masked = chunk;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (3'(lane) >= chunk_bytes) begin
+        chunk_masked[31-8*lane -: 8] = 8'h00;
+      end
+    end
+  end
+
+  assign pack_merged = pack | ({chunk_masked, 24'b0} >> {pack_bytes, 3'b000});
+  assign pack_total  = {1'b0, pack_bytes} + {1'b0, chunk_bytes};
+
+  always_comb begin
+    stage_write = 1'b0;
+    stage_data  = pack_merged[55:24];
+    if (state == S_HEAD) begin
+      stage_write = stage_room;
+      stage_data  = {grant_seq, ind, data_bytes};
+    end else if (state == S_END) begin
+      stage_write = stage_room && pack_bytes != 3'd0;
+      stage_data  = pack[55:24];
+    end else if (emit) begin
+      stage_write = pack_total >= 4'd4;
+    end
+  end
+
+  gtc_clk_gate u_pack_gate (
+    .clk        (clk_core),
+    .enable     (emit || state == S_DRAIN || state == S_END),
+    .test_enable(scan_en),
+    .gclk       (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pack       <= '0;
+      pack_bytes <= '0;
+    end else if (state == S_DRAIN || state == S_END) begin
+      if (state == S_DRAIN || stage_room) begin
+        pack       <= '0;
+        pack_bytes <= '0;
+      end
+    end else begin
+      if (pack_total >= 4'd4) begin
+        pack       <= {pack_merged[23:0], 32'b0};
+        pack_bytes <= 3'(pack_total - 4'd4);
+      end else begin
+        pack       <= pack_merged;
+        pack_bytes <= pack_total[2:0];
+      end
+    end
+  end
+
+  up_stage_wr u_stage_wr (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
+    .flushing     (up_flush_core),
+    .write        (stage_write),
+    .data         (stage_data),
+    .room         (stage_room),
+    .st_a_men     (st_a_men),
+    .st_a_wen     (st_a_wen),
+    .st_a_addr    (st_a_addr),
+    .st_a_din     (st_a_din),
+    .stage_wr_gray(stage_wr_gray),
+    .stage_rd_gray(stage_rd_gray)
+  );
+
+  // Hold the grant record
+  assign grant_take = state == S_IDLE && rd_valid && !flush_start;
+
+  gtc_clk_gate u_grant_gate (
+    .clk        (clk_core),
+    .enable     (grant_take),
+    .test_enable(scan_en),
+    .gclk       (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      grant_seq      <= '0;
+      grant_tcont    <= '0;
+      grant_len      <= '0;
+      grant_ploam    <= 1'b0;
+      grant_fec      <= 1'b0;
+      grant_dbru     <= '0;
+      grant_first    <= 1'b0;
+      grant_tcont_ok <= 1'b0;
+    end else begin
+      grant_seq      <= rd_data[33:26];
+      grant_tcont    <= rd_data[25:21];
+      grant_len      <= rd_data[20:5];
+      grant_ploam    <= rd_data[4];
+      grant_fec      <= rd_data[3];
+      grant_dbru     <= rd_data[2:1];
+      grant_first    <= rd_data[0];
+      grant_tcont_ok <= {27'b0, rd_data[25:21]} < NUM_TCONT;
+    end
+  end
+
+  // Load the byte field: PLOAMu, DBRu or GEM header
+  assign message = pu_valid ? pu_data : {8'h04, 80'b0};
+
+  always_comb begin
+    field_load       = 1'b1;
+    field_next_value = {field[71:0], 32'b0};
+    field_left_next  = field_left <= 4'd4 ? 4'd0 : field_left - 4'd4;
+    case (state)
+      S_CALC3: begin
+        field_next_value = {cfg_onu_id, message, 8'h00};
+        field_left_next  = 4'd13;
+      end
+      S_HEAD: begin
+        field_next_value = {field[103:8], ploam_crc};
+        field_left_next  = field_left;
+      end
+      S_DBRU: begin
+        if (grant_dbru == 2'd1) begin
+          field_next_value = {1'b0, grant_occ, dbru_crc1, 88'b0};
+          field_left_next  = 4'd2;
+        end else if (grant_dbru == 2'd2) begin
+          field_next_value = {1'b0, grant_occ, 8'h00, dbru_crc2, 80'b0};
+          field_left_next  = 4'd3;
+        end else begin
+          field_next_value = {1'b0, grant_occ, 24'h000000, dbru_crc4, 64'b0};
+          field_left_next  = 4'd5;
+        end
+      end
+      S_GEM_HEADER: begin
+        field_next_value = {gem_header, 64'b0};
+        field_left_next  = 4'd5;
+      end
+      default: begin
+        field_load = 1'b0;
+      end
+    endcase
+  end
+
+  assign field_shift = state == S_FIELD && emit && budget != 16'd0;
+
+  gtc_clk_gate u_field_gate (
+    .clk        (clk_core),
+    .enable     ((field_load || field_shift) && !flush_start),
+    .test_enable(scan_en),
+    .gclk       (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      field      <= '0;
+      field_left <= '0;
+    end else begin
+      field      <= field_next_value;
+      field_left <= field_left_next;
+    end
+  end
+
+  // Take a PLOAMu message for a grant that asks for one
+  assign pu_pop = state == S_CALC3 && grant_ploam && pu_valid;
+
+  // Run the grant
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state          <= S_HOLD;
+      field_next     <= S_GEM;
+      up_flush_ack   <= 1'b0;
+      grant_active   <= 1'b0;
+      grant_occ      <= '0;
+      codewords      <= '0;
+      fec_tail       <= '0;
+      fec_full       <= '0;
+      data_bytes     <= '0;
+      budget         <= '0;
+      frame_begun    <= 1'b0;
+      frame_pid      <= '0;
+      frame_rem      <= '0;
+      frame_pos      <= '0;
+      gem_pli        <= '0;
+      gem_pti        <= '0;
+      gem_pid        <= '0;
+      byte_offset    <= '0;
+      payload_left   <= '0;
+      scan_tcont     <= '0;
+      idle_pos       <= '0;
+      idle_tail      <= '0;
+      scan_pages     <= '0;
+      scan_last      <= 1'b0;
+    end else if (flush_start) begin
+      state        <= S_DRAIN;
+      up_flush_ack <= 1'b0;
+    end else begin
+      if (emit) begin
+        budget <= budget - {13'b0, chunk_bytes};
+      end
+      case (state)
+        S_HOLD: begin
+          if (ln_reset_core) begin
+            up_flush_ack <= 1'b0;
+          end else if (!up_flush_ack && flush_req_sync) begin
+            up_flush_ack <= 1'b1;
+          end else if (up_flush_ack && !flush_req_sync) begin
+            up_flush_ack <= 1'b0;
+            state        <= S_IDLE;
+          end
+        end
+
+        S_DRAIN: begin
+          if (!fetch_free && !qc_valid && qc_ready && in_flight == 3'd0) begin
+            grant_active <= 1'b0;
+            scan_tcont   <= '0;
+            state        <= S_SCAN;
+          end
+        end
+
+        S_SCAN: begin
+          scan_pages <= 5'(({1'b0, ctx_rem_sel} + {5'b0, ctx_pos_sel} + 12'd127) >> 7);
+          scan_last  <= scan_tcont == 5'(NUM_TCONT - 1);
+          if (ctx_rem_sel != 11'd0) begin
+            state <= S_SCAN_FREE;
+          end else if (scan_tcont == 5'(NUM_TCONT - 1)) begin
+            state <= S_HOLD;
+          end else begin
+            scan_tcont <= scan_tcont + 5'd1;
+          end
+        end
+
+        S_SCAN_FREE: begin
+          if (!qc_valid) begin
+            scan_pages <= scan_pages - 5'd1;
+            if (scan_pages == 5'd1) begin
+              if (scan_last) begin
+                state <= S_HOLD;
+              end else begin
+                scan_tcont <= scan_tcont + 5'd1;
+                state      <= S_SCAN;
+              end
+            end
+          end
+        end
+
+        S_IDLE: begin
+          if (rd_valid) begin
+            state <= S_CALC1;
+          end
+        end
+
+        // Split the grant into RS(255,239) codewords
+        S_CALC1: begin
+          codewords    <= 9'(({1'b0, grant_len} + 17'd1 + {9'b0, grant_len[15:8]}) >> 8);
+          frame_pid    <= ctx_pid_sel;
+          frame_rem    <= ctx_rem_sel;
+          frame_pos    <= ctx_pos_sel;
+          frame_begun  <= ctx_rem_sel != 11'd0;
+          grant_occ    <= occ_sel;
+          grant_active <= 1'b1;
+          state        <= S_CALC2;
+        end
+
+        S_CALC2: begin
+          fec_tail <= 8'(grant_len - {codewords[7:0], 8'b0} + {7'b0, codewords});
+          fec_full <= {codewords[7:0], 8'b0} - {3'b0, codewords, 4'b0} - {7'b0, codewords};
+          state    <= S_CALC3;
+        end
+
+        S_CALC3: begin
+          if (!grant_fec) begin
+            data_bytes <= grant_len;
+          end else if (fec_tail > 8'd16) begin
+            data_bytes <= fec_full + {8'b0, fec_tail} - 16'd16;
+          end else begin
+            data_bytes <= fec_full;
+          end
+          state <= pu_pop ? S_WAIT1 : S_HEAD;
+        end
+
+        // Let the PLOAMu buffer show its next message before Ind is built
+        S_WAIT1: begin
+          state <= S_WAIT2;
+        end
+
+        S_WAIT2: begin
+          state <= S_HEAD;
+        end
+
+        S_HEAD: begin
+          if (stage_room) begin
+            budget <= data_bytes;
+            if (data_bytes == 16'd0) begin
+              state <= S_END;
+            end else if (grant_ploam) begin
+              field_next <= grant_dbru != 2'd0 ? S_DBRU : S_GEM;
+              state      <= S_FIELD;
+            end else if (grant_dbru != 2'd0) begin
+              state <= S_DBRU;
+            end else begin
+              state <= S_GEM;
+            end
+          end
+        end
+
+        S_DBRU: begin
+          field_next <= S_GEM;
+          state      <= S_FIELD;
+        end
+
+        S_FIELD: begin
+          if (budget == 16'd0) begin
+            state <= S_END;
+          end else if (emit && field_left <= 4'd4) begin
+            state <= field_next;
+          end
+        end
+
+        // Choose the next GEM frame: a fragment, the rest of a frame, or idle
+        S_GEM: begin
+          gem_pli <= '0;
+          gem_pid <= '0;
+          gem_pti <= '0;
+          if (budget == 16'd0) begin
+            state <= S_END;
+          end else if (budget < 16'd5) begin
+            state <= S_ZERO;
+          end else if (frame_rem != 11'd0 && budget >= {5'b0, frame_rem} + 16'd5) begin
+            gem_pli <= {1'b0, frame_rem};
+            gem_pid <= frame_pid;
+            gem_pti <= 3'b001;
+            state   <= S_GEM_HEADER;
+          end else if (frame_rem != 11'd0 && budget >= 16'd6) begin
+            gem_pli <= 12'(budget - 16'd5);
+            gem_pid <= frame_pid;
+            gem_pti <= 3'b000;
+            state   <= S_GEM_HEADER;
+          end else if (frame_rem == 11'd0 && tcont_has_frame) begin
+            state <= S_DESC;
+          end else if (frame_rem != 11'd0) begin
+            state <= S_GEM_HEADER;
+          end else begin
+            idle_pos  <= '0;
+            idle_tail <= budget_mod5;
+            state     <= S_IDLE_FILL;
+          end
+        end
+
+        // Fill the rest of the grant with idle GEM headers, then the tail
+        S_IDLE_FILL: begin
+          if (emit) begin
+            idle_pos <= 3'(({1'b0, idle_pos} + {1'b0, chunk_bytes}) % 4'd5);
+            if (idle_last) begin
+              state <= idle_tail != 3'd0 ? S_ZERO : S_END;
+            end
+          end
+        end
+
+        S_DESC: begin
+          if (issue_read) begin
+            state <= S_DESC_WAIT;
+          end
+        end
+
+        S_DESC_WAIT: begin
+          if (word_count != 3'd0) begin
+            frame_pid <= word_head[54:43];
+            frame_rem <= word_head[42:32];
+            frame_pos   <= 7'd8;
+            frame_begun <= 1'b0;
+            state       <= S_GEM;
+          end
+        end
+
+        S_GEM_HEADER: begin
+          byte_offset  <= frame_pos[2:0];
+          payload_left <= gem_pli[10:0];
+          state        <= S_FIELD;
+          if (gem_pli != 12'd0) begin
+            frame_begun <= 1'b1;
+            frame_rem   <= frame_rem - gem_pli[10:0];
+            frame_pos   <= frame_pos + gem_pli[6:0];
+            field_next  <= S_PAYLOAD;
+          end else begin
+            field_next <= S_GEM;
+          end
+        end
+
+        S_PAYLOAD: begin
+          if (emit) begin
+            payload_left <= payload_left - {8'b0, chunk_bytes};
+            byte_offset  <= byte_offset + chunk_bytes;
+            if ({8'b0, chunk_bytes} == payload_left) begin
+              state <= S_GEM_WAIT;
+            end
+          end
+        end
+
+        // Wait until the queue has taken every free, so that frame_ready is current
+        S_GEM_WAIT: begin
+          if (!fetch_active && !qc_valid && qc_ready) begin
+            state <= S_GEM;
+          end
+        end
+
+        S_ZERO: begin
+          if (emit && {13'b0, chunk_bytes} == budget) begin
+            state <= S_END;
+          end
+        end
+
+        S_END: begin
+          if (stage_room || pack_bytes == 3'd0) begin
+            grant_active <= 1'b0;
+            state        <= S_IDLE;
+          end
+        end
+
+        default: begin
+          state <= S_HOLD;
+        end
+      endcase
+    end
+  end
+
+  // Store contexts at the end of a grant and after a release
+  always_comb begin
+    ctx_write  = 1'b0;
+    ctx_tcont  = grant_tcont;
+    ctx_pid_in = frame_pid;
+    ctx_rem_in = frame_begun ? frame_rem : 11'd0;
+    ctx_pos_in = frame_pos;
+    if (state == S_END && (stage_room || pack_bytes == 3'd0)) begin
+      ctx_write = grant_tcont_ok;
+    end else if (state == S_DRAIN && grant_active && !fetch_free && !qc_valid && qc_ready && in_flight == 3'd0) begin
+      ctx_write = grant_tcont_ok;
+      if (fetch_active) begin
+        ctx_rem_in = fetch_rem;
+        ctx_pos_in = fetch_pos;
+      end
+    end else if (state == S_SCAN_FREE && !qc_valid && scan_pages == 5'd1) begin
+      ctx_write  = 1'b1;
+      ctx_tcont  = scan_tcont;
+      ctx_rem_in = '0;
+      ctx_pos_in = '0;
+    end
+  end
+
+  for (genvar t = 0; t < NUM_TCONT; t++) begin : g_ctx
+    logic        ctx_clk;
+    logic [11:0] pid_q;
+    logic [10:0] rem_q;
+    logic [6:0]  pos_q;
+
+    gtc_clk_gate u_ctx_gate (
+      .clk        (clk_core),
+      .enable     (ctx_write && ctx_tcont == 5'(t)),
+      .test_enable(scan_en),
+      .gclk       (ctx_clk)
+    );
+
+    always_ff @(posedge ctx_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        pid_q <= '0;
+        rem_q <= '0;
+        pos_q <= '0;
+      end else begin
+        pid_q <= ctx_pid_in;
+        rem_q <= ctx_rem_in;
+        pos_q <= ctx_pos_in;
+      end
+    end
+
+    assign ctx_pid[t] = pid_q;
+    assign ctx_rem[t] = rem_q;
+    assign ctx_pos[t] = pos_q;
+  end
+
+  // Report each frame released by a flush
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ev_flush_drop  <= 1'b0;
+      ev_flush_tcont <= '0;
+    end else begin
+      ev_flush_drop <= state == S_SCAN_FREE && !qc_valid && scan_pages == 5'd1;
+      if (state == S_SCAN_FREE) begin
+        ev_flush_tcont <= scan_tcont;
+      end
+    end
+  end
+
+  // Fetch the words of a fragment and free each page once read
+  assign word_room      = 4'd8 - {1'b0, fetch_pos[2:0]};
+  assign fetch_step     = fetch_bytes < {7'b0, word_room} ? fetch_bytes[3:0] : word_room;
+  assign fetch_pos_next = {1'b0, fetch_pos} + {4'b0, fetch_step};
+
+  assign credit           = {1'b0, in_flight} + {1'b0, word_count} < 4'd4;
+  assign issue_fetch_free = !qc_valid && fetch_free;
+  assign issue_fetch_read = !qc_valid && !fetch_free && fetch_active && fetch_bytes != 11'd0 && credit && !up_flush_core;
+  assign issue_read       = issue_fetch_read || (state == S_DESC && !qc_valid && credit);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fetch_active   <= 1'b0;
+      fetch_bytes    <= '0;
+      fetch_pos      <= '0;
+      fetch_rem      <= '0;
+      fetch_free     <= 1'b0;
+      fetch_free_end <= 1'b0;
+    end else if (state == S_GEM_HEADER && gem_pli != 12'd0 && !flush_start) begin
+      fetch_active <= 1'b1;
+      fetch_bytes  <= gem_pli[10:0];
+      fetch_pos    <= frame_pos;
+      fetch_rem    <= frame_rem;
+    end else if (issue_fetch_free) begin
+      fetch_free <= 1'b0;
+      if (fetch_bytes == 11'd0) begin
+        fetch_active <= 1'b0;
+      end
+    end else if (issue_fetch_read) begin
+      fetch_bytes <= fetch_bytes - {7'b0, fetch_step};
+      fetch_rem   <= fetch_rem - {7'b0, fetch_step};
+      fetch_pos   <= fetch_pos_next[6:0];
+      if (fetch_pos_next[7] || fetch_rem == {7'b0, fetch_step}) begin
+        fetch_free     <= 1'b1;
+        fetch_free_end <= fetch_rem == {7'b0, fetch_step};
+      end else if (fetch_bytes == {7'b0, fetch_step}) begin
+        fetch_active <= 1'b0;
+      end
+    end else if (state == S_DRAIN) begin
+      fetch_active <= fetch_active && !(!fetch_free && !qc_valid && qc_ready && in_flight == 3'd0);
+    end
+  end
+
+  // Drive the queue command register
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      qc_valid <= 1'b0;
+      qc_free  <= 1'b0;
+      qc_end   <= 1'b0;
+      qc_tcont <= '0;
+      qc_word  <= '0;
+    end else if (!qc_valid) begin
+      if (state == S_SCAN_FREE) begin
+        qc_valid <= 1'b1;
+        qc_free  <= 1'b1;
+        qc_end   <= scan_pages == 5'd1;
+        qc_tcont <= scan_tcont;
+      end else if (issue_fetch_free) begin
+        qc_valid <= 1'b1;
+        qc_free  <= 1'b1;
+        qc_end   <= fetch_free_end;
+        qc_tcont <= grant_tcont;
+      end else if (issue_read) begin
+        qc_valid <= 1'b1;
+        qc_free  <= 1'b0;
+        qc_end   <= 1'b0;
+        qc_tcont <= grant_tcont;
+        qc_word  <= state == S_DESC ? 4'd0 : fetch_pos[6:3];
+      end
+    end else if (qc_ready) begin
+      qc_valid <= 1'b0;
+    end
+  end
+
+  // Keep read words in order
+  assign words_clear = state == S_DRAIN;
+  assign word_head   = word_buffer[word_rd_ptr];
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_words
+    logic        entry_clk;
+    logic [63:0] word_q;
+
+    gtc_clk_gate u_entry_gate (
+      .clk        (clk_core),
+      .enable     (qr_valid && word_wr_ptr == 2'(entry)),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= qr_data;
+    end
+
+    assign word_buffer[entry] = word_q;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      word_rd_ptr <= '0;
+      word_wr_ptr <= '0;
+      word_count  <= '0;
+      in_flight   <= '0;
+    end else begin
+      in_flight <= in_flight + {2'b0, issue_read} - {2'b0, qr_valid};
+      if (words_clear) begin
+        word_rd_ptr <= '0;
+        word_wr_ptr <= '0;
+        word_count  <= '0;
+      end else begin
+        if (qr_valid) begin
+          word_wr_ptr <= word_wr_ptr + 2'd1;
+        end
+        if (pop_word || (state == S_DESC_WAIT && word_count != 3'd0)) begin
+          word_rd_ptr <= word_rd_ptr + 2'd1;
+        end
+        word_count <= word_count + {2'b0, qr_valid} - {2'b0, pop_word || (state == S_DESC_WAIT && word_count != 3'd0)};
+      end
+    end
+  end
+
+endmodule
