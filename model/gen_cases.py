@@ -1,0 +1,997 @@
+#!/usr/bin/env python3
+"""Testbench case generator."""
+
+import argparse
+import dataclasses
+import os
+import random
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from gtc import bch, casefiles, crc8, downstream, rs255, schedule, scrambler, spec, upstream  # noqa: E402
+from gtc.downstream import Allocation, DownstreamFrame, GemSource  # noqa: E402
+from gtc.line import BitView, RxStream  # noqa: E402
+from gtc.onu import BlockModel, Settings, Tcont  # noqa: E402
+from gtc.upstream import UpFrame  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LEAD_WORDS = 64
+GUARD_BYTES = 32
+WORD_BITS = 16
+FRAME_WORDS = downstream.FRAME_BITS // WORD_BITS
+
+COUNTER_NAMES = [
+    (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
+    (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
+    (0x0060, "sync_losses"), (0x0064, "gem_drop"),
+]
+
+
+def num_tcont_from_rtl():
+    path = os.path.join(ROOT, "rtl", "bilimbi_gtc.sv")
+    with open(path) as handle:
+        match = re.search(r"parameter\s+int\s+NUM_TCONT\s*=\s*(\d+)", handle.read())
+    if not match:
+        raise SystemExit(f"no NUM_TCONT default in {path}")
+    return int(match.group(1))
+
+
+def ds_size(rng, low=64, high=1518):
+    """A downstream frame size whose PLI mod 4 is 0 or 3, so ds_gem keeps line rate."""
+    size = rng.randint(low, high)
+    return size - (size % 4 == 1) - 2 * (size % 4 == 2)
+
+
+class Case:
+    unchecked = ()
+    send_factor = schedule.SEND_FACTOR
+
+    def __init__(self, name, seed, offset, num_tcont, notes=()):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.offset = offset
+        self.num_tcont = num_tcont
+        self.stream = RxStream()
+        self.stream.add_bits(0, WORD_BITS * LEAD_WORDS + offset)
+        self.chain = downstream.FrameChain()
+        self.frames = []
+        self.superframe = 0x2A0
+        self.source = GemSource()
+        self.settings = Settings()
+        self.timeline = []
+        self.up_frames = []
+        self.ploamu = []
+        self.rx_resets = []
+        self.core_resets = []
+        self.meta = []
+        self.timed_writes = []
+        self.lost_users = set()
+        self.locks = []
+        self.notes = list(notes)
+        self.epoch_starts = [0]
+
+    # Settings
+    def configure(self, time=0, **changes):
+        settings = dataclasses.replace(self.settings, **changes)
+        settings.tconts = dict(changes.get("tconts", self.settings.tconts))
+        settings.ports = set(changes.get("ports", self.settings.ports))
+        self.settings = settings
+        self.timeline.append((time, settings))
+        return settings
+
+    def writes(self, settings):
+        out = [
+            (0x0008, settings.onu_id),
+            (0x000C, settings.eqd),
+            (0x0010, settings.pre_len << 8 | settings.pre_byte),
+            (0x0014, settings.delimiter),
+        ]
+        for index in sorted(settings.tconts):
+            out.append((0x0100 + 4 * index, settings.tconts[index].register()))
+        words = {}
+        for port in settings.ports:
+            words[port >> 4] = words.get(port >> 4, 0) | 1 << (port & 15)
+        for address in sorted(words):
+            out.append((0x001C, address << 16 | words[address]))
+        out.append((0x0004, settings.up_en | settings.rdi << 1))
+        return out
+
+    def tcont_set(self, count, caps=None):
+        """Enable count T-CONTs with Alloc-IDs 0x100 + t and types 2 to 5 in turn."""
+        tconts = {}
+        for index in range(count):
+            cap = caps[index] if caps else spec.DEFAULT_CAP_PAGES
+            tconts[index] = Tcont(0x100 + index, True, index % 4, cap)
+        return tconts
+
+    # Downstream frames
+    def now(self):
+        return self.stream.bits
+
+    def add_frame(self, allocations=(), ploam=None, budget=None, gem=None,
+                  plend_errors=(0, 0), bip_error=0, psync_error=0, ploam_error=0, alen=0,
+                  keep_bits=None, edit=None):
+        frame = DownstreamFrame(superframe=self.superframe, allocations=list(allocations),
+                                plend_errors=plend_errors, bip_error=bip_error,
+                                psync_error=psync_error, ploam_error=ploam_error, alen=alen)
+        if ploam is not None:
+            frame.ploam = ploam
+        if gem is None:
+            gem = downstream.fill_partition(frame.partition_length(), self.source, budget)
+        frame.gem = gem
+        if edit is not None:
+            edit(frame)
+        self.superframe += 1
+        start = self.now()
+        line = self.chain.line_bytes(frame)
+        if keep_bits is None:
+            self.stream.add_bytes(line)
+        else:
+            value = int.from_bytes(line, "big") >> (downstream.FRAME_BITS - keep_bits)
+            self.stream.add_bits(value, keep_bits)
+        self.frames.append((start, frame))
+        return start, frame
+
+    def rebuild_line(self):
+        """Lay the frames on the line again after their GEM lists were edited."""
+        if self.locks or self.rx_resets:
+            raise ValueError("rebuild_line only takes a plain run of frames")
+        self.stream = RxStream()
+        self.stream.add_bits(0, WORD_BITS * LEAD_WORDS + self.offset)
+        self.chain = downstream.FrameChain()
+        for start, frame in self.frames:
+            if start != self.now():
+                raise ValueError("frame moved while rebuilding the line")
+            self.stream.add_bytes(self.chain.line_bytes(frame))
+
+    def align(self, offset, gap_words=64):
+        """Pad the line so that the next frame's Psync has the given bit offset."""
+        bits = WORD_BITS * gap_words + (offset - self.now()) % WORD_BITS
+        self.slip(bits)
+        self.locks.append((self.now(), offset))
+
+    def rx_reset(self, time, cycles=20):
+        word = time // WORD_BITS
+        self.rx_resets.append((WORD_BITS * word, WORD_BITS * (word + cycles)))
+        self.meta.append(("RX_RESET", word, cycles))
+
+    def feed(self, ports, count_bytes, low=64, high=1518):
+        """Queue downstream user frames of count_bytes on the given ports."""
+        total = 0
+        while total < count_bytes:
+            size = ds_size(self.rng, low, high)
+            port = self.rng.choice(ports)
+            payload = bytes(self.rng.getrandbits(8) for _ in range(size))
+            self.source.add(port, payload)
+            total += size + 5
+
+    def full_rate(self, ports, allocations=(), **options):
+        """A frame whose GEM partition is full of user frames."""
+        room = downstream.FRAME_BYTES - downstream.PCBD_FIXED - 8 * len(allocations)
+        self.feed(ports, room - self.source.pending_bytes() + 2000)
+        return self.add_frame(allocations, **options)
+
+    def idle_frame(self, allocations=(), **options):
+        return self.add_frame(allocations, budget=0, **options)
+
+    def slip(self, bits):
+        self.stream.add_bits(0, bits)
+
+    # Upstream traffic
+    def up_frame(self, tcont, port_id, size, epoch=0):
+        payload = bytes(self.rng.getrandbits(8) for _ in range(size))
+        frame = UpFrame(tcont, port_id, payload, len(self.up_frames), epoch)
+        self.up_frames.append(frame)
+        return frame
+
+    def up_traffic(self, tcont, port_id, count_bytes, low=64, high=1518, epoch=0):
+        total = 0
+        while total < count_bytes:
+            frame = self.up_frame(tcont, port_id, self.rng.randint(low, high), epoch)
+            total += len(frame.payload) + 5
+
+    def plou(self):
+        return self.settings.plou_bytes()
+
+    # Model
+    def run(self):
+        words = self.stream.words()
+        model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
+                           self.core_resets, self.up_frames, self.ploamu).run()
+
+        # Keep only the e_up frames that the bursts reach, then run again
+        used = {piece.frame.index for own in model.built for piece in own.content.pieces}
+        kept = [frame for frame in self.up_frames if frame.index in used]
+        if len(kept) != len(self.up_frames):
+            self.up_frames = kept
+            model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
+                               self.core_resets, self.up_frames, self.ploamu).run()
+        self.words = words
+        self.model = model
+        self.check_psyncs()
+        ends = [burst.end for burst in model.bursts] + [own.start for own in model.own]
+        if ends and max(ends) + 4000 > WORD_BITS * len(words):
+            raise ValueError(f"{self.name}: a burst is due after the last rx word")
+        return model
+
+    def check_psyncs(self):
+        found = set(BitView(self.words).find_all(downstream.PSYNC, 32))
+        meant = {start for start, frame in self.frames if not frame.psync_error}
+        if found != meant:
+            extra = sorted(found - meant)[:4]
+            raise ValueError(f"{self.name}: Psync found where none was sent: {extra}")
+
+    def first_psync(self):
+        return self.frames[0][0]
+
+    # Checks against the builder's intent
+    def intended_packets(self):
+        model = self.model
+        processed = set(model.rx.frames)
+        dropped = {start for start, frame in self.frames if self._plend_lost(frame)}
+        placed = {}
+        for start, frame in self.frames:
+            for gem in frame.gem:
+                if gem.user is not None:
+                    placed.setdefault(gem.user, []).append((start, gem))
+        out = []
+        for port_id, payload, oam, number in self.source.log:
+            if number not in placed or oam or number in self.lost_users:
+                continue
+            pieces = placed[number]
+            if not pieces[-1][1].pti & 1:
+                continue
+            if any(start not in processed or start in dropped for start, _ in pieces):
+                continue
+            time = pieces[-1][0]
+            if not model.settings_at(time).valid or port_id not in model.settings_at(time).ports:
+                continue
+            out.append((port_id, payload))
+        return out
+
+    @staticmethod
+    def _plend_lost(frame):
+        for error in frame.plend_errors:
+            field = (int.from_bytes(frame.plend(), "big") ^ error).to_bytes(4, "big")
+            if crc8.correct_single(field) is not None:
+                return False
+        return True
+
+    def check_downstream(self):
+        got = [(port, data) for _, kind, port, data in self.model.dn_packets if kind == "data"]
+        want = self.intended_packets()
+        if got != want:
+            raise ValueError(f"{self.name}: the model delivers other frames than were sent "
+                             f"({len(got)} against {len(want)})")
+
+    def check_upstream(self):
+        """Parse the bursts again and hold their GEM frames to the e_up frames.
+
+        A frame that loses a fragment to a dropped grant, or that a flush
+        releases, is left out, since it reaches the OLT broken.
+        """
+        model = self.model
+        fields = {}
+        for burst in model.bursts:
+            settings = burst.grants[0].settings
+            head = settings.plou_bytes() - 3
+            preamble = bytes([settings.pre_byte]) * settings.pre_len
+            if burst.data[:head] != preamble + settings.delimiter.to_bytes(3, "big"):
+                raise ValueError(f"{self.name}: burst {burst.grants[0].seq} preamble or delimiter")
+            clear = scrambler.scramble(burst.data[head:])
+            if clear[1] != settings.onu_id:
+                raise ValueError(f"{self.name}: burst {burst.grants[0].seq} ONU-ID")
+            position = 3
+            for own in burst.grants:
+                length = own.grant.sstop - own.grant.sstart + 1
+                fields[id(own)] = clear[position:position + length]
+                position += length
+            if position != len(clear):
+                raise ValueError(f"{self.name}: burst {burst.grants[0].seq} length")
+
+        # Walk the grants and the flushes in time order
+        steps = [(own.grant.time, 1, own) for own in model.built]
+        steps += [(time, 0, tcont) for time, tcont in model.flush_drops]
+        steps += [(reset[0], 0, None) for reset in self.core_resets]
+        reassembled = {}
+        partial = {}
+        broken = set()
+        for _, kind, item in sorted(steps, key=lambda step: (step[0], step[1])):
+            if kind == 0:
+                for tcont in ([item] if item is not None else list(partial)):
+                    partial.pop(tcont, None)
+                    broken.discard(tcont)
+                continue
+            if item.dropped:
+                if item.content.pieces:
+                    last = item.content.pieces[-1]
+                    partial.pop(item.tcont, None)
+                    if last.first + last.count == len(last.frame.payload):
+                        broken.discard(item.tcont)
+                    else:
+                        broken.add(item.tcont)
+                continue
+            length = item.grant.sstop - item.grant.sstart + 1
+            data = self._grant_data(item, fields[id(item)], length)
+            if item.grant.ploam:
+                if crc8.syndrome(data[:13]) != 0 or data[0] != item.settings.onu_id:
+                    raise ValueError(f"{self.name}: PLOAMu of grant {item.seq}")
+                data = data[13:]
+            if item.grant.dbru:
+                size = upstream.DBRU_BYTES[item.grant.dbru] + 1
+                if crc8.syndrome(data[:size]) != 0:
+                    raise ValueError(f"{self.name}: DBRu of grant {item.seq}")
+                data = data[size:]
+            self._take_gem(item, data, reassembled, partial, broken)
+
+        # Frames whose every fragment went out in a sent grant
+        pieces = {}
+        for own in model.built:
+            for piece in own.content.pieces:
+                pieces.setdefault(piece.frame.index, []).append((own, piece))
+        expected = {}
+        for frame in self.up_frames:
+            placed = pieces.get(frame.index, [])
+            if (placed and not any(own.dropped for own, _ in placed)
+                    and placed[-1][1].first + placed[-1][1].count == len(frame.payload)):
+                expected.setdefault(frame.tcont, []).append(frame.payload)
+        if reassembled != expected:
+            raise ValueError(f"{self.name}: the bursts carry other frames than the e_up packets")
+
+    def _grant_data(self, own, field, length):
+        if not own.grant.fec:
+            return field
+        data = b""
+        for start in range(0, length, rs255.BLOCK):
+            block = field[start:start + rs255.BLOCK]
+            if len(block) <= rs255.PARITY:
+                if any(block):
+                    raise ValueError(f"{self.name}: FEC tail of grant {own.seq}")
+                break
+            if rs255.syndromes(block) != [0] * rs255.PARITY:
+                raise ValueError(f"{self.name}: FEC codeword of grant {own.seq}")
+            data += block[:-rs255.PARITY]
+        return data
+
+    def _take_gem(self, own, data, reassembled, partial, broken):
+        position = 0
+        while position + 5 <= len(data):
+            header = bch.from_line(data[position:position + 5])
+            if bch.syndrome(header) != (0, 0):
+                raise ValueError(f"{self.name}: GEM header of grant {own.seq}")
+            pli, port_id, pti = bch.fields(header)
+            if header != bch.IDLE_HEADER:
+                partial.setdefault(own.tcont, bytearray()).extend(
+                    data[position + 5:position + 5 + pli])
+                if pti & 1:
+                    frame = bytes(partial.pop(own.tcont))
+                    if own.tcont in broken:
+                        broken.discard(own.tcont)
+                    else:
+                        reassembled.setdefault(own.tcont, []).append(frame)
+            position += 5 + pli
+        if position > len(data) or any(data[position:]):
+            raise ValueError(f"{self.name}: GEM frames overrun grant {own.seq}")
+
+    def check_gem_rate(self):
+        """Hold the GEM output rate within ds_gem's buffers for every parsed frame."""
+        for start, frame in self.frames:
+            if start not in self.model.rx.frames:
+                continue
+            settings = self.model.settings_at(start)
+            deficit = 0
+            worst = 0
+            for gem in frame.gem:
+                pli = len(gem.payload)
+                line = 5 + pli
+                passed = not gem.idle and settings.valid and gem.port_id in settings.ports
+                if passed:
+                    deficit += 4 * (1 + -(-pli // 4)) - line
+                else:
+                    deficit -= line
+                deficit = max(deficit, 0)
+                worst = max(worst, deficit)
+            if worst > 24:
+                raise ValueError(f"{self.name}: ds_gem output falls {worst} quarter cycles behind")
+            if sum(1 for gem in frame.gem if gem.header_error) > 2:
+                raise ValueError(f"{self.name}: more header corrections in a frame than ds_gem buffers")
+
+    # Output
+    def write(self, root):
+        model = self.model
+        self.check_upstream()
+        writer = casefiles.CaseWriter(root, self.name)
+        origin = self.first_psync()
+        writer.rx(self.words)
+        writer.cfg(self.writes(self.timeline[0][1]), self.notes)
+
+        # e_up packets with their send windows
+        tconts = self.timeline[0][1].tconts
+        cap = {index: tconts[index].cap if index in tconts else spec.DEFAULT_CAP_PAGES
+               for index in range(self.num_tcont)}
+        caps = [cap] * len(self.epoch_starts)
+        windows = schedule.frame_windows(model, self.epoch_starts, caps)
+        extra = []
+        for epoch, message in self.ploamu:
+            first = [own.grant.time for own in model.built
+                     if sum(1 for reset in self.core_resets if reset[0] <= own.grant.time) == epoch]
+            extra.append(schedule.Window(("ploamu", message), self.epoch_starts[epoch],
+                                         min(first), 4))
+        windows = schedule.to_words(windows, extra, self.send_factor)
+        packets = []
+        sends = []
+        for number, window in enumerate(windows):
+            if isinstance(window.packet, tuple):
+                packets.append(casefiles.ploamu_packet(window.packet[1]))
+            else:
+                packets.append(casefiles.data_packet_up(window.packet))
+            sends.append(("SEND", number, window.earliest, window.deadline))
+        writer.eup(packets)
+
+        # e_dn packets in line order
+        down = []
+        for time, kind, port, data in model.dn_packets:
+            if kind == "data":
+                down.append(casefiles.data_packet_down(port, data))
+            else:
+                down.append(casefiles.ploamd_packet(data))
+        writer.edn(down)
+
+        # Bursts
+        bursts = [(burst.time - origin, burst.data, burst.grants[0].seq) for burst in model.bursts]
+        if any(time < 0 for time, _, _ in bursts):
+            raise ValueError(f"{self.name}: a burst starts before the first Psync")
+        writer.tx(bursts)
+
+        # Counters and facts
+        last_reset = max([reset[0] for reset in self.core_resets], default=0)
+        items = [
+            ("CASE", self.name),
+            ("NUM_TCONT", self.num_tcont),
+            ("PSYNC_OFFSET", self.offset),
+            ("PSYNC_WORD", origin // WORD_BITS),
+            ("RX_WORDS", len(self.words)),
+            ("FRAMES", len(self.frames)),
+            ("FRAMES_PARSED", len(model.rx.frames)),
+        ]
+        for start, offset in self.locks:
+            items.append(("LOCK", start // WORD_BITS, offset))
+        own_grants = len(model.own)
+        items += [
+            ("GRANTS", own_grants),
+            ("GRANTS_SENT", sum(len(burst.grants) for burst in model.bursts)),
+            ("GRANTS_DROPPED", len(model.late)),
+            ("GRANTS_FLUSHED", sum(1 for own in model.own if own.flushed)),
+            ("BURSTS", len(model.bursts)),
+            ("DN_PACKETS", len(down)),
+            ("EUP_PACKETS", len(packets)),
+        ]
+        items += self.meta
+        for word, address, value in self.timed_writes:
+            items.append(("CFG_AT", word, f"{address:04x}", f"{value:08x}"))
+        for address, name in COUNTER_NAMES:
+            if address in self.unchecked:
+                continue
+            value = model.rx.count(name, last_reset)
+            if name == "gem_drop":
+                value += sum(1 for time in model.dn_drops if time >= last_reset)
+            items.append(("COUNT", f"{address:04x}", f"{min(value, 0xFFFF):04x}"))
+        if 0x0058 not in self.unchecked:
+            items.append(("COUNT", "0058", f"{min(len(model.late), 0xFFFF):04x}"))
+        for address in (0x005C, 0x0068, 0x006C, 0x0070):
+            items.append(("COUNT", f"{address:04x}", "0000"))
+        for index in range(self.num_tcont):
+            drops = sum(1 for time, tcont in model.flush_drops
+                        if tcont == index and time >= last_reset)
+            items.append(("COUNT", f"{0x0300 + 4 * index:04x}", f"{drops:04x}"))
+        items += sends
+        writer.meta(items)
+        return writer.size()
+
+
+def grant_run(first_sstart, plan, alloc_base=0x100):
+    """Contiguous allocations: plan is a list of (tcont, length, options)."""
+    out = []
+    sstart = first_sstart
+    for tcont, length, options in plan:
+        out.append(Allocation(alloc_base + tcont, sstart, sstart + length - 1, **options))
+        sstart += length
+    return out
+
+
+def fill_plan(case, tconts, first_sstart, last_sstop, head=()):
+    """Share an upstream frame between tconts, after the allocations in head."""
+    used = sum(length for _, length, _ in head)
+    room = last_sstop - first_sstart + 1 - used
+    share = room // len(tconts)
+    plan = list(head)
+    for position, tcont in enumerate(tconts):
+        length = share if position < len(tconts) - 1 else room - share * (len(tconts) - 1)
+        plan.append((tcont, length, {}))
+    return grant_run(first_sstart, plan)
+
+
+# Cases
+def case_workload(num_tcont):
+    case = Case("workload", 101, 0, num_tcont, [
+        "Sustained traffic on four T-CONTs with back-to-back grants and full-rate downstream GEM"])
+    traffic = [0, 1, 2, 3]
+    tconts = case.tcont_set(num_tcont, caps=[32 if index in traffic else 8
+                                             for index in range(num_tcont)])
+    ports = [0x010 + index for index in range(8)]
+    case.configure(onu_id=0x05, eqd=2000, pre_len=8, up_en=True, tconts=tconts,
+                   ports=set(ports))
+    for tcont in traffic:
+        case.up_traffic(tcont, 0x200 + tcont, 4 * 19440 // len(traffic) + 8000, 64, 1518)
+    case.ploamu = [(0, bytes([0x09]) + bytes(range(1, 11))), (0, bytes([0x0A]) + bytes(range(21, 31)))]
+    first = case.plou() + GUARD_BYTES
+    last = 19439 - GUARD_BYTES
+    head = [(0, 300, {}), (4, 40, {"ploam": True, "dbru": 3})]
+
+    case.idle_frame()
+    for number in range(3):
+        plan = fill_plan(case, traffic, first, last, head)
+        ploam = [downstream.ploam_message(0x05, 0x12, b"\x01\x02\x03"),
+                 downstream.ploam_message(0xFF, 0x03, b"\xAA" * 10),
+                 downstream.ploam_message(0x09, 0x12)][number]
+        case.full_rate(ports + [0x020], plan, ploam=ploam)
+    case.full_rate(ports + [0x020])
+    case.run()
+    case.check_downstream()
+    case.check_gem_rate()
+    return case
+
+
+def case_offsets(num_tcont):
+    case = Case("offsets", 202, 0, num_tcont, [
+        "Psync at all 16 bit offsets, re-locked after a loss of sync once and after rx resets"])
+    tconts = case.tcont_set(2)
+    case.configure(onu_id=0x21, up_en=True, tconts=tconts, ports={0x010})
+    order = [0, 14] + list(range(1, 14)) + [15]
+    grant = [Allocation(0x100, case.plou() + GUARD_BYTES, case.plou() + GUARD_BYTES + 63,
+                        ploam=True, dbru=1)]
+    case.locks.append((case.now(), 0))
+    for position, offset in enumerate(order):
+        if position:
+            case.align(offset)
+        case.idle_frame()
+        last = position == len(order) - 1
+        if position == 0:
+            case.idle_frame(grant)
+            for _ in range(spec.SYNC_LOSS):
+                case.idle_frame(psync_error=0x00010000)
+        elif last:
+            case.idle_frame(grant)
+        else:
+            start = case.now()
+            case.idle_frame(grant, keep_bits=100000)
+            case.rx_reset(start + 96000)
+    case.unchecked = (0x0060,)
+    case.run()
+    case.check_downstream()
+    if len(case.model.bursts) != len(order):
+        raise ValueError("offsets: a lock gave no burst")
+    return case
+
+
+def header_error(bits):
+    value = 0
+    for bit in bits:
+        value |= 1 << bit
+    return value
+
+
+def mark_header(frame, number, error):
+    """Put a header error on the number-th user frame of a frame's GEM list."""
+    users = [index for index, gem in enumerate(frame.gem) if gem.user is not None]
+    index = users[number]
+    frame.gem[index] = dataclasses.replace(frame.gem[index], header_error=error)
+    return frame.gem[index]
+
+
+def case_errors(num_tcont):
+    case = Case("errors", 303, 5, num_tcont, [
+        "GEM header errors of 1, 2 and 3 bits, PLend, BWmap, PLOAMd and BIP errors"])
+    tconts = case.tcont_set(4)
+    ports = [0x010, 0x011, 0x012]
+    case.configure(onu_id=0x33, up_en=True, tconts=tconts, ports=set(ports))
+    case.up_traffic(0, 0x200, 9000, 64, 600)
+    small = case.plou() + GUARD_BYTES
+
+    def grants():
+        return [Allocation(0x100, small, small + 999), Allocation(0x101, small + 1000, small + 1199)]
+
+    case.idle_frame()
+
+    # Frame 1: corrected headers and an OAM frame
+    case.feed(ports, 6000, 64, 400)
+    case.source.add(0x011, bytes(range(60)), oam=True)
+    case.feed(ports, 6000, 64, 400)
+    def first_errors(frame):
+        mark_header(frame, 3, header_error([20]))
+        mark_header(frame, 9, header_error([35, 5]))
+
+    case.add_frame(grants(), budget=14000, edit=first_errors)
+
+    # Frame 2: PLend copy 1 bad, bad BWmap entry, bad PLOAMd, a 3-bit header error
+    case.feed(ports, 3000, 64, 400)
+    case.source.add(0x012, bytes(case.rng.getrandbits(8) for _ in range(64)))
+    bad_user = len(case.source.log) - 1
+    case.source.add(0x077, bytes(40))
+    case.feed(ports, 6000, 64, 400)
+    allocations = grants() + [Allocation(0x102, small + 3000, small + 3099, crc_error=0x41)]
+
+    def second_errors(frame):
+        users = [gem.user for gem in frame.gem if gem.user is not None]
+        mark_header(frame, users.index(bad_user), header_error([33, 21, 7]))
+        mark_header(frame, 2, header_error([30, 29]))
+
+    case.add_frame(allocations, budget=12000, plend_errors=(0x00030000, 0),
+                   ploam=downstream.ploam_message(0x33, 0x14, b"\x55" * 10),
+                   ploam_error=0x08, edit=second_errors)
+    case.lost_users.add(bad_user)
+
+    # Frame 3: both PLend copies bad, the second by one bit, and a BIP error
+    case.feed(ports, 8000, 64, 400)
+    case.add_frame(grants(), budget=9000, plend_errors=(0x00000300, 0x00000400), bip_error=0x15)
+
+    # Frame 4: neither PLend copy usable
+    case.feed(ports, 8000, 64, 400)
+    case.add_frame(grants(), budget=9000, plend_errors=(0x00000300, 0x00005000))
+
+    # Frame 5: clean, with an ATM partition to skip
+    case.feed(ports, 8000, 64, 400)
+    case.add_frame(grants(), budget=9000, alen=2)
+    case.run()
+    case.check_downstream()
+    case.check_gem_rate()
+    counts = {name: case.model.rx.count(name) for name in
+              ("hec_fixed", "hec_bad", "plend", "bwmap_crc", "ploamd_crc", "bip_bits", "gem_drop")}
+    want = {"hec_fixed": 3, "hec_bad": 1, "plend": 1, "bwmap_crc": 1, "ploamd_crc": 1,
+            "bip_bits": 3, "gem_drop": 1}
+    if counts != want:
+        raise ValueError(f"errors: counters {counts}, meant {want}")
+    return case
+
+
+def case_idle_gem(num_tcont):
+    case = Case("idle_gem", 404, 9, num_tcont, [
+        "Idle GEM frames and 64-byte frames back to back at full line rate, both ways"])
+    tconts = case.tcont_set(4)
+    ports = [0x020, 0x021]
+    case.configure(onu_id=0x44, up_en=True, tconts=tconts, ports=set(ports))
+    base = case.plou() + GUARD_BYTES
+    allocations = [Allocation(0x100, base, base + 2999, ploam=True, dbru=3),
+                   Allocation(0x101, base + 3000, base + 3499, dbru=1),
+                   Allocation(0x102, base + 4000, base + 4103, fec=True)]
+    case.idle_frame()
+    for number in range(3):
+        room = downstream.FRAME_BYTES - downstream.PCBD_FIXED - 8 * len(allocations)
+        gem = []
+        used = 0
+        while room - used > 1000:
+            run = min(case.rng.randint(200, 1200), (room - used - 500) // 69)
+            for _ in range(run):
+                payload = bytes(case.rng.getrandbits(8) for _ in range(64))
+                case.source.add(case.rng.choice(ports), payload)
+                gem.append(case.source.take(69))
+                used += 69
+            idle = min(case.rng.randint(100, 900), (room - used - 500) // 5)
+            gem += [downstream.IDLE_GEM] * idle
+            used += 5 * idle
+            if run <= 0 and idle <= 0:
+                break
+        gem += downstream.fill_partition(room - used)
+        start, frame = case.add_frame(allocations, gem=gem)
+        idle_positions = [index for index, item in enumerate(frame.gem) if item.idle]
+        if number == 0:
+            index = idle_positions[50]
+            frame.gem[index] = dataclasses.replace(frame.gem[index], header_error=header_error([12]))
+            mark_header(frame, 40, header_error([38, 3]))
+        elif number == 1:
+            index = idle_positions[70]
+            frame.gem[index] = dataclasses.replace(frame.gem[index],
+                                                   header_error=header_error([36, 24, 2]))
+        case.frames[-1] = (start, frame)
+    case.rebuild_line()
+    case.run()
+    case.check_gem_rate()
+    counts = {name: case.model.rx.count(name) for name in ("hec_fixed", "hec_bad")}
+    if counts != {"hec_fixed": 2, "hec_bad": 1}:
+        raise ValueError(f"idle_gem: counters {counts}")
+    return case
+
+
+def case_fec(num_tcont):
+    case = Case("fec", 505, 3, num_tcont, ["FEC set and clear in alternate grants"])
+    tconts = case.tcont_set(3)
+    case.configure(onu_id=0x12, up_en=True, tconts=tconts, ports={0x030})
+    case.up_traffic(0, 0x210, 12000, 64, 1200)
+    case.up_traffic(1, 0x211, 12000, 64, 1200)
+    base = case.plou() + GUARD_BYTES
+    plans = [
+        [(0, 600, {"fec": True, "plsu": True}), (1, 700, {}), (0, 270, {"fec": True}),
+         (1, 765, {"fec": True}), (0, 500, {})],
+        [(1, 520, {}), (0, 1021, {"fec": True}), (2, 255, {"fec": True, "dbru": 2}),
+         (0, 300, {})],
+        [(0, 3000, {"fec": True, "ploam": True}), (1, 271, {"fec": True}), (2, 200, {"fec": True})],
+    ]
+    case.ploamu = [(0, bytes([0x0B]) + bytes(range(0x40, 0x4A))),
+                   (0, bytes([0x0C]) + bytes(range(0x50, 0x5A)))]
+    case.idle_frame()
+    for plan in plans:
+        allocations = grant_run(base, plan)
+        allocations += grant_run(base + 6000, [(1, 400, {}), (0, 380, {"fec": True})])
+        case.feed([0x030], 3000)
+        case.add_frame(allocations, budget=3000)
+    case.run()
+    case.check_downstream()
+    return case
+
+
+def case_eqd(num_tcont):
+    case = Case("eqd", 606, 7, num_tcont, [
+        "Largest equalization delay, then 0 under traffic, so some bursts fall in the past"])
+    tconts = case.tcont_set(3)
+    case.configure(onu_id=0x0C, eqd=262143, up_en=True, tconts=tconts, ports={0x031})
+    case.up_traffic(0, 0x220, 20000, 64, 900)
+    case.up_traffic(1, 0x221, 20000, 64, 900)
+    case.idle_frame()
+    late = [[(0, 300, {}), (1, 300, {})]]
+    for number in range(3):
+        allocations = grant_run(17000, [(0, 600, {}), (1, 500, {}), (2, 100, {"dbru": 1})])
+        allocations += grant_run(18400 + 200 * number, [(1, 400, {}), (0, 300, {})])
+        case.feed([0x031], 2000)
+        case.add_frame(allocations, budget=2000)
+    start = case.now()
+    case.timed_writes.append(((start - downstream.FRAME_BITS) // WORD_BITS + 4000, 0x000C, 0))
+    case.configure(time=start - 64, eqd=0)
+    plans = [
+        grant_run(1000, late[0]) + grant_run(3000, [(0, 200, {})]),
+        grant_run(2000, [(0, 400, {}), (1, 400, {})]) + grant_run(15000, [(1, 500, {}), (0, 500, {})]),
+        grant_run(1000, [(0, 700, {}), (1, 700, {})]),
+    ]
+    for allocations in plans:
+        case.feed([0x031], 2000)
+        case.add_frame(allocations, budget=2000)
+    case.run()
+    case.check_downstream()
+    if not case.model.late:
+        raise ValueError("eqd: no grant falls in the past")
+    return case
+
+
+def case_frames1522(num_tcont):
+    case = Case("frames1522", 707, 11, num_tcont, [
+        "Frames of 1,518 and 1,522 bytes on every T-CONT under the default cap of 24 pages"])
+    tconts = case.tcont_set(num_tcont)
+    case.configure(onu_id=0x5A, up_en=True, tconts=tconts, ports={0x040})
+    order = []
+    for size in (1518, 1522):
+        for tcont in range(num_tcont):
+            order.append(case.up_frame(tcont, 0x300 + tcont, size))
+    first = case.plou() + GUARD_BYTES
+    room = 19440 - GUARD_BYTES - first
+    maps = [[]]
+    for frame in order:
+        if sum(length for _, length, _ in maps[-1]) + len(frame.payload) + 5 > room:
+            maps.append([])
+        maps[-1].append((frame.tcont, len(frame.payload) + 5, {}))
+    case.idle_frame()
+    for plan in maps:
+        case.feed([0x040], 2000)
+        case.add_frame(grant_run(first, plan), budget=2000)
+    case.feed([0x040], 2000)
+    case.add_frame(budget=2000)
+    case.run()
+    case.check_downstream()
+    if any(len(own.content.pieces) != 1 or own.content.pieces[0].count != len(
+            own.content.pieces[0].frame.payload) for own in case.model.built):
+        raise ValueError("frames1522: a grant does not carry exactly one whole frame")
+    return case
+
+
+def case_fragment(num_tcont):
+    case = Case("fragment", 808, 13, num_tcont, [
+        "Frames fragmented across grants, bursts and upstream frames"])
+    tconts = case.tcont_set(3)
+    case.configure(onu_id=0x66, up_en=True, tconts=tconts, ports={0x050})
+    for tcont in range(3):
+        case.up_traffic(tcont, 0x230 + tcont, 8000, 700, 2000)
+    case.idle_frame()
+    for number in range(3):
+        allocations = grant_run(100, [(0, 300 + 50 * number, {}), (1, 517, {})])
+        allocations += grant_run(1500, [(2, 401, {}), (0, 350, {})])
+        allocations += grant_run(3000 + 100 * number, [(1, 450, {"fec": number == 1})])
+        allocations += grant_run(4500, [(2, 257, {}), (0, 12, {}), (1, 13, {})])
+        case.feed([0x050], 3000)
+        case.add_frame(allocations, budget=3000, alen=number)
+    case.run()
+    case.check_downstream()
+    return case
+
+
+def case_pidmap(num_tcont):
+    case = Case("pidmap", 909, 2, num_tcont, [
+        "Port-ID map update under traffic: 0x031 is turned off and 0x032 on at a stated frame"])
+    tconts = case.tcont_set(2)
+    before = {0x031, 0x040}
+    after = {0x032, 0x040}
+    case.configure(onu_id=0x07, up_en=True, tconts=tconts, ports=before)
+    base = case.plou() + GUARD_BYTES
+    allocations = [Allocation(0x100, base, base + 199)]
+    case.idle_frame()
+    for number in range(2):
+        case.feed([0x031, 0x032, 0x040], 12000)
+        case.add_frame(allocations, budget=12000)
+    case.feed([0x040], 8000)
+    start, _ = case.add_frame(allocations, budget=8000)
+    write = start // WORD_BITS + 3000
+    case.timed_writes.append((write, 0x001C, 3 << 16 | 1 << 2))
+    case.meta.append(("PIDMAP_DONE_BY", start // WORD_BITS + FRAME_WORDS - 500))
+    case.meta.append(("PIDMAP_FRAME", len(case.frames)))
+    case.configure(time=case.now() - 64, ports=after)
+    for number in range(2):
+        case.feed([0x031, 0x032, 0x040], 12000)
+        case.add_frame(allocations, budget=12000)
+    case.run()
+    case.check_downstream()
+    return case
+
+
+def case_resets_rx(num_tcont):
+    case = Case("resets_rx", 1010, 4, num_tcont, [
+        "rx_rst_n pulsed in mid-traffic with a grant in flight, and a Port-ID map write during it"])
+    tconts = case.tcont_set(6, caps=[40, 40, 8, 8, 8, 8])
+    ports = {0x010, 0x011}
+    case.configure(onu_id=0x18, up_en=True, tconts=tconts, ports=ports)
+    case.up_traffic(0, 0x240, 20000, 64, 1518)
+    case.up_traffic(1, 0x241, 20000, 64, 1518)
+    base = case.plou() + GUARD_BYTES
+
+    def allocations(late=False):
+        out = grant_run(base, [(0, 2500, {}), (1, 2500, {})])
+        if late:
+            out += grant_run(16000, [(5, 300, {"dbru": 1})])
+        return out
+
+    case.idle_frame()
+    for number in range(2):
+        case.feed([0x010, 0x011, 0x050], 20000, 64, 1518)
+        case.add_frame(allocations(), budget=20000)
+    case.feed([0x010, 0x011, 0x050], 15000, 64, 1518)
+    start, _ = case.add_frame(allocations(late=True), budget=15000)
+    reset = start + 264000
+    case.rx_reset(reset)
+    case.timed_writes.append((reset // WORD_BITS + 5, 0x001C, 5 << 16 | 1))
+    case.configure(time=reset + 100, ports=ports | {0x050})
+    case.idle_frame()
+    for number in range(2):
+        case.feed([0x010, 0x011, 0x050], 20000, 64, 1518)
+        case.add_frame(allocations(), budget=20000)
+    case.unchecked = (0x0060,)
+    case.run()
+    case.check_downstream()
+    if not any(own.flushed for own in case.model.own):
+        raise ValueError("resets_rx: no grant in flight at the reset")
+    return case
+
+
+def case_resets_core(num_tcont):
+    case = Case("resets_core", 1111, 6, num_tcont, [
+        "core_rst_n pulsed in mid-traffic with a grant in flight, and cfg.txt written again after it"])
+    tconts = case.tcont_set(6, caps=[40, 40, 8, 8, 8, 8])
+    ports = {0x010, 0x011}
+    case.configure(onu_id=0x19, up_en=True, tconts=tconts, ports=ports)
+    for epoch in (0, 1):
+        case.up_traffic(0, 0x250, 15000, 64, 1518, epoch)
+        case.up_traffic(1, 0x251, 15000, 64, 1518, epoch)
+    case.ploamu = [(0, bytes([0x0D]) + bytes(10)), (0, bytes([0x0E]) + bytes(10)),
+                   (1, bytes([0x0F]) + bytes(range(10))), (1, bytes([0x10]) + bytes(range(10)))]
+    base = case.plou() + GUARD_BYTES
+
+    def allocations(late=False):
+        out = grant_run(base, [(0, 2500, {}), (1, 2500, {"ploam": True})])
+        if late:
+            out += grant_run(16000, [(5, 300, {"dbru": 1})])
+        return out
+
+    case.idle_frame()
+    for number in range(2):
+        case.feed([0x010, 0x011], 16000, 64, 1518)
+        case.add_frame(allocations(), budget=16000)
+    case.feed([0x010, 0x011], 12000, 64, 1518)
+    start, _ = case.add_frame(allocations(late=True), budget=12000)
+    reset = start + 264000
+    word = reset // WORD_BITS
+    recovered = start + downstream.FRAME_BITS + 10000 * WORD_BITS
+    case.core_resets.append((WORD_BITS * word, recovered))
+    case.epoch_starts.append(recovered)
+    case.meta.append(("CORE_RESET", word, 20))
+    case.meta.append(("RECONFIG_BY", recovered // WORD_BITS))
+    case.add_frame([Allocation(0x3F0, base, base + 999)], budget=0)
+    for number in range(2):
+        case.feed([0x010, 0x011], 16000, 64, 1518)
+        case.add_frame(allocations(), budget=16000)
+    case.run()
+    case.check_downstream()
+    if not any(own.flushed for own in case.model.own):
+        raise ValueError("resets_core: no grant in flight at the reset")
+    return case
+
+
+def case_backpressure(num_tcont):
+    case = Case("backpressure", 1212, 10, num_tcont, [
+        "Light traffic both ways, so that e_dn_ready can be held low and e_up stalled"])
+    case.send_factor = 3.0
+    tconts = case.tcont_set(3)
+    case.configure(onu_id=0x2B, up_en=True, tconts=tconts, ports={0x060, 0x061})
+    case.up_traffic(0, 0x260, 6000, 64, 1518)
+    case.up_traffic(1, 0x261, 6000, 64, 1518)
+    base = case.plou() + GUARD_BYTES
+    case.idle_frame()
+    for number in range(3):
+        allocations = grant_run(base + 2000 * number, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})])
+        case.feed([0x060, 0x061], 10000, 64, 1518)
+        case.add_frame(allocations, budget=10000)
+    case.meta.append(("EDN_READY_LOW_MAX_PCT", 50))
+    case.meta.append(("EUP_STALL_MAX_PCT", 50))
+    case.run()
+    case.check_downstream()
+    return case
+
+
+CASES = {
+    "backpressure": case_backpressure,
+    "workload": case_workload,
+    "offsets": case_offsets,
+    "errors": case_errors,
+    "idle_gem": case_idle_gem,
+    "fec": case_fec,
+    "eqd": case_eqd,
+    "frames1522": case_frames1522,
+    "fragment": case_fragment,
+    "pidmap": case_pidmap,
+    "resets_rx": case_resets_rx,
+    "resets_core": case_resets_core,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Write the testbench cases again from scratch.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"),
+                        help="folder of the case folders")
+    parser.add_argument("--num-tcont", type=int, default=None,
+                        help="T-CONT count, by default that of rtl/bilimbi_gtc.sv")
+    parser.add_argument("cases", nargs="*", default=sorted(CASES),
+                        help="cases to write, by default all")
+    options = parser.parse_args()
+    num_tcont = options.num_tcont or num_tcont_from_rtl()
+    os.makedirs(options.out, exist_ok=True)
+
+    # Remove generated folders of cases that no longer exist
+    for entry in sorted(os.listdir(options.out)):
+        meta = os.path.join(options.out, entry, "meta.txt")
+        if entry not in CASES and os.path.isfile(meta):
+            with open(meta) as handle:
+                if handle.readline().startswith("GENERATED"):
+                    print(f"case {entry}: removed", flush=True)
+                    for name in os.listdir(os.path.join(options.out, entry)):
+                        os.remove(os.path.join(options.out, entry, name))
+                    os.rmdir(os.path.join(options.out, entry))
+
+    for name in options.cases:
+        print(f"case {name}: building", flush=True)
+        case = CASES[name](num_tcont)
+        size = case.write(options.out)
+        model = case.model
+        print(f"case {name}: {len(case.frames)} frames, {len(model.bursts)} bursts, "
+              f"{len(model.dn_packets)} e_dn packets, {size // 1024} KB", flush=True)
+    print("all cases written", flush=True)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,306 @@
+"""Behavioural model of bilimbi_gtc at its ports.
+
+Line times are bit positions from the first bit of rx word 0.
+"""
+
+from dataclasses import dataclass, field
+
+from . import receiver, spec, upstream
+from .upstream import TcontQueue
+
+
+@dataclass
+class Tcont:
+    alloc_id: int = 0
+    enable: bool = False
+    kind: int = 0
+    cap: int = spec.DEFAULT_CAP_PAGES
+
+    def register(self):
+        return self.alloc_id | self.enable << 12 | self.kind << 13 | self.cap << 16
+
+
+@dataclass
+class Settings:
+    onu_id: int = 0xFF
+    eqd: int = 0
+    pre_byte: int = 0xAA
+    pre_len: int = 4
+    delimiter: int = 0xAB5983
+    up_en: bool = False
+    rdi: bool = False
+    tconts: dict = field(default_factory=dict)
+    ports: set = field(default_factory=set)
+    valid: bool = True
+
+    def plou_bytes(self):
+        return self.pre_len + spec.PLOU_FIXED
+
+    def match(self, alloc_id):
+        for index in sorted(self.tconts):
+            tcont = self.tconts[index]
+            if tcont.enable and tcont.alloc_id == alloc_id:
+                return index
+        return None
+
+
+@dataclass
+class OwnGrant:
+    grant: receiver.Grant
+    seq: int
+    tcont: int
+    first: bool
+    start: int
+    settings: Settings
+    flushed: bool = False
+    dropped: bool = False
+    content: object = None
+
+
+@dataclass
+class Burst:
+    time: int
+    data: bytes
+    grants: list
+    end: int = 0
+
+
+class BlockModel:
+    """The block at its ports for one case."""
+
+    def __init__(self, words, timeline, num_tcont, rx_resets=(), core_resets=(),
+                 frames=(), ploamu=()):
+        self.words = words
+        self.timeline = sorted(timeline, key=lambda item: item[0])
+        self.num_tcont = num_tcont
+        self.rx_resets = sorted(rx_resets)
+        self.core_resets = sorted(core_resets)
+        self.frames = list(frames)
+        self.ploamu = list(ploamu)
+
+    def settings_at(self, time):
+        current = self.timeline[0][1]
+        for start, settings in self.timeline:
+            if start <= time:
+                current = settings
+        for reset in self.core_resets:
+            if reset[0] <= time < reset[1]:
+                return Settings(valid=False)
+        return current
+
+    def in_core_reset(self, time):
+        return any(start <= time < end for start, end in self.core_resets)
+
+    # Downstream path
+    def receive(self):
+        def onu_id(time):
+            settings = self.settings_at(time)
+            return settings.onu_id if settings.valid else 0x100
+
+        def enabled(port, time):
+            settings = self.settings_at(time)
+            return settings.valid and port in settings.ports
+
+        self.rx = receiver.DownstreamReceiver(self.words, onu_id, enabled, self.rx_resets).run()
+        self._reassemble()
+
+    def _reassemble(self):
+        """Rebuild frames by Port-ID. A line reset drops and counts every open frame."""
+        contexts = {}
+        packets = []
+        self.dn_drops = []
+        resets = sorted([(reset[0], "core") for reset in self.core_resets]
+                        + [(reset[0], "line") for reset in self.rx_resets])
+        for fragment in self.rx.fragments + [None]:
+            while resets and (fragment is None or resets[0][0] <= fragment.time):
+                time, kind = resets.pop(0)
+                if kind == "line":
+                    self.dn_drops.extend([time] * len(contexts))
+                contexts.clear()
+            if fragment is None:
+                break
+            if self.in_core_reset(fragment.time):
+                continue
+            data = contexts.setdefault(fragment.port_id, bytearray())
+            data += fragment.payload
+            if fragment.pti & 1:
+                packets.append((fragment.time, "data", fragment.port_id, bytes(data)))
+                del contexts[fragment.port_id]
+        for time, message in self.rx.ploams:
+            if not self.in_core_reset(time):
+                packets.append((time, "ploam", None, message))
+        self.dn_packets = sorted(packets, key=lambda item: item[0])
+
+    # Grants
+    def match_grants(self):
+        self.own = []
+        seq = 0
+        previous_stop = {}
+        flushes = sorted(list(self.rx.losses)
+                         + [reset[0] for reset in self.rx_resets]
+                         + [reset[0] for reset in self.core_resets])
+        self.flushes = flushes
+        rx_reset_starts = [reset[0] for reset in self.rx_resets]
+        last_time = -1
+        for grant in self.rx.grants:
+            if any(last_time < start <= grant.time for start in rx_reset_starts):
+                seq = 0
+            last_time = grant.time
+            settings = self.settings_at(grant.time)
+            if not settings.valid:
+                continue
+            tcont = settings.match(grant.alloc_id)
+            if tcont is None or grant.sstop < grant.sstart:
+                continue
+            key = grant.frame_start
+            first = previous_stop.get(key) is None or grant.sstart != previous_stop[key] + 1
+            previous_stop[key] = grant.sstop
+            start = (grant.frame_start + spec.RESPONSE_TIME + 2 * settings.eqd
+                     + spec.BITS_PER_UP_BYTE * grant.sstart)
+            self.own.append(OwnGrant(grant, seq & 0xFF, tcont, first, start, settings))
+            seq += 1
+
+        # Group into bursts
+        self.bursts_planned = []
+        for own in self.own:
+            if own.first or not self.bursts_planned:
+                self.bursts_planned.append([own])
+            else:
+                self.bursts_planned[-1].append(own)
+
+        # Flush the grants in flight at a loss of sync or a reset
+        for group in self.bursts_planned:
+            head = group[0]
+            begin = head.start - spec.BITS_PER_UP_BYTE * head.settings.plou_bytes()
+            for flush in flushes:
+                if head.grant.time < flush <= begin + 2000:
+                    for own in group:
+                        own.flushed = True
+
+    # Upstream path
+    def transmit(self):
+        """Build and send the bursts, each T-CONT's queue holding its frames in order.
+
+        A frame and a PLOAMu message belong to the epoch of the last core
+        reset before the bench sends them (epoch 0 before any).
+        """
+        queues = {index: TcontQueue() for index in range(self.num_tcont)}
+        epoch = 0
+        self._load_epoch(queues, epoch)
+        messages = [message for tag, message in self.ploamu if tag == epoch]
+        line_free = -10 ** 12
+        previous_bip = 0
+        flushes = list(self.flushes)
+        self.flush_drops = []
+        self.bursts = []
+        self.late = []
+        self.built = []
+        for group in self.bursts_planned:
+            head = group[0]
+            settings = head.settings
+
+            # Apply the resets and flushes that came before this burst
+            if not head.flushed:
+                while flushes and flushes[0] <= head.grant.time:
+                    flush = flushes.pop(0)
+                    previous_bip = 0
+                    core = any(reset[0] == flush for reset in self.core_resets)
+                    for index, queue in queues.items():
+                        if queue.offset and not core:
+                            queue.frames.pop(0)
+                            queue.offset = 0
+                            self.flush_drops.append((flush, index))
+                    while epoch < len(self.core_resets) and self.core_resets[epoch][0] <= flush:
+                        epoch += 1
+                        self._load_epoch(queues, epoch)
+                        messages = [message for tag, message in self.ploamu if tag == epoch]
+
+            if head.flushed:
+                for own in group:
+                    if not queues[own.tcont].empty() or (own.grant.ploam and messages):
+                        raise ValueError(f"grant {own.seq} is flushed while it could take data")
+                continue
+
+            # Ind from the state when the burst's first grant starts
+            waiting = len(messages) - (1 if head.grant.ploam and messages else 0)
+            busy = [index for index, queue in queues.items() if not queue.empty()]
+            kinds = sorted({settings.tconts[index].kind for index in busy})
+            head.ind_heads = [queues[index].frames[0].index for index in busy
+                              if not queues[index].offset]
+            ind = upstream.ind_byte(waiting > 0, head.grant.fec, settings.rdi, kinds)
+
+            # Build each grant
+            contents = []
+            for own in group:
+                queue = queues[own.tcont]
+                ploamu = None
+                if own.grant.ploam:
+                    message = messages.pop(0) if messages else None
+                    ploamu = upstream.ploamu_field(settings.onu_id, message)
+                dbru = None
+                if own.grant.dbru:
+                    if queue.offset:
+                        raise ValueError(f"DBRu of grant {own.seq} follows a fragment")
+                    own.dbru_frames = [frame.index for frame in queue.frames]
+                    dbru = upstream.dbru_field(own.grant.dbru, queue.pages())
+                length = own.grant.sstop - own.grant.sstart + 1
+                own.content = upstream.build_grant(length, own.grant.fec, queue, ploamu, dbru)
+                contents.append(own.content)
+                self.built.append(own)
+
+            # Drop a burst whose start has passed
+            begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
+            if line_free - 2000 <= begin < line_free:
+                raise ValueError(f"grant {head.seq} starts too near the end of the burst before")
+            if begin < line_free or not settings.up_en:
+                for own in group:
+                    own.dropped = True
+                    own.discard_time = line_free
+                self.late.extend(group)
+                continue
+
+            data, next_bip = upstream.burst_bytes(
+                settings.pre_byte, settings.pre_len, settings.delimiter,
+                previous_bip, settings.onu_id, ind, contents)
+            previous_bip = next_bip
+            end = begin + spec.BITS_PER_UP_BYTE * len(data)
+            for flush in self.flushes:
+                if begin - 2000 < flush < end + 2000:
+                    raise ValueError(f"burst of grant {head.seq} meets a flush")
+            self.bursts.append(Burst(begin, data, group, end))
+            offset = settings.plou_bytes()
+            for own in group:
+                own.line_start = begin + spec.BITS_PER_UP_BYTE * offset
+                offset += own.content.length
+            line_free = end
+
+    def _load_epoch(self, queues, epoch):
+        for queue in queues.values():
+            queue.frames.clear()
+            queue.offset = 0
+        for frame in self.frames:
+            if frame.epoch == epoch:
+                queues[frame.tcont].add(frame)
+
+    def staged_times(self):
+        """Line time of every data byte that us_payload writes, in write order.
+
+        A dropped grant's bytes leave the staging FIFO when it comes up,
+        which is taken as the end of the burst before it.
+        """
+        times = []
+        for own in self.built:
+            count = len(own.content.data)
+            if own.dropped:
+                times.extend([own.discard_time] * count)
+            else:
+                base = own.line_start
+                times.extend(base + spec.BITS_PER_UP_BYTE * own.content.data_position(index)
+                             for index in range(count))
+        return times
+
+    def run(self):
+        self.receive()
+        self.match_grants()
+        self.transmit()
+        return self
