@@ -1,0 +1,126 @@
+Design review
+=============
+
+The architecture was reviewed before design work by readers who had no part
+in it and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. The first review found
+R1 to R11, and the plan was fixed as the Specification now describes. A second
+review of the fixed plan, also by reading, found S1 to S6. Their fixes are
+written into the contract pages, and their rows stay open until the outcome
+is settled.
+
+The runs named below are the testbench runs (``+test=NAME``) and the flow and
+sign-off runs of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Equal queue regions give each T-CONT 1,024 bytes at NUM_TCONT = 16. A 1,518-byte frame needs 190 words of 64 bits against 128, so all full-size frames are dropped, and sixteen of them would need 3,040 words of the 2,048 that exist.
+     - serious
+     - One pool of 128 pages of 16 words, with linked lists and a free list in registers and a cap per T-CONT (24 pages after reset). A frame is dropped only when the pool or its cap would overflow.
+     - +test=frames1522, +test=workload, +test=backpressure
+     - fixed
+   * - R2
+     - Idle GEM frames arrive every 1.25 ln_clk cycles. Chaining on the PLI after a three-stage correction finds one header in three cycles, so delineation falls behind and frames are lost.
+     - serious
+     - Chain on the raw PLI in one cycle with a zero-syndrome check beside it, and keep the correction out of that loop. A header that needs correction holds delineation while the words behind it wait in a buffer.
+     - +test=idle_gem, +test=errors
+     - fixed
+   * - R3
+     - The Psync bit offset, counted in downstream bits, was added to a counter of upstream bits. A re-lock from offset 0 to offset 14 moved the burst by 14 upstream bits instead of 7.
+     - serious
+     - The frame counter counts downstream bit times, 32 per ln_clk cycle, and the alignment shifter drops the lowest bit. Across offsets the burst may move by half an upstream bit (0.40 ns).
+     - +test=offsets
+     - fixed
+   * - R4
+     - The Ind byte was built on the line side from core-side state that never crossed, so it was always sent as zeros.
+     - serious
+     - us_payload writes Ind into the staging header word of the first grant of each burst.
+     - +test=workload
+     - fixed
+   * - R5
+     - No ONU response time was applied. A grant at StartTime 0 fell due a few cycles after Psync, before its map entry had been parsed.
+     - serious
+     - The start time adds 87,091 bit times (35 us) and twice the equalization delay to the frame reference, and us_grant is sized for the longer wait.
+     - +test=workload, +test=offsets
+     - fixed
+   * - R6
+     - An equalization delay of about 196 us puts grants 1.85 to 2.85 frames after their map. A counter that repeats every frame matched them one or two frames early, in another ONU's slot.
+     - serious
+     - An upstream frame number in the counter and a target frame in each grant. A grant whose time has passed is dropped, and a loss of sync flushes the grants.
+     - +test=eqd
+     - fixed
+   * - R7
+     - A core reset alone emptied the record FIFO, us_payload and u_stage but not us_grant, so each later burst carried the payload of a grant 19 places later and the slip did not close. An rx reset alone failed the same way.
+     - serious
+     - A reset of either side or a loss of sync flushes us_grant, the record FIFO, us_payload and u_stage together. Each grant's words start with a header word holding its sequence number and length. Without a matching header no burst is sent, and the event is counted.
+     - +test=resets_rx, +test=resets_core
+     - fixed
+   * - R8
+     - FEC was a register setting, but the bandwidth map sets it per allocation (Flags bit 9). A grant whose flag differs from the setting loses its burst at the OLT.
+     - serious
+     - The FEC flag travels with each grant to us_payload and us_burst. There is no FEC setting.
+     - +test=fec
+     - fixed
+   * - R9
+     - From the word holding Psync's first bit, the hunt took three words, a compare, an encode and the load, up to 7 rx_pclk cycles against the limit of 6.
+     - serious
+     - Partial byte matches are registered as each word arrives, and one stage completes the match and encodes the offset. The load lands in cycle 5 or 6.
+     - +test=offsets, and the latency measured inside the design for both divider phases and all offsets
+     - fixed
+   * - R10
+     - On the rotated two-port macros the Metal4 supply pins run west to east, parallel to the Metal5 straps, which meet them only by chance. Their supplies would be left open.
+     - serious
+     - TopMetal1 straps cross them and drop to Metal4 through stacked vias, with a VDD strap over the array band for VDDARRAY!.
+     - flow run (supply check at placement in CI), sign-off grid and lvs
+     - fixed
+   * - R11
+     - The unit table summed to 29,900 synthesized cells, or 33,000 to 34,400 placed, not 31,000. 7,500 scan flops alone take 476,000 um2, so the 710,000 um2 planned was too low, and the line region ran at about 60% against 26% in the core region.
+     - minor
+     - Plan on 790,000 um2 and a core of 2,310 x 1,540 um, set density targets per region and size the line region from the derivation in the Specification. NUM_TCONT is set from the first synthesis.
+     - first synthesis and placement run, kept in the run records
+     - fixed
+   * - S1
+     - One side's reset, applied asynchronously to registers of the other side, can fall inside their setup window while that side runs. Some bits of a page link or of the free list then clear and others do not, so the pool loses or doubles a page.
+     - serious
+     - The other side's reset is synchronized for assertion and release (ln_reset_core, core_reset_ln) and applied only as a synchronous clear.
+     - +test=resets_rx, +test=resets_core, the page-count assertion of us_queue, sign-off crossings
+     - open
+   * - S2
+     - With a 2-bit frame number, a grant three frames ahead carries the same number as a grant of the previous frame that was missed. The start compare either drops the valid grant or holds the missed one and sends it three frames late in another ONU's slot.
+     - serious
+     - A 3-bit frame number, and one signed compare of frame and time together.
+     - +test=eqd
+     - open
+   * - S3
+     - When the first grant of a burst is skipped for a missing staging header, or dropped as late, the next grant of the burst goes out with no preamble, delimiter or BIP, and the OLT cannot receive it.
+     - serious
+     - us_grant carries a first-of-burst mark. After a skipped or dropped grant the rest of its burst is discarded with the laser off, and each grant is counted.
+     - +test=eqd, +test=resets_core
+     - open
+   * - S4
+     - tx_phase is launched on ln_clk and timed against the next ln_clk edge, but the PHY samples it on the next rx_pclk edge, 6.43 ns after launch. A path that meets the ln_clk budget of 7.37 ns can miss the 1.14 ns that the PHY leaves.
+     - serious
+     - tx_phase also gets the 5.1 ns output delay against rx_pclk, and it is a flop at the pin with nothing after it.
+     - flow run and sign-off slack on tx_phase against rx_pclk in mode func
+     - open
+   * - S5
+     - us_grant holds the grants of three bandwidth maps, but with a large equalization delay, and grants kept until their bursts end, four maps can be outstanding. The grants of the fourth map are lost.
+     - serious
+     - us_grant holds 4 x NUM_TCONT grants. The block supports NUM_TCONT grants of ours per map over any four consecutive maps, and a grant that finds the queue full is dropped and counted.
+     - +test=eqd with full maps
+     - open
+   * - S6
+     - A Port-ID map write while the line side is in reset waits for an acknowledge that cannot come. The write is lost if the handshake is abandoned, and otherwise e_up stalls behind the configuration packet until the line side returns.
+     - serious
+     - The pending address and data are held in core registers outside the handshake. While the line side is in reset the core side writes the macro directly, and lookups stay disabled (pid_map_ready low) until the write is done.
+     - +test=resets_rx, +test=pidmap
+     - open

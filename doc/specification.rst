@@ -1,0 +1,812 @@
+Specification
+=============
+
+``bilimbi_gtc`` is the GPON transmission convergence core of a single-chip
+ONU. It is one flat block in IHP SG13G2, placed between the PON PHY on its
+west edge and the Ethernet bridge on its east edge. The line side runs on the
+PHY's recovered clock and on a copy of it divided by two. The core side runs
+on the SoC's 120 MHz clock and holds the upstream queues and the downstream
+reassembly buffer. Only GEM mode is carried. Configuration, PLOAM messages and
+status travel as in-band packets on the two east streams.
+
+The frame, GEM and burst formats are those of ITU-T G.984.3 as described in
+the thesis "Ethernet over Passive Optical Networks", section 2.2. What you see
+at the pins and registers is specified in Interface, and the signals between
+units in Units and their connections.
+
+Data flow
+---------
+
+Downstream data flows west to east along the north half of the die. The
+framer registers each 16-bit rx word, hunts for Psync at all 16 bit offsets,
+widens the stream to 32 bits on ln_clk and descrambles it. ds_pcbd checks the
+BIP, takes the PLOAMd messages for this ONU, corrects the twice-sent PLend by
+its CRC-8 and turns each bandwidth map entry for one of our Alloc-IDs into a
+grant. ds_gem delineates GEM frames, corrects their headers from the BCH
+syndromes and drops Port-IDs that the Port-ID map does not enable. ds_cdc
+carries the result into core_clk, where ds_reassembly rebuilds frames in two
+single-port macros and east_tx sends them on e_dn.
+
+Upstream data flows east to west along the south half. east_rx parses e_up,
+and us_queue keeps the frames of each T-CONT as a linked list of pages in a
+pool of four single-port macros. Each grant travels in one order through both
+sides. us_grant keeps it on the line side and forwards a record of it to
+us_payload, which writes the grant's words (header word, PLOAMu, DBRu, GEM
+frames with their fragments and idle fill) into the staging macro u_stage.
+us_burst reads them on ln_clk, adds the preamble, delimiter, BIP and ONU-ID,
+scrambles the burst, adds RS(255,239) parity where the grant asks for FEC and
+sends one 16-bit word per ln_clk cycle at the grant's start time.
+
+``NUM_TCONT`` sizes the design. It is 16 in the plan, and values from 8 to 32
+are accepted.
+
+.. list-table:: Units, with cell estimates at NUM_TCONT = 16
+   :header-rows: 1
+   :widths: 16 12 56 16
+
+   * - unit
+     - domain
+     - function
+     - cells (estimate)
+   * - gtc_clk_rst
+     - rx, ln, core
+     - divider, clock muxes, reset synchronizers
+     - 200
+   * - ds_framer
+     - rx, then ln
+     - rx registers, Psync hunt, 16-to-32 gearbox, descrambler
+     - 1,800
+   * - ds_pcbd
+     - ln
+     - Ident, BIP-8, PLOAMd filter, PLend correction, bandwidth map, Alloc-ID match
+     - 2,600
+   * - ds_gem
+     - ln
+     - GEM delineation, header correction, Port-ID filter
+     - 2,800
+   * - ds_cdc
+     - ln to core
+     - 16-entry flop FIFO with Gray pointers
+     - 1,300
+   * - ds_reassembly
+     - core
+     - reassembly contexts, 64-bit packing, frame queue
+     - 2,800
+   * - east_tx
+     - core
+     - e_dn arbitration and pin register slice
+     - 900
+   * - east_rx
+     - core
+     - e_up parsing and pin register slice
+     - 700
+   * - cfg_regs, cfg_shadow
+     - core, ln
+     - registers, counters, copy of line-side settings
+     - 3,500
+   * - us_queue
+     - core
+     - page pool, free list, per-T-CONT lists and caps
+     - 4,500
+   * - us_grant
+     - ln
+     - grant queue in start-time order, record forwarding
+     - 3,500
+   * - us_payload
+     - core
+     - staging writes, PLOAMu, DBRu, GEM headers, fragmentation
+     - 3,000
+   * - us_burst
+     - ln
+     - frame counter, start compare, PLOu, scrambler, RS parity, tx registers
+     - 3,500
+   * - wrappers
+     - all
+     - SRAMs, clock gates, synchronizers
+     - 300
+
+The table sums to about 31,400 synthesized cells. Placement, clock trees and
+repair usually add 10 to 15%, which gives 34,500 to 36,100 placed cells
+against the 31,000 planned. With 400 to 500 cells for each T-CONT, the plan
+is met on these figures only between NUM_TCONT = 5 and 10, most likely near
+the lowest accepted value of 8.
+
+The first full synthesis replaces these estimates. At NUM_TCONT = 16 it gave
+54,675 cells, 16,077 of them registers, and each T-CONT costs about 620 cells
+(49,702 cells at NUM_TCONT = 8). The 31,000 placed cells of the plan are
+therefore out of reach at any accepted NUM_TCONT. The budgets below give the
+plan's figure and the figure derived again from that run, and NUM_TCONT is
+fixed at RTL freeze.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - rx_pclk
+     - port, PHY recovered clock, 155.52 MHz
+     - 6.430 ns
+     - rx registers, Psync hunt, gearbox write side, divider
+   * - ln_clk
+     - rx_pclk divided by two, created on the output of ``u_clk_rst/u_ln_mux``
+     - 12.860 ns
+     - downstream 32-bit path, us_grant, frame counter, us_burst, port B of both two-port macros
+   * - core_clk
+     - port, SoC clock generator, asynchronous to both
+     - 8.333 ns
+     - everything east of the two-port macros, port A of both two-port macros, all six single-port macros
+   * - scan_clk
+     - port, tester, 25 MHz
+     - 40.0 ns
+     - all trees in mode shift
+
+The divider is one register on rx_pclk. Its output passes a clock mux that
+selects scan_clk in test mode, and rx_pclk and core_clk pass the same kind of
+mux at their roots. rx_pclk and ln_clk are synchronous and are timed both
+ways without exceptions. core_clk is asynchronous to both.
+
+Resets
+------
+
+There are two reset pins, both active low. ``rx_rst_n`` resets the line side
+(rx_pclk, the divider and ln_clk) and ``core_rst_n`` resets the core side. Each
+is asserted asynchronously and released through a two-stage synchronizer in
+each domain that it resets. In test mode the synchronizer outputs are forced
+inactive.
+
+Each side follows the other side's reset as a synchronous clear. The line
+reset reaches the core side as ``ln_reset_core`` and the core reset reaches
+the line side as ``core_reset_ln``. Both are synchronized into the receiving
+clock for assertion and for release. A reset of one side therefore cannot
+change a register of the running side inside its setup window, and the page
+lists of us_queue stay consistent whatever the timing of the other reset.
+
+You can reset either side alone at any time, also in mid-traffic. The table
+gives what happens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - rx_rst_n alone
+     - core_rst_n alone
+   * - reset
+     - rx_pclk and ln_clk domains, divider
+     - core_clk domain
+   * - running side clears
+     - us_payload, the staging write side, the record FIFO read side and the ds_cdc read side, held in flush until the line side is out of reset and a flush has completed
+     - us_grant, the record FIFO write side, the staging read side and the ds_cdc write side, by the flush of Units and their connections
+   * - running side keeps
+     - registers and counters, T-CONT queues, PLOAMu buffer, and finished frames waiting for e_dn. Frames still being reassembled are dropped and counted.
+     - frame sync and the upstream frame counter, so the burst timing reference is not lost
+   * - pins during reset
+     - tx_burst_en low, rx_data ignored. e_up still takes data, configuration and PLOAMu packets. A Port-ID map write goes straight to the macro.
+     - e_up_ready low, e_dn_valid low. Downstream words that reach the core side are lost. No burst is sent.
+   * - after release
+     - the framer hunts for Psync, the settings are copied again, and grants are matched once the line is in sync
+     - the Port-ID map is cleared by walking its 256 words, the settings return to their reset values and are copied again, and CTRL.UP_EN is 0
+
+Grants that were in flight when either reset began produce no burst, and no
+later burst carries the words of another grant.
+
+Modes
+-----
+
+The block has two modes. ``test_mode`` is static in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - mode
+     - pins
+     - behaviour
+   * - func
+     - test_mode 0, scan_en 0
+     - rx_pclk, ln_clk and core_clk run, scan_clk is unused
+   * - shift
+     - test_mode 1, scan_en timed on scan_clk
+     - all trees run on scan_clk, the reset synchronizers are held inactive and the eight chains shift
+
+Memories
+--------
+
+Each SRAM is an IHP kit macro behind a wrapper. Byte masks are tied high,
+because all writes are full words. ``A_DLY`` and ``B_DLY`` are tied high as
+the datasheet requires, and the BIST inputs are tied inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 24 20
+
+   * - instance
+     - macro
+     - size um
+     - ports and clocks
+     - use
+   * - u_queue0..3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - core_clk
+     - T-CONT page pool
+   * - u_reasm0..1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - core_clk
+     - reassembly buffer
+   * - u_stage
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - A write core_clk, B read ln_clk
+     - burst staging FIFO
+   * - u_pid_map
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 419.95 x 136.97
+     - A write core_clk, B read ln_clk
+     - 4,096-bit Port-ID map
+
+The queue pool is 2,048 words of 64 bits, used as 128 pages of 16 words (128
+bytes). Each T-CONT queue is a linked list of pages, and the links and the
+free list are registers. A T-CONT may hold up to its cap, 24 pages after
+reset. That is two frames of 1,522 bytes at 12 pages each. A frame is dropped
+whole, and counted, only when the pool lacks the pages or the T-CONT would pass
+its cap, so e_up_ready does not wait on a full queue.
+
+The two-port macros have no collision handling, so the design keeps the two
+ports apart. The staging FIFO reads a word only after the write pointer,
+synchronized into ln_clk, has passed it. A Port-ID map write is posted to the
+line side as an override of address and data, which a lookup of that address
+uses instead of the macro until the core side has written the macro.
+
+At the slow corner the read clock-to-output is about 6.4 ns for the 512x64
+and 5.3 ns for the two-port macros, and the input hold is 0.85 ns on address
+and 1.05 ns on data. Every SRAM output is therefore registered next to the
+macro with no logic in between, and each SRAM clock pin is clocked 0.3 to
+0.5 ns before the registers around it (see Clock trees).
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - from
+     - to
+     - scheme
+   * - rx_pclk
+     - ln_clk, and back
+     - synchronous, timed both ways
+   * - ln_clk
+     - core_clk
+     - ds_cdc FIFO, grant record FIFO, u_stage read pointer (Gray), flush request
+   * - core_clk
+     - ln_clk
+     - u_stage write pointer (Gray), settings copy and Port-ID override by four-phase handshake, flush acknowledge, pid_map_ready
+   * - rx_rst_n, core_rst_n
+     - each domain
+     - reset synchronizers, and ln_reset_core and core_reset_ln for the other side
+
+Each asynchronous crossing is bounded by ``set_max_delay 6.0
+-ignore_clock_latency`` together with ``set_false_path -hold``, not by a clock
+group. 6.0 ns lies below the shortest period that any crossing reaches
+(6.43 ns), so the bits of a Gray pointer or of a handshake bundle arrive within
+one cycle of the receiving clock of each other.
+
+Fixed latencies
+---------------
+
+The OLT ranges the ONU once. A burst that later moves lands in another ONU's
+slot, so the time from the downstream line to the upstream line must not
+change after a reset, a re-lock or a new divider phase. Because the divider's
+phase against the data is arbitrary after each reset, both latencies are
+defined by the line and not by ln_clk edges.
+
+The upstream frame counter in us_burst counts downstream bit times, 32 per
+ln_clk cycle and 311,040 per frame, with a 3-bit frame number. It is loaded at
+each Psync matched in pre-sync or sync, with a value that includes the
+Psync's bit offset in the rx word and the divider phase at the load. The
+alignment shifter in us_burst drops the lowest bit, so the first bit of a
+burst leaves the tx pins at the same line time for a given Psync offset, and
+within half an upstream bit (0.40 ns) across offsets.
+
+.. list-table:: Latency limits
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - path
+     - stages
+     - limit
+   * - Psync at rx pins to frame counter load
+     - rx word registered at the pins (edge 0), byte matches registered in the next stage, one stage that completes the match over three words and encodes the offset (edge 4), load at the next ln_clk edge (edge 5 or 6, by divider phase)
+     - 6 rx_pclk cycles
+   * - grant start time to first burst bit at tx pins
+     - frame and time differences (edge 1), start hit and shift (edge 2), first burst bytes from the burst state (edge 3), RS parity (edge 4), scrambler and alignment shifter into the tx registers (edge 5)
+     - 6 ln_clk cycles
+
+Both paths stay within their limits, at 5 or 6 rx_pclk cycles and 5 ln_clk
+cycles. The header word and first payload words of a grant are read from
+u_stage before the start time, so no SRAM read lies on either path. The rest
+of both data paths has no latency limit.
+
+Constants
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - quantity
+     - value
+     - derivation
+   * - downstream frame
+     - 9,720 words
+     - 125 us x 2.48832 Gb/s = 311,040 bits = 38,880 bytes, in 32-bit words, one per ln_clk cycle
+   * - downstream bit times per frame
+     - 311,040
+     - the counter's modulus, which needs 19 bits
+   * - rx words per frame
+     - 19,440
+     - 16 bits per rx_pclk cycle
+   * - upstream frame
+     - 19,440 bytes
+     - 125 us x 1.24416 Gb/s, 16 bits per ln_clk cycle, 2 downstream bit times per upstream bit
+   * - ONU response time
+     - 87,091 bit times
+     - 35 us x 2.48832 Gb/s = 87,091.2, rounded down
+   * - half an upstream bit
+     - 0.40 ns
+     - 1 / (2 x 1.24416 GHz), the tolerance across Psync offsets
+   * - latest start after its map
+     - 2.97 frames
+     - 87,091 + 2 x (2^18 - 1) + 16 x 19,439 = 922,401 bit times, with the largest EQD and the last byte of the upstream frame as StartTime
+   * - upstream frame number
+     - 3 bits
+     - grants up to 3 frames ahead and grants already missed are told apart by one signed compare of frame and time
+   * - T_FIX
+     - 65 bit times
+     - the block's constant offset between the rx and tx pins (26.1 ns), see below
+
+T_FIX is the sum of two offsets that the pipeline fixes. The first is the
+framer's constant C = 65, by which the frame counter after a load trails the
+line time since Psync's first bit reached the rx pins (Line downstream). The
+second is the difference between the lead of the start compare and the
+latency of the start path. The compare aims 160 bit times (5 ln_clk cycles)
+ahead, which is that latency, so the second offset is zero (Line upstream).
+Neither depends on the divider phase or the Psync offset, so T_FIX is one
+number for the block, and the OLT's ranging takes it into the equalization
+delay.
+
+A grant from the bandwidth map of frame N starts at the counter time of frame
+N plus 87,091, plus twice the equalization delay, plus 16 times StartTime.
+Interface gives the resulting time at the pins. A grant whose start has
+passed when it reaches the head of the queue is dropped and counted, and so
+is the rest of its burst. G.984.3 keeps StartTime inside the upstream frame.
+A larger value can put a grant four or more frames ahead, where the signed
+compare reads it as passed, so it is dropped and counted too.
+
+us_grant holds 4 x NUM_TCONT grants (64 at NUM_TCONT = 16), because the maps of
+four frames can have grants outstanding when the equalization delay is large.
+The design therefore supports NUM_TCONT grants of ours per bandwidth map over
+any four consecutive maps. A map may carry up to 2 x NUM_TCONT grants of ours
+while the queue has room, and a grant that finds the queue full is dropped and
+counted.
+
+Budgets
+-------
+
+Figures marked as estimates rest on the unit cell counts, on typical cell
+sizes and on the typical access energy of the SRAM models. They are replaced
+by measured figures from synthesis, placement and sign-off, which are kept in
+the run records.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The plan's column rests on about 31,000 placed cells, 7,500 of them scan
+flops. The second column takes the cells of the first full synthesis at
+NUM_TCONT = 16, with each flop counted as its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - item
+     - plan um2
+     - first synthesis um2
+     - derivation
+   * - single-port macros
+     - 900,614
+     - 900,614
+     - 6 x 784.48 x 191.34
+   * - two-port macros
+     - 153,787
+     - 153,787
+     - 702.83 x 136.97 + 419.95 x 136.97
+   * - all macros
+     - 1,054,402
+     - 1,054,402
+     -
+   * - scan flops
+     - 476,280 (estimate)
+     - 1,020,950
+     - 7,500 or 16,077 flops at 63.50 um2 (sg13g2_sdfrbpq_1)
+   * - other cells
+     - 282,000 to 305,500 (estimate)
+     - 376,970
+     - 23,500 cells at 12 to 13 um2, or 38,598 cells at 9.8 um2
+   * - standard cells
+     - 790,000 (estimate)
+     - 1,397,923
+     - the plan's range of 758,000 to 782,000, rounded up
+
+The standard-cell area counts no fill, tap or decap cells.
+
+Core outline
+~~~~~~~~~~~~
+
+Utilization is standard cells plus macros over the core, and the core is a
+rectangle of 1.5:1 with the long side west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - plan
+     - first synthesis
+   * - core area at 52%
+     - (1,054,402 + 790,000) / 0.52 = 3,546,900 um2
+     - (1,054,402 + 1,397,923) / 0.52 = 4,716,000 um2
+   * - rectangle of 1.5:1
+     - 2,306.6 x 1,537.7 um
+     - 2,659.7 x 1,773.1 um
+   * - core used
+     - 2,310 x 1,540 um (51.9%)
+     - 2,659.68 x 1,772.82 um on the site and row grid (52.0%)
+
+The floorplan stage sizes the core from the netlist in this way, and the
+outline is fixed at RTL freeze.
+
+Line region
+~~~~~~~~~~~
+
+Density here is cell area over the area of a region that the macros and
+their halos leave free. Placement density targets are set per region, so that
+the line region does not run at twice the density of the core region.
+
+In the plan the line side came to 15,000 to 16,000 placed cells (estimate),
+380,000 to 410,000 um2 at 25.5 um2 a cell. In a region 450 um wide
+(693,000 um2) that is 55 to 59%, against about 24% in the 1.68 mm2 left free
+east of the region. Keeping under twice the core density would then have
+needed about 515 um.
+
+The first placement shows the opposite. The line region ran at 17.5% and the
+core region at 49.8%, because the placer put us_grant and ds_gem east of the
+two-port column, next to the crossings they feed. The line region therefore
+stays at 450 um.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
+Derates are 5% early and late on cells and nets. Port budgets count from the
+mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12
+
+   * - clock
+     - period ns
+     - setup uncertainty ns
+     - hold uncertainty ns
+   * - rx_pclk
+     - 6.430
+     - 0.193
+     - 0.050
+   * - ln_clk
+     - 12.860
+     - 0.386
+     - 0.050
+   * - core_clk
+     - 8.333
+     - 0.250
+     - 0.050
+   * - scan_clk
+     - 40.0
+     - 1.200
+     - 0.050
+
+.. list-table:: Paths
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - path
+     - budget
+     - how it is met
+   * - rx_data in
+     - 6.430 - 2.6 - 0.193 = 3.64 ns to the first register
+     - register at the pin
+   * - tx outputs on ln_clk
+     - 12.860 - 5.1 - 0.386 = 7.37 ns from the register
+     - register at the pin
+   * - tx_phase to the next rx_pclk edge
+     - 6.430 - 5.1 - 0.193 = 1.14 ns from the register
+     - a flop at the pin with nothing after it
+   * - east inputs and outputs
+     - 8.333 - 4.2 - 0.250 = 3.88 ns
+     - full register slice at the pins
+   * - scan ports
+     - 40.0 - 10.0 - 1.2 = 28.8 ns
+     - mode shift only
+   * - 512x64 read to register
+     - 6.42 x 1.05 + 0.1 setup + 0.25 = 7.09 ns against 8.333 ns, about 1.2 ns slack before the early macro clock
+     - register next to the macro
+   * - two-port read on ln_clk
+     - 5.26 x 1.05 + 0.1 + 0.386 = 6.01 ns against 12.860 ns
+     - register next to the macro
+   * - Psync compare
+     - two stages at 6.43 ns
+     - about 10 logic levels each
+   * - GEM header correction
+     - syndromes, error locator and 39-position search in three stages at 12.86 ns
+     - outside the delineation loop
+   * - per-T-CONT state select
+     - index register, then one-hot select
+     - about 12 levels at core_clk
+   * - asynchronous crossings
+     - 6.0 ns, clock latency ignored
+     - see Crossings
+
+tx_phase is the tightest port path. The PHY samples it on rx_pclk, so besides
+its ln_clk output delay it is constrained to the next rx_pclk edge with the
+same 5.1 ns output delay.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 8% of the standard-cell area in every mode and
+corner, because the die leaves no room for more. That is about 63,200 um2 on
+the plan's estimate and 111,800 um2 at the first synthesis. The budget is
+spent as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 14 40
+
+   * - where
+     - share
+     - plan um2
+     - first synthesis um2
+     - basis
+   * - SRAM inputs
+     - 1.5%
+     - 11,850
+     - 20,970
+     - one sg13g2_dlygate4sd3_1 (16.3 um2) on each of the 544 macro input pins is 8,900 um2, after the early macro clock
+   * - rx_pclk to ln_clk transfers
+     - 0.5%
+     - 3,950
+     - 6,990
+     - gearbox and frame counter, with under 0.3 ns between their clocks
+   * - port registers
+     - 0.5%
+     - 3,950
+     - 6,990
+     - minimum input delay 0 ns at rx_data and e_*
+   * - scan chain hops
+     - 4.0%
+     - 31,600
+     - 55,920
+     - one delay cell on about one hop in four, chains stitched by location
+   * - reserve
+     - 1.5%
+     - 11,850
+     - 20,970
+     -
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Each rail may drop 3% at the workload's power, which is 36 mV at 1.2 V. The
+drop is counted from the points where the chip's TopMetal2 straps cross the
+block's TopMetal1 straps. The chip's drop to those points adds to it.
+
+.. list-table:: Power at the workload (estimate)
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - part
+     - mW
+     - basis
+   * - SRAM macros
+     - 12
+     - Liberty access energy (about 75 pJ per 512x64 access, 30 pJ per two-port access) at full line rate in both directions
+   * - clock trees and flops
+     - 8
+     - about 10 fJ per flop and cycle, 7,500 flops over the three clocks, before clock gating
+   * - logic
+     - 5
+     - 23,500 cells at a toggle rate of about 0.1
+   * - total
+     - 25
+     - planned at 40 mW (33 mA), for the IR budget
+
+The table assumes the plan's 7,500 flops. With the 16,077 flops of the first
+synthesis the clock part roughly doubles, and the total of about 36 mW is
+still inside the 40 mW planned.
+
+Standard-cell rails are on Metal1. TopMetal1 carries vertical straps, which
+are the block's supply pins. Metal5 carries horizontal straps over the six
+single-port macros, where they cross and join the macros' vertical Metal4
+supply pins (VDD!, VDDARRAY! and VSS!). On the two rotated two-port macros
+those Metal4 pins run west to east, parallel to Metal5, so TopMetal1 straps
+cross them and drop to Metal4 through stacked vias. At least one VDD strap
+lies over the array band (53 to 137 um from the pin edge) to reach
+VDDARRAY!. Signals use Metal2 to Metal5, and TopMetal2 belongs to the chip.
+
+The drop is shared out as below. The figures take TopMetal1 straps 2.2 um wide
+at a pitch of 75.6 um per net, the chip's TopMetal2 crossings at a pitch of
+400 um, and a local current density of four times the average of 40 mW over
+the plan's core (37.5 nA/um2).
+
+.. list-table:: IR-drop budget per rail
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - part
+     - budget mV
+     - estimate mV
+     - basis
+   * - TopMetal1 between crossings
+     - 6
+     - 0.5
+     - 0.021 ohm/sq, fed from both ends
+   * - via stacks to Metal1 and Metal4
+     - 6
+     - 0.4
+     - about 20 uA per stack at 20 ohm
+   * - Metal1 rails and Metal5 straps
+     - 12
+     - 0.1
+     - 0.135 ohm/sq, 0.44 um rails, 75.6 um between feeds
+   * - reserve
+     - 12
+     -
+     - error in the power estimate
+   * - total
+     - 36
+     - about 1
+     -
+
+The sign-off check feeds the block along the whole length of its TopMetal1
+pins. It therefore measures the drop below TopMetal1 and leaves out the drop
+along TopMetal1 between crossings, which the integration notes bound through
+the crossing pitch.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The line logic sits on the west edge
+next to the PHY pins. The two two-port macros stand rotated in a column at the
+east side of the line region with their pin edges facing west, so that their
+line-side readers sit at the pins. The core-side writers reach them through
+the gap between the two macros. The six single-port macros stand in two rows
+against the east edge of the core. The reassembly macros form the north row
+with pins facing south. The queue macros form a 2x2 block on the south edge,
+whose rows face each other across a channel of 120 to 130 um. That channel
+holds the queue port registers and opens west toward us_payload.
+
+::
+
+   y=1540 +---------+-----+----------+---------------+---------------+
+          |         | pid |          | u_reasm0      | u_reasm1      |
+    rx_*  |  line   | map |          +---------------+---------------+  e_dn_*
+          |  logic  +-----+                                          |
+          |         |          ds_reassembly   east_tx   cfg_regs    |  core_clk
+          |  ds_*   | gap                                            |
+    tx_*  |  us_*   +-----+    us_payload      east_rx               |  e_up_*
+          |         |     |          +---------------+---------------+
+          |         |  u_ |          | u_queue2      | u_queue3      |
+          |         |stage|          |  queue channel, port registers|
+          |         |     |          | u_queue0      | u_queue1      |
+   y=0    +---------+-----+----------+---------------+---------------+
+         x=0       450   630        741                            2310
+                  test pins on the south edge
+
+.. list-table:: Placement
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - rule
+   * - u_stage, u_pid_map
+     - turned clockwise (R270) so that the pin edge faces west, in one column at x = 470 um, u_stage at the south end and u_pid_map at the north end
+   * - u_reasm0..1
+     - north edge, pins facing south (R0), abutting each other and the east edge
+   * - u_queue0..3
+     - south edge, lower row mirrored (MX) so that its pins face north, upper row R0, channel 120 to 130 um
+   * - halos
+     - at least 20 um around each macro except where two macros abut, and no channel under 40 um
+   * - west pins
+     - the rx group in the north half with rx_pclk in its middle, the tx group in the south half
+   * - east pins
+     - e_dn at east_tx, e_up at east_rx, core_clk and core_rst_n between them
+   * - south pins
+     - scan_clk, test_mode, scan_en, scan_in and scan_out
+
+The sketch is drawn to the plan's outline. The rows of single-port macros
+are 2 x 784.48 = 1,569 um wide and stand against the east edge, and the
+two-port column ends at 470 + 137 = 607 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - plan
+     - first placement
+   * - core
+     - 2,310 x 1,540 um
+     - 2,659.68 x 1,772.82 um
+   * - west edge of the single-port rows
+     - 2,310 - 1,569 = 741 um
+     - 2,659.68 - 1,569 = 1,091 um
+   * - channel east of the two-port column
+     - 134 um
+     - 484 um
+   * - south block, 2 x 191.34 um and the queue channel
+     - 508 um
+     - 505 um (channel 122.4 um)
+   * - middle band for the core logic, inside the halos
+     - about 800 um
+     - about 1,036 um
+
+Clock trees
+-----------
+
+Trees are built by domain from roots near their pins. rx_pclk and ln_clk start
+from the rx_pclk pin in the middle of the rx pin group, and core_clk runs from
+its east pin on a trunk to the die centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - limit
+   * - insertion delay
+     - at most 2.7 ns on rx_pclk and core_clk, at most 3.0 ns to ln_clk sinks from the rx_pclk pin
+   * - skew
+     - at most 0.6 ns within each domain, counting macro clock pins, and between rx_pclk and ln_clk sinks
+   * - gearbox and frame counter
+     - under 0.3 ns between their rx_pclk and ln_clk registers
+   * - SRAM clock pins
+     - 0.3 to 0.5 ns before the registers around them, within the 0.6 ns skew
+
+Clock gates are sg13g2_slgcp_1 behind a wrapper, with their test enable on
+scan_en. Every register bank with a common enable is gated.
+
+Each two-port macro has its two ports on unrelated trees (core_clk and
+ln_clk), and the divider places ln_clk sinks behind their rx_pclk partners.
+These are the main hold risks, and the hold-buffer budget above is spent
+mostly there and on the scan chains.
+
+Test
+----
+
+There are eight full-scan chains, stitched by location after the first global
+placement. On the plan's 7,500 flops each chain holds about 940 flops. At the
+first placement the 16,077 flops gave chains of 2,009 or 2,010 flops. A lockup
+latch (sg13g2_dllrq_1) sits at each change of clock tree along a chain,
+because in shift all trees run on scan_clk but keep their different insertion
+delays. No chain ends on the first stage of a synchronizer. The SRAMs are not
+on the chains, and their BIST inputs are tied inactive.
