@@ -200,7 +200,7 @@ physical-layer overhead, which ends exactly at the grant's start time:
      - DELIMITER register, not scrambled
    * - BIP
      - 1
-     - XOR of every byte of this ONU's previous burst after its delimiter
+     - XOR of every byte of this ONU's previous burst that was sent, from its BIP byte to its last byte, as on the line (scrambled)
    * - ONU-ID
      - 1
      - ONU_ID register
@@ -410,14 +410,20 @@ All counters are 16 bits, saturate, and read back at these addresses.
      - malformed e_up packets
    * - 0x006C
      - PLOAMu messages dropped (buffer full)
+   * - 0x0070
+     - PLOAMd messages dropped (the previous one still waiting for e_dn)
+   * - 0x0074
+     - status event packets dropped (event queue full while e_dn is held)
    * - 0x0200 + 4 t
      - TCONT_OCC[t] (read only): occupancy in pages
    * - 0x0300 + 4 t
-     - TCONT_DROP[t]: frames dropped at the tail of T-CONT t
+     - TCONT_DROP[t]: frames dropped at the tail of T-CONT t, or released unfinished by a flush
 
 Status events
 ~~~~~~~~~~~~~
 
 A status event packet is sent on e_dn for each change of sync state (code 1,
 value the new state) and for each grant dropped or skipped (code 2, value
-the grant's sequence number).
+the grant's sequence number). A grant dropped because the grant queue was
+full has no sequence number of its own, and its event carries the number
+that the next kept grant gets.
