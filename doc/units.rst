@@ -157,11 +157,11 @@ where the event carries one. ``ds_cdc`` counts them into the core side.
    * - ev_sync
      - 2 bits (new state)
      - ds_framer
-   * - ev_grant_drop, ev_grant_seq
+   * - ev_grant_drop, ev_drop_seq
      - 8 bits
-     - us_grant or us_burst
-   * - ev_grant_skip
-     - 8 bits (ev_grant_seq)
+     - us_burst (it passes on us_grant's drops)
+   * - ev_grant_skip, ev_skip_seq
+     - 8 bits
      - us_burst
 
 Crossings
@@ -246,7 +246,10 @@ in the same order.
 19-bit time, loaded by ctr_load), compares the head grant's frame and time,
 reads u_stage ahead of the start, and drives tx_data, tx_burst_en and
 tx_phase from registers at the pins. It gives cur_frame (3) and cur_time (19)
-to ds_pcbd and us_grant.
+to ds_pcbd. It takes the head grant from us_grant as hd_valid, hd_ready,
+hd_seq, hd_frame, hd_time, hd_len, hd_fec and hd_first, and us_grant's queue
+drops as gq_drop and gq_drop_seq, which it reports with its own. It owns the
+ln side of the flush and gives up_flush_ln to us_grant and the record FIFO.
 
 Upstream, core side
 -------------------
@@ -257,9 +260,15 @@ uq_data (32) and uq_last. us_queue decides at the descriptor whether the
 frame is kept or dropped whole; it never holds uq_ready low for longer than
 the SRAM write takes.
 
-``us_payload`` reads frames from us_queue by T-CONT (a request with the
-T-CONT, then 64-bit words in order, each frame starting with a descriptor
-word) and releases pages as it finishes them. It takes PLOAMu messages from
+``us_payload`` reads us_queue by command (qc_valid, qc_ready, qc_free,
+qc_end, qc_tcont, qc_word). A read returns word qc_word of the T-CONT's head
+page on qr_valid and qr_data four or more cycles later, in order. A free
+releases the head page, with qc_end on the last page of a frame. Each frame's
+word 0 is its descriptor (the e_up header word in bits 63:32). frame_ready[t]
+shows that T-CONT t holds a complete frame. A partly sent frame that a flush
+releases is reported as ev_flush_drop with its T-CONT (ev_flush_tcont) and
+counted in TCONT_DROP. pu_valid shows the next PLOAMu message within two
+cycles after pu_pop. It takes PLOAMu messages from
 east_rx's PLOAMu buffer and the Ind and DBRu inputs from us_queue (occupancy
 per T-CONT) and cfg_regs (types, RDI).
 
