@@ -59,7 +59,7 @@ module ds_cdc (
   // Event accumulators
   logic [NUM_CODES-1:0] code_pending;
   logic [NUM_CODES-1:0] code_take;
-  logic [15:0]          code_value [NUM_CODES];
+  logic [15:0]          code_value [16];
   logic [7:0]           sync_value;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]           sync_count;
@@ -186,6 +186,11 @@ module ds_cdc (
     .head_value(skip_seq),
     .head_count(skip_count)
   );
+
+  // Pad the values to a power of two so that no read passes their end
+  for (genvar code = NUM_CODES; code < 16; code++) begin : g_code_pad
+    assign code_value[code] = 16'd0;
+  end
 
   assign code_value[7] = {8'd0, sync_value};
   assign code_value[8] = {drop_count, drop_seq};

@@ -269,7 +269,7 @@ module ds_gem (
 
   // Group queue, twelve entries and a head register, so that no read mux sits
   // in the chain below
-  logic [32:0] queue [12];
+  logic [32:0] queue [16];
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic [3:0]  queue_count;
@@ -307,6 +307,11 @@ module ds_gem (
     end
 
     assign queue[entry] = stored;
+  end
+
+  // Pad the queue to a power of two so that no read passes its end
+  for (genvar entry = 12; entry < 16; entry++) begin : g_queue_pad
+    assign queue[entry] = '0;
   end
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
@@ -437,7 +442,6 @@ module ds_gem (
   logic        lane_short [5];
   logic        lane_ends [5];
   logic [1:0]  lane_of [5];
-  logic [2:0]  chosen;
   logic [11:0] header_pli;
   logic [12:0] header_remain;
   logic        header_short;
@@ -459,12 +463,11 @@ module ds_gem (
 
   always_comb begin
     header_lane = hunting ? hunt_lane : pending_lane;
-    chosen = resume ? 3'd4 : {1'b0, header_lane};
     header_fields = resume ? fix_fields : candidate[header_lane][39:13];
     header_pli = header_fields[26:15];
-    header_remain = lane_remain[chosen];
-    header_short = lane_short[chosen];
-    header_ends = lane_ends[chosen];
+    header_remain = resume ? lane_remain[4] : lane_remain[header_lane];
+    header_short = resume ? lane_short[4] : lane_short[header_lane];
+    header_ends = resume ? lane_ends[4] : lane_ends[header_lane];
   end
 
   always_comb begin

@@ -42,7 +42,7 @@ module east_tx (
   localparam logic [1:0] SOURCE_DATA   = 2'd3;
 
   // PLOAMd buffer
-  logic [31:0] ploamd_word [3];
+  logic [31:0] ploamd_word [4];
   logic [1:0]  ploamd_fill;
   logic        ploamd_full;
   logic        ploamd_skip;
@@ -106,6 +106,9 @@ module east_tx (
 
     assign ploamd_word[index] = word_q;
   end
+
+  // Fill the unused fourth word, which the header cycle's index points at
+  assign ploamd_word[3] = 32'd0;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
