@@ -465,9 +465,9 @@ module ds_gem (
     header_lane = hunting ? hunt_lane : pending_lane;
     header_fields = resume ? fix_fields : candidate[header_lane][39:13];
     header_pli = header_fields[26:15];
-    header_remain = resume ? lane_remain[4] : lane_remain[header_lane];
-    header_short = resume ? lane_short[4] : lane_short[header_lane];
-    header_ends = resume ? lane_ends[4] : lane_ends[header_lane];
+    header_remain = resume ? lane_remain[4] : lane_remain[{1'b0, header_lane}];
+    header_short = resume ? lane_short[4] : lane_short[{1'b0, header_lane}];
+    header_ends = resume ? lane_ends[4] : lane_ends[{1'b0, header_lane}];
   end
 
   always_comb begin
