@@ -111,8 +111,8 @@ module ds_reassembly_pages (
   end
 
   // Check the list against its users
-  assert property (@(posedge clk) !(alloc & empty));
-  assert property (@(posedge clk) !(alloc & alloc_q));
-  assert property (@(posedge clk) (free_count <= 6'(NUM_PAGES)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(alloc & empty));
+  assert property (@(posedge clk) disable iff (!rst_n) !(alloc & alloc_q));
+  assert property (@(posedge clk) disable iff (!rst_n) (free_count <= 6'(NUM_PAGES)));
 
 endmodule

@@ -700,7 +700,7 @@ module us_queue #(
     return sum;
   endfunction
 
-  assert property (@(posedge clk_core) disable iff (!running) pages_held() == 9'(PAGES));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) pages_held() == 9'(PAGES));
 
   // Check that only the end of a frame frees a list's last page
   function automatic logic frees_tail();
@@ -714,6 +714,6 @@ module us_queue #(
     return hit;
   endfunction
 
-  assert property (@(posedge clk_core) disable iff (!running) r_free && frees_tail() |-> x_end);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) r_free && frees_tail() |-> x_end);
 
 endmodule

@@ -388,8 +388,8 @@ module us_stage_reader #(
   end
 
   // Check the queue bookkeeping
-  assert property (@(posedge clk) queue_count <= (QW+1)'(QUEUE_DEPTH));
-  assert property (@(posedge clk) ((take_bytes != 2'd0) || drop_word) |-> avail_a);
-  assert property (@(posedge clk) (take_bytes == 2'd2) |-> avail_b);
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= (QW+1)'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) ((take_bytes != 2'd0) || drop_word) |-> avail_a);
+  assert property (@(posedge clk) disable iff (!rst_n) (take_bytes == 2'd2) |-> avail_b);
 
 endmodule
