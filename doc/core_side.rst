@@ -368,7 +368,9 @@ counted in that cycle count after the clear. A read returns the value of the
 cycle in which it is looked up, the cycle after it is taken.
 
 STATUS bits 1:0 follow the code 7 events and read hunt while the line side is
-in reset. Bit 2 is ln_reset_core. Bit 3 is high while Port-ID lookups are off
+in reset. When the core side leaves a reset of its own, the line side sends
+its present sync state once more as a code 7 event, so STATUS and the bridge
+learn it without waiting for the next change. Bit 2 is ln_reset_core. Bit 3 is high while Port-ID lookups are off
 (pid_map_ready low), and bit 4 while a settings copy is neither pending nor
 in its request phase.
 

@@ -150,12 +150,28 @@ module ds_cdc (
     );
   end
 
+  // Report the sync state again when the core side leaves reset
+  // The core side's copy of the state is cleared by its reset, and the framer only
+  // reports changes, so the present state is sent once the core side runs again.
+  logic core_reset_q;
+  logic sync_resend;
+
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      core_reset_q <= 1'b0;
+    end else begin
+      core_reset_q <= core_reset_ln;
+    end
+  end
+
+  assign sync_resend = core_reset_q & ~core_reset_ln;
+
   // Queue sync changes and runs of grant sequence numbers
   ds_cdc_runs #(.MERGE(1'b0)) u_sync (
     .clk       (clk_ln),
     .rst_n     (rst_ln_n),
     .clear     (core_reset_ln),
-    .push      (ev_strobe[7]),
+    .push      (ev_strobe[7] | sync_resend),
     .push_value({6'd0, ev_sync_state}),
     .take      (code_take[7]),
     .pending   (code_pending[7]),
