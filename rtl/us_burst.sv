@@ -967,6 +967,7 @@ module us_burst (
     .clear      (flush),
     .word       ({line0, line1}),
     .word_valid (word_valid2),
+    .word_half  (slot_kind1_2 == SLOT_NONE),
     .shift      (word_shift2),
     .tx_data    (tx_data),
     .tx_burst_en(tx_burst_en)
