@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
 SIGNOFF_OUT ?= build/signoff
 

@@ -1,0 +1,227 @@
+// Fixed latencies inside the design
+
+`timescale 1ns/1ps
+
+module latency_tb;
+
+  localparam longint      FRAME_TIME = 311040;
+  localparam logic [31:0] PSYNC = 32'hB6AB31E0;
+  localparam int          COUNTER_CONSTANT = 65;
+  localparam int          PSYNC_LIMIT = 6;
+  localparam int          GRANT_LIMIT = 6;
+  localparam int          START_LEAD = 160;
+  localparam int          HISTORY = 16;
+
+  // The top-level bench drives the case, and this module only watches
+  bilimbi_gtc_tb bench ();
+
+  // Psync at the rx pins
+  // The word that rx_pclk edge n registers holds stream bits 16n to 16n + 15, bit 15
+  // first, so a Psync whose first bit is bit 15 - k of the word of edge e starts at
+  // stream index P = 16e + k.
+  longint      rx_edge = 0;
+  logic [47:0] rx_window = '0;
+  longint      psync_edge = -1;
+  int          psync_offset = -1;
+
+  always @(posedge bench.rx_pclk) begin
+    rx_edge++;
+    rx_window = {rx_window[31:0], bench.rx_data};
+    for (int offset = 0; offset < 16; offset++) begin
+      if (rx_window[47 - offset -: 32] == PSYNC) begin
+        psync_edge = rx_edge - 2;
+        psync_offset = offset;
+      end
+    end
+  end
+
+  // Counter loads, seen at the counter's own clock edge
+  // ctr_load is read on the counter's clock event, so the probe takes exactly what the
+  // counter takes, including any effect of the order in which the simulator raises the
+  // divided clock. The divider phase is told by the parity of the load edge from edge 0:
+  // ln_clk edges on odd rx_pclk edges load at edge 5, and those on even edges at edge 6.
+  int          load_count = 0;
+  int          load_latency_count [PSYNC_LIMIT + 3];
+  int          load_bad = 0;
+  int          constant_bad = 0;
+  longint      constant_seen = -1;
+  bit          offset_phase_seen [16][2];
+  int          last_phase = -1;
+
+  always @(posedge bench.dut.u_us_burst.u_counter.clk) begin
+    if (bench.dut.u_us_burst.u_counter.rst_n === 1'b1 && bench.dut.u_us_burst.u_counter.ctr_load === 1'b1) begin
+      longint latency;
+      longint constant;
+      longint value;
+      value = bench.dut.u_us_burst.u_counter.ctr_load_value;
+      latency = (psync_edge < 0) ? -1 : rx_edge - psync_edge;
+      constant = ((16 * rx_edge - (16 * psync_edge + psync_offset) - value) % FRAME_TIME + FRAME_TIME) % FRAME_TIME;
+      load_count++;
+      if (latency < 0 || latency > PSYNC_LIMIT + 2) begin
+        load_bad++;
+        $display("[%0t] latency: ERROR counter load at rx edge %0d with no Psync in the %0d edges before", $time,
+                 rx_edge, PSYNC_LIMIT + 2);
+      end else begin
+        load_latency_count[latency]++;
+        last_phase = (latency % 2 == 1) ? 0 : 1;
+        offset_phase_seen[psync_offset][last_phase] = 1;
+        if (latency > PSYNC_LIMIT) begin
+          load_bad++;
+          $display("[%0t] latency: ERROR Psync at offset %0d loaded the counter after %0d rx_pclk cycles", $time,
+                   psync_offset, latency);
+        end
+        constant_seen = constant;
+        if (constant != COUNTER_CONSTANT) begin
+          constant_bad++;
+          $display("[%0t] latency: ERROR Psync at offset %0d gives counter constant %0d, not %0d", $time,
+                   psync_offset, constant, COUNTER_CONSTANT);
+        end
+      end
+    end
+  end
+
+  // Grant start to the first burst bit, in ln_clk cycles
+  // The start counts from the ln_clk edge after which the counter first lies within 32
+  // bit times before the compare's target, which is the grant's own start time less the
+  // 160 bit times that the design spends on the way to the pins.
+  longint ln_edge = 0;
+  longint seen_time [HISTORY];
+  int     seen_frame [HISTORY];
+  longint start_edge = -1;
+  longint start_target = 0;
+  int     start_target_frame = 0;
+  int     start_phase = -1;
+  logic   burst_before = 1'b0;
+  int     grant_count = 0;
+  int     grant_bad = 0;
+  int     grant_line_bad = 0;
+  int     grant_latency_count [2][GRANT_LIMIT + 3];
+
+  function automatic longint joined_difference(input int target_frame, input longint target_time,
+                                               input int frame, input longint time_value);
+    int frame_difference;
+    frame_difference = (target_frame - frame) & 7;
+    if (frame_difference > 3)
+      return -1;
+    return frame_difference * FRAME_TIME + target_time - time_value;
+  endfunction
+
+  always @(posedge bench.dut.u_us_burst.clk_ln) begin
+    longint difference;
+    longint counter_edge;
+    longint first_edge;
+    longint latency;
+    longint bit_time;
+
+    // Keep the counter as the edge before this one left it
+    seen_time[ln_edge % HISTORY] = bench.dut.u_us_burst.cur_time;
+    seen_frame[ln_edge % HISTORY] = bench.dut.u_us_burst.cur_frame;
+
+    // A burst leaves at the edge before the one that sees tx_burst_en first high
+    if (start_edge >= 0 && bench.tx_burst_en === 1'b1 && burst_before !== 1'b1) begin
+      first_edge = ln_edge - 1;
+      counter_edge = -1;
+      for (longint index = start_edge; index > start_edge - HISTORY / 2 && index > 0; index--) begin
+        difference = joined_difference(start_target_frame, start_target, seen_frame[index % HISTORY],
+                                       seen_time[index % HISTORY]);
+        if (difference >= 0 && difference < 32)
+          counter_edge = index - 1;
+      end
+      latency = first_edge - counter_edge;
+      grant_count++;
+      if (counter_edge < 0 || latency < 0) begin
+        grant_bad++;
+        $display("[%0t] latency: ERROR burst start with no counter reading near its target", $time);
+      end else begin
+        grant_latency_count[start_phase < 0 ? 0 : start_phase][latency > GRANT_LIMIT + 2 ? GRANT_LIMIT + 2 : latency]++;
+        if (latency > GRANT_LIMIT) begin
+          grant_bad++;
+          $display("[%0t] latency: ERROR first burst bit %0d ln_clk cycles after the grant start", $time, latency);
+        end
+
+        // The word that takes the first bit must carry the start time
+        bit_time = ((start_target + START_LEAD - seen_time[ln_edge % HISTORY]) % FRAME_TIME + FRAME_TIME) % FRAME_TIME;
+        if (bit_time >= 32) begin
+          grant_line_bad++;
+          $display("[%0t] latency: ERROR first burst word carries counter time %0d, start time is %0d bits later",
+                   $time, seen_time[ln_edge % HISTORY], bit_time);
+        end
+      end
+      start_edge = -1;
+    end
+    burst_before = bench.tx_burst_en;
+
+    // Note each start decision and its target
+    if (bench.dut.u_us_burst.rst_ln_n === 1'b1 && bench.dut.u_us_burst.start_now === 1'b1) begin
+      start_edge = ln_edge;
+      start_target = bench.dut.u_us_burst.target_time;
+      start_target_frame = bench.dut.u_us_burst.target_frame;
+      start_phase = last_phase;
+    end
+    ln_edge++;
+  end
+
+  // Report at the end of the bench's own run
+  final begin
+    int offsets_seen;
+    bit phases_seen [2];
+    int psync_worst;
+    int grant_worst;
+    int failures;
+
+    offsets_seen = 0;
+    phases_seen = '{0, 0};
+    for (int offset = 0; offset < 16; offset++) begin
+      if (offset_phase_seen[offset][0] || offset_phase_seen[offset][1])
+        offsets_seen++;
+      for (int phase = 0; phase < 2; phase++)
+        phases_seen[phase] |= offset_phase_seen[offset][phase];
+    end
+
+    $display("latency: %0d counter loads over %0d Psync offsets", load_count, offsets_seen);
+    for (int cycles = 0; cycles < PSYNC_LIMIT + 3; cycles++)
+      if (load_latency_count[cycles] != 0)
+        $display("latency: Psync to counter load %0d rx_pclk cycles, %0d times", cycles, load_latency_count[cycles]);
+    for (int offset = 0; offset < 16; offset++)
+      $display("latency: Psync offset %0d, ln_clk on odd edges %0d, on even edges %0d", offset,
+               offset_phase_seen[offset][0], offset_phase_seen[offset][1]);
+    for (int phase = 0; phase < 2; phase++)
+      for (int cycles = 0; cycles < GRANT_LIMIT + 3; cycles++)
+        if (grant_latency_count[phase][cycles] != 0)
+          $display("latency: ln_clk on %s edges, %0d bursts left %0d ln_clk cycles after their start",
+                   phase ? "even" : "odd", grant_latency_count[phase][cycles], cycles);
+    psync_worst = -1;
+    for (int cycles = 0; cycles < PSYNC_LIMIT + 3; cycles++)
+      if (load_latency_count[cycles] != 0)
+        psync_worst = cycles;
+    grant_worst = -1;
+    for (int cycles = 0; cycles < GRANT_LIMIT + 3; cycles++)
+      if (grant_latency_count[0][cycles] + grant_latency_count[1][cycles] != 0)
+        grant_worst = cycles;
+    $display("FIGURE latency_psync_cycles %0d", psync_worst);
+    $display("FIGURE latency_psync_constant %0d", constant_seen);
+    $display("FIGURE latency_grant_cycles %0d", grant_worst);
+
+    failures = 0;
+    if (load_count == 0 || load_bad != 0 || constant_bad != 0) begin
+      $display("latency: MISS latency_psync, %0d cycles, counter constant %0d against %0d, %0d loads late or unmatched",
+               psync_worst, constant_seen, COUNTER_CONSTANT, load_bad);
+      failures++;
+    end
+    if (!phases_seen[0] || !phases_seen[1] || offsets_seen < 4) begin
+      $display("latency: MISS latency_cover, %0d offsets, ln_clk on odd edges %0d, on even edges %0d", offsets_seen,
+               phases_seen[0], phases_seen[1]);
+      failures++;
+    end
+    if (grant_count == 0 || grant_bad != 0 || grant_line_bad != 0) begin
+      $display("latency: MISS latency_grant, %0d cycles, %0d of %0d bursts late or unmatched, %0d off their start time",
+               grant_worst, grant_bad, grant_count, grant_line_bad);
+      failures++;
+    end
+    if (failures == 0)
+      $display("LATENCY PASS");
+    else
+      $display("LATENCY FAIL");
+  end
+
+endmodule
