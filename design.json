@@ -58,7 +58,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -76,13 +76,33 @@
   ],
   "bench": {
     "top": "bilimbi_gtc_tb",
-    "files": [],
+    "files": [
+      "tb/tb_phy_rx.sv",
+      "tb/tb_phy_tx.sv",
+      "tb/tb_eup_driver.sv",
+      "tb/tb_edn_monitor.sv",
+      "tb/bilimbi_gtc_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "seconds": 198,
+    "plusargs": [
+      "+test=workload",
+      "+test=offsets",
+      "+test=errors",
+      "+test=idle_gem",
+      "+test=fec",
+      "+test=eqd",
+      "+test=frames1522",
+      "+test=fragment",
+      "+test=pidmap",
+      "+test=resets_rx",
+      "+test=resets_core",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gen_cases.py",
