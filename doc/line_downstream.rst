@@ -46,7 +46,12 @@ Framer
      - in
      - 1
      -
-     - test enable of the clock gate
+     - test enable of the clock gates
+   * - ln_div_q
+     - in
+     - 1
+     - clk_rx
+     - divider register of ``gtc_clk_rst``, 1 in the rx_pclk cycle that ends with an ln_clk falling edge
    * - rx_data
      - in
      - 16
@@ -71,7 +76,7 @@ Framer
      - out
      - 1, 19
      - clk_rx
-     - counter load for ``us_burst``, held for two rx_pclk cycles
+     - counter load for ``us_burst``, held for two rx_pclk cycles and changed only at ln_clk falling edges
 
 Frame synchronization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -103,9 +108,11 @@ Data path
 Each rx word is registered at the pins. The next stage registers the byte
 matches of the four Psync bytes at every bit position of the last two words,
 and one more stage completes the match over three words and encodes the
-offset. A shifter takes 16 bits at the locked offset, two shifted halves form
-one 32-bit word every two rx_pclk cycles, and ln_clk takes each word once,
-whatever the divider phase. The descrambler then XORs the key onto words 1 to
+offset. A shifter takes 16 bits at the locked offset, and two shifted halves
+form one 32-bit word every two rx_pclk cycles. At each ln_clk falling edge the
+last finished word is copied into a crossing register, together with its index
+and the sync state, and ln_clk takes it from there (see "Crossing to ln_clk"
+below). The descrambler then XORs the key onto words 1 to
 9,719. Word 0 is Psync and is passed as it is.
 
 The key is the sequence *s* with *s* (0) to *s* (6) equal to 1 and
@@ -124,12 +131,16 @@ Frame counter load
 
 At every Psync that is matched in pre-sync or sync, the framer loads the
 upstream frame counter in ``us_burst``. Let edge 0 be the rx_pclk edge that
-registers the word holding Psync's first bit. The match is registered at
-edge 4, where ``ctr_load`` rises, and ``ctr_load`` falls at edge 6. Both
-signals are clk_rx registers, so the counter on ln_clk sees exactly one edge
-with ``ctr_load`` high, edge 5 or edge 6 depending on the divider phase.
-``ctr_load_value`` is 15 - *k* from edge 4 and 31 - *k* from edge 5, so the
-value taken at the later edge includes the 16 bits of the extra rx_pclk cycle.
+registers the word holding Psync's first bit. The match is complete at
+edge 4.
+
+When ln_clk falls at edge 4, ``ctr_load`` rises there with ``ctr_load_value``
+= 15 - *k* and falls at edge 6, and the counter takes the load at edge 5.
+When ln_clk rises at edge 4, the load waits one cycle. ``ctr_load`` then rises
+at edge 5 with 31 - *k*, which includes the 16 bits of the extra cycle, and
+falls at edge 7, and the counter takes the load at edge 6. In both phases
+``ctr_load`` is high for two rx_pclk cycles and exactly one ln_clk edge sees
+it.
 
 The counter is defined by the constant *C* = 65 bits. Let *P* be the stream
 index of Psync's first bit. After the load, the counter read after the ln_clk
@@ -147,20 +158,59 @@ counter.
 .. list-table:: Latency from edge 0 to the load edge
    :header-rows: 1
 
-   * - ln_clk edge falls on
+   * - ln_clk rises at
+     - ``ctr_load`` high
      - load edge
      - latency
      - value loaded
    * - rx_pclk edges 1, 3, 5
+     - edges 4 to 6
      - edge 5
      - 5 rx_pclk cycles
      - 15 - *k*
    * - rx_pclk edges 0, 2, 4, 6
+     - edges 5 to 7
      - edge 6
      - 6 rx_pclk cycles
      - 31 - *k*
 
 The requirement allows 6 cycles.
+
+Crossing to ln_clk
+~~~~~~~~~~~~~~~~~~
+
+ln_clk is rx_pclk divided by a register and a clock mux, so it rises at every
+second rx_pclk edge. In silicon the two clock trees are balanced, and an
+ln_clk register takes the value that a clk_rx register held before the common
+edge. In a zero-delay simulation (RTL, or a netlist with cells of no delay)
+ln_clk rises only after the clk_rx registers of that edge have taken their new
+values. To make both agree, every clk_rx register that ln_clk logic reads
+changes only at rx_pclk edges where ``ln_div_q`` is 1, which are ln_clk
+falling edges. Such a register is stable for a whole rx_pclk cycle before the
+ln_clk edge that takes it.
+
+.. list-table:: clk_rx registers read on ln_clk
+   :header-rows: 1
+
+   * - register
+     - width
+     - read by
+   * - crossing word, its index, its toggle and the sync state
+     - 32, 14, 1, 2
+     - the ln_clk stage of the framer
+   * - ``ctr_load``, ``ctr_load_value``
+     - 1, 5 (the upper 14 bits of the port are 0)
+     - the frame counter in ``us_burst``
+
+A testbench can check this with one rule: none of these registers changes at
+an rx_pclk edge before which ``ln_div_q`` was 0.
+
+The crossing bank is clock gated with ``ln_div_q`` as its enable. A word that
+finishes at an ln_clk falling edge is copied at the next one, so the sync state
+that is copied with a word is always the state after that word was finished.
+Each word reaches ln_clk exactly once. Word 0 of a frame is in ``fr_data``
+after rx_pclk edge 8 when ln_clk rises at even edges, and after edge 9 when it
+rises at odd edges, counted as in "Frame counter load".
 
 PCBd
 ----
@@ -464,7 +514,9 @@ Resets
 together. The framer returns to hunt, every output is low, and no word is
 delivered before a Psync has been matched again one frame after the first.
 The clk_ln registers leave reset a few cycles after the clk_rx registers,
-which is far inside that frame, so the order is free. While the
+which is far inside that frame, so the order is free. The divider restarts at
+0 with the clk_rx registers, so the divider phase against the stream can
+differ after each reset, and both phases behave as described above. While the
 line side is in reset ``pid_ack`` is low, so no override is accepted, and the
 core side writes the macro directly.
 
@@ -479,10 +531,11 @@ is taken two ln_clk cycles later through its synchronizer.
 Timing
 ------
 
-No multicycle path or false path is needed inside a clock. ``ctr_load``,
-``ctr_load_value`` and the 32-bit word that crosses from clk_rx to clk_ln are
-held for two rx_pclk cycles, but they are timed at one rx_pclk period against
-ln_clk like any other transfer. ``pid_addr`` and ``pid_data`` are held data
+No multicycle path or false path is needed inside a clock. The registers of
+"Crossing to ln_clk" are held for two rx_pclk cycles, but they are timed at
+one rx_pclk period against ln_clk like any other transfer. ``ln_div_q`` is an
+ordinary clk_rx signal for timing, because ln_clk is generated at the output
+of the clock mux and not on the divider register. ``pid_addr`` and ``pid_data`` are held data
 from clk_core that is read only after the synchronized ``pid_req`` has risen.
 Like every asynchronous crossing they take ``set_max_delay
 -ignore_clock_latency 6.0`` and ``set_false_path -hold``, because the
@@ -508,12 +561,12 @@ without inverters and buffers.
      - latest path
      - logic levels
    * - ds_framer
-     - 1,016
-     - 347
+     - 1,064
+     - 396
      - 1,800
-     - 1.95 ns at rx_pclk
+     - 2.21 ns at rx_pclk
      - offset to ctr_load_value
-     - 6
+     - 8
    * - ds_pcbd
      - 2,683
      - 699

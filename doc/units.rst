@@ -26,6 +26,9 @@ synchronizers.
    * - rst_rx_n, rst_ln_n, rst_core_n
      - gtc_clk_rst, all
      - asserted asynchronously with the pin, released by a two-stage synchronizer in the domain; held inactive in test mode
+   * - ln_div_q
+     - gtc_clk_rst, ds_framer
+     - the divider register (clk_rx domain), 1 in the rx_pclk cycle that ends with an ln_clk falling edge; every clk_rx register read on clk_ln changes only at edges where it is 1
    * - ln_reset_core
      - gtc_clk_rst, core units
      - 1 while the line side (rx_rst_n) is in reset, synchronized into clk_core for assertion and release; a synchronous clear

@@ -41,6 +41,7 @@ module bilimbi_gtc #(
   logic clk_rx;
   logic clk_ln;
   logic clk_core;
+  logic ln_div_q;
   logic rst_rx_n;
   logic rst_ln_n;
   logic rst_core_n;
@@ -57,6 +58,7 @@ module bilimbi_gtc #(
     .clk_rx       (clk_rx),
     .clk_ln       (clk_ln),
     .clk_core     (clk_core),
+    .ln_div_q     (ln_div_q),
     .rst_rx_n     (rst_rx_n),
     .rst_ln_n     (rst_ln_n),
     .rst_core_n   (rst_core_n),
@@ -91,6 +93,7 @@ module bilimbi_gtc #(
     .clk_ln        (clk_ln),
     .rst_ln_n      (rst_ln_n),
     .scan_en       (scan_en),
+    .ln_div_q      (ln_div_q),
     .rx_data       (rx_data),
     .fr_valid      (fr_valid),
     .fr_data       (fr_data),

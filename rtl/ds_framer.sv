@@ -6,6 +6,7 @@ module ds_framer (
   input  logic        clk_ln,
   input  logic        rst_ln_n,
   input  logic        scan_en,
+  input  logic        ln_div_q,
   input  logic [15:0] rx_data,
 
   output logic        fr_valid,
@@ -47,6 +48,7 @@ module ds_framer (
   logic        expected_found;
   logic        load_start;
   logic        load_hold;
+  logic [4:0]  load_value;
   logic [15:0] half;
   logic [15:0] half_prev;
   logic        pair_enable;
@@ -54,6 +56,11 @@ module ds_framer (
   logic [31:0] pair;
   logic [13:0] pair_word;
   logic        pair_tag;
+  logic        cross_clk;
+  logic [31:0] cross_pair;
+  logic [13:0] cross_word;
+  logic        cross_tag;
+  logic [1:0]  cross_state;
 
   // ln side
   logic [31:0] ln_pair;
@@ -165,24 +172,27 @@ module ds_framer (
     end
   end
 
-  // Hold the counter load for two rx_pclk cycles so that one ln_clk edge
-  // takes it whatever the divider phase. The value taken at the second edge
-  // carries the 16 bits of the extra cycle.
+  // Load the counter only at ln_clk falling edges
+  // In a zero-delay simulation ln_clk rises after the rx_pclk registers of the same edge
+  // have changed, so ctr_load changes only where ln_div_q is 1 and exactly one ln_clk edge
+  // reads it. A match at an ln_clk rising edge waits one cycle and adds its 16 bits.
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
       ctr_load <= 1'b0;
       load_hold <= 1'b0;
-      ctr_load_value <= '0;
+      load_value <= '0;
     end else begin
-      ctr_load <= load_start || load_hold;
-      load_hold <= load_start;
-      if (load_start) begin
-        ctr_load_value <= {14'd0, 5'd15 - {1'b0, offset}};
-      end else if (load_hold) begin
-        ctr_load_value <= {14'd0, 5'd31 - {1'b0, offset}};
+      load_hold <= load_start && !ln_div_q;
+      if (ln_div_q) begin
+        ctr_load <= load_start || load_hold;
+        if (load_start || load_hold) begin
+          load_value <= load_hold ? 5'd31 - {1'b0, offset} : 5'd15 - {1'b0, offset};
+        end
       end
     end
   end
+
+  assign ctr_load_value = {14'd0, load_value};
 
   // Shift one half-word out at the locked offset
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
@@ -221,7 +231,31 @@ module ds_framer (
     end
   end
 
-  // Take each pair once on ln_clk
+  // Copy the last finished pair at each ln_clk falling edge
+  // A pair that finishes at this edge waits for the next one, so the copied state always
+  // belongs to the copied word. The ln_clk stage reads no other clk_rx register.
+  gtc_clk_gate u_cross_gate (
+    .clk        (clk_rx),
+    .enable     (ln_div_q),
+    .test_enable(scan_en),
+    .gclk       (cross_clk)
+  );
+
+  always_ff @(posedge cross_clk or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      cross_pair <= '0;
+      cross_word <= '0;
+      cross_tag <= 1'b0;
+      cross_state <= HUNT;
+    end else begin
+      cross_pair <= pair;
+      cross_word <= pair_word;
+      cross_tag <= pair_tag;
+      cross_state <= state;
+    end
+  end
+
+  // Take each copy once on ln_clk
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
       ln_pair <= '0;
@@ -230,11 +264,11 @@ module ds_framer (
       ln_tag_prev <= 1'b0;
       ln_state <= HUNT;
     end else begin
-      ln_pair <= pair;
-      ln_word <= pair_word;
-      ln_tag <= pair_tag;
+      ln_pair <= cross_pair;
+      ln_word <= cross_word;
+      ln_tag <= cross_tag;
       ln_tag_prev <= ln_tag;
-      ln_state <= state;
+      ln_state <= cross_state;
     end
   end
 

@@ -10,6 +10,7 @@ module gtc_clk_rst (
   output logic clk_rx,
   output logic clk_ln,
   output logic clk_core,
+  output logic ln_div_q,
   output logic rst_rx_n,
   output logic rst_ln_n,
   output logic rst_core_n,
@@ -51,6 +52,10 @@ module gtc_clk_rst (
       ln_div <= ~ln_div;
     end
   end
+
+  // Export the divider phase
+  // ln_div_q is 1 in the rx_pclk cycle that ends with an ln_clk falling edge.
+  assign ln_div_q = ln_div;
 
   gtc_clk_mux u_ln_mux (
     .clk0   (ln_div),
