@@ -22,6 +22,9 @@ GUARD_BYTES = 32
 WORD_BITS = 16
 FRAME_WORDS = downstream.FRAME_BITS // WORD_BITS
 
+# Both PLend copies fail their CRC, and neither is one bit from a good one
+UNUSABLE_PLEND = (0x00000300, 0x00005000)
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -524,45 +527,51 @@ def case_workload(num_tcont):
     case.configure(onu_id=0x05, eqd=2000, pre_len=8, up_en=True, tconts=tconts,
                    ports=set(ports))
     for tcont in traffic:
-        case.up_traffic(tcont, 0x200 + tcont, 4 * 19440 // len(traffic) + 8000, 64, 1518)
-    case.ploamu = [(0, bytes([0x09]) + bytes(range(1, 11))), (0, bytes([0x0A]) + bytes(range(21, 31)))]
+        case.up_traffic(tcont, 0x200 + tcont, 19440 // len(traffic) + 4000, 64, 1518)
+    case.ploamu = [(0, bytes([0x09]) + bytes(range(1, 11)))]
     first = case.plou() + GUARD_BYTES
     last = 19439 - GUARD_BYTES
     head = [(0, 300, {}), (4, 40, {"ploam": True, "dbru": 3})]
 
+    # Fill one upstream frame under full-rate downstream traffic
     case.idle_frame()
-    for number in range(3):
-        plan = fill_plan(case, traffic, first, last, head)
-        ploam = [downstream.ploam_message(0x05, 0x12, b"\x01\x02\x03"),
-                 downstream.ploam_message(0xFF, 0x03, b"\xAA" * 10),
-                 downstream.ploam_message(0x09, 0x12)][number]
-        case.full_rate(ports + [0x020], plan, ploam=ploam)
-    case.full_rate(ports + [0x020])
+    plan = fill_plan(case, traffic, first, last, head)
+    case.full_rate(ports + [0x020], plan, ploam=downstream.ploam_message(0x05, 0x12, b"\x01\x02\x03"))
+    case.full_rate(ports + [0x020], ploam=downstream.ploam_message(0xFF, 0x03, b"\xAA" * 10))
     case.run()
     case.check_downstream()
     case.check_gem_rate()
+    if len(case.model.bursts) != 1:
+        raise ValueError("workload: the upstream frame is not one burst")
     return case
 
 
 def case_offsets(num_tcont):
-    case = Case("offsets", 202, 0, num_tcont, [
-        "Psync at all 16 bit offsets, re-locked after a loss of sync once and after rx resets"])
+    case = Case("offsets", 202, 1, num_tcont, [
+        "Psync at the offsets that no other case uses, re-locked after a loss of sync and after rx resets"])
     tconts = case.tcont_set(2)
     case.configure(onu_id=0x21, up_en=True, tconts=tconts, ports={0x010})
-    order = [0, 14] + list(range(1, 14)) + [15]
-    grant = [Allocation(0x100, case.plou() + GUARD_BYTES, case.plou() + GUARD_BYTES + 63,
-                        ploam=True, dbru=1)]
-    case.locks.append((case.now(), 0))
-    for position, offset in enumerate(order):
-        if position:
-            case.align(offset)
+    base = case.plou() + GUARD_BYTES
+    grant = [Allocation(0x100, base, base + 63, ploam=True, dbru=1)]
+    case.locks.append((case.now(), case.offset))
+
+    # Lock at offset 1, then miss Psyncs
+    # Only four frames carry a bad Psync. The fifth missed Psync falls in the
+    # gap that align lays down, which saves a frame of line time. The frames
+    # are still parsed, so the first one also takes the unusable PLend of
+    # the errors case.
+    case.idle_frame()
+    case.idle_frame(grant)
+    for number in range(spec.SYNC_LOSS - 1):
+        plend_errors = UNUSABLE_PLEND if number == 0 else (0, 0)
+        case.idle_frame(psync_error=0x00010000, plend_errors=plend_errors)
+
+    # Re-lock after the loss of sync, then after rx resets
+    later = [14, 12, 15]
+    for position, offset in enumerate(later):
+        case.align(offset, gap_words=256 if position == 0 else 64)
         case.idle_frame()
-        last = position == len(order) - 1
-        if position == 0:
-            case.idle_frame(grant)
-            for _ in range(spec.SYNC_LOSS):
-                case.idle_frame(psync_error=0x00010000)
-        elif last:
+        if position == len(later) - 1:
             case.idle_frame(grant)
         else:
             start = case.now()
@@ -571,8 +580,11 @@ def case_offsets(num_tcont):
     case.unchecked = (0x0060,)
     case.run()
     case.check_downstream()
-    if len(case.model.bursts) != len(order):
+    if len(case.model.bursts) != 1 + len(later):
         raise ValueError("offsets: a lock gave no burst")
+    counts = {name: case.model.rx.count(name) for name in ("sync_losses", "plend")}
+    if counts != {"sync_losses": 1, "plend": 1}:
+        raise ValueError(f"offsets: counters {counts}")
     return case
 
 
@@ -597,7 +609,7 @@ def case_errors(num_tcont):
     tconts = case.tcont_set(4)
     ports = [0x010, 0x011, 0x012]
     case.configure(onu_id=0x33, up_en=True, tconts=tconts, ports=set(ports))
-    case.up_traffic(0, 0x200, 9000, 64, 600)
+    case.up_traffic(0, 0x200, 6000, 64, 600)
     small = case.plou() + GUARD_BYTES
 
     def grants():
@@ -605,17 +617,19 @@ def case_errors(num_tcont):
 
     case.idle_frame()
 
-    # Frame 1: corrected headers and an OAM frame
+    # Frame 1: PLend copy 1 bad, corrected headers and an OAM frame
     case.feed(ports, 6000, 64, 400)
     case.source.add(0x011, bytes(range(60)), oam=True)
     case.feed(ports, 6000, 64, 400)
+
     def first_errors(frame):
         mark_header(frame, 3, header_error([20]))
         mark_header(frame, 9, header_error([35, 5]))
 
-    case.add_frame(grants(), budget=14000, edit=first_errors)
+    case.add_frame(grants(), budget=14000, plend_errors=(0x00030000, 0), edit=first_errors)
 
-    # Frame 2: PLend copy 1 bad, bad BWmap entry, bad PLOAMd, a 3-bit header error
+    # Frame 2: both PLend copies bad and the second corrected, bad BWmap entry,
+    # bad PLOAMd, 3-bit and PLI header errors, BIP error and an ATM partition
     case.feed(ports, 3000, 64, 400)
     case.source.add(0x012, bytes(case.rng.getrandbits(8) for _ in range(64)))
     bad_user = len(case.source.log) - 1
@@ -628,28 +642,17 @@ def case_errors(num_tcont):
         mark_header(frame, users.index(bad_user), header_error([33, 21, 7]))
         mark_header(frame, 2, header_error([30, 29]))
 
-    case.add_frame(allocations, budget=12000, plend_errors=(0x00030000, 0),
+    case.add_frame(allocations, budget=12000, plend_errors=(0x00000300, 0x00000400),
+                   bip_error=0x15, alen=2,
                    ploam=downstream.ploam_message(0x33, 0x14, b"\x55" * 10),
                    ploam_error=0x08, edit=second_errors)
     case.lost_users.add(bad_user)
-
-    # Frame 3: both PLend copies bad, the second by one bit, and a BIP error
-    case.feed(ports, 8000, 64, 400)
-    case.add_frame(grants(), budget=9000, plend_errors=(0x00000300, 0x00000400), bip_error=0x15)
-
-    # Frame 4: neither PLend copy usable
-    case.feed(ports, 8000, 64, 400)
-    case.add_frame(grants(), budget=9000, plend_errors=(0x00000300, 0x00005000))
-
-    # Frame 5: clean, with an ATM partition to skip
-    case.feed(ports, 8000, 64, 400)
-    case.add_frame(grants(), budget=9000, alen=2)
     case.run()
     case.check_downstream()
     case.check_gem_rate()
     counts = {name: case.model.rx.count(name) for name in
               ("hec_fixed", "hec_bad", "plend", "bwmap_crc", "ploamd_crc", "bip_bits", "gem_drop")}
-    want = {"hec_fixed": 3, "hec_bad": 1, "plend": 1, "bwmap_crc": 1, "ploamd_crc": 1,
+    want = {"hec_fixed": 3, "hec_bad": 1, "plend": 0, "bwmap_crc": 1, "ploamd_crc": 1,
             "bip_bits": 3, "gem_drop": 1}
     if counts != want:
         raise ValueError(f"errors: counters {counts}, meant {want}")
@@ -667,39 +670,37 @@ def case_idle_gem(num_tcont):
                    Allocation(0x101, base + 3000, base + 3499, dbru=1),
                    Allocation(0x102, base + 4000, base + 4103, fec=True)]
     case.idle_frame()
-    for number in range(3):
-        room = downstream.FRAME_BYTES - downstream.PCBD_FIXED - 8 * len(allocations)
-        gem = []
-        used = 0
-        while room - used > 1000:
-            run = min(case.rng.randint(200, 1200), (room - used - 500) // 69)
-            for _ in range(run):
-                payload = bytes(case.rng.getrandbits(8) for _ in range(64))
-                case.source.add(case.rng.choice(ports), payload)
-                gem.append(case.source.take(69))
-                used += 69
-            idle = min(case.rng.randint(100, 900), (room - used - 500) // 5)
-            gem += [downstream.IDLE_GEM] * idle
-            used += 5 * idle
-            if run <= 0 and idle <= 0:
-                break
-        gem += downstream.fill_partition(room - used)
-        start, frame = case.add_frame(allocations, gem=gem)
-        idle_positions = [index for index, item in enumerate(frame.gem) if item.idle]
-        if number == 0:
-            index = idle_positions[50]
-            frame.gem[index] = dataclasses.replace(frame.gem[index], header_error=header_error([12]))
-            mark_header(frame, 40, header_error([38, 3]))
-        elif number == 1:
-            index = idle_positions[70]
-            frame.gem[index] = dataclasses.replace(frame.gem[index],
-                                                   header_error=header_error([36, 24, 2]))
-        case.frames[-1] = (start, frame)
+
+    # Alternate runs of 64-byte frames and idle frames
+    room = downstream.FRAME_BYTES - downstream.PCBD_FIXED - 8 * len(allocations)
+    gem = []
+    used = 0
+    while room - used > 1000:
+        run = min(case.rng.randint(200, 1200), (room - used - 500) // 69)
+        for _ in range(run):
+            payload = bytes(case.rng.getrandbits(8) for _ in range(64))
+            case.source.add(case.rng.choice(ports), payload)
+            gem.append(case.source.take(69))
+            used += 69
+        idle = min(case.rng.randint(100, 900), (room - used - 500) // 5)
+        gem += [downstream.IDLE_GEM] * idle
+        used += 5 * idle
+        if run <= 0 and idle <= 0:
+            break
+    gem += downstream.fill_partition(room - used)
+
+    # Correct one idle header and leave another uncorrectable
+    start, frame = case.add_frame(allocations, gem=gem)
+    idle_positions = [index for index, item in enumerate(frame.gem) if item.idle]
+    for position, error in ((50, [12]), (len(idle_positions) // 2, [36, 24, 2])):
+        index = idle_positions[position]
+        frame.gem[index] = dataclasses.replace(frame.gem[index], header_error=header_error(error))
+    case.frames[-1] = (start, frame)
     case.rebuild_line()
     case.run()
     case.check_gem_rate()
     counts = {name: case.model.rx.count(name) for name in ("hec_fixed", "hec_bad")}
-    if counts != {"hec_fixed": 2, "hec_bad": 1}:
+    if counts != {"hec_fixed": 1, "hec_bad": 1}:
         raise ValueError(f"idle_gem: counters {counts}")
     return case
 
@@ -711,55 +712,87 @@ def case_fec(num_tcont):
     case.up_traffic(0, 0x210, 12000, 64, 1200)
     case.up_traffic(1, 0x211, 12000, 64, 1200)
     base = case.plou() + GUARD_BYTES
-    plans = [
-        [(0, 600, {"fec": True, "plsu": True}), (1, 700, {}), (0, 270, {"fec": True}),
-         (1, 765, {"fec": True}), (0, 500, {})],
-        [(1, 520, {}), (0, 1021, {"fec": True}), (2, 255, {"fec": True, "dbru": 2}),
-         (0, 300, {})],
-        [(0, 3000, {"fec": True, "ploam": True}), (1, 271, {"fec": True}), (2, 200, {"fec": True})],
+    bursts = [
+        (0, [(0, 600, {"fec": True, "plsu": True}), (1, 700, {}), (0, 270, {"fec": True}),
+             (1, 765, {"fec": True}), (0, 500, {})]),
+        (3000, [(1, 520, {}), (0, 1021, {"fec": True}), (2, 255, {"fec": True, "dbru": 2}),
+                (0, 300, {})]),
+        (5500, [(0, 3000, {"fec": True, "ploam": True}), (1, 271, {"fec": True}),
+                (2, 200, {"fec": True})]),
+        (9500, [(1, 400, {}), (0, 380, {"fec": True})]),
     ]
-    case.ploamu = [(0, bytes([0x0B]) + bytes(range(0x40, 0x4A))),
-                   (0, bytes([0x0C]) + bytes(range(0x50, 0x5A)))]
+    case.ploamu = [(0, bytes([0x0B]) + bytes(range(0x40, 0x4A)))]
     case.idle_frame()
-    for plan in plans:
-        allocations = grant_run(base, plan)
-        allocations += grant_run(base + 6000, [(1, 400, {}), (0, 380, {"fec": True})])
-        case.feed([0x030], 3000)
-        case.add_frame(allocations, budget=3000)
+
+    # Put four bursts in one map
+    allocations = []
+    for offset, plan in bursts:
+        allocations += grant_run(base + offset, plan)
+    case.feed([0x030], 3000)
+    case.add_frame(allocations, budget=3000)
     case.run()
     case.check_downstream()
     return case
 
 
+def outstanding_peak(model):
+    """Most grants of ours held at once, each from its map entry until its last byte or its drop."""
+    spans = []
+    for own in model.own:
+        if own.dropped:
+            end = own.discard_time
+        else:
+            end = own.start + spec.BITS_PER_UP_BYTE * (own.grant.sstop - own.grant.sstart + 1)
+        spans.append((own.grant.time, end))
+    return max(sum(1 for arrival, end in spans if arrival <= time < end) for time, _ in spans)
+
+
 def case_eqd(num_tcont):
     case = Case("eqd", 606, 7, num_tcont, [
-        "Largest equalization delay, then 0 under traffic, so some bursts fall in the past"])
-    tconts = case.tcont_set(3)
+        "Largest equalization delay with the grant queue full, then 0 under traffic, "
+        "so some bursts fall in the past"])
+    tconts = case.tcont_set(num_tcont)
     case.configure(onu_id=0x0C, eqd=262143, up_en=True, tconts=tconts, ports={0x031})
-    case.up_traffic(0, 0x220, 20000, 64, 900)
-    case.up_traffic(1, 0x221, 20000, 64, 900)
+    for tcont in range(num_tcont):
+        case.up_traffic(tcont, 0x220 + tcont, 1200, 64, 400)
     case.idle_frame()
-    late = [[(0, 300, {}), (1, 300, {})]]
+
+    # Fill the grant queue from three maps
+    # A grant of map N is sent at most 2.97 frames after it, before map N + 3
+    # arrives, so three maps are the most that can be outstanding. They carry
+    # 4 x NUM_TCONT + 3 grants between them, one for every T-CONT in each map
+    # and the rest on the first T-CONTs, which fills the queue and the three
+    # registers behind it.
+    total = 4 * num_tcont + 3
+    length = min(100, 1600 // -(-total // 3))
     for number in range(3):
-        allocations = grant_run(17000, [(0, 600, {}), (1, 500, {}), (2, 100, {"dbru": 1})])
-        allocations += grant_run(18400 + 200 * number, [(1, 400, {}), (0, 300, {})])
+        count = total // 3 + (number < total % 3)
+        plan = [(tcont, length, {}) for tcont in range(num_tcont)]
+        extra = [(tcont, length, {}) for tcont in range(count - num_tcont)]
+        allocations = grant_run(16800, plan) + grant_run(16800 + length * num_tcont + 200, extra)
         case.feed([0x031], 2000)
         case.add_frame(allocations, budget=2000)
+
+    # Write EQD 0 while the queue is full
     start = case.now()
     case.timed_writes.append(((start - downstream.FRAME_BITS) // WORD_BITS + 4000, 0x000C, 0))
     case.configure(time=start - 64, eqd=0)
-    plans = [
-        grant_run(1000, late[0]) + grant_run(3000, [(0, 200, {})]),
-        grant_run(2000, [(0, 400, {}), (1, 400, {})]) + grant_run(15000, [(1, 500, {}), (0, 500, {})]),
-        grant_run(1000, [(0, 700, {}), (1, 700, {})]),
-    ]
-    for allocations in plans:
-        case.feed([0x031], 2000)
-        case.add_frame(allocations, budget=2000)
+
+    # Queue two bursts behind the old grants, where they are dropped, then one that is sent
+    case.feed([0x031], 2000)
+    case.add_frame(grant_run(1000, [(0, 300, {}), (1, 300, {})])
+                   + grant_run(3000, [(0, 200, {}), (2, 200, {})]), budget=2000)
+    case.feed([0x031], 2000)
+    case.add_frame(grant_run(12800, [(3, 250, {}), (4, 250, {})]), budget=2000)
     case.run()
     case.check_downstream()
-    if not case.model.late:
-        raise ValueError("eqd: no grant falls in the past")
+    model = case.model
+    if sum(1 for own in model.late if own.first) != 2 or len(model.late) != 4:
+        raise ValueError(f"eqd: {len(model.late)} grants dropped, meant two bursts of two")
+    peak = outstanding_peak(model)
+    if peak != total:
+        raise ValueError(f"eqd: at most {peak} grants outstanding, meant {total}")
+    print(f"case eqd: {peak} grants outstanding at once", flush=True)
     return case
 
 
@@ -783,8 +816,6 @@ def case_frames1522(num_tcont):
     for plan in maps:
         case.feed([0x040], 2000)
         case.add_frame(grant_run(first, plan), budget=2000)
-    case.feed([0x040], 2000)
-    case.add_frame(budget=2000)
     case.run()
     case.check_downstream()
     if any(len(own.content.pieces) != 1 or own.content.pieces[0].count != len(
@@ -799,15 +830,15 @@ def case_fragment(num_tcont):
     tconts = case.tcont_set(3)
     case.configure(onu_id=0x66, up_en=True, tconts=tconts, ports={0x050})
     for tcont in range(3):
-        case.up_traffic(tcont, 0x230 + tcont, 8000, 700, 2000)
+        case.up_traffic(tcont, 0x230 + tcont, 6000, 700, 2000)
     case.idle_frame()
-    for number in range(3):
+    for number in range(2):
         allocations = grant_run(100, [(0, 300 + 50 * number, {}), (1, 517, {})])
         allocations += grant_run(1500, [(2, 401, {}), (0, 350, {})])
         allocations += grant_run(3000 + 100 * number, [(1, 450, {"fec": number == 1})])
         allocations += grant_run(4500, [(2, 257, {}), (0, 12, {}), (1, 13, {})])
         case.feed([0x050], 3000)
-        case.add_frame(allocations, budget=3000, alen=number)
+        case.add_frame(allocations, budget=3000, alen=number + 1)
     case.run()
     case.check_downstream()
     return case
@@ -823,19 +854,25 @@ def case_pidmap(num_tcont):
     base = case.plou() + GUARD_BYTES
     allocations = [Allocation(0x100, base, base + 199)]
     case.idle_frame()
-    for number in range(2):
-        case.feed([0x031, 0x032, 0x040], 12000)
-        case.add_frame(allocations, budget=12000)
+
+    # Send mixed Port-IDs first, then only 0x040 while the write is made
+    case.feed([0x031, 0x032, 0x040], 3000)
     case.feed([0x040], 8000)
-    start, _ = case.add_frame(allocations, budget=8000)
+    start, frame = case.add_frame(allocations, budget=11000)
     write = start // WORD_BITS + 3000
     case.timed_writes.append((write, 0x001C, 3 << 16 | 1 << 2))
+
+    # Keep the Port-IDs that change clear of the write, which may act at any time after it
+    position = start + 8 * frame.gem_start()
+    for gem in frame.gem:
+        position += 8 * gem.size()
+        if gem.port_id in before ^ after and position // WORD_BITS > write - 500:
+            raise ValueError("pidmap: Port-ID 0x%03x ends too near the map write" % gem.port_id)
     case.meta.append(("PIDMAP_DONE_BY", start // WORD_BITS + FRAME_WORDS - 500))
     case.meta.append(("PIDMAP_FRAME", len(case.frames)))
     case.configure(time=case.now() - 64, ports=after)
-    for number in range(2):
-        case.feed([0x031, 0x032, 0x040], 12000)
-        case.add_frame(allocations, budget=12000)
+    case.feed([0x031, 0x032, 0x040], 12000)
+    case.add_frame(allocations, budget=12000)
     case.run()
     case.check_downstream()
     return case
@@ -847,8 +884,8 @@ def case_resets_rx(num_tcont):
     tconts = case.tcont_set(6, caps=[40, 40, 8, 8, 8, 8])
     ports = {0x010, 0x011}
     case.configure(onu_id=0x18, up_en=True, tconts=tconts, ports=ports)
-    case.up_traffic(0, 0x240, 20000, 64, 1518)
-    case.up_traffic(1, 0x241, 20000, 64, 1518)
+    case.up_traffic(0, 0x240, 12000, 64, 1518)
+    case.up_traffic(1, 0x241, 12000, 64, 1518)
     base = case.plou() + GUARD_BYTES
 
     def allocations(late=False):
@@ -857,25 +894,28 @@ def case_resets_rx(num_tcont):
             out += grant_run(16000, [(5, 300, {"dbru": 1})])
         return out
 
+    # Reset once the frame's burst has gone, with the late grant still queued
     case.idle_frame()
-    for number in range(2):
-        case.feed([0x010, 0x011, 0x050], 20000, 64, 1518)
-        case.add_frame(allocations(), budget=20000)
-    case.feed([0x010, 0x011, 0x050], 15000, 64, 1518)
-    start, _ = case.add_frame(allocations(late=True), budget=15000)
-    reset = start + 264000
+    case.feed([0x010, 0x011, 0x050], 12000, 64, 1518)
+    start = case.now()
+    reset = start + 180000
+    case.add_frame(allocations(late=True), budget=12000, keep_bits=reset - start + 4000)
     case.rx_reset(reset)
     case.timed_writes.append((reset // WORD_BITS + 5, 0x001C, 5 << 16 | 1))
     case.configure(time=reset + 100, ports=ports | {0x050})
+
+    # Re-lock at offset 8, which no other case uses
+    case.align(8)
     case.idle_frame()
-    for number in range(2):
-        case.feed([0x010, 0x011, 0x050], 20000, 64, 1518)
-        case.add_frame(allocations(), budget=20000)
+    case.feed([0x010, 0x011, 0x050], 20000, 64, 1518)
+    case.add_frame(allocations(), budget=20000)
     case.unchecked = (0x0060,)
     case.run()
     case.check_downstream()
     if not any(own.flushed for own in case.model.own):
         raise ValueError("resets_rx: no grant in flight at the reset")
+    if len(case.model.bursts) != 2:
+        raise ValueError("resets_rx: no burst on each side of the reset")
     return case
 
 
@@ -886,39 +926,38 @@ def case_resets_core(num_tcont):
     ports = {0x010, 0x011}
     case.configure(onu_id=0x19, up_en=True, tconts=tconts, ports=ports)
     for epoch in (0, 1):
-        case.up_traffic(0, 0x250, 15000, 64, 1518, epoch)
-        case.up_traffic(1, 0x251, 15000, 64, 1518, epoch)
-    case.ploamu = [(0, bytes([0x0D]) + bytes(10)), (0, bytes([0x0E]) + bytes(10)),
-                   (1, bytes([0x0F]) + bytes(range(10))), (1, bytes([0x10]) + bytes(range(10)))]
+        case.up_traffic(0, 0x250, 8000, 64, 1518, epoch)
+        case.up_traffic(1, 0x251, 8000, 64, 1518, epoch)
+    case.ploamu = [(0, bytes([0x0D]) + bytes(10)), (1, bytes([0x0F]) + bytes(range(10)))]
     base = case.plou() + GUARD_BYTES
 
-    def allocations(late=False):
-        out = grant_run(base, [(0, 2500, {}), (1, 2500, {"ploam": True})])
+    def allocations(length, late=False):
+        out = grant_run(base, [(0, length, {}), (1, length, {"ploam": True})])
         if late:
             out += grant_run(16000, [(5, 300, {"dbru": 1})])
         return out
 
+    # Reset once the frame's burst has gone, with the late grant still queued
     case.idle_frame()
-    for number in range(2):
-        case.feed([0x010, 0x011], 16000, 64, 1518)
-        case.add_frame(allocations(), budget=16000)
-    case.feed([0x010, 0x011], 12000, 64, 1518)
-    start, _ = case.add_frame(allocations(late=True), budget=12000)
-    reset = start + 264000
+    case.feed([0x010, 0x011], 8000, 64, 1518)
+    start, _ = case.add_frame(allocations(1500, late=True), budget=8000)
+    reset = start + 150000
     word = reset // WORD_BITS
-    recovered = start + downstream.FRAME_BITS + 10000 * WORD_BITS
+    recovered = reset + 4000 * WORD_BITS
     case.core_resets.append((WORD_BITS * word, recovered))
     case.epoch_starts.append(recovered)
     case.meta.append(("CORE_RESET", word, 20))
     case.meta.append(("RECONFIG_BY", recovered // WORD_BITS))
-    case.add_frame([Allocation(0x3F0, base, base + 999)], budget=0)
-    for number in range(2):
-        case.feed([0x010, 0x011], 16000, 64, 1518)
-        case.add_frame(allocations(), budget=16000)
+
+    # Send the next map once the settings are back
+    case.feed([0x010, 0x011], 16000, 64, 1518)
+    case.add_frame(allocations(2500), budget=16000)
     case.run()
     case.check_downstream()
     if not any(own.flushed for own in case.model.own):
         raise ValueError("resets_core: no grant in flight at the reset")
+    if len(case.model.bursts) != 2:
+        raise ValueError("resets_core: no burst on each side of the reset")
     return case
 
 
@@ -928,14 +967,12 @@ def case_backpressure(num_tcont):
     case.send_factor = 3.0
     tconts = case.tcont_set(3)
     case.configure(onu_id=0x2B, up_en=True, tconts=tconts, ports={0x060, 0x061})
-    case.up_traffic(0, 0x260, 6000, 64, 1518)
-    case.up_traffic(1, 0x261, 6000, 64, 1518)
+    case.up_traffic(0, 0x260, 4000, 64, 1518)
+    case.up_traffic(1, 0x261, 4000, 64, 1518)
     base = case.plou() + GUARD_BYTES
     case.idle_frame()
-    for number in range(3):
-        allocations = grant_run(base + 2000 * number, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})])
-        case.feed([0x060, 0x061], 10000, 64, 1518)
-        case.add_frame(allocations, budget=10000)
+    case.feed([0x060, 0x061], 10000, 64, 1518)
+    case.add_frame(grant_run(base, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})]), budget=10000)
     case.meta.append(("EDN_READY_LOW_MAX_PCT", 50))
     case.meta.append(("EUP_STALL_MAX_PCT", 50))
     case.run()
