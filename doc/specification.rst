@@ -392,12 +392,14 @@ is the rest of its burst. G.984.3 keeps StartTime inside the upstream frame.
 A larger value can put a grant four or more frames ahead, where the signed
 compare reads it as passed, so it is dropped and counted too.
 
-us_grant holds 4 x NUM_TCONT grants (64 at NUM_TCONT = 16), because the maps of
-four frames can have grants outstanding when the equalization delay is large.
-The design therefore supports NUM_TCONT grants of ours per bandwidth map over
-any four consecutive maps. A map may carry up to 2 x NUM_TCONT grants of ours
-while the queue has room, and a grant that finds the queue full is dropped and
-counted.
+us_grant holds 4 x NUM_TCONT grants (32 at NUM_TCONT = 8), and three registers
+behind its queue take three more. With EQD at its largest (262,143 upstream
+bits) and StartTime inside the upstream frame, the last byte of a grant from
+map N leaves by 922,482 bit times after frame N, before the map of frame N + 3
+arrives at 933,120, so at most three maps have grants outstanding. The queue
+therefore holds four maps of NUM_TCONT grants, one map more than can be
+outstanding, and a map may carry more grants of ours while the queue has
+room. A grant that finds the queue full is dropped and counted.
 
 Budgets
 -------
