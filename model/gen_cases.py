@@ -25,6 +25,10 @@ FRAME_WORDS = downstream.FRAME_BITS // WORD_BITS
 # Both PLend copies fail their CRC, and neither is one bit from a good one
 UNUSABLE_PLEND = (0x00000300, 0x00005000)
 
+# The TCONT_CFG writes of a cap change, each of which can wait for a
+# settings copy, are taken well within this many rx words
+CAP_SETTLE_WORDS = 1000
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -74,6 +78,7 @@ class Case:
         self.locks = []
         self.notes = list(notes)
         self.epoch_starts = [0]
+        self.dropped_at_tail = []
 
     # Settings
     def configure(self, time=0, **changes):
@@ -194,6 +199,28 @@ class Case:
         while total < count_bytes:
             frame = self.up_frame(tcont, port_id, self.rng.randint(low, high), epoch)
             total += len(frame.payload) + 5
+
+    def tail_drops(self, time, port_base, cap=1, size=121):
+        """Lower every T-CONT's cap at time, then send each one a frame that needs more pages.
+
+        us_queue drops such a frame whole whatever the T-CONT still holds.
+        The frames are kept out of the model, since no grant can reach them.
+        """
+        if any(burst.end > time for burst in self.model.bursts):
+            raise ValueError(f"{self.name}: the caps fall before the last burst has gone")
+        word = time // WORD_BITS
+        for index in range(self.num_tcont):
+            tcont = dataclasses.replace(self.settings.tconts[index], cap=cap)
+            self.timed_writes.append((word, 0x0100 + 4 * index, tcont.register()))
+        earliest = WORD_BITS * (word + CAP_SETTLE_WORDS)
+        deadline = WORD_BITS * (len(self.words) - 1000)
+        for index in range(self.num_tcont):
+            payload = bytes(self.rng.getrandbits(8) for _ in range(size))
+            frame = UpFrame(index, port_base + index, payload, -1 - index)
+            if frame.pages() <= cap:
+                raise ValueError(f"{self.name}: a frame of {frame.pages()} pages fits the cap of {cap}")
+            self.dropped_at_tail.append(schedule.Window(frame, earliest, deadline,
+                                                        1 + -(-size // 4)))
 
     def plou(self):
         return self.settings.plou_bytes()
@@ -422,6 +449,7 @@ class Case:
                      if sum(1 for reset in self.core_resets if reset[0] <= own.grant.time) == epoch]
             extra.append(schedule.Window(("ploamu", message), self.epoch_starts[epoch],
                                          min(first), 4))
+        extra += self.dropped_at_tail
         windows = schedule.to_words(windows, extra, self.send_factor)
         packets = []
         sends = []
@@ -488,6 +516,8 @@ class Case:
         for index in range(self.num_tcont):
             drops = sum(1 for time, tcont in model.flush_drops
                         if tcont == index and time >= last_reset)
+            drops += sum(1 for window in self.dropped_at_tail
+                         if window.packet.tcont == index and window.earliest >= last_reset)
             items.append(("COUNT", f"{0x0300 + 4 * index:04x}", f"{drops:04x}"))
         items += sends
         writer.meta(items)
@@ -643,7 +673,7 @@ def case_errors(num_tcont):
         mark_header(frame, 2, header_error([30, 29]))
 
     case.add_frame(allocations, budget=12000, plend_errors=(0x00000300, 0x00000400),
-                   bip_error=0x15, alen=2,
+                   bip_error=0x7F, alen=2,
                    ploam=downstream.ploam_message(0x33, 0x14, b"\x55" * 10),
                    ploam_error=0x08, edit=second_errors)
     case.lost_users.add(bad_user)
@@ -653,7 +683,7 @@ def case_errors(num_tcont):
     counts = {name: case.model.rx.count(name) for name in
               ("hec_fixed", "hec_bad", "plend", "bwmap_crc", "ploamd_crc", "bip_bits", "gem_drop")}
     want = {"hec_fixed": 3, "hec_bad": 1, "plend": 0, "bwmap_crc": 1, "ploamd_crc": 1,
-            "bip_bits": 3, "gem_drop": 1}
+            "bip_bits": 7, "gem_drop": 1}
     if counts != want:
         raise ValueError(f"errors: counters {counts}, meant {want}")
     return case
@@ -963,9 +993,10 @@ def case_resets_core(num_tcont):
 
 def case_backpressure(num_tcont):
     case = Case("backpressure", 1212, 10, num_tcont, [
-        "Light traffic both ways, so that e_dn_ready can be held low and e_up stalled"])
+        "Light traffic both ways, so that e_dn_ready can be held low and e_up stalled, "
+        "then a frame dropped at the tail of every T-CONT"])
     case.send_factor = 3.0
-    tconts = case.tcont_set(3)
+    tconts = case.tcont_set(num_tcont)
     case.configure(onu_id=0x2B, up_en=True, tconts=tconts, ports={0x060, 0x061})
     case.up_traffic(0, 0x260, 4000, 64, 1518)
     case.up_traffic(1, 0x261, 4000, 64, 1518)
@@ -977,6 +1008,11 @@ def case_backpressure(num_tcont):
     case.meta.append(("EUP_STALL_MAX_PCT", 50))
     case.run()
     case.check_downstream()
+
+    # Drop a frame at the tail of every T-CONT after the burst
+    # The caps fall to one page after the last grant, so the frames of 121
+    # bytes (two pages) are dropped and the burst keeps its old windows.
+    case.tail_drops(case.model.bursts[-1].end + 64 * WORD_BITS, 0x270)
     return case
 
 
