@@ -6,10 +6,11 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/backend.mk
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help model cases cases-check signoff-function ci
+.PHONY: help model cases cases-check signoff-function ci signoff
 
 help:
 	@echo "make model          self-checks of the reference model"
@@ -18,6 +19,7 @@ help:
 	@echo "make sim            every testbench run in the simulator"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
+	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
 
 # Reference model and cases
 model:
@@ -30,7 +32,18 @@ cases-check: cases
 	git diff --exit-code --stat -- tests/cases
 
 # Function checks of the sign-off command
+# Coverage joins at RTL freeze and mutants once the testbench passes.
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 ci: model cases-check signoff-function flow-ci
+
+# Whole sign-off
+# Both the sign-off command and the own checks run to the end even when one of them
+# misses, so that one run lists every open item; the target fails if either failed.
+signoff: flow-ci flow-gds flow-views
+	@status=0; \
+	$(MAKE) --no-print-directory flow-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks CLOCK_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def \
+	  UTILIZATION_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def || status=1; \
+	exit $$status
