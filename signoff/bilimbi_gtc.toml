@@ -1,10 +1,10 @@
 include = "signoff/bilimbi_gtc.limits.toml"
 design = "design.json"
 
-# Placed layout until the routed database exists
 [files]
 synth = "build/synth/bilimbi_gtc.v"
-def = "build/flow/5_scan_stitch.def"
+def = "build/flow/10_eco.def"
+gds = "build/flow/10_eco.gds"
 
 [[mode]]
 name = "func"
@@ -49,6 +49,56 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 [[allow]]
-names = ["sg13g2_dllrq_1"]
-what = "cell"
-reason = "lockup latches between clock trees on the scan chains"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# Crossings between ln_clk and core_clk
+# In mode shift the tester holds both reset pins high and test_mode holds every reset
+# synchronizer's output inactive, so no reset pin reaches a register there.
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["shift"]
+reason = "reset pins held high by the tester in shift, with the synchronizer outputs forced inactive by test_mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ds_cdc.u_fifo.wr_gray", "u_ds_cdc.u_fifo.rd_gray", "u_ds_cdc.u_fifo.wr_request",
+        "u_ds_cdc.u_fifo.wr_held", "u_ds_cdc.u_fifo.rd_ack",
+        "u_grant_fifo.wr_gray", "u_grant_fifo.rd_gray", "u_grant_fifo.wr_request",
+        "u_grant_fifo.wr_held", "u_grant_fifo.rd_ack",
+        "u_us_payload.u_stage_wr.stage_wr_gray", "u_us_burst.u_reader.stage_rd_gray",
+        "u_us_payload.up_flush_ack", "u_us_burst.u_flush.up_flush_req",
+        "u_cfg_regs.pid_req", "u_cfg_regs.pid_map_ready", "u_ds_gem.pid_ack",
+        "u_cfg_shadow.sh_req", "u_cfg_shadow.sh_ack",
+        "u_clk_rst.u_ln_rst.stage2", "u_clk_rst.u_core_rst.stage2"]
+reason = "Gray pointers, handshake requests and acknowledges, the flush handshake and each side's reset state, one register bit into each synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ds_cdc.u_fifo.g_entry*", "u_grant_fifo.g_entry*"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.g_tcont*", "u_cfg_regs.u_delim.q", "u_cfg_regs.u_eqd.q", "u_cfg_regs.u_preamble.q",
+        "u_cfg_regs.u_onu_id.q", "u_cfg_regs.cfg_up_en"]
+reason = "line-side settings, held while the settings request is high and taken on the line side when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.map_pending_addr", "u_cfg_regs.map_pending_data"]
+reason = "Port-ID map write, held while pid_req is high and taken on the line side when the synchronized request rises"
+
+# The kit's extra DRC rules run on one core each over the whole die and took over an
+# hour here; they are left to a release run, as the sign-off command does above
+# 10,000 cells.
+[decks]
+extra_rules = false
