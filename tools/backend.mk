@@ -1,0 +1,131 @@
+# Flow from the clock trees to GDS
+
+BACKEND_THREADS ?= 6
+FLOW_DIR ?= build/flow
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+SIGNOFF_CONFIG ?= signoff/bilimbi_gtc.toml
+SIGNOFF_FULL_OUT ?= build/signoff/full
+ROUTED_PICTURE ?= runs/routed.png
+BACKEND_SCRATCH ?= build/backend
+BACKEND_HASH_DIR := $(FLOW_DIR)/hash
+BACKEND_COMMON := flow/settings.tcl flow/load.tcl tools/stage.tcl $(FUNC_SDC) $(SHIFT_SDC)
+backend_hashed = $(patsubst %,$(BACKEND_HASH_DIR)/%.sha256,$(1))
+
+# Content stamps, as in flow.mk, for a run of this file alone
+.PHONY: BACKEND_FORCE
+BACKEND_FORCE:
+ifndef HASH_DIR
+$(BACKEND_HASH_DIR)/%.sha256: BACKEND_FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+endif
+
+# Router options that OpenROAD lacks
+# -max_skew bounds the skew that the tree builder may spend on timing, which it
+# does without a bound. -no_gate_clones keeps the root muxes single, because copies
+# of the rx_pclk mux would bypass the chain that balances rx_pclk against ln_clk.
+CTS_TOOL_ARGS ?= -max_skew 0.4 -no_gate_clones
+
+# Stamp of the tree options, rewritten only when they change
+$(BACKEND_HASH_DIR)/cts_tool_args.txt: BACKEND_FORCE
+	@mkdir -p $(@D)
+	@echo '$(CTS_TOOL_ARGS)' | cmp -s - $@ || echo '$(CTS_TOOL_ARGS)' > $@
+
+# Layout stage in laypnr
+# Each stage pins the thread count so that runs repeat, writes a run record and
+# ends with the router's checks named as its second argument.
+define backend_stage
+	@echo "layout: $(1)"
+	@mkdir -p $(FLOW_DIR)
+	@FLOW_STAGE=$(or $(5),$(1)) FLOW_CHECKS="$(2)" RESULTS_DIR=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) \
+	  NUM_CORES=$(BACKEND_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" ROUTE_STEP=$(6) \
+	  laypnr -exit -no_splash -threads $(BACKEND_THREADS) --no-guess $(3) \
+	  --run-record $(FLOW_DIR)/$(1).run.json -log $(FLOW_DIR)/$(1).log tools/stage.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(tree|slack|scene|hold area|route|overflow|antenna|finish|eco|tns|wns|Design area)|ERROR|The run ends' \
+	  $(FLOW_DIR)/$(1).log; exit $$status
+	@test ! -f $(FLOW_DIR)/$(4).def || sed -i 's/+ VIARULE viaTop1Array /+ VIARULE viagen56 /' $(FLOW_DIR)/$(4).def
+endef
+
+.PHONY: flow-cts flow-groute flow-route flow-finish flow-eco flow-gds flow-views flow-routed-picture flow-signoff
+
+# Messages let through
+# STA-1556 notes that commands without a scene take the first one of a mode, which
+# the stages never rely on. STA-9738 comes when the SDC is read a second time: the
+# line for tx_phase against ln_clk drops the delay against rx_pclk, and the next
+# line, with -add_delay, puts it back.
+REREAD_ALLOW := --allow STA-1556 --allow STA-9738
+
+# DRT-9890 names LEF rules that the detailed router does not hold: preferred via
+# enclosure, metal density and current density. Density is left to fill and the
+# decks, and current density is not judged at this level.
+ROUTE_ALLOW := $(REREAD_ALLOW) --allow DRT-9890
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb $(BACKEND_HASH_DIR)/cts_tool_args.txt \
+  $(call backend_hashed,flow/cts.tcl $(BACKEND_COMMON))
+	$(call backend_stage,cts,placement power_grid clocked timed,$(REREAD_ALLOW),6_cts)
+
+flow-cts: $(FLOW_DIR)/6_cts.odb
+
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_cts.odb $(call backend_hashed,flow/route.tcl $(BACKEND_COMMON))
+	$(call backend_stage,groute,placement power_grid clocked timed,$(REREAD_ALLOW),7_groute,route,global)
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_groute.odb $(call backend_hashed,flow/route.tcl $(BACKEND_COMMON))
+	$(call backend_stage,route,placement power_grid clocked timed routed route_violations antennas,$(ROUTE_ALLOW),8_route,route,detail)
+
+flow-groute: $(FLOW_DIR)/7_groute.odb
+flow-route: $(FLOW_DIR)/8_route.odb
+
+$(FLOW_DIR)/9_finish.odb: $(FLOW_DIR)/8_route.odb $(call backend_hashed,flow/finish.tcl $(BACKEND_COMMON))
+	$(call backend_stage,finish,placement power_grid clocked timed routed route_violations antennas,$(ROUTE_ALLOW),9_finish)
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_finish.odb $(call backend_hashed,flow/eco.tcl $(BACKEND_COMMON))
+	$(call backend_stage,eco,placement power_grid clocked timed routed route_violations antennas,$(ROUTE_ALLOW),10_eco)
+
+flow-finish: $(FLOW_DIR)/9_finish.odb
+flow-eco: $(FLOW_DIR)/10_eco.odb
+
+# GDS merge
+# The cells' and macros' layouts are read from the kit where they lie.
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+FINAL_STAGE ?= 10_eco
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
+
+$(FLOW_DIR)/$(FINAL_STAGE).gds: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/def2gds.py
+	@echo "gds: $(FLOW_DIR)/$(FINAL_STAGE).def"
+	@$(PYTHON_EXE) scripts/def2gds.py --def $(FLOW_DIR)/$(FINAL_STAGE).def $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --allow-empty 'RM_IHPSG13_\dP_BITKIT_.*' --out $@
+
+flow-gds: $(FLOW_DIR)/$(FINAL_STAGE).gds
+
+# Hand-off views, one session a corner
+VIEW_CORNERS ?= slow typ fast
+
+$(FLOW_DIR)/views/bilimbi_gtc.%.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb $(call backend_hashed,flow/views.tcl $(BACKEND_COMMON))
+	@echo "views: $*"
+	@mkdir -p $(FLOW_DIR)/views
+	@RESULTS_DIR=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) NUM_CORES=$(BACKEND_THREADS) VIEW_CORNER=$* VIEW_SOURCE=$(FINAL_STAGE) \
+	  laypnr -exit -no_splash -threads $(BACKEND_THREADS) -log $(FLOW_DIR)/views/$*.log flow/views.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^views|ERROR' $(FLOW_DIR)/views/$*.log; exit $$status
+
+flow-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/bilimbi_gtc.$(corner).lib)
+
+# Picture of the routed block
+# Fill cells are left out of the DEF that is drawn, since they cover every row.
+flow-routed-picture: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	@mkdir -p $(dir $(ROUTED_PICTURE)) $(BACKEND_SCRATCH)
+	@awk '!/^ *- FILLER_/' $(FLOW_DIR)/$(FINAL_STAGE).def > $(BACKEND_SCRATCH)/picture.def
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BACKEND_SCRATCH)/picture.def PICTURE_PNG=$(BACKEND_SCRATCH)/routed_full.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(BACKEND_SCRATCH)/picture.log 2>&1 || { tail $(BACKEND_SCRATCH)/picture.log; exit 1; }
+	@convert $(BACKEND_SCRATCH)/routed_full.png -resize 75% -colors 8 -strip $(ROUTED_PICTURE)
+	@ls -l $(ROUTED_PICTURE)
+
+# Whole sign-off, one at a time on this machine
+flow-signoff: $(FLOW_DIR)/$(FINAL_STAGE).gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT)
