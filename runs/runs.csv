@@ -1,3 +1,6 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 first-placement,scan stitch after detailed placement,0.686,0.000,-0.654,n/a,n/a,2522721,runs/first_placement.rst
 placement-tcont8,scan stitch after detailed placement,0.594,0.000,-0.656,n/a,n/a,2346184,runs/placement_tcont8.rst
+clock-trees,clock trees with setup and hold repair in both modes,0.060,0.000,0.006,n/a,n/a,2443376,runs/clock_trees.rst
+global-route,global route with repair and antenna diodes,0.043,0.000,-0.130,7,n/a,2458622,runs/global_route.rst
+routed-eco,detailed route then fill and one ECO round,0.231,0.000,0.046,n/a,0,2458802,runs/routing_and_eco.rst

@@ -1,0 +1,262 @@
+# Clock trees of bilimbi_gtc
+
+source flow/load.tcl
+
+# Read both corners
+set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
+define_corners slow fast
+foreach lef [concat $TECH_LEF $SC_LEF $ADDITIONAL_LEFS] { read_lef $lef }
+foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
+foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
+read_db $RESULTS_DIR/5_scan_stitch.odb
+read_sdc -mode func $SDC_FILE
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# Keep repairs off the clock gates and the cells without layout use
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+proc cell_area {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Build the trees
+# Clusters of eight keep the leaves within the Liberty fanout limit. The options
+# that bound skew are the router's own and come from CTS_TOOL_ARGS.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none \
+  {*}[expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Clock the divider ahead of the rx_pclk tree, from a mux of its own
+# Every tree level ahead of the divider would add to the ln_clk insertion, which
+# counts from the rx_pclk pin. The mux is a copy of the rx_pclk one: in shift mode
+# the divider is an ordinary chain register, 2 ns ahead of the scan_clk trees at
+# the root, and a delay on the copy's scan_clk input catches it up there alone.
+set rx_mux [$block findInst u_clk_rst.u_rx_mux.u_mux]
+set rx_root [[$rx_mux findITerm X] getNet]
+set divider_clock [[$block findInst {u_clk_rst.ln_div$_DFF_PP0_}] findITerm CLK]
+set divider_mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_2] divider_clock_mux]
+foreach pin {A0 A1 S} { [$divider_mux findITerm $pin] connect [[$rx_mux findITerm $pin] getNet] }
+$divider_mux setLocation {*}[$rx_mux getLocation]
+$divider_mux setPlacementStatus PLACED
+set divider_net [odb::dbNet_create $block divider_clock]
+[$divider_mux findITerm X] connect $divider_net
+$divider_clock disconnect
+$divider_clock connect $divider_net
+global_connect
+
+proc term_pin {iterm} {
+  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Split the divider's data loads from the ln_clk root
+# The framer and the scan chain read the divider as data. Repairs leave a clock net
+# alone, so without a net of their own these loads get no hold buffers.
+set phase_loads {}
+foreach iterm [[[[$divider_clock getInst] findITerm Q] getNet] getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "u_clk_rst.u_ln_mux.u_mux"} continue
+  lappend phase_loads [term_pin $iterm]
+}
+insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $phase_loads -buffer_name ln_phase -net_name ln_phase
+estimate_parasitics -placement
+
+# Delay the rest of the rx_pclk tree to the ln_clk registers
+# The framer's gearbox and the frame counter pass data between the two clocks with no
+# exception, so a buffer chain after the divider's tap brings the rx_pclk registers'
+# mean arrival up to the ln_clk one at the slow corner.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      set sinks [concat $sinks [tree_sinks [[$inst findITerm X] getNet]]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+      lappend sinks "[$inst getName]/CLK"
+    }
+  }
+  return $sinks
+}
+proc mean_arrival {pins scene} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+    if {[regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : 0.0}
+}
+
+# Add buffers ahead of load_command's pins until the sinks under net reach target
+set CHAIN_CELL sg13g2_buf_4
+set CHAIN_MAX 24
+set CHAIN_STEP 0.12
+proc delay_to {name net load_command target scene location} {
+  for {set link 0} {$link < $::CHAIN_MAX} {incr link} {
+    set mean [mean_arrival [tree_sinks $net] $scene]
+    puts [format "tree balance %s %s %d links mean %.3f target %.3f" $name $scene $link $mean $target]
+    if {$mean >= $target - $::CHAIN_STEP / 2} break
+    insert_buffer -buffer_cell $::CHAIN_CELL -load_pins [eval $load_command] -location $location \
+      -buffer_name ${name}_balance -net_name ${name}_balance
+    estimate_parasitics -placement
+  }
+}
+
+proc rx_root_loads {} {
+  set loads {}
+  foreach iterm [$::rx_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads [term_pin $iterm]
+  }
+  return $loads
+}
+
+proc location_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+set ln_mux [$block findInst u_clk_rst.u_ln_mux.u_mux]
+set core_mux [$block findInst u_clk_rst.u_core_mux.u_mux]
+set ln_mean [mean_arrival [tree_sinks [[$ln_mux findITerm X] getNet]] slow]
+delay_to rx $rx_root rx_root_loads $ln_mean slow [location_of $rx_mux]
+
+# Clock the SRAMs one level earlier
+# Hold into the SRAMs is 0.85 ns on address and 1.05 ns on data, so their clock pins
+# should see the edge 0.3 to 0.5 ns before their registers. A pin that is less than
+# SRAM_LIFT_BELOW ahead is moved to the input net of its leaf buffer.
+set SRAM_LIFT_BELOW 0.25
+proc macro_offset {name clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
+  if {![regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> found early late]} { return "" }
+  expr {[mean_clock_arrival $clock $scene] - ($early + $late) / 2}
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach {pin clock} {A_CLK core_clk B_CLK ln_clk} {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set name "[$inst getName]/$pin"
+    if {[macro_offset $name $clock slow] >= $SRAM_LIFT_BELOW} continue
+    set driver ""
+    foreach candidate [[$term getNet] getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    $term disconnect
+    $term connect [[$driver findITerm A] getNet]
+    puts "tree lift $name to [[[$driver findITerm A] getNet] getName]"
+  }
+}
+
+# Time the budgets against the built trees
+# The SDC places the port delays at the registers' mean arrival once the flag is set,
+# so it is read again.
+read_sdc -mode func $SDC_FILE
+estimate_parasitics -placement
+
+# Report insertion and the macro offsets
+proc report_tree {} {
+  set means {}
+  foreach scene {slow fast} {
+    report_clock_latency -scenes $scene -digits 3
+    foreach clock {rx_pclk ln_clk core_clk} {
+      dict set means $scene $clock [mean_clock_arrival $clock $scene]
+      puts [format "tree %s %s mean %.3f" $scene $clock [dict get $means $scene $clock]]
+    }
+  }
+  report_clock_skew -digits 3
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+      set term [$inst findITerm $pin]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      set name "[$inst getName]/$pin"
+      foreach scene {slow fast} {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
+        if {[regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} {
+          set offset [expr {[dict get $means $scene $clock] - ($early + $late) / 2}]
+          puts [format "tree %s %s %s ahead %.3f" $scene $name $clock $offset]
+        }
+      }
+    }
+  }
+}
+report_tree
+
+# Repair limits, setup and hold of the functional mode
+# Nets of ports under case analysis are buffered too, so scan_clk, scan_en and
+# test_mode get trees of their own.
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.05
+set hold_area_before [cell_area]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
+set func_hold_area [expr {[cell_area] - $hold_area_before}]
+detailed_placement
+check_placement -verbose
+
+# Add the shift mode
+set_mode shift
+define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
+define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+read_sdc -mode shift constraints/shift.sdc
+estimate_parasitics -placement
+
+# Balance the trees under scan_clk
+# In shift mode scan_clk reaches every tree through its root mux, and the ln_clk tree
+# then lacks the divider's share of its functional insertion. Buffers on the scan_clk
+# inputs of the ln_clk and rx_pclk muxes bring both trees up to the core_clk tree,
+# which leaves the functional mode untouched. The ln_clk tree is taken SHIFT_LN_LATE
+# past the core_clk one because tx_phase, launched there, has no setup slack in the
+# functional mode to pay for hold buffers against the shift mode's mean arrival.
+set SHIFT_LN_LATE 0.3
+set core_shift [mean_arrival [tree_sinks [[$core_mux findITerm X] getNet]] shift_slow]
+delay_to ln_scan [[$ln_mux findITerm X] getNet] {list [get_pins u_clk_rst.u_ln_mux.u_mux/A1]} \
+  [expr {$core_shift + $SHIFT_LN_LATE}] shift_slow [location_of $ln_mux]
+delay_to rx_scan $rx_root {list [get_pins u_clk_rst.u_rx_mux.u_mux/A1]} \
+  $core_shift shift_slow [location_of $rx_mux]
+delay_to divider_scan $divider_net {list [get_pins divider_clock_mux/A1]} \
+  $core_shift shift_slow [location_of $rx_mux]
+
+# Repair hold of the shift mode
+# Chain hops into a register of the same tree are timed only here, because func.sdc
+# holds scan_en low.
+set hold_area_before [cell_area]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
+set shift_hold_area [expr {[cell_area] - $hold_area_before}]
+detailed_placement
+check_placement -verbose
+set_mode func
+
+# Report the tree, slack and hold cost
+estimate_parasitics -placement
+report_tree
+report_clock_slacks
+foreach scene {slow fast shift_slow shift_fast} {
+  puts "scene $scene"
+  report_checks -scenes $scene -path_delay min_max -format slack_only -digits 3
+}
+set cell_area_after [cell_area]
+puts [format "hold area func %.0f um2 %.2f%% shift %.0f um2 %.2f%% of %.0f um2" \
+  $func_hold_area [expr {100.0 * $func_hold_area / $cell_area_after}] \
+  $shift_hold_area [expr {100.0 * $shift_hold_area / $cell_area_after}] $cell_area_after]
+report_tns
+report_wns
+report_design_area
+
+save_stage 6_cts

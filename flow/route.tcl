@@ -1,0 +1,104 @@
+# Routing of bilimbi_gtc
+
+source flow/load.tcl
+set step $::env(ROUTE_STEP)
+
+# Read both corners and both modes
+set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
+define_corners slow fast
+foreach lef [concat $TECH_LEF $SC_LEF $ADDITIONAL_LEFS] { read_lef $lef }
+foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
+foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
+read_db $RESULTS_DIR/[dict get {global 6_cts detail 7_groute} $step].odb
+set ::clock_tree_built 1
+read_sdc -mode func $SDC_FILE
+set_mode shift
+define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
+define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+read_sdc -mode shift constraints/shift.sdc
+set_mode func
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+proc report_slacks {} {
+  report_clock_slacks
+  report_tns
+  report_wns
+  report_design_area
+}
+
+if {$step eq "global"} {
+
+  # Cut layer capacity over the core
+  # Metal2 carries the pin escapes and crowding it slows detailed routing, so it
+  # gives up the most. The cuts stop at the core edge: the queue macros form a wall
+  # across the east half that no vertical layer crosses, and the margin east of it
+  # is the only short way past, which overflowed with its capacity cut too.
+  set GRT_ADJUST {Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
+  dict for {layer adjustment} $GRT_ADJUST {
+    set_global_routing_layer_adjustment $layer 0
+    set_global_routing_region_adjustment $core_box -layer $layer -adjustment $adjustment
+  }
+
+  # Route globally
+  global_route -congestion_iterations 100 -congestion_report_file $RESULTS_DIR/7_groute_congestion.rpt -verbose
+
+  # Time on the global routes
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 \
+    > $RESULTS_DIR/7_groute_paths.rpt
+  report_checks -path_delay min -group_path_count 3 -digits 3 >> $RESULTS_DIR/7_groute_paths.rpt
+  report_slacks
+
+  # Repair timing on the global routes
+  # Hold into the SRAMs reads worse on routed wires than on the placement's
+  # estimates, so both modes are repaired again before detailed routing. The nets
+  # are then routed again in full, because an incremental update left overflow
+  # that its few rounds did not clear.
+  repair_design
+  repair_timing -setup -setup_margin 0.03
+  foreach mode {func shift} {
+    set_mode $mode
+    repair_timing -hold -hold_margin 0.05
+  }
+  set_mode func
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $RESULTS_DIR/7_groute_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_slacks
+
+  # Repair antennas with diodes
+  set ANTENNA_MARGIN 30
+  repair_antennas sg13g2_antennanp -ratio_margin $ANTENNA_MARGIN
+  set antenna_nets [check_antennas -report_file $RESULTS_DIR/7_groute_antennas.rpt]
+  puts "antenna nets after repair $antenna_nets"
+  check_placement -verbose
+
+  save_stage 7_groute
+
+} else {
+
+  # Route in detail
+  detailed_route -output_drc $RESULTS_DIR/8_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -droute_end_iter 64 -verbose 1
+  set antenna_nets [check_antennas -report_file $RESULTS_DIR/8_route_antennas.rpt]
+  puts "antenna nets $antenna_nets"
+
+  # Write the database before extraction, which drops the router's patches
+  save_stage 8_route
+
+  # Time on the routed wires
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $RESULTS_DIR/8_route.spef
+  read_spef $RESULTS_DIR/8_route.spef
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 \
+    > $RESULTS_DIR/8_route_paths.rpt
+  report_checks -path_delay min -group_path_count 3 -digits 3 >> $RESULTS_DIR/8_route_paths.rpt
+  report_slacks
+}
