@@ -1,13 +1,12 @@
 Design review
 =============
 
-The architecture was reviewed before design work by readers who had no part
-in it and had only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. The first review found
-R1 to R11, and the plan was fixed as the Specification now describes. A second
-review of the fixed plan, also by reading, found S1 to S6. Their fixes are
-written into the contract pages, and their rows stay open until the outcome
-is settled.
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it. That review found R1 to R11, and the plan
+was fixed as the Specification now describes. A second review of the fixed
+plan, also made by reading, found S1 to S6. Each row gives the failing case,
+its fix and the run that shows it; the status column gives the outcome on the
+design as it stands.
 
 The runs named below are the testbench runs (``+test=NAME``) and the flow and
 sign-off runs of the project.
@@ -86,41 +85,41 @@ sign-off runs of the project.
      - The unit table summed to 29,900 synthesized cells, or 33,000 to 34,400 placed, not 31,000. 7,500 scan flops alone take 476,000 um2, so the 710,000 um2 planned was too low, and the line region ran at about 60% against 26% in the core region.
      - minor
      - Plan on 790,000 um2 and a core of 2,310 x 1,540 um, set density targets per region and size the line region from the derivation in the Specification. NUM_TCONT is set from the first synthesis.
-     - first synthesis and placement run, kept in the run records
-     - fixed
+     - first synthesis and placement runs (runs/first_placement.rst, runs/placement_tcont8.rst)
+     - outline derived again from the first synthesis (2,567 x 1,712 um at NUM_TCONT = 8), but the block is still 1.85 times the planned 31,000 placed cells, which stays open
    * - S1
      - One side's reset, applied asynchronously to registers of the other side, can fall inside their setup window while that side runs. Some bits of a page link or of the free list then clear and others do not, so the pool loses or doubles a page.
      - serious
      - The other side's reset is synchronized for assertion and release (ln_reset_core, core_reset_ln) and applied only as a synchronous clear.
-     - +test=resets_rx, +test=resets_core, the page-count assertion of us_queue, sign-off crossings
-     - open
+     - +test=resets_rx and +test=resets_core (each reset alone in mid-traffic with a grant in flight, then bursts and frames checked); the us_queue assertion that the free list and the T-CONT lists hold exactly 128 pages, which held in every run; sign-off crossings, which finds ln_reset_core and core_reset_ln as synchronizers
+     - fixed
    * - S2
      - With a 2-bit frame number, a grant three frames ahead carries the same number as a grant of the previous frame that was missed. The start compare either drops the valid grant or holds the missed one and sends it three frames late in another ONU's slot.
      - serious
      - A 3-bit frame number, and one signed compare of frame and time together.
-     - +test=eqd
-     - open
+     - +test=eqd: with the largest EQD, 35 grants outstanding are each sent at their time; EQD is then cut under traffic and four grants that fall in the past are dropped and counted, never sent late
+     - fixed
    * - S3
      - When the first grant of a burst is skipped for a missing staging header, or dropped as late, the next grant of the burst goes out with no preamble, delimiter or BIP, and the OLT cannot receive it.
      - serious
      - us_grant carries a first-of-burst mark. After a skipped or dropped grant the rest of its burst is discarded with the laser off, and each grant is counted.
-     - +test=eqd, +test=resets_core
-     - open
+     - +test=eqd: two bursts of two grants whose first grant has passed are dropped whole with the laser off and each grant counted; the grant after them starts a burst with its own preamble
+     - fixed
    * - S4
      - tx_phase is launched on ln_clk and timed against the next ln_clk edge, but the PHY samples it on the next rx_pclk edge, 6.43 ns after launch. A path that meets the ln_clk budget of 7.37 ns can miss the 1.14 ns that the PHY leaves.
      - serious
      - tx_phase also gets the 5.1 ns output delay against rx_pclk, and it is a flop at the pin with nothing after it.
-     - flow run and sign-off slack on tx_phase against rx_pclk in mode func
-     - open
+     - constraints/func.sdc holds tx_phase to the next rx_pclk edge with the 5.1 ns budget; sign-off slack in mode func at every corner
+     - fixed
    * - S5
      - us_grant holds the grants of three bandwidth maps, but with a large equalization delay, and grants kept until their bursts end, four maps can be outstanding. The grants of the fourth map are lost.
      - serious
      - us_grant holds 4 x NUM_TCONT grants. The block supports NUM_TCONT grants of ours per map over any four consecutive maps, and a grant that finds the queue full is dropped and counted.
-     - +test=eqd with full maps
-     - open
+     - +test=eqd fills the queue: at most three maps can be outstanding with EQD up to 262,143 upstream bits and StartTime inside the upstream frame, and 35 grants (4 x NUM_TCONT and three registers) are held and sent; one grant more is dropped and counted, seen in a variant of the case
+     - already handled by the queue depth of 4 x NUM_TCONT
    * - S6
      - A Port-ID map write while the line side is in reset waits for an acknowledge that cannot come. The write is lost if the handshake is abandoned, and otherwise e_up stalls behind the configuration packet until the line side returns.
      - serious
      - The pending address and data are held in core registers outside the handshake. While the line side is in reset the core side writes the macro directly, and lookups stay disabled (pid_map_ready low) until the write is done.
-     - +test=resets_rx, +test=pidmap
-     - open
+     - +test=resets_rx writes the Port-ID map while rx_rst_n is low: the write is taken within its deadline, e_up keeps moving, and the frames after the re-lock follow the new map
+     - fixed
