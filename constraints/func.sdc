@@ -47,8 +47,10 @@ set_input_delay {*}$rx_outside -min 0.0 [get_ports {rx_data[*]}]
 
 # PHY transmit
 set ln_outside [at_mean_arrival ln_clk]
-set_output_delay {*}$ln_outside -max 5.1 [get_ports {tx_data[*] tx_burst_en tx_phase}]
-set_output_delay {*}$ln_outside -min 0.0 [get_ports {tx_data[*] tx_burst_en tx_phase}]
+# Both tx_phase budgets carry -add_delay, so that sourcing this file again after the
+# clock tree keeps the rx_pclk one below.
+set_output_delay {*}$ln_outside -max 5.1 -add_delay [get_ports {tx_data[*] tx_burst_en tx_phase}]
+set_output_delay {*}$ln_outside -min 0.0 -add_delay [get_ports {tx_data[*] tx_burst_en tx_phase}]
 
 # The PHY samples tx_phase on the rx_pclk edge after the ln_clk edge that launches it,
 # so the port also keeps the 5.1 ns budget against that next rx_pclk edge.

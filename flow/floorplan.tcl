@@ -86,7 +86,12 @@ lassign [master_size [dict get $macros u_pid_map]] pid_length
 
 # Check that the outline holds the macro plan
 set column_x [expr {$LINE_REGION_WIDTH + $MACRO_PLACE_HALO}]
-set bank_x [expr {floor(($core_width - 2 * $single_width) / $site_width) * $site_width}]
+# Keep a channel between the two macros of each row
+# Abutted, the macros' edge shapes break the kit's Metal1 and N-well spacing, and the
+# rows form a wall that no vertical layer crosses.
+set row_gap [expr {ceil($MACRO_ROW_GAP / $site_width) * $site_width}]
+set bank_x [expr {floor(($core_width - 2 * $single_width - $row_gap) / $site_width) * $site_width}]
+set east_x [expr {$bank_x + $single_width + $row_gap}]
 set queue_top_y [expr {$single_height + $QUEUE_CHANNEL}]
 if {$bank_x - ($column_x + $turned_width) < $MACRO_CHANNEL_MIN} {
   error "floorplan: core width $core_width leaves no channel east of the two-port column"
@@ -105,11 +110,11 @@ proc snap_row {y} {
 # (turned clockwise) west.
 set plan [list \
   u_queue0  $bank_x                              0                                               MX \
-  u_queue1  [expr {$bank_x + $single_width}]     0                                               MX \
+  u_queue1  $east_x                               0                                               MX \
   u_queue2  $bank_x                              [snap_row $queue_top_y]                         R0 \
-  u_queue3  [expr {$bank_x + $single_width}]     [snap_row $queue_top_y]                         R0 \
+  u_queue3  $east_x                               [snap_row $queue_top_y]                         R0 \
   u_reasm0  $bank_x                              [snap_row [expr {$core_height - $single_height}]] R0 \
-  u_reasm1  [expr {$bank_x + $single_width}]     [snap_row [expr {$core_height - $single_height}]] R0 \
+  u_reasm1  $east_x                               [snap_row [expr {$core_height - $single_height}]] R0 \
   u_stage   $column_x                            0                                               R270 \
   u_pid_map $column_x                            [snap_row [expr {$core_height - $pid_length}]]  R270]
 foreach {wrapper x y orientation} $plan {

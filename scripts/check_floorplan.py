@@ -246,7 +246,9 @@ def main():
         for i, first in enumerate(names):
             for second in names[i + 1:]:
                 distance = gap(boxes[first], boxes[second])
-                if 0.5 < distance < channel_min:
+                # Abutted macros count as a channel of zero: their edge shapes break the
+                # kit's spacing rules
+                if distance < channel_min:
                     narrow.append(f"{first}-{second} {distance:.1f}")
             box = boxes[first]
             for edge, distance in (("west", box[0] - core[0]), ("south", box[1] - core[1]),
