@@ -3,13 +3,13 @@ First whole sign-off of the routed block
 
 The whole sign-off ran once, on the first routed layout (``10_eco.def`` and its
 GDS, before the divider's own mux and the port buffers of the ECO round). It
-took VERDICT_TIME, most of it in the DRC deck's extra rules, which run on one
-core each over the 4.5 mm2 die.
+was stopped 93 minutes in, with no verdict printed, while the first of the DRC
+deck's six extra rule sets was still running. Each extra set runs on one core
+over the whole 4.5 mm2 die and took 18 to 38 minutes, and that one had run for
+77. Every other check had reported.
 
-Verdict
+Results
 -------
-
-VERDICT_LINE
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,8 @@ VERDICT_LINE
    * - decks: lvs
      - pass (12 items, the kit's SRAMs as black boxes)
    * - decks: drc
-     - DRC_RESULT
+     - 609 markers of the main rules (below), none in extra sets 1 to 5, set 0
+       not finished
    * - clocks
      - fail, 14 of 16
    * - electrical
