@@ -147,32 +147,35 @@ the die.
      - last y um
    * - 1
      - rx_rst_n
-     -
-     -
+     - 1244.04
+     - 1244.04
    * - 2 to 9
      - rx_data[15] to rx_data[8]
-     -
-     -
+     - 1239.00
+     - 1203.72
    * - 10
      - rx_pclk
-     -
-     -
+     - 1198.68
+     - 1198.68
    * - 11 to 18
      - rx_data[7] to rx_data[0]
-     -
-     -
+     - 1193.64
+     - 1158.36
    * - 19 to 34
      - tx_data[15] to tx_data[0]
-     -
-     -
+     - 525.00
+     - 449.40
    * - 35
      - tx_burst_en
-     -
-     -
+     - 444.36
+     - 444.36
    * - 36
      - tx_phase
-     -
-     -
+     - 439.32
+     - 439.32
+
+The positions are those of the layout built from commit 336686d, whose die
+is 2,588.16 x 1,735.02 um.
 
 Clocks and resets
 -----------------
