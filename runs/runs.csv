@@ -8,3 +8,4 @@ signoff-full,whole sign-off of the first routed layout (stopped in DRC),n/a,n/a,
 freeze-routed,RTL freeze layout routed with one ECO round (macro rows abutted),0.231,0.000,0.066,4,0,2458510,runs/freeze_layout.rst
 signoff-freeze,whole sign-off of the RTL freeze layout (stopped: abutted rows break DRC),n/a,n/a,n/a,n/a,n/a,n/a,runs/freeze_layout.rst
 rows-apart,40 um channel between the row macros routed with one ECO round,0.034,0.000,0.065,56,0,2455325,runs/freeze_layout.rst
+signoff-final,whole sign-off of the separated-row layout (SIGNOFF PASS on the second run),0.248,0.000,0.064,56,0,1401698,runs/signoff_final.rst

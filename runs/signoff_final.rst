@@ -3,8 +3,8 @@ Whole sign-off of the separated-row layout
 
 This is the whole sign-off of the layout built from commit 336686d, in modes
 func and shift at the slow, typical and fast corners, with the kit's main DRC
-rules (the extra rules are left to a release run). It took 29 minutes at 12
-cores.
+rules (the extra rules are left to a release run). The first run took 29 minutes
+at 12 cores, the second 32.
 
 First run
 ---------
@@ -69,4 +69,24 @@ within budget.
 Second run
 ----------
 
-SECOND_RUN
+With u_us_queue under [[retimed]] (commit 4c217a0) the whole run passed::
+
+  PASS  rtl          7 of 7 items passed
+    note: not a full proof: 1 of 44758 compare points rest on 20000 random
+      cycles (u_us_payload.field[64])
+  PASS  lvs          12 of 12 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF PASS bilimbi_gtc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal the first run's and are recorded in runs/signoff.csv. The
+block is still not signed off, because the project's own checks miss core_clk
+skew, the SRAM clock lead and utilization on this layout (signoff/pending).
+
+Not checked
+-----------
+
+The DRC deck's extra rules did not run; on the earlier layout their first set
+had not ended after 77 minutes. make signoff was not run in one piece from a
+clean checkout in this session: the flow from synthesis to GDS ran from empty
+folders (runs/freeze_layout.rst), the views were written with make flow-views,
+and the sign-off and own checks ran on that layout.
