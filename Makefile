@@ -28,8 +28,10 @@ model:
 cases:
 	python3 model/gen_cases.py
 
+# Fail on a changed case file and on one the generator wrote anew
 cases-check: cases
-	git diff --exit-code --stat -- tests/cases
+	@changes=$$(git status --porcelain -- tests/cases); \
+	if [ -n "$$changes" ]; then echo "$$changes"; echo "cases differ from model/gen_cases.py"; exit 1; fi
 
 # Function checks of the sign-off command
 # Coverage joins at RTL freeze and mutants once the testbench passes.
@@ -45,5 +47,5 @@ signoff: flow-ci flow-gds flow-views
 	@status=0; \
 	$(MAKE) --no-print-directory flow-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks CLOCK_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def \
-	  UTILIZATION_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def || status=1; \
+	  CLOCK_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef UTILIZATION_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def || status=1; \
 	exit $$status

@@ -29,9 +29,11 @@ hexadecimal unless stated.
   31:0 are e_up_data. Configuration packets of cfg.txt are not repeated here.
 
 ``edn.hex``
-  The expected e_dn data (type 0x1) and PLOAMd (type 0x5) packets in order, in
-  the same 33-bit form. Read responses and status events are not listed; the
-  testbench checks those from what it asked for.
+  The expected e_dn data (type 0x1) and PLOAMd (type 0x5) packets in the
+  order in which they end on the line, in the same 33-bit form. Because e_dn
+  gives a waiting PLOAMd priority, data packets and PLOAMd packets are each
+  compared in their own order. Read responses and status events are not
+  listed; the testbench checks those from what it asked for.
 
 ``tx.txt``
   The expected bursts in order. Each burst starts with a line
@@ -45,4 +47,4 @@ hexadecimal unless stated.
 ``meta.txt``
   ``KEY VALUE`` lines: the Psync bit offset, the number of frames, the number
   of grants, expected counter values (``COUNT ADDR VALUE``) and anything else
-  that a test of this case needs.
+  that a test of this case needs. tests/cases/README.rst lists the keys.

@@ -53,7 +53,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
-# Crossings between ln_clk and core_clk
+# Reset pins
 # In mode shift the tester holds both reset pins high and test_mode holds every reset
 # synchronizer's output inactive, so no reset pin reaches a register there.
 [[crossing]]
@@ -68,6 +68,7 @@ from = ["rx_rst_n", "core_rst_n"]
 modes = ["func"]
 reason = "reset pins, asserted asynchronously and released through a two-stage synchronizer in each domain"
 
+# Crossings between ln_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ds_cdc.u_fifo.wr_gray", "u_ds_cdc.u_fifo.rd_gray", "u_ds_cdc.u_fifo.wr_request",
