@@ -9,3 +9,6 @@ freeze-routed,RTL freeze layout routed with one ECO round (macro rows abutted),0
 signoff-freeze,whole sign-off of the RTL freeze layout (stopped: abutted rows break DRC),n/a,n/a,n/a,n/a,n/a,n/a,runs/freeze_layout.rst
 rows-apart,40 um channel between the row macros routed with one ECO round,0.034,0.000,0.065,56,0,2455325,runs/freeze_layout.rst
 signoff-final,whole sign-off of the separated-row layout (SIGNOFF PASS on the second run),0.248,0.000,0.064,56,0,1401698,runs/signoff_final.rst
+latency-race,testbench and latency check on the RTL (counter constant 49 against 65),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
+mutants-first,mutant check on the cut cases (25 of 30 caught),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
+mutants-pass,mutant check after the counter cases (26 of 30 and 17 of 20),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst

@@ -1,0 +1,67 @@
+Testbench, latency and mutant runs
+==================================
+
+These runs of the testbench, the latency check and the mutant check each
+found a fault, in the design or in the tests, and decided the change that
+followed. All ran on the RTL in Verilator or the simulator.
+
+Burst latency one rx_pclk cycle short
+-------------------------------------
+
+Every testbench run failed at the tx pins, and the latency check agreed::
+
+  tx: ERROR burst 0: latency 49 downstream bits, T_FIX is 65
+  FIGURE latency_psync_constant 49   (loads after 4 and 5 rx_pclk cycles)
+
+ln_clk comes from a divider register, so in a zero-delay simulation the ln_clk
+edge that coincides with an rx_pclk edge reads the rx_pclk registers' new
+values, where silicon reads the old ones. The counter load and the gearbox
+words now change only at rx_pclk edges where ln_clk falls (commit e3135be).
+After it, check-latency gives loads after 5 and 6 cycles with C = 65, and the
+offsets run passes with 64 or 65 bits over all offsets and both phases.
+
+Laser on one word too long, and STATUS after a core reset
+---------------------------------------------------------
+
+The fec and fragment runs saw tx_burst_en one word past bursts whose last tx
+word held one byte (``laser on for 1424 words, the burst needs 1423``), and
+resets_core read STATUS 0x10 at its end where the line was in sync. The
+alignment shifter now spills only words that hold burst bits, and the
+crossing sends the sync state again when the core side leaves reset.
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+     - result
+   * - first, on the cut cases
+     - 25 of 30 (83.3%)
+     - 17 of 20
+     - fail (85% needed)
+   * - after the case changes of commit 45b27f1
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85%)
+     - pass
+
+The survivors that a test could reach were the clock gate of the TCONT_DROP[5]
+counter stuck off and bit 2 of a counter's add input stuck at 0. The
+backpressure case now drops a frame at the tail of every T-CONT and the BIP
+error of errors differs in 7 bits. In the whole sign-off of commit 336686d
+these still survive: a lost reset of the divider and of frame_ref (neither is
+seen at the pins, by design), the reassembly park-drop condition, two bits of
+counter adders (a BIP counter bit and the status-drop counter, whose count the
+cases cannot predict) and, in control logic, two reassembly context conditions
+and a FIFO synchronizer's reset.
+
+Testbench time
+--------------
+
+The twelve runs took about 234 s in Verilator on the first cases and 90 to
+97 s after the cases were cut to the fewest frames, with the kit's cell models;
+the sign-off command's own build takes 43 to 46 s, over the 40 s aimed at
+(signoff/pending, bench_time).
