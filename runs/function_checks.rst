@@ -53,9 +53,9 @@ counter stuck off and bit 2 of a counter's add input stuck at 0. The
 backpressure case now drops a frame at the tail of every T-CONT and the BIP
 error of errors differs in 7 bits. In the whole sign-off of commit 336686d
 these still survive: a lost reset of the divider and of frame_ref (neither is
-seen at the pins, by design), the reassembly park-drop condition, two bits of
-counter adders (a BIP counter bit and the status-drop counter, whose count the
-cases cannot predict) and, in control logic, two reassembly context conditions
+seen at the pins, by design), the reassembly park-drop condition, bit 2 of the
+status-drop counter's adder (a count the cases cannot predict) and, in control
+logic, two reassembly context conditions
 and a FIFO synchronizer's reset.
 
 Testbench time
