@@ -34,7 +34,7 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 if {$CORE_AREA eq ""} {
-  set core_need [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+  set core_need [expr {($cell_area * $LAYOUT_GROWTH + $macro_area) * 100.0 / $CORE_UTILIZATION}]
   set core_height [expr {sqrt($core_need * $CORE_ASPECT_RATIO)}]
   set core_width [expr {$core_height / $CORE_ASPECT_RATIO}]
 } else {
@@ -43,7 +43,9 @@ if {$CORE_AREA eq ""} {
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height $utilization]
+set routed_utilization [expr {100.0 * ($cell_area * $LAYOUT_GROWTH + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%% from synthesis, %.1f%% expected when routed" \
+  $core_width $core_height $utilization $routed_utilization]
 
 # Keep the core corner on the site and row grid
 set origin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
@@ -127,6 +129,26 @@ foreach {wrapper x y orientation} $plan {
 
 # Keep rows out of the halos
 cut_rows -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO
+
+# Keep the channel between the macros of each row for routing
+# The nets between the queue logic and the north half cross the queue block there,
+# and cells placed in it would take its Metal2 tracks for pin escapes.
+foreach {west east} {u_queue0 u_queue1 u_queue2 u_queue3 u_reasm0 u_reasm1} {
+  set west_box [[dict get $macros $west] getBBox]
+  set east_box [[dict get $macros $east] getBBox]
+  odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+}
+
+# Keep the queue gap's mouth sparse
+# The nets that cross the queue block turn west where its gap opens into the queue
+# channel, and the channel's horizontal layers overflowed just west of the mouth. A
+# soft blockage there keeps global placement out and lets legalization still use it.
+set lower_box [[dict get $macros u_queue0] getBBox]
+set upper_box [[dict get $macros u_queue2] getBBox]
+set mouth_west [expr {[$lower_box xMax] - int(2 * $MACRO_PLACE_HALO * $dbu)}]
+set mouth [odb::dbBlockage_create $block $mouth_west [$lower_box yMax] \
+  [[[dict get $macros u_queue1] getBBox] xMin] [$upper_box yMin]]
+$mouth setSoft
 
 # Place the pins
 # West pins run from north to south in the order written, rx at the framer and tx at

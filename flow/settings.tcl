@@ -29,9 +29,12 @@ set SLOW_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125
 set PLACE_SITE CoreSite
 
 # Floorplan
-# The core is sized from the netlist with every flop counted as its scan twin. Set
-# CORE_AREA to "width height" in um to freeze the outline.
+# The core is sized from the netlist with every flop counted as its scan twin and
+# the standard cells grown by LAYOUT_GROWTH, the share that the trees, repairs, hold
+# buffers and tie cells add up to the routed layout. Set CORE_AREA to "width height"
+# in um to freeze the outline.
 setting CORE_UTILIZATION 52
+setting LAYOUT_GROWTH 1.14
 setting UTILIZATION_TOLERANCE 5
 setting CORE_ASPECT_RATIO [expr {1.0 / 1.5}]
 setting CORE_AREA ""
@@ -39,8 +42,8 @@ setting CORE_MARGIN 10
 setting LINE_REGION_WIDTH 450
 setting MACRO_PLACE_HALO 20
 setting MACRO_CHANNEL_MIN 40
-setting MACRO_ROW_GAP 40
-setting QUEUE_CHANNEL 125
+setting MACRO_ROW_GAP 60
+setting QUEUE_CHANNEL 130
 set QUEUE_CHANNEL_RANGE {120 130}
 setting PIN_PITCH 5.04
 set IO_PLACER_H Metal3
@@ -70,6 +73,7 @@ set TURNED_ARRAY_BAND {53 137}
 # Placement
 setting PLACE_DENSITY 0.60
 setting LINE_MAX_DENSITY 50
+setting QUEUE_MAX_DENSITY 40
 set LINE_DENSITY_RATIO_MAX 2.0
 setting GPL_TIMING_DRIVEN 1
 setting PLACE_SEED 1
