@@ -41,9 +41,66 @@ if {$step eq "global"} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
+
+  # Find the channels between the macros of a row
+  # The floorplan keeps cells out of them, so Metal2 carries no pin escapes there and
+  # takes the cut of the upper layers. The vertical nets between the queue logic and
+  # the north half cross the queue block through its channel. The halos above and
+  # below hold no cells either, so each channel reaches through them.
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+  }
+  set channels {}
+  foreach west $macro_boxes {
+    foreach east $macro_boxes {
+      set gap [expr {[lindex $east 0] - [lindex $west 2]}]
+      set low [expr {max([lindex $west 1], [lindex $east 1])}]
+      set high [expr {min([lindex $west 3], [lindex $east 3])}]
+      if {$gap <= 0 || $gap > $MACRO_ROW_GAP + 1 || $high <= $low} continue
+      set low [expr {max($low - $MACRO_PLACE_HALO, [lindex $core_box 1])}]
+      set high [expr {min($high + $MACRO_PLACE_HALO, [lindex $core_box 3])}]
+      lappend channels [list [lindex $west 2] $low [lindex $east 0] $high]
+      puts [format "route channel %.2f %.2f %.2f %.2f" [lindex $west 2] $low [lindex $east 0] $high]
+    }
+  }
+
+  # Split a box into pieces around holes, by columns between the holes' edges
+  proc box_without {box holes} {
+    lassign $box x_low y_low x_high y_high
+    set edges [list $x_low $x_high]
+    foreach hole $holes { lappend edges [lindex $hole 0] [lindex $hole 2] }
+    set pieces {}
+    set edges [lsort -real -unique $edges]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      set cuts {}
+      foreach hole $holes {
+        if {[lindex $hole 0] <= $left && [lindex $hole 2] >= $right} { lappend cuts [list [lindex $hole 1] [lindex $hole 3]] }
+      }
+      set y $y_low
+      foreach cut [lsort -real -index 0 $cuts] {
+        if {[lindex $cut 0] > $y} { lappend pieces [list $left $y $right [lindex $cut 0]] }
+        set y [expr {max($y, [lindex $cut 1])}]
+      }
+      if {$y < $y_high} { lappend pieces [list $left $y $right $y_high] }
+    }
+    return $pieces
+  }
+
   dict for {layer adjustment} $GRT_ADJUST {
     set_global_routing_layer_adjustment $layer 0
-    set_global_routing_region_adjustment $core_box -layer $layer -adjustment $adjustment
+    if {$layer eq "Metal2"} {
+      foreach piece [box_without $core_box $channels] {
+        set_global_routing_region_adjustment $piece -layer $layer -adjustment $adjustment
+      }
+      foreach channel $channels {
+        set_global_routing_region_adjustment $channel -layer $layer -adjustment [dict get $GRT_ADJUST Metal4]
+      }
+    } else {
+      set_global_routing_region_adjustment $core_box -layer $layer -adjustment $adjustment
+    }
   }
 
   # Route globally
