@@ -29,6 +29,21 @@ proc cell_area {} {
   return $area
 }
 
+# Take the SRAM clock pins off their nets
+# The builder would balance them with the registers. They join the built tree
+# further down, at the point that gives them their lead.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    lappend sram_clock_pins [list $term [[$term getNet] getName]]
+    $term disconnect
+  }
+}
+
 # Build the trees
 # Clusters of eight keep the leaves within the Liberty fanout limit. The options
 # that bound skew are the router's own and come from CTS_TOOL_ARGS.
@@ -76,7 +91,7 @@ estimate_parasitics -placement
 # Delay the rest of the rx_pclk tree to the ln_clk registers
 # The framer's gearbox and the frame counter pass data between the two clocks with no
 # exception, so a buffer chain after the divider's tap brings the rx_pclk registers'
-# mean arrival up to the ln_clk one at the slow corner.
+# mean arrival up to about the ln_clk one at the slow corner.
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -135,33 +150,260 @@ proc location_of {inst} {
 
 set ln_mux [$block findInst u_clk_rst.u_ln_mux.u_mux]
 set core_mux [$block findInst u_clk_rst.u_core_mux.u_mux]
+# The placement estimate puts the large ln_clk tree about RX_LN_OFFSET later than its
+# extracted wires do, while the short rx_pclk tree reads the same in both, so the
+# chain aims that much under the estimated ln_clk mean.
+set RX_LN_OFFSET 0.1
 set ln_mean [mean_arrival [tree_sinks [[$ln_mux findITerm X] getNet]] slow]
-delay_to rx $rx_root rx_root_loads $ln_mean slow [location_of $rx_mux]
+delay_to rx $rx_root rx_root_loads [expr {$ln_mean - $RX_LN_OFFSET}] slow [location_of $rx_mux]
 
-# Clock the SRAMs one level earlier
-# Hold into the SRAMs is 0.85 ns on address and 1.05 ns on data, so their clock pins
-# should see the edge 0.3 to 0.5 ns before their registers. A pin that is less than
-# SRAM_LIFT_BELOW ahead is moved to the input net of its leaf buffer.
-set SRAM_LIFT_BELOW 0.25
-proc macro_offset {name clock scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
-  if {![regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> found early late]} { return "" }
-  expr {[mean_clock_arrival $clock $scene] - ($early + $late) / 2}
+# Hang each SRAM clock pin on its tree
+# Hold into the SRAMs is 0.85 ns on address and 1.05 ns on data, so each clock pin
+# should see the edge 0.3 to 0.5 ns before the registers at its port. Each pin gets
+# a buffer of its own beside it, because its load would slow a shared tree net and
+# the registers on it. The buffer's input tries the buffered nets of the pin's own
+# tree, best predicted lead first, and keeps the first one that gives a lead inside
+# SRAM_LEAD_WINDOW at the slow corner, with the first of SRAM_CLOCK_BUFFERS that
+# does. Each try corrects the predicted delay through the buffer and its wires,
+# and a distant net costs SRAM_LEAD_PER_UM of lead in the ranking. A net at the
+# fanout limit of 8 is passed over. The window is narrower than the plan's 0.3 to
+# 0.5 ns and low in it, because extracted wires moved the leads by up to 0.045 ns
+# against this estimate, and every lead adds to the skew of its clock.
+source flow/sram_ports.tcl
+set SRAM_CLOCK_BUFFERS {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16}
+set SRAM_LEAD_TARGET 0.36
+set SRAM_LEAD_WINDOW {0.345 0.40}
+set SRAM_LEAD_PER_UM 0.0005
+set SRAM_LEAD_TRIES 30
+
+proc pin_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+  if {![regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} { return "" }
+  expr {($early + $late) / 2}
 }
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach {pin clock} {A_CLK core_clk B_CLK ln_clk} {
-    set term [$inst findITerm $pin]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-    set name "[$inst getName]/$pin"
-    if {[macro_offset $name $clock slow] >= $SRAM_LIFT_BELOW} continue
-    set driver ""
-    foreach candidate [[$term getNet] getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    $term disconnect
-    $term connect [[$driver findITerm A] getNet]
-    puts "tree lift $name to [[[$driver findITerm A] getNet] getName]"
+
+# Collect a tree's buffered nets below its root, clock gates not crossed
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      set nets [concat $nets [tree_nets [[$inst findITerm X] getNet]]]
+    }
   }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc term_distance {first second} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}
+}
+
+# Pull late leaves forward
+# Skew counts the SRAM clock pins, which will lead their registers, so every register
+# must see the edge within SKEW_LIMIT of the earliest SRAM pin of its clock, taken
+# here at its target. The leaves move first, because the SRAM leads count from the
+# registers where they end up. A leaf net whose latest register is later than that,
+# less SKEW_MARGIN for routing, has the clock input of its driver (a buffer or a
+# clock gate) moved to an earlier net of the same tree, ranked as for the SRAM pins.
+# A move is kept only if it brings that register in without taking the leaf's
+# earliest one more than SKEW_MARGIN ahead of the clock's median.
+set SKEW_LIMIT 0.6
+set SKEW_MARGIN 0.1
+set PULL_TRIES 12
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc driver_clock_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+foreach {clock root_term} [list core_clk [$core_mux findITerm X] ln_clk [$ln_mux findITerm X]] {
+  set root [$root_term getNet]
+  set sram_times {}
+  foreach item $sram_clock_pins {
+    lassign $item term root_name
+    if {$root_name eq [$root getName]} {
+      lappend sram_times [expr {[mean_arrival [sram_port_registers $term] slow] - $SRAM_LEAD_TARGET}]
+    }
+  }
+  if {![llength $sram_times]} continue
+  set latest_allowed [expr {[tcl::mathfunc::min {*}$sram_times] + $SKEW_LIMIT - $SKEW_MARGIN}]
+
+  # Find the leaf nets and their registers, clock gates crossed
+  set leaves {}
+  set pending [list $root]
+  set all_times {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+        set time [pin_arrival "[$inst getName]/CLK" slow]
+        if {$time ne ""} {
+          lappend registers $time
+          lappend all_times $time
+        }
+      }
+    }
+    if {[llength $registers]} { lappend leaves [list $net $registers] }
+  }
+  set middle [median $all_times]
+  puts [format "tree pull %s median %.3f latest allowed %.3f" $clock $middle $latest_allowed]
+
+  # Move the late leaves' drivers
+  # The instance moved is the first one above the leaf whose clock input sits on the
+  # ungated tree, so a gated leaf moves with its clock gate and keeps its gating.
+  set ungated {}
+  set candidates {}
+  foreach net [tree_nets $root] {
+    dict set ungated $net 1
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set arrival [pin_arrival [term_pin $driver] slow]
+    if {$arrival ne ""} { lappend candidates [list $net $arrival] }
+  }
+  foreach leaf $leaves {
+    lassign $leaf net registers
+    set late [tcl::mathfunc::max {*}$registers]
+    if {$late <= $latest_allowed} continue
+    set mover [[net_driver $net] getInst]
+    for {set depth 0} {$depth < 12} {incr depth} {
+      set input [driver_clock_input $mover]
+      if {$input eq "" || [dict exists $ungated [$input getNet]]} break
+      set upper [net_driver [$input getNet]]
+      if {$upper eq ""} { set input ""; break }
+      set mover [$upper getInst]
+    }
+    if {$input eq "" || ![dict exists $ungated [$input getNet]]} continue
+    set old_net [$input getNet]
+    set below {}
+    set output [$mover findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { set below [tree_nets [$output getNet]] }
+    set target [expr {[pin_arrival [term_pin $input] slow] - ($late - $latest_allowed) - $SKEW_MARGIN / 2}]
+    set ranked [lsort -real -index 1 [lmap candidate $candidates {
+      lassign $candidate other arrival
+      if {$other eq $old_net || $other in $below || [llength [$other getITerms]] > 8} continue
+      list $other [expr {abs($arrival - $target) + [term_distance [net_driver $other] $input] * $SRAM_LEAD_PER_UM}]
+    }]]
+    set moved 0
+    foreach candidate [lrange $ranked 0 [expr {$PULL_TRIES - 1}]] {
+      $input disconnect
+      $input connect [lindex $candidate 0]
+      estimate_parasitics -placement
+      set times {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set time [pin_arrival [term_pin $iterm] slow]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {[tcl::mathfunc::max {*}$times] <= $latest_allowed && [tcl::mathfunc::min {*}$times] >= $middle - $SKEW_MARGIN} {
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      $input disconnect
+      $input connect $old_net
+      estimate_parasitics -placement
+    }
+    puts [format "tree pull %s leaf %s latest %.3f through %s %s" $clock [$net getName] $late [$mover getName] \
+      [expr {$moved ? "moved to [[$input getNet] getName]" : "kept"}]]
+  }
+}
+
+# Hang the SRAM clock pins
+set buffer_masters [lmap master $SRAM_CLOCK_BUFFERS { [ord::get_db] findMaster $master }]
+foreach item $sram_clock_pins {
+  lassign $item term root_name
+  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  set registers [sram_port_registers $term]
+  set target [expr {[mean_arrival $registers slow] - $SRAM_LEAD_TARGET}]
+
+  # Place the pin's buffer at the pin
+  set label "[lindex [split [[$term getInst] getName] .] 0]_[string tolower [[$term getMTerm] getName]]"
+  set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] $label]
+  lassign [$term getAvgXY] found pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block $label]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm X] connect $pin_net
+  $term connect $pin_net
+  set input [$buffer findITerm A]
+  global_connect
+
+  # List the nets with room for one more load, with their driver's arrival
+  set candidates {}
+  foreach net [tree_nets [$block findNet $root_name]] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] > 8} continue
+    set arrival [pin_arrival [term_pin $driver] slow]
+    if {$arrival eq ""} continue
+    lappend candidates [list $net $arrival [term_distance $driver $term]]
+  }
+
+  # Try the best ranked net until the lead falls in the window
+  set delay 0.2
+  set best ""
+  for {set try 0} {$try < $SRAM_LEAD_TRIES && [llength $candidates]} {incr try} {
+    set ranked [lsort -real -index 3 [lmap candidate $candidates {
+      lassign $candidate net arrival distance
+      list $net $arrival $distance [expr {abs($arrival + $delay - $target) + $distance * $SRAM_LEAD_PER_UM}]
+    }]]
+    set candidates [lrange $ranked 1 end]
+    lassign [lindex $ranked 0] net arrival distance
+    $input connect $net
+    set found 0
+    foreach master $buffer_masters {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set pin_time [pin_arrival $name slow]
+      set lead [expr {[mean_arrival $registers slow] - $pin_time}]
+      if {$best eq "" || abs($lead - $SRAM_LEAD_TARGET) < abs([lindex $best 1] - $SRAM_LEAD_TARGET)} {
+        set best [list $net $lead $try $master]
+      }
+      if {$lead >= [lindex $SRAM_LEAD_WINDOW 0] && $lead <= [lindex $SRAM_LEAD_WINDOW 1]} {
+        set found 1
+        break
+      }
+      if {$master eq [lindex $buffer_masters 0]} { set delay [expr {$pin_time - $arrival}] }
+    }
+    if {$found} break
+    $input disconnect
+  }
+  if {$best eq ""} { error "tree: no net of $root_name can clock $name" }
+  if {[$input getNet] eq "NULL"} {
+    $buffer swapMaster [lindex $best 3]
+    $input connect [lindex $best 0]
+    estimate_parasitics -placement
+  }
+  puts [format "tree hang %s through %s (%s) on %s, lead %.3f ns over %d registers, try %d" $name $label \
+    [[$buffer getMaster] getName] [[lindex $best 0] getName] [lindex $best 1] [llength $registers] [lindex $best 2]]
 }
 
 # Time the budgets against the built trees
@@ -181,19 +423,13 @@ proc report_tree {} {
     }
   }
   report_clock_skew -digits 3
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin {A_CLK B_CLK} {
-      set term [$inst findITerm $pin]
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-      set name "[$inst getName]/$pin"
-      foreach scene {slow fast} {
-        with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
-        if {[regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} {
-          set offset [expr {[dict get $means $scene $clock] - ($early + $late) / 2}]
-          puts [format "tree %s %s %s ahead %.3f" $scene $name $clock $offset]
-        }
-      }
+  foreach item $::sram_clock_pins {
+    set term [lindex $item 0]
+    set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    set registers [sram_port_registers $term]
+    foreach scene {slow fast} {
+      set lead [expr {[mean_arrival $registers $scene] - [pin_arrival $name $scene]}]
+      puts [format "tree %s %s ahead %.3f of its registers" $scene $name $lead]
     }
   }
 }

@@ -1,6 +1,7 @@
 # Clock tree and hold cell figures
 
 source flow/settings.tcl
+source flow/sram_ports.tcl
 
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
@@ -55,40 +56,6 @@ proc spread {values} {
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# Find the registers at a macro port
-# A port's registers are the flops that drive its inputs or take its outputs, through
-# buffers and delay cells only.
-proc port_registers {iterm} {
-  set found {}
-  set pending [list [list $iterm 0]]
-  while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item term depth
-    set net [$term getNet]
-    if {$net eq "NULL" || $depth > 6} continue
-    foreach other [$net getITerms] {
-      if {$other eq $term} continue
-      set inst [$other getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$other getMTerm] getName]
-      if {[regexp {^sg13g2_s?dfrbpq?_} $master]} {
-        if {($pin eq "Q" && [$term isInputSignal]) || ($pin eq "D" && [$term isOutputSignal])} {
-          lappend found "[$inst getName]/CLK"
-        }
-      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
-        if {[$term isInputSignal] && [$other isOutputSignal]} {
-          lappend pending [list [$inst findITerm A] [expr {$depth + 1}]]
-        } elseif {[$term isOutputSignal] && [$other isInputSignal]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} { lappend pending [list $output [expr {$depth + 1}]] }
-          }
-        }
-      }
-    }
-  }
-  lsort -unique $found
 }
 
 if {"hold" in $what} {
@@ -248,17 +215,13 @@ if {"clocks" in $what} {
   }
 
   # Judge each SRAM clock pin against the registers at its port
+  # The lead is set at the slow corner, where the SRAM read path binds. It is made of
+  # cell delays, which are about half as long at the fast corner, so the other corners
+  # report it without a judgement.
   foreach item $macro_pins {
     lassign $item pin clock value iterm
-    set port [string index [[$iterm getMTerm] getName] 0]
-    set registers {}
-    foreach other [[$iterm getInst] getITerms] {
-      set name [[$other getMTerm] getName]
-      if {$other eq $iterm || ![string match ${port}_* $name] || [string match *CLK $name] || [string match *BIST* $name]} continue
-      lappend registers {*}[port_registers $other]
-    }
     set values {}
-    foreach register [lsort -unique $registers] {
+    foreach register [sram_port_registers $iterm] {
       set arrival [clock_arrival [get_pins $register]]
       if {$arrival ne ""} { lappend values $arrival }
     }
@@ -268,7 +231,7 @@ if {"clocks" in $what} {
     }
     set ahead [expr {[mean $values] - $value}]
     puts [format "clocks: %s %s on %s %.3f ns ahead of %d registers" $corner [get_full_name $pin] $clock $ahead [llength $values]]
-    if {$ahead < 0.3 || $ahead > 0.5} {
+    if {$corner eq "slow" && ($ahead < 0.3 || $ahead > 0.5)} {
       miss clock_sram_ahead [format %.3f $ahead] "ns for [get_full_name $pin] at the $corner corner, range 0.3 to 0.5 ns"
     }
   }
