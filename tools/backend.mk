@@ -25,7 +25,7 @@ endif
 # -max_skew bounds the skew that the tree builder may spend on timing, which it
 # does without a bound. -no_gate_clones keeps the root muxes single, because copies
 # of the rx_pclk mux would bypass the chain that balances rx_pclk against ln_clk.
-CTS_TOOL_ARGS ?= -max_skew 0.4 -no_gate_clones
+CTS_TOOL_ARGS ?= -max_skew 0.2 -no_gate_clones
 
 # Stamp of the tree options, rewritten only when they change
 $(BACKEND_HASH_DIR)/cts_tool_args.txt: BACKEND_FORCE
