@@ -345,8 +345,10 @@ foreach item $sram_clock_pins {
   set target [expr {[mean_arrival $registers slow] - $SRAM_LEAD_TARGET}]
 
   # Place the pin's buffer at the pin
+  # The buffer and its net take different names, since a netlist can't give a cell
+  # and a wire the same one.
   set label "[lindex [split [[$term getInst] getName] .] 0]_[string tolower [[$term getMTerm] getName]]"
-  set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] $label]
+  set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] ${label}_buffer]
   lassign [$term getAvgXY] found pin_x pin_y
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
