@@ -1,6 +1,7 @@
 # Clock trees of bilimbi_gtc
 
 source flow/load.tcl
+source flow/sram_ports.tcl
 
 # Read both corners
 set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -105,19 +106,6 @@ proc tree_sinks {net} {
   }
   return $sinks
 }
-proc mean_arrival {pins scene} {
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
-    if {[regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} {
-      set total [expr {$total + ($early + $late) / 2}]
-      incr count
-    }
-  }
-  expr {$count ? $total / $count : 0.0}
-}
-
 # Add buffers ahead of load_command's pins until the sinks under net reach target
 set CHAIN_CELL sg13g2_buf_4
 set CHAIN_MAX 24
@@ -169,18 +157,11 @@ delay_to rx $rx_root rx_root_loads [expr {$ln_mean - $RX_LN_OFFSET}] slow [locat
 # fanout limit of 8 is passed over. The window is narrower than the plan's 0.3 to
 # 0.5 ns and low in it, because extracted wires moved the leads by up to 0.045 ns
 # against this estimate, and every lead adds to the skew of its clock.
-source flow/sram_ports.tcl
 set SRAM_CLOCK_BUFFERS {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16}
 set SRAM_LEAD_TARGET 0.36
 set SRAM_LEAD_WINDOW {0.345 0.40}
 set SRAM_LEAD_PER_UM 0.0005
 set SRAM_LEAD_TRIES 30
-
-proc pin_arrival {pin scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
-  if {![regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} { return "" }
-  expr {($early + $late) / 2}
-}
 
 # Collect a tree's buffered nets below its root, clock gates not crossed
 proc tree_nets {net} {

@@ -1,6 +1,7 @@
 # ECO round on the finished database
 
 source flow/load.tcl
+source flow/sram_ports.tcl
 
 # Read both corners and both modes
 set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -23,13 +24,16 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # List the port nets that reach logic without a buffer
 # Setup repair takes out port buffers where that gains, but every port that
-# switches must keep a buffer between it and the logic.
+# switches must keep a buffer between it and the logic. An input needs a buffer on
+# every load and an output a buffer as its driver, since the scan chain may also
+# tap an output's net.
 proc unbuffered_port_nets {} {
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach iterm [$net getITerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
       if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
         lappend nets [$net getName]
         break
@@ -39,10 +43,82 @@ proc unbuffered_port_nets {} {
   return $nets
 }
 
+# List each SRAM clock pin with its buffer and the registers at its port
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+      set term [$inst findITerm $pin]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      set buffer ""
+      foreach iterm [[$term getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+      }
+      lappend pins [list "[$inst getName]/$pin" $buffer [sram_port_registers $term]]
+    }
+  }
+  return $pins
+}
+
+# Take an SRAM clock pin's lead over its registers at the slow corner
+proc sram_lead {name registers} {
+  expr {[mean_arrival $registers slow] - [pin_arrival $name slow]}
+}
+
+# Find the latest register clock pin of a clock at the slow corner
+# The SRAM clock pins among them lead, so they never set it.
+proc latest_register {clock} {
+  set latest 0.0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set time [pin_arrival [get_full_name $pin] slow]
+    if {$time ne "" && $time > $latest} { set latest $time }
+  }
+  return $latest
+}
+
+# Give each SRAM clock pin its window of lead
+# The tree stage sets the leads on placement estimates, and the extracted wires
+# moved them by up to 0.12 ns, so the round holds them to a window inside the
+# plan's 0.3 to 0.5 ns. A pin also may lead the latest register of its clock by at
+# most SKEW_BOUND, the 0.6 ns skew limit less a margin, which narrows the window
+# of a pin whose port registers are early.
+set SRAM_LEAD_WINDOW {0.32 0.45}
+set SKEW_BOUND 0.57
+proc sram_windows {} {
+  set latest [dict create core_clk [latest_register core_clk] ln_clk [latest_register ln_clk]]
+  set windows {}
+  foreach item [sram_clock_pins] {
+    lassign $item name buffer registers
+    set clock [expr {[string match */A_CLK $name] ? "core_clk" : "ln_clk"}]
+    set skew_high [expr {[mean_arrival $registers slow] - [dict get $latest $clock] + $::SKEW_BOUND}]
+    set high [expr {min([lindex $::SRAM_LEAD_WINDOW 1], $skew_high)}]
+    dict set windows $name [list [lindex $::SRAM_LEAD_WINDOW 0] $high]
+  }
+  return $windows
+}
+
+# Count the SRAM clock pins whose lead has left its window
+proc sram_lead_misses {} {
+  set misses 0
+  set windows [sram_windows]
+  foreach item [sram_clock_pins] {
+    lassign $item name buffer registers
+    set lead [sram_lead $name $registers]
+    lassign [dict get $windows $name] low high
+    if {$lead < $low || $lead > $high} {
+      puts [format "eco SRAM lead %s %.3f outside %.3f to %.3f" $name $lead $low $high]
+      incr misses
+    }
+  }
+  return $misses
+}
+
 # Count what is left to mend in every mode
 proc count_violations {} {
-  set found [llength [unbuffered_port_nets]]
-  if {$found} { puts "eco unbuffered ports $found" }
+  set unbuffered [llength [unbuffered_port_nets]]
+  if {$unbuffered} { puts "eco unbuffered ports $unbuffered" }
+  set found [expr {$unbuffered + [sram_lead_misses]}]
   foreach {delay check} {max setup min hold} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
     if {$slack < 0} {
@@ -94,11 +170,67 @@ if {$before} {
     puts "eco buffered $pin"
   }
 
+  # Trim the clock leads of the SRAM pins outside their windows
+  # The pin's own buffer takes whichever size brings the lead nearest the middle of
+  # its window. Sizes move a lead by 30 ps at most, so a pin that still leads too
+  # far gets a second buffer beside it, worth 60 to 110 ps, and the sizes of both
+  # are chosen together. The nets of every changed buffer are routed again.
+  proc sizes_nearest {buffers name registers target} {
+    set best ""
+    set choices {{}}
+    foreach buffer $buffers {
+      set choices [concat {*}[lmap choice $choices { lmap size {1 2 4 8 16} { concat $choice $size } }]]
+    }
+    foreach choice $choices {
+      foreach buffer $buffers size $choice { replace_cell [$buffer getName] sg13g2_buf_$size }
+      set trial [sram_lead $name $registers]
+      if {$best eq "" || abs($trial - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $choice $trial]
+      }
+    }
+    foreach buffer $buffers size [lindex $best 0] { replace_cell [$buffer getName] sg13g2_buf_$size }
+    return $best
+  }
+  set rerouted {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set windows [sram_windows]
+  foreach item [sram_clock_pins] {
+    lassign $item name buffer registers
+    set lead [sram_lead $name $registers]
+    lassign [dict get $windows $name] low high
+    if {$lead >= $low && $lead <= $high} continue
+    if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set target [expr {($low + $high) / 2}]
+    lappend rerouted [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+    set buffers [list $buffer]
+    set best [sizes_nearest $buffers $name $registers $target]
+    if {[lindex $best 1] > $high} {
+      set box [[[ord::get_db_block] findITerm $name] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name] \
+        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+        -buffer_name [$buffer getName]_delay -net_name [$buffer getName]_delay
+      foreach iterm [[[[ord::get_db_block] findITerm $name] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend buffers [$iterm getInst] }
+      }
+      set best [sizes_nearest $buffers $name $registers $target]
+    }
+    puts [format "eco SRAM lead %s %.3f to %.3f with %s" $name $lead [lindex $best 1] \
+      [join [lmap size [lindex $best 0] { string cat sg13g2_buf_ $size }] " and "]]
+  }
+
   # Buffer ports that meet logic directly
+  # The new buffers are held through the repairs below, which would otherwise take
+  # out again the ones that cost setup slack.
+  set port_buffers {}
   foreach net [unbuffered_port_nets] {
+    set bterm [lindex [[[ord::get_db_block] findNet $net] getBTerms] 0]
     insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net] -buffer_name port_buffer -net_name port_buffer
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
+    }
     puts "eco buffered port net $net"
   }
+  if {[llength $port_buffers]} { set_dont_touch [get_cells $port_buffers] }
 
   # Repair limits, then setup and hold in both modes
   repair_design
@@ -109,8 +241,13 @@ if {$before} {
   }
   set_mode func
 
+  if {[llength $port_buffers]} { unset_dont_touch [get_cells $port_buffers] }
+
   # Legalize the changed cells and route their nets
   detailed_placement
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   global_route -end_incremental
   detailed_route -output_drc $RESULTS_DIR/10_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER

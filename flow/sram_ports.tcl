@@ -1,4 +1,23 @@
-# Registers at the SRAM ports
+# Clock arrivals and the registers at the SRAM ports
+
+# Take a pin's clock arrival in a scene, the mean of its early and late edges
+proc pin_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+  if {![regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} { return "" }
+  expr {($early + $late) / 2}
+}
+
+proc mean_arrival {pins scene} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [pin_arrival $pin $scene]
+    if {$time eq ""} continue
+    set total [expr {$total + $time}]
+    incr count
+  }
+  expr {$count ? $total / $count : 0.0}
+}
 
 # Find the registers at a macro port
 # A port's registers are the flops that drive its inputs or take its outputs, through
