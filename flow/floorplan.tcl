@@ -145,7 +145,7 @@ foreach {west east} {u_queue0 u_queue1 u_queue2 u_queue3 u_reasm0 u_reasm1} {
 # soft blockage there keeps global placement out and lets legalization still use it.
 set lower_box [[dict get $macros u_queue0] getBBox]
 set upper_box [[dict get $macros u_queue2] getBBox]
-set mouth_west [expr {[$lower_box xMax] - int(2 * $MACRO_PLACE_HALO * $dbu)}]
+set mouth_west [expr {[$lower_box xMax] - int($QUEUE_MOUTH_WIDTH * $dbu)}]
 set mouth [odb::dbBlockage_create $block $mouth_west [$lower_box yMax] \
   [[[dict get $macros u_queue1] getBBox] xMin] [$upper_box yMin]]
 $mouth setSoft
