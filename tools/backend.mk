@@ -62,7 +62,7 @@ REREAD_ALLOW := --allow STA-1556 --allow STA-9738
 ROUTE_ALLOW := $(REREAD_ALLOW) --allow DRT-9890
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb $(BACKEND_HASH_DIR)/cts_tool_args.txt \
-  $(call backend_hashed,flow/cts.tcl $(BACKEND_COMMON))
+  $(call backend_hashed,flow/cts.tcl flow/sram_ports.tcl $(BACKEND_COMMON))
 	$(call backend_stage,cts,placement power_grid clocked timed,$(REREAD_ALLOW),6_cts)
 
 flow-cts: $(FLOW_DIR)/6_cts.odb
@@ -79,7 +79,7 @@ flow-route: $(FLOW_DIR)/8_route.odb
 $(FLOW_DIR)/9_finish.odb: $(FLOW_DIR)/8_route.odb $(call backend_hashed,flow/finish.tcl $(BACKEND_COMMON))
 	$(call backend_stage,finish,placement power_grid clocked timed routed route_violations antennas,$(ROUTE_ALLOW),9_finish)
 
-$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_finish.odb $(call backend_hashed,flow/eco.tcl $(BACKEND_COMMON))
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_finish.odb $(call backend_hashed,flow/eco.tcl flow/sram_ports.tcl $(BACKEND_COMMON))
 	$(call backend_stage,eco,placement power_grid clocked timed routed route_violations antennas,$(ROUTE_ALLOW),10_eco)
 
 flow-finish: $(FLOW_DIR)/9_finish.odb
@@ -127,5 +127,8 @@ flow-routed-picture: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	@ls -l $(ROUTED_PICTURE)
 
 # Whole sign-off, one at a time on this machine
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 flow-signoff: $(FLOW_DIR)/$(FINAL_STAGE).gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
