@@ -12,3 +12,22 @@ signoff-final,whole sign-off of the separated-row layout (SIGNOFF PASS on the se
 latency-race,testbench and latency check on the RTL (counter constant 49 against 65),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 mutants-first,mutant check on the cut cases (25 of 30 caught),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 mutants-pass,mutant check after the counter cases (26 of 30 and 17 of 20),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
+baseline-rebuild,commit 336686d rebuilt from empty folders to GDS (global-route figures),0.264,0.000,-0.041,56,n/a,2455254,runs/outline_and_clocks.rst
+outline-trial1,global route on the outline grown by 14%,0.322,0.000,-0.027,262,n/a,2455902,runs/outline_and_clocks.rst
+outline-trial2,global route with SRAM clock buffers and the Metal2 cut in the row gaps,0.278,0.000,0.050,38,n/a,2468271,runs/outline_and_clocks.rst
+outline-trial3,global route with 60 um row gaps kept free of cells,0.255,0.000,0.039,7,n/a,2453386,runs/outline_and_clocks.rst
+outline-trial4,routability-driven placement (placement identical to trial3; stopped in the tree stage),n/a,n/a,n/a,n/a,n/a,n/a,runs/outline_and_clocks.rst
+outline-trial5,global route with the queue channel capped at 40% density,0.248,0.000,0.057,0,n/a,2453346,runs/outline_and_clocks.rst
+outline-trial6,leaves pulled before the SRAM pins are hung; routed to GDS,0.248,0.000,0.033,1,n/a,2453874,runs/outline_and_clocks.rst
+outline-trial7,global route with a queue channel of 129.96 um,0.275,0.000,0.002,3,n/a,2457884,runs/outline_and_clocks.rst
+outline-trial8,global route with a soft blockage at the queue gap's mouth and the narrower SRAM lead window; routed to GDS,0.220,0.000,0.059,1,n/a,2461084,runs/outline_and_clocks.rst
+outline-trial9,ECO stage on trial8 resizing the SRAM clock buffers,n/a,n/a,n/a,n/a,n/a,n/a,runs/outline_and_clocks.rst
+outline-trial10,ECO stage on trial8 with a second buffer at a pin that leads too far,n/a,n/a,n/a,n/a,n/a,n/a,runs/outline_and_clocks.rst
+outline-trial11,global route of trial8 with 300 congestion iterations,n/a,n/a,n/a,1,n/a,n/a,runs/outline_and_clocks.rst
+outline-trial12,ECO stage on trial8 holding the port buffers,n/a,n/a,n/a,n/a,n/a,n/a,runs/outline_and_clocks.rst
+outline-trial13,ECO stage on trial8 with the lead window narrowed for skew,n/a,n/a,n/a,n/a,n/a,n/a,runs/outline_and_clocks.rst
+outline-trial14,ECO stage on trial8 choosing both buffer sizes together (own clock check passes),n/a,n/a,n/a,n/a,n/a,n/a,runs/outline_and_clocks.rst
+outline-trialA,global route with the queue channel capped at 35%,n/a,n/a,n/a,2,n/a,n/a,runs/outline_and_clocks.rst
+outline-trialB,global route with an 80 um soft blockage at the queue gap's mouth,n/a,n/a,n/a,1,n/a,n/a,runs/outline_and_clocks.rst
+signoff-52aad6a,whole sign-off of the regrown outline from a fresh clone (record failed on moved figures; own clock check missed core_clk skew),0.432,0.000,0.072,1,0,1407588,runs/signoff_outline.rst
+signoff-67e2f63,make signoff from a fresh clone with the ECO lead trim: SIGNOFF PASS and every own check passes,0.432,0.000,0.072,1,0,1407695,runs/signoff_outline.rst
