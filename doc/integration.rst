@@ -4,9 +4,8 @@ Integration notes
 ``bilimbi_gtc`` is delivered as a hard block for the ONU chip. It stands
 between the PON PHY, which you connect to its west edge, and the Ethernet
 bridge, which you connect to its east edge. The test pins are on the south
-edge. At the first placement (NUM_TCONT = 16) the core was 2,659.68 x
-1,772.82 um, with a margin of about 10 um to the die edge for the pins. The
-outline is fixed at RTL freeze.
+edge. The core is 2,663.04 x 1,776.60 um, with a margin of about 10 um to the
+die edge for the pins, and the die is 2,683.20 x 1,799.28 um.
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 for its power grid.
 TopMetal2 is yours. You can route supply and signal wires over the block on
@@ -147,35 +146,34 @@ the die.
      - last y um
    * - 1
      - rx_rst_n
-     - 1244.04
-     - 1244.04
+     - 1290.66
+     - 1290.66
    * - 2 to 9
      - rx_data[15] to rx_data[8]
-     - 1239.00
-     - 1203.72
+     - 1285.62
+     - 1250.34
    * - 10
      - rx_pclk
-     - 1198.68
-     - 1198.68
+     - 1245.30
+     - 1245.30
    * - 11 to 18
      - rx_data[7] to rx_data[0]
-     - 1193.64
-     - 1158.36
+     - 1240.26
+     - 1204.98
    * - 19 to 34
      - tx_data[15] to tx_data[0]
-     - 525.00
-     - 449.40
+     - 544.32
+     - 468.72
    * - 35
      - tx_burst_en
-     - 444.36
-     - 444.36
+     - 463.68
+     - 463.68
    * - 36
      - tx_phase
-     - 439.32
-     - 439.32
+     - 458.64
+     - 458.64
 
-The positions are those of the layout built from commit 336686d, whose die
-is 2,588.16 x 1,735.02 um.
+The positions are those of the layout built from commit 67e2f63.
 
 Clocks and resets
 -----------------
@@ -226,7 +224,7 @@ straps of VDD and VSS as follows.
 - Cross every TopMetal1 strap with TopMetal2 straps of the same net at a
   pitch of at most 400 um, the first no more than 200 um from the north and
   south edges of the core. A core of height H then takes H / 400 crossings of
-  each net, rounded up, which is five at 1,772.82 um.
+  each net, rounded up, which is five at 1,776.60 um.
 - Fill each crossing with TopVia2 cuts. A 2.2 um strap takes one row of cuts,
   so a TopMetal2 strap 10 um wide gives five cuts.
 

@@ -474,8 +474,28 @@ rectangle of 1.5:1 with the long side west to east.
      - 2,310 x 1,540 um (51.9%)
      - 2,659.68 x 1,772.82 um on the site and row grid (52.0%)
 
-The floorplan stage sizes the core from the netlist in this way, and the
-outline is fixed at RTL freeze.
+The outline fixed at RTL freeze was sized in this way from the synthesis at
+NUM_TCONT = 8 (1,231,678 um2 of standard cells with scan twins), which gave a
+core of 2,568.00 x 1,712.34 um. The routed layout then held 1,401,500 um2 of
+standard cells, because the clock trees, timing and hold repair and the tie
+cells of the macro pins add 14% to the synthesized area, and it ran at 55.85%
+(run ``signoff-final`` in the run records). The outline was therefore derived
+once more after RTL freeze, with that growth included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - NUM_TCONT = 8, growth included
+   * - core area at 52%
+     - (1,054,402 + 1.14 x 1,231,678) / 0.52 = 4,727,900 um2
+   * - core used
+     - 2,663.04 x 1,776.60 um on the site and row grid
+
+The floorplan stage sizes the core from the netlist in this way
+(``LAYOUT_GROWTH`` in the flow settings). After placement, before the trees
+and repairs, the core runs at about 49.6%.
 
 Line region
 ~~~~~~~~~~~
@@ -705,7 +725,10 @@ the gap between the two macros. The six single-port macros stand in two rows
 against the east edge of the core. The reassembly macros form the north row
 with pins facing south. The queue macros form a 2x2 block on the south edge,
 whose rows face each other across a channel of 120 to 130 um. That channel
-holds the queue port registers and opens west toward us_payload.
+holds the queue port registers and opens west toward us_payload. Global
+placement caps its density at 40%, so that the queue logic spreads along the
+whole channel instead of filling its west half at the mouth of the gap between
+the queue columns.
 
 ::
 
@@ -733,11 +756,13 @@ holds the queue port registers and opens west toward us_payload.
    * - u_stage, u_pid_map
      - turned clockwise (R270) so that the pin edge faces west, in one column at x = 470 um, u_stage at the south end and u_pid_map at the north end
    * - u_reasm0..1
-     - north edge, pins facing south (R0), abutting each other and the east edge
+     - north edge, pins facing south (R0), against the east edge, 60 um apart
    * - u_queue0..3
-     - south edge, lower row mirrored (MX) so that its pins face north, upper row R0, channel 120 to 130 um
+     - south edge, lower row mirrored (MX) so that its pins face north, upper row R0, channel 120 to 130 um, the two columns 60 um apart
+   * - channels between the macros of a row
+     - 60 um, kept free of cells by a placement blockage, for the nets that cross the rows
    * - halos
-     - at least 20 um around each macro except where two macros abut, and no channel under 40 um
+     - at least 20 um around each macro, and no channel under 40 um
    * - west pins
      - the rx group in the north half with rx_pclk in its middle, the tx group in the south half
    * - east pins
@@ -746,31 +771,43 @@ holds the queue port registers and opens west toward us_payload.
      - scan_clk, test_mode, scan_en, scan_in and scan_out
 
 The sketch is drawn to the plan's outline. The rows of single-port macros
-are 2 x 784.48 = 1,569 um wide and stand against the east edge, and the
+are 2 x 784.48 + 60 = 1,629 um wide and stand against the east edge, and the
 two-port column ends at 470 + 137 = 607 um.
+
+Abutted, the two macros of a row broke the kit's Metal1 and N-well spacing,
+and each row formed a wall that no vertical layer crossed. With 40 um between
+them the global router still overflowed in the queue block's gap, where the
+nets between the queue logic and the north half cross it, so the gap is 60 um
+and holds no cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - plan
      - first placement
+     - current outline
    * - core
      - 2,310 x 1,540 um
      - 2,659.68 x 1,772.82 um
+     - 2,663.04 x 1,776.60 um
    * - west edge of the single-port rows
      - 2,310 - 1,569 = 741 um
      - 2,659.68 - 1,569 = 1,091 um
+     - 2,663.04 - 1,629 = 1,034 um
    * - channel east of the two-port column
      - 134 um
      - 484 um
+     - 427 um
    * - south block, 2 x 191.34 um and the queue channel
      - 508 um
      - 505 um (channel 122.4 um)
+     - 513 um (channel 130.0 um)
    * - middle band for the core logic, inside the halos
      - about 800 um
      - about 1,036 um
+     - about 1,040 um
 
 Clock trees
 -----------
@@ -792,7 +829,21 @@ its east pin on a trunk to the die centre.
    * - gearbox and frame counter
      - under 0.3 ns between their rx_pclk and ln_clk registers
    * - SRAM clock pins
-     - 0.3 to 0.5 ns before the registers around them, within the 0.6 ns skew
+     - 0.3 to 0.5 ns before the registers at their port at the slow corner, within the 0.6 ns skew
+
+The SRAM lead is set at the slow corner, where the macros' read paths bind. It
+is made of buffer delay, which is about half as long at the fast corner, so
+there the lead is about 0.06 to 0.2 ns. Hold into the macros at the fast corner
+is covered by the timing checks, not by the lead.
+
+Each SRAM clock pin has a buffer of its own beside the macro. The tree is built
+for the registers alone, and that buffer is then fed from the tree net that
+gives the lead on placement estimates. The extracted wires move the leads by up
+to about 0.12 ns, so the ECO round on the routed layout measures them again and
+trims each one that falls outside 0.32 to 0.45 ns, or that would put its pin more
+than 0.57 ns ahead of the latest register of its clock. A lead is trimmed by the
+size of the pin's buffer and, where that is not enough, by a second buffer
+beside the pin.
 
 Clock gates are sg13g2_slgcp_1 behind a wrapper, with their test enable on
 scan_en. Every register bank with a common enable is gated.
