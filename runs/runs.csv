@@ -31,3 +31,5 @@ outline-trialA,global route with the queue channel capped at 35%,n/a,n/a,n/a,2,n
 outline-trialB,global route with an 80 um soft blockage at the queue gap's mouth,n/a,n/a,n/a,1,n/a,n/a,runs/outline_and_clocks.rst
 signoff-52aad6a,whole sign-off of the regrown outline from a fresh clone (record failed on moved figures; own clock check missed core_clk skew),0.432,0.000,0.072,1,0,1407588,runs/signoff_outline.rst
 signoff-67e2f63,make signoff from a fresh clone with the ECO lead trim: SIGNOFF PASS and every own check passes,0.432,0.000,0.072,1,0,1407695,runs/signoff_outline.rst
+cells-tie-group,synthesis sharing tie cells among eight pins then placement (57166 placed instances; not adopted),n/a,n/a,n/a,n/a,n/a,2347534,runs/cell_count.rst
+cells-effort-high,synthesis at effort high then placement (56150 placed instances; not adopted),n/a,n/a,n/a,n/a,n/a,2340225,runs/cell_count.rst
