@@ -33,3 +33,4 @@ signoff-52aad6a,whole sign-off of the regrown outline from a fresh clone (record
 signoff-67e2f63,make signoff from a fresh clone with the ECO lead trim: SIGNOFF PASS and every own check passes,0.432,0.000,0.072,1,0,1407695,runs/signoff_outline.rst
 cells-tie-group,synthesis sharing tie cells among eight pins then placement (57166 placed instances; not adopted),n/a,n/a,n/a,n/a,n/a,2347534,runs/cell_count.rst
 cells-effort-high,synthesis at effort high then placement (56150 placed instances; not adopted),n/a,n/a,n/a,n/a,n/a,2340225,runs/cell_count.rst
+drc-extra-67e2f63,the kit's extra DRC rules on the GDS of commit 67e2f63 (88 minutes; no marker),n/a,n/a,n/a,n/a,0,n/a,runs/signoff_outline.rst

@@ -96,9 +96,24 @@ The ECO stage printed ``eco left 1 kinds of violation``: u_pid_map's A pin
 leads by 0.305 ns on its parasitics against the round's own window of 0.32 ns,
 which is narrower than the plan's 0.3 ns.
 
+Extra DRC rules
+---------------
+
+The whole sign-off runs the kit's main DRC rules only. A copy of the
+configuration with ``extra_rules = true``, written under ``build/extra/`` of
+the same clone, then ran ``signoff run ... --only drc`` on the same GDS::
+
+  PASS  drc          3 of 3 items passed, 5305 s
+    note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+      RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+    note: density was not checked
+
+Every part of the extra rule set reported ``Number of DRC errors for maximum
+rule set: 0``.
+
 Not checked
 -----------
 
-The DRC deck's extra rules did not run in the whole sign-off (see below). The
+The density rules did not run, because the block carries no metal fill. The
 bench time is the sign-off command's sum of the twelve runs, 40.6 s here,
 taken while other checks ran beside them.
