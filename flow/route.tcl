@@ -42,29 +42,20 @@ if {$step eq "global"} {
   set core [$block getCoreArea]
   set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
 
-  # Find the channels between the macros of a row
-  # The floorplan keeps cells out of them, so Metal2 carries no pin escapes there and
-  # takes the cut of the upper layers. The vertical nets between the queue logic and
-  # the north half cross the queue block through its channel. The halos above and
-  # below hold no cells either, so each channel reaches through them.
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
-  }
+  # Take the channels between the macros of a row from the floorplan's blockages
+  # The floorplan keeps cells out of them with hard blockages, so Metal2 carries no
+  # pin escapes there and takes the cut of the upper layers. The vertical nets
+  # between the queue logic and the north half cross the queue block through its
+  # channel. The halos above and below hold no cells either, so each channel
+  # reaches through them.
   set channels {}
-  foreach west $macro_boxes {
-    foreach east $macro_boxes {
-      set gap [expr {[lindex $east 0] - [lindex $west 2]}]
-      set low [expr {max([lindex $west 1], [lindex $east 1])}]
-      set high [expr {min([lindex $west 3], [lindex $east 3])}]
-      if {$gap <= 0 || $gap > $MACRO_ROW_GAP + 1 || $high <= $low} continue
-      set low [expr {max($low - $MACRO_PLACE_HALO, [lindex $core_box 1])}]
-      set high [expr {min($high + $MACRO_PLACE_HALO, [lindex $core_box 3])}]
-      lappend channels [list [lindex $west 2] $low [lindex $east 0] $high]
-      puts [format "route channel %.2f %.2f %.2f %.2f" [lindex $west 2] $low [lindex $east 0] $high]
-    }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set low [expr {max(double([$box yMin]) / $dbu - $MACRO_PLACE_HALO, [lindex $core_box 1])}]
+    set high [expr {min(double([$box yMax]) / $dbu + $MACRO_PLACE_HALO, [lindex $core_box 3])}]
+    lappend channels [list [expr {double([$box xMin]) / $dbu}] $low [expr {double([$box xMax]) / $dbu}] $high]
+    puts [format "route channel %.2f %.2f %.2f %.2f" {*}[lindex $channels end]]
   }
 
   # Split a box into pieces around holes, by columns between the holes' edges
