@@ -829,12 +829,14 @@ its east pin on a trunk to the die centre.
    * - gearbox and frame counter
      - under 0.3 ns between their rx_pclk and ln_clk registers
    * - SRAM clock pins
-     - 0.3 to 0.5 ns before the registers at their port at the slow corner, within the 0.6 ns skew
+     - 0.3 to 0.5 ns before the registers at their port, within the 0.6 ns skew
 
-The SRAM lead is set at the slow corner, where the macros' read paths bind. It
-is made of buffer delay, which is about half as long at the fast corner, so
-there the lead is about 0.06 to 0.2 ns. Hold into the macros at the fast corner
-is covered by the timing checks, not by the lead.
+The tree stage and the ECO round set the SRAM lead at the slow corner, where the
+macros' read paths bind. The lead is made of buffer delay, which shrinks with
+the faster corners, so the same tree gives 0.15 to 0.28 ns at the typical
+corner and 0.06 to 0.19 ns at the fast one. The 0.3 ns floor is therefore met
+at the slow corner only, and the miss stays open. Hold into the macros at the
+fast corner is checked by sign-off's timing, which passes.
 
 Each SRAM clock pin has a buffer of its own beside the macro. The tree is built
 for the registers alone, and that buffer is then fed from the tree net that

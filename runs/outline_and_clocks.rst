@@ -148,7 +148,7 @@ database:
      - u_pid_map A 0.305 ns after routing against 0.322 predicted
    * - trial14
      - sizes of both buffers chosen together
-     - own clock check passes at every corner: core_clk skew 0.567 ns, leads 0.310 to 0.451 ns
+     - own clock check, then judging the lead at the slow corner only, passes: core_clk skew 0.567 ns, leads 0.310 to 0.451 ns
 
 The ECO round of trial14 still counts one violation of its own, because
 u_pid_map's A pin reads 0.305 ns after routing against the round's window of

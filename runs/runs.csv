@@ -30,7 +30,8 @@ outline-trial14,ECO stage on trial8 choosing both buffer sizes together (own clo
 outline-trialA,global route with the queue channel capped at 35%,n/a,n/a,n/a,2,n/a,n/a,runs/outline_and_clocks.rst
 outline-trialB,global route with an 80 um soft blockage at the queue gap's mouth,n/a,n/a,n/a,1,n/a,n/a,runs/outline_and_clocks.rst
 signoff-52aad6a,whole sign-off of the regrown outline from a fresh clone (record failed on moved figures; own clock check missed core_clk skew),0.432,0.000,0.072,1,0,1407588,runs/signoff_outline.rst
-signoff-67e2f63,make signoff from a fresh clone with the ECO lead trim: SIGNOFF PASS and every own check passes,0.432,0.000,0.072,1,0,1407695,runs/signoff_outline.rst
+signoff-67e2f63,make signoff from a fresh clone with the ECO lead trim: SIGNOFF PASS; own checks passed with the SRAM lead judged at the slow corner alone,0.432,0.000,0.072,1,0,1407695,runs/signoff_outline.rst
 cells-tie-group,synthesis sharing tie cells among eight pins then placement (57166 placed instances; not adopted),n/a,n/a,n/a,n/a,n/a,2347534,runs/cell_count.rst
 cells-effort-high,synthesis at effort high then placement (56150 placed instances; not adopted),n/a,n/a,n/a,n/a,n/a,2340225,runs/cell_count.rst
 drc-extra-67e2f63,the kit's extra DRC rules on the GDS of commit 67e2f63 (88 minutes; no marker),n/a,n/a,n/a,n/a,0,n/a,runs/signoff_outline.rst
+clocks-every-corner,own clock check on the layout of commit 67e2f63 with the SRAM lead judged at every corner (typical 0.15 to 0.28 ns and fast 0.06 to 0.19 ns miss),n/a,n/a,n/a,n/a,n/a,n/a,runs/signoff_outline.rst

@@ -41,7 +41,8 @@ Own checks
 ----------
 
 ``make signoff`` then ran the own checks on the same layout, with the ECO
-stage's extracted parasitics, and printed ``own-checks: all pass``::
+stage's extracted parasitics, and printed ``own-checks: all pass``. The clock
+check then judged the SRAM lead at the slow corner alone::
 
   clocks: slow core_clk 6882 sinks, insertion 1.773 to 2.340 ns, skew 0.567 ns
   clocks: slow rx_pclk and ln_clk sinks together, skew 0.528 ns
@@ -76,9 +77,9 @@ stage's extracted parasitics, and printed ``own-checks: all pass``::
    * - rx_pclk with ln_clk skew, slow (ns)
      - 0.535
      - 0.528
-   * - SRAM leads in 0.3 to 0.5 ns, slow
-     - 4 of 10
-     - 10 of 10 (0.310 to 0.451 ns)
+   * - SRAM leads in 0.3 to 0.5 ns at the slow corner (typical, fast)
+     - 4 of 10 (0 of 10, 0 of 10)
+     - 10 of 10 (0 of 10, 0 of 10)
    * - global-route overflow (tracks)
      - 56
      - 1
@@ -91,6 +92,18 @@ stage's extracted parasitics, and printed ``own-checks: all pass``::
    * - hold buffers, func and shift
      - 0.98%, 1.65%
      - 1.15%, 1.91%
+
+The clock check was then held to every corner again, as the plan gives the
+lead without a corner, and rerun on the same layout and parasitics. It passes
+at the slow corner and misses every pin at the typical and fast ones::
+
+  MISS clock_sram_ahead 0.152 ns for u_pid_map.u_macro/A_CLK at the typical corner, range 0.3 to 0.5 ns
+  MISS clock_sram_ahead 0.282 ns for u_queue0.u_macro/A_CLK at the typical corner, range 0.3 to 0.5 ns
+  checks: clocks func typical FAIL
+  checks: clocks func fast FAIL
+
+The leads are 0.15 to 0.28 ns at the typical corner and 0.06 to 0.19 ns at the
+fast one, and the item stands in ``signoff/pending``.
 
 The ECO stage printed ``eco left 1 kinds of violation``: u_pid_map's A pin
 leads by 0.305 ns on its parasitics against the round's own window of 0.32 ns,

@@ -215,9 +215,6 @@ if {"clocks" in $what} {
   }
 
   # Judge each SRAM clock pin against the registers at its port
-  # The lead is set at the slow corner, where the SRAM read path binds. It is made of
-  # cell delays, which are about half as long at the fast corner, so the other corners
-  # report it without a judgement.
   foreach item $macro_pins {
     lassign $item pin clock value iterm
     set values {}
@@ -231,7 +228,7 @@ if {"clocks" in $what} {
     }
     set ahead [expr {[mean $values] - $value}]
     puts [format "clocks: %s %s on %s %.3f ns ahead of %d registers" $corner [get_full_name $pin] $clock $ahead [llength $values]]
-    if {$corner eq "slow" && ($ahead < 0.3 || $ahead > 0.5)} {
+    if {$ahead < 0.3 || $ahead > 0.5} {
       miss clock_sram_ahead [format %.3f $ahead] "ns for [get_full_name $pin] at the $corner corner, range 0.3 to 0.5 ns"
     }
   }
