@@ -35,3 +35,6 @@ cells-tie-group,synthesis sharing tie cells among eight pins then placement (571
 cells-effort-high,synthesis at effort high then placement (56150 placed instances; not adopted),n/a,n/a,n/a,n/a,n/a,2340225,runs/cell_count.rst
 drc-extra-67e2f63,the kit's extra DRC rules on the GDS of commit 67e2f63 (88 minutes; no marker),n/a,n/a,n/a,n/a,0,n/a,runs/signoff_outline.rst
 clocks-every-corner,own clock check on the layout of commit 67e2f63 with the SRAM lead judged at every corner (typical 0.15 to 0.28 ns and fast 0.06 to 0.19 ns miss),n/a,n/a,n/a,n/a,n/a,n/a,runs/signoff_outline.rst
+bench-idle,sign-off bench check alone at the start of the session (runs summed to 34.1 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/signoff_outline.rst
+signoff-52aad6a-first,whole sign-off from a fresh clone stopped in equivalence (an SRAM clock buffer and its net shared a name),n/a,n/a,n/a,1,n/a,n/a,runs/signoff_outline.rst
+verify-b1ec74a,tree and global-route stages rerun with the simplified scripts from the stitched database of commit 67e2f63 (same DEF and netlist byte for byte),n/a,n/a,n/a,1,n/a,n/a,runs/signoff_outline.rst

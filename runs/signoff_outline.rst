@@ -109,6 +109,14 @@ The ECO stage printed ``eco left 1 kinds of violation``: u_pid_map's A pin
 leads by 0.305 ns on its parasitics against the round's own window of 0.32 ns,
 which is narrower than the plan's 0.3 ns.
 
+The testbench runs summed to 34.1 s in a sign-off run of the bench check
+alone, with the machine otherwise idle, at the start of this work.
+
+Commit b1ec74a removed the tree stage's pull of late leaves, which had moved no
+leaf, and made the global-route stage read its channels from the floorplan's
+blockages. Rerun from this layout's stitched database, the tree and
+global-route stages wrote the same DEF and netlist byte for byte.
+
 Extra DRC rules
 ---------------
 
