@@ -831,7 +831,7 @@ its east pin on a trunk to the die centre.
    * - SRAM clock pins
      - 0.3 to 0.5 ns before the registers at their port, within the 0.6 ns skew
 
-The tree stage and the ECO round set the SRAM lead at the slow corner, where the
+The tree stage and the ECO rounds set the SRAM lead at the slow corner, where the
 macros' read paths bind. The lead is made of buffer delay, which shrinks with
 the faster corners, so the same tree gives 0.15 to 0.28 ns at the typical
 corner and 0.06 to 0.19 ns at the fast one. The 0.3 ns floor is therefore met
@@ -845,7 +845,9 @@ to about 0.12 ns, so the ECO round on the routed layout measures them again and
 trims each one that falls outside 0.32 to 0.45 ns, or that would put its pin more
 than 0.57 ns ahead of the latest register of its clock. A lead is trimmed by the
 size of the pin's buffer and, where that is not enough, by a second buffer
-beside the pin.
+beside the pin. The net between the two buffers has no parasitics until it is
+routed, so a second ECO round, on the first round's extracted wires, sizes both
+buffers of such a pin again.
 
 Clock gates are sg13g2_slgcp_1 behind a wrapper, with their test enable on
 scan_en. Every register bank with a common enable is gated.

@@ -2,6 +2,8 @@
 
 source flow/load.tcl
 source flow/sram_ports.tcl
+setting ECO_SOURCE 9_finish
+setting ECO_TARGET 10_eco
 
 # Read both corners and both modes
 set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -10,7 +12,7 @@ define_corners slow fast
 foreach lef [concat $TECH_LEF $SC_LEF $ADDITIONAL_LEFS] { read_lef $lef }
 foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
 foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
-read_db $RESULTS_DIR/9_finish.odb
+read_db $RESULTS_DIR/$ECO_SOURCE.odb
 set ::clock_tree_built 1
 read_sdc -mode func $SDC_FILE
 set_mode shift
@@ -133,7 +135,7 @@ proc count_violations {} {
     report_check_types -max_slew -max_capacitance -violators
   }
   incr found $limits
-  set drc_report $::RESULTS_DIR/10_eco_check.rpt
+  set drc_report $::RESULTS_DIR/${::ECO_TARGET}_check.rpt
   detailed_route -check_only -output_drc $drc_report
   set report [open $drc_report]
   set markers [regexp -all -line {^violation type} [read $report]]
@@ -143,10 +145,10 @@ proc count_violations {} {
   return $found
 }
 
-# Time on the finished database's parasitics
+# Time on the previous stage's parasitics
 # Extraction drops the router's patches from the database, so the round reads the
-# finish stage's SPEF and extracts only after the database is written.
-read_spef $RESULTS_DIR/9_finish.spef
+# previous stage's SPEF and extracts only after the database is written.
+read_spef $RESULTS_DIR/$ECO_SOURCE.spef
 set before [count_violations]
 puts "eco found $before kinds of violation"
 
@@ -201,10 +203,17 @@ if {$before} {
     if {$lead >= $low && $lead <= $high} continue
     if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
     set target [expr {($low + $high) / 2}]
-    lappend rerouted [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+
+    # Size the pin's buffers together
+    # A pin that an earlier round gave a second buffer has both sized again.
     set buffers [list $buffer]
+    set first [regsub {_delay[0-9]*$} [$buffer getName] ""]
+    if {$first ne [$buffer getName]} { lappend buffers [[ord::get_db_block] findInst $first] }
+    foreach item_buffer $buffers {
+      lappend rerouted [[$item_buffer findITerm A] getNet] [[$item_buffer findITerm X] getNet]
+    }
     set best [sizes_nearest $buffers $name $registers $target]
-    if {[lindex $best 1] > $high} {
+    if {[lindex $best 1] > $high && [llength $buffers] == 1} {
       set box [[[ord::get_db_block] findITerm $name] getBBox]
       insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name] \
         -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
@@ -249,7 +258,7 @@ if {$before} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  detailed_route -output_drc $RESULTS_DIR/10_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  detailed_route -output_drc $RESULTS_DIR/${ECO_TARGET}_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER
 
   # Fill the rows again
@@ -258,13 +267,14 @@ if {$before} {
   check_placement -verbose
 }
 
-save_stage 10_eco
+save_stage $ECO_TARGET
 
 # Time the result on extracted wires
+# The SPEF is written even when nothing changed, since the next round starts from it.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $RESULTS_DIR/$ECO_TARGET.spef
+read_spef $RESULTS_DIR/$ECO_TARGET.spef
 if {$before} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $RESULTS_DIR/10_eco.spef
-  read_spef $RESULTS_DIR/10_eco.spef
   set after [count_violations]
   puts "eco left $after kinds of violation"
 }

@@ -80,9 +80,25 @@ if {$step eq "global"} {
     return $pieces
   }
 
+  # Take the queue channel between the two queue rows
+  # Its cells are held to a lower density than the core's, so their pins take fewer
+  # Metal3 tracks, while every net out of the queue macros and out of the gap
+  # between the queue columns runs along it.
+  set QUEUE_CHANNEL_METAL3 0.3
+  set queue_lower [[$block findInst u_queue0.u_macro] getBBox]
+  set queue_upper [[$block findInst u_queue2.u_macro] getBBox]
+  set queue_channel [list [expr {double([$queue_lower xMin]) / $dbu}] [expr {double([$queue_lower yMax]) / $dbu}] \
+    [lindex $core_box 2] [expr {double([$queue_upper yMin]) / $dbu}]]
+  puts [format "route queue channel %.2f %.2f %.2f %.2f" {*}$queue_channel]
+
   dict for {layer adjustment} $GRT_ADJUST {
     set_global_routing_layer_adjustment $layer 0
-    if {$layer eq "Metal2"} {
+    if {$layer eq "Metal3"} {
+      foreach piece [box_without $core_box [list $queue_channel]] {
+        set_global_routing_region_adjustment $piece -layer $layer -adjustment $adjustment
+      }
+      set_global_routing_region_adjustment $queue_channel -layer $layer -adjustment $QUEUE_CHANNEL_METAL3
+    } elseif {$layer eq "Metal2"} {
       foreach piece [box_without $core_box $channels] {
         set_global_routing_region_adjustment $piece -layer $layer -adjustment $adjustment
       }

@@ -38,3 +38,5 @@ clocks-every-corner,own clock check on the layout of commit 67e2f63 with the SRA
 bench-idle,sign-off bench check alone at the start of the session (runs summed to 34.1 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/signoff_outline.rst
 signoff-52aad6a-first,whole sign-off from a fresh clone stopped in equivalence (an SRAM clock buffer and its net shared a name),n/a,n/a,n/a,1,n/a,n/a,runs/signoff_outline.rst
 verify-b1ec74a,tree and global-route stages rerun with the simplified scripts from the stitched database of commit 67e2f63 (same DEF and netlist byte for byte),n/a,n/a,n/a,1,n/a,n/a,runs/signoff_outline.rst
+queue-channel-metal3,GDS from the tree stage of bf4e2bd with a Metal3 cut of 0.3 in the queue channel and one ECO round (u_pid_map A lead 0.300 ns),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
+eco-second-round,the same layout with a second ECO round on the first round's extracted wires (u_pid_map A lead 0.313 ns; own clock check passes at slow and misses the SRAM leads at typical and fast),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst

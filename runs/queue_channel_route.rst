@@ -1,0 +1,89 @@
+Queue channel capacity and a second ECO round
+=============================================
+
+These runs started from the tree stage's database of commit bf4e2bd, which the
+tree stage wrote again byte for byte, and went on through global and detailed
+routing, fill, the ECO rounds and the GDS merge at 6 threads.
+
+Global-route overflow
+---------------------
+
+Every layout since the queue block was opened had ended global routing with one
+to three tracks over the adjusted capacity at one spot. In the layout of commit
+67e2f63 it was a horizontal gcell edge on Metal5 in the queue channel, 43 um
+west of the mouth of the gap between the queue columns::
+
+  violation type: Horizontal congestion
+    srcs: ... net:u_us_queue.g_dout\[3\].dout_q\[11\] ...
+    comment: capacity:20 usage:21 congestion:1
+    bbox = (1778.4000, 288.0000) - (1785.6000, 295.2000) on Layer -
+
+The nets there are the registered read words of the east queue macros on their
+way west to us_payload, and the nets that cross the queue block through its gap
+and turn west. The channel carries them on the horizontal layers alone, and
+Metal3 had the same cut of 0.5 there as over the rest of the core. That cut
+leaves room for pin access on a core held at 60% density, while the placement
+stage caps the queue channel at 40%.
+
+The channel between the two queue rows, from the west edge of the lower west
+macro to the core's east edge, now takes a Metal3 cut of 0.3. An earlier trial
+that lowered Metal3 to 0.4 over the whole core moved overflow to the west end
+of the macro rows (Global route capacity at the core edge), so the change is
+held to the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of 67e2f63
+     - queue channel at 0.3 on Metal3
+   * - overflow after the first global route (tracks)
+     - 1 (Metal5)
+     - 0
+   * - overflow after repair and the second global route (tracks)
+     - 1 (Metal5, "all have free tracks")
+     - 0
+   * - rx_pclk setup slack on the global routes, slow (ns)
+     - 0.220
+     - 0.219
+   * - detailed-route violations
+     - 0
+     - 0
+
+Setup, hold and area on the global routes moved by less than 0.1 ns, and the
+Metal3 demand rose from 154,963 to 155,680 tracks against a capacity of
+605,781.
+
+Second ECO round
+----------------
+
+The first ECO round sizes the buffer of each SRAM clock pin whose lead left its
+window and, where sizing is not enough, adds a second buffer beside the pin. The
+new net between the two has no parasitics until it is routed, so the round
+chooses the sizes on an estimate. On this layout u_pid_map's A pin came out at
+0.300 ns against the round's window of 0.320 to 0.362 ns and the plan's floor of
+0.3 ns; on the layout of 67e2f63 it had been 0.305 ns.
+
+A second round now starts from the first round's database and extracted wires,
+and sizes both buffers of a pin together. It changed only that pin here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - u_pid_map A pin, slow corner
+     - lead (ns)
+   * - after the tree stage
+     - 0.412 (window 0.320 to 0.369)
+   * - first round (sg13g2_buf_8 and sg13g2_buf_1)
+     - 0.300
+   * - second round (sg13g2_buf_1 and sg13g2_buf_1)
+     - 0.313 in the round, 0.318 in the own clock check
+
+The round's buffer sizes are too coarse to reach 0.320 on this pin, so the
+round still reports one pin outside its own window, which lies inside the
+plan's 0.3 to 0.5 ns. The own clock check on this layout passed at the slow
+corner (core_clk skew 0.567 ns, ln_clk 0.531 ns, leads 0.318 to 0.449 ns) and
+failed at the typical and fast corners on the SRAM leads alone (0.162 to 0.281 ns
+and 0.075 to 0.185 ns), as before. Hold-buffer area and the rest of the own
+checks were not run on this trial; the sign-off run of the committed flow
+measures them.
