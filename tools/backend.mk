@@ -79,18 +79,28 @@ flow-route: $(FLOW_DIR)/8_route.odb
 $(FLOW_DIR)/9_finish.odb: $(FLOW_DIR)/8_route.odb $(call backend_hashed,flow/finish.tcl $(BACKEND_COMMON))
 	$(call backend_stage,finish,placement power_grid clocked timed routed route_violations antennas,$(ROUTE_ALLOW),9_finish)
 
+# ECO rounds
+# The second round starts from the first one's extracted wires, because a buffer
+# that the first round adds beside an SRAM pin has no parasitics until it is routed.
+$(FLOW_DIR)/10_eco.odb: export ECO_SOURCE := 9_finish
+$(FLOW_DIR)/10_eco.odb: export ECO_TARGET := 10_eco
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_finish.odb $(call backend_hashed,flow/eco.tcl flow/sram_ports.tcl $(BACKEND_COMMON))
 	$(call backend_stage,eco,placement power_grid clocked timed routed route_violations antennas,$(ROUTE_ALLOW),10_eco)
 
+$(FLOW_DIR)/11_eco.odb: export ECO_SOURCE := 10_eco
+$(FLOW_DIR)/11_eco.odb: export ECO_TARGET := 11_eco
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_eco.odb $(call backend_hashed,flow/eco.tcl flow/sram_ports.tcl $(BACKEND_COMMON))
+	$(call backend_stage,eco_second,placement power_grid clocked timed routed route_violations antennas,$(ROUTE_ALLOW),11_eco,eco)
+
 flow-finish: $(FLOW_DIR)/9_finish.odb
-flow-eco: $(FLOW_DIR)/10_eco.odb
+flow-eco: $(FLOW_DIR)/11_eco.odb
 
 # GDS merge
 # The cells' and macros' layouts are read from the kit where they lie.
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
-FINAL_STAGE ?= 10_eco
+FINAL_STAGE ?= 11_eco
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
