@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bilimbi_gtc.v"
-def = "build/flow/10_eco.def"
-gds = "build/flow/10_eco.gds"
+def = "build/flow/11_eco.def"
+gds = "build/flow/11_eco.gds"
 
 [[mode]]
 name = "func"
