@@ -4,19 +4,11 @@ source flow/load.tcl
 source flow/sram_ports.tcl
 
 # Read both corners
-set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
-define_corners slow fast
-foreach lef [concat $TECH_LEF $SC_LEF $ADDITIONAL_LEFS] { read_lef $lef }
-foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
-foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
-read_db $RESULTS_DIR/5_scan_stitch.odb
+load_corners 5_scan_stitch
 read_sdc -mode func $SDC_FILE
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-
-# Keep repairs off the clock gates and the cells without layout use
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+set_dont_use $REPAIR_DONT_USE
 
 set block [ord::get_db_block]
 proc cell_area {} {
@@ -303,10 +295,7 @@ detailed_placement
 check_placement -verbose
 
 # Add the shift mode
-set_mode shift
-define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
-define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
-read_sdc -mode shift constraints/shift.sdc
+add_shift_mode
 estimate_parasitics -placement
 
 # Balance the trees under scan_clk

@@ -6,22 +6,8 @@ setting ECO_SOURCE 9_finish
 setting ECO_TARGET 10_eco
 
 # Read both corners and both modes
-set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
-define_corners slow fast
-foreach lef [concat $TECH_LEF $SC_LEF $ADDITIONAL_LEFS] { read_lef $lef }
-foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
-foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
-read_db $RESULTS_DIR/$ECO_SOURCE.odb
-set ::clock_tree_built 1
-read_sdc -mode func $SDC_FILE
-set_mode shift
-define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
-define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
-read_sdc -mode shift constraints/shift.sdc
-set_mode func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+load_clocked_stage $ECO_SOURCE
+set_dont_use $REPAIR_DONT_USE
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # List the port nets that reach logic without a buffer

@@ -3,21 +3,7 @@
 source flow/load.tcl
 
 # Read both corners and both modes
-set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
-define_corners slow fast
-foreach lef [concat $TECH_LEF $SC_LEF $ADDITIONAL_LEFS] { read_lef $lef }
-foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
-foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
-read_db $RESULTS_DIR/8_route.odb
-set ::clock_tree_built 1
-read_sdc -mode func $SDC_FILE
-set_mode shift
-define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
-define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
-read_sdc -mode shift constraints/shift.sdc
-set_mode func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+load_clocked_stage 8_route
 
 # Fill the rows
 # Only plain fill cells are used: the kit's decap cells break rule M1.b beside

@@ -15,6 +15,33 @@ proc read_constraints {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# Open a stage's database at the slow and fast corners
+proc load_corners {stage} {
+  define_corners slow fast
+  foreach lef [concat $::TECH_LEF $::SC_LEF $::ADDITIONAL_LEFS] { read_lef $lef }
+  foreach lib $::SLOW_LIB_FILES { read_liberty -corner slow $lib }
+  foreach lib $::FAST_LIB_FILES { read_liberty -corner fast $lib }
+  read_db $::RESULTS_DIR/$stage.odb
+}
+
+# Add mode shift with a scene for each corner
+proc add_shift_mode {} {
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::SLOW_LIB_FILES
+  define_scene shift_fast -mode shift -liberty $::FAST_LIB_FILES
+  read_sdc -mode shift constraints/shift.sdc
+}
+
+# Open a stage after the tree with both modes
+proc load_clocked_stage {stage} {
+  load_corners $stage
+  set ::clock_tree_built 1
+  read_sdc -mode func $::SDC_FILE
+  add_shift_mode
+  set_mode func
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
 # Open the previous stage's database with its timing views
 proc load_stage {stage} {
   read_libraries

@@ -4,22 +4,8 @@ source flow/load.tcl
 set step $::env(ROUTE_STEP)
 
 # Read both corners and both modes
-set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
-define_corners slow fast
-foreach lef [concat $TECH_LEF $SC_LEF $ADDITIONAL_LEFS] { read_lef $lef }
-foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
-foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
-read_db $RESULTS_DIR/[dict get {global 6_cts detail 7_groute} $step].odb
-set ::clock_tree_built 1
-read_sdc -mode func $SDC_FILE
-set_mode shift
-define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
-define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
-read_sdc -mode shift constraints/shift.sdc
-set_mode func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+load_clocked_stage [dict get {global 6_cts detail 7_groute} $step]
+set_dont_use $REPAIR_DONT_USE
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 proc report_slacks {} {

@@ -26,7 +26,12 @@ set SRAM_MASTERS [concat $SINGLE_PORT_SRAM $TWO_PORT_SRAMS]
 set ADDITIONAL_LEFS [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lef/$master.lef }]
 set SLOW_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
+set FAST_LIB_FILES [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  [lmap master $SRAM_MASTERS { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
 set PLACE_SITE CoreSite
+
+# Keep repairs off the clock gates and the cells without layout use
+set REPAIR_DONT_USE {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
 
 # Floorplan
 # The core is sized from the netlist with every flop counted as its scan twin and

@@ -87,3 +87,14 @@ failed at the typical and fast corners on the SRAM leads alone (0.162 to 0.281 n
 and 0.075 to 0.185 ns), as before. Hold-buffer area and the rest of the own
 checks were not run on this trial; the sign-off run of the committed flow
 measures them.
+
+Loading block in shared procedures
+----------------------------------
+
+The tree, global-route, detailed-route, finish and ECO stages each read the
+two corners and both modes with the same dozen lines. Those lines now stand in
+``flow/load.tcl`` as three procedures, and the fast corner's libraries and the
+cells that repairs never use stand in ``flow/settings.tcl``. The whole flow was
+run again from synthesis to GDS with that change at the default thread counts,
+and every DEF from the scan stitch to ``11_eco``, and the final netlist, equalled
+those of ``make signoff`` on commit 5c1a87f byte for byte.
