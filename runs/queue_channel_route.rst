@@ -88,6 +88,54 @@ and 0.075 to 0.185 ns), as before. Hold-buffer area and the rest of the own
 checks were not run on this trial; the sign-off run of the committed flow
 measures them.
 
+Sign-off of commit 5c1a87f
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 5c1a87f
+rebuilt every result from synthesis to GDS and views with these changes, ran
+the whole sign-off and then the own checks, in 54 minutes. Its tree, routing,
+finish and ECO stages wrote the same DEF as the trial above. From the end of
+its report::
+
+  PASS  routing      6 of 6 items passed, 996 s
+  PASS  lvs          12 of 12 items passed, 1842 s
+  PASS  drc          3 of 3 items passed, 2029 s
+  SIGNOFF PASS bilimbi_gtc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make signoff of 67e2f63
+     - make signoff of 5c1a87f
+   * - setup slack, slow, func (ns)
+     - 0.432
+     - 0.426
+   * - hold slack, worst (ns)
+     - 0.072
+     - 0.066
+   * - global-route overflow (tracks)
+     - 1
+     - 0
+   * - placed cells without fill
+     - 65,775
+     - 65,656
+   * - SRAM leads at slow (ns)
+     - 0.310 to 0.451
+     - 0.318 to 0.449
+   * - hold-buffer area, func and shift
+     - 1.15%, 1.91%
+     - 1.04%, 1.79%
+   * - testbench runs summed (s)
+     - 40.6
+     - 39.5
+   * - power (mW)
+     - 39.9
+     - 39.9
+
+The own checks passed but for the SRAM leads at the typical and fast corners,
+as before (signoff/pending, clock_sram_ahead).
+
 Loading block in shared procedures
 ----------------------------------
 

@@ -40,4 +40,5 @@ signoff-52aad6a-first,whole sign-off from a fresh clone stopped in equivalence (
 verify-b1ec74a,tree and global-route stages rerun with the simplified scripts from the stitched database of commit 67e2f63 (same DEF and netlist byte for byte),n/a,n/a,n/a,1,n/a,n/a,runs/signoff_outline.rst
 queue-channel-metal3,GDS from the tree stage of bf4e2bd with a Metal3 cut of 0.3 in the queue channel and one ECO round (u_pid_map A lead 0.300 ns),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
 eco-second-round,the same layout with a second ECO round on the first round's extracted wires (u_pid_map A lead 0.313 ns; own clock check passes at slow and misses the SRAM leads at typical and fast),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
+signoff-5c1a87f,make signoff from a fresh clone: SIGNOFF PASS; own checks passed but for the SRAM lead at typical and fast,0.426,0.000,0.066,0,0,1405993,runs/queue_channel_route.rst
 verify-loading-procs,the flow from synthesis to GDS with the stages' loading block in shared procedures against make signoff of commit 5c1a87f (same DEF from scan stitch to 11_eco and same netlist byte for byte),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
