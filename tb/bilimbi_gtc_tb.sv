@@ -157,7 +157,15 @@ module bilimbi_gtc_tb;
   end
 
   always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
-  always #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+
+  // Run scan_clk only until the line side leaves reset
+  // No clock tree takes scan_clk while test_mode is low. Its edges would be
+  // about one time step in twelve for the rest of the run.
+  bit scan_clk_on = 1;
+
+  initial
+    while (scan_clk_on)
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
 
   function automatic void error(input string text);
     errors++;
@@ -722,6 +730,7 @@ module bilimbi_gtc_tb;
     u_rx.start(phase);
     @(negedge rx_pclk);
     rx_rst_n = 1;
+    scan_clk_on = 0;
     release_parity = int'(u_rx.edge_count % 2);
     divider_phase = phase;
     $display("[%0t] tb: rx reset released, divider phase %0d", $time, phase);
