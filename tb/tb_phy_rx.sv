@@ -27,35 +27,46 @@ module tb_phy_rx (
   initial rx_data = '0;
 
   // Read one rx word per line
+  // atohex takes a fraction of the time of $sscanf on the larger cases.
   function automatic int load(input string path);
     int    fd;
     string line;
-    logic [31:0] value;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $display("tb_phy_rx: cannot open %s", path);
       return -1;
     end
     while ($fgets(line, fd) != 0) begin
-      if (line.len() < 1 || line[0] == "/" || line[0] == "#" || line[0] == "\n")
+      if (line.len() < 1 || !is_hex_digit(line[0]))
         continue;
-      if ($sscanf(line, "%h", value) == 1)
-        words.push_back(value[15:0]);
+      words.push_back(16'(line.atohex()));
     end
     $fclose(fd);
     find_psyncs();
     return words.size();
   endfunction
 
+  function automatic bit is_hex_digit(input byte c);
+    return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F");
+  endfunction
+
   // Find Psync at every bit offset
   // A match counts only when another match lies one frame before or after it,
-  // because scrambled payload can hold the pattern by chance.
+  // because scrambled payload can hold the pattern by chance. The middle word
+  // of a match's window is one of sixteen slices of the pattern, so only
+  // those windows are searched.
+  bit psync_slice [65536] = '{default: 1'b0};
+
   function automatic void find_psyncs();
     longint candidate [$];
     bit     seen [longint];
     logic [47:0] window;
     logic [31:0] slice;
+    for (int k = 0; k < 16; k++)
+      psync_slice[PSYNC[15 + k -: 16]] = 1;
     for (int w = 0; w + 2 < words.size(); w++) begin
+      if (!psync_slice[words[w + 1]])
+        continue;
       window = {words[w], words[w + 1], words[w + 2]};
       for (int k = 0; k < 16; k++) begin
         slice = window[47 - k -: 32];
@@ -122,10 +133,10 @@ module tb_phy_rx (
     total_bits = start + IDLE_FRAMES * 8 * FRAME_BYTES;
     while (16 * longint'(words.size()) > start + 15)
       void'(words.pop_back());
+    if (16 * longint'(words.size()) > start)
+      words[words.size() - 1] &= ~(16'hFFFF >> (start % 16));
     while (16 * longint'(words.size()) < total_bits + 16)
       words.push_back('0);
-    for (longint p = start; p < 16 * longint'(words.size()); p++)
-      set_bit(p, 1'b0);
 
     for (int f = 0; f < IDLE_FRAMES; f++) begin
 
@@ -159,37 +170,27 @@ module tb_phy_rx (
 
       // Lay the frame on the line
       for (int i = 0; i < FRAME_BYTES; i++)
-        for (int b = 0; b < 8; b++)
-          set_bit(start + 8 * (longint'(f) * FRAME_BYTES + i) + b, frame[i][7 - b]);
+        set_byte(start + 8 * (longint'(f) * FRAME_BYTES + i), frame[i]);
     end
   endfunction
 
+  // Bytes on the line at any bit position, first bit in the MSB
   function automatic logic [7:0] line_byte(input longint position);
-    logic [7:0] value;
-    for (int b = 0; b < 8; b++)
-      value[7 - b] = line_bit(position + b);
-    return value;
+    int          index;
+    logic [31:0] pair;
+    index = int'(position / 16);
+    pair = {words[index], (index + 1 < words.size()) ? words[index + 1] : 16'h0000};
+    return pair[31 - int'(position % 16) -: 8];
   endfunction
 
-  function automatic logic line_bit(input longint position);
+  function automatic void set_byte(input longint position, input logic [7:0] value);
     int          index;
-    int          bit_index;
-    logic [15:0] word;
-    index = position / 16;
-    bit_index = 15 - position % 16;
-    word = words[index];
-    return word[bit_index];
-  endfunction
-
-  function automatic void set_bit(input longint position, input logic value);
-    int          index;
-    int          bit_index;
-    logic [15:0] word;
-    index = position / 16;
-    bit_index = 15 - position % 16;
-    word = words[index];
-    word[bit_index] = value;
-    words[index] = word;
+    logic [31:0] pair;
+    index = int'(position / 16);
+    pair = {words[index], words[index + 1]};
+    pair[31 - int'(position % 16) -: 8] = value;
+    words[index] = pair[31:16];
+    words[index + 1] = pair[15:0];
   endfunction
 
   // CRC-8 with x^8 + x^2 + x + 1, zero start
