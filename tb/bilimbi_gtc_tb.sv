@@ -129,6 +129,7 @@ module bilimbi_gtc_tb;
   int          eup_stall_max = 0;
   int          release_parity = 0;
   int          divider_phase = 0;
+  int          actions_left = 0;
 
   // Assert both resets with a falling edge
   // A register on a clock that is gated off during reset is reset only by
@@ -382,13 +383,22 @@ module bilimbi_gtc_tb;
   endtask
 
   // Read the settings back
+  // Every read is posted before the first answer is awaited, so the
+  // answers come back to back.
   task automatic read_back();
+    int tag [$];
+    int index [$];
     logic [31:0] value;
     bit ok;
     foreach (config_addr[i]) begin
       if (!is_setting(config_addr[i]))
         continue;
-      read_reg(config_addr[i], value, ok);
+      tag.push_back(post_read(config_addr[i]));
+      index.push_back(i);
+    end
+    foreach (tag[j]) begin
+      int i = index[j];
+      wait_response(tag[j], config_addr[i], value, ok);
       if (ok && value != expected_readback(config_addr[i], config_data[i]))
         error($sformatf("register %04h reads %08h after writing %08h", config_addr[i], value, config_data[i]));
     end
@@ -512,38 +522,59 @@ module bilimbi_gtc_tb;
           $display("[%0t] tb: Port-ID map write taken by rx word %0d", $time, u_rx.word_index);
       end
     end
+    actions_left--;
   endtask
 
+  // Whether every expected burst and packet has been judged and every action taken
+  function automatic bit checks_done();
+    return u_tx.all_due_seen() && u_edn.data_next >= u_edn.data_base.size() &&
+           u_edn.ploam_next >= u_edn.ploam_base.size() && u_eup.case_done() && u_eup.idle() &&
+           actions_left == 0;
+  endfunction
+
   // Read and compare the counters
+  // Every read is posted before the first answer is awaited.
   task automatic check_counters();
+    int          status_tag;
+    int          count_tag [$];
+    int          event_tag [4];
     logic [31:0] value;
     logic [31:0] drops;
     logic [31:0] skips;
     logic [31:0] losses;
     logic [31:0] lost_events;
     bit ok;
-    read_reg(16'h0018, value, ok);
+    status_tag = post_read(16'h0018);
+    foreach (count_addr[i])
+      count_tag.push_back(post_read(count_addr[i]));
+    event_tag[0] = post_read(16'h0074);
+    event_tag[1] = post_read(16'h0058);
+    event_tag[2] = post_read(16'h005C);
+    event_tag[3] = post_read(16'h0060);
+
+    wait_response(status_tag, 16'h0018, value, ok);
     if (ok && (value[1:0] != 2'd2 || value[2] || !value[4]))
       error($sformatf("STATUS reads %08h at the end, expected sync, line out of reset and settings copied", value));
 
     foreach (count_addr[i]) begin
-      read_reg(count_addr[i], value, ok);
+      wait_response(count_tag[i], count_addr[i], value, ok);
       if (ok && value != count_value[i])
         error($sformatf("counter %04h reads %0d, expected %0d", count_addr[i], value, count_value[i]));
       else if (ok)
         $display("[%0t] tb: counter %04h = %0d as expected", $time, count_addr[i], value);
     end
 
+    wait_response(event_tag[0], 16'h0074, lost_events, ok);
+    wait_response(event_tag[1], 16'h0058, drops, ok);
+    wait_response(event_tag[2], 16'h005C, skips, ok);
+    wait_response(event_tag[3], 16'h0060, losses, ok);
+
     // Compare events with their counters
     // A reset clears counters or hides events, and east_tx drops events when
     // its queue is full, so these hold only without either.
-    read_reg(16'h0074, lost_events, ok);
     if (!core_reset_seen && rx_resets == 0 && lost_events == 0) begin
       int sync_losses;
       sync_losses = 0;
-      read_reg(16'h0058, drops, ok);
-      read_reg(16'h005C, skips, ok);
-      read_reg(16'h0060, losses, ok);
       if (u_edn.event_count[2] != drops + skips)
         error($sformatf("%0d grant events, counters give %0d dropped and %0d skipped",
                         u_edn.event_count[2], drops, skips));
@@ -739,20 +770,31 @@ module bilimbi_gtc_tb;
     u_tx.reference_edge = u_rx.reference_edge();
 
     // Start the case actions, each in its own process
+    actions_left = action_word.size();
     fork
       run_actions();
     join_none
 
-    // Run the stream and drain
-    wait_word(u_rx.case_words);
-    $display("[%0t] tb: rx stream sent", $time);
-    stop_time = u_tx.now_time() + drain_bits;
-    while (u_tx.now_time() < stop_time) begin
-      repeat (256) @(posedge rx_pclk);
-      u_tx.check_missing(u_tx.now_time(), 0);
-      if (u_tx.all_due_seen() && u_edn.data_next >= u_edn.data_base.size() &&
-          u_edn.ploam_next >= u_edn.ploam_base.size())
-        break;
+    // Run the stream until the case's checks are done
+    // After its last burst and packet a case holds only idle fill. A counted
+    // event that still lay ahead would fail the counter check, so nothing that
+    // the case checks is passed over.
+    while (!checks_done() && u_rx.word_index < u_rx.case_words)
+      wait_word(u_rx.word_index + 64 < u_rx.case_words ? u_rx.word_index + 64 : u_rx.case_words);
+    if (u_rx.word_index < u_rx.case_words) begin
+      $display("[%0t] tb: bursts, packets and actions done at rx word %0d of %0d", $time,
+               u_rx.word_index, u_rx.case_words);
+    end else begin
+      wait_word(u_rx.case_words);
+      $display("[%0t] tb: rx stream sent", $time);
+      stop_time = u_tx.now_time() + drain_bits;
+      while (u_tx.now_time() < stop_time) begin
+        repeat (256) @(posedge rx_pclk);
+        u_tx.check_missing(u_tx.now_time(), 0);
+        if (u_tx.all_due_seen() && u_edn.data_next >= u_edn.data_base.size() &&
+            u_edn.ploam_next >= u_edn.ploam_base.size())
+          break;
+      end
     end
     check_counters();
     finish_run();
