@@ -63,5 +63,17 @@ Testbench time
 
 The twelve runs took about 234 s in Verilator on the first cases and 90 to
 97 s after the cases were cut to the fewest frames, with the kit's cell models;
-the sign-off command's own build takes 43 to 46 s, over the 40 s aimed at
+the sign-off command's own build took 43 to 46 s, over the 40 s aimed at
 (signoff/pending, bench_time).
+
+Three testbench changes then cut the instructions of the twelve runs by 19.1%
+(107.3 against 132.6 billion, counted by callgrind one run at a time on the
+sign-off command's build): scan_clk stops once the line side leaves reset, the
+idle frames after a case are built a byte at a time, and a run ends once every
+burst, packet and action of its case is done instead of running through the
+idle fill that follows. Simulated time fell from 5.60 to 5.00 ms. Run one
+after another on the same machine, the fastest of two rounds summed to 27.2 s
+before and 21.7 s after. Coverage (94.7% lines, 90.5% branches) and the
+mutants caught (26 of 30, 17 of 20) stayed the same, with the same survivors,
+and the workload's cycle count fell from 59,208 to 58,969 because its register
+reads are now posted together.
