@@ -42,3 +42,4 @@ queue-channel-metal3,GDS from the tree stage of bf4e2bd with a Metal3 cut of 0.3
 eco-second-round,the same layout with a second ECO round on the first round's extracted wires (u_pid_map A lead 0.313 ns; own clock check passes at slow and misses the SRAM leads at typical and fast),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
 signoff-5c1a87f,make signoff from a fresh clone: SIGNOFF PASS; own checks passed but for the SRAM lead at typical and fast,0.426,0.000,0.066,0,0,1405993,runs/queue_channel_route.rst
 verify-loading-procs,the flow from synthesis to GDS with the stages' loading block in shared procedures against make signoff of commit 5c1a87f (same DEF from scan stitch to 11_eco and same netlist byte for byte),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
+ci-e5ecb54,.ci/run on a fresh clone with an empty HOME (8 min 50 s; testbench runs summed to 24.6 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
