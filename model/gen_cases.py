@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gtc import bch, casefiles, crc8, downstream, rs255, schedule, scrambler, spec, upstream  # noqa: E402
-from gtc.downstream import Allocation, DownstreamFrame, GemSource  # noqa: E402
+from gtc.downstream import Allocation, DownstreamFrame, GemFrame, GemSource  # noqa: E402
 from gtc.line import BitView, RxStream  # noqa: E402
 from gtc.onu import BlockModel, Settings, Tcont  # noqa: E402
 from gtc.upstream import UpFrame  # noqa: E402
@@ -24,6 +24,11 @@ FRAME_WORDS = downstream.FRAME_BITS // WORD_BITS
 
 # Both PLend copies fail their CRC, and neither is one bit from a good one
 UNUSABLE_PLEND = (0x00000300, 0x00005000)
+
+# Reassembly contexts age in steps of 16,384 core cycles from the core reset,
+# which the bench releases about 150 rx words before rx word 0
+AGE_STEP_WORDS = 16384 / schedule.CORE_PER_RX_WORD
+AGE_ORIGIN_WORD = -150
 
 # The TCONT_CFG writes of a cap change, each of which can wait for a
 # settings copy, are taken well within this many rx words
@@ -263,23 +268,25 @@ class Case:
         dropped = {start for start, frame in self.frames if self._plend_lost(frame)}
         placed = {}
         for start, frame in self.frames:
-            for gem in frame.gem:
+            for index, gem in enumerate(frame.gem):
                 if gem.user is not None:
-                    placed.setdefault(gem.user, []).append((start, gem))
+                    placed.setdefault(gem.user, []).append((start, index, gem))
         out = []
         for port_id, payload, oam, number in self.source.log:
             if number not in placed or oam or number in self.lost_users:
                 continue
             pieces = placed[number]
-            if not pieces[-1][1].pti & 1:
+            if not pieces[-1][2].pti & 1:
                 continue
-            if any(start not in processed or start in dropped for start, _ in pieces):
+            if any(start not in processed or start in dropped for start, _, _ in pieces):
                 continue
             time = pieces[-1][0]
             if not model.settings_at(time).valid or port_id not in model.settings_at(time).ports:
                 continue
-            out.append((port_id, payload))
-        return out
+            out.append((pieces[-1][:2], port_id, payload))
+
+        # Deliver in the order in which the frames end on the line
+        return [(port_id, payload) for _, port_id, payload in sorted(out, key=lambda item: item[0])]
 
     @staticmethod
     def _plend_lost(frame):
@@ -546,6 +553,60 @@ def fill_plan(case, tconts, first_sstart, last_sstop, head=()):
     return grant_run(first_sstart, plan)
 
 
+def split_user(case, port_id, payload, sizes):
+    """Log a user frame and cut it into GEM fragments of the given sizes."""
+    if sum(sizes) != len(payload):
+        raise ValueError("fragments do not add up to the frame")
+    number = len(case.source.log)
+    case.source.log.append((port_id, bytes(payload), False, number))
+    out = []
+    offset = 0
+    for position, size in enumerate(sizes):
+        pti = 1 if position == len(sizes) - 1 else 0
+        out.append(GemFrame(port_id, pti, bytes(payload[offset:offset + size]), user=number))
+        offset += size
+    return out
+
+
+def place_gem(frame, blocks):
+    """Put blocks of GEM frames at byte offsets of a frame, after its user frames.
+
+    blocks is a list of (offset, frames) in line order. Idle fill takes the gaps,
+    and a gap of 1 to 4 bytes grows by 5.
+    """
+    users = [index for index, gem in enumerate(frame.gem) if gem.user is not None]
+    out = frame.gem[:users[-1] + 1] if users else []
+    position = frame.gem_start() + sum(gem.size() for gem in out)
+    for offset, gems in blocks:
+        gap = offset - position
+        gap += 5 if 0 < gap < 5 else 0
+        if gap < 0:
+            raise ValueError(f"GEM block at byte {offset} overlaps byte {position}")
+        out += downstream.fill_partition(gap)
+        out += gems
+        position += gap + sum(gem.size() for gem in gems)
+    out += downstream.fill_partition(downstream.FRAME_BYTES - position)
+    frame.gem = out
+
+
+def gem_word(case, gem, end=False):
+    """The rx word that holds the first byte of a placed GEM frame, or its last."""
+    for start, frame in case.frames:
+        position = frame.gem_start()
+        for placed in frame.gem:
+            if placed is gem:
+                byte = position + (gem.size() - 1 if end else 0)
+                return (start + 8 * byte) // WORD_BITS
+            position += placed.size()
+    raise ValueError("GEM frame not placed")
+
+
+def even_words(case, size):
+    """Random bytes with bit 0 of every four-byte word clear."""
+    return bytes(case.rng.getrandbits(8) & (0xFE if index % 4 == 3 else 0xFF)
+                 for index in range(size))
+
+
 # Cases
 def case_workload(num_tcont):
     case = Case("workload", 101, 0, num_tcont, [
@@ -782,10 +843,34 @@ def case_eqd(num_tcont):
         "Largest equalization delay with the grant queue full, then 0 under traffic, "
         "so some bursts fall in the past"])
     tconts = case.tcont_set(num_tcont)
-    case.configure(onu_id=0x0C, eqd=262143, up_en=True, tconts=tconts, ports={0x031})
+    case.configure(onu_id=0x0C, eqd=262143, up_en=True, tconts=tconts,
+                   ports={0x031, 0x032, 0x033, 0x034})
     for tcont in range(num_tcont):
         case.up_traffic(tcont, 0x220 + tcont, 1200, 64, 400)
     case.idle_frame()
+
+    # Interleave fragments downstream
+    # Frame A parks in context 0 about 500 core cycles before the second age
+    # step and resumes about 1,000 core cycles before the fourth, so its last
+    # fragment spans that step. It waits under two steps, which no context
+    # expiry can reach. B parks in context 1 while A waits, and C ends between
+    # B's fragments. Bit 0 of every payload word of B and C is clear.
+    first_a, *rest_a = split_user(case, 0x032, bytes(case.rng.getrandbits(8) for _ in range(3940)),
+                                  [40, 3900])
+    first_b, last_b = split_user(case, 0x033, even_words(case, 128), [64, 64])
+    whole_c = split_user(case, 0x034, even_words(case, 64), [64])
+    park_word = AGE_ORIGIN_WORD + 2 * AGE_STEP_WORDS - 650
+    resume_word = AGE_ORIGIN_WORD + 4 * AGE_STEP_WORDS - 1300
+
+    def byte_at(start, word):
+        return int(word * WORD_BITS - start) // 8
+
+    def park(frame):
+        place_gem(frame, [(byte_at(start, park_word) - first_a.size(),
+                           [first_a, first_b] + whole_c + [last_b])])
+
+    def resume(frame):
+        place_gem(frame, [(byte_at(start, resume_word), rest_a)])
 
     # Fill the grant queue from three maps
     # A grant of map N is sent at most 2.97 frames after it, before map N + 3
@@ -801,7 +886,8 @@ def case_eqd(num_tcont):
         extra = [(tcont, length, {}) for tcont in range(count - num_tcont)]
         allocations = grant_run(16800, plan) + grant_run(16800 + length * num_tcont + 200, extra)
         case.feed([0x031], 2000)
-        case.add_frame(allocations, budget=2000)
+        start = case.now()
+        case.add_frame(allocations, budget=2000, edit=park if number == 1 else None)
 
     # Write EQD 0 while the queue is full
     start = case.now()
@@ -810,8 +896,9 @@ def case_eqd(num_tcont):
 
     # Queue two bursts behind the old grants, where they are dropped, then one that is sent
     case.feed([0x031], 2000)
+    start = case.now()
     case.add_frame(grant_run(1000, [(0, 300, {}), (1, 300, {})])
-                   + grant_run(3000, [(0, 200, {}), (2, 200, {})]), budget=2000)
+                   + grant_run(3000, [(0, 200, {}), (2, 200, {})]), budget=2000, edit=resume)
     case.feed([0x031], 2000)
     case.add_frame(grant_run(12800, [(3, 250, {}), (4, 250, {})]), budget=2000)
     case.run()
@@ -822,6 +909,11 @@ def case_eqd(num_tcont):
     peak = outstanding_peak(model)
     if peak != total:
         raise ValueError(f"eqd: at most {peak} grants outstanding, meant {total}")
+    wait = gem_word(case, rest_a[0]) - gem_word(case, first_a, end=True)
+    if not AGE_STEP_WORDS < wait < 2 * AGE_STEP_WORDS - 300:
+        raise ValueError(f"eqd: frame A waits {wait} rx words in its context")
+    print(f"case eqd: frame A waits {wait} rx words, {wait * schedule.CORE_PER_RX_WORD:.0f} core cycles",
+          flush=True)
     print(f"case eqd: {peak} grants outstanding at once", flush=True)
     return case
 
