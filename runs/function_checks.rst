@@ -47,6 +47,10 @@ Mutants
      - 26 of 30 (86.7%)
      - 17 of 20 (85%)
      - pass
+   * - after the eqd case of commit d8bb373
+     - 27 of 30 (90%), one more proved equivalent
+     - 19 of 20 (95%)
+     - pass
 
 The survivors that a test could reach were the clock gate of the TCONT_DROP[5]
 counter stuck off and bit 2 of a counter's add input stuck at 0. The
@@ -57,6 +61,33 @@ seen at the pins, by design), the reassembly park-drop condition, bit 2 of the
 status-drop counter's adder (a count the cases cannot predict) and, in control
 logic, two reassembly context conditions
 and a FIFO synchronizer's reset.
+
+The eqd case now also sends two fragmented downstream frames that interleave
+with a whole frame, one of which waits in its reassembly context across an
+ageing step. That catches the park-drop condition (the second fragment of the
+frame parked in the second context is thrown away, and the e_dn packets differ
+from the eighth on) and both context conditions (a frame is purged or its
+context freed early, and the drop counter at 0x0064 reads 1). The catch of the
+ageing condition rests on where the ageing steps fall: moving the resumed
+fragment showed a margin of about 650 rx words either way, and a shift of the
+bench's core reset by more than that would leave the run passing without
+catching it. Line and branch coverage rose to 95.3% and 90.9%.
+
+Four mutants still survive, and no test at the pins can reach three of them:
+
+- the lost resets of the divider and of frame_ref, since the divider may start
+  in either phase, which the specification leaves open, and frame_ref is
+  loaded on word 0 of every Psync before the only register that reads it;
+- the lost reset of u_grant_fifo's held-state synchronizer, because the core
+  reset lasts two core_clk edges after the pin rises and the first of them
+  loads 0 into it from a stage held in reset, while everything that it feeds
+  is held in reset until then; only test_mode rising during the reset, with no
+  clock edge, could show it;
+- bit 2 of the amount added to the status-drop counter (0x0074), which is set
+  only when east_tx drops an event entry of 4 to 7 grants while its four
+  entries are taken. That needs e_dn_ready held low across at least five event
+  entries and a check of 0x0074 against the grant counters, which depends on
+  the crossing's timing, so no case has it yet.
 
 Testbench time
 --------------
