@@ -34,6 +34,14 @@ AGE_ORIGIN_WORD = -150
 # settings copy, are taken well within this many rx words
 CAP_SETTLE_WORDS = 1000
 
+# Grant runs that backpressure drops while e_dn_ready is held low. The runs of
+# two fill the e_dn register slice and east_tx's event queue, and the later
+# runs are dropped there. A GEM frame is sent across each run.
+DROP_RUNS = (2, 2, 6, 6, 6)
+DROP_GEM_SIZE = 300
+DROP_GEM_LEAD = 140
+DROP_MARGIN_WORDS = 300
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -1086,6 +1094,7 @@ def case_resets_core(num_tcont):
 def case_backpressure(num_tcont):
     case = Case("backpressure", 1212, 10, num_tcont, [
         "Light traffic both ways, so that e_dn_ready can be held low and e_up stalled, "
+        "runs of dropped grants while e_dn_ready is held low, "
         "then a frame dropped at the tail of every T-CONT"])
     case.send_factor = 3.0
     tconts = case.tcont_set(num_tcont)
@@ -1095,16 +1104,59 @@ def case_backpressure(num_tcont):
     base = case.plou() + GUARD_BYTES
     case.idle_frame()
     case.feed([0x060, 0x061], 10000, 64, 1518)
-    case.add_frame(grant_run(base, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})]), budget=10000)
-    case.meta.append(("EDN_READY_LOW_MAX_PCT", 50))
-    case.meta.append(("EUP_STALL_MAX_PCT", 50))
+
+    # Drop runs of grants behind short bursts
+    # Each run starts inside the burst before it, so it has passed when that
+    # burst ends and is dropped whole. The bursts between the runs keep their
+    # sequence numbers apart, so the crossing never merges two runs.
+    allocations = grant_run(base, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})])
+    burst_start = base
+    burst_length = 3064
+    drop_bytes = []
+    for number, size in enumerate(DROP_RUNS):
+        allocations += grant_run(burst_start + 8, [(4 + number % 4, 8, {})] * size)
+        drop_bytes.append((spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (burst_start + burst_length)) // 8)
+        if number < len(DROP_RUNS) - 1:
+            burst_start += burst_length + case.plou() + 64
+            burst_length = 200
+            allocations += grant_run(burst_start, [(3, burst_length, {})])
+
+    # Send a GEM frame across each run's drops
+    # The crossing sends an event only in a cycle without a GEM word, so the
+    # drops behind the first one merge into one entry. The gaps between the
+    # frames let the entries out before the next run.
+    busy = [split_user(case, 0x060 + number % 2, bytes(case.rng.getrandbits(8) for _ in range(DROP_GEM_SIZE)),
+                       [DROP_GEM_SIZE])[0] for number in range(len(DROP_RUNS))]
+
+    def traffic(frame):
+        place_gem(frame, [(byte - DROP_GEM_LEAD, [gem]) for byte, gem in zip(drop_bytes, busy)])
+
+    start, _ = case.add_frame(allocations, budget=10000, edit=traffic)
     case.run()
     case.check_downstream()
+    case.check_gem_rate()
 
-    # Drop a frame at the tail of every T-CONT after the burst
+    # Hold e_dn_ready low from before the first run's drop to after the last
+    # The entries of the first runs fill east_tx's event queue, and those of
+    # the later runs are dropped there.
+    model = case.model
+    drops = [burst.end for burst in model.bursts]
+    if (any(abs(time - start - 8 * byte) > WORD_BITS for time, byte in zip(drops, drop_bytes))
+            or len(model.late) != sum(DROP_RUNS)):
+        raise ValueError(f"backpressure: {len(model.late)} grants dropped at {drops}")
+    hold_word = drops[0] // WORD_BITS - DROP_MARGIN_WORDS
+    hold_cycles = round((drops[-1] // WORD_BITS + DROP_MARGIN_WORDS - hold_word) * schedule.CORE_PER_RX_WORD)
+    case.meta.append(("EDN_READY_HOLD", hold_word, hold_cycles))
+    case.meta.append(("EDN_READY_LOW_MAX_PCT", 50))
+    case.meta.append(("EUP_STALL_MAX_PCT", 50))
+    print(f"case backpressure: e_dn_ready held low from rx word {hold_word} for {hold_cycles} core cycles, "
+          f"drops at rx words {[time // WORD_BITS for time in drops]}, GEM frames from rx words "
+          f"{[gem_word(case, gem) for gem in busy]}", flush=True)
+
+    # Drop a frame at the tail of every T-CONT after the bursts
     # The caps fall to one page after the last grant, so the frames of 121
-    # bytes (two pages) are dropped and the burst keeps its old windows.
-    case.tail_drops(case.model.bursts[-1].end + 64 * WORD_BITS, 0x270)
+    # bytes (two pages) are dropped and the bursts keep their old windows.
+    case.tail_drops(model.bursts[-1].end + 64 * WORD_BITS, 0x270)
     return case
 
 

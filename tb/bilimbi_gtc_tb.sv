@@ -251,7 +251,7 @@ module bilimbi_gtc_tb;
         eup_stall_max = int'(a);
       end else if (key == "NUM_TCONT") begin
         void'($sscanf(line, "%s %d", key, num_tcont));
-      end else if (key == "RX_RESET" || key == "CORE_RESET" || key == "CFG_AT") begin
+      end else if (key == "RX_RESET" || key == "CORE_RESET" || key == "CFG_AT" || key == "EDN_READY_HOLD") begin
         a = 0;
         b = 0;
         c = 0;
@@ -508,6 +508,12 @@ module bilimbi_gtc_tb;
       reset_rx(int'(action_arg0[index]));
     end else if (action_kind[index] == "CORE_RESET") begin
       reset_core(int'(action_arg0[index]));
+    end else if (action_kind[index] == "EDN_READY_HOLD") begin
+      $display("[%0t] tb: e_dn_ready held low at rx word %0d for %0d cycles", $time, u_rx.word_index,
+               action_arg0[index]);
+      u_edn.hold = 1;
+      wait_core(int'(action_arg0[index]));
+      u_edn.hold = 0;
     end else if (action_kind[index] == "CFG_AT") begin
       $display("[%0t] tb: write %04h = %08h at rx word %0d", $time, action_arg0[index][15:0],
                action_arg1[index][31:0], u_rx.word_index);
@@ -570,14 +576,18 @@ module bilimbi_gtc_tb;
     wait_response(event_tag[3], 16'h0060, losses, ok);
 
     // Compare events with their counters
-    // A reset clears counters or hides events, and east_tx drops events when
-    // its queue is full, so these hold only without either.
-    if (!core_reset_seen && rx_resets == 0 && lost_events == 0) begin
+    // A reset clears counters or hides events, so these hold only without one.
+    // Such a run locks once, ahead of every grant, and east_tx drops no sync
+    // change, so the status packets lost at 0x0074 are all grant events.
+    if (!core_reset_seen && rx_resets == 0) begin
       int sync_losses;
       sync_losses = 0;
-      if (u_edn.event_count[2] != drops + skips)
-        error($sformatf("%0d grant events, counters give %0d dropped and %0d skipped",
-                        u_edn.event_count[2], drops, skips));
+      if (u_edn.event_count[2] + lost_events != drops + skips)
+        error($sformatf("%0d grant events and %0d lost, counters give %0d dropped and %0d skipped",
+                        u_edn.event_count[2], lost_events, drops, skips));
+      else if (lost_events != 0)
+        $display("[%0t] tb: %0d grant events and %0d lost add up to %0d dropped and %0d skipped", $time,
+                 u_edn.event_count[2], lost_events, drops, skips);
       for (int i = 1; i < u_edn.sync_states.size(); i++)
         if (u_edn.sync_states[i - 1] == 2)
           sync_losses++;

@@ -24,6 +24,7 @@ module tb_edn_monitor (
   int  ready_low_percent = 0;
   int  ready_stall_max = 0;
   int  stall_left = 0;
+  bit  hold = 0;
   bit  lenient = 0;
 
   // Read responses by tag
@@ -254,7 +255,9 @@ module tb_edn_monitor (
 
   // Drive ready between edges
   always @(negedge core_clk) begin
-    if (stall_left > 0) begin
+    if (hold) begin
+      e_dn_ready <= 1'b0;
+    end else if (stall_left > 0) begin
       stall_left--;
       e_dn_ready <= 1'b0;
     end else if (ready_stall_max > 0 && $urandom_range(999) < 2) begin
