@@ -51,6 +51,10 @@ Mutants
      - 27 of 30 (90%), one more proved equivalent
      - 19 of 20 (95%)
      - pass
+   * - after the backpressure case of commit af0779a
+     - 28 of 30 (93.3%), one more proved equivalent
+     - 19 of 20 (95%)
+     - pass
 
 The survivors that a test could reach were the clock gate of the TCONT_DROP[5]
 counter stuck off and bit 2 of a counter's add input stuck at 0. The
@@ -73,7 +77,23 @@ fragment showed a margin of about 650 rx words either way, and a shift of the
 bench's core reset by more than that would leave the run passing without
 catching it. Line and branch coverage rose to 95.3% and 90.9%.
 
-Four mutants still survive, and no test at the pins can reach three of them:
+The backpressure case then gained a check and a stall that catch bit 2 of the
+amount added to the status-drop counter (0x0074). That counter counts the
+status packets that east_tx drops, one for a sync change and the grant count
+for a grant entry. In a run without a reset, the grants in the events seen on
+e_dn plus 0x0074 must now equal the dropped and skipped grant counters (0x0058
+and 0x005C), whatever the crossing's timing. The case drops five runs of 2, 2,
+6, 6 and 6 grants, each merged by a passing GEM frame into one entry, and
+holds e_dn_ready low for 1,309 core cycles, so that east_tx drops entries of 1
+and 5 grants. With the mutant the run fails with::
+
+  tb: ERROR 10 grant events and 4 lost, counters give 22 dropped and 0 skipped
+
+and without it the 10 events and 12 lost add up to 22. The catch rests on the
+GEM frames lining up with the drops, with a margin of about 14 rx words that
+was not swept. Line and branch coverage rose to 95.5% and 91.5%.
+
+Three mutants still survive, and no test at the pins can reach them:
 
 - the lost resets of the divider and of frame_ref, since the divider may start
   in either phase, which the specification leaves open, and frame_ref is
@@ -82,12 +102,7 @@ Four mutants still survive, and no test at the pins can reach three of them:
   reset lasts two core_clk edges after the pin rises and the first of them
   loads 0 into it from a stage held in reset, while everything that it feeds
   is held in reset until then; only test_mode rising during the reset, with no
-  clock edge, could show it;
-- bit 2 of the amount added to the status-drop counter (0x0074), which is set
-  only when east_tx drops an event entry of 4 to 7 grants while its four
-  entries are taken. That needs e_dn_ready held low across at least five event
-  entries and a check of 0x0074 against the grant counters, which depends on
-  the crossing's timing, so no case has it yet.
+  clock edge, could show it.
 
 Testbench time
 --------------
