@@ -123,3 +123,11 @@ before and 21.7 s after. Coverage (94.7% lines, 90.5% branches) and the
 mutants caught (26 of 30, 17 of 20) stayed the same, with the same survivors,
 and the workload's cycle count fell from 59,208 to 58,969 because its register
 reads are now posted together.
+
+The sign-off command sums the runs' processor times, which rise when other
+checks share the machine. With these changes it gave 24.6 s in the CI run of
+commit e5ecb54, 34.7 s in the whole sign-off of commit d8bb373 and 35.4 s in the
+function and gate-level run of commit 4bbbe75, against 39.5 s in the whole
+sign-off of commit 5c1a87f before them. The eqd and backpressure cases of
+d8bb373 and af0779a added about 0.05 s of run time between them, measured run
+against run on one build.
