@@ -870,15 +870,16 @@ def case_eqd(num_tcont):
     park_word = AGE_ORIGIN_WORD + 2 * AGE_STEP_WORDS - 650
     resume_word = AGE_ORIGIN_WORD + 4 * AGE_STEP_WORDS - 1300
 
-    def byte_at(start, word):
-        return int(word * WORD_BITS - start) // 8
+    # The frame being edited starts at the case's current end
+    def byte_at(word):
+        return int(word * WORD_BITS - case.now()) // 8
 
     def park(frame):
-        place_gem(frame, [(byte_at(start, park_word) - first_a.size(),
+        place_gem(frame, [(byte_at(park_word) - first_a.size(),
                            [first_a, first_b] + whole_c + [last_b])])
 
     def resume(frame):
-        place_gem(frame, [(byte_at(start, resume_word), rest_a)])
+        place_gem(frame, [(byte_at(resume_word), rest_a)])
 
     # Fill the grant queue from three maps
     # A grant of map N is sent at most 2.97 frames after it, before map N + 3
@@ -894,7 +895,6 @@ def case_eqd(num_tcont):
         extra = [(tcont, length, {}) for tcont in range(count - num_tcont)]
         allocations = grant_run(16800, plan) + grant_run(16800 + length * num_tcont + 200, extra)
         case.feed([0x031], 2000)
-        start = case.now()
         case.add_frame(allocations, budget=2000, edit=park if number == 1 else None)
 
     # Write EQD 0 while the queue is full
@@ -904,7 +904,6 @@ def case_eqd(num_tcont):
 
     # Queue two bursts behind the old grants, where they are dropped, then one that is sent
     case.feed([0x031], 2000)
-    start = case.now()
     case.add_frame(grant_run(1000, [(0, 300, {}), (1, 300, {})])
                    + grant_run(3000, [(0, 200, {}), (2, 200, {})]), budget=2000, edit=resume)
     case.feed([0x031], 2000)
