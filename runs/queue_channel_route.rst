@@ -65,7 +65,9 @@ chooses the sizes on an estimate. On this layout u_pid_map's A pin came out at
 0.3 ns; on the layout of 67e2f63 it had been 0.305 ns.
 
 A second round now starts from the first round's database and extracted wires,
-and sizes both buffers of a pin together. It changed only that pin here.
+and sizes both buffers of a pin together. A first trial of the round sized only
+the buffer beside the pin, which moved the lead by 8 ps; sizing both buffers
+together reached 0.313 ns. It changed only that pin here.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +78,8 @@ and sizes both buffers of a pin together. It changed only that pin here.
      - 0.412 (window 0.320 to 0.369)
    * - first round (sg13g2_buf_8 and sg13g2_buf_1)
      - 0.300
+   * - second round sizing only the buffer beside the pin (trial, sg13g2_buf_8)
+     - 0.308
    * - second round (sg13g2_buf_1 and sg13g2_buf_1)
      - 0.313 in the round, 0.318 in the own clock check
 

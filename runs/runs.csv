@@ -39,10 +39,15 @@ bench-idle,sign-off bench check alone at the start of the session (runs summed t
 signoff-52aad6a-first,whole sign-off from a fresh clone stopped in equivalence (an SRAM clock buffer and its net shared a name),n/a,n/a,n/a,1,n/a,n/a,runs/signoff_outline.rst
 verify-b1ec74a,tree and global-route stages rerun with the simplified scripts from the stitched database of commit 67e2f63 (same DEF and netlist byte for byte),n/a,n/a,n/a,1,n/a,n/a,runs/signoff_outline.rst
 queue-channel-metal3,GDS from the tree stage of bf4e2bd with a Metal3 cut of 0.3 in the queue channel and one ECO round (u_pid_map A lead 0.300 ns),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
+eco-second-pin-only,trial second ECO round that sized only the buffer beside the u_pid_map A pin (lead 0.300 to 0.308 ns; not adopted),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
 eco-second-round,the same layout with a second ECO round on the first round's extracted wires (u_pid_map A lead 0.313 ns; own clock check passes at slow and misses the SRAM leads at typical and fast),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
 signoff-5c1a87f,make signoff from a fresh clone: SIGNOFF PASS; own checks passed but for the SRAM lead at typical and fast,0.426,0.000,0.066,0,0,1405993,runs/queue_channel_route.rst
 verify-loading-procs,the flow from synthesis to GDS with the stages' loading block in shared procedures against make signoff of commit 5c1a87f (same DEF from scan stitch to 11_eco and same netlist byte for byte),0.251,0.000,0.065,0,0,2459558,runs/queue_channel_route.rst
+bench-speed,testbench runs one at a time on the sign-off command build before and after the three speed changes (27.2 to 21.7 s; 132.6 to 107.3 billion instructions),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 ci-e5ecb54,.ci/run on a fresh clone with an empty HOME (8 min 50 s; testbench runs summed to 24.6 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
+signoff-e5ecb54-stopped,whole sign-off of e5ecb54 stopped by hand after the layout and the function groups had passed because the eqd case changed (the runs' walltimes summed to 44.5 s beside another function run; its report was not kept),n/a,n/a,n/a,0,n/a,n/a,runs/function_checks.rst
+mutants-eqd,function groups with the interleaved eqd case (27 of 30 and 19 of 20 mutants; 95.3% lines; 90.9% branches),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
+mutants-backpressure,function groups with the status-drop relation and the held e_dn_ready in backpressure (28 of 30 and 19 of 20 mutants; 95.5% lines; 91.5% branches),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 signoff-d8bb373,make signoff from a fresh clone with the faster testbench and the eqd interleaving: SIGNOFF PASS (layout as 5c1a87f; testbench runs 34.7 s; 27 of 30 and 19 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.426,0.000,0.066,0,0,1405993,runs/function_checks.rst
 function-4bbbe75,sign-off function and gate-level groups on the layout of d8bb373 with the backpressure relation check (testbench runs 35.4 s; 95.5% lines; 91.5% branches; 28 of 30 and 19 of 20 mutants),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 ci-f4f96c7,.ci/run on a fresh clone with an empty HOME (8 min 22 s; testbench runs summed to 28.6 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
