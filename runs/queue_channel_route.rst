@@ -150,3 +150,14 @@ cells that repairs never use stand in ``flow/settings.tcl``. The whole flow was
 run again from synthesis to GDS with that change at the default thread counts,
 and every DEF from the scan stitch to ``11_eco``, and the final netlist, equalled
 those of ``make signoff`` on commit 5c1a87f byte for byte.
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran on the layout of ``make signoff`` of commit
+d8bb373, the same as that of 5c1a87f, with ``signoff run --only drc`` on a copy
+of the configuration under ``build/`` that sets ``extra_rules = true``. It took
+97 minutes beside a CI run::
+
+  PASS  drc          3 of 3 items passed, 5796 s
+        note: density was not checked

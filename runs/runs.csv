@@ -52,3 +52,4 @@ signoff-d8bb373,make signoff from a fresh clone with the faster testbench and th
 function-4bbbe75,sign-off function and gate-level groups on the layout of d8bb373 with the backpressure relation check (testbench runs 35.4 s; 95.5% lines; 91.5% branches; 28 of 30 and 19 of 20 mutants),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 ci-f4f96c7,.ci/run on a fresh clone with an empty HOME (8 min 22 s; testbench runs summed to 28.6 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 ci-e5c3c45,.ci/run on a fresh clone with an empty HOME beside the extra DRC run (passed; testbench runs summed to 32.0 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
+drc-extra-d8bb373,the kit's extra DRC rules on the GDS of d8bb373 (97 minutes; no marker; density not checked),n/a,n/a,n/a,n/a,0,n/a,runs/queue_channel_route.rst
