@@ -72,11 +72,20 @@ after the last clear input falls.
 Downstream crossing
 -------------------
 
-``ds_cdc`` writes at most one word per ln_clk cycle into a 16-word
-``gtc_async_fifo`` of 37 bits. core_clk is faster than ln_clk and the core
-side takes a word in every cycle, so the FIFO never fills. Each entry holds
-the kind, a three-bit tag and 32 data bits, and the core side gives them out
-as dn_valid, dn_kind, dn_data, dn_bytes and dn_last.
+``ds_cdc`` writes at most one entry per ln_clk cycle into a 16-entry
+``gtc_async_fifo`` of 74 bits. An entry holds one word, or the two GEM words
+that ``ds_gem`` gives in one cycle. Each word carries the kind, a three-bit tag
+and 32 data bits, and the core side gives the words out one per core_clk cycle
+as dn_valid, dn_kind, dn_data, dn_bytes and dn_last, so an entry of two words
+takes two cycles.
+
+The line writes at most 4/3 GEM words per ln_clk cycle (Line downstream,
+Output), and the core side reads 1.54 words in the same time, so at line rate
+the FIFO holds only the words on their way through the pointer synchronizers,
+about seven entries. ``ds_gem`` passes a frame only while the FIFO has two free
+entries as the write side sees them (gm_room). While the write side is held
+in a clear, gm_room stays high and the words are discarded, as every word
+written then is.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +111,9 @@ as dn_valid, dn_kind, dn_data, dn_bytes and dn_last.
      - 20:16 code, 15:0 value
      - 0, 0
 
-In each ln_clk cycle a GEM word is written when there is one. Otherwise the
-oldest waiting PLOAMd word is written, and otherwise one event. GEM words are
-never delayed. PLOAMd words wait in a four-word buffer, so one message waits
+In each ln_clk cycle the GEM words are written when there are any. Otherwise
+the oldest waiting PLOAMd word is written, and otherwise one event. GEM words
+are never delayed. PLOAMd words wait in a four-word buffer, so one message waits
 while GEM words fill every cycle. A PLOAMd word that finds the buffer full is
 lost, which needs a whole downstream frame of back-to-back GEM words.
 

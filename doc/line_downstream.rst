@@ -394,7 +394,15 @@ GEM delineation
    * - gm_valid, gm_head, gm_data, gm_bytes
      - out
      - 1, 1, 32, 3
-     - GEM words for ``ds_cdc``
+     - first GEM word of a cycle for ``ds_cdc``
+   * - gm_second, gm_second_head, gm_second_data, gm_second_bytes
+     - out
+     - 1, 1, 32, 3
+     - second GEM word of the same cycle
+   * - gm_room
+     - in
+     - 1
+     - ``ds_cdc`` can take the words decided in this cycle
    * - ev_hec_fixed, ev_hec_bad, ev_gem_drop
      - out
      - 1 each
@@ -461,19 +469,19 @@ word holds the remaining 1 to 4 bytes, left aligned with zeros after them,
 and ``gm_bytes`` gives the count. A frame with PLI = 0 gives the header word
 alone.
 
-The output carries one word per cycle, and a frame takes 1 + ceil(PLI / 4)
-words against (5 + PLI) / 4 cycles of line time. A frame therefore gains a
-quarter cycle when PLI mod 4 is 0, and loses a quarter cycle when it is 2 and
-half a cycle when it is 1. A 16-word output buffer holds what is lost, and
-the PCBd of the next frame, every idle or filtered frame and every gain pay it
-back. Back-to-back frames of 1,517, 1,518, 1,522 or 64 bytes keep line rate,
-because they lose at most 13 words per downstream frame. Back-to-back short
-frames with PLI mod 4 of 1 or 2 (for example 65 bytes) lose more than the
-PCBd pays back and cannot be carried at full line rate.
+The words that one group gives leave together in the next cycle, the first
+on gm_* and a second, if there is one, on gm_second_*. A group gives at most
+two words: a header and the payload word that follows it, or a full payload
+word and the last word of its frame. The output therefore keeps pace with the
+line for every PLI, and no output buffer is needed. A frame takes
+1 + ceil(PLI / 4) words in (5 + PLI) / 4 cycles of line time, which is at most
+4/3 words a cycle (PLI = 1), and ``ds_cdc`` hands the core side one word in each
+core_clk cycle, which is 1.54 words per ln_clk cycle.
 
-When the buffer is full, a header that finds no room drops its whole frame,
-and a payload word that finds no room ends its frame there. Either gives
-``ev_gem_drop`` once.
+A frame is passed only while ``ds_cdc`` reports room (gm_room) for the words of
+the cycle. A header that finds no room drops its whole frame, and a payload
+word that finds no room ends its frame there. Either gives ``ev_gem_drop``
+once. At the rates above this happens only when the core side stops reading.
 
 Port-ID map override
 ~~~~~~~~~~~~~~~~~~~~
@@ -505,7 +513,7 @@ Where requests meet
    * - several event strobes in one cycle (for example ``ev_bip`` with ``ev_ploamd_crc``, or ``ev_hec_fixed`` with ``ev_gem_drop``)
      - all are given in that cycle, and ``ds_cdc`` counts each
    * - a header word and a payload word from one group
-     - both enter the output buffer in that cycle, header first
+     - both are given in the next cycle, the header on gm_* and the payload word on gm_second_*
 
 Resets
 ------
