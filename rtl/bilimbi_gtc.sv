@@ -184,37 +184,47 @@ module bilimbi_gtc #(
   logic        gm_head;
   logic [31:0] gm_data;
   logic [2:0]  gm_bytes;
+  logic        gm_second;
+  logic        gm_second_head;
+  logic [31:0] gm_second_data;
+  logic [2:0]  gm_second_bytes;
+  logic        gm_room;
   logic        ev_hec_fixed;
   logic        ev_hec_bad;
   logic        ev_gem_drop;
 
   ds_gem u_ds_gem (
-    .clk_ln        (clk_ln),
-    .rst_ln_n      (rst_ln_n),
-    .scan_en       (scan_en),
-    .fr_valid      (fr_valid),
-    .fr_data       (fr_data),
-    .fr_word       (fr_word),
-    .fr_sync       (fr_sync),
-    .gem_start     (gem_start),
-    .gem_start_byte(gem_start_byte),
-    .gem_none      (gem_none),
-    .pm_men        (pm_men),
-    .pm_ren        (pm_ren),
-    .pm_addr       (pm_addr),
-    .pm_dout       (pm_dout),
-    .pid_req       (pid_req),
-    .pid_addr      (pid_addr),
-    .pid_data      (pid_data),
-    .pid_ack       (pid_ack),
-    .pid_map_ready (pid_map_ready),
-    .gm_valid      (gm_valid),
-    .gm_head       (gm_head),
-    .gm_data       (gm_data),
-    .gm_bytes      (gm_bytes),
-    .ev_hec_fixed  (ev_hec_fixed),
-    .ev_hec_bad    (ev_hec_bad),
-    .ev_gem_drop   (ev_gem_drop)
+    .clk_ln         (clk_ln),
+    .rst_ln_n       (rst_ln_n),
+    .scan_en        (scan_en),
+    .fr_valid       (fr_valid),
+    .fr_data        (fr_data),
+    .fr_word        (fr_word),
+    .fr_sync        (fr_sync),
+    .gem_start      (gem_start),
+    .gem_start_byte (gem_start_byte),
+    .gem_none       (gem_none),
+    .pm_men         (pm_men),
+    .pm_ren         (pm_ren),
+    .pm_addr        (pm_addr),
+    .pm_dout        (pm_dout),
+    .pid_req        (pid_req),
+    .pid_addr       (pid_addr),
+    .pid_data       (pid_data),
+    .pid_ack        (pid_ack),
+    .pid_map_ready  (pid_map_ready),
+    .gm_valid       (gm_valid),
+    .gm_head        (gm_head),
+    .gm_data        (gm_data),
+    .gm_bytes       (gm_bytes),
+    .gm_second      (gm_second),
+    .gm_second_head (gm_second_head),
+    .gm_second_data (gm_second_data),
+    .gm_second_bytes(gm_second_bytes),
+    .gm_room        (gm_room),
+    .ev_hec_fixed   (ev_hec_fixed),
+    .ev_hec_bad     (ev_hec_bad),
+    .ev_gem_drop    (ev_gem_drop)
   );
 
   ram_2p_256x16 u_pid_map (
@@ -246,30 +256,35 @@ module bilimbi_gtc #(
                       ev_hec_fixed, ev_ploamd_crc, ev_bwmap_crc, ev_plend, ev_bip};
 
   ds_cdc u_ds_cdc (
-    .clk_ln       (clk_ln),
-    .rst_ln_n     (rst_ln_n),
-    .core_reset_ln(core_reset_ln),
-    .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
-    .ln_reset_core(ln_reset_core),
-    .scan_en      (scan_en),
-    .gm_valid     (gm_valid),
-    .gm_head      (gm_head),
-    .gm_data      (gm_data),
-    .gm_bytes     (gm_bytes),
-    .pd_valid     (pd_valid),
-    .pd_data      (pd_data),
-    .pd_last      (pd_last),
-    .ev_strobe    (ev_strobe),
-    .ev_bip_bits  (ev_bip_bits),
-    .ev_sync_state(sync_state),
-    .ev_drop_seq  (ev_drop_seq),
-    .ev_skip_seq  (ev_skip_seq),
-    .dn_valid     (dn_valid),
-    .dn_kind      (dn_kind),
-    .dn_data      (dn_data),
-    .dn_bytes     (dn_bytes),
-    .dn_last      (dn_last)
+    .clk_ln         (clk_ln),
+    .rst_ln_n       (rst_ln_n),
+    .core_reset_ln  (core_reset_ln),
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .ln_reset_core  (ln_reset_core),
+    .scan_en        (scan_en),
+    .gm_valid       (gm_valid),
+    .gm_head        (gm_head),
+    .gm_data        (gm_data),
+    .gm_bytes       (gm_bytes),
+    .gm_second      (gm_second),
+    .gm_second_head (gm_second_head),
+    .gm_second_data (gm_second_data),
+    .gm_second_bytes(gm_second_bytes),
+    .gm_room        (gm_room),
+    .pd_valid       (pd_valid),
+    .pd_data        (pd_data),
+    .pd_last        (pd_last),
+    .ev_strobe      (ev_strobe),
+    .ev_bip_bits    (ev_bip_bits),
+    .ev_sync_state  (sync_state),
+    .ev_drop_seq    (ev_drop_seq),
+    .ev_skip_seq    (ev_skip_seq),
+    .dn_valid       (dn_valid),
+    .dn_kind        (dn_kind),
+    .dn_data        (dn_data),
+    .dn_bytes       (dn_bytes),
+    .dn_last        (dn_last)
   );
 
   // Reassembly
@@ -627,6 +642,7 @@ module bilimbi_gtc #(
     .wr_clear(up_flush_ln),
     .wr_valid(rec_valid),
     .wr_ready(rec_ready),
+    .wr_room (),
     .wr_data (rec_data),
     .rd_clk  (clk_core),
     .rd_rst_n(rst_core_n),

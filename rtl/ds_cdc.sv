@@ -14,6 +14,11 @@ module ds_cdc (
   input  logic        gm_head,
   input  logic [31:0] gm_data,
   input  logic [2:0]  gm_bytes,
+  input  logic        gm_second,
+  input  logic        gm_second_head,
+  input  logic [31:0] gm_second_data,
+  input  logic [2:0]  gm_second_bytes,
+  output logic        gm_room,
 
   // PLOAMd words from ds_pcbd
   input  logic        pd_valid,
@@ -44,9 +49,13 @@ module ds_cdc (
 
   logic        fifo_wr_valid;
   logic        fifo_wr_ready;
-  logic [36:0] fifo_wr_data;
+  logic [73:0] fifo_wr_data;
   logic        fifo_rd_valid;
-  logic [36:0] fifo_rd_data;
+  logic        fifo_rd_ready;
+  logic [73:0] fifo_rd_data;
+  logic [35:0] second_word;
+  logic        read_second;
+  logic [36:0] read_word;
 
   // PLOAMd hold buffer
   logic [32:0] pd_word [4];
@@ -263,20 +272,22 @@ module ds_cdc (
   end
 
   // Merge into the FIFO with GEM words first
+  assign second_word = {gm_second_head, gm_second_bytes, gm_second_data};
+
   always_comb begin
     fifo_wr_valid = 1'b1;
     if (gm_valid) begin
-      fifo_wr_data = {gm_head ? KIND_HEAD : KIND_PAYLOAD, gm_bytes, gm_data};
+      fifo_wr_data = {gm_second, second_word, gm_head ? KIND_HEAD : KIND_PAYLOAD, gm_bytes, gm_data};
     end else if (pd_count != 3'd0) begin
-      fifo_wr_data = {KIND_PLOAMD, 2'd0, pd_word[pd_head]};
+      fifo_wr_data = {37'd0, KIND_PLOAMD, 2'd0, pd_word[pd_head]};
     end else begin
       fifo_wr_valid = stage_valid;
-      fifo_wr_data  = {KIND_EVENT, 3'd0, 11'd0, 1'b0, stage_code, stage_value};
+      fifo_wr_data  = {37'd0, KIND_EVENT, 3'd0, 11'd0, 1'b0, stage_code, stage_value};
     end
   end
 
   gtc_async_fifo #(
-    .WIDTH     (37),
+    .WIDTH     (74),
     .DEPTH_LOG2(4)
   ) u_fifo (
     .scan_en (scan_en),
@@ -285,20 +296,34 @@ module ds_cdc (
     .wr_clear(core_reset_ln),
     .wr_valid(fifo_wr_valid),
     .wr_ready(fifo_wr_ready),
+    .wr_room (gm_room),
     .wr_data (fifo_wr_data),
     .rd_clk  (clk_core),
     .rd_rst_n(rst_core_n),
     .rd_clear(ln_reset_core),
     .rd_valid(fifo_rd_valid),
-    .rd_ready(1'b1),
+    .rd_ready(fifo_rd_ready),
     .rd_data (fifo_rd_data)
   );
 
+  // Give an entry of two words in two cycles
+  assign fifo_rd_ready = ~fifo_rd_data[73] | read_second;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_second <= 1'b0;
+    end else begin
+      read_second <= fifo_rd_valid & fifo_rd_data[73] & ~read_second;
+    end
+  end
+
   // Unpack on the core side
-  assign dn_valid = fifo_rd_valid;
-  assign dn_kind  = fifo_rd_data[36:35];
-  assign dn_bytes = fifo_rd_data[34:32];
-  assign dn_data  = fifo_rd_data[31:0];
-  assign dn_last  = (fifo_rd_data[36:35] == KIND_PLOAMD) & fifo_rd_data[32];
+  assign read_word = read_second ? {fifo_rd_data[72] ? KIND_HEAD : KIND_PAYLOAD, fifo_rd_data[71:37]}
+                                  : fifo_rd_data[36:0];
+  assign dn_valid  = fifo_rd_valid;
+  assign dn_kind   = read_word[36:35];
+  assign dn_bytes  = read_word[34:32];
+  assign dn_data   = read_word[31:0];
+  assign dn_last   = (read_word[36:35] == KIND_PLOAMD) & read_word[32];
 
 endmodule

@@ -29,6 +29,11 @@ module ds_gem (
   output logic        gm_head,
   output logic [31:0] gm_data,
   output logic [2:0]  gm_bytes,
+  output logic        gm_second,
+  output logic        gm_second_head,
+  output logic [31:0] gm_second_data,
+  output logic [2:0]  gm_second_bytes,
+  input  logic        gm_room,
 
   output logic        ev_hec_fixed,
   output logic        ev_hec_bad,
@@ -748,7 +753,6 @@ module ds_gem (
   logic        frame_open;
   logic [23:0] pack;
   logic [1:0]  pack_count;
-  logic [4:0]  out_free;
   logic [15:0] lookup_word;
   logic        enabled;
   logic        idle;
@@ -804,7 +808,7 @@ module ds_gem (
       count_now = 2'd0;
       pass_now = enabled && !idle && !oam;
       drop_now = enabled && !idle && oam;
-      if (pass_now && out_free == 5'd0) begin
+      if (pass_now && !gm_room) begin
         pass_now = 1'b0;
         drop_now = 1'b1;
       end
@@ -818,7 +822,7 @@ module ds_gem (
     next_pack_count = count_now;
     if (c_segment && pass_now) begin
       out_need = {1'b0, word_full} + {1'b0, word_tail};
-      if ({3'd0, out_need} + {3'd0, out_writes} > out_free) begin
+      if (out_need != 2'd0 && !gm_room) begin
         pass_now = 1'b0;
         open_now = 1'b0;
         drop_now = 1'b1;
@@ -869,79 +873,26 @@ module ds_gem (
     end
   end
 
-  // Hold the words of this cycle for the queue write
-  logic [1:0]  write_count;
-  logic [35:0] write_first_word;
-  logic [35:0] write_second_word;
-
+  // Give the words of this cycle to ds_cdc together
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
-      write_count <= '0;
-      write_first_word <= '0;
-      write_second_word <= '0;
-    end else begin
-      write_count <= out_writes;
-      write_first_word <= out_first;
-      write_second_word <= out_second;
-    end
-  end
-
-  // Output queue, sixteen words, up to two written a cycle
-  logic [35:0] out_queue [16];
-  logic [3:0]  out_write;
-  logic [3:0]  out_read;
-  logic [4:0]  out_count;
-  logic        out_pop;
-
-  assign out_free = 5'd16 - out_count - {3'd0, write_count};
-  assign out_pop = out_count != 5'd0;
-
-  for (genvar entry = 0; entry < 16; entry++) begin : g_out_queue
-    logic        entry_clk;
-    logic        write_first;
-    logic        write_second;
-    logic [35:0] stored;
-
-    assign write_first = write_count != 2'd0 && out_write == 4'(entry);
-    assign write_second = write_count == 2'd2 && out_write + 4'd1 == 4'(entry);
-
-    gtc_clk_gate u_gate (
-      .clk        (clk_ln),
-      .enable     (write_first || write_second),
-      .test_enable(scan_en),
-      .gclk       (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_ln_n) begin
-      if (!rst_ln_n) begin
-        stored <= '0;
-      end else begin
-        stored <= write_first ? write_first_word : write_second_word;
-      end
-    end
-
-    assign out_queue[entry] = stored;
-  end
-
-  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
-    if (!rst_ln_n) begin
-      out_write <= '0;
-      out_read <= '0;
-      out_count <= '0;
       gm_valid <= 1'b0;
       gm_head <= 1'b0;
       gm_data <= '0;
       gm_bytes <= '0;
+      gm_second <= 1'b0;
+      gm_second_head <= 1'b0;
+      gm_second_data <= '0;
+      gm_second_bytes <= '0;
     end else begin
-      out_write <= out_write + {2'd0, write_count};
-      if (out_pop) begin
-        out_read <= out_read + 4'd1;
-      end
-      out_count <= out_count + {3'd0, write_count} - {4'd0, out_pop};
-      gm_valid <= out_pop;
-      gm_head <= out_pop && out_queue[out_read][35];
-      gm_bytes <= out_pop ? out_queue[out_read][34:32] : 3'd0;
-      gm_data <= out_pop ? out_queue[out_read][31:0] : 32'd0;
+      gm_valid <= out_writes != 2'd0;
+      gm_head <= out_first[35];
+      gm_bytes <= out_first[34:32];
+      gm_data <= out_first[31:0];
+      gm_second <= out_writes == 2'd2;
+      gm_second_head <= out_second[35];
+      gm_second_bytes <= out_second[34:32];
+      gm_second_data <= out_second[31:0];
     end
   end
 

@@ -12,6 +12,7 @@ module gtc_async_fifo #(
   input  logic             wr_clear,
   input  logic             wr_valid,
   output logic             wr_ready,
+  output logic             wr_room,
   input  logic [WIDTH-1:0] wr_data,
 
   // Read side
@@ -44,6 +45,8 @@ module gtc_async_fifo #(
   logic          rd_ack_sync;
   logic          wr_full;
   logic          wr_push;
+  logic [PW-1:0] rd_binary_view;
+  logic [PW-1:0] wr_used;
 
   // Read side state
   logic [1:0]    rd_state;
@@ -124,6 +127,18 @@ module gtc_async_fifo #(
   assign wr_full  = (wr_gray == {~rd_gray_view[PW-1:PW-2], rd_gray_view[PW-3:0]});
   assign wr_ready = ~wr_hold & ~wr_full;
   assign wr_push  = wr_valid & wr_ready;
+
+  // Report room for a word decided now and written next cycle
+  // One word may be written in this cycle, so two entries must be free. A held
+  // writer discards every word, so it reports room and its user sees no drop.
+  always_comb begin
+    for (int bit_index = 0; bit_index < PW; bit_index++) begin
+      rd_binary_view[bit_index] = ^(rd_gray_view >> bit_index);
+    end
+  end
+
+  assign wr_used = wr_binary - rd_binary_view;
+  assign wr_room = wr_hold | (wr_used <= PW'(DEPTH - 2));
 
   always_comb begin
     wr_binary_next = wr_binary + PW'(wr_push);
