@@ -42,6 +42,12 @@ DROP_GEM_SIZE = 300
 DROP_GEM_LEAD = 140
 DROP_MARGIN_WORDS = 300
 
+# Short GEM frames that give more output words than line cycles, with the
+# length of the run of each in idle_gem and of the run that mixes them
+SHORT_GEM_SIZES = (1, 2, 5, 6, 65, 66)
+SHORT_GEM_RUNS = {1: 200, 2: 200, 5: 200, 6: 200, 65: 80, 66: 80}
+SHORT_MIXED_RUN = 200
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -743,7 +749,8 @@ def case_errors(num_tcont):
 
 def case_idle_gem(num_tcont):
     case = Case("idle_gem", 404, 9, num_tcont, [
-        "Idle GEM frames and 64-byte frames back to back at full line rate, both ways"])
+        "Idle GEM frames, 64-byte frames and frames of 1, 2, 5, 6, 65 and 66 bytes "
+        "back to back at full line rate, both ways"])
     tconts = case.tcont_set(4)
     ports = [0x020, 0x021]
     case.configure(onu_id=0x44, up_en=True, tconts=tconts, ports=set(ports))
@@ -752,38 +759,56 @@ def case_idle_gem(num_tcont):
                    Allocation(0x101, base + 3000, base + 3499, dbru=1),
                    Allocation(0x102, base + 4000, base + 4103, fec=True)]
     case.idle_frame()
-
-    # Alternate runs of 64-byte frames and idle frames
     room = downstream.FRAME_BYTES - downstream.PCBD_FIXED - 8 * len(allocations)
     gem = []
-    used = 0
-    while room - used > 1000:
-        run = min(case.rng.randint(200, 1200), (room - used - 500) // 69)
-        for _ in range(run):
-            payload = bytes(case.rng.getrandbits(8) for _ in range(64))
+    idle_runs = []
+
+    def add_users(sizes):
+        for size in sizes:
+            payload = bytes(case.rng.getrandbits(8) for _ in range(size))
             case.source.add(case.rng.choice(ports), payload)
-            gem.append(case.source.take(69))
-            used += 69
-        idle = min(case.rng.randint(100, 900), (room - used - 500) // 5)
-        gem += [downstream.IDLE_GEM] * idle
-        used += 5 * idle
-        if run <= 0 and idle <= 0:
-            break
+            gem.append(case.source.take(size + 5))
+
+    def add_idle(count):
+        idle_runs.append((len(gem), count))
+        gem.extend([downstream.IDLE_GEM] * count)
+
+    # Put a run of each short size, then a mixed run, between 64-byte and idle runs
+    mixed = [case.rng.choice(SHORT_GEM_SIZES + (64,)) for _ in range(SHORT_MIXED_RUN)]
+    for sizes in [[size] * SHORT_GEM_RUNS[size] for size in SHORT_GEM_SIZES] + [mixed]:
+        add_users([64] * case.rng.randint(10, 30))
+        add_users(sizes)
+        add_idle(case.rng.randint(40, 120))
+    marked = [(idle_runs[0], [12]), (idle_runs[len(SHORT_GEM_SIZES) // 2], [36, 24, 2])]
+
+    # Alternate runs of 64-byte frames and idle frames to the end
+    used = sum(item.size() for item in gem)
+    while room - used > 1000:
+        run = min(case.rng.randint(20, 120), (room - used - 500) // 69)
+        add_users([64] * run)
+        idle = min(case.rng.randint(40, 300), (room - used - 500 - 69 * run) // 5)
+        add_idle(idle)
+        used += 69 * run + 5 * idle
     gem += downstream.fill_partition(room - used)
 
     # Correct one idle header and leave another uncorrectable
+    # Both lie a third of the way into idle runs of 40 frames or more, so the
+    # hunt after the bad one ends on an idle header before any user frame.
     start, frame = case.add_frame(allocations, gem=gem)
-    idle_positions = [index for index, item in enumerate(frame.gem) if item.idle]
-    for position, error in ((50, [12]), (len(idle_positions) // 2, [36, 24, 2])):
-        index = idle_positions[position]
+    for (first, count), error in marked:
+        index = first + count // 3
         frame.gem[index] = dataclasses.replace(frame.gem[index], header_error=header_error(error))
     case.frames[-1] = (start, frame)
     case.rebuild_line()
     case.run()
+    case.check_downstream()
     case.check_header_corrections()
-    counts = {name: case.model.rx.count(name) for name in ("hec_fixed", "hec_bad")}
-    if counts != {"hec_fixed": 1, "hec_bad": 1}:
+    counts = {name: case.model.rx.count(name) for name in ("hec_fixed", "hec_bad", "gem_drop")}
+    if counts != {"hec_fixed": 1, "hec_bad": 1, "gem_drop": 0}:
         raise ValueError(f"idle_gem: counters {counts}")
+    sizes = [len(gem.payload) for gem in frame.gem if gem.user is not None]
+    print(f"case idle_gem: {len(sizes)} user frames, "
+          + ", ".join(f"{sizes.count(size)} of {size} bytes" for size in SHORT_GEM_SIZES + (64,)), flush=True)
     return case
 
 
