@@ -234,7 +234,11 @@ reset are delivered as a frame of their own. The Ethernet FCS of such a
 frame fails at the bridge.
 
 At full line rate with e_dn ready, every frame is delivered, including
-frames of one to eight bytes back to back (see Checks).
+frames of one byte back to back, which arrive every 2.31 core_clk cycles. The
+reader starts the next frame in the cycle of the current frame's last read,
+and its eight output slots keep a frame's header and words while its reads
+are under way, so e_dn carries the two words of such a frame every two
+cycles. The testbench's idle_gem run sends 200 of them in a row.
 
 Macro access
 ~~~~~~~~~~~~
@@ -578,6 +582,11 @@ project's testbench, which checks the block at its pins.
      - east_rx, cfg_regs, cfg_shadow, ds_cdc, east_tx
      - all as specified on this page
 
+These scratch runs fed ``ds_cdc`` one word per ln_clk cycle, which is slower
+than back-to-back frames of one or two bytes at line rate. The run of one to
+eight bytes therefore did not show that the reader, as first written, fell
+behind one-byte frames at line rate. The testbench's idle_gem run does.
+
 Each check was seen to fail on a bad design: the FIFO run fails when the
 read side skips the clear handshake, and the reassembly buffer's assertions
 (no page taken from an empty list, never more than 32 free pages) fail when
@@ -596,12 +605,12 @@ Layout and scan are not included.
      - registers
      - worst path
      - slack (ns)
-   * - ds_cdc (16 x 37-bit FIFO inside)
+   * - ds_cdc (16 x 37-bit FIFO inside, since widened to 74 bits)
      - 3,143
      - 1,049
      - event pick to a run queue, ln_clk
      - 1.65
-   * - ds_reassembly
+   * - ds_reassembly (reader of four slots, since eight)
      - 6,217
      - 1,742
      - fragment size to the context registers

@@ -592,7 +592,10 @@ without inverters and buffers.
 
 The estimates are those of the Specification, section "Data flow". ``ds_gem``
 is 2.8 times its estimate, mainly because of buffers that the estimate does
-not count: the output buffer that absorbs the word rate (16 by 36 bits),
+not count: the output buffer that absorbed the word rate (16 by 36 bits),
 the group buffer that absorbs the correction stalls (12 by 33 bits, with a
 head register and its syndrome shares) and the four-word input delay that lets
-``gem_start`` meet word 7.
+``gem_start`` meet word 7. The figures are those of the unit before it gave two
+words a cycle, and the output buffer has since been removed. They were not
+measured again. Synthesis of the whole block went from 47,729 to 46,329 cells
+with that change.
