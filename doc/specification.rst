@@ -838,6 +838,20 @@ corner and 0.06 to 0.19 ns at the fast one. The 0.3 ns floor is therefore met
 at the slow corner only, and the miss stays open. Hold into the macros at the
 fast corner is checked by sign-off's timing, which passes.
 
+No cell-made lead can meet the window at every corner. In the kit's Liberty
+tables, the clock buffers and delay cells (sg13g2_buf_4, _8 and _16 and
+sg13g2_dlygate4sd3_1, at input transitions of 0.1 to 0.33 ns and their
+middle loads) are 1.4 to 1.5 times slower at the slow corner than at the
+typical one and 1.9 to 2.2 times slower than at the fast one. The window of
+0.3 to 0.5 ns allows a ratio of 1.67 only, so a lead of at most 0.5 ns at the
+slow corner is at most about 0.26 ns at the fast one, however the tree is
+built. Wire delay hardly changes between the corners, but a lead of 0.3 ns
+made of wire would need a clock net over a millimetre long on Metal2, with a
+transition far beyond the clock limit. At the typical corner
+the floor would need every slow lead between 0.44 and 0.5 ns, which the
+0.6 ns skew limit does not leave room for, since the earliest SRAM pin already
+leads the latest core_clk register by 0.57 ns.
+
 Each SRAM clock pin has a buffer of its own beside the macro. The tree is built
 for the registers alone, and that buffer is then fed from the tree net that
 gives the lead on placement estimates. The extracted wires move the leads by up
