@@ -36,13 +36,17 @@ set REPAIR_DONT_USE {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* 
 # Floorplan
 # The core is sized from the netlist with every flop counted as its scan twin and
 # the standard cells grown by LAYOUT_GROWTH, the share that the trees, repairs, hold
-# buffers and tie cells add up to the routed layout. Set CORE_AREA to "width height"
-# in um to freeze the outline.
+# buffers and tie cells add up to the routed layout. CORE_AREA ("width height" in um)
+# overrides that size.
 setting CORE_UTILIZATION 52
 setting LAYOUT_GROWTH 1.14
 setting UTILIZATION_TOLERANCE 5
 setting CORE_ASPECT_RATIO [expr {1.0 / 1.5}]
-setting CORE_AREA ""
+
+# Hold the outline that the integration notes give
+# It was derived from the netlist of the frozen RTL. Later RTL changes moved the
+# derived size by a few um, which the chip's floorplan must not follow.
+setting CORE_AREA "2663.04 1776.60"
 setting CORE_MARGIN 10
 setting LINE_REGION_WIDTH 450
 setting MACRO_PLACE_HALO 20
