@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it. That review found R1 to R11, and the plan
 was fixed as the Specification now describes. A second review of the fixed
-plan, also made by reading, found S1 to S6. Each row gives the failing case,
+plan, also made by reading, found S1 to S6. D1 was found after RTL freeze, when
+a testbench run first sent short frames at full line rate, and its fix widened
+the downstream crossing's entries. Each row gives the failing case,
 its fix and the run that shows it; the status column gives the outcome on the
 design as it stands.
 
@@ -122,4 +124,10 @@ sign-off runs of the project.
      - serious
      - The pending address and data are held in core registers outside the handshake. While the line side is in reset the core side writes the macro directly, and lookups stay disabled (pid_map_ready low) until the write is done.
      - +test=resets_rx writes the Port-ID map while rx_rst_n is low: the write is taken within its deadline, e_up keeps moving, and the frames after the re-lock follow the new map
+     - fixed
+   * - D1
+     - GEM frames for this ONU arrive back to back at full line rate with a PLI of 1 or 2 mod 4 (65 or 66 bytes, or 1 to 6 bytes). ds_gem sent one word a cycle and a header word for every frame, which is 1 + ceil(PLI / 4) words in (5 + PLI) / 4 cycles, so its buffer overflowed and frames were lost. Behind it, the reassembly reader took 2.65 core_clk cycles for a frame of one byte, which arrives every 2.31.
+     - serious
+     - ds_gem gives the one or two words of each cycle together, and a ds_cdc entry holds both (74 bits), so the line writes at most 4/3 words per ln_clk cycle against the 1.54 that the core side reads. The reassembly reader starts a frame in the cycle of the last read of the one before, and holds eight output slots.
+     - +test=idle_gem: runs of 200 back-to-back frames of 1, 2, 5 and 6 bytes and 80 of 65 and 66 bytes, every byte checked on e_dn and the drop counter 0
      - fixed
