@@ -480,7 +480,12 @@ core of 2,568.00 x 1,712.34 um. The routed layout then held 1,401,500 um2 of
 standard cells, because the clock trees, timing and hold repair and the tie
 cells of the macro pins add 14% to the synthesized area, and it ran at 55.85%
 (run ``signoff-final`` in the run records). The outline was therefore derived
-once more after RTL freeze, with that growth included.
+once more after RTL freeze, with that growth included. The change of the GEM
+output rate after RTL freeze added 11,202 um2 to the synthesized cells, and
+the outline derived from that netlist is the one now held in the flow settings
+(``CORE_AREA``). The former outline, held against the new netlist, left two
+SRAM clock leads under 0.32 ns at the slow corner (run ``outline-held`` in the
+run records).
 
 .. list-table::
    :header-rows: 1
@@ -488,14 +493,21 @@ once more after RTL freeze, with that growth included.
 
    * - figure
      - NUM_TCONT = 8, growth included
+     - after the GEM output rate change
+   * - standard cells with scan twins
+     - 1,231,678 um2
+     - 1,242,880 um2
    * - core area at 52%
      - (1,054,402 + 1.14 x 1,231,678) / 0.52 = 4,727,900 um2
+     - (1,054,402 + 1.14 x 1,242,880) / 0.52 = 4,752,500 um2
    * - core used
      - 2,663.04 x 1,776.60 um on the site and row grid
+     - 2,669.76 x 1,780.38 um on the site and row grid
 
 The floorplan stage sizes the core from the netlist in this way
-(``LAYOUT_GROWTH`` in the flow settings). After placement, before the trees
-and repairs, the core runs at about 49.6%.
+(``LAYOUT_GROWTH`` in the flow settings) when ``CORE_AREA`` is empty, and
+otherwise takes ``CORE_AREA``. After placement, before the trees and repairs,
+the core runs at about 49.7%.
 
 Line region
 ~~~~~~~~~~~
@@ -791,15 +803,15 @@ and holds no cells.
    * - core
      - 2,310 x 1,540 um
      - 2,659.68 x 1,772.82 um
-     - 2,663.04 x 1,776.60 um
+     - 2,669.76 x 1,780.38 um
    * - west edge of the single-port rows
      - 2,310 - 1,569 = 741 um
      - 2,659.68 - 1,569 = 1,091 um
-     - 2,663.04 - 1,629 = 1,034 um
+     - 2,669.76 - 1,629 = 1,041 um
    * - channel east of the two-port column
      - 134 um
      - 484 um
-     - 427 um
+     - 434 um
    * - south block, 2 x 191.34 um and the queue channel
      - 508 um
      - 505 um (channel 122.4 um)
@@ -807,7 +819,7 @@ and holds no cells.
    * - middle band for the core logic, inside the halos
      - about 800 um
      - about 1,036 um
-     - about 1,040 um
+     - about 1,044 um
 
 Clock trees
 -----------

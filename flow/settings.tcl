@@ -44,9 +44,10 @@ setting UTILIZATION_TOLERANCE 5
 setting CORE_ASPECT_RATIO [expr {1.0 / 1.5}]
 
 # Hold the outline that the integration notes give
-# It was derived from the netlist of the frozen RTL. Later RTL changes moved the
-# derived size by a few um, which the chip's floorplan must not follow.
-setting CORE_AREA "2663.04 1776.60"
+# It is the size derived from the netlist after the GEM output rate change. A later
+# netlist would move the derived size by a few um, which the chip's floorplan must
+# not follow.
+setting CORE_AREA "2669.76 1780.38"
 setting CORE_MARGIN 10
 setting LINE_REGION_WIDTH 450
 setting MACRO_PLACE_HALO 20
