@@ -53,3 +53,7 @@ function-4bbbe75,sign-off function and gate-level groups on the layout of d8bb37
 ci-f4f96c7,.ci/run on a fresh clone with an empty HOME (8 min 22 s; testbench runs summed to 28.6 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 ci-e5c3c45,.ci/run on a fresh clone with an empty HOME beside the extra DRC run (passed; testbench runs summed to 32.0 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/function_checks.rst
 drc-extra-d8bb373,the kit's extra DRC rules on the GDS of d8bb373 (97 minutes; no marker; density not checked),n/a,n/a,n/a,n/a,0,n/a,runs/queue_channel_route.rst
+idle-gem-short-frames,testbench with frames of every length and idle_gem's runs of 1 to 66-byte frames at full line rate: idle_gem fails on 27344b1 (counter 0x0064 reads 478) and on abaf07f (reader behind one-byte frames; 24 dropped) and passes on a760e12,n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
+downstream-rate,make signoff from a fresh clone of 732d45c with the GEM output rate change and the derived outline of 2669.76 x 1780.38 um: SIGNOFF PASS (testbench runs 33.0 s; 28 of 30 and 20 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.514,0.000,0.070,0,0,1418258,runs/downstream_rate.rst
+outline-held,make signoff from a fresh clone of 9d13a1c with the former outline of 2663.04 x 1776.60 um held: SIGNOFF PASS; own clock check misses u_stage's A lead at slow (0.284 ns) as well as the leads at typical and fast,0.480,0.000,0.067,0,0,1407699,runs/downstream_rate.rst
+outline-reproduced,make flow-ci on 396054a with the derived outline held in the settings: floorplan placement and scan-stitched DEF and netlist equal to those of downstream-rate byte for byte,n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst

@@ -1,0 +1,125 @@
+GEM output at full line rate for every frame length
+===================================================
+
+Until commit abaf07f, ds_gem sent one word per ln_clk cycle and a header word
+for every frame. A frame takes 1 + ceil(PLI / 4) words in (5 + PLI) / 4 cycles
+of line time, so back-to-back frames whose PLI mod 4 is 1 or 2 overflowed its
+16-word buffer at full line rate. The cases avoided those lengths, and the
+miss stood in signoff/pending as ``dn_short_frames``.
+
+Failing run
+-----------
+
+The case generator now draws every length, and idle_gem sends runs of 200
+back-to-back frames of 1, 2, 5 and 6 bytes and 80 of 65 and 66 bytes among its
+idle and 64-byte frames. On the RTL of commit 27344b1 that run failed, and the
+other eleven passed::
+
+  e_dn: ERROR data packet 53 differs at word 1: got d6000000, expected 6d000000
+  tb: ERROR counter 0064 reads 478, expected 0
+
+Fixes
+-----
+
+ds_gem now hands ds_cdc the one or two words of each cycle together, and a
+ds_cdc entry holds both (74 bits in place of 37). The core side gives an entry
+of two words out in two cycles. The line writes at most 4/3 words per ln_clk
+cycle and the core side reads 1.54, so the 16-entry FIFO holds only the words
+in the pointer synchronizers. The 16 x 36-bit output buffer of ds_gem is gone.
+
+With that change alone idle_gem still failed, now in the reassembly reader::
+
+  e_dn: ERROR data packet 44 differs at word 1: got a7000000, expected b5000000
+  tb: ERROR counter 0064 reads 24, expected 0
+
+Frames of one byte arrive every 2.31 core_clk cycles, but the reader spent a
+cycle starting each frame and another reading it, and its four output slots
+stayed reserved through the 3-cycle read. It gave one frame every 2.65 cycles,
+and the 8-frame queue filled within the run of 200. A scratch probe counted
+2,247 cycles without a free slot and 639 reads refused for a write to the same
+macro. The reader now starts the next frame in the cycle of the last read, may
+issue that read while the previous frame's pages are freed in the same cycle,
+and has eight slots (commit a760e12). In the probe the slot stalls fell to 124
+cycles. A scratch case with 2,500 one-byte frames back to back left at most 5
+frames queued, and every frame was delivered.
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 732d45c
+(run ``downstream-rate``, 56 minutes). Its outline was derived from the new
+netlist, 2,669.76 x 1,780.38 um. A second whole run, on commit 9d13a1c, held
+the former outline of 2,663.04 x 1,776.60 um (run ``outline-held``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d8bb373 (before)
+     - downstream-rate
+     - outline-held
+   * - sign-off
+     - PASS, 29 checks
+     - PASS, 29 checks
+     - PASS, 29 checks
+   * - setup slack, slow (ns)
+     - 0.426
+     - 0.514
+     - 0.480
+   * - hold slack, worst corner (ns)
+     - 0.066
+     - 0.070
+     - 0.067
+   * - synthesized cells (sign-off's count)
+     - 47,729
+     - 47,353
+     - 47,353
+   * - placed cells, routed without fill
+     - 65,656
+     - 65,474
+     - 64,930
+   * - utilization, routed
+     - 52.00%
+     - 52.02%
+     - 52.04%
+   * - power, workload (mW)
+     - 39.88
+     - 40.79
+     - 40.15
+   * - SRAM leads at slow (ns)
+     - 0.318 to 0.449
+     - 0.334 to 0.402
+     - 0.284 to 0.378 (u_stage A under 0.3)
+   * - testbench runs summed (s)
+     - 34.7
+     - 33.0
+     - 33.7
+   * - coverage, lines and branches
+     - 95.5%, 91.5%
+     - 95.6%, 91.5%
+     - 95.6%, 91.5%
+   * - mutants caught
+     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+In the held outline the tree put u_stage's write registers early against the
+latest core_clk register, so the ECO rounds found no lead for u_stage's A pin
+between 0.32 ns and the 0.57 ns that the core_clk skew allows::
+
+  eco SRAM lead u_reasm0.u_macro/A_CLK 0.310 outside 0.320 to 0.365
+  eco SRAM lead u_stage.u_macro/A_CLK 0.274 outside 0.320 to 0.312
+
+The derived outline is therefore the one now held in the flow settings
+(``CORE_AREA`` = 2,669.76 x 1,780.38 um), and the integration notes give it.
+With it, ``make flow-ci`` wrote the floorplan, placement and scan-stitched
+DEF and netlist byte for byte equal to those of run ``downstream-rate``, so
+that run's layout and figures stand for the held outline.
+
+Not checked
+-----------
+
+The mutants that the sign-off command draws changed with the RTL, so the
+figures before and after compare different mutants. The two survivors are the
+frame reference and divider registers without reset that runs/function_checks.rst
+already answers. The kit's extra DRC rules were not run on these layouts.
