@@ -37,8 +37,8 @@ The Makefile builds all views from a clean checkout.
      - scan-inserted Verilog netlist of the routed block
      -
    * - SPEF
-     - parasitics extracted from the routed block
-     - maximum, nominal and minimum RC
+     - parasitics extracted from the routed block with the kit's extraction rules, which are nominal only, so the three files carry the same RC. Sign-off scales the capacitance by 1.12 and 0.88 for its slow and fast corners, and your timing should do the same.
+     - one file beside each corner's Liberty view
    * - SDC
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``
      - func, shift

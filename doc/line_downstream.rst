@@ -597,5 +597,5 @@ the group buffer that absorbs the correction stalls (12 by 33 bits, with a
 head register and its syndrome shares) and the four-word input delay that lets
 ``gem_start`` meet word 7. The figures are those of the unit before it gave two
 words a cycle, and the output buffer has since been removed. They were not
-measured again. Synthesis of the whole block went from 47,729 to 46,329 cells
+measured again. Synthesis of the whole block went from 47,729 to 47,353 cells
 with that change.
