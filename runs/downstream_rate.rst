@@ -90,6 +90,10 @@ the former outline of 2,663.04 x 1,776.60 um (run ``outline-held``).
      - 0.318 to 0.449
      - 0.334 to 0.402
      - 0.284 to 0.378 (u_stage A under 0.3)
+   * - hold buffers, func and shift, every corner
+     - 1.04%, 1.79%
+     - 0.79%, 1.39%
+     - 0.91%, 1.47%
    * - testbench runs summed (s)
      - 34.7
      - 33.0
@@ -116,10 +120,26 @@ With it, ``make flow-ci`` wrote the floorplan, placement and scan-stitched
 DEF and netlist byte for byte equal to those of run ``downstream-rate``, so
 that run's layout and figures stand for the held outline.
 
+``.ci/run`` then passed on a fresh clone of commit 195feb6 with an empty HOME
+in 8 minutes 16 seconds, beside the extra DRC run below, with the testbench
+runs summing to 36.2 s.
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran on the GDS of run ``downstream-rate`` with
+``signoff run --only drc`` on a copy of the configuration under ``build/`` that
+sets ``extra_rules = true``. It took 107 minutes and found no marker::
+
+  PASS  drc          3 of 3 items passed, 6407 s
+        note: density was not checked
+
 Not checked
 -----------
 
 The mutants that the sign-off command draws changed with the RTL, so the
 figures before and after compare different mutants. The two survivors are the
 frame reference and divider registers without reset that runs/function_checks.rst
-already answers. The kit's extra DRC rules were not run on these layouts.
+already answers. The kit's extra DRC rules were not run on the layout of run
+``outline-held``, and the density rules on neither, since the block carries no
+metal fill.

@@ -58,3 +58,4 @@ downstream-rate,make signoff from a fresh clone of 732d45c with the GEM output r
 outline-held,make signoff from a fresh clone of 9d13a1c with the former outline of 2663.04 x 1776.60 um held: SIGNOFF PASS; own clock check misses u_stage's A lead at slow (0.284 ns) as well as the leads at typical and fast,0.480,0.000,0.067,0,0,1407699,runs/downstream_rate.rst
 outline-reproduced,make flow-ci on 396054a with the derived outline held in the settings: floorplan placement and scan-stitched DEF and netlist equal to those of downstream-rate byte for byte,n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
 ci-195feb6,.ci/run on a fresh clone with an empty HOME beside the extra DRC run (passed in 8 min 16 s; testbench runs summed to 36.2 s; 28 of 30 and 20 of 20 mutants),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
+drc-extra-732d45c,the kit's extra DRC rules on the GDS of 732d45c (107 minutes; no marker; density not checked),n/a,n/a,n/a,n/a,0,n/a,runs/downstream_rate.rst
