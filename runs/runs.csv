@@ -59,3 +59,4 @@ outline-held,make signoff from a fresh clone of 9d13a1c with the former outline 
 outline-reproduced,make flow-ci on 396054a with the derived outline held in the settings: floorplan placement and scan-stitched DEF and netlist equal to those of downstream-rate byte for byte,n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
 ci-195feb6,.ci/run on a fresh clone with an empty HOME beside the extra DRC run (passed in 8 min 16 s; testbench runs summed to 36.2 s; 28 of 30 and 20 of 20 mutants),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
 drc-extra-732d45c,the kit's extra DRC rules on the GDS of 732d45c (107 minutes; no marker; density not checked),n/a,n/a,n/a,n/a,0,n/a,runs/downstream_rate.rst
+ci-04f465a,.ci/run on a fresh clone with an empty HOME (passed in 7 min 29 s; testbench runs summed to 28.9 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
