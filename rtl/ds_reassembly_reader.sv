@@ -38,6 +38,7 @@ module ds_reassembly_reader (
 
   localparam int QUEUE_DEPTH = 8;
   localparam int SLOTS       = 8;
+  localparam int SW          = $clog2(SLOTS);
 
   // Frame queue
   logic [28:0] queue_entry [QUEUE_DEPTH];
@@ -64,18 +65,18 @@ module ds_reassembly_reader (
   logic [SLOTS-1:0] slot_two;
   logic [SLOTS-1:0] slot_last;
   logic [63:0]      slot_data [SLOTS];
-  logic [2:0]       slot_head;
-  logic [2:0]       slot_tail;
-  logic [3:0]       slot_used;
+  logic [SW-1:0]    slot_head;
+  logic [SW-1:0]    slot_tail;
+  logic [SW:0]      slot_used;
   logic             slot_space;
   logic             slot_pair;
-  logic [2:0]       header_slot;
+  logic [SW-1:0]    header_slot;
   logic             half;
   logic             slot_pop;
 
   // Reads in flight: issue, macro access, output register
   logic [2:0]  flight_valid;
-  logic [2:0]  flight_slot [3];
+  logic [SW-1:0] flight_slot [3];
   logic [2:0]  flight_macro;
   logic [2:0]  flight_two;
   logic [2:0]  flight_last;
@@ -111,14 +112,14 @@ module ds_reassembly_reader (
   // Start a frame with its header, then read it two words at a time
   // The next frame may start in the cycle of the last read, so that frames of one
   // buffer word keep pace with the line (one every 2.3 cycles at 1 byte each).
-  assign slot_space  = (slot_used != 4'(SLOTS));
-  assign slot_pair   = (slot_used < 4'(SLOTS - 1));
+  assign slot_space  = (slot_used != (SW+1)'(SLOTS));
+  assign slot_pair   = (slot_used < (SW+1)'(SLOTS - 1));
   assign final_read  = (reads_left == 10'd1);
   assign read_valid  = busy & slot_space & ~(final_read & free_valid & ~free_grant);
   assign read_addr   = {page, word};
   assign issue       = read_valid & read_grant;
   assign start       = (queue_used != 4'd0) & ((~busy & slot_space) | (issue & final_read & slot_pair));
-  assign header_slot = slot_tail + 3'(issue);
+  assign header_slot = slot_tail + SW'(issue);
   assign lookup_page = page;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,7 +184,7 @@ module ds_reassembly_reader (
       flight_two   <= 3'd0;
       flight_last  <= 3'd0;
       for (int stage = 0; stage < 3; stage++) begin
-        flight_slot[stage] <= 3'd0;
+        flight_slot[stage] <= '0;
       end
     end else begin
       flight_valid   <= {flight_valid[1:0], issue};
@@ -207,8 +208,8 @@ module ds_reassembly_reader (
     logic        return_fill;
     logic [63:0] data_q;
 
-    assign header_fill = start & (header_slot == 3'(slot));
-    assign return_fill = flight_valid[2] & (flight_slot[2] == 3'(slot));
+    assign header_fill = start & (header_slot == SW'(slot));
+    assign return_fill = flight_valid[2] & (flight_slot[2] == SW'(slot));
 
     gtc_clk_gate u_gate (
       .clk        (clk),
@@ -242,7 +243,7 @@ module ds_reassembly_reader (
         slot_filled[slot] <= 1'b1;
         slot_two[slot]    <= flight_two[2];
         slot_last[slot]   <= flight_last[2];
-      end else if (slot_pop & (slot_head == 3'(slot))) begin
+      end else if (slot_pop & (slot_head == SW'(slot))) begin
         slot_filled[slot] <= 1'b0;
       end
     end
@@ -250,14 +251,14 @@ module ds_reassembly_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_head <= 3'd0;
-      slot_tail <= 3'd0;
-      slot_used <= 4'd0;
+      slot_head <= '0;
+      slot_tail <= '0;
+      slot_used <= '0;
       half      <= 1'b0;
     end else begin
-      slot_tail <= slot_tail + 3'(start) + 3'(issue);
-      slot_head <= slot_head + 3'(slot_pop);
-      slot_used <= slot_used + 4'(start) + 4'(issue) - 4'(slot_pop);
+      slot_tail <= slot_tail + SW'(start) + SW'(issue);
+      slot_head <= slot_head + SW'(slot_pop);
+      slot_used <= slot_used + (SW+1)'(start) + (SW+1)'(issue) - (SW+1)'(slot_pop);
       if (ra_valid & ra_ready) begin
         half <= slot_two[slot_head] & ~half;
       end

@@ -45,8 +45,10 @@ module gtc_async_fifo #(
   logic          rd_ack_sync;
   logic          wr_full;
   logic          wr_push;
-  logic [PW-1:0] rd_binary_view;
-  logic [PW-1:0] wr_used;
+  logic [PW-1:0] wr_binary_ahead;
+  logic [PW-1:0] wr_gray_ahead;
+  logic [PW-1:0] full_gray;
+  logic          wr_full_ahead;
 
   // Read side state
   logic [1:0]    rd_state;
@@ -124,21 +126,19 @@ module gtc_async_fifo #(
 
   // Hold the writer while its clear is pending or acknowledged
   assign wr_hold  = wr_request | rd_ack_sync | wr_clear;
-  assign wr_full  = (wr_gray == {~rd_gray_view[PW-1:PW-2], rd_gray_view[PW-3:0]});
+  assign full_gray = {~rd_gray_view[PW-1:PW-2], rd_gray_view[PW-3:0]};
+  assign wr_full   = (wr_gray == full_gray);
   assign wr_ready = ~wr_hold & ~wr_full;
   assign wr_push  = wr_valid & wr_ready;
 
   // Report room for a word decided now and written next cycle
-  // One word may be written in this cycle, so two entries must be free. A held
-  // writer discards every word, so it reports room and its user sees no drop.
-  always_comb begin
-    for (int bit_index = 0; bit_index < PW; bit_index++) begin
-      rd_binary_view[bit_index] = ^(rd_gray_view >> bit_index);
-    end
-  end
-
-  assign wr_used = wr_binary - rd_binary_view;
-  assign wr_room = wr_hold | (wr_used <= PW'(DEPTH - 2));
+  // One word may be written in this cycle, so the FIFO must be neither full nor
+  // one word short of full. A held writer discards every word, so it reports room
+  // and its user sees no drop.
+  assign wr_binary_ahead = wr_binary + PW'(1);
+  assign wr_gray_ahead   = wr_binary_ahead ^ (wr_binary_ahead >> 1);
+  assign wr_full_ahead   = (wr_gray_ahead == full_gray);
+  assign wr_room         = wr_hold | ~(wr_full | wr_full_ahead);
 
   always_comb begin
     wr_binary_next = wr_binary + PW'(wr_push);
