@@ -64,10 +64,6 @@ def num_tcont_from_rtl():
     return int(match.group(1))
 
 
-def ds_size(rng, low=64, high=1518):
-    return rng.randint(low, high)
-
-
 class Case:
     unchecked = ()
     send_factor = schedule.SEND_FACTOR
@@ -186,7 +182,7 @@ class Case:
         """Queue downstream user frames of count_bytes on the given ports."""
         total = 0
         while total < count_bytes:
-            size = ds_size(self.rng, low, high)
+            size = self.rng.randint(low, high)
             port = self.rng.choice(ports)
             payload = bytes(self.rng.getrandbits(8) for _ in range(size))
             self.source.add(port, payload)
