@@ -134,12 +134,65 @@ sets ``extra_rules = true``. It took 107 minutes and found no marker::
   PASS  drc          3 of 3 items passed, 6407 s
         note: density was not checked
 
+Second reading
+--------------
+
+A second reading of the change found that ``gtc_async_fifo`` had gained a
+Gray-to-binary loop, which two units already write, only to count the words in
+use for ``wr_room``. It now compares the Gray code of the write pointer one
+ahead with the FIFO's own full pattern. The reader's slot pointers now take
+their widths from SLOTS, and the case generator lost a wrapper that no longer
+adjusted anything (the cases are unchanged). The whole sign-off ran again on
+commit 4967972 (run ``rate-mended``, 56 minutes)::
+
+  SIGNOFF PASS bilimbi_gtc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  own-checks: failed: check-clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - downstream-rate
+     - rate-mended
+   * - setup slack, slow, func and shift (ns)
+     - 0.514, 4.706
+     - 0.513, 4.677
+   * - hold slack, worst corner (ns)
+     - 0.070
+     - 0.071
+   * - synthesized and placed cells
+     - 47,353 and 65,474
+     - 47,327 and 65,295
+   * - utilization, routed
+     - 52.02%
+     - 51.96%
+   * - SRAM leads, slow, typical, fast (ns)
+     - 0.334-0.402, 0.20-0.25, 0.12-0.17
+     - 0.353-0.450, 0.22-0.28, 0.14-0.20
+   * - hold buffers, func and shift
+     - 0.79%, 1.39%
+     - 0.95%, 1.59%
+   * - IR drop, worse rail
+     - 0.100%
+     - 0.085%
+   * - testbench runs summed (s)
+     - 33.0
+     - 32.6
+   * - coverage; mutants
+     - 95.6%, 91.5%; 28 of 30, 20 of 20
+     - 95.6%, 91.5%; 28 of 30, 20 of 20
+
+The own checks missed only the SRAM leads at typical and fast, as before. The
+registers rose from 14,202 in the flow of commit abaf07f to 14,475, mainly the
+reader's four added slots of 64 bits. Global routing ended without overflow and
+detailed routing without violations. The layout picture comes from this run.
+
 Not checked
 -----------
 
 The mutants that the sign-off command draws changed with the RTL, so the
 figures before and after compare different mutants. The two survivors are the
 frame reference and divider registers without reset that runs/function_checks.rst
-already answers. The kit's extra DRC rules were not run on the layout of run
-``outline-held``, and the density rules on neither, since the block carries no
-metal fill.
+already answers. The kit's extra DRC rules were not run on the layouts of runs
+``outline-held`` and ``rate-mended``, and the density rules on none, since the
+block carries no metal fill.

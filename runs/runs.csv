@@ -60,3 +60,6 @@ outline-reproduced,make flow-ci on 396054a with the derived outline held in the 
 ci-195feb6,.ci/run on a fresh clone with an empty HOME beside the extra DRC run (passed in 8 min 16 s; testbench runs summed to 36.2 s; 28 of 30 and 20 of 20 mutants),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
 drc-extra-732d45c,the kit's extra DRC rules on the GDS of 732d45c (107 minutes; no marker; density not checked),n/a,n/a,n/a,n/a,0,n/a,runs/downstream_rate.rst
 ci-04f465a,.ci/run on a fresh clone with an empty HOME (passed in 7 min 29 s; testbench runs summed to 28.9 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
+flow-abaf07f,make flow-ci flow-gds on abaf07f (the GEM rate change in ds_gem and ds_cdc alone) in 9 minutes: flow timing met (rx_pclk setup 0.268 ns; hold 0.054 ns),0.268,n/a,0.054,0,0,n/a,runs/downstream_rate.rst
+lock-design-55a720a,signoff run --only lock and design on main after the records of the rate change (passed),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
+rate-mended,make signoff from a fresh clone of 4967972 with the FIFO room judged from its full compare and the reader's pointer widths from SLOTS: SIGNOFF PASS (testbench runs 32.6 s; 28 of 30 and 20 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.513,0.000,0.071,0,0,1415198,runs/downstream_rate.rst
