@@ -88,7 +88,7 @@ sign-off runs of the project.
      - minor
      - Plan on 790,000 um2 and a core of 2,310 x 1,540 um, set density targets per region and size the line region from the derivation in the Specification. NUM_TCONT is set from the first synthesis.
      - first synthesis and placement runs (runs/first_placement.rst, runs/placement_tcont8.rst)
-     - outline derived from the synthesis at NUM_TCONT = 8 with the layout's growth included (2,670 x 1,780 um, 52.02% routed), but the block is still about twice the planned 31,000 placed cells, which stays open
+     - outline derived from the synthesis at NUM_TCONT = 8 with the layout's growth included (2,670 x 1,780 um, 51.96% routed), but the block is still about twice the planned 31,000 placed cells, which stays open
    * - S1
      - One side's reset, applied asynchronously to registers of the other side, can fall inside their setup window while that side runs. Some bits of a page link or of the free list then clear and others do not, so the pool loses or doubles a page.
      - serious

@@ -845,8 +845,8 @@ its east pin on a trunk to the die centre.
 
 The tree stage and the ECO rounds set the SRAM lead at the slow corner, where the
 macros' read paths bind. The lead is made of buffer delay, which shrinks with
-the faster corners, so the same tree gives 0.15 to 0.28 ns at the typical
-corner and 0.06 to 0.19 ns at the fast one. The 0.3 ns floor is therefore met
+the faster corners, so the same tree gives 0.22 to 0.28 ns at the typical
+corner and 0.14 to 0.20 ns at the fast one (run ``rate-mended``). The 0.3 ns floor is met
 at the slow corner only, and the miss stays open. Hold into the macros at the
 fast corner is checked by sign-off's timing, which passes.
 
@@ -862,7 +862,7 @@ made of wire would need a clock net over a millimetre long on Metal2, with a
 transition far beyond the clock limit. At the typical corner
 the floor would need every slow lead between 0.44 and 0.5 ns, which the
 0.6 ns skew limit does not leave room for, since the earliest SRAM pin already
-leads the latest core_clk register by 0.57 ns.
+leads the latest core_clk register by 0.54 to 0.57 ns in the recent layouts.
 
 Each SRAM clock pin has a buffer of its own beside the macro. The tree is built
 for the registers alone, and that buffer is then fed from the tree net that
