@@ -859,10 +859,16 @@ typical one and 1.9 to 2.2 times slower than at the fast one. The window of
 slow corner is at most about 0.26 ns at the fast one, however the tree is
 built. Wire delay hardly changes between the corners, but a lead of 0.3 ns
 made of wire would need a clock net over a millimetre long on Metal2, with a
-transition far beyond the clock limit. At the typical corner
-the floor would need every slow lead between 0.44 and 0.5 ns, which the
-0.6 ns skew limit does not leave room for, since the earliest SRAM pin already
-leads the latest core_clk register by 0.54 to 0.57 ns in the recent layouts.
+transition far beyond the clock limit. Inside a tree the input transitions
+shrink with the corner as well, and the same cells then take about 1.6 times
+as long at slow as at typical and 2.5 times as long as at fast. At the typical
+corner the floor therefore needs every slow lead between about 0.48 and
+0.5 ns. The 0.6 ns skew limit then leaves 0.12 ns between the registers at an
+SRAM port and the latest register of its clock, while the core_clk tree
+spreads its registers over about 0.43 ns at the slow corner. A flow that aimed
+the leads at 0.45 to 0.50 ns brought four pins to 0.30 ns or more at typical
+before the ECO rounds, each of them past its skew bound, and none after them
+(run ``lead-typical`` in the run records).
 
 Each SRAM clock pin has a buffer of its own beside the macro. The tree is built
 for the registers alone, and that buffer is then fed from the tree net that

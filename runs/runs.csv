@@ -64,3 +64,4 @@ flow-abaf07f,make flow-ci flow-gds on abaf07f (the GEM rate change in ds_gem and
 lock-design-55a720a,signoff run --only lock and design on main after the records of the rate change (passed),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
 rate-mended,make signoff from a fresh clone of 4967972 with the FIFO room judged from its full compare and the reader's pointer widths from SLOTS: SIGNOFF PASS (testbench runs 32.6 s; 28 of 30 and 20 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.513,0.000,0.071,0,0,1415198,runs/downstream_rate.rst
 ci-005866c,.ci/run on a fresh clone with an empty HOME (passed in 8 min 29 s; testbench runs summed to 38.0 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
+lead-typical,make flow-eco on a branch of b19f0c0 with the SRAM leads aimed at the typical corner (not kept: 0 of 10 pins at 0.30 ns at typical after the ECO rounds held the skew),0.256,0.000,0.060,n/a,0,n/a,runs/sram_lead_typical.rst
