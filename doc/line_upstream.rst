@@ -392,9 +392,14 @@ words following at one word per cycle or faster. A grant whose header has not
 matched when the grant is due is skipped.
 
 For each grant the read side spends 3 cycles on the header and one on each
-data word, against two bytes sent per cycle. Back-to-back grants of 12 bytes
-or more are therefore sent without a gap. A run of shorter grants can fall
-behind, and then a grant is skipped and its burst ends there.
+data word, against two bytes sent per cycle, and us_burst plans a grant for 3
+cycles before its header can be checked. Back-to-back grants of 12 bytes or
+more are therefore sent without a gap, however many there are. The slot of the
+following grant is refilled in the cycle that takes the grant before it, so a
+single shorter grant between them, down to a DBRu of 2 bytes alone, is also
+sent without a gap. A run of two or more grants under 12 bytes can fall behind
+(two grants of 6 bytes after one of 40 bytes do), and then a grant is skipped
+and its burst ends there.
 
 Grant outcomes
 --------------

@@ -403,7 +403,9 @@ module us_burst (
   end
 
   // Hold the next grant for its header check
-  assign next_load = ahead_valid && (ahead_step == 2'd2) && !next_valid && !flush;
+  // The slot is refilled in the cycle that takes its grant, because a grant of two
+  // bytes is sent in one cycle and the grant after it is needed in the next.
+  assign next_load = ahead_valid && (ahead_step == 2'd2) && (!next_valid || next_take) && !flush;
 
   gtc_clk_gate u_next_gate (
     .clk        (clk_ln),
