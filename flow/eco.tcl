@@ -67,36 +67,43 @@ proc latest_register {clock} {
 
 # Give each SRAM clock pin its window of lead
 # The tree stage sets the leads on placement estimates, and the extracted wires
-# moved them by up to 0.12 ns, so the round holds them to a window inside the
+# moved them by up to 0.12 ns, so the round trims them into a window inside the
 # plan's 0.3 to 0.5 ns. A pin also may lead the latest register of its clock by at
 # most SKEW_BOUND, the 0.6 ns skew limit less a margin, which narrows the window
-# of a pin whose port registers are early.
+# of a pin whose port registers are early. A lead that sizes cannot bring under
+# that bound is kept while it stays under SKEW_LIMIT and 0.49 ns, because the
+# second buffer that would lower it moves a lead by 60 to 110 ps, and a lead
+# below the window cannot be raised again.
 set SRAM_LEAD_WINDOW {0.32 0.45}
 set SKEW_BOUND 0.57
+set SKEW_LIMIT 0.585
 proc sram_windows {} {
   set latest [dict create core_clk [latest_register core_clk] ln_clk [latest_register ln_clk]]
   set windows {}
   foreach item [sram_clock_pins] {
     lassign $item name buffer registers
     set clock [expr {[string match */A_CLK $name] ? "core_clk" : "ln_clk"}]
-    set skew_high [expr {[mean_arrival $registers slow] - [dict get $latest $clock] + $::SKEW_BOUND}]
-    set high [expr {min([lindex $::SRAM_LEAD_WINDOW 1], $skew_high)}]
-    dict set windows $name [list [lindex $::SRAM_LEAD_WINDOW 0] $high]
+    set early [expr {[mean_arrival $registers slow] - [dict get $latest $clock]}]
+    set high [expr {min([lindex $::SRAM_LEAD_WINDOW 1], $early + $::SKEW_BOUND)}]
+    set limit [expr {min(0.49, $early + $::SKEW_LIMIT)}]
+    dict set windows $name [list [lindex $::SRAM_LEAD_WINDOW 0] $high $limit]
   }
   return $windows
 }
 
-# Count the SRAM clock pins whose lead has left its window
+# Count the SRAM clock pins whose lead has left its window or its limit
 proc sram_lead_misses {} {
   set misses 0
   set windows [sram_windows]
   foreach item [sram_clock_pins] {
     lassign $item name buffer registers
     set lead [sram_lead $name $registers]
-    lassign [dict get $windows $name] low high
-    if {$lead < $low || $lead > $high} {
-      puts [format "eco SRAM lead %s %.3f outside %.3f to %.3f" $name $lead $low $high]
+    lassign [dict get $windows $name] low high limit
+    if {$lead < $low || $lead > $limit} {
+      puts [format "eco SRAM lead %s %.3f outside %.3f to %.3f" $name $lead $low $limit]
       incr misses
+    } elseif {$lead > $high} {
+      puts [format "eco SRAM lead %s %.3f over %.3f, under its limit %.3f" $name $lead $high $limit]
     }
   }
   return $misses
@@ -185,7 +192,7 @@ if {$before} {
   foreach item [sram_clock_pins] {
     lassign $item name buffer registers
     set lead [sram_lead $name $registers]
-    lassign [dict get $windows $name] low high
+    lassign [dict get $windows $name] low high limit
     if {$lead >= $low && $lead <= $high} continue
     if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
     set target [expr {($low + $high) / 2}]
@@ -199,7 +206,7 @@ if {$before} {
       lappend rerouted [[$item_buffer findITerm A] getNet] [[$item_buffer findITerm X] getNet]
     }
     set best [sizes_nearest $buffers $name $registers $target]
-    if {[lindex $best 1] > $high && [llength $buffers] == 1} {
+    if {[lindex $best 1] > $limit && [llength $buffers] == 1} {
       set box [[[ord::get_db_block] findITerm $name] getBBox]
       insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name] \
         -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
