@@ -42,6 +42,10 @@ DROP_GEM_SIZE = 300
 DROP_GEM_LEAD = 140
 DROP_MARGIN_WORDS = 300
 
+# Two grants under this length in a row can fall behind the staging read side,
+# so no case sends them
+SHORT_GRANT_BYTES = 12
+
 # Short GEM frames that give more output words than line cycles, with the
 # length of the run of each in idle_gem and of the run that mixes them
 SHORT_GEM_SIZES = (1, 2, 5, 6, 65, 66)
@@ -254,6 +258,7 @@ class Case:
         self.words = words
         self.model = model
         self.check_psyncs()
+        self.check_short_grants()
         ends = [burst.end for burst in model.bursts] + [own.start for own in model.own]
         if ends and max(ends) + 4000 > WORD_BITS * len(words):
             raise ValueError(f"{self.name}: a burst is due after the last rx word")
@@ -265,6 +270,15 @@ class Case:
         if found != meant:
             extra = sorted(found - meant)[:4]
             raise ValueError(f"{self.name}: Psync found where none was sent: {extra}")
+
+    def check_short_grants(self):
+        for burst in self.model.bursts:
+            lengths = [own.grant.sstop - own.grant.sstart + 1 for own in burst.grants]
+            for position in range(1, len(lengths)):
+                if max(lengths[position - 1], lengths[position]) < SHORT_GRANT_BYTES:
+                    raise ValueError(f"{self.name}: grants {burst.grants[position - 1].seq} and "
+                                     f"{burst.grants[position].seq} are both under "
+                                     f"{SHORT_GRANT_BYTES} bytes")
 
     def first_psync(self):
         return self.frames[0][0]
@@ -534,13 +548,18 @@ def grant_run(first_sstart, plan, alloc_base=0x100):
     return out
 
 
-def fill_plan(case, tconts, first_sstart, last_sstop, head=()):
-    """Share an upstream frame between tconts, after the allocations in head."""
-    used = sum(length for _, length, _ in head)
+def fill_plan(case, tconts, first_sstart, last_sstop, head=(), inserts=()):
+    """Share an upstream frame between tconts, after the allocations in head.
+
+    inserts holds (position, allocation) pairs, and each allocation goes in
+    front of the share of tconts[position].
+    """
+    used = sum(length for _, length, _ in list(head) + [item for _, item in inserts])
     room = last_sstop - first_sstart + 1 - used
     share = room // len(tconts)
     plan = list(head)
     for position, tcont in enumerate(tconts):
+        plan += [item for place, item in inserts if place == position]
         length = share if position < len(tconts) - 1 else room - share * (len(tconts) - 1)
         plan.append((tcont, length, {}))
     return grant_run(first_sstart, plan)
@@ -603,7 +622,8 @@ def even_words(case, size):
 # Cases
 def case_workload(num_tcont):
     case = Case("workload", 101, 0, num_tcont, [
-        "Sustained traffic on four T-CONTs with back-to-back grants and full-rate downstream GEM"])
+        "Sustained traffic on four T-CONTs with back-to-back grants, two short ones among them, "
+        "and full-rate downstream GEM"])
     traffic = [0, 1, 2, 3]
     tconts = case.tcont_set(num_tcont, caps=[32 if index in traffic else 8
                                              for index in range(num_tcont)])
@@ -612,14 +632,20 @@ def case_workload(num_tcont):
                    ports=set(ports))
     for tcont in traffic:
         case.up_traffic(tcont, 0x200 + tcont, 19440 // len(traffic) + 4000, 64, 1518)
+    case.up_frame(5, 0x205, 64)
     case.ploamu = [(0, bytes([0x09]) + bytes(range(1, 11)))]
     first = case.plou() + GUARD_BYTES
     last = 19439 - GUARD_BYTES
-    head = [(0, 300, {}), (4, 40, {"ploam": True, "dbru": 3})]
+    head = [(0, 300, {}), (4, 40, {"ploam": True, "dbru": 3}), (5, 2, {"dbru": 1})]
+    inserts = [(2, (5, 6, {}))]
 
     # Fill one upstream frame under full-rate downstream traffic
+    # T-CONT 5 holds one frame. Its DBRu-only grant of 2 bytes follows the
+    # PLOAMu grant, and its grant of 6 bytes, which sends the frame's first
+    # byte, lies between two fill grants. Both take the staging read side
+    # longer than they take on the line.
     case.idle_frame()
-    plan = fill_plan(case, traffic, first, last, head)
+    plan = fill_plan(case, traffic, first, last, head, inserts)
     case.full_rate(ports + [0x020], plan, ploam=downstream.ploam_message(0x05, 0x12, b"\x01\x02\x03"))
     case.full_rate(ports + [0x020], ploam=downstream.ploam_message(0xFF, 0x03, b"\xAA" * 10))
     case.run()
