@@ -6,7 +6,8 @@ working concrete cases through it. That review found R1 to R11, and the plan
 was fixed as the Specification now describes. A second review of the fixed
 plan, also made by reading, found S1 to S6. D1 was found after RTL freeze, when
 a testbench run first sent short frames at full line rate, and its fix widened
-the downstream crossing's entries. Each row gives the failing case,
+the downstream crossing's entries. D2 was found after RTL freeze by a variant
+of the workload case with a DBRu-only grant. Each row gives the failing case,
 its fix and the run that shows it; the status column gives the outcome on the
 design as it stands.
 
@@ -130,4 +131,10 @@ sign-off runs of the project.
      - serious
      - ds_gem gives the one or two words of each cycle together, and a ds_cdc entry holds both (74 bits), so the line writes at most 4/3 words per ln_clk cycle against the 1.54 that the core side reads. The reassembly reader starts a frame in the cycle of the last read of the one before, and holds eight output slots.
      - +test=idle_gem: runs of 200 back-to-back frames of 1, 2, 5 and 6 bytes and 80 of 65 and 66 bytes, every byte checked on e_dn and the drop counter 0
+     - fixed
+   * - D2
+     - An allocation that carries only a DBRu of 2 bytes is sent in one ln_clk cycle. us_burst refilled its next-grant slot only in the cycle after the slot was taken, so the grant after the short one was not ready when it fell due. The laser went off after the short grant, and every later grant of the burst was skipped or dropped.
+     - serious
+     - The next-grant slot is refilled in the cycle that takes its grant. Two or more grants under 12 bytes in a row can still fall behind the read side, which the specification states and signoff/pending lists.
+     - +test=workload: a DBRu-only grant of 2 bytes after the PLOAMu grant and a grant of 6 bytes between two fill grants, every burst byte checked and the skip and drop counters 0
      - fixed

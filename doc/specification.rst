@@ -877,7 +877,10 @@ to about 0.12 ns, so the ECO round on the routed layout measures them again and
 trims each one that falls outside 0.32 to 0.45 ns, or that would put its pin more
 than 0.57 ns ahead of the latest register of its clock. A lead is trimmed by the
 size of the pin's buffer and, where that is not enough, by a second buffer
-beside the pin. The net between the two buffers has no parasitics until it is
+beside the pin. The second buffer moves a lead by 60 to 110 ps, and a lead that
+it takes under 0.3 ns cannot be raised again, so it is added only when sizes
+leave the lead over 0.49 ns or the pin more than 0.585 ns ahead of the latest
+register. The net between the two buffers has no parasitics until it is
 routed, so a second ECO round, on the first round's extracted wires, sizes both
 buffers of such a pin again.
 
