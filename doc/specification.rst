@@ -845,8 +845,8 @@ its east pin on a trunk to the die centre.
 
 The tree stage and the ECO rounds set the SRAM lead at the slow corner, where the
 macros' read paths bind. The lead is made of buffer delay, which shrinks with
-the faster corners, so the same tree gives 0.22 to 0.28 ns at the typical
-corner and 0.14 to 0.20 ns at the fast one (run ``rate-mended``). The 0.3 ns floor is met
+the faster corners, so the same tree gives 0.21 to 0.26 ns at the typical
+corner and 0.13 to 0.18 ns at the fast one (run ``short-grant``). The 0.3 ns floor is met
 at the slow corner only, and the miss stays open. Hold into the macros at the
 fast corner is checked by sign-off's timing, which passes.
 

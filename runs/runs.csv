@@ -65,3 +65,7 @@ lock-design-55a720a,signoff run --only lock and design on main after the records
 rate-mended,make signoff from a fresh clone of 4967972 with the FIFO room judged from its full compare and the reader's pointer widths from SLOTS: SIGNOFF PASS (testbench runs 32.6 s; 28 of 30 and 20 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.513,0.000,0.071,0,0,1415198,runs/downstream_rate.rst
 ci-005866c,.ci/run on a fresh clone with an empty HOME (passed in 8 min 29 s; testbench runs summed to 38.0 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/downstream_rate.rst
 lead-typical,make flow-eco on a branch of b19f0c0 with the SRAM leads aimed at the typical corner (not kept: 0 of 10 pins at 0.30 ns at typical after the ECO rounds held the skew),0.256,0.000,0.060,n/a,0,n/a,runs/sram_lead_typical.rst
+short-grant-fail,make sim-verilator-workload with the new workload case on the RTL before 0970dbc (failed: laser on for 179 of 9689 words; up_fill 1.84%),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
+short-grant-probes,scratch workload variants with runs of short grants on 0970dbc (pass: one of 2 bytes and runs of 7 to 12 bytes; fail: two of 2 4 or 6 bytes and eight of 8),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
+ci-dfb8b14,.ci/run on a fresh clone of dfb8b14 with an empty HOME (passed in 5 min 51 s; testbench runs summed to 17.2 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
+short-grant,make signoff from a fresh clone of dfb8b14 with the 2-byte grant fix and the ECO's second-buffer rule: SIGNOFF PASS (testbench runs 21.5 s; 28 of 30 and 20 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.491,0.000,0.075,0,0,1416012,runs/short_grants.rst
