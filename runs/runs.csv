@@ -69,3 +69,5 @@ short-grant-fail,make sim-verilator-workload with the new workload case on the R
 short-grant-probes,scratch workload variants with runs of short grants on 0970dbc (pass: one of 2 bytes and runs of 7 to 12 bytes; fail: two of 2 4 or 6 bytes and eight of 8),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
 ci-dfb8b14,.ci/run on a fresh clone of dfb8b14 with an empty HOME (passed in 5 min 51 s; testbench runs summed to 17.2 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
 short-grant,make signoff from a fresh clone of dfb8b14 with the 2-byte grant fix and the ECO's second-buffer rule: SIGNOFF PASS (testbench runs 21.5 s; 28 of 30 and 20 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.491,0.000,0.075,0,0,1416012,runs/short_grants.rst
+drc-extra-short-grant,signoff run --only drc with the kit's extra rules on the GDS of run short-grant (862 rules; no marker; 56 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/short_grants.rst
+ci-bddcf4f,.ci/run on a fresh clone of bddcf4f with an empty HOME (passed in 5 min 29 s; testbench runs summed to 19.2 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst

@@ -126,7 +126,19 @@ violations. The own checks missed only the SRAM leads at typical and fast, as
 before. The layout picture in the README comes from this run. ``.ci/run``
 passed on a fresh clone of the same commit with an empty HOME in 5 minutes 51
 seconds, beside the layout stages of this run, with the testbench runs summing
-to 17.2 s.
+to 17.2 s. It passed again on commit bddcf4f, which adds these records, in 5
+minutes 29 seconds (19.2 s of testbench runs).
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran on the GDS of run ``short-grant`` with
+``signoff run --only drc`` on a copy of the configuration under ``build/`` that
+sets ``extra_rules = true`` (run ``drc-extra-short-grant``). It ran 862 rules
+in 56 minutes and found no marker::
+
+  PASS  drc          3 of 3 items passed, 3387 s
+        note: density was not checked
 
 Not checked
 -----------
@@ -135,6 +147,7 @@ Runs of short grants are held only by the case generator's refusal, and the
 probes above used the workload case alone. The testbench time of this run and
 of the CI run fell against run ``rate-mended`` with a testbench of nearly the
 same length (58,506 against 58,569 cycles), which points to the machine's load
-rather than the design. The worse IR drop is at a clock leaf buffer at the
+rather than the design. The density rules were not run, since the block
+carries no metal fill. The worse IR drop is at a clock leaf buffer at the
 west edge (VSS, 1.77 mV); why it rose was not looked into, since both figures
 are under a twentieth of the 3% limit.
