@@ -71,12 +71,13 @@ proc latest_register {clock} {
 # plan's 0.3 to 0.5 ns. A pin also may lead the latest register of its clock by at
 # most SKEW_BOUND, the 0.6 ns skew limit less a margin, which narrows the window
 # of a pin whose port registers are early. A lead that sizes cannot bring under
-# that bound is kept while it stays under SKEW_LIMIT and 0.49 ns, because the
-# second buffer that would lower it moves a lead by 60 to 110 ps, and a lead
-# below the window cannot be raised again.
+# that bound is kept while it stays under SKEW_LIMIT and SRAM_LEAD_LIMIT,
+# because the second buffer that would lower it moves a lead by 60 to 110 ps,
+# and a lead below the window cannot be raised again.
 set SRAM_LEAD_WINDOW {0.32 0.45}
 set SKEW_BOUND 0.57
 set SKEW_LIMIT 0.585
+set SRAM_LEAD_LIMIT 0.49
 proc sram_windows {} {
   set latest [dict create core_clk [latest_register core_clk] ln_clk [latest_register ln_clk]]
   set windows {}
@@ -85,7 +86,7 @@ proc sram_windows {} {
     set clock [expr {[string match */A_CLK $name] ? "core_clk" : "ln_clk"}]
     set early [expr {[mean_arrival $registers slow] - [dict get $latest $clock]}]
     set high [expr {min([lindex $::SRAM_LEAD_WINDOW 1], $early + $::SKEW_BOUND)}]
-    set limit [expr {min(0.49, $early + $::SKEW_LIMIT)}]
+    set limit [expr {min($::SRAM_LEAD_LIMIT, $early + $::SKEW_LIMIT)}]
     dict set windows $name [list [lindex $::SRAM_LEAD_WINDOW 0] $high $limit]
   }
   return $windows
