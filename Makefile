@@ -10,13 +10,14 @@ include tools/backend.mk
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help model cases cases-check signoff-function ci signoff
+.PHONY: help model cases cases-check probe-short-grants signoff-function ci signoff
 
 help:
 	@echo "make model          self-checks of the reference model"
 	@echo "make cases          write every test case again from the model"
 	@echo "make cases-check    fail when the committed cases differ from the model's"
 	@echo "make sim            every testbench run in the simulator"
+	@echo "make probe-short-grants  the workload with DBRu-only grants in a row (a known miss)"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
 	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
@@ -32,6 +33,15 @@ cases:
 cases-check: cases
 	@changes=$$(git status --porcelain -- tests/cases); \
 	if [ -n "$$changes" ]; then echo "$$changes"; echo "cases differ from model/gen_cases.py"; exit 1; fi
+
+# Workload with a run of DBRu-only grants
+# The staging read side falls behind two such grants in a row, so this run fails
+# and stays out of ci until that miss (up_short_grants) is mended.
+PROBE_COUNT ?= 2
+
+probe-short-grants:
+	python3 model/probe_short_grants.py --count $(PROBE_COUNT)
+	$(MAKE) --no-print-directory sim-workload SIM_ARGS=+case_dir=build/probe/workload_dbru$(PROBE_COUNT)
 
 # Function checks of the sign-off command
 # Coverage joins at RTL freeze and mutants once the testbench passes.

@@ -70,6 +70,7 @@ def num_tcont_from_rtl():
 
 class Case:
     unchecked = ()
+    short_runs_allowed = False
     send_factor = schedule.SEND_FACTOR
 
     def __init__(self, name, seed, offset, num_tcont, notes=()):
@@ -272,6 +273,8 @@ class Case:
             raise ValueError(f"{self.name}: Psync found where none was sent: {extra}")
 
     def check_short_grants(self):
+        if self.short_runs_allowed:
+            return
         for burst in self.model.bursts:
             lengths = [own.grant.sstop - own.grant.sstart + 1 for own in burst.grants]
             for position in range(1, len(lengths)):
@@ -620,10 +623,18 @@ def even_words(case, size):
 
 
 # Cases
-def case_workload(num_tcont):
-    case = Case("workload", 101, 0, num_tcont, [
-        "Sustained traffic on four T-CONTs with back-to-back grants, two short ones among them, "
-        "and full-rate downstream GEM"])
+def case_workload(num_tcont, dbru_only=1):
+    """The sustained workload, or with dbru_only above 1 a variant with that
+    many DBRu-only grants of 2 bytes in a row, which the read side cannot keep
+    up with."""
+    if dbru_only == 1:
+        case = Case("workload", 101, 0, num_tcont, [
+            "Sustained traffic on four T-CONTs with back-to-back grants, two short ones among them, "
+            "and full-rate downstream GEM"])
+    else:
+        case = Case(f"workload_dbru{dbru_only}", 101, 0, num_tcont, [
+            f"The sustained workload with {dbru_only} DBRu-only grants of 2 bytes in a row"])
+        case.short_runs_allowed = True
     traffic = [0, 1, 2, 3]
     tconts = case.tcont_set(num_tcont, caps=[32 if index in traffic else 8
                                              for index in range(num_tcont)])
@@ -636,7 +647,8 @@ def case_workload(num_tcont):
     case.ploamu = [(0, bytes([0x09]) + bytes(range(1, 11)))]
     first = case.plou() + GUARD_BYTES
     last = 19439 - GUARD_BYTES
-    head = [(0, 300, {}), (4, 40, {"ploam": True, "dbru": 3}), (5, 2, {"dbru": 1})]
+    head = [(0, 300, {}), (4, 40, {"ploam": True, "dbru": 3})]
+    head += [(5 + index, 2, {"dbru": 1}) for index in range(dbru_only)]
     inserts = [(2, (5, 6, {}))]
 
     # Fill one upstream frame under full-rate downstream traffic

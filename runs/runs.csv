@@ -71,3 +71,4 @@ ci-dfb8b14,.ci/run on a fresh clone of dfb8b14 with an empty HOME (passed in 5 m
 short-grant,make signoff from a fresh clone of dfb8b14 with the 2-byte grant fix and the ECO's second-buffer rule: SIGNOFF PASS (testbench runs 21.5 s; 28 of 30 and 20 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.491,0.000,0.075,0,0,1416012,runs/short_grants.rst
 drc-extra-short-grant,signoff run --only drc with the kit's extra rules on the GDS of run short-grant (862 rules; no marker; 56 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/short_grants.rst
 ci-bddcf4f,.ci/run on a fresh clone of bddcf4f with an empty HOME (passed in 5 min 29 s; testbench runs summed to 19.2 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
+probe-dbru2,make probe-short-grants on the RTL of e334005: the workload with two DBRu-only grants of 2 bytes in a row (fails as listed: laser on for 180 of 9689 words; up_fill 1.85%),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst

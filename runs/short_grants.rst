@@ -46,9 +46,17 @@ grants into the same burst gave the limit that signoff/pending now states:
    * - two of 2, two of 4, two of 6, eight of 8 bytes
      - fail, a grant skipped and its burst ended
 
-These variants were not committed, because a case that fails on a limit that
-the specification states would stay failing. The miss stays open as
-``up_short_grants``.
+The miss stays open as ``up_short_grants``. The variant with two DBRu-only
+grants of 2 bytes in a row is committed as ``make probe-short-grants``
+(``model/probe_short_grants.py``), outside the bench's twelve runs and CI,
+and fails in the simulator on the RTL of commit e334005 (run ``probe-dbru2``)::
+
+  tx: ERROR burst 0 (grant 0) differs from byte 358 of 19376: got 00, expected 51
+  tx: ERROR burst 0: laser on for 180 words, the burst needs 9689 (19376 bytes from bit 10)
+  FIGURE up_fill_pct 1.85
+  BENCH FAIL
+
+The other variants in the table were scratch runs and are not committed.
 
 ECO rounds
 ----------
