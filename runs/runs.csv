@@ -72,3 +72,4 @@ short-grant,make signoff from a fresh clone of dfb8b14 with the 2-byte grant fix
 drc-extra-short-grant,signoff run --only drc with the kit's extra rules on the GDS of run short-grant (862 rules; no marker; 56 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/short_grants.rst
 ci-bddcf4f,.ci/run on a fresh clone of bddcf4f with an empty HOME (passed in 5 min 29 s; testbench runs summed to 19.2 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
 probe-dbru2,make probe-short-grants on the RTL of e334005: the workload with two DBRu-only grants of 2 bytes in a row (fails as listed: laser on for 180 of 9689 words; up_fill 1.85%),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
+ci-5e6ae20,.ci/run on a fresh clone of 5e6ae20 with the short-grant probe and the named ECO setting (passed in 4 min 3 s; testbench runs summed to 16.0 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
