@@ -75,35 +75,53 @@ module us_burst (
   localparam logic [2:0] SLOT_PARITY    = 3'd5;
 
   localparam logic [18:0] FRAME_TIME = 19'd311040;
+  localparam int          PLAN_DEPTH = 8;
 
   logic        flush;
   logic        flush_seen;
-  logic        ahead_valid;
-  logic [1:0]  ahead_step;
-  logic        ahead_load;
-  logic        ahead_clk;
-  logic        ahead_plan_clk;
-  logic        ahead_bytes_clk;
-  logic [7:0]  ahead_seq;
-  logic [2:0]  ahead_frame;
-  logic [18:0] ahead_time;
-  logic [15:0] ahead_len;
-  logic        ahead_fec;
-  logic        ahead_first;
-  logic [4:0]  ahead_pre_len;
-  logic [2:0]  ahead_target_frame;
-  logic [18:0] ahead_target_time;
+  logic        taken_valid;
+  logic        taken_load;
+  logic        taken_move;
+  logic        taken_clk;
+  logic [7:0]  taken_seq;
+  logic [2:0]  taken_frame;
+  logic [18:0] taken_time;
+  logic [15:0] taken_len;
+  logic        taken_fec;
+  logic        taken_first;
+  logic [4:0]  taken_pre_len;
+  logic        planned_valid;
+  logic        planned_move;
+  logic        planned_clk;
+  logic [7:0]  planned_seq;
+  logic [15:0] planned_len;
+  logic        planned_fec;
+  logic        planned_first;
+  logic [4:0]  planned_pre_len;
+  logic [2:0]  planned_target_frame;
+  logic [18:0] planned_target_time;
+  logic [1:0]  planned_kind;
+  logic [15:0] planned_length;
+  logic [15:0] planned_rest;
+  logic [15:0] planned_bytes;
   logic [8:0]  codeword_count;
   logic [7:0]  codeword_tail;
-  logic [1:0]  ahead_kind;
-  logic [15:0] ahead_length;
-  logic [15:0] ahead_rest;
-  logic [15:0] ahead_bytes;
-  logic [1:0]  ahead_status;
-  logic [7:0]  ahead_ind;
   logic [1:0]  plan_kind;
   logic [15:0] plan_length;
   logic [15:0] plan_rest;
+  logic [86:0] queue_entry [PLAN_DEPTH];
+  logic [1:0]  queue_status [PLAN_DEPTH];
+  logic [7:0]  queue_ind [PLAN_DEPTH];
+  logic [86:0] head_entry;
+  logic [86:0] check_entry;
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic [3:0]  queue_count;
+  logic [3:0]  check_order;
+  logic        check_in_next;
+  logic        check_result;
+  logic        result_in_queue;
+  logic        result_at_head;
   logic [8:0]  byte_sum;
   logic [1:0]  sum_wraps;
   logic [9:0]  lead_time;
@@ -116,6 +134,7 @@ module us_burst (
   logic        next_take;
   logic        next_load;
   logic        next_clk;
+  logic [3:0]  next_order;
   logic [7:0]  next_seq;
   logic        next_fec;
   logic        next_first;
@@ -127,8 +146,6 @@ module us_burst (
   logic [15:0] next_length;
   logic [15:0] next_rest;
   logic [15:0] next_bytes;
-  logic        check_next;
-  logic        check_ahead;
   logic        chk_valid;
   logic [7:0]  chk_seq;
   logic [15:0] chk_bytes;
@@ -275,137 +292,192 @@ module us_burst (
     end
   end
 
-  // Plan the grant ahead while the next one waits
-  assign ahead_load = hd_valid && hd_ready;
-  assign hd_ready   = !ahead_valid && !flush;
+  // Take one grant a cycle from the head of the grant queue
+  assign taken_move = taken_valid && (!planned_valid || planned_move);
+  assign hd_ready   = (!taken_valid || taken_move) && !flush;
+  assign taken_load = hd_valid && hd_ready;
 
-  gtc_clk_gate u_ahead_gate (
+  gtc_clk_gate u_taken_gate (
     .clk        (clk_ln),
-    .enable     (ahead_load),
+    .enable     (taken_load),
     .test_enable(scan_en),
-    .gclk       (ahead_clk)
+    .gclk       (taken_clk)
   );
 
-  always_ff @(posedge ahead_clk or negedge rst_ln_n) begin
+  always_ff @(posedge taken_clk or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
-      ahead_seq     <= '0;
-      ahead_frame   <= '0;
-      ahead_time    <= '0;
-      ahead_len     <= '0;
-      ahead_fec     <= 1'b0;
-      ahead_first   <= 1'b0;
-      ahead_pre_len <= '0;
+      taken_seq     <= '0;
+      taken_frame   <= '0;
+      taken_time    <= '0;
+      taken_len     <= '0;
+      taken_fec     <= 1'b0;
+      taken_first   <= 1'b0;
+      taken_pre_len <= '0;
     end else begin
-      ahead_seq     <= hd_seq;
-      ahead_frame   <= hd_frame;
-      ahead_time    <= hd_time;
-      ahead_len     <= hd_len;
-      ahead_fec     <= hd_fec;
-      ahead_first   <= hd_first;
-      ahead_pre_len <= sh_pre_len;
+      taken_seq     <= hd_seq;
+      taken_frame   <= hd_frame;
+      taken_time    <= hd_time;
+      taken_len     <= hd_len;
+      taken_fec     <= hd_fec;
+      taken_first   <= hd_first;
+      taken_pre_len <= sh_pre_len;
     end
   end
 
   // Split the length as 256 a + b, so that L mod 255 = (a + b) mod 255
-  assign byte_sum  = {1'b0, ahead_len[15:8]} + {1'b0, ahead_len[7:0]};
+  assign byte_sum  = {1'b0, taken_len[15:8]} + {1'b0, taken_len[7:0]};
   assign sum_wraps = (byte_sum >= 9'd510) ? 2'd2 : ((byte_sum >= 9'd255) ? 2'd1 : 2'd0);
 
   // Aim the compare at the first preamble bit, less the 160 bit times of the pipeline
-  assign lead_time  = {1'b0, ahead_pre_len, 4'd0} + 10'd256;
-  assign early_time = {1'b0, ahead_time} - {10'd0, lead_time};
+  assign lead_time  = {1'b0, taken_pre_len, 4'd0} + 10'd256;
+  assign early_time = {1'b0, taken_time} - {10'd0, lead_time};
 
   us_codeword_plan u_first_plan (
-    .bytes_left (ahead_len),
-    .fec        (ahead_fec),
+    .bytes_left (taken_len),
+    .fec        (taken_fec),
     .seg_kind   (plan_kind),
     .seg_length (plan_length),
     .bytes_after(plan_rest)
   );
 
-  gtc_clk_gate u_ahead_plan_gate (
+  // Plan the grant's first codeword and its start
+  gtc_clk_gate u_planned_gate (
     .clk        (clk_ln),
-    .enable     (ahead_valid && (ahead_step == 2'd0)),
+    .enable     (taken_move),
     .test_enable(scan_en),
-    .gclk       (ahead_plan_clk)
+    .gclk       (planned_clk)
   );
 
-  always_ff @(posedge ahead_plan_clk or negedge rst_ln_n) begin
+  always_ff @(posedge planned_clk or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
-      codeword_count     <= '0;
-      codeword_tail      <= '0;
-      ahead_target_frame <= '0;
-      ahead_target_time  <= '0;
-      ahead_kind         <= '0;
-      ahead_length       <= '0;
-      ahead_rest         <= '0;
+      planned_seq          <= '0;
+      planned_len          <= '0;
+      planned_fec          <= 1'b0;
+      planned_first        <= 1'b0;
+      planned_pre_len      <= '0;
+      codeword_count       <= '0;
+      codeword_tail        <= '0;
+      planned_target_frame <= '0;
+      planned_target_time  <= '0;
+      planned_kind         <= '0;
+      planned_length       <= '0;
+      planned_rest         <= '0;
     end else begin
-      codeword_count <= {1'b0, ahead_len[15:8]} + {7'd0, sum_wraps};
-      codeword_tail  <= 8'(byte_sum - 9'(sum_wraps) * 9'd255);
+      planned_seq     <= taken_seq;
+      planned_len     <= taken_len;
+      planned_fec     <= taken_fec;
+      planned_first   <= taken_first;
+      planned_pre_len <= taken_pre_len;
+      codeword_count  <= {1'b0, taken_len[15:8]} + {7'd0, sum_wraps};
+      codeword_tail   <= 8'(byte_sum - 9'(sum_wraps) * 9'd255);
       if (early_time[19]) begin
-        ahead_target_time  <= 19'(early_time + {1'b0, FRAME_TIME});
-        ahead_target_frame <= ahead_frame - 3'd1;
+        planned_target_time  <= 19'(early_time + {1'b0, FRAME_TIME});
+        planned_target_frame <= taken_frame - 3'd1;
       end else begin
-        ahead_target_time  <= early_time[18:0];
-        ahead_target_frame <= ahead_frame;
+        planned_target_time  <= early_time[18:0];
+        planned_target_frame <= taken_frame;
       end
-      ahead_kind   <= plan_kind;
-      ahead_length <= plan_length;
-      ahead_rest   <= plan_rest;
-    end
-  end
-
-  // Count data bytes D = 239 n + max(0, r - 16), with 239 n as 256 n - 16 n - n
-  assign full_data = {codeword_count[7:0], 8'd0} - {3'd0, codeword_count, 4'd0} - {7'd0, codeword_count};
-  assign tail_data = (codeword_tail > 8'd16) ? {8'd0, codeword_tail - 8'd16} : 16'd0;
-
-  gtc_clk_gate u_bytes_gate (
-    .clk        (clk_ln),
-    .enable     (ahead_valid && (ahead_step == 2'd1)),
-    .test_enable(scan_en),
-    .gclk       (ahead_bytes_clk)
-  );
-
-  always_ff @(posedge ahead_bytes_clk or negedge rst_ln_n) begin
-    if (!rst_ln_n) begin
-      ahead_bytes <= '0;
-    end else begin
-      ahead_bytes <= ahead_fec ? (full_data + tail_data) : ahead_len;
+      planned_kind   <= plan_kind;
+      planned_length <= plan_length;
+      planned_rest   <= plan_rest;
     end
   end
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
-      ahead_valid  <= 1'b0;
-      ahead_step   <= '0;
-      ahead_status <= STATUS_PENDING;
-      ahead_ind    <= '0;
+      taken_valid   <= 1'b0;
+      planned_valid <= 1'b0;
     end else if (flush) begin
-      ahead_valid  <= 1'b0;
-      ahead_step   <= '0;
-      ahead_status <= STATUS_PENDING;
-    end else if (ahead_load) begin
-      ahead_valid  <= 1'b1;
-      ahead_step   <= '0;
-      ahead_status <= STATUS_PENDING;
-    end else if (next_load) begin
-      ahead_valid <= 1'b0;
-    end else if (ahead_valid) begin
-      if (ahead_step != 2'd2) begin
-        ahead_step <= ahead_step + 2'd1;
+      taken_valid   <= 1'b0;
+      planned_valid <= 1'b0;
+    end else begin
+      if (taken_load) begin
+        taken_valid <= 1'b1;
+      end else if (taken_move) begin
+        taken_valid <= 1'b0;
       end
-      if (check_ahead && chk_match) begin
-        ahead_status <= STATUS_MATCHED;
-        ahead_ind    <= chk_ind;
-      end else if (check_ahead && chk_bad) begin
-        ahead_status <= STATUS_BAD;
+      if (taken_move) begin
+        planned_valid <= 1'b1;
+      end else if (planned_move) begin
+        planned_valid <= 1'b0;
       end
     end
   end
 
-  // Hold the next grant for its header check
+  // Count data bytes D = 239 n + max(0, r - 16), with 239 n as 256 n - 16 n - n
+  assign full_data     = {codeword_count[7:0], 8'd0} - {3'd0, codeword_count, 4'd0} - {7'd0, codeword_count};
+  assign tail_data     = (codeword_tail > 8'd16) ? {8'd0, codeword_tail - 8'd16} : 16'd0;
+  assign planned_bytes = planned_fec ? (full_data + tail_data) : planned_len;
+
+  // Queue the planned grants, so that their headers can be checked well before they are due
+  assign queue_count  = queue_write - queue_read;
+  assign planned_move = planned_valid && (queue_count != 4'(PLAN_DEPTH));
+
+  for (genvar slot = 0; slot < PLAN_DEPTH; slot++) begin : g_plan
+    logic        entry_clk;
+    logic [86:0] fields;
+    logic [1:0]  status;
+    logic [7:0]  ind;
+    logic        write;
+    logic        result;
+
+    assign write  = planned_move && (queue_write[2:0] == 3'(slot));
+    assign result = result_in_queue && (check_order[2:0] == 3'(slot));
+
+    gtc_clk_gate u_gate (
+      .clk        (clk_ln),
+      .enable     (write),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_ln_n) begin
+      if (!rst_ln_n) begin
+        fields <= '0;
+      end else begin
+        fields <= {planned_seq, planned_fec, planned_first, planned_pre_len, planned_target_frame,
+                   planned_target_time, planned_kind, planned_length, planned_rest, planned_bytes};
+      end
+    end
+
+    always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+      if (!rst_ln_n) begin
+        status <= STATUS_PENDING;
+        ind    <= '0;
+      end else if (write) begin
+        status <= STATUS_PENDING;
+      end else if (result && chk_match) begin
+        status <= STATUS_MATCHED;
+        ind    <= chk_ind;
+      end else if (result) begin
+        status <= STATUS_BAD;
+      end
+    end
+
+    assign queue_entry[slot]  = fields;
+    assign queue_status[slot] = status;
+    assign queue_ind[slot]    = ind;
+  end
+
+  assign head_entry = queue_entry[queue_read[2:0]];
+
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else if (flush) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      queue_write <= queue_write + 4'(planned_move);
+      queue_read  <= queue_read + 4'(next_load);
+    end
+  end
+
+  // Hold the next grant for its start
   // The slot is refilled in the cycle that takes its grant, because a grant of two
   // bytes is sent in one cycle and the grant after it is needed in the next.
-  assign next_load = ahead_valid && (ahead_step == 2'd2) && (!next_valid || next_take) && !flush;
+  assign next_load = (queue_write != queue_read) && (!next_valid || next_take) && !flush;
 
   gtc_clk_gate u_next_gate (
     .clk        (clk_ln),
@@ -416,6 +488,7 @@ module us_burst (
 
   always_ff @(posedge next_clk or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
+      next_order   <= '0;
       next_seq     <= '0;
       next_fec     <= 1'b0;
       next_first   <= 1'b0;
@@ -427,28 +500,34 @@ module us_burst (
       next_rest    <= '0;
       next_bytes   <= '0;
     end else begin
-      next_seq     <= ahead_seq;
-      next_fec     <= ahead_fec;
-      next_first   <= ahead_first;
-      next_pre_len <= ahead_pre_len;
-      target_frame <= ahead_target_frame;
-      target_time  <= ahead_target_time;
-      next_kind    <= ahead_kind;
-      next_length  <= ahead_length;
-      next_rest    <= ahead_rest;
-      next_bytes   <= ahead_bytes;
+      next_order <= queue_read;
+      {next_seq, next_fec, next_first, next_pre_len, target_frame, target_time, next_kind, next_length,
+       next_rest, next_bytes} <= head_entry;
     end
   end
 
   // Read the staging FIFO
 
-  // Check headers in grant order, the next grant first and then the one ahead
-  assign check_next  = next_valid && (next_status == STATUS_PENDING);
-  assign check_ahead = !(next_valid && (next_status == STATUS_PENDING)) && ahead_valid && (ahead_step == 2'd2)
-                       && (ahead_status == STATUS_PENDING);
-  assign chk_valid   = check_next || check_ahead;
-  assign chk_seq     = check_next ? next_seq : ahead_seq;
-  assign chk_bytes   = check_next ? next_bytes : ahead_bytes;
+  // Check headers in grant order, from the oldest grant whose header is not checked yet
+  assign check_in_next   = next_valid && (check_order == next_order);
+  assign check_entry     = queue_entry[check_order[2:0]];
+  assign chk_valid       = (check_order != queue_write) && !flush;
+  assign chk_seq         = check_in_next ? next_seq : check_entry[86:79];
+  assign chk_bytes       = check_in_next ? next_bytes : check_entry[15:0];
+  assign check_result    = chk_match || chk_bad;
+  assign result_in_queue = check_result && !check_in_next;
+  assign result_at_head  = result_in_queue && (check_order == queue_read);
+
+  // Step past a grant once its header is checked, or once it leaves unchecked
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      check_order <= '0;
+    end else if (flush) begin
+      check_order <= '0;
+    end else if (check_result || (next_take && check_in_next)) begin
+      check_order <= check_order + 4'd1;
+    end
+  end
 
   us_stage_reader u_reader (
     .clk          (clk_ln),
@@ -521,7 +600,7 @@ module us_burst (
 
   assign next_take   = start_now || skip_now || drop_now || took_next;
   // A grant can match in the cycle that drops it, and then its words must go too
-  assign next_matched = (next_status == STATUS_MATCHED) || (check_next && chk_match);
+  assign next_matched = (next_status == STATUS_MATCHED) || (check_in_next && chk_match);
   assign discard_now  = (skip_now || drop_now) && next_matched && (next_bytes != 16'd0);
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
@@ -547,19 +626,19 @@ module us_burst (
       next_status <= STATUS_PENDING;
       next_ind    <= '0;
     end else if (next_load) begin
-      if (check_ahead && chk_match) begin
+      if (result_at_head && chk_match) begin
         next_status <= STATUS_MATCHED;
         next_ind    <= chk_ind;
-      end else if (check_ahead && chk_bad) begin
+      end else if (result_at_head) begin
         next_status <= STATUS_BAD;
       end else begin
-        next_status <= ahead_status;
-        next_ind    <= ahead_ind;
+        next_status <= queue_status[queue_read[2:0]];
+        next_ind    <= queue_ind[queue_read[2:0]];
       end
-    end else if (check_next && chk_match) begin
+    end else if (check_in_next && chk_match) begin
       next_status <= STATUS_MATCHED;
       next_ind    <= chk_ind;
-    end else if (check_next && chk_bad) begin
+    end else if (check_in_next && chk_bad) begin
       next_status <= STATUS_BAD;
     end
   end

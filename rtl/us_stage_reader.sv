@@ -62,6 +62,21 @@ module us_stage_reader #(
   logic        issue;
   logic [13:0] words_left;
   logic [1:0]  last_index;
+  logic        spec_word;
+  logic [15:0] spec_bytes;
+  logic        spec_issue;
+  logic        spec_kill;
+  logic        compare_go;
+  logic [13:0] words_after;
+  logic        go_header;
+  logic        go_data;
+  logic        issue_header;
+  logic        issue_data;
+  logic        issue_last;
+  logic [1:0]  issue_index;
+  logic [8:0]  commit_ptr;
+  logic [8:0]  read_ptr;
+  logic [8:0]  read_ptr_next;
 
   tag_kind_t   tag_issue;
   logic        tag_issue_last;
@@ -148,13 +163,35 @@ module us_stage_reader #(
   assign in_flight = QW'(tag_issue == TAG_DATA) + QW'(tag_data == TAG_DATA);
   assign room      = (queue_count + in_flight) < (QW+1)'(QUEUE_DEPTH);
 
+  // Read the first data word in the cycle after the header, before the header is checked
+  // The word is taken back if the header does not match the grant with the same byte count.
+  assign spec_issue  = (state == READ_WAIT) && (tag_issue == TAG_HEADER) && chk_valid && (chk_bytes != 16'd0)
+                       && stage_ready && room;
+  assign spec_kill   = header_here && spec_word && !(chk_match && (spec_bytes == chk_bytes));
+  assign compare_go  = header_here && chk_match && !spec_kill;
+  assign words_after = words_expected - 14'(spec_word);
+
+  // Go on with the next read in the cycle that the header matches
+  assign go_header    = (state == READ_HEADER) || (compare_go && (words_after == '0));
+  assign go_data      = (state == READ_DATA) || (compare_go && (words_after != '0));
+  assign issue_header = go_header && stage_ready;
+  assign issue_data   = go_data && stage_ready && room;
+  assign issue        = issue_header || issue_data || spec_issue;
+
   always_comb begin
-    issue = 1'b0;
-    case (state)
-      READ_HEADER: issue = stage_ready;
-      READ_DATA:   issue = stage_ready && room;
-      default:     issue = 1'b0;
-    endcase
+    if (state == READ_DATA) begin
+      issue_last  = words_left == 14'd1;
+      issue_index = last_index;
+    end else if (compare_go) begin
+      issue_last  = words_after == 14'd1;
+      issue_index = chk_bytes[1:0] - 2'd1;
+    end else begin
+      issue_last  = words_expected == 14'd1;
+      issue_index = chk_bytes[1:0] - 2'd1;
+    end
+    if (!issue_last) begin
+      issue_index = 2'd3;
+    end
   end
 
   assign st_b_men  = issue;
@@ -167,26 +204,47 @@ module us_stage_reader #(
       issue_ptr  <= '0;
       words_left <= '0;
       last_index <= '0;
+      spec_word  <= 1'b0;
+      spec_bytes <= '0;
     end else if (flush) begin
       state      <= READ_HEADER;
       issue_ptr  <= '0;
       words_left <= '0;
       last_index <= '0;
+      spec_word  <= 1'b0;
     end else begin
+      if (issue) begin
+        issue_ptr <= issue_ptr + 9'd1;
+      end else if (spec_kill) begin
+        issue_ptr <= issue_ptr - 9'd1;
+      end
+      if (spec_issue) begin
+        spec_word  <= 1'b1;
+        spec_bytes <= chk_bytes;
+      end else if (header_here) begin
+        spec_word <= 1'b0;
+      end
       case (state)
         READ_HEADER: begin
-          if (issue) begin
-            issue_ptr <= issue_ptr + 9'd1;
-            state     <= READ_WAIT;
+          if (issue_header) begin
+            state <= READ_WAIT;
           end
         end
         READ_WAIT, READ_HELD: begin
           if (!header_here) begin
             state <= READ_WAIT;
+          end else if (compare_go) begin
+            last_index <= chk_bytes[1:0] - 2'd1;
+            if (words_after == '0) begin
+              state <= issue_header ? READ_WAIT : READ_HEADER;
+            end else begin
+              words_left <= words_after - 14'(issue_data);
+              state      <= (issue_data && (words_after == 14'd1)) ? READ_HEADER : READ_DATA;
+            end
           end else if (chk_match) begin
             words_left <= words_expected;
             last_index <= chk_bytes[1:0] - 2'd1;
-            state      <= (words_expected == '0) ? READ_HEADER : READ_DATA;
+            state      <= READ_DATA;
           end else if (chk_valid && (seq_older || seq_same)) begin
             words_left <= words_in_header;
             state      <= (words_in_header == '0) ? READ_HEADER : READ_SKIP;
@@ -195,8 +253,7 @@ module us_stage_reader #(
           end
         end
         READ_DATA: begin
-          if (issue) begin
-            issue_ptr  <= issue_ptr + 9'd1;
+          if (issue_data) begin
             words_left <= words_left - 14'd1;
             if (words_left == 14'd1) begin
               state <= READ_HEADER;
@@ -217,11 +274,21 @@ module us_stage_reader #(
   end
 
   // Publish the read pointer after the macro has taken the read
+  // A word read ahead of its header check counts only once the header has matched, and
+  // the pointer moves by one a cycle, so that a single bit of the Gray code changes.
+  assign commit_ptr    = issue_ptr - 9'(spec_word);
+  assign read_ptr_next = (read_ptr != commit_ptr) ? read_ptr + 9'd1 : read_ptr;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_ptr      <= '0;
+      stage_rd_gray <= '0;
+    end else if (flush) begin
+      read_ptr      <= '0;
       stage_rd_gray <= '0;
     end else begin
-      stage_rd_gray <= issue_ptr ^ (issue_ptr >> 1);
+      read_ptr      <= read_ptr_next;
+      stage_rd_gray <= read_ptr_next ^ (read_ptr_next >> 1);
     end
   end
 
@@ -242,10 +309,10 @@ module us_stage_reader #(
       tag_data_last   <= 1'b0;
       tag_data_index  <= '0;
     end else begin
-      tag_issue       <= !issue ? TAG_NONE : ((state == READ_HEADER) ? TAG_HEADER : TAG_DATA);
-      tag_issue_last  <= words_left == 14'd1;
-      tag_issue_index <= (words_left == 14'd1) ? last_index : 2'd3;
-      tag_data        <= tag_issue;
+      tag_issue       <= !issue ? TAG_NONE : (issue_header ? TAG_HEADER : TAG_DATA);
+      tag_issue_last  <= issue_last;
+      tag_issue_index <= issue_index;
+      tag_data        <= spec_kill ? TAG_NONE : tag_issue;
       tag_data_last   <= tag_issue_last;
       tag_data_index  <= tag_issue_index;
     end
