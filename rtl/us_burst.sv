@@ -75,7 +75,8 @@ module us_burst (
   localparam logic [2:0] SLOT_PARITY    = 3'd5;
 
   localparam logic [18:0] FRAME_TIME = 19'd311040;
-  localparam int          PLAN_DEPTH = 8;
+  localparam int          PLAN_DEPTH = 16;
+  localparam int          PW         = $clog2(PLAN_DEPTH);
 
   logic        flush;
   logic        flush_seen;
@@ -114,10 +115,10 @@ module us_burst (
   logic [7:0]  queue_ind [PLAN_DEPTH];
   logic [86:0] head_entry;
   logic [86:0] check_entry;
-  logic [3:0]  queue_write;
-  logic [3:0]  queue_read;
-  logic [3:0]  queue_count;
-  logic [3:0]  check_order;
+  logic [PW:0] queue_write;
+  logic [PW:0] queue_read;
+  logic [PW:0] queue_count;
+  logic [PW:0] check_order;
   logic        check_in_next;
   logic        check_result;
   logic        result_in_queue;
@@ -134,7 +135,7 @@ module us_burst (
   logic        next_take;
   logic        next_load;
   logic        next_clk;
-  logic [3:0]  next_order;
+  logic [PW:0] next_order;
   logic [7:0]  next_seq;
   logic        next_fec;
   logic        next_first;
@@ -411,7 +412,7 @@ module us_burst (
 
   // Queue the planned grants, so that their headers can be checked well before they are due
   assign queue_count  = queue_write - queue_read;
-  assign planned_move = planned_valid && (queue_count != 4'(PLAN_DEPTH));
+  assign planned_move = planned_valid && (queue_count != (PW+1)'(PLAN_DEPTH));
 
   for (genvar slot = 0; slot < PLAN_DEPTH; slot++) begin : g_plan
     logic        entry_clk;
@@ -421,8 +422,8 @@ module us_burst (
     logic        write;
     logic        result;
 
-    assign write  = planned_move && (queue_write[2:0] == 3'(slot));
-    assign result = result_in_queue && (check_order[2:0] == 3'(slot));
+    assign write  = planned_move && (queue_write[PW-1:0] == PW'(slot));
+    assign result = result_in_queue && (check_order[PW-1:0] == PW'(slot));
 
     gtc_clk_gate u_gate (
       .clk        (clk_ln),
@@ -459,7 +460,7 @@ module us_burst (
     assign queue_ind[slot]    = ind;
   end
 
-  assign head_entry = queue_entry[queue_read[2:0]];
+  assign head_entry = queue_entry[queue_read[PW-1:0]];
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
@@ -469,8 +470,8 @@ module us_burst (
       queue_write <= '0;
       queue_read  <= '0;
     end else begin
-      queue_write <= queue_write + 4'(planned_move);
-      queue_read  <= queue_read + 4'(next_load);
+      queue_write <= queue_write + (PW+1)'(planned_move);
+      queue_read  <= queue_read + (PW+1)'(next_load);
     end
   end
 
@@ -510,7 +511,7 @@ module us_burst (
 
   // Check headers in grant order, from the oldest grant whose header is not checked yet
   assign check_in_next   = next_valid && (check_order == next_order);
-  assign check_entry     = queue_entry[check_order[2:0]];
+  assign check_entry     = queue_entry[check_order[PW-1:0]];
   assign chk_valid       = (check_order != queue_write) && !flush;
   assign chk_seq         = check_in_next ? next_seq : check_entry[86:79];
   assign chk_bytes       = check_in_next ? next_bytes : check_entry[15:0];
@@ -525,11 +526,13 @@ module us_burst (
     end else if (flush) begin
       check_order <= '0;
     end else if (check_result || (next_take && check_in_next)) begin
-      check_order <= check_order + 4'd1;
+      check_order <= check_order + (PW+1)'(1);
     end
   end
 
-  us_stage_reader u_reader (
+  us_stage_reader #(
+    .QUEUE_DEPTH(16)
+  ) u_reader (
     .clk          (clk_ln),
     .rst_n        (rst_ln_n),
     .scan_en      (scan_en),
@@ -632,8 +635,8 @@ module us_burst (
       end else if (result_at_head) begin
         next_status <= STATUS_BAD;
       end else begin
-        next_status <= queue_status[queue_read[2:0]];
-        next_ind    <= queue_ind[queue_read[2:0]];
+        next_status <= queue_status[queue_read[PW-1:0]];
+        next_ind    <= queue_ind[queue_read[PW-1:0]];
       end
     end else if (check_in_next && chk_match) begin
       next_status <= STATUS_MATCHED;
