@@ -53,12 +53,15 @@ estimate_parasitics -placement
 # counts from the rx_pclk pin. The mux is a copy of the rx_pclk one: in shift mode
 # the divider is an ordinary chain register, 2 ns ahead of the scan_clk trees at
 # the root, and a delay on the copy's scan_clk input catches it up there alone.
+# The mux stands at the divider, so that the strong root buffers drive the wire
+# from the rx_pclk pin and the mux only a short one.
 set rx_mux [$block findInst u_clk_rst.u_rx_mux.u_mux]
 set rx_root [[$rx_mux findITerm X] getNet]
-set divider_clock [[$block findInst {u_clk_rst.ln_div$_DFF_PP0_}] findITerm CLK]
+set divider [$block findInst {u_clk_rst.ln_div$_DFF_PP0_}]
+set divider_clock [$divider findITerm CLK]
 set divider_mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_2] divider_clock_mux]
 foreach pin {A0 A1 S} { [$divider_mux findITerm $pin] connect [[$rx_mux findITerm $pin] getNet] }
-$divider_mux setLocation {*}[$rx_mux getLocation]
+$divider_mux setLocation {*}[$divider getLocation]
 $divider_mux setPlacementStatus PLACED
 set divider_net [odb::dbNet_create $block divider_clock]
 [$divider_mux findITerm X] connect $divider_net
@@ -312,7 +315,7 @@ delay_to ln_scan [[$ln_mux findITerm X] getNet] {list [get_pins u_clk_rst.u_ln_m
 delay_to rx_scan $rx_root {list [get_pins u_clk_rst.u_rx_mux.u_mux/A1]} \
   $core_shift shift_slow [location_of $rx_mux]
 delay_to divider_scan $divider_net {list [get_pins divider_clock_mux/A1]} \
-  $core_shift shift_slow [location_of $rx_mux]
+  $core_shift shift_slow [location_of $divider_mux]
 
 # Repair hold of the shift mode
 # Chain hops into a register of the same tree are timed only here, because func.sdc
