@@ -101,20 +101,16 @@ module us_burst (
   logic [4:0]  planned_pre_len;
   logic [2:0]  planned_target_frame;
   logic [18:0] planned_target_time;
-  logic [1:0]  planned_kind;
-  logic [15:0] planned_length;
-  logic [15:0] planned_rest;
-  logic [15:0] planned_bytes;
-  logic [8:0]  codeword_count;
-  logic [7:0]  codeword_tail;
   logic [1:0]  plan_kind;
   logic [15:0] plan_length;
   logic [15:0] plan_rest;
-  logic [86:0] queue_entry [PLAN_DEPTH];
+  logic [15:0] head_bytes;
+  logic [15:0] check_bytes;
+  logic [52:0] queue_entry [PLAN_DEPTH];
   logic [1:0]  queue_status [PLAN_DEPTH];
   logic [7:0]  queue_ind [PLAN_DEPTH];
-  logic [86:0] head_entry;
-  logic [86:0] check_entry;
+  logic [52:0] head_entry;
+  logic [52:0] check_entry;
   logic [PW:0] queue_write;
   logic [PW:0] queue_read;
   logic [PW:0] queue_count;
@@ -123,12 +119,8 @@ module us_burst (
   logic        check_result;
   logic        result_in_queue;
   logic        result_at_head;
-  logic [8:0]  byte_sum;
-  logic [1:0]  sum_wraps;
   logic [9:0]  lead_time;
   logic [19:0] early_time;
-  logic [15:0] full_data;
-  logic [15:0] tail_data;
   logic        next_valid;
   logic [1:0]  next_age;
   logic [1:0]  next_status;
@@ -325,23 +317,11 @@ module us_burst (
     end
   end
 
-  // Split the length as 256 a + b, so that L mod 255 = (a + b) mod 255
-  assign byte_sum  = {1'b0, taken_len[15:8]} + {1'b0, taken_len[7:0]};
-  assign sum_wraps = (byte_sum >= 9'd510) ? 2'd2 : ((byte_sum >= 9'd255) ? 2'd1 : 2'd0);
-
   // Aim the compare at the first preamble bit, less the 160 bit times of the pipeline
   assign lead_time  = {1'b0, taken_pre_len, 4'd0} + 10'd256;
   assign early_time = {1'b0, taken_time} - {10'd0, lead_time};
 
-  us_codeword_plan u_first_plan (
-    .bytes_left (taken_len),
-    .fec        (taken_fec),
-    .seg_kind   (plan_kind),
-    .seg_length (plan_length),
-    .bytes_after(plan_rest)
-  );
-
-  // Plan the grant's first codeword and its start
+  // Work out the start of the grant's burst
   gtc_clk_gate u_planned_gate (
     .clk        (clk_ln),
     .enable     (taken_move),
@@ -356,21 +336,14 @@ module us_burst (
       planned_fec          <= 1'b0;
       planned_first        <= 1'b0;
       planned_pre_len      <= '0;
-      codeword_count       <= '0;
-      codeword_tail        <= '0;
       planned_target_frame <= '0;
       planned_target_time  <= '0;
-      planned_kind         <= '0;
-      planned_length       <= '0;
-      planned_rest         <= '0;
     end else begin
       planned_seq     <= taken_seq;
       planned_len     <= taken_len;
       planned_fec     <= taken_fec;
       planned_first   <= taken_first;
       planned_pre_len <= taken_pre_len;
-      codeword_count  <= {1'b0, taken_len[15:8]} + {7'd0, sum_wraps};
-      codeword_tail   <= 8'(byte_sum - 9'(sum_wraps) * 9'd255);
       if (early_time[19]) begin
         planned_target_time  <= 19'(early_time + {1'b0, FRAME_TIME});
         planned_target_frame <= taken_frame - 3'd1;
@@ -378,9 +351,6 @@ module us_burst (
         planned_target_time  <= early_time[18:0];
         planned_target_frame <= taken_frame;
       end
-      planned_kind   <= plan_kind;
-      planned_length <= plan_length;
-      planned_rest   <= plan_rest;
     end
   end
 
@@ -405,18 +375,13 @@ module us_burst (
     end
   end
 
-  // Count data bytes D = 239 n + max(0, r - 16), with 239 n as 256 n - 16 n - n
-  assign full_data     = {codeword_count[7:0], 8'd0} - {3'd0, codeword_count, 4'd0} - {7'd0, codeword_count};
-  assign tail_data     = (codeword_tail > 8'd16) ? {8'd0, codeword_tail - 8'd16} : 16'd0;
-  assign planned_bytes = planned_fec ? (full_data + tail_data) : planned_len;
-
   // Queue the planned grants, so that their headers can be checked well before they are due
   assign queue_count  = queue_write - queue_read;
   assign planned_move = planned_valid && (queue_count != (PW+1)'(PLAN_DEPTH));
 
   for (genvar slot = 0; slot < PLAN_DEPTH; slot++) begin : g_plan
     logic        entry_clk;
-    logic [86:0] fields;
+    logic [52:0] fields;
     logic [1:0]  status;
     logic [7:0]  ind;
     logic        write;
@@ -437,7 +402,7 @@ module us_burst (
         fields <= '0;
       end else begin
         fields <= {planned_seq, planned_fec, planned_first, planned_pre_len, planned_target_frame,
-                   planned_target_time, planned_kind, planned_length, planned_rest, planned_bytes};
+                   planned_target_time, planned_len};
       end
     end
 
@@ -460,7 +425,22 @@ module us_burst (
     assign queue_ind[slot]    = ind;
   end
 
+  // Plan the first codeword and count the data bytes of the grant at the head
   assign head_entry = queue_entry[queue_read[PW-1:0]];
+
+  us_codeword_plan u_first_plan (
+    .bytes_left (head_entry[15:0]),
+    .fec        (head_entry[44]),
+    .seg_kind   (plan_kind),
+    .seg_length (plan_length),
+    .bytes_after(plan_rest)
+  );
+
+  us_grant_bytes u_head_bytes (
+    .length(head_entry[15:0]),
+    .fec   (head_entry[44]),
+    .bytes (head_bytes)
+  );
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
@@ -502,8 +482,16 @@ module us_burst (
       next_bytes   <= '0;
     end else begin
       next_order <= queue_read;
-      {next_seq, next_fec, next_first, next_pre_len, target_frame, target_time, next_kind, next_length,
-       next_rest, next_bytes} <= head_entry;
+      next_seq     <= head_entry[52:45];
+      next_fec     <= head_entry[44];
+      next_first   <= head_entry[43];
+      next_pre_len <= head_entry[42:38];
+      target_frame <= head_entry[37:35];
+      target_time  <= head_entry[34:16];
+      next_kind    <= plan_kind;
+      next_length  <= plan_length;
+      next_rest    <= plan_rest;
+      next_bytes   <= head_bytes;
     end
   end
 
@@ -512,9 +500,16 @@ module us_burst (
   // Check headers in grant order, from the oldest grant whose header is not checked yet
   assign check_in_next   = next_valid && (check_order == next_order);
   assign check_entry     = queue_entry[check_order[PW-1:0]];
+
+  us_grant_bytes u_check_bytes (
+    .length(check_entry[15:0]),
+    .fec   (check_entry[44]),
+    .bytes (check_bytes)
+  );
+
   assign chk_valid       = (check_order != queue_write) && !flush;
-  assign chk_seq         = check_in_next ? next_seq : check_entry[86:79];
-  assign chk_bytes       = check_in_next ? next_bytes : check_entry[15:0];
+  assign chk_seq         = check_in_next ? next_seq : check_entry[52:45];
+  assign chk_bytes       = check_in_next ? next_bytes : check_bytes;
   assign check_result    = chk_match || chk_bad;
   assign result_in_queue = check_result && !check_in_next;
   assign result_at_head  = result_in_queue && (check_order == queue_read);
