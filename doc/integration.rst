@@ -4,8 +4,8 @@ Integration notes
 ``bilimbi_gtc`` is delivered as a hard block for the ONU chip. It stands
 between the PON PHY, which you connect to its west edge, and the Ethernet
 bridge, which you connect to its east edge. The test pins are on the south
-edge. The core is 2,669.76 x 1,780.38 um, with a margin of about 10 um to the
-die edge for the pins, and the die is 2,689.92 x 1,803.06 um.
+edge. The core is 2,736.48 x 1,825.74 um, with a margin of about 10 um to the
+die edge for the pins, and the die is 2,756.64 x 1,848.42 um.
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 for its power grid.
 TopMetal2 is yours. You can route supply and signal wires over the block on
@@ -224,7 +224,7 @@ straps of VDD and VSS as follows.
 - Cross every TopMetal1 strap with TopMetal2 straps of the same net at a
   pitch of at most 400 um, the first no more than 200 um from the north and
   south edges of the core. A core of height H then takes H / 400 crossings of
-  each net, rounded up, which is five at 1,780.38 um.
+  each net, rounded up, which is five at 1,825.74 um.
 - Fill each crossing with TopVia2 cuts. A 2.2 um strap takes one row of cuts,
   so a TopMetal2 strap 10 um wide gives five cuts.
 

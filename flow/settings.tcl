@@ -47,7 +47,7 @@ setting CORE_ASPECT_RATIO [expr {1.0 / 1.5}]
 # It is the size derived from the netlist after the GEM output rate change. A later
 # netlist would move the derived size by a few um, which the chip's floorplan must
 # not follow.
-setting CORE_AREA "2669.76 1780.38"
+setting CORE_AREA "2736.48 1825.74"
 setting CORE_MARGIN 10
 setting LINE_REGION_WIDTH 450
 setting MACRO_PLACE_HALO 20
