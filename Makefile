@@ -17,7 +17,7 @@ help:
 	@echo "make cases          write every test case again from the model"
 	@echo "make cases-check    fail when the committed cases differ from the model's"
 	@echo "make sim            every testbench run in the simulator"
-	@echo "make probe-short-grants  the workload with DBRu-only grants in a row (a known miss)"
+	@echo "make probe-short-grants  the workload with a run of short grants (PROBE_COUNT, PROBE_ARGS)"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
 	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
@@ -34,14 +34,18 @@ cases-check: cases
 	@changes=$$(git status --porcelain -- tests/cases); \
 	if [ -n "$$changes" ]; then echo "$$changes"; echo "cases differ from model/gen_cases.py"; exit 1; fi
 
-# Workload with a run of DBRu-only grants
-# The staging read side falls behind two such grants in a row, so this run fails
-# and stays out of ci until that miss (up_short_grants) is mended.
+# Workload with a run of short grants
+# PROBE_ARGS passes the run's other options (--length, --place, --fec, --odd,
+# --lean, --bare, --over-map-limit). A run that keeps the map within
+# 2 x NUM_TCONT grants of ours must pass. Runs over that limit show where the
+# staging read side falls behind, so they may fail and stay out of ci.
 PROBE_COUNT ?= 2
+PROBE_ARGS ?=
 
 probe-short-grants:
-	python3 model/probe_short_grants.py --count $(PROBE_COUNT)
-	$(MAKE) --no-print-directory sim-workload SIM_ARGS=+case_dir=build/probe/workload_dbru$(PROBE_COUNT)
+	python3 model/probe_short_grants.py --count $(PROBE_COUNT) $(PROBE_ARGS)
+	$(MAKE) --no-print-directory sim-workload \
+	  SIM_ARGS=+case_dir=$$(python3 model/probe_short_grants.py --count $(PROBE_COUNT) $(PROBE_ARGS) --where)
 
 # Function checks of the sign-off command
 # Coverage joins at RTL freeze and mutants once the testbench passes.

@@ -35,16 +35,27 @@ AGE_ORIGIN_WORD = -150
 CAP_SETTLE_WORDS = 1000
 
 # Grant runs that backpressure drops while e_dn_ready is held low. The runs of
-# two fill the e_dn register slice and east_tx's event queue, and the later
-# runs are dropped there. A GEM frame is sent across each run.
-DROP_RUNS = (2, 2, 6, 6, 6)
+# two fill the e_dn register slice and east_tx's event queue, and the last run
+# is dropped there. A GEM frame is sent across each run. The runs and the
+# bursts between them share one map, whose limit of 2 x NUM_TCONT grants of
+# ours leaves room for ten run grants.
+DROP_RUNS = (2, 2, 6)
 DROP_GEM_SIZE = 300
 DROP_GEM_LEAD = 140
 DROP_MARGIN_WORDS = 300
 
-# Two grants under this length in a row can fall behind the staging read side,
-# so no case sends them
-SHORT_GRANT_BYTES = 12
+# Grants of ours that one bandwidth map may carry, per T-CONT
+MAP_GRANTS_PER_TCONT = 2
+
+# Places of a run of short grants in the workload burst, and the T-CONTs
+# without traffic that its grants take in turn
+SHORT_RUN_PLACES = ("ploamu", "first", "middle")
+SHORT_RUN_CYCLE = (6, 7, 4)
+
+# Frames of 1 byte in the fec case's dropped grant. us_payload takes about 16
+# core cycles for each, so the staging reader discards them faster than they
+# are written once the staging FIFO's lead is gone.
+TINY_FRAMES = 100
 
 # Short GEM frames that give more output words than line cycles, with the
 # length of the run of each in idle_gem and of the run that mixes them
@@ -70,7 +81,7 @@ def num_tcont_from_rtl():
 
 class Case:
     unchecked = ()
-    short_runs_allowed = False
+    map_limit_lifted = False
     send_factor = schedule.SEND_FACTOR
 
     def __init__(self, name, seed, offset, num_tcont, notes=()):
@@ -259,7 +270,7 @@ class Case:
         self.words = words
         self.model = model
         self.check_psyncs()
-        self.check_short_grants()
+        self.check_map_limit()
         ends = [burst.end for burst in model.bursts] + [own.start for own in model.own]
         if ends and max(ends) + 4000 > WORD_BITS * len(words):
             raise ValueError(f"{self.name}: a burst is due after the last rx word")
@@ -272,16 +283,17 @@ class Case:
             extra = sorted(found - meant)[:4]
             raise ValueError(f"{self.name}: Psync found where none was sent: {extra}")
 
-    def check_short_grants(self):
-        if self.short_runs_allowed:
+    def check_map_limit(self):
+        if self.map_limit_lifted:
             return
-        for burst in self.model.bursts:
-            lengths = [own.grant.sstop - own.grant.sstart + 1 for own in burst.grants]
-            for position in range(1, len(lengths)):
-                if max(lengths[position - 1], lengths[position]) < SHORT_GRANT_BYTES:
-                    raise ValueError(f"{self.name}: grants {burst.grants[position - 1].seq} and "
-                                     f"{burst.grants[position].seq} are both under "
-                                     f"{SHORT_GRANT_BYTES} bytes")
+        limit = MAP_GRANTS_PER_TCONT * self.num_tcont
+        counts = {}
+        for own in self.model.own:
+            counts[own.grant.frame_start] = counts.get(own.grant.frame_start, 0) + 1
+        for start, count in sorted(counts.items()):
+            if count > limit:
+                raise ValueError(f"{self.name}: {count} grants in the map at rx word {start // WORD_BITS}, "
+                                 f"above 2 x NUM_TCONT = {limit}")
 
     def first_psync(self):
         return self.frames[0][0]
@@ -557,6 +569,9 @@ def fill_plan(case, tconts, first_sstart, last_sstop, head=(), inserts=()):
     inserts holds (position, allocation) pairs, and each allocation goes in
     front of the share of tconts[position].
     """
+    stray = [place for place, _ in inserts if not 0 <= place < len(tconts)]
+    if stray:
+        raise ValueError(f"fill_plan: no share at insert position {stray[0]}")
     used = sum(length for _, length, _ in list(head) + [item for _, item in inserts])
     room = last_sstop - first_sstart + 1 - used
     share = room // len(tconts)
@@ -622,24 +637,67 @@ def even_words(case, size):
                  for index in range(size))
 
 
+def short_run(lengths, place="ploamu", fec=False):
+    """Grants of a run of short grants, each with a DBRu of mode 0, or with FEC
+    and no DBRu, since a FEC grant of 16 bytes or less carries no data byte."""
+    if place not in SHORT_RUN_PLACES:
+        raise ValueError(f"no place {place} for a short run")
+
+    # Start a run after the PLOAMu grant on T-CONT 5
+    # The frame of T-CONT 5 can be fragmented by a run grant of 8 bytes or more,
+    # and a DBRu must never follow a fragment, so T-CONT 5 takes no later grant
+    # of the run and no run that comes before its own DBRu-only grant.
+    tconts = [5, 6, 7] if place == "ploamu" else []
+    while len(tconts) < len(lengths):
+        tconts += SHORT_RUN_CYCLE
+    options = {"fec": True} if fec else {"dbru": 1}
+    return [(tcont, length, dict(options)) for tcont, length in zip(tconts, lengths)]
+
+
+def widen_before(allocations, index):
+    """Lengthen the allocation before allocations[index] by one byte and take it from the last."""
+    out = list(allocations[:index - 1])
+    out.append(dataclasses.replace(allocations[index - 1], sstop=allocations[index - 1].sstop + 1))
+    for allocation in allocations[index:-1]:
+        out.append(dataclasses.replace(allocation, sstart=allocation.sstart + 1, sstop=allocation.sstop + 1))
+    out.append(dataclasses.replace(allocations[-1], sstart=allocations[-1].sstart + 1))
+    return out
+
+
 # Cases
-def case_workload(num_tcont, dbru_only=1):
-    """The sustained workload, or with dbru_only above 1 a variant with that
-    many DBRu-only grants of 2 bytes in a row, which the read side cannot keep
-    up with."""
-    if dbru_only == 1:
-        case = Case("workload", 101, 0, num_tcont, [
-            "Sustained traffic on four T-CONTs with back-to-back grants, two short ones among them, "
-            "and full-rate downstream GEM"])
-    else:
-        case = Case(f"workload_dbru{dbru_only}", 101, 0, num_tcont, [
-            f"The sustained workload with {dbru_only} DBRu-only grants of 2 bytes in a row"])
-        case.short_runs_allowed = True
+def case_workload(num_tcont, run=None, place="ploamu", odd=True, layout="full", name="workload",
+                  note=None, map_limit=True):
+    """The sustained workload, with a run of short grants in its burst.
+
+    The committed case holds 2 x NUM_TCONT - 7 DBRu-only grants of 2 bytes
+    after the PLOAMu grant. With the burst's seven other grants that is the
+    most grants of ours that a map may carry. The probe passes its own run from
+    short_run, placed after the PLOAMu grant, at the start of the burst or
+    between the fill grants of T-CONTs 0 and 1.
+
+    odd True moves the run to an odd byte of the burst, odd False leaves it
+    where the plan puts it. layout "lean" leaves out the grants of T-CONT 5
+    and fills the frame with T-CONTs 0 and 1, and "bare" keeps only the run,
+    the PLOAMu grant when the run follows it and the fill grants around the
+    run, so that longer runs fit in the map. map_limit False lets the map
+    carry more grants of ours than 2 x NUM_TCONT.
+    """
+    if run is None:
+        run = short_run([2] * (MAP_GRANTS_PER_TCONT * num_tcont - 7))
+    if note is None:
+        note = (f"Sustained traffic on four T-CONTs with back-to-back grants, {len(run)} DBRu-only grants "
+                f"of 2 bytes in a row from an odd byte and one of 6 bytes among them, "
+                f"and full-rate downstream GEM")
+    case = Case(name, 101, 0, num_tcont, [note])
+    case.map_limit_lifted = not map_limit
     traffic = [0, 1, 2, 3]
     tconts = case.tcont_set(num_tcont, caps=[32 if index in traffic else 8
                                              for index in range(num_tcont)])
     ports = [0x010 + index for index in range(8)]
-    case.configure(onu_id=0x05, eqd=2000, pre_len=8, up_en=True, tconts=tconts,
+
+    # Lengthen the preamble to move a run that opens the burst
+    pre_len = 9 if odd and place == "first" else 8
+    case.configure(onu_id=0x05, eqd=2000, pre_len=pre_len, up_en=True, tconts=tconts,
                    ports=set(ports))
     for tcont in traffic:
         case.up_traffic(tcont, 0x200 + tcont, 19440 // len(traffic) + 4000, 64, 1518)
@@ -647,24 +705,52 @@ def case_workload(num_tcont, dbru_only=1):
     case.ploamu = [(0, bytes([0x09]) + bytes(range(1, 11)))]
     first = case.plou() + GUARD_BYTES
     last = 19439 - GUARD_BYTES
-    head = [(0, 300, {}), (4, 40, {"ploam": True, "dbru": 3})]
-    head += [(5 + index, 2, {"dbru": 1}) for index in range(dbru_only)]
-    inserts = [(2, (5, 6, {}))]
 
-    # Fill one upstream frame under full-rate downstream traffic
+    # Lay out the burst around the run
     # T-CONT 5 holds one frame. Its DBRu-only grant of 2 bytes follows the
     # PLOAMu grant, and its grant of 6 bytes, which sends the frame's first
-    # byte, lies between two fill grants. Both take the staging read side
-    # longer than they take on the line.
+    # byte, lies between two fill grants. Every grant of the run takes the
+    # staging read side longer than it takes on the line.
+    ploamu = (4, 40, {"ploam": True, "dbru": 3})
+    head = [(0, 300, {}), ploamu]
+    inserts = [(2, (5, 6, {}))]
+    extra = [(5, 2, {"dbru": 1})]
+    shares = traffic
+    if layout == "lean":
+        inserts, extra, shares = [], [], traffic[:2]
+    elif layout == "bare":
+        head = [ploamu] if place == "ploamu" else []
+        inserts, extra = [], []
+        shares = traffic[:2] if place == "middle" else traffic[:1]
+    if place == "ploamu":
+        head += run
+        index = len(head) - len(run)
+    elif place == "first":
+        head = run + head + extra
+        index = 0
+    else:
+        head += extra
+        inserts = [(1, grant) for grant in run] + inserts
+        index = len(head) + 1
+
+    # Fill one upstream frame under full-rate downstream traffic
     case.idle_frame()
-    plan = fill_plan(case, traffic, first, last, head, inserts)
+    plan = fill_plan(case, shares, first, last, head, inserts)
+    if odd and (case.plou() + plan[index].sstart - plan[0].sstart) % 2 == 0:
+        plan = widen_before(plan, index)
+    byte = case.plou() + plan[index].sstart - plan[0].sstart
+    if odd and byte % 2 == 0:
+        raise ValueError(f"{case.name}: the run starts on byte {byte} of the burst")
     case.full_rate(ports + [0x020], plan, ploam=downstream.ploam_message(0x05, 0x12, b"\x01\x02\x03"))
     case.full_rate(ports + [0x020], ploam=downstream.ploam_message(0xFF, 0x03, b"\xAA" * 10))
     case.run()
     case.check_downstream()
     case.check_header_corrections()
     if len(case.model.bursts) != 1:
-        raise ValueError("workload: the upstream frame is not one burst")
+        raise ValueError(f"{case.name}: the upstream frame is not one burst")
+    case.run_byte = byte
+    print(f"case {case.name}: a run of {len(run)} grants from byte {byte} of the burst, "
+          f"{len(case.model.own)} grants of ours in the map", flush=True)
     return case
 
 
@@ -847,11 +933,15 @@ def case_idle_gem(num_tcont):
 
 
 def case_fec(num_tcont):
-    case = Case("fec", 505, 3, num_tcont, ["FEC set and clear in alternate grants"])
-    tconts = case.tcont_set(3)
+    case = Case("fec", 505, 3, num_tcont, [
+        "FEC set and clear in alternate grants, and two grants dropped behind a burst, "
+        "the first of them carrying frames of 1 byte"])
+    tconts = case.tcont_set(4, caps=[spec.DEFAULT_CAP_PAGES] * 3 + [TINY_FRAMES + 8])
     case.configure(onu_id=0x12, up_en=True, tconts=tconts, ports={0x030})
     case.up_traffic(0, 0x210, 12000, 64, 1200)
     case.up_traffic(1, 0x211, 12000, 64, 1200)
+    for _ in range(TINY_FRAMES):
+        case.up_frame(3, 0x213, 1)
     base = case.plou() + GUARD_BYTES
     bursts = [
         (0, [(0, 600, {"fec": True, "plsu": True}), (1, 700, {}), (0, 270, {"fec": True}),
@@ -860,12 +950,19 @@ def case_fec(num_tcont):
                 (0, 300, {})]),
         (5500, [(0, 3000, {"fec": True, "ploam": True}), (1, 271, {"fec": True}),
                 (2, 200, {"fec": True})]),
-        (9500, [(1, 400, {}), (0, 380, {"fec": True})]),
+        (5508, [(3, 6 * TINY_FRAMES, {})]),
+        (5516 + 6 * TINY_FRAMES, [(2, 8, {})]),
+        (12500, [(1, 400, {}), (0, 380, {"fec": True})]),
     ]
     case.ploamu = [(0, bytes([0x0B]) + bytes(range(0x40, 0x4A)))]
     case.idle_frame()
 
-    # Put four bursts in one map
+    # Put six bursts in one map
+    # The two after the burst at 5500 start inside it, so both are dropped when
+    # it ends. us_payload writes the frames of 1 byte more slowly than the
+    # staging reader discards them, so the second one is dropped before its
+    # header has been written. That header is then older than the grant of the
+    # last burst and must be discarded with its words.
     allocations = []
     for offset, plan in bursts:
         allocations += grant_run(base + offset, plan)
@@ -873,6 +970,9 @@ def case_fec(num_tcont):
     case.add_frame(allocations, budget=3000)
     case.run()
     case.check_downstream()
+    model = case.model
+    if [own.grant.sstart - base for own in model.late] != [5508, 5516 + 6 * TINY_FRAMES]:
+        raise ValueError(f"fec: {len(model.late)} grants dropped, meant the two after the burst at 5500")
     return case
 
 
@@ -890,7 +990,7 @@ def outstanding_peak(model):
 
 def case_eqd(num_tcont):
     case = Case("eqd", 606, 7, num_tcont, [
-        "Largest equalization delay with the grant queue full, then 0 under traffic, "
+        "Largest equalization delay with three full maps of grants outstanding, then 0 under traffic, "
         "so some bursts fall in the past"])
     tconts = case.tcont_set(num_tcont)
     case.configure(onu_id=0x0C, eqd=262143, up_en=True, tconts=tconts,
@@ -923,13 +1023,12 @@ def case_eqd(num_tcont):
     def resume(frame):
         place_gem(frame, [(byte_at(resume_word), rest_a)])
 
-    # Fill the grant queue from three maps
+    # Hold three full maps outstanding
     # A grant of map N is sent at most 2.97 frames after it, before map N + 3
-    # arrives, so three maps are the most that can be outstanding. They carry
-    # 4 x NUM_TCONT + 3 grants between them, one for every T-CONT in each map
-    # and the rest on the first T-CONTs, which fills the queue and the three
-    # registers behind it.
-    total = 4 * num_tcont + 3
+    # arrives, so three maps are the most that can be outstanding. Each carries
+    # 2 x NUM_TCONT grants, two for every T-CONT, which is the most that the
+    # grant queue, us_grant's head register and us_burst's stages must hold.
+    total = 3 * MAP_GRANTS_PER_TCONT * num_tcont
     length = min(100, 1600 // -(-total // 3))
     for number in range(3):
         count = total // 3 + (number < total % 3)
@@ -939,17 +1038,20 @@ def case_eqd(num_tcont):
         case.feed([0x031], 2000)
         case.add_frame(allocations, budget=2000, edit=park if number == 1 else None)
 
-    # Write EQD 0 while the queue is full
+    # Write EQD 0 while the three maps are outstanding
     start = case.now()
     case.timed_writes.append(((start - downstream.FRAME_BITS) // WORD_BITS + 4000, 0x000C, 0))
     case.configure(time=start - 64, eqd=0)
 
     # Queue two bursts behind the old grants, where they are dropped, then one that is sent
+    # The sent burst starts about 100 ln_clk cycles after the read side has
+    # discarded the staging words of the dropped grants, which it does before
+    # it decides the next grant.
     case.feed([0x031], 2000)
     case.add_frame(grant_run(1000, [(0, 300, {}), (1, 300, {})])
                    + grant_run(3000, [(0, 200, {}), (2, 200, {})]), budget=2000, edit=resume)
     case.feed([0x031], 2000)
-    case.add_frame(grant_run(12800, [(3, 250, {}), (4, 250, {})]), budget=2000)
+    case.add_frame(grant_run(13200, [(3, 250, {}), (4, 250, {})]), budget=2000)
     case.run()
     case.check_downstream()
     model = case.model
@@ -1179,7 +1281,7 @@ def case_backpressure(num_tcont):
 
     # Hold e_dn_ready low from before the first run's drop to after the last
     # The entries of the first runs fill east_tx's event queue, and those of
-    # the later runs are dropped there.
+    # the last run are dropped there.
     model = case.model
     drops = [burst.end for burst in model.bursts]
     if (any(abs(time - start - 8 * byte) > WORD_BITS for time, byte in zip(drops, drop_bytes))

@@ -8,6 +8,8 @@ from dataclasses import dataclass, field
 from . import receiver, spec, upstream
 from .upstream import TcontQueue
 
+LN_CYCLE_BITS = 32
+
 
 @dataclass
 class Tcont:
@@ -189,6 +191,7 @@ class BlockModel:
         self._load_epoch(queues, epoch)
         messages = [message for tag, message in self.ploamu if tag == epoch]
         line_free = -10 ** 12
+        read_free = -10 ** 12
         previous_bip = 0
         flushes = list(self.flushes)
         self.flush_drops = []
@@ -204,6 +207,7 @@ class BlockModel:
                 while flushes and flushes[0] <= head.grant.time:
                     flush = flushes.pop(0)
                     previous_bip = 0
+                    read_free = -10 ** 12
                     core = any(reset[0] == flush for reset in self.core_resets)
                     for index, queue in queues.items():
                         if queue.offset and not core:
@@ -249,13 +253,19 @@ class BlockModel:
                 self.built.append(own)
 
             # Drop a burst whose start has passed
+            # A burst is decided once the line is free and the staging words of
+            # the dropped grants before it have been discarded, one a cycle.
             begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
-            if line_free - 2000 <= begin < line_free:
-                raise ValueError(f"grant {head.seq} starts too near the end of the burst before")
-            if begin < line_free or not settings.up_en:
+            free = max(line_free, read_free)
+            if free - 2000 <= begin < free:
+                raise ValueError(f"grant {head.seq} starts too near the end of the burst "
+                                 f"or of the discards before it")
+            if begin < free or not settings.up_en:
                 for own in group:
                     own.dropped = True
                     own.discard_time = line_free
+                words = sum(1 + -(-len(own.content.data) // 4) for own in group)
+                read_free = max(begin, free) + LN_CYCLE_BITS * words
                 self.late.extend(group)
                 continue
 
