@@ -117,9 +117,9 @@ sign-off runs of the project.
    * - S5
      - us_grant holds the grants of three bandwidth maps, but with a large equalization delay, and grants kept until their bursts end, four maps can be outstanding. The grants of the fourth map are lost.
      - serious
-     - us_grant holds 4 x NUM_TCONT grants. The block supports NUM_TCONT grants of ours per map over any four consecutive maps, and a grant that finds the queue full is dropped and counted.
-     - +test=eqd fills the queue: at most three maps can be outstanding with EQD up to 262,143 upstream bits and StartTime inside the upstream frame, and 35 grants (4 x NUM_TCONT and three registers) are held and sent; one grant more is dropped and counted, seen in a variant of the case
-     - already handled by the queue depth of 4 x NUM_TCONT
+     - us_grant holds 4 x NUM_TCONT grants and us_burst twenty more, so at NUM_TCONT = 8 the 48 grants of three full maps (2 x NUM_TCONT each) are held. A grant that finds the queue full is dropped and counted.
+     - +test=eqd: at most three maps can be outstanding with EQD up to 262,143 upstream bits and StartTime inside the upstream frame, and three maps of 16 grants of ours, 48 outstanding at the peak, are held and sent
+     - already handled by the queue depth of 4 x NUM_TCONT, since deepened by us_burst's planned-grant queue
    * - S6
      - A Port-ID map write while the line side is in reset waits for an acknowledge that cannot come. The write is lost if the handshake is abandoned, and otherwise e_up stalls behind the configuration packet until the line side returns.
      - serious
@@ -133,8 +133,8 @@ sign-off runs of the project.
      - +test=idle_gem: runs of 200 back-to-back frames of 1, 2, 5 and 6 bytes and 80 of 65 and 66 bytes, every byte checked on e_dn and the drop counter 0
      - fixed
    * - D2
-     - An allocation that carries only a DBRu of 2 bytes is sent in one ln_clk cycle. us_burst refilled its next-grant slot only in the cycle after the slot was taken, so the grant after the short one was not ready when it fell due. The laser went off after the short grant, and every later grant of the burst was skipped or dropped.
+     - An allocation that carries only a DBRu of 2 bytes is sent in one ln_clk cycle. us_burst refilled its next-grant slot only in the cycle after the slot was taken, so the grant after the short one was not ready when it fell due. The laser went off after the short grant, and every later grant of the burst was skipped or dropped. With that mended, two grants under 12 bytes in a row still fell behind, because the read side took 3 cycles on a header before the first data word and us_burst 3 cycles to plan a grant.
      - serious
-     - The next-grant slot is refilled in the cycle that takes its grant. Two or more grants under 12 bytes in a row can still fall behind the read side, which the specification states and signoff/pending lists.
-     - +test=workload: a DBRu-only grant of 2 bytes after the PLOAMu grant and a grant of 6 bytes between two fill grants, every burst byte checked and the skip and drop counters 0
+     - The next-grant slot is refilled in the cycle that takes its grant. us_burst plans one grant a cycle into a queue of sixteen and checks headers ahead, in two cycles a grant, reading the first data word before the check, so every run of short grants that a map can carry is sent without a gap.
+     - +test=workload: nine DBRu-only grants of 2 bytes in a row after the PLOAMu grant, from an odd byte of the burst, sixteen grants of ours in the map, every burst byte checked and the skip and drop counters 0; ``make probe-short-grants`` variants up to the map limit
      - fixed

@@ -156,8 +156,10 @@ the drops of us_grant as well, so the top connects only us_burst's strobes to
 
 Sub-modules of us_burst, one per file: ``us_frame_counter``,
 ``us_start_compare``, ``us_stage_reader``, ``us_codeword_plan``,
-``us_byte_step`` (two instances, one for each byte of a cycle),
-``us_rs_encoder``, ``us_scrambler``, ``us_align_shifter`` and ``us_flush``.
+``us_grant_bytes`` (two instances, for the grant whose header is checked and
+the grant at the head of the planned-grant queue), ``us_byte_step`` (two
+instances, one for each byte of a cycle), ``us_rs_encoder``, ``us_scrambler``,
+``us_align_shifter`` and ``us_flush``.
 
 Grant queue
 -----------
@@ -169,10 +171,11 @@ is start-time order, first towards the grant record FIFO and then towards
 us_burst, so us_burst never takes a grant before its record has been read out
 for the FIFO. Forwarding waits while rec_ready is low.
 
-The queue holds 4 x NT grants (64 at NT = 16), enough for NT grants of ours
-in each of four consecutive bandwidth maps. Three more wait in registers
-behind it (us_grant's head register and two slots in us_burst), so 4 x NT + 3
-grants can be outstanding. A grant that arrives when all of these are taken,
+The queue holds 4 x NT grants (32 at NT = 8), enough for NT grants of ours
+in each of four consecutive bandwidth maps. Twenty more wait behind it
+(us_grant's head register, and in us_burst two planning stages, the
+planned-grant queue of sixteen and the grant due next), so 4 x NT + 20 grants
+can be outstanding. A grant that arrives when all of these are taken,
 or while ``up_flush_ln`` is high, is dropped and reported on gq_drop. It gets
 no sequence number, so its event carries the number that the next grant kept
 will get.
@@ -362,12 +365,24 @@ the pointer has passed it. It publishes its own read pointer in Gray code, one
 cycle after the macro has taken the read. Read data is registered at the
 macro.
 
-Each grant's header is read as soon as the words of the grant before it have
-been read, and compared with the grant's sequence number and its data byte
-count D, which us_burst works out from L and the FEC flag. When both match,
-the grant's data words are read into an eight-word queue as room frees up, so
-the first words are there before the grant is due and no SRAM read lies on
-the start path. A header is held until a grant is there to compare it with.
+us_burst takes one grant a cycle from us_grant, works out its start target in
+two register stages, and queues up to sixteen planned grants behind the grant
+that is due next. A grant's first codeword is worked out as it leaves the
+queue for the next-grant slot. Headers are checked in grant order,
+from the oldest grant whose header has not been checked, so a header is
+usually checked long before its grant is due. The header is compared with
+the grant's sequence number and its data byte count D, which us_burst works
+out from L and the FEC flag. When both match, the grant's data words are read
+into a sixteen-word queue as room frees up, so the first words are there before
+the grant is due and no SRAM read lies on the start path. A header is held
+until a grant is there to compare it with.
+
+The read side reads the first data word in the cycle after the header, before
+the header has been checked, and issues its next read in the cycle of the
+check. A word read ahead of a header that does not match is taken back. It is
+not queued, the read pointer returns to it, and the published read pointer
+counts it only once the header has matched. The published pointer moves by at
+most one word a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -391,15 +406,15 @@ before the cycle whose tx word holds the burst's first bit, with its data
 words following at one word per cycle or faster. A grant whose header has not
 matched when the grant is due is skipped.
 
-For each grant the read side spends 3 cycles on the header and one on each
-data word, against two bytes sent per cycle, and us_burst plans a grant for 3
-cycles before its header can be checked. Back-to-back grants of 12 bytes or
-more are therefore sent without a gap, however many there are. The slot of the
-following grant is refilled in the cycle that takes the grant before it, so a
-single shorter grant between them, down to a DBRu of 2 bytes alone, is also
-sent without a gap. A run of two or more grants under 12 bytes can fall behind
-(two grants of 6 bytes after one of 40 bytes do), and then a grant is skipped
-and its burst ends there.
+A grant of D data bytes takes the read port for one cycle more than its
+D / 4 data words, and two cycles when D is 4 or less, against L / 2 cycles on
+the line. Only grants under 4 bytes and grants of 5 bytes take longer to read
+than to send.
+The planned-grant queue and the word queue let the read side run ahead of the
+line by up to sixteen grants and sixteen words, so every run of short grants
+that a map can carry (2 x NT grants of ours) is sent without a gap. Workload
+variants beyond that limit first fell behind at a run of 26 DBRu-only grants
+of 2 bytes, and then a grant is skipped and its burst ends there.
 
 Grant outcomes
 --------------
@@ -475,8 +490,8 @@ connections. It raises ``up_flush_req`` while ``core_reset_ln`` is high or
 * The tx registers and the burst pipeline are cleared, so the laser goes off
   at the next edge.
 * us_grant is emptied and drops every arriving grant.
-* us_burst empties its grant slots and its word queue, sets its read pointer
-  to 0 and does not look at ``stage_wr_gray``.
+* us_burst empties its grant stages, its planned-grant queue and its word
+  queue, sets its read pointer to 0 and does not look at ``stage_wr_gray``.
 * The BIP and the scrambler start again.
 
 When the synchronized ``up_flush_ack`` is seen high, us_burst waits two more
@@ -520,6 +535,8 @@ Where requests meet
      - us_grant's event goes first. us_burst holds its own and makes no further drop until it has gone out, so no event is lost
    * - a header matches in the cycle its grant is dropped or skipped
      - the grant's words are read and discarded
+   * - a grant is skipped or dropped while its header is being read
+     - the header is compared with the following grant instead, found older, and skipped with its words. A word read ahead of it is taken back
    * - a new burst starts while the last word of the previous one is still in the pipeline
      - each word is shifted by its own burst's shift and the two are ORed. The bits meet only when the two bursts overlap on the line
    * - u_stage read and write of one address
@@ -564,4 +581,6 @@ one-in-64 read, about 390 cells for each T-CONT. In us_burst the word queue,
 the two grant slots and the RS remainder take most of the registers. The
 build for area deepens the RS step to 21 cells, past the guide of 18 for
 ln_clk, but it keeps 2.28 ns of slack, and a build for speed of the same unit
-reaches a period of 3.5 ns.
+reaches a period of 3.5 ns. The planned-grant queue and the sixteen-word
+queue, added after these figures, bring about 1,300 more registers into
+us_burst.

@@ -392,14 +392,16 @@ is the rest of its burst. G.984.3 keeps StartTime inside the upstream frame.
 A larger value can put a grant four or more frames ahead, where the signed
 compare reads it as passed, so it is dropped and counted too.
 
-us_grant holds 4 x NUM_TCONT grants (32 at NUM_TCONT = 8), and three registers
-behind its queue take three more. With EQD at its largest (262,143 upstream
-bits) and StartTime inside the upstream frame, the last byte of a grant from
-map N leaves by 922,482 bit times after frame N, before the map of frame N + 3
-arrives at 933,120, so at most three maps have grants outstanding. The queue
-therefore holds four maps of NUM_TCONT grants, one map more than can be
-outstanding, and a map may carry more grants of ours while the queue has
-room. A grant that finds the queue full is dropped and counted.
+us_grant holds 4 x NUM_TCONT grants (32 at NUM_TCONT = 8), and its head
+register and us_burst's planning stages, planned-grant queue and next grant
+take twenty more. With EQD at its largest (262,143 upstream bits) and
+StartTime inside the upstream frame, the last byte of a grant from map N
+leaves by 922,482 bit times after frame N, before the map of frame N + 3
+arrives at 933,120, so at most three maps have grants outstanding. A map
+carries at most 2 x NUM_TCONT grants of ours, so at most 6 x NUM_TCONT grants
+can be outstanding. At NUM_TCONT = 8 that is 48, and the 4 x NUM_TCONT + 20
+places (52) hold them all. Above NUM_TCONT = 10 the places fall short of three
+full maps. A grant that finds the queue full is dropped and counted.
 
 Budgets
 -------
@@ -482,27 +484,35 @@ cells of the macro pins add 14% to the synthesized area, and it ran at 55.85%
 (run ``signoff-final`` in the run records). The outline was therefore derived
 once more after RTL freeze, with that growth included. The change of the GEM
 output rate after RTL freeze added 11,202 um2 to the synthesized cells, and
-the outline derived from that netlist is the one now held in the flow settings
-(``CORE_AREA``). The former outline, held against the new netlist, left two
-SRAM clock leads under 0.32 ns at the slow corner (run ``outline-held`` in the
-run records).
+the outline was derived again from that netlist. The planned-grant queue of
+the upstream read side, added after RTL freeze for runs of short grants, took
+the synthesized cells from 1,243,786 to 1,352,292 um2, and the outline held
+then ran at 54.9% once routed. The
+outline derived from the netlist with the queue is the one now held in the
+flow settings (``CORE_AREA``). The former outline, held against the GEM output
+rate netlist, left two SRAM clock leads under 0.32 ns at the slow corner (run
+``outline-held`` in the run records).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 25 25 25
 
    * - figure
      - NUM_TCONT = 8, growth included
      - after the GEM output rate change
+     - with the planned-grant queue
    * - standard cells with scan twins
      - 1,231,678 um2
      - 1,242,880 um2
+     - 1,352,292 um2
    * - core area at 52%
      - (1,054,402 + 1.14 x 1,231,678) / 0.52 = 4,727,900 um2
      - (1,054,402 + 1.14 x 1,242,880) / 0.52 = 4,752,500 um2
+     - (1,054,402 + 1.14 x 1,352,292) / 0.52 = 4,992,300 um2
    * - core used
      - 2,663.04 x 1,776.60 um on the site and row grid
      - 2,669.76 x 1,780.38 um on the site and row grid
+     - 2,736.48 x 1,825.74 um on the site and row grid
 
 The floorplan stage sizes the core from the netlist in this way
 (``LAYOUT_GROWTH`` in the flow settings) when ``CORE_AREA`` is empty, and
@@ -803,15 +813,15 @@ and holds no cells.
    * - core
      - 2,310 x 1,540 um
      - 2,659.68 x 1,772.82 um
-     - 2,669.76 x 1,780.38 um
+     - 2,736.48 x 1,825.74 um
    * - west edge of the single-port rows
      - 2,310 - 1,569 = 741 um
      - 2,659.68 - 1,569 = 1,091 um
-     - 2,669.76 - 1,629 = 1,041 um
+     - 2,736.48 - 1,629 = 1,107 um
    * - channel east of the two-port column
      - 134 um
      - 484 um
-     - 434 um
+     - 500 um
    * - south block, 2 x 191.34 um and the queue channel
      - 508 um
      - 505 um (channel 122.4 um)
@@ -819,7 +829,7 @@ and holds no cells.
    * - middle band for the core logic, inside the halos
      - about 800 um
      - about 1,036 um
-     - about 1,044 um
+     - about 1,090 um
 
 Clock trees
 -----------
