@@ -34,14 +34,16 @@ AGE_ORIGIN_WORD = -150
 # settings copy, are taken well within this many rx words
 CAP_SETTLE_WORDS = 1000
 
-# Grant runs that backpressure drops while e_dn_ready is held low. The runs of
-# two fill the e_dn register slice and east_tx's event queue, and the last run
-# is dropped there. A GEM frame is sent across each run. The runs and the
-# bursts between them share one map, whose limit of 2 x NUM_TCONT grants of
-# ours leaves room for ten run grants.
-DROP_RUNS = (2, 2, 6)
-DROP_GEM_SIZE = 300
-DROP_GEM_LEAD = 140
+# Grant runs that backpressure drops while e_dn_ready is held low
+# The first run is dropped on an idle line, so each of its grants gives an
+# event entry of its own, and its six entries fill the e_dn register slice and
+# east_tx's event queue. A GEM frame is sent across the last run, whose drops
+# behind the first then merge into one entry of five, and east_tx drops both
+# of its entries. The runs and the bursts before them take the 2 x NUM_TCONT
+# grants of ours that one map may carry.
+DROP_RUNS = (6, 6)
+DROP_GEM_SIZE = 400
+DROP_GEM_LEAD = 230
 DROP_MARGIN_WORDS = 300
 
 # Grants of ours that one bandwidth map may carry, per T-CONT
@@ -1237,8 +1239,8 @@ def case_resets_core(num_tcont):
 def case_backpressure(num_tcont):
     case = Case("backpressure", 1212, 10, num_tcont, [
         "Light traffic both ways, so that e_dn_ready can be held low and e_up stalled, "
-        "runs of dropped grants while e_dn_ready is held low, "
-        "then a frame dropped at the tail of every T-CONT"])
+        "two runs of dropped grants while e_dn_ready is held low, the second merged into one event entry "
+        "of five grants that east_tx drops, then a frame dropped at the tail of every T-CONT"])
     case.send_factor = 3.0
     tconts = case.tcont_set(num_tcont)
     case.configure(onu_id=0x2B, up_en=True, tconts=tconts, ports={0x060, 0x061})
@@ -1250,7 +1252,7 @@ def case_backpressure(num_tcont):
 
     # Drop runs of grants behind short bursts
     # Each run starts inside the burst before it, so it has passed when that
-    # burst ends and is dropped whole. The bursts between the runs keep their
+    # burst ends and is dropped whole. The burst between the runs keeps their
     # sequence numbers apart, so the crossing never merges two runs.
     allocations = grant_run(base, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})])
     burst_start = base
@@ -1264,37 +1266,54 @@ def case_backpressure(num_tcont):
             burst_length = 200
             allocations += grant_run(burst_start, [(3, burst_length, {})])
 
-    # Send a GEM frame across each run's drops
+    # Send a GEM frame across the last run's drops
     # The crossing sends an event only in a cycle without a GEM word, so the
-    # drops behind the first one merge into one entry. The gaps between the
-    # frames let the entries out before the next run.
-    busy = [split_user(case, 0x060 + number % 2, bytes(case.rng.getrandbits(8) for _ in range(DROP_GEM_SIZE)),
-                       [DROP_GEM_SIZE])[0] for number in range(len(DROP_RUNS))]
+    # drops behind the first one merge into one entry.
+    busy = split_user(case, 0x061, bytes(case.rng.getrandbits(8) for _ in range(DROP_GEM_SIZE)),
+                      [DROP_GEM_SIZE])[0]
 
     def traffic(frame):
-        place_gem(frame, [(byte - DROP_GEM_LEAD, [gem]) for byte, gem in zip(drop_bytes, busy)])
+        place_gem(frame, [(drop_bytes[-1] - DROP_GEM_LEAD, [busy])])
 
     start, _ = case.add_frame(allocations, budget=10000, edit=traffic)
     case.run()
     case.check_downstream()
     case.check_header_corrections()
 
-    # Hold e_dn_ready low from before the first run's drop to after the last
-    # The entries of the first runs fill east_tx's event queue, and those of
-    # the last run are dropped there.
+    # Check that the runs are dropped where they were meant to be
     model = case.model
     drops = [burst.end for burst in model.bursts]
     if (any(abs(time - start - 8 * byte) > WORD_BITS for time, byte in zip(drops, drop_bytes))
             or len(model.late) != sum(DROP_RUNS)):
         raise ValueError(f"backpressure: {len(model.late)} grants dropped at {drops}")
-    hold_word = drops[0] // WORD_BITS - DROP_MARGIN_WORDS
-    hold_cycles = round((drops[-1] // WORD_BITS + DROP_MARGIN_WORDS - hold_word) * schedule.CORE_PER_RX_WORD)
+    drop_words = [time // WORD_BITS for time in drops]
+    busy_words = (gem_word(case, busy), gem_word(case, busy, end=True))
+
+    # Check that no GEM frame passes the earlier runs
+    # A GEM word there would merge their drops into fewer entries, which
+    # might no longer fill east_tx's event queue.
+    frame_start, frame = case.frames[-1]
+    position = frame.gem_start()
+    for gem in frame.gem:
+        first = (frame_start + 8 * position) // WORD_BITS
+        last = (frame_start + 8 * (position + gem.size() - 1)) // WORD_BITS
+        position += gem.size()
+        if gem.user is None or gem is busy:
+            continue
+        if any(first - DROP_MARGIN_WORDS <= word <= last + DROP_MARGIN_WORDS for word in drop_words[:-1]):
+            raise ValueError(f"backpressure: a GEM frame at rx words {first} to {last} passes a run's drops")
+
+    # Hold e_dn_ready low from before the first run's drop to after the last
+    # The first run's entries fill east_tx's event queue, and both entries of
+    # the last run are dropped there.
+    hold_word = drop_words[0] - DROP_MARGIN_WORDS
+    hold_cycles = round((drop_words[-1] + DROP_MARGIN_WORDS - hold_word) * schedule.CORE_PER_RX_WORD)
     case.meta.append(("EDN_READY_HOLD", hold_word, hold_cycles))
     case.meta.append(("EDN_READY_LOW_MAX_PCT", 50))
     case.meta.append(("EUP_STALL_MAX_PCT", 50))
     print(f"case backpressure: e_dn_ready held low from rx word {hold_word} for {hold_cycles} core cycles, "
-          f"drops at rx words {[time // WORD_BITS for time in drops]}, GEM frames from rx words "
-          f"{[gem_word(case, gem) for gem in busy]}", flush=True)
+          f"drops at rx words {drop_words}, GEM frame at rx words {busy_words[0]} to {busy_words[1]}",
+          flush=True)
 
     # Drop a frame at the tail of every T-CONT after the bursts
     # The caps fall to one page after the last grant, so the frames of 121
