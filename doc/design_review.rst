@@ -7,7 +7,8 @@ was fixed as the Specification now describes. A second review of the fixed
 plan, also made by reading, found S1 to S6. D1 was found after RTL freeze, when
 a testbench run first sent short frames at full line rate, and its fix widened
 the downstream crossing's entries. D2 was found after RTL freeze by a variant
-of the workload case with a DBRu-only grant. Each row gives the failing case,
+of the workload case with a DBRu-only grant, and probes of longer runs of
+short grants then widened its fix. Each row gives the failing case,
 its fix and the run that shows it; the status column gives the outcome on the
 design as it stands.
 
@@ -100,7 +101,7 @@ sign-off runs of the project.
      - With a 2-bit frame number, a grant three frames ahead carries the same number as a grant of the previous frame that was missed. The start compare either drops the valid grant or holds the missed one and sends it three frames late in another ONU's slot.
      - serious
      - A 3-bit frame number, and one signed compare of frame and time together.
-     - +test=eqd: with the largest EQD, 35 grants outstanding are each sent at their time; EQD is then cut under traffic and four grants that fall in the past are dropped and counted, never sent late
+     - +test=eqd: with the largest EQD, 48 grants outstanding are each sent at their time; EQD is then cut under traffic and four grants that fall in the past are dropped and counted, never sent late
      - fixed
    * - S3
      - When the first grant of a burst is skipped for a missing staging header, or dropped as late, the next grant of the burst goes out with no preamble, delimiter or BIP, and the OLT cannot receive it.

@@ -73,3 +73,9 @@ drc-extra-short-grant,signoff run --only drc with the kit's extra rules on the G
 ci-bddcf4f,.ci/run on a fresh clone of bddcf4f with an empty HOME (passed in 5 min 29 s; testbench runs summed to 19.2 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
 probe-dbru2,make probe-short-grants on the RTL of e334005: the workload with two DBRu-only grants of 2 bytes in a row (fails as listed: laser on for 180 of 9689 words; up_fill 1.85%),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
 ci-5e6ae20,.ci/run on a fresh clone of 5e6ae20 with the short-grant probe and the named ECO setting (passed in 4 min 3 s; testbench runs summed to 16.0 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/short_grants.rst
+probe-lookahead-8,make probe-short-grants variants on badc640 with queues of 8 (26 of 1214 failed; 2-byte runs of 12 fell behind and of 10 from an odd byte),n/a,n/a,n/a,n/a,n/a,n/a,runs/grant_lookahead.rst
+lookahead-8,make signoff from a fresh clone of badc640 without --record: SIGNOFF FAIL on clocks (167 ps slew at the divider's clock pin at typical) and record; own checks missed rx_pclk insertion (3.019 ns) and rx_pclk to ln_clk skew (0.785 ns) and utilization (53.44%) beside the SRAM leads,0.245,0.000,0.077,0,0,1485900,runs/grant_lookahead.rst
+outline-lookahead,make flow-eco on 8c5c6b0 (the RTL of f2de2d9 with the outline derived again) (2736.48 x 1825.74 um): utilization 51.75% against 54.91% on the former outline,n/a,n/a,n/a,0,n/a,1531047,runs/grant_lookahead.rst
+probe-lookahead-16,make probe-short-grants variants on 3f34c98 and f2de2d9 with queues of 16 (all 688 within the map limit pass; over it the first run to fall behind was 26 DBRu-only grants),n/a,n/a,n/a,n/a,n/a,n/a,runs/grant_lookahead.rst
+lookahead,make signoff SIGNOFF_FLAGS=--record from a fresh clone of afbb2ce: SIGNOFF PASS (testbench runs 26.3 s; 28 of 30 and 19 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.487,0.000,0.067,0,0,1531047,runs/grant_lookahead.rst
+antenna-strict-short-grant,the kit's antenna deck with diodes counted only when large enough on the GDS of run short-grant (no marker; 17 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/grant_lookahead.rst
