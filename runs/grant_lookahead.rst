@@ -189,14 +189,19 @@ comes from this run.
 The kit's antenna deck, with a diode counted only where the diode itself is
 large enough (the stricter copy that the sign-off command's notes describe,
 made at run time under ``/var/cache`` and not kept), found no marker on the
-GDS of run ``short-grant`` in 17 minutes (run ``antenna-strict-short-grant``).
+GDS of run ``short-grant`` in 17 minutes (run ``antenna-strict-short-grant``)
+and none on the GDS of run ``lookahead`` in 24 minutes (run
+``antenna-strict-lookahead``).
 
 Not checked
 -----------
 
 Over the map limit, a map of 40 grants of 3 or 5 bytes lost its last fill
-grant as dropped with no skip and T-CONT 3 dropped two frames at its tail;
-the cause was not traced, since such a map lies outside the specification.
+grant as dropped with no skip, the burst ended before that grant, and
+T-CONT 3 dropped two frames at its tail. That fits a grant dropped at a full
+grant queue, since two maps of 40 grants can be outstanding against 52
+places, but it was not confirmed in the waveforms, because such a map lies
+outside the specification.
 Several runs of short grants in one burst and mixed runs over 24 grants were
 not probed. The fec case reaches the older header only while us_payload
 writes the dropped grant's 100 one-byte frames more slowly than the reader

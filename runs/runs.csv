@@ -80,3 +80,4 @@ probe-lookahead-16,make probe-short-grants variants on 3f34c98 and f2de2d9 with 
 lookahead,make signoff SIGNOFF_FLAGS=--record from a fresh clone of afbb2ce: SIGNOFF PASS (testbench runs 26.3 s; 28 of 30 and 19 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.487,0.000,0.067,0,0,1531047,runs/grant_lookahead.rst
 antenna-strict-short-grant,the kit's antenna deck with diodes counted only when large enough on the GDS of run short-grant (no marker; 17 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/grant_lookahead.rst
 ci-cefa8af,.ci/run on a fresh clone of cefa8af with an empty HOME (passed in 6 min 43 s; testbench runs summed to 21.0 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/grant_lookahead.rst
+antenna-strict-lookahead,the kit's antenna deck with diodes counted only when large enough on the GDS of run lookahead (no marker; 24 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/grant_lookahead.rst
