@@ -391,15 +391,18 @@ class Case:
                 continue
             length = item.grant.sstop - item.grant.sstart + 1
             data = self._grant_data(item, fields[id(item)], length)
+
+            # Check PLOAMu and DBRu, of which a short grant keeps only the first bytes
             if item.grant.ploam:
-                if crc8.syndrome(data[:13]) != 0 or data[0] != item.settings.onu_id:
+                ploamu, data = data[:13], data[13:]
+                if (ploamu[:1] not in (b"", bytes([item.settings.onu_id]))
+                        or len(ploamu) == 13 and crc8.syndrome(ploamu) != 0):
                     raise ValueError(f"{self.name}: PLOAMu of grant {item.seq}")
-                data = data[13:]
             if item.grant.dbru:
                 size = upstream.DBRU_BYTES[item.grant.dbru] + 1
-                if crc8.syndrome(data[:size]) != 0:
+                dbru, data = data[:size], data[size:]
+                if len(dbru) == size and crc8.syndrome(dbru) != 0:
                     raise ValueError(f"{self.name}: DBRu of grant {item.seq}")
-                data = data[size:]
             self._take_gem(item, data, reassembled, partial, broken)
 
         # Frames whose every fragment went out in a sent grant

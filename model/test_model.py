@@ -238,6 +238,33 @@ def burst_round_trip():
     assert payload == b"".join(frame.payload for frame in frames)[:1019], "GEM payload"
 
 
+@check
+def short_grant_cut():
+    queue = upstream.TcontQueue()
+    queue.add(upstream.UpFrame(0, 0x222, bytes(range(40)), 0))
+    ploamu = upstream.ploamu_field(7, bytes([0x09]) + bytes(range(1, 11)))
+    dbru = upstream.dbru_field(3, queue.pages())
+
+    # Cut the PLOAMu, then the DBRu, without a FEC
+    plain = upstream.build_grant(8, False, queue, ploamu, dbru)
+    assert plain.data == ploamu[:8] and not plain.pieces, "PLOAMu cut to 8 bytes"
+    plain = upstream.build_grant(15, False, queue, ploamu, dbru)
+    assert plain.data == ploamu + bytes([1, 0]), "DBRu cut after 2 bytes"
+
+    # With FEC, 16 bytes carry no data byte and 20 bytes carry 4
+    empty = upstream.build_grant(16, True, queue, ploamu, dbru)
+    line = empty.line_clear()
+    if bad("short_grant_cut"):
+        line = ploamu[:1] + line[1:]
+    assert empty.data == b"" and line == bytes(16), "FEC grant of 16 bytes"
+    four = upstream.build_grant(20, True, queue, ploamu, dbru)
+    assert four.line_clear()[:4] == ploamu[:4], "FEC grant of 20 bytes"
+    assert rs255.syndromes(four.line_clear()) == [0] * 16, "FEC parity of 4 data bytes"
+
+    # Leave the frame queued for a later grant
+    assert queue.frames and queue.offset == 0, "frame still queued"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the model's primitives.")
     parser.add_argument("--inject", action="append", default=[],

@@ -239,6 +239,7 @@ class BlockModel:
                 queue = queues[own.tcont]
                 ploamu = None
                 if own.grant.ploam:
+                    # Take the message even when the grant is too short to carry it
                     message = messages.pop(0) if messages else None
                     ploamu = upstream.ploamu_field(settings.onu_id, message)
                 dbru = None

@@ -125,8 +125,9 @@ def build_grant(length, fec, queue, ploamu=None, dbru=None):
         head += ploamu
     if dbru is not None:
         head += dbru
-    if len(head) > size:
-        raise ValueError("grant too short for its PLOAMu and DBRu")
+
+    # Cut PLOAMu and DBRu to a short grant's data bytes
+    head = head[:size]
     gem, pieces = fill_gem(queue, size - len(head), len(head))
     return GrantContent(length, fec, bytes(head) + gem, pieces)
 
