@@ -59,6 +59,20 @@ SHORT_RUN_CYCLE = (6, 7, 4)
 # are written once the staging FIFO's lead is gone.
 TINY_FRAMES = 100
 
+# Burst of PLOAMu grants in idle_gem shorter than their PLOAMu and DBRu
+# The grant of 8 bytes cuts its PLOAMu, the FEC grant of 16 bytes carries no
+# data byte, the FEC grant of 20 bytes carries 4 and the grant of 14 bytes cuts
+# its DBRu after the occupancy byte. The idle grants follow 400 bytes later.
+SHORT_PLOAMU_GRANTS = [
+    (2, 8, {"ploam": True, "dbru": 1}),
+    (3, 16, {"ploam": True, "fec": True, "dbru": 2}),
+    (1, 20, {"ploam": True, "fec": True, "dbru": 1}),
+    (0, 14, {"ploam": True, "dbru": 3}),
+]
+SHORT_PLOAMU_LEAD = 400
+SHORT_PLOAMU_MESSAGES = [bytes([message_id]) + bytes(range(first, first + 10))
+                         for message_id, first in ((0x09, 0x50), (0x08, 0x60), (0x02, 0x70), (0x05, 0x80))]
+
 # Short GEM frames that give more output words than line cycles, with the
 # length of the run of each in idle_gem and of the run that mixes them
 SHORT_GEM_SIZES = (1, 2, 5, 6, 65, 66)
@@ -875,14 +889,22 @@ def case_errors(num_tcont):
 def case_idle_gem(num_tcont):
     case = Case("idle_gem", 404, 9, num_tcont, [
         "Idle GEM frames, 64-byte frames and frames of 1, 2, 5, 6, 65 and 66 bytes "
-        "back to back at full line rate, both ways"])
+        "back to back at full line rate, both ways, and PLOAMu grants shorter than "
+        "their PLOAMu and DBRu"])
     tconts = case.tcont_set(4)
     ports = [0x020, 0x021]
     case.configure(onu_id=0x44, up_en=True, tconts=tconts, ports=set(ports))
+
+    # Put a burst of short PLOAMu grants ahead of the idle grants
+    # Each of the four takes a message, so the last of them sends the fourth
+    # whole and the PLOAMu grant after them finds the buffer empty.
     base = case.plou() + GUARD_BYTES
-    allocations = [Allocation(0x100, base, base + 2999, ploam=True, dbru=3),
-                   Allocation(0x101, base + 3000, base + 3499, dbru=1),
-                   Allocation(0x102, base + 4000, base + 4103, fec=True)]
+    allocations = grant_run(base, SHORT_PLOAMU_GRANTS)
+    idle_base = base + SHORT_PLOAMU_LEAD
+    allocations += [Allocation(0x100, idle_base, idle_base + 2999, ploam=True, dbru=3),
+                    Allocation(0x101, idle_base + 3000, idle_base + 3499, dbru=1),
+                    Allocation(0x102, idle_base + 4000, idle_base + 4103, fec=True)]
+    case.ploamu = [(0, message) for message in SHORT_PLOAMU_MESSAGES]
     case.idle_frame()
     room = downstream.FRAME_BYTES - downstream.PCBD_FIXED - 8 * len(allocations)
     gem = []
@@ -931,10 +953,34 @@ def case_idle_gem(num_tcont):
     counts = {name: case.model.rx.count(name) for name in ("hec_fixed", "hec_bad", "gem_drop")}
     if counts != {"hec_fixed": 1, "hec_bad": 1, "gem_drop": 0}:
         raise ValueError(f"idle_gem: counters {counts}")
+    check_short_ploamu(case)
     sizes = [len(gem.payload) for gem in frame.gem if gem.user is not None]
     print(f"case idle_gem: {len(sizes)} user frames, "
           + ", ".join(f"{sizes.count(size)} of {size} bytes" for size in SHORT_GEM_SIZES + (64,)), flush=True)
     return case
+
+
+def check_short_ploamu(case):
+    """Hold the short PLOAMu grants of idle_gem to the bytes they must carry."""
+    model = case.model
+    onu_id = case.settings.onu_id
+    fields = [upstream.ploamu_field(onu_id, message) for message in SHORT_PLOAMU_MESSAGES]
+    want = [fields[0][:8], b"", fields[2][:4], fields[3] + bytes(1),
+            upstream.ploamu_field(onu_id, None)]
+    got = [own.content.data for own in model.built[:4]] + [model.built[4].content.data[:13]]
+    if got != want:
+        raise ValueError("idle_gem: the short PLOAMu grants carry other bytes")
+
+    # Check that only the short burst's Ind shows a message waiting
+    inds = []
+    for burst in model.bursts:
+        head = burst.grants[0].settings.plou_bytes() - 3
+        inds.append(scrambler.scramble(burst.data[head:])[2] >> 7)
+    if inds != [1, 0, 0]:
+        raise ValueError(f"idle_gem: PLOAMu waiting bits {inds} in Ind")
+    lengths = [own.grant.sstop - own.grant.sstart + 1 for own in model.built[:4]]
+    print(f"case idle_gem: short PLOAMu grants of {', '.join(map(str, lengths))} bytes carry "
+          f"{', '.join(str(len(own.content.data)) for own in model.built[:4])} data bytes", flush=True)
 
 
 def case_fec(num_tcont):
