@@ -180,6 +180,13 @@ since it ran without ``--record``.
      - 95.6%, 91.5%; 28 of 30, 20 of 20
      - 95.6%, 91.6%; 28 of 30, 19 of 20
 
+``make signoff SIGNOFF_FLAGS=--record`` ran again in a fresh clone of commit
+14df096, which adds the case of runs/cut_ploamu.rst (run ``lookahead-cases``,
+34 minutes): SIGNOFF PASS with the same recorded figures, a DEF equal byte
+for byte and a GDS equal by a layout compare, and the own checks missed the
+same twenty SRAM leads. Its testbench runs summed to 18.5 s, with lines at
+95.8% and branches at 92.0%.
+
 The three surviving mutants are the registers without reset that
 runs/function_checks.rst answers (frame_ref, the divider and the write-held
 synchronizer of the grant record FIFO). Global routing ended without overflow
