@@ -180,6 +180,12 @@ since it ran without ``--record``.
      - 95.6%, 91.5%; 28 of 30, 20 of 20
      - 95.6%, 91.6%; 28 of 30, 19 of 20
 
+The three surviving mutants are the registers without reset that
+runs/function_checks.rst answers (frame_ref, the divider and the write-held
+synchronizer of the grant record FIFO). Global routing ended without overflow
+and detailed routing without violations. The layout picture in the README
+comes from run ``lookahead``.
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran again in a fresh clone of commit
 14df096, which adds the case of runs/cut_ploamu.rst (run ``lookahead-cases``,
 34 minutes): SIGNOFF PASS with the same recorded figures, a DEF equal byte
@@ -187,11 +193,13 @@ for byte and a GDS equal by a layout compare, and the own checks missed the
 same twenty SRAM leads. Its testbench runs summed to 18.5 s, with lines at
 95.8% and branches at 92.0%.
 
-The three surviving mutants are the registers without reset that
-runs/function_checks.rst answers (frame_ref, the divider and the write-held
-synchronizer of the grant record FIFO). Global routing ended without overflow
-and detailed routing without violations. The layout picture in the README
-comes from this run.
+The kit's extra DRC rules ran on the GDS of run ``lookahead`` with
+``signoff run --only drc`` on a copy of the configuration under ``build/``
+that sets ``extra_rules = true`` (run ``drc-extra-lookahead``, 63 minutes
+beside other runs) and found no marker::
+
+  PASS  drc          3 of 3 items passed, 3778 s
+        note: density was not checked
 
 The kit's antenna deck, with a diode counted only where the diode itself is
 large enough (the stricter copy that the sign-off command's notes describe,

@@ -84,3 +84,4 @@ antenna-strict-lookahead,the kit's antenna deck with diodes counted only when la
 function-cut-ploamu,signoff run --only lock design bench coverage mutants on the idle_gem case with four grants shorter than their PLOAMu and DBRu (passed; lines 95.77% branches 92.00%; 28 of 30 and 19 of 20 mutants),n/a,n/a,n/a,n/a,n/a,n/a,runs/cut_ploamu.rst
 lookahead-cases,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 14df096: SIGNOFF PASS with the recorded figures of run lookahead and the same layout (testbench runs 18.5 s; lines 95.8% branches 92.0%); own checks passed but for the SRAM lead at typical and fast,0.487,0.000,0.067,0,0,1531047,runs/grant_lookahead.rst
 ci-41023f6,.ci/run on a fresh clone of 41023f6 with an empty HOME (passed in 5 min 54 s; testbench runs summed to 16.5 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/grant_lookahead.rst
+drc-extra-lookahead,signoff run --only drc with the kit's extra rules on the GDS of run lookahead (862 rules; no marker; 63 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/grant_lookahead.rst
