@@ -164,7 +164,8 @@ module us_stage_reader #(
   assign room      = (queue_count + in_flight) < (QW+1)'(QUEUE_DEPTH);
 
   // Read the first data word in the cycle after the header, before the header is checked
-  // The word is taken back if the header does not match the grant with the same byte count.
+  // The word is taken back if the header does not match the grant with the same byte count,
+  // and the held header is then checked again with nothing read ahead.
   assign spec_issue  = (state == READ_WAIT) && (tag_issue == TAG_HEADER) && chk_valid && (chk_bytes != 16'd0)
                        && stage_ready && room;
   assign spec_kill   = header_here && spec_word && !(chk_match && (spec_bytes == chk_bytes));
@@ -241,10 +242,8 @@ module us_stage_reader #(
               words_left <= words_after - 14'(issue_data);
               state      <= (issue_data && (words_after == 14'd1)) ? READ_HEADER : READ_DATA;
             end
-          end else if (chk_match) begin
-            words_left <= words_expected;
-            last_index <= chk_bytes[1:0] - 2'd1;
-            state      <= READ_DATA;
+          end else if (spec_kill) begin
+            state <= READ_HELD;
           end else if (chk_valid && (seq_older || seq_same)) begin
             words_left <= words_in_header;
             state      <= (words_in_header == '0) ? READ_HEADER : READ_SKIP;
