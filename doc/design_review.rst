@@ -118,7 +118,7 @@ sign-off runs of the project.
    * - S5
      - us_grant holds the grants of three bandwidth maps, but with a large equalization delay, and grants kept until their bursts end, four maps can be outstanding. The grants of the fourth map are lost.
      - serious
-     - us_grant holds 4 x NUM_TCONT grants and us_burst twenty more, so at NUM_TCONT = 8 the 48 grants of three full maps (2 x NUM_TCONT each) are held. A grant that finds the queue full is dropped and counted.
+     - us_grant holds 4 x NUM_TCONT grants and us_burst eighteen more, so at NUM_TCONT = 8 the 48 grants of three full maps (2 x NUM_TCONT each) are held. A grant that finds the queue full is dropped and counted.
      - +test=eqd: at most three maps can be outstanding with EQD up to 262,143 upstream bits and StartTime inside the upstream frame, and three maps of 16 grants of ours, 48 outstanding at the peak, are held and sent
      - already handled by the queue depth of 4 x NUM_TCONT, since deepened by us_burst's planned-grant queue
    * - S6

@@ -172,9 +172,9 @@ us_burst, so us_burst never takes a grant before its record has been read out
 for the FIFO. Forwarding waits while rec_ready is low.
 
 The queue holds 4 x NT grants (32 at NT = 8), enough for NT grants of ours
-in each of four consecutive bandwidth maps. Twenty more wait behind it
-(us_grant's head register, and in us_burst two planning stages, the
-planned-grant queue of sixteen and the grant due next), so 4 x NT + 20 grants
+in each of four consecutive bandwidth maps. Eighteen more wait behind it
+(us_grant's head register, and in us_burst the planned-grant queue of
+sixteen and the grant due next), so 4 x NT + 18 grants
 can be outstanding. A grant that arrives when all of these are taken,
 or while ``up_flush_ln`` is high, is dropped and reported on gq_drop. It gets
 no sequence number, so its event carries the number that the next grant kept
@@ -365,10 +365,10 @@ the pointer has passed it. It publishes its own read pointer in Gray code, one
 cycle after the macro has taken the read. Read data is registered at the
 macro.
 
-us_burst takes one grant a cycle from us_grant, works out its start target in
-two register stages, and queues up to sixteen planned grants behind the grant
-that is due next. A grant's first codeword is worked out as it leaves the
-queue for the next-grant slot. Headers are checked in grant order,
+us_burst takes one grant a cycle from us_grant, works out its start target on
+the way in, and queues up to sixteen planned grants behind the grant that is
+due next. A grant's first codeword is worked out as it leaves the queue for
+the next-grant slot. Headers are checked in grant order,
 from the oldest grant whose header has not been checked, so a header is
 usually checked long before its grant is due. The header is compared with
 the grant's sequence number and its data byte count D, which us_burst works

@@ -393,14 +393,14 @@ A larger value can put a grant four or more frames ahead, where the signed
 compare reads it as passed, so it is dropped and counted too.
 
 us_grant holds 4 x NUM_TCONT grants (32 at NUM_TCONT = 8), and its head
-register and us_burst's planning stages, planned-grant queue and next grant
-take twenty more. With EQD at its largest (262,143 upstream bits) and
+register and us_burst's planned-grant queue and next grant take eighteen
+more. With EQD at its largest (262,143 upstream bits) and
 StartTime inside the upstream frame, the last byte of a grant from map N
 leaves by 922,482 bit times after frame N, before the map of frame N + 3
 arrives at 933,120, so at most three maps have grants outstanding. A map
 carries at most 2 x NUM_TCONT grants of ours, so at most 6 x NUM_TCONT grants
-can be outstanding. At NUM_TCONT = 8 that is 48, and the 4 x NUM_TCONT + 20
-places (52) hold them all. Above NUM_TCONT = 10 the places fall short of three
+can be outstanding. At NUM_TCONT = 8 that is 48, and the 4 x NUM_TCONT + 18
+places (50) hold them all. Above NUM_TCONT = 9 the places fall short of three
 full maps. A grant that finds the queue full is dropped and counted.
 
 Budgets

@@ -44,9 +44,9 @@ setting UTILIZATION_TOLERANCE 5
 setting CORE_ASPECT_RATIO [expr {1.0 / 1.5}]
 
 # Hold the outline that the integration notes give
-# It is the size derived from the netlist after the GEM output rate change. A later
-# netlist would move the derived size by a few um, which the chip's floorplan must
-# not follow.
+# It is the size derived from the netlist with the planned-grant queue of the
+# upstream read side. A later netlist would move the derived size by a few um,
+# which the chip's floorplan must not follow.
 setting CORE_AREA "2736.48 1825.74"
 setting CORE_MARGIN 10
 setting LINE_REGION_WIDTH 450

@@ -78,39 +78,30 @@ module us_burst (
   localparam int          PLAN_DEPTH = 16;
   localparam int          PW         = $clog2(PLAN_DEPTH);
 
+  typedef struct packed {
+    logic [7:0]  seq;
+    logic        fec;
+    logic        first;
+    logic [4:0]  pre_len;
+    logic [2:0]  target_frame;
+    logic [18:0] target_time;
+    logic [15:0] len;
+  } plan_entry_t;
+
   logic        flush;
   logic        flush_seen;
-  logic        taken_valid;
-  logic        taken_load;
-  logic        taken_move;
-  logic        taken_clk;
-  logic [7:0]  taken_seq;
-  logic [2:0]  taken_frame;
-  logic [18:0] taken_time;
-  logic [15:0] taken_len;
-  logic        taken_fec;
-  logic        taken_first;
-  logic [4:0]  taken_pre_len;
-  logic        planned_valid;
-  logic        planned_move;
-  logic        planned_clk;
-  logic [7:0]  planned_seq;
-  logic [15:0] planned_len;
-  logic        planned_fec;
-  logic        planned_first;
-  logic [4:0]  planned_pre_len;
-  logic [2:0]  planned_target_frame;
-  logic [18:0] planned_target_time;
+  logic        queue_push;
   logic [1:0]  plan_kind;
   logic [15:0] plan_length;
   logic [15:0] plan_rest;
   logic [15:0] head_bytes;
   logic [15:0] check_bytes;
-  logic [52:0] queue_entry [PLAN_DEPTH];
+  plan_entry_t planned;
+  plan_entry_t queue_entry [PLAN_DEPTH];
   logic [1:0]  queue_status [PLAN_DEPTH];
   logic [7:0]  queue_ind [PLAN_DEPTH];
-  logic [52:0] head_entry;
-  logic [52:0] check_entry;
+  plan_entry_t head_entry;
+  plan_entry_t check_entry;
   logic [PW:0] queue_write;
   logic [PW:0] queue_read;
   logic [PW:0] queue_count;
@@ -286,108 +277,40 @@ module us_burst (
   end
 
   // Take one grant a cycle from the head of the grant queue
-  assign taken_move = taken_valid && (!planned_valid || planned_move);
-  assign hd_ready   = (!taken_valid || taken_move) && !flush;
-  assign taken_load = hd_valid && hd_ready;
-
-  gtc_clk_gate u_taken_gate (
-    .clk        (clk_ln),
-    .enable     (taken_load),
-    .test_enable(scan_en),
-    .gclk       (taken_clk)
-  );
-
-  always_ff @(posedge taken_clk or negedge rst_ln_n) begin
-    if (!rst_ln_n) begin
-      taken_seq     <= '0;
-      taken_frame   <= '0;
-      taken_time    <= '0;
-      taken_len     <= '0;
-      taken_fec     <= 1'b0;
-      taken_first   <= 1'b0;
-      taken_pre_len <= '0;
-    end else begin
-      taken_seq     <= hd_seq;
-      taken_frame   <= hd_frame;
-      taken_time    <= hd_time;
-      taken_len     <= hd_len;
-      taken_fec     <= hd_fec;
-      taken_first   <= hd_first;
-      taken_pre_len <= sh_pre_len;
-    end
-  end
+  assign queue_count = queue_write - queue_read;
+  assign hd_ready    = (queue_count != (PW+1)'(PLAN_DEPTH)) && !flush;
+  assign queue_push  = hd_valid && hd_ready;
 
   // Aim the compare at the first preamble bit, less the 160 bit times of the pipeline
-  assign lead_time  = {1'b0, taken_pre_len, 4'd0} + 10'd256;
-  assign early_time = {1'b0, taken_time} - {10'd0, lead_time};
+  assign lead_time  = {1'b0, sh_pre_len, 4'd0} + 10'd256;
+  assign early_time = {1'b0, hd_time} - {10'd0, lead_time};
 
-  // Work out the start of the grant's burst
-  gtc_clk_gate u_planned_gate (
-    .clk        (clk_ln),
-    .enable     (taken_move),
-    .test_enable(scan_en),
-    .gclk       (planned_clk)
-  );
-
-  always_ff @(posedge planned_clk or negedge rst_ln_n) begin
-    if (!rst_ln_n) begin
-      planned_seq          <= '0;
-      planned_len          <= '0;
-      planned_fec          <= 1'b0;
-      planned_first        <= 1'b0;
-      planned_pre_len      <= '0;
-      planned_target_frame <= '0;
-      planned_target_time  <= '0;
+  // Work out the start of the grant's burst on the way into the queue
+  always_comb begin
+    planned.seq     = hd_seq;
+    planned.fec     = hd_fec;
+    planned.first   = hd_first;
+    planned.pre_len = sh_pre_len;
+    planned.len     = hd_len;
+    if (early_time[19]) begin
+      planned.target_time  = 19'(early_time + {1'b0, FRAME_TIME});
+      planned.target_frame = hd_frame - 3'd1;
     end else begin
-      planned_seq     <= taken_seq;
-      planned_len     <= taken_len;
-      planned_fec     <= taken_fec;
-      planned_first   <= taken_first;
-      planned_pre_len <= taken_pre_len;
-      if (early_time[19]) begin
-        planned_target_time  <= 19'(early_time + {1'b0, FRAME_TIME});
-        planned_target_frame <= taken_frame - 3'd1;
-      end else begin
-        planned_target_time  <= early_time[18:0];
-        planned_target_frame <= taken_frame;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
-    if (!rst_ln_n) begin
-      taken_valid   <= 1'b0;
-      planned_valid <= 1'b0;
-    end else if (flush) begin
-      taken_valid   <= 1'b0;
-      planned_valid <= 1'b0;
-    end else begin
-      if (taken_load) begin
-        taken_valid <= 1'b1;
-      end else if (taken_move) begin
-        taken_valid <= 1'b0;
-      end
-      if (taken_move) begin
-        planned_valid <= 1'b1;
-      end else if (planned_move) begin
-        planned_valid <= 1'b0;
-      end
+      planned.target_time  = early_time[18:0];
+      planned.target_frame = hd_frame;
     end
   end
 
   // Queue the planned grants, so that their headers can be checked well before they are due
-  assign queue_count  = queue_write - queue_read;
-  assign planned_move = planned_valid && (queue_count != (PW+1)'(PLAN_DEPTH));
-
   for (genvar slot = 0; slot < PLAN_DEPTH; slot++) begin : g_plan
     logic        entry_clk;
-    logic [52:0] fields;
+    plan_entry_t fields;
     logic [1:0]  status;
     logic [7:0]  ind;
     logic        write;
     logic        result;
 
-    assign write  = planned_move && (queue_write[PW-1:0] == PW'(slot));
+    assign write  = queue_push && (queue_write[PW-1:0] == PW'(slot));
     assign result = result_in_queue && (check_order[PW-1:0] == PW'(slot));
 
     gtc_clk_gate u_gate (
@@ -401,8 +324,7 @@ module us_burst (
       if (!rst_ln_n) begin
         fields <= '0;
       end else begin
-        fields <= {planned_seq, planned_fec, planned_first, planned_pre_len, planned_target_frame,
-                   planned_target_time, planned_len};
+        fields <= planned;
       end
     end
 
@@ -429,16 +351,16 @@ module us_burst (
   assign head_entry = queue_entry[queue_read[PW-1:0]];
 
   us_codeword_plan u_first_plan (
-    .bytes_left (head_entry[15:0]),
-    .fec        (head_entry[44]),
+    .bytes_left (head_entry.len),
+    .fec        (head_entry.fec),
     .seg_kind   (plan_kind),
     .seg_length (plan_length),
     .bytes_after(plan_rest)
   );
 
   us_grant_bytes u_head_bytes (
-    .length(head_entry[15:0]),
-    .fec   (head_entry[44]),
+    .length(head_entry.len),
+    .fec   (head_entry.fec),
     .bytes (head_bytes)
   );
 
@@ -450,7 +372,7 @@ module us_burst (
       queue_write <= '0;
       queue_read  <= '0;
     end else begin
-      queue_write <= queue_write + (PW+1)'(planned_move);
+      queue_write <= queue_write + (PW+1)'(queue_push);
       queue_read  <= queue_read + (PW+1)'(next_load);
     end
   end
@@ -481,13 +403,13 @@ module us_burst (
       next_rest    <= '0;
       next_bytes   <= '0;
     end else begin
-      next_order <= queue_read;
-      next_seq     <= head_entry[52:45];
-      next_fec     <= head_entry[44];
-      next_first   <= head_entry[43];
-      next_pre_len <= head_entry[42:38];
-      target_frame <= head_entry[37:35];
-      target_time  <= head_entry[34:16];
+      next_order   <= queue_read;
+      next_seq     <= head_entry.seq;
+      next_fec     <= head_entry.fec;
+      next_first   <= head_entry.first;
+      next_pre_len <= head_entry.pre_len;
+      target_frame <= head_entry.target_frame;
+      target_time  <= head_entry.target_time;
       next_kind    <= plan_kind;
       next_length  <= plan_length;
       next_rest    <= plan_rest;
@@ -502,13 +424,13 @@ module us_burst (
   assign check_entry     = queue_entry[check_order[PW-1:0]];
 
   us_grant_bytes u_check_bytes (
-    .length(check_entry[15:0]),
-    .fec   (check_entry[44]),
+    .length(check_entry.len),
+    .fec   (check_entry.fec),
     .bytes (check_bytes)
   );
 
   assign chk_valid       = (check_order != queue_write) && !flush;
-  assign chk_seq         = check_in_next ? next_seq : check_entry[52:45];
+  assign chk_seq         = check_in_next ? next_seq : check_entry.seq;
   assign chk_bytes       = check_in_next ? next_bytes : check_bytes;
   assign check_result    = chk_match || chk_bad;
   assign result_in_queue = check_result && !check_in_next;
