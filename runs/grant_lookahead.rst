@@ -40,6 +40,10 @@ named in its commit message.
      - the layout places the divider's clock mux at the divider register (see Layout)
    * - 8c5c6b0
      - the core outline is derived again for the larger netlist (see Layout)
+   * - 300b695
+     - a header whose word read ahead is taken back goes to the held-header check (see Review)
+   * - e26715d
+     - grants go from us_grant straight into the queue, and the queue entry is a struct with named fields (see Review)
 
 Probes
 ------
@@ -183,8 +187,7 @@ since it ran without ``--record``.
 The three surviving mutants are the registers without reset that
 runs/function_checks.rst answers (frame_ref, the divider and the write-held
 synchronizer of the grant record FIFO). Global routing ended without overflow
-and detailed routing without violations. The layout picture in the README
-comes from run ``lookahead``.
+and detailed routing without violations.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran again in a fresh clone of commit
 14df096, which adds the case of runs/cut_ploamu.rst (run ``lookahead-cases``,
@@ -207,6 +210,68 @@ made at run time under ``/var/cache`` and not kept), found no marker on the
 GDS of run ``short-grant`` in 17 minutes (run ``antenna-strict-short-grant``)
 and none on the GDS of run ``lookahead`` in 24 minutes (run
 ``antenna-strict-lookahead``).
+
+Review
+------
+
+A reading of the RTL diff found one fault and one stage that did no work.
+
+In the reader, a header whose word read ahead was taken back because a
+different grant had come up for the check, and which then matched that grant,
+went straight to the data state. A grant of no data bytes (a FEC grant of 16
+bytes or less) then left the reader there with no word to read, and its word
+count went below zero. No test had reached that path. Every such header now
+goes to the held state, where the check without a word read ahead decides it
+a cycle later (commit 300b695).
+
+The two register stages in front of the planned-grant queue only delayed each
+grant, since us_grant's head outputs are registers and the start target is
+one subtraction. Grants now go straight into the queue (commit e26715d), which
+saves 107 registers and leaves 4 x NUM_TCONT + 18 places, 50 against the 48
+that three full maps can leave outstanding. The stages had buffered two more
+grants behind the queue, so over the map limit the first run of DBRu-only
+grants to fall behind moved from 26 to 24 (from 27 to 25 opening the burst),
+found by single probes around the edge (run ``probe-reviewed``). The whole
+matrix of 688 variants within the map limit passed again on commit e26715d.
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit e26715d
+(run ``reviewed``, 31 minutes) gave SIGNOFF PASS, and the own checks missed
+only the SRAM leads at typical and fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lookahead (afbb2ce)
+     - reviewed (e26715d)
+   * - setup slack, slow, func and shift (ns)
+     - 0.487, 5.212
+     - 0.522, 4.846
+   * - hold slack, worst corner (ns)
+     - 0.067
+     - 0.060
+   * - synthesized cells, registers
+     - 51,404, 15,765
+     - 51,293, 15,658
+   * - placed cells (sign-off), utilization routed
+     - 70,346, 51.75%
+     - 70,260, 51.71%
+   * - SRAM leads, slow, typical, fast (ns)
+     - 0.321-0.438, 0.202-0.269, 0.136-0.180
+     - 0.330-0.455, 0.209-0.282, 0.144-0.180
+   * - hold buffers, func and shift
+     - 0.72%, 1.14%
+     - 0.64%, 1.19%
+   * - power (mW), IR drop
+     - 41.58, 0.099%
+     - 41.22, 0.101%
+   * - testbench runs summed (s); lines, branches
+     - 26.3; 95.6%, 91.6%
+     - 18.5; 95.9%, 92.2%
+
+Global routing ended without overflow and detailed routing without
+violations. The layout picture in the README comes from this run. The kit's
+extra DRC rules and the stricter antenna deck were not run on this layout.
 
 Not checked
 -----------

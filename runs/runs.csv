@@ -85,3 +85,7 @@ function-cut-ploamu,signoff run --only lock design bench coverage mutants on the
 lookahead-cases,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 14df096: SIGNOFF PASS with the recorded figures of run lookahead and the same layout (testbench runs 18.5 s; lines 95.8% branches 92.0%); own checks passed but for the SRAM lead at typical and fast,0.487,0.000,0.067,0,0,1531047,runs/grant_lookahead.rst
 ci-41023f6,.ci/run on a fresh clone of 41023f6 with an empty HOME (passed in 5 min 54 s; testbench runs summed to 16.5 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/grant_lookahead.rst
 drc-extra-lookahead,signoff run --only drc with the kit's extra rules on the GDS of run lookahead (862 rules; no marker; 63 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/grant_lookahead.rst
+lookahead-16-wide,make flow-eco on 3f34c98 with the divider clock mux change of 9152856 (queues of 16 entries of 87 bits on the former outline): utilization 55.59% (own check) and the sign-off clock check passed,n/a,n/a,n/a,0,n/a,1587894,runs/grant_lookahead.rst
+lookahead-unrecorded,make signoff without --record from a fresh clone of 14fca11: 28 checks passed and the comparison with the recorded figures failed since the layout had changed; figures as run lookahead,0.487,0.000,0.067,0,0,1531047,runs/grant_lookahead.rst
+probe-reviewed,make probe-short-grants matrix of 688 variants within the map limit on e26715d (all pass) and single probes over it (first fall-behind at 24 DBRu-only grants; 25 opening the burst),n/a,n/a,n/a,n/a,n/a,n/a,runs/grant_lookahead.rst
+reviewed,make signoff SIGNOFF_FLAGS=--record from a fresh clone of e26715d after the review fixes: SIGNOFF PASS (testbench runs 18.5 s; 28 of 30 and 19 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.522,0.000,0.060,0,0,1528852,runs/grant_lookahead.rst
