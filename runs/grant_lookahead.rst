@@ -270,8 +270,10 @@ only the SRAM leads at typical and fast:
      - 18.5; 95.9%, 92.2%
 
 Global routing ended without overflow and detailed routing without
-violations. The layout picture in the README comes from this run. The kit's
-extra DRC rules and the stricter antenna deck were not run on this layout.
+violations. The layout picture in the README comes from this run. The
+stricter antenna deck found no marker on its GDS in 23 minutes (run
+``antenna-strict-reviewed``); the kit's extra DRC rules were not run on this
+layout.
 
 Not checked
 -----------
