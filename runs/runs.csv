@@ -91,3 +91,4 @@ probe-reviewed,make probe-short-grants matrix of 688 variants within the map lim
 reviewed,make signoff SIGNOFF_FLAGS=--record from a fresh clone of e26715d after the review fixes: SIGNOFF PASS (testbench runs 18.5 s; 28 of 30 and 19 of 20 mutants); own checks passed but for the SRAM lead at typical and fast,0.522,0.000,0.060,0,0,1528852,runs/grant_lookahead.rst
 ci-0800614,.ci/run on a fresh clone of 0800614 with an empty HOME (passed in 6 min 55 s; testbench runs summed to 23.0 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/grant_lookahead.rst
 antenna-strict-reviewed,the kit's antenna deck with diodes counted only when large enough on the GDS of run reviewed (no marker; 23 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/grant_lookahead.rst
+drc-extra-reviewed,signoff run --only drc with the kit's extra rules on the GDS of run reviewed (862 rules; no marker; 65 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/grant_lookahead.rst
