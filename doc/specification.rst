@@ -860,25 +860,30 @@ corner and 0.13 to 0.18 ns at the fast one (run ``short-grant``). The 0.3 ns flo
 at the slow corner only, and the miss stays open. Hold into the macros at the
 fast corner is checked by sign-off's timing, which passes.
 
-No cell-made lead can meet the window at every corner. In the kit's Liberty
-tables, the clock buffers and delay cells (sg13g2_buf_4, _8 and _16 and
-sg13g2_dlygate4sd3_1, at input transitions of 0.1 to 0.33 ns and their
-middle loads) are 1.4 to 1.5 times slower at the slow corner than at the
-typical one and 1.9 to 2.2 times slower than at the fast one. The window of
-0.3 to 0.5 ns allows a ratio of 1.67 only, so a lead of at most 0.5 ns at the
-slow corner is at most about 0.26 ns at the fast one, however the tree is
-built. Wire delay hardly changes between the corners, but a lead of 0.3 ns
-made of wire would need a clock net over a millimetre long on Metal2, with a
-transition far beyond the clock limit. Inside a tree the input transitions
-shrink with the corner as well, and the same cells then take about 1.6 times
-as long at slow as at typical and 2.5 times as long as at fast. At the typical
-corner the floor therefore needs every slow lead between about 0.48 and
-0.5 ns. The 0.6 ns skew limit then leaves 0.12 ns between the registers at an
-SRAM port and the latest register of its clock, while the core_clk tree
-spreads its registers over about 0.43 ns at the slow corner. A flow that aimed
-the leads at 0.45 to 0.50 ns brought four pins to 0.30 ns or more at typical
-before the ECO rounds, each of them past its skew bound, and none after them
-(run ``lead-typical`` in the run records).
+A lead made of the tree's own cells cannot meet the window at every corner. In
+the kit's Liberty tables, the clock buffers and delay cells (sg13g2_buf_4, _8
+and _16 and sg13g2_dlygate4sd3_1, at input transitions of 0.1 to 0.33 ns and
+their middle loads) are 1.4 to 1.5 times slower at the slow corner than at the
+typical one and 1.9 to 2.2 times slower than at the fast one. The window of 0.3
+to 0.5 ns allows a ratio of 1.67 only, so a lead of at most 0.5 ns at the slow
+corner is at most about 0.26 ns at the fast one. Chains of cells with different
+ratios on the two sides narrow the gap only a little. The kit's spread runs from
+2.08 (sg13g2_inv_16 driving its twin) to 2.76 (small NOR and inverter cells),
+against about 2.4 in the tree, which gives about 0.06 ns of lead at fast for
+each nanosecond of chain. The floorplan leaves the clock gates of the queue
+ports at most 0.8 ns of chain, and no pin reached 0.3 ns at fast that way (run
+``lead-chains`` in the run records). Wire delay hardly changes between the
+corners, but a lead of 0.3 ns made of wire would need a clock net over a
+millimetre long on Metal2, with a transition far beyond the clock limit. Inside
+a tree the input transitions shrink with the corner as well, and the same cells
+then take about 1.6 times as long at slow as at typical and 2.5 times as long as
+at fast. At the typical corner the floor therefore needs every slow lead between
+about 0.48 and 0.5 ns. The 0.6 ns skew limit then leaves 0.12 ns between the
+registers at an SRAM port and the latest register of its clock, while the
+core_clk tree spreads its registers over about 0.43 ns at the slow corner. A
+flow that aimed the leads at 0.45 to 0.50 ns brought four pins to 0.30 ns or
+more at typical before the ECO rounds, each of them past its skew bound, and
+none after them (run ``lead-typical`` in the run records).
 
 Each SRAM clock pin has a buffer of its own beside the macro. The tree is built
 for the registers alone, and that buffer is then fed from the tree net that
