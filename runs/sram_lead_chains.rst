@@ -96,17 +96,21 @@ Diagnosis
 ---------
 
 With the tree's cells at a ratio of about 2.4 from slow to fast, each
-nanosecond of sg13g2_inv_16 on the register side adds about 0.064 ns of lead
-at fast, and each nanosecond of sg13g2_inv_1 on the SRAM side about 0.048 ns.
-A slow lead of 0.46 ns is 0.19 ns at fast, so the chains must add 0.11 ns,
-which takes about a nanosecond of chain on each side. The core_clk root net
-arrives at 0.76 ns, and the clock gates that take 128 of the 140 registers of a
-queue port are clocked at about 1.55 ns, which leaves their chains 0.8 ns at
-most. On the SRAM side the earliest tree nets near the pins arrive at 1.02 to
-1.61 ns, which leaves chains of 0.3 to 0.7 ns. Earlier nets lie farther away,
-and in the third try the shortest chain to them, one inverter every 100 um,
-arrived 0.53 to 1.18 ns after its target at six pins. The two ln_clk pins of
-the first try reached 0.333 and 0.313 ns at fast through chains of four and six
+nanosecond of sg13g2_inv_16 on the register side adds about 0.064 ns of lead at
+fast, and each nanosecond of sg13g2_inv_1 on the SRAM side about 0.048 ns. A
+slow lead of 0.46 ns is 0.19 ns at fast, so the chains must add 0.11 ns, which
+takes about a nanosecond of chain on each side. The core_clk root net arrives
+at 0.76 ns, and the clock gates that take 128 of the 140 registers of a queue
+port are clocked at about 1.55 ns, which leaves their chains 0.8 ns at most. On
+the SRAM side the earliest tree nets near the pins arrive at 1.02 to 1.61 ns,
+which leaves chains of 0.3 to 0.7 ns. Earlier nets lie farther away, and in the
+third try the shortest chain to them, one inverter every 100 um, arrived 0.53
+to 1.18 ns after its target at six pins. Even with every clock path after the
+core_clk root made of such chains but for the leaf buffers, about 1.3 ns on the
+register side and 0.9 ns on the SRAM side, the chains would add about 0.13 ns,
+and a slow lead of 0.5 ns would be about 0.33 ns at fast. The SRAM chains would
+then start at the root, at the core's east edge. The two ln_clk pins of the
+first try reached 0.333 and 0.313 ns at fast through chains of four and six
 small inverters that took 0.17 to 0.25 ns a cell, against 0.065 ns for one
 driving its twin, so each of them drove a long wire. Their fast figures also
 come from a session with all three corners, in which a divided clock's latency
