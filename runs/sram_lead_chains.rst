@@ -46,8 +46,8 @@ The runs were made on a branch from commit 6d9c522 with ``make flow-cts`` at
 fast, and were judged on placement estimates at the end of the tree stage.
 
 * Each port's clock gates, and new leaf buffers for its ungated registers,
-  moved onto a chain of sg13g2_inv_16 from an early tree net, sized so that
-  the registers kept their slow-corner arrival.
+  moved onto a chain of sg13g2_inv_16 behind an sg13g2_buf_4 at an early tree
+  net, sized so that the registers kept their slow-corner arrival.
 * Each SRAM clock pin's buffer took its input from a chain of sg13g2_inv_1
   from an early tree net, sized for a slow lead of 0.46 ns.
 * The three tries differed in the choice of tap: the earliest net weighed
