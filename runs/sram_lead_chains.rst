@@ -53,7 +53,7 @@ fast, and were judged on placement estimates at the end of the tree stage.
 * The three tries differed in the choice of tap: the earliest net weighed
   against distance, the earliest net within 250 um of the pin, and the earliest
   within 700 um with one inverter at least every 100 um of the way (commit
-  b8c4f97 on that branch).
+  b8c4f97 on that branch, which did not land on main).
 
 Result
 ------
