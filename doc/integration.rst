@@ -7,7 +7,8 @@ bridge, which you connect to its east edge. The test pins are on the south
 edge. The core is 2,736.48 x 1,825.74 um, with a margin of about 10 um to the
 die edge for the pins, and the die is 2,756.64 x 1,848.42 um.
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its power grid.
+The block routes its signals on Metal2 to Metal5, uses Metal1 inside the
+cells and for the rails, and uses TopMetal1 for its power grid.
 TopMetal2 is yours. You can route supply and signal wires over the block on
 TopMetal2, and the block expects its supply from TopMetal2 straps that cross
 its TopMetal1 straps.

@@ -855,9 +855,9 @@ its east pin on a trunk to the die centre.
 
 The tree stage and the ECO rounds set the SRAM lead at the slow corner, where the
 macros' read paths bind. The lead is made of buffer delay, which shrinks with
-the faster corners, so the same tree gives 0.21 to 0.26 ns at the typical
-corner and 0.13 to 0.18 ns at the fast one (run ``short-grant``). The 0.3 ns floor is met
-at the slow corner only, and the miss stays open. Hold into the macros at the
+the faster corners, so the same tree gives 0.209 to 0.282 ns at the typical
+corner and 0.144 to 0.180 ns at the fast one (run ``reviewed``). The 0.3 ns
+floor is met at the slow corner only, and the miss stays open. Hold into the macros at the
 fast corner is checked by sign-off's timing, which passes.
 
 A lead made of the tree's own cells cannot meet the window at every corner. In

@@ -94,3 +94,4 @@ antenna-strict-reviewed,the kit's antenna deck with diodes counted only when lar
 drc-extra-reviewed,signoff run --only drc with the kit's extra rules on the GDS of run reviewed (862 rules; no marker; 65 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/grant_lookahead.rst
 lead-chains,make flow-cts on a branch of 6d9c522 with each SRAM pin and its port registers fed by chains of small and large inverters (not kept: 5 of 10 pins in the slow window and none at 0.3 ns at fast on placement estimates),-2.042,n/a,0.036,n/a,n/a,2586563,runs/sram_lead_chains.rst
 ci-6eeb5f3,.ci/run on a fresh clone of 6eeb5f3 with an empty HOME (passed in 5 min 43 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/sram_lead_chains.rst
+ci-9c8b24c,.ci/run on a fresh clone of 9c8b24c with an empty HOME (passed in 6 min 58 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/sram_lead_chains.rst
