@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of a placed bilimbi_gtc."""
+"""Utilization and cell count of a placed bilimbi_gtc."""
 
 import argparse
 import re
@@ -40,6 +40,8 @@ def main():
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--limit", type=float, default=52.0, help="target utilization in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target in points")
+    parser.add_argument("--cells", type=int, default=31000, help="planned placed cells")
+    parser.add_argument("--cells-tolerance", type=float, default=10.0, help="allowed distance from the planned cells in percent")
     args = parser.parse_args()
 
     print(f"utilization: reading {args.def_file}", flush=True)
@@ -90,8 +92,21 @@ def main():
     print(f"utilization: {cells} standard cells {cell_area:.0f} um2, {macros} macros {macro_area:.0f} um2, "
           f"fill, tap and decap left out {left_out:.0f} um2")
     print(f"FIGURE utilization_pct {utilization:.2f}")
-    missed = abs(utilization - args.limit) > args.tolerance
-    print(f"utilization: {utilization:.2f}% against {args.limit:.0f}% +- {args.tolerance:.1f}: {'MISS' if missed else 'PASS'}")
+    print(f"FIGURE placed_cells {cells}")
+    missed = []
+    if abs(utilization - args.limit) > args.tolerance:
+        missed.append(f"utilization {utilization:.2f}")
+    print(f"utilization: {utilization:.2f}% against {args.limit:.0f}% +- {args.tolerance:.1f}: "
+          f"{'MISS' if missed else 'PASS'}")
+
+    # Count the standard cells against the plan
+    cells_missed = abs(cells - args.cells) > args.cells * args.cells_tolerance / 100.0
+    if cells_missed:
+        missed.append(f"placed_cells {cells}")
+    print(f"utilization: {cells} placed cells against {args.cells} +- {args.cells_tolerance:.0f}%: "
+          f"{'MISS' if cells_missed else 'PASS'}")
+    for miss in missed:
+        print(f"MISS {miss}")
     return 1 if missed else 0
 
 
