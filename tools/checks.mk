@@ -109,12 +109,12 @@ check-clocks:
 check-hold-area:
 	$(call clock_sessions,hold,func shift,check-hold-area)
 
-# Utilization over the core
+# Utilization over the core and placed cells
+# The script prints a MISS line for each target that it misses.
 check-utilization:
 	$(call check_input,$(UTILIZATION_DEF),check-utilization)
 	@mkdir -p $(CHECK_DIR)
-	@set -o pipefail; python3 scripts/utilization.py $(UTILIZATION_DEF) $(CHECK_LEFS) | tee $(CHECK_DIR)/utilization.log \
-	  || { echo "MISS utilization $$(sed -n 's/^FIGURE utilization_pct //p' $(CHECK_DIR)/utilization.log)"; exit 1; }
+	@set -o pipefail; python3 scripts/utilization.py $(UTILIZATION_DEF) $(CHECK_LEFS) | tee $(CHECK_DIR)/utilization.log
 
 # Every check, going on after a miss
 OWN_CHECKS := check-scan check-xprop check-latency check-clocks check-hold-area check-utilization
