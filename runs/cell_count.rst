@@ -76,3 +76,26 @@ Not tried
 Joining the tie cells of the macro pins after placement (about 1,400 cells
 fewer) and moving register files into SRAM were not tried. The second would
 change the RTL after freeze and the memory plan.
+
+Own check of the count
+----------------------
+
+The sign-off command's size check holds the synthesized netlist to the
+locked ceiling and does not judge the planned 31,000 placed cells. The
+utilization check (``scripts/utilization.py``, run by ``make signoff``) now
+also counts the standard cells of the layout, without fill, tap or decap, and
+misses ``placed_cells`` when the count lies more than 10% from 31,000. On the
+scan-stitched DEF of commit ba00800 it counted 61,625 cells and missed, and
+with the planned figure set to 60,000 it passed that item.
+
+Run ``cell-check`` was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone of commit ba00800, in 34 minutes. It gave SIGNOFF PASS with 28 checks
+passed. The lock was not compared, because the clone stood outside the
+project's folder. The figures in ``runs/signoff.csv`` came out the same as
+in run ``reviewed``. The own checks missed the SRAM clock leads at the typical
+and fast corners, as before, and the cell count::
+
+  utilization: 70260 standard cells 1528852 um2, 8 macros 1054402 um2, fill, tap and decap left out 2169776 um2
+  utilization: 51.71% against 52% +- 1.0: PASS
+  utilization: 70260 placed cells against 31000 +- 10%: MISS
+  own-checks: failed: check-clocks check-utilization
