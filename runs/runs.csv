@@ -96,3 +96,4 @@ lead-chains,make flow-cts on a branch of 6d9c522 with each SRAM pin and its port
 ci-6eeb5f3,.ci/run on a fresh clone of 6eeb5f3 with an empty HOME (passed in 5 min 43 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/sram_lead_chains.rst
 ci-9c8b24c,.ci/run on a fresh clone of 9c8b24c with an empty HOME (passed in 6 min 58 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/sram_lead_chains.rst
 cell-check,make signoff SIGNOFF_FLAGS=--record from a fresh clone of ba00800 with the placed-cell count in the utilization check: SIGNOFF PASS (lock not compared); own checks missed the SRAM lead at typical and fast and placed_cells (70260 against 31000),0.522,0.000,0.060,0,0,1528852,runs/cell_count.rst
+ci-8e39955,.ci/run on a fresh clone of 8e39955 with an empty HOME (passed in 6 min 51 s; lock compared),n/a,n/a,n/a,n/a,n/a,n/a,runs/cell_count.rst
