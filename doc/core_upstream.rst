@@ -301,6 +301,15 @@ than the line sends it, and only the 1 KB in u_stage covers the difference,
 so a long run of such grants can starve the burst. Ethernet frames are at
 least 60 bytes, so this does not arise in normal traffic.
 
+The page pool bounds such a run, since every frame takes a page of its own.
+A frame of 1 byte costs about 18 cycles to write and 4.6 cycles on the line,
+so each one takes about 13 cycles of the lead, and the 1 KB lead (about 790
+cycles) covers about 60 of them. A grant that carries more frames of 1 byte
+than that, behind a grant of its burst that has used the lead, can still be
+cut short. A grant dropped on arrival (Line upstream, Grant queue) takes no
+frames, so the rate applies only to grants that are sent or dropped at their
+start.
+
 us_payload ports
 ~~~~~~~~~~~~~~~~
 

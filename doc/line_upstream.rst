@@ -180,6 +180,27 @@ or while ``up_flush_ln`` is high, is dropped and reported on gq_drop. It gets
 no sequence number, so its event carries the number that the next grant kept
 will get.
 
+A grant that begins a burst is also dropped on arrival when the burst would
+overlap the last grant kept in the queue. The burst's first preamble bit is
+due 16 (PRE_LEN + 6) downstream bit times before the grant, and a kept grant
+of L bytes ends 16 L bit times after its own due time, so the grant is
+dropped when
+
+   G - 16 (PRE_LEN + 6) < G_last + 16 L_last
+
+while the frame counter has not yet reached G_last + 16 L_last. Times compare
+with their frame numbers as in the start compare below, and the end of a
+grant is taken at most one frame after its start, which every grant of
+19,440 bytes or fewer meets. A grant that continues the burst of a grant
+dropped on arrival, for any of these reasons, is dropped on arrival too.
+
+A grant dropped on arrival never reaches the record FIFO, so us_payload takes
+no frame, PLOAMu message or DBRu occupancy for it and writes no staging word,
+and the line side has nothing to discard. In release 1.0 such a grant was
+queued and dropped at its start, and its words were written and discarded
+behind the burst that it overlapped. The discard waited on the writer, and a
+grant after them could pass before its header was read (Staging read side).
+
 A map may carry up to 2 x NT grants of ours. The queue accepts one grant in
 every cycle.
 
@@ -416,6 +437,15 @@ that a map can carry (2 x NT grants of ours) is sent without a gap. Workload
 variants beyond that limit first fell behind at a run of 26 DBRu-only grants
 of 2 bytes, and then a grant is skipped and its burst ends there.
 
+The words of a grant that is dropped or skipped at its start are discarded
+at one word a cycle, twice the line's rate, as fast as us_payload writes them.
+Such a grant keeps its own line time, because a later burst that would begin
+inside it is dropped on arrival, so its 1 + D / 4 words take at most half of
+its L / 2 cycles to discard. The next grant is then reached in time whenever
+us_payload writes at least as fast as the line sends, which holds for every
+queue content whose GEM frames are 16 bytes or longer (Core upstream, Rate).
+A grant dropped on arrival adds no words at all, whatever its content.
+
 Grant outcomes
 --------------
 
@@ -439,6 +469,9 @@ ev_grant_skip with its own sequence number.
    * - first grant at its start hit, sh_valid or UP_EN low
      - nothing
      - drop
+   * - first grant that overlaps the last kept grant, and the grants of its burst
+     - nothing
+     - drop on arrival (us_grant)
    * - first grant already past, also when an earlier burst still runs
      - nothing
      - drop
