@@ -1,0 +1,63 @@
+# Functional ECO of release 1.1 on the routed layout of release 1.0
+
+ECO_DIR ?= build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_HASH_DIR := $(ECO_DIR)/hash
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests model scripts design.json
+ECO_CONFIG ?= signoff/bilimbi_gtc_eco1.toml
+ECO_THREADS ?= 8
+ECO_SIGNOFF_OUT ?= build/signoff/eco1
+
+# Release 1.0's routed layout, the ECO's start
+ECO_START_DEF ?= $(FLOW_DIR)/11_eco.def
+ECO_START_SHA256 := c5d41c946a275e555ddeb2eeea22d2da4be17234197a137551030b715125d833
+
+.PHONY: eco-source eco-synth eco-start eco-function
+
+# Content stamp of every input of the copy
+$(ECO_HASH_DIR)/source.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-files -s -- $(ECO_COPIED) | sort; sha256sum $(ECO_PATCHES) eco/design_json.py; } \
+	  | sha256sum | cmp -s - $@ || { git ls-files -s -- $(ECO_COPIED) | sort; sha256sum $(ECO_PATCHES) eco/design_json.py; } \
+	  | sha256sum > $@
+
+# Patched copy of the sources
+# The copy takes the committed files of release 1.0, applies the patches in name order,
+# writes its test cases again from its own model, and gets a design description whose
+# paths count from the project root.
+$(ECO_DIR)/design.json: $(ECO_HASH_DIR)/source.sha256
+	@echo "eco: copying the sources and applying $(notdir $(ECO_PATCHES))"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@git archive HEAD $(ECO_COPIED) | tar -x -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(ECO_SRC) && python3 model/gen_cases.py > ../cases.log 2>&1 || { tail -n 20 ../cases.log; echo "eco: the cases were not written"; exit 1; }
+	@python3 eco/design_json.py $(ECO_SRC)/design.json --root $(ECO_SRC) --out $@
+
+eco-source: $(ECO_DIR)/design.json
+
+# Synthesis of the patched RTL, with release 1.0's script and constraints
+$(ECO_SYNTH_DIR)/bilimbi_gtc.v: $(ECO_DIR)/design.json $(call hashed,$(FUNC_SDC) tools/synth.tcl)
+	@echo "eco: synthesis of the patched RTL"
+	@rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)/rtl
+	@cp $(ECO_SRC)/rtl/*.sv $(ECO_SYNTH_DIR)/rtl/
+	@ls $(ECO_SYNTH_DIR)/rtl/*.sv > $(ECO_SYNTH_DIR)/snapshot.f
+	@gatesyn --run-record $(ECO_SYNTH_DIR)/synth.run.json tools/synth.tcl $(ECO_SYNTH_DIR) $(FUNC_SDC) $(ECO_SYNTH_DIR)/snapshot.f \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1; status=$$?; grep -E 'FLOW-040|SDC-00[0-9]|Error' $(ECO_SYNTH_DIR)/synth.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+	@grep -E 'Chip area|Design area' $(ECO_SYNTH_DIR)/area.rpt || true
+
+eco-synth: $(ECO_SYNTH_DIR)/bilimbi_gtc.v
+
+# Start database, checked against the layout that release 1.0's records name
+eco-start: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	@echo "$(ECO_START_SHA256)  $(ECO_START_DEF)" | sha256sum --check --quiet \
+	  || { echo "eco: $(ECO_START_DEF) is not release 1.0's routed layout"; exit 1; }
+	@echo "eco: $(ECO_START_DEF) is release 1.0's routed layout (SHA-256 $(shell echo $(ECO_START_SHA256) | cut -c1-16))"
+
+# Function checks of the sign-off command on the patched design
+eco-function: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(ECO_SIGNOFF_OUT)/function
