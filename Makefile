@@ -7,6 +7,14 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/backend.mk
+include tools/eco.mk
+
+# Release 1.0's views keep their title
+# The ECO's make files sit beside release 1.0's in tools/, but they are not inputs of
+# release 1.0's layout, so they are left out of its views' title.
+ECO_MAKE_FILES := ':(exclude)tools/eco.mk' ':(exclude)tools/eco_layout.mk'
+VIEW_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_INPUTS) $(ECO_MAKE_FILES) 2>/dev/null | cut -c1-12)
+VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) $(ECO_MAKE_FILES) 2>/dev/null || echo ' with local changes')
 
 SIGNOFF_OUT ?= build/signoff
 
