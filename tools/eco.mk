@@ -5,16 +5,18 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_HASH_DIR := $(ECO_DIR)/hash
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb tests model scripts design.json
+ECO_COPIED := Makefile tools flow constraints rtl tb tests model scripts design.json
 ECO_CONFIG ?= signoff/bilimbi_gtc_eco1.toml
 ECO_THREADS ?= 8
 ECO_SIGNOFF_OUT ?= build/signoff/eco1
+ECO_FINAL ?= $(ECO_DIR)/flow/final
+ECO_ROOT := $(CURDIR)
 
 # Release 1.0's routed layout, the ECO's start
 ECO_START_DEF ?= $(FLOW_DIR)/11_eco.def
 ECO_START_SHA256 := c5d41c946a275e555ddeb2eeea22d2da4be17234197a137551030b715125d833
 
-.PHONY: eco-source eco-synth eco-start eco-function
+.PHONY: eco-source eco-synth eco-start eco-function eco-own-checks
 
 # Content stamp of every input of the copy
 $(ECO_HASH_DIR)/source.sha256: FORCE
@@ -61,3 +63,16 @@ eco-start: $(FLOW_DIR)/$(FINAL_STAGE).odb
 # Function checks of the sign-off command on the patched design
 eco-function: $(ECO_DIR)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(ECO_SIGNOFF_OUT)/function
+
+# Own checks on the ECO's layout
+# They run in the patched copy, so that its patched check scripts judge the ECO's
+# netlists, DEF and parasitics. The drop check takes the activity of the ECO's
+# whole sign-off run.
+eco-own-checks: $(ECO_DIR)/design.json
+	@$(MAKE) -C $(ECO_SRC) --no-print-directory own-checks CHECK_DIR=$(ECO_ROOT)/$(ECO_DIR)/checks \
+	  SCAN_NETLIST=$(ECO_ROOT)/$(ECO_FINAL).v SCAN_CLOCK_NETLIST=$(ECO_ROOT)/$(ECO_FINAL).v \
+	  PORT_NETLIST=$(ECO_ROOT)/$(ECO_FINAL).v LATENCY_NETLIST=$(ECO_ROOT)/$(ECO_FINAL).v \
+	  XPROP_NETLIST=$(ECO_ROOT)/$(ECO_SYNTH_DIR)/bilimbi_gtc.v \
+	  CLOCK_DEF=$(ECO_ROOT)/$(ECO_FINAL).def CLOCK_SPEF=$(ECO_ROOT)/$(ECO_FINAL).spef \
+	  UTILIZATION_DEF=$(ECO_ROOT)/$(ECO_FINAL).def IR_DEF=$(ECO_ROOT)/$(ECO_FINAL).def IR_SPEF=$(ECO_ROOT)/$(ECO_FINAL).spef \
+	  IR_ACTIVITY=$(ECO_ROOT)/$(ECO_SIGNOFF_OUT)/full/activity/activity.tcl
