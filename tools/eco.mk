@@ -76,3 +76,34 @@ eco-own-checks: $(ECO_DIR)/design.json
 	  CLOCK_DEF=$(ECO_ROOT)/$(ECO_FINAL).def CLOCK_SPEF=$(ECO_ROOT)/$(ECO_FINAL).spef \
 	  UTILIZATION_DEF=$(ECO_ROOT)/$(ECO_FINAL).def IR_DEF=$(ECO_ROOT)/$(ECO_FINAL).def IR_SPEF=$(ECO_ROOT)/$(ECO_FINAL).spef \
 	  IR_ACTIVITY=$(ECO_ROOT)/$(ECO_SIGNOFF_OUT)/full/activity/activity.tcl
+
+# Hand-off views of the ECO's layout
+# Release 1.0's view rules run on the ECO's final stage, with none of their scripts
+# patched. The title names the last commit that changed an input of the ECO or of
+# release 1.0's layout.
+ECO_INPUTS := eco tools/eco.mk tools/eco_layout.mk $(LAYOUT_INPUTS)
+ECO_VIEW_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) 2>/dev/null | cut -c1-12)
+ECO_VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(ECO_INPUTS) 2>/dev/null || echo ' with local changes')
+ECO_VIEW_ORIGIN = the ECO layout of commit $(ECO_VIEW_COMMIT)$(ECO_VIEW_CHANGES) on release 1.0's routed layout, \
+  the last commit that changed its inputs ($(ECO_INPUTS))
+ECO_VIEWS_COMMITTED ?= views/eco1
+ECO_VIEW_ARGS = FLOW_DIR=$(patsubst %/,%,$(dir $(ECO_FINAL))) FINAL_STAGE=$(notdir $(ECO_FINAL)) \
+  VIEW_COMMIT=$(ECO_VIEW_COMMIT) VIEW_ORIGIN='$(ECO_VIEW_ORIGIN)'
+
+.PHONY: eco-views eco-flow-views eco-signoff-run eco-timing-summary
+
+eco-flow-views: $(ECO_FINAL).odb
+	@test -n "$(ECO_VIEW_COMMIT)" || { echo "eco: no commit found for the ECO's inputs"; exit 1; }
+	@$(MAKE) --no-print-directory flow-views $(ECO_VIEW_ARGS)
+
+eco-views: eco-flow-views
+	@$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS) COMMITTED_VIEWS_DIR=$(ECO_VIEWS_COMMITTED)
+
+# Whole sign-off of the ECO's layout
+eco-signoff-run: $(ECO_FINAL).gds $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)/full $(SIGNOFF_FLAGS)
+
+# Timing summary and risk page of the ECO's layout, from its whole sign-off
+eco-timing-summary:
+	@$(MAKE) --no-print-directory timing-summary TIMING_DIR=$(ECO_DIR)/timing TIMING_DEF=$(ECO_FINAL).def \
+	  TIMING_SIGNOFF=$(ECO_SIGNOFF_OUT)/full
