@@ -18,7 +18,7 @@ VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) $(ECO_MAKE_FILE
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help model cases cases-check probe-short-grants signoff-function ci signoff timing-summary
+.PHONY: help model cases cases-check probe-short-grants signoff-function ci signoff signoff-1.0 timing-summary
 
 help:
 	@echo "make model          self-checks of the reference model"
@@ -28,7 +28,9 @@ help:
 	@echo "make probe-short-grants  the workload with a run of short grants (PROBE_COUNT, PROBE_ARGS)"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
-	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
+	@echo "make signoff        release 1.0's routed layout, the ECO of release 1.1 on it, its views, its whole sign-off and own checks"
+	@echo "make signoff-1.0    release 1.0 from the RTL to GDS and views, its whole sign-off and own checks"
+	@echo "make eco-views      the ECO's hand-off views copied into views/eco1/ for commit"
 	@echo "make views          hand-off views copied into views/ for commit"
 	@echo "make timing-summary runs/timing_summary.rst and doc/timing_risks.rst from the whole sign-off's layout"
 
@@ -64,10 +66,19 @@ signoff-function:
 
 ci: model cases-check signoff-function flow-ci
 
-# Whole sign-off
-# Both the sign-off command and the own checks run to the end even when one of them
-# misses, so that one run lists every open item; the target fails if either failed.
-signoff: flow-ci flow-gds flow-views
+# Whole sign-off of release 1.1
+# Release 1.0's routed layout is rebuilt and checked against its recorded checksum,
+# and the ECO is made on it. Both the sign-off command and the own checks run to the
+# end even when one of them misses, so that one run lists every open item; the target
+# fails if either failed.
+signoff: eco-start eco-flow-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# Whole sign-off of release 1.0, kept as it was
+signoff-1.0: flow-ci flow-gds flow-views
 	@status=0; \
 	$(MAKE) --no-print-directory flow-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks CLOCK_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def \
