@@ -108,3 +108,76 @@ reason = "Port-ID map write, held while pid_req is high and taken on the line si
 [decks]
 extra_rules = false
 
+
+# Hand-off views
+# make eco-views copies the views that the ECO's view rules build into views/eco1/,
+# beside release 1.0's, so the committed ones must equal those just built.
+[[rebuilt]]
+committed = "views/eco1/bilimbi_gtc.lef"
+built = "build/eco1/flow/views/bilimbi_gtc.lef"
+
+[[rebuilt]]
+committed = "views/eco1/bilimbi_gtc.*.lib"
+built = "build/eco1/flow/views/bilimbi_gtc.*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/bilimbi_gtc.*.sdc"
+built = "build/eco1/flow/views/bilimbi_gtc.*.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/bilimbi_gtc.*.txt"
+built = "build/eco1/flow/views/bilimbi_gtc.*.txt"
+
+# Planted faults
+# Each is a deliberate test bug that the faults check plants in a copy of the project.
+# The first takes the fix out of the patched copy's RTL, so the fec run's failing point
+# must fail again. The second leaves a plain flop off every chain of the ECO's routed
+# netlist, which the release's scan trace did not count.
+[[fault]]
+name = "fix_reverted"
+build = "cp rtl/us_grant.sv rtl/bilimbi_gtc.sv build/eco1/src/rtl/"
+fails = "bench:run/test=fec,case_dir=fec"
+
+[[fault]]
+name = "unstitched_flop"
+build = "python3 eco/faults/unstitched_flop.py build/eco1/flow/final.v"
+command = "make -C build/eco1/src --no-print-directory check-scan-clocks SCAN_CLOCK_NETLIST=../flow/final.v CHECK_DIR=../checks"
+says = "scan: FAIL 1 flops on no chain (sg13g2_dfrbpq_1), first eco1_unstitched"
+
+# Frozen against release 1.0's routed layout
+# The names below are the 118 dead gates of the old cones, which drove only the
+# endpoints that the patch rewired; the patch stage lists them in
+# build/eco1/flow/1_patch_removed.txt. Fill is not judged.
+[frozen]
+start = "build/flow/11_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_041067_", "_041073_", "_041076_", "_041080_", "_041083_", "_041085_", "_041087_", "_041089_",
+          "_041101_", "_041103_", "_041105_", "_041107_", "_041110_", "_041112_", "_041114_", "_041115_",
+          "_041118_", "_041120_", "_041121_", "_041122_", "_041123_", "_041124_", "_041125_", "_041126_",
+          "_041127_", "_041128_", "_041129_", "_041130_", "_041131_", "_041132_", "_041133_", "_054911_",
+          "_054913_", "_054915_", "_054919_", "_054920_", "_054924_", "_054925_", "_054927_", "_069415_",
+          "_069419_", "_069423_", "_069426_", "_069430_", "_069433_", "_069435_", "_069436_", "_069437_",
+          "_069442_", "_069445_", "_069453_", "_069924_", "_069928_", "_069931_", "_069934_", "_069935_",
+          "_071323_", "rebuffer12843", "rebuffer8253", "_041088_", "_041066_", "_041065_", "rebuffer8160", "rebuffer8159",
+          "_054926_", "_069414_", "_069418_", "_069425_", "_069432_", "_069434_", "_069400_", "_069441_",
+          "_069444_", "_069452_", "_069927_", "_069930_", "_069925_", "_069933_", "_069932_", "_054923_",
+          "_069431_", "_069451_", "_041134_", "_069929_", "_069926_", "_054922_", "_054921_", "_069429_",
+          "_069443_", "_069450_", "_041117_", "_069923_", "_054918_", "_069428_", "_069439_", "_069440_",
+          "_041116_", "_054916_", "_069427_", "_069438_", "_069399_", "_054914_", "_069424_", "_040800_",
+          "_069398_", "_054912_", "_069422_", "_040799_", "_069421_", "_040798_", "_069420_", "_040797_",
+          "_040790_", "_069417_", "_069416_", "_069413_", "_040796_", "_040795_"]
+reason = "dead gates of the old cones, which drove only the endpoints that the patch rewired to their new cones, and are swept"
+
+# ECO size, from the trace's estimate
+# Synthesis of the patched RTL adds about 370 gates and 24 registers in u_us_grant
+# (runs/eco1_trace.rst), and the spares take 1,200 cells. Allowing twice the patch's
+# own cells for buffers and repair gives 2,000 cells. The patch's cone, endpoint and
+# scan nets, the clock leaf nets of the new flops and the spares' tie nets come to
+# about 1,000 nets, held to twice that.
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
