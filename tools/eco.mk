@@ -79,7 +79,8 @@ eco-own-checks: $(ECO_DIR)/design.json
 
 # Hand-off views of the ECO's layout
 # Release 1.0's view rules run on the ECO's final stage, with none of their scripts
-# patched. The title names the last commit that changed an input of the ECO or of
+# patched. The inner make takes the final stage as made, since the ECO's own rules
+# would read other folders under its flow folder. The title names the last commit that changed an input of the ECO or of
 # release 1.0's layout.
 ECO_INPUTS := eco tools/eco.mk tools/eco_layout.mk $(LAYOUT_INPUTS)
 ECO_VIEW_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) 2>/dev/null | cut -c1-12)
@@ -94,10 +95,10 @@ ECO_VIEW_ARGS = FLOW_DIR=$(patsubst %/,%,$(dir $(ECO_FINAL))) FINAL_STAGE=$(notd
 
 eco-flow-views: $(ECO_FINAL).odb
 	@test -n "$(ECO_VIEW_COMMIT)" || { echo "eco: no commit found for the ECO's inputs"; exit 1; }
-	@$(MAKE) --no-print-directory flow-views $(ECO_VIEW_ARGS)
+	@$(MAKE) --no-print-directory flow-views $(ECO_VIEW_ARGS) -o $(ECO_FINAL).odb
 
 eco-views: eco-flow-views
-	@$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS) COMMITTED_VIEWS_DIR=$(ECO_VIEWS_COMMITTED)
+	@$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS) COMMITTED_VIEWS_DIR=$(ECO_VIEWS_COMMITTED) -o $(ECO_FINAL).odb
 
 # Whole sign-off of the ECO's layout
 eco-signoff-run: $(ECO_FINAL).gds $(ECO_DIR)/design.json
