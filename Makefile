@@ -8,6 +8,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/backend.mk
 include tools/eco.mk
+include tools/eco_layout.mk
 
 # Release 1.0's views keep their title
 # The ECO's make files sit beside release 1.0's in tools/, but they are not inputs of
