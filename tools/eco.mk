@@ -85,7 +85,7 @@ eco-own-checks: $(ECO_DIR)/design.json
 ECO_INPUTS := eco tools/eco.mk tools/eco_layout.mk $(LAYOUT_INPUTS)
 ECO_VIEW_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) 2>/dev/null | cut -c1-12)
 ECO_VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(ECO_INPUTS) 2>/dev/null || echo ' with local changes')
-ECO_VIEW_ORIGIN = the ECO layout of commit $(ECO_VIEW_COMMIT)$(ECO_VIEW_CHANGES) on release 1.0's routed layout, \
+ECO_VIEW_ORIGIN = the ECO layout of commit $(ECO_VIEW_COMMIT)$(ECO_VIEW_CHANGES) on the routed layout of release 1.0, \
   the last commit that changed its inputs ($(ECO_INPUTS))
 ECO_VIEWS_COMMITTED ?= views/eco1
 ECO_VIEW_ARGS = FLOW_DIR=$(patsubst %/,%,$(dir $(ECO_FINAL))) FINAL_STAGE=$(notdir $(ECO_FINAL)) \
