@@ -170,13 +170,14 @@ reason = "dead gates of the old cones, which drove only the endpoints that the p
 
 # ECO size, from the trace's estimate
 # Synthesis of the patched RTL adds about 370 gates and 24 registers in u_us_grant
-# (runs/eco1_trace.rst), and the spares take 1,200 cells. Allowing twice the patch's
-# own cells for buffers and repair gives 2,000 cells. The patch's cone, endpoint and
+# (runs/eco1_trace.rst), and the spares take about 1,330 cells, 1% of the
+# standard-cell area in groups of twelve. Allowing twice the patch's own cells for
+# buffers and repair gives 2,100 cells. The patch's cone, endpoint and
 # scan nets, the clock leaf nets of the new flops and the spares' tie nets come to
 # about 1,000 nets, held to twice that.
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 2100
 
 [[goal]]
 figure = "nets_rerouted"
