@@ -19,7 +19,7 @@ VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) $(ECO_MAKE_FILE
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help model cases cases-check probe-short-grants signoff-function ci signoff signoff-1.0 timing-summary
+.PHONY: help model cases cases-check probe-short-grants signoff-function ci signoff signoff-1.0 timing-summary eco-picture
 
 help:
 	@echo "make model          self-checks of the reference model"
@@ -34,6 +34,7 @@ help:
 	@echo "make eco-views      the ECO's hand-off views copied into views/eco1/ for commit"
 	@echo "make views          hand-off views copied into views/ for commit"
 	@echo "make timing-summary runs/timing_summary.rst and doc/timing_risks.rst from the whole sign-off's layout"
+	@echo "make eco-picture    runs/routed_eco1.png, the ECO's layout by unit with its added and spare cells marked"
 
 # Reference model and cases
 model:
@@ -116,3 +117,12 @@ timing-summary:
 	@python3 scripts/timing_summary.py --facts $(TIMING_DIR) --compare $(TIMING_DIR)/compare --layout $(TIMING_DEF) \
 	  --spef slow=$(TIMING_SPEF_slow) typical=$(TIMING_SPEF_typical) fast=$(TIMING_SPEF_fast) \
 	  --signoff $(TIMING_SIGNOFF) --summary runs/timing_summary.rst --risks doc/timing_risks.rst
+
+# Layout picture of release 1.1
+# Each unit in its own colour, the SRAM macros named, the ECO's cells and the spares marked.
+ECO_PICTURE ?= runs/routed_eco1.png
+ECO_PICTURE_TITLE ?= bilimbi_gtc release 1.1: the ECO layout on release 1.0 by unit
+
+eco-picture: $(ECO_FINAL).odb
+	python3 eco/picture.py --def $(ECO_FINAL).def --start-def $(ECO_START_DEF) $(addprefix --lef ,$(GDS_LEFS)) \
+	  --out $(ECO_PICTURE) --title '$(ECO_PICTURE_TITLE)'

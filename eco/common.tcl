@@ -434,6 +434,8 @@ proc route_and_repair_antennas {cells keepouts stage} {
 # Place groups of spare cells where the logic is
 # The core is cut into square bins, and the groups go to the densest bins clear of
 # macros and their halos, taking every other one in row order so that they spread.
+# With bins small enough that twice the group count leaves sparse bins out, the
+# groups stay within the logic and out of the empty channels along the macros.
 # The spare flop is a plain flop, because spares stay off the scan chains.
 set SPARE_GROUP {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_1 1 sg13g2_mux2_1 1 sg13g2_dfrbpq_1 1}
 set SPARE_TIE sg13g2_tielo

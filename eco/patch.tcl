@@ -6,7 +6,7 @@ setting ECO_START build/flow/11_eco
 setting ECO_EDITS build/eco1/flow/edits.tcl
 setting ECO_TARGET 1_patch
 setting SPARE_AREA 15000
-setting SPARE_BIN 150
+setting SPARE_BIN 75
 
 # Read release 1.0 with both corners and both modes
 set eco_results $RESULTS_DIR

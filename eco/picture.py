@@ -51,6 +51,8 @@ def parse_args():
     parser.add_argument("--title", required=True, help="title line above the layout")
     parser.add_argument("--eco-prefix", default="eco1_", help="name prefix of the ECO's cells")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--start-def", help="DEF that the ECO started from; every other cell that it lacks is "
+                        "marked as an ECO cell, the rounds' repair cells too")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--max-pins", type=int, default=40,
                         help="larger nets are not used to trace unnamed logic to its unit")
@@ -166,6 +168,21 @@ def read_stripes(text, scale):
             stripes.append(stripe)
         previous = stripe
     return stripes
+
+
+def read_names(path):
+    # Component names of a DEF, fill included
+    with open(path) as handle:
+        text = handle.read()
+    names = set()
+    for statement in section(text, "COMPONENTS").split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            fail(f"unparsed component in {path}: {statement.strip()[:80]}")
+        names.add(words[1])
+    return names
 
 
 def read_def(path, max_pins, straps):
@@ -381,9 +398,16 @@ def main():
         say(f"  {label:<24} {count:>7,}")
 
     # Find the ECO and spare cells
-    ecos = [box for name, box in cells if plain(name).startswith(args.eco_prefix)]
     spares = [box for name, box in cells if plain(name).startswith(args.spare_prefix)]
-    say(f"{len(ecos)} ECO cells ({args.eco_prefix}), {len(spares)} spare cells ({args.spare_prefix})")
+    if args.start_def:
+        start_names = read_names(args.start_def)
+        ecos = [box for name, box in cells
+                if name not in start_names and not plain(name).startswith(args.spare_prefix)]
+        eco_label = "ECO cell (added)"
+    else:
+        ecos = [box for name, box in cells if plain(name).startswith(args.eco_prefix)]
+        eco_label = f"ECO cell ({args.eco_prefix}*)"
+    say(f"{len(ecos)} ECO cells, {len(spares)} spare cells ({args.spare_prefix})")
 
     # Lay out the picture
     margin, title_height, legend_width, footer = 12, 34, 250, 30
@@ -485,7 +509,7 @@ def main():
         (lambda y: ["stroke #202020", "stroke-width 1.5", "fill " + MACRO_FILL, f"rectangle {x},{y} {x + 16},{y + 12}"],
          "SRAM macro", len(macros)),
         (lambda y: ["fill " + ECO_COLOUR, "stroke #000000", "stroke-width 2", f"circle {x + 8},{y + 6} {x + 12},{y + 6}"],
-         f"ECO cell ({args.eco_prefix}*)", len(ecos)),
+         eco_label, len(ecos)),
         (lambda y: ["fill " + SPARE_COLOUR, "stroke #ffffff", "stroke-width 1",
                     f"rectangle {x + 4.5},{y + 2.5} {x + 11.5},{y + 9.5}"],
          f"spare cell ({args.spare_prefix}*)", len(spares)),
