@@ -11,11 +11,16 @@ include tools/eco.mk
 include tools/eco_layout.mk
 
 # Release 1.0's views keep their title
-# The ECO's make files sit beside release 1.0's in tools/, but they are not inputs of
-# release 1.0's layout, so they are left out of its views' title.
-ECO_MAKE_FILES := ':(exclude)tools/eco.mk' ':(exclude)tools/eco_layout.mk'
-VIEW_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_INPUTS) $(ECO_MAKE_FILES) 2>/dev/null | cut -c1-12)
-VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) $(ECO_MAKE_FILES) 2>/dev/null || echo ' with local changes')
+# Release 1.0 is frozen at its commit, so its views name the last commit up to it
+# that changed their inputs. The ECO's make files and the tools notes are not inputs
+# of either layout, so they are left out of the check for local changes and of the
+# ECO views' title.
+RELEASE_1_0_COMMIT := 6e7bd86
+NOT_LAYOUT_INPUTS := ':(exclude)tools/eco.mk' ':(exclude)tools/eco_layout.mk' ':(exclude)tools/README.rst'
+VIEW_COMMIT = $(shell git log -1 --format=%H $(RELEASE_1_0_COMMIT) -- $(LAYOUT_INPUTS) 2>/dev/null | cut -c1-12)
+VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) $(NOT_LAYOUT_INPUTS) 2>/dev/null || echo ' with local changes')
+ECO_VIEW_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) ':(exclude)tools/README.rst' 2>/dev/null | cut -c1-12)
+ECO_VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(ECO_INPUTS) ':(exclude)tools/README.rst' 2>/dev/null || echo ' with local changes')
 
 SIGNOFF_OUT ?= build/signoff
 
@@ -66,7 +71,7 @@ probe-short-grants:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
-ci: model cases-check signoff-function flow-ci
+ci: model cases-check signoff-function eco-function flow-ci
 
 # Whole sign-off of release 1.1
 # Release 1.0's routed layout is rebuilt and checked against its recorded checksum,
