@@ -162,15 +162,23 @@ relax_cells $created 40
 
 # Hang each added register on its clock tree and join the scan enable
 # The clock pin goes on the nearest leaf net of the register's own tree that has a
-# load to spare, so the tree keeps its buffers and their wires.
+# load to spare, so the tree keeps its buffers and their wires. The register then
+# moves among that leaf's registers, because the leaves next to the new logic are
+# full and a leaf wire stretched to it broke the clock slew limit at typical.
 set scan_enable_nets [buffered_copies [[$block findBTerm $SCAN_ENABLE_PORT] getNet]]
 foreach item $eco_added {
   lassign $item name master clock q_net
   set inst [$block findInst $name]
   set location [inst_location $inst]
   set leaf [nearest_net [clock_leaves [$block findInst $clock]] $location]
+  set sinks [lmap iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    [$iterm getInst] getName
+  }]
   reconnect [$inst findITerm CLK] $leaf
-  puts "eco clock $name on [$leaf getName]"
+  place_at $inst [anchor_location $sinks]
+  set location [inst_location $inst]
+  puts "eco clock $name on [$leaf getName] at [format {%.1f %.1f} {*}$location]"
   reconnect [$inst findITerm SCE] [nearest_net $scan_enable_nets $location]
 }
 
