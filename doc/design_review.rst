@@ -9,7 +9,9 @@ a testbench run first sent short frames at full line rate, and its fix widened
 the downstream crossing's entries. D2 was found after RTL freeze by a variant
 of the workload case with a DBRu-only grant, and probes of longer runs of
 short grants then widened its fix. P1 and P2 correct two statements of the
-plan that runs of the first full pass showed to be wrong. Each row gives the failing case,
+plan that runs of the first full pass showed to be wrong. E1 to E5 were found by
+reading the plan of release 1.1, the functional ECO on release 1.0's routed
+layout, before its patch was written. Each row gives the failing case,
 its fix and the run that shows it; the status column gives the outcome on the
 design as it stands.
 
@@ -152,3 +154,33 @@ sign-off runs of the project.
      - The planned size is the measured one, with a per-unit breakdown and the register files that set it. No function is cut and nothing is padded. The die-area goal follows from the routed netlist at 52% utilization.
      - the specification, Cells, registers and area; own utilization check against 69,000 routed cells within 10%; goals check on the die area; run ``release-1.0``: 68,982 cells, die 5,095,400 um2
      - fixed in the plan and met
+   * - E1
+     - The fix edited in the RTL and tests of release 1.0 makes the build lay out a new design, so the start layout is no longer release 1.0's and its checksum fails, or ``[frozen]`` compares two layouts of release 1.1.
+     - serious
+     - Release 1.0's RTL, tests and scripts stay as they are. The RTL and test changes are patches under eco/ that the build applies to a copy, and the ECO has its own configuration, ``bilimbi_gtc_eco1``, with the locked limits under that name.
+     - ``make eco-start`` compares the rebuilt routed DEF with release 1.0's SHA-256 (c5d41c946a275e55) before the ECO starts; lock item of the ECO configuration; run ``release-1.1``
+     - fixed
+   * - E2
+     - A register added by the patch sits on the synthesized clock net, off every tree leaf and every chain. The scan check counts only one scan flop type and passes, and a register whose synthesized name gains a cell suffix is taken as removed, so its chain is cut.
+     - serious
+     - Registers are paired by RTL name. Each added register is a scan flop on a leaf of its own clock's tree, stitched into a chain of that tree, a removed register's chain is bridged, and the scan check counts flops of every type that are off the chains.
+     - own scan checks on the ECO netlist, seen to fail on the planted fault ``unstitched_flop`` (a plain flop added off the chains); clock and skew items of run ``release-1.1``
+     - fixed
+   * - E3
+     - Release 1.0's ECO round removes port buffers by setup repair and runs an unlocked detailed placement, so ``[frozen]`` placement fails on start cells. It times on the previous parasitics, so the patch nets have no wires, and incremental routing moves clock trunks under an SRAM lead that is 8 ps over its floor.
+     - serious
+     - The ECO's rounds lock every start cell around each detailed placement, let no repair remove one, time on parasitics extracted after the patch route and keep the clock wiring.
+     - ``[frozen]`` placement of run ``release-1.1`` (no start cell moved, the swept gates listed under except); own clock check of run ``release-1.1``
+     - fixed
+   * - E4
+     - A fix too wide for a patch, laid out again in full, fails ``[frozen]`` placement on nearly every cell, and an except that wide leaves the check empty.
+     - serious
+     - A change too wide for a patch stops as an architecture change, with its cells and units recorded, before its RTL is written.
+     - the trace record (run ``eco1-trace``): the fix adds about 370 synthesized cells, all in u_us_grant
+     - did not arise
+   * - E5
+     - The mutant that inverts the staging reader's discard condition is caught only while the writer is slower than the discard. A fix of the write rate removes that condition, and 27 of 30 mutants caught still passes the 85% bar.
+     - serious
+     - A named run must catch that mutant on the fixed RTL.
+     - +test=backpressure (run ``eco1-mutant-discard``); mutants item of run ``release-1.1``
+     - fixed

@@ -148,6 +148,9 @@ mutant in a scratch copy of the RTL, as the run record "Testbench, latency
 and mutant runs" describes under "Sweeps of the backpressure and fec
 catches".
 
+These are release 1.0's cases. Release 1.1 moves the catch of the inverted
+discard condition from ``fec`` to ``backpressure`` (Release 1.1 below).
+
 Planted faults
 --------------
 
@@ -190,3 +193,151 @@ run ``reviewed``), so the two own checks stand for them. In run
 simulation, equivalence and the decks are not run on the faults. To repeat
 them alone, run ``signoff run signoff/bilimbi_gtc.toml --only faults`` with
 the routed layout in ``build/``.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on release 1.0's layout. us_grant drops a
+grant on arrival when its burst would begin before the last kept grant ends
+(Line upstream, Grant queue), so no staging word is written or discarded for
+it. The release's RTL and test changes are kept as patches beside release
+1.0's tree, and ``make eco-source`` applies them to a copy in
+``build/eco1/src`` and writes that copy's cases again from its own model.
+The cases of this section are therefore release 1.1's and exist only in that
+copy. The tree's own cases, and the text above, stay those of release 1.0.
+The run record "Release 1.1 test runs" gives every run named below.
+
+The fec case
+~~~~~~~~~~~~
+
+Release 1.1's ``fec`` case carries the point at which release 1.0 failed.
+A grant of 8 bytes with a PLOAMu, an idle grant of 1,200 bytes and a grant of
+4,500 bytes on T-CONT 3, sized for 100 queued frames of 40 bytes, would each
+begin before the third burst ends. Each is dropped as it arrives and counted
+at 0x0058, none takes a frame or a PLOAMu message, and the last burst must be
+sent with bit 1 of its Ind byte set. On release 1.0's RTL the words of these
+grants are written and discarded behind the third burst, and the last burst
+passes before its header is read (run ``eco1-fail-1.0``)::
+
+  tx: ERROR burst 3 (grant 11, line time 598643) was not sent
+  tb: ERROR counter 0058 reads 5, expected 3
+
+The same case passes on release 1.1's RTL (run ``eco1-fec-fixed``). The
+sign-off configuration of release 1.1 puts release 1.0's us_grant and top
+level back into the copy as its planted fault ``fix_reverted`` and expects
+this run to fail.
+
+The discard mutant and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because release 1.1's ``fec`` drops its grants on arrival, it has no staging
+words to discard, and it passes with the mutant that inverts chk_valid in the
+staging reader's discard condition. ``backpressure`` is now the named run for
+that mutant. With UP_EN low it drops an idle grant of 1,200 bytes, a grant of
+frames of 1 byte on T-CONT 3 and a grant of 8 bytes at their start.
+us_payload writes the small frames more slowly than the read side discards
+them, so the short grant falls due before its header is read, and that header
+must then be skipped as older than the next grant's. With the mutant, the
+bursts sent after UP_EN returns are lost (run ``eco1-mutant-discard``)::
+
+  tx: ERROR burst 0 (grant 12, line time 495411) was not sent
+  tb: ERROR counter 0058 reads 14, expected 12
+
+.. list-table::
+   :header-rows: 1
+
+   * - generator option
+     - value in the case
+     - values run, each catching the mutant
+   * - ``--slow-frames``
+     - 100 frames
+     - 95, 100, 110 and 112 frames (the generator accepts 95 to 112)
+   * - ``--drop-gem-lead``
+     - 600 rx words
+     - 25, 300, 600, 900, 1,150 and 1,200 rx words, at 100 frames
+
+The values come from run ``eco1-mutant-range``, where the design passed at
+every point. Below 95 frames the generator refuses the case, because by its
+estimate the small frames would be written less than 2,000 bit times after
+the short grant falls due. Above 112 frames the send windows of e_up can't
+be met. The ``--drop-gem-lead`` range of the status-drop mutant has not been
+measured again on this case.
+
+Appended frames
+~~~~~~~~~~~~~~~
+
+After the case's last frame the testbench appends four empty frames of its
+own, each with a correct BIP, a PLOAMd for another ONU, an empty map and idle
+GEM frames. In release 1.1 the watch of the idle fill goes on for 256 rx
+words past the case's last word (``APPENDED_WATCH_WORDS``), or past the end of
+the case's checks if that comes later, and the counters are read again at its
+end. The run fails on the same events as in the idle fill (End of a run
+above). The 256 words cover the first appended frame's PCBd, so its PLOAMd,
+its BIP over the case's last frame and its empty map are all judged. In
+``fec`` the run ends about 500 rx words into that frame, and the other three
+appended frames are never sent. In run ``eco1-watch-probe`` a flipped bit in
+the first appended frame's BIP failed the run on 0x0040, and that frame's
+PLOAMd sent to the block's own ONU-ID failed it on e_dn.
+
+Sweep of the fec case
+~~~~~~~~~~~~~~~~~~~~~
+
+``model/sweep_fec.py`` writes ``fec`` at every point of a grid of four
+generator options and runs each point on the RTL folder that ``--rtl`` names,
+four points at a time (``--jobs``). It writes ``results.tsv`` with a verdict
+for each point and ends with a summary line such as this one from run
+``eco1-sweep``::
+
+  sweep: 79 pass, 34 pass (frames queued by the last burst's start), 0 fail, 0 refused by the generator
+
+.. list-table::
+   :header-rows: 1
+
+   * - generator option
+     - range
+     - values in the full grid
+   * - ``--tiny-size``
+     - 1 to 64 bytes
+     - 1, 8, 16, 24, 32, 40, 48, 56, 64
+   * - ``--tiny-frames``
+     - 25 up to what the page pool holds
+     - 25, 60, 100, 110, 112, 115 and the pool's top (116 to 118)
+   * - ``--idle-bytes``
+     - none to 2,000 bytes
+     - 0, 400, 1,200, 2,000
+   * - ``--short-drops``
+     - 1 to 3 short grants
+     - 1, 2, 3
+
+Every small frame takes one page of the 128-page pool and holds it to the end
+of the case. When the last burst starts, its frames on T-CONTs 0 and 1 hold
+12 pages, or one page less for each dropped grant beyond three, since each
+of these replaces a grant of the first burst. The generator therefore
+accepts at most 116 frames with one short grant (117 with two and 118 with
+three, when the idle grant is there), and refuses more (run ``eco1-pool``).
+The sweep does not rely on these numbers. For each frame size, idle grant
+and number of short grants at the top of its grid (21 in the full grid, 6 in
+the corner grid), it asks the generator for one more frame at a time from 110
+until the case is refused, and runs the last count accepted. The full grid
+then holds 113 points and the corner grid 30.
+
+Where the pool leaves too little time to queue the small frames by the end
+of the third burst, the generator queues them by the start of the last burst
+and says so. Such a point no longer tests the grant sized for the frames, so
+the sweep gives it the verdict "pass (frames queued by the last burst's
+start)" and lists it apart. A point that the generator refuses, whose
+generator output does not say where the frames are queued, or whose run ends
+without a verdict fails the sweep, and the script then exits with status 1.
+
+Release 1.1's RTL passed all 113 points of the full grid (run
+``eco1-sweep``). At 34 of them the frames were queued by the last burst's
+start: every point of 48 to 64 bytes from 100 frames up, and 7 points of 40
+bytes (3 of the points at 100 frames with two or three short grants, and all
+4 from 115 frames up). Release
+1.0's RTL failed all 30 points of the corner grid (run ``eco1-sweep-1.0``),
+but lost the last burst at only 13 of them: frames of 32 bytes behind 2,000
+idle bytes, of 40 bytes from 100 frames behind 1,200 or 2,000 idle bytes,
+and of 64 bytes. At the other 17 (frames of 1 or 16 bytes, and frames of 32
+or 40 bytes with fewer frames or a smaller idle grant) release 1.0 sent the
+burst, and only its Ind byte showed that the dropped grant had taken the
+small frames.

@@ -113,3 +113,16 @@ lead-target,make flow-eco with the tree stage aiming the leads at 0.33 ns (core_
 closed-rtl,make flow-ci flow-eco flow-gds on the closure RTL and own checks (all pass; core_clk skew 0.525 ns; leads 0.313 to 0.372 ns),n/a,n/a,n/a,0,0,1521282,runs/closure_layout.rst
 clock-check-bad,make check-clocks and check-hold-area on DEFs with an SRAM clock pin moved to the root and a macro input's hold cells bypassed (both fail as meant),n/a,n/a,n/a,n/a,n/a,n/a,runs/closure_layout.rst
 rtl-pairing,signoff run --only rtl equiv on the closure RTL without the retimed entry (failed: 971 registers differ until the filled flags were declared one register per T-CONT; then passed),n/a,n/a,n/a,n/a,n/a,n/a,runs/closure_layout.rst
+eco1-trace,release 1.0's RTL in the simulator with the fec case at 100 frames of 40 bytes behind the idle grant and the staging FIFO's waveform (grant 14 dropped as past; the writer at 1.66 bytes per core_clk cycle against a discard of 2.59),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_trace.rst
+eco1-synth,synthesis of the patched RTL (51593 cells and 15682 registers against 51219 and 15658 for release 1.0),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_trace.rst
+eco1-fail-1.0,make sim-fec and sim-verilator-fec with release 1.1's fec case and testbench on release 1.0's RTL: BENCH FAIL (burst 3 of grant 11 at line time 598643 not sent; 0x0058 reads 5 against 3),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-fec-fixed,make sim-fec and sim-verilator-fec in the patched copy: BENCH PASS (4 of 4 bursts; 0x0058 reads 3; 4.2 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-bench-fixed,make sim in the patched copy: all 12 runs pass (46 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-pool,generator only: fec accepts at most 116 117 or 118 frames with 3 4 or 5 dropped grants (the 128-page pool),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-sweep,python3 model/sweep_fec.py --grid full --jobs 4 on the patched RTL (113 points: 79 pass; 34 pass with the frames queued by the last burst's start; 0 fail; 0 refused),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-sweep-1.0,python3 model/sweep_fec.py --grid corners --jobs 4 on release 1.0's us_grant and top level (30 points all fail as meant: 13 lose the last burst; 17 differ in its Ind byte),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-sweep-bad,the sweep script on five points with a forced refusal / missing queuing line / bench crash (1 pass; 1 pass queued by the last burst's start; 2 fail; 2 refused; exit 1 as meant),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-mutant-discard,make sim with chk_valid inverted in the staging reader's discard condition: backpressure fails (bursts 0 and 1 not sent; 0x0058 reads 14 against 12); fec and 10 other runs pass,n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-mutant-range,backpressure at --slow-frames 95 to 112 and --drop-gem-lead 25 to 1200 on the patched and the mutant RTL: patched passes and mutant fails at all 10 points; other slow-frames values refused by the generator,n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-watch-probe,make sim-fec with three faulted copies of the testbench's rx driver: BIP and PLOAMd faults in the first appended frame fail; a BIP fault in the second passes (the run ends before it),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+eco1-rate-probe,staging write rate probe on release 1.1's RTL (small-frame grant behind a used lead: 1 B pass 58 fail 59; 4 B pass 71 fail 72; 8 B pass 87 fail 88; 16 B pass to 127; first in its burst all pass to 104/115/127/127),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_rate_probe.rst
