@@ -306,7 +306,14 @@ A frame of 1 byte costs about 18 cycles to write and 4.6 cycles on the line,
 so each one takes about 13 cycles of the lead, and the 1 KB lead (about 790
 cycles) covers about 60 of them. A grant that carries more frames of 1 byte
 than that, behind a grant of its burst that has used the lead, can still be
-cut short. A grant dropped on arrival (Line upstream, Grant queue) takes no
+cut short. Run ``eco1-rate-probe`` measured the bound on the RTL of release
+1.1: behind a grant of 3,000 bytes in large frames, 58 frames of 1 byte were
+sent, and from 59 the grant after them was skipped because its header came
+too late. The bound is 71 frames of 4 bytes and 87 of 8 bytes, and frames of
+16 bytes passed up to the 127 that the queue cap allows. The reference model
+does not model the write rate, so it expects such a case to pass, and no
+case of the testbench comes near the bound. This is an open item of the
+release. A grant dropped on arrival (Line upstream, Grant queue) takes no
 frames, so the rate applies only to grants that are sent or dropped at their
 start.
 
