@@ -141,6 +141,7 @@ fails = "bench:run/test=fec,case_dir=fec"
 [[fault]]
 name = "unstitched_flop"
 build = "python3 eco/faults/unstitched_flop.py build/eco1/flow/final.v"
+needs = ["build/eco1/flow/final.v"]
 command = "make -C build/eco1/src --no-print-directory check-scan-clocks SCAN_CLOCK_NETLIST=../flow/final.v CHECK_DIR=../checks"
 says = "scan: FAIL 1 flops on no chain (sg13g2_dfrbpq_1), first eco1_unstitched"
 
