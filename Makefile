@@ -19,6 +19,10 @@ RELEASE_1_0_COMMIT := 6e7bd86
 NOT_LAYOUT_INPUTS := ':(exclude)tools/eco.mk' ':(exclude)tools/eco_layout.mk' ':(exclude)tools/README.rst'
 VIEW_COMMIT = $(shell git log -1 --format=%H $(RELEASE_1_0_COMMIT) -- $(LAYOUT_INPUTS) 2>/dev/null | cut -c1-12)
 VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) $(NOT_LAYOUT_INPUTS) 2>/dev/null || echo ' with local changes')
+# The ECO's views take only its layout inputs, so that a change of its tests or
+# check scripts leaves their title as it is.
+ECO_INPUTS := eco/rtl.patch eco/cones.py eco/common.tcl eco/patch.tcl eco/rounds.tcl tools/eco.mk tools/eco_layout.mk \
+  $(LAYOUT_INPUTS)
 ECO_VIEW_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) ':(exclude)tools/README.rst' 2>/dev/null | cut -c1-12)
 ECO_VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(ECO_INPUTS) ':(exclude)tools/README.rst' 2>/dev/null || echo ' with local changes')
 
