@@ -13,6 +13,97 @@ TopMetal2 is yours. You can route supply and signal wires over the block on
 TopMetal2, and the block expects its supply from TopMetal2 straps that cross
 its TopMetal1 straps.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with a functional ECO in us_grant
+and spare cells for later metal-only changes. Its views stand in
+``views/eco1/`` under the same names as release 1.0's in ``views/``, and you
+use them in place of those. The outline, every pin with its layer, position
+and order, and the supply pins are release 1.0's. The two abstract LEFs
+differ only in their title line, so a chip floorplan made for release 1.0
+takes release 1.1 unchanged. The figures elsewhere in these notes are
+release 1.0's, and the table below gives those that changed (``views/eco1``
+and the own checks of run ``release-1.1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ln_clk insertion at slow (max, from the rx_pclk pin)
+     - 2.555 ns
+     - 2.555 ns
+   * - ln_clk skew at slow
+     - 0.456 ns
+     - 0.452 ns
+   * - flops on the scan chains
+     - 15,658
+     - 15,682
+   * - chain lengths
+     - 1,957 (chains 0, 1, 2, 4, 5, 6) and 1,958 (chains 3 and 7)
+     - 1,957 (chains 0, 1, 2), 1,958 (chain 3), 1,959, 1,967, 1,964 and 1,963 (chains 4 to 7)
+   * - lockup latches
+     - 2, on chains 3 and 7
+     - the same 2
+
+The 24 added registers are scan flops of ln_clk, each on a leaf of the
+ln_clk tree and stitched into a chain next to flops of that tree, so no
+lockup latch was added. Take the scan order of ``views/eco1`` for your
+patterns, since the chains from 4 to 7 are longer.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 places 111 groups of spare cells, 1,332 cells of 15,105 um2,
+about 1% of the standard-cell area. They are named ``spare_G_KIND_N`` (group
+G, cell kind, copy N), and their tie cells ``spare_G_tieN``, on nets
+``spare_G_lowN``. Every group holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cell
+     - per group
+     - use
+   * - sg13g2_nand2_1
+     - 2
+     - logic
+   * - sg13g2_nor2_1
+     - 2
+     - logic
+   * - sg13g2_inv_1
+     - 2
+     - logic, inversion
+   * - sg13g2_buf_1
+     - 1
+     - buffering, delay
+   * - sg13g2_mux2_1
+     - 1
+     - selection, hold of a value with a feedback
+   * - sg13g2_dfrbpq_1
+     - 1
+     - a register (plain flop with asynchronous reset)
+   * - sg13g2_tielo
+     - 3
+     - hold every spare input low, seven inputs at most a tie cell
+
+The groups stand where the logic is. The core is cut into bins of 75 um,
+bins that touch a macro or its halo are left out, and the groups go to every
+other bin of the 222 densest in row order, at the bin's middle, so no group
+stands in the channels along the macros. The layout picture of run
+``release-1.1`` (``runs/routed_eco1.png``) marks every group.
+
+Every spare input is tied low and every output is open, so a spare draws
+only leakage. The spare flop is held in reset, its clock tied low, and it is
+on no scan chain and no clock tree. To use it in a metal-only change, join
+its clock to the nearest leaf net of the right tree, its RESET_B to that
+domain's reset, and add it to your scan patterns as a register outside the
+chains.
+
 Hand-off views
 --------------
 

@@ -318,6 +318,29 @@ after the case's work. The second came inside the appended frames::
   [251583000] e_dn: ERROR packet of type 6 in the idle fill or the appended frames, header 6200000f
   [254716000] tb: ERROR counter 0058 moves from 3 to 5 after the case's work
 
+Testbench time
+--------------
+
+The requirement holds the twelve runs under 40 s together, and a sign-off of
+release 1.0 from a clean checkout summed them at 37.0 s. Release 1.1's runs
+take the same rx words as release 1.0's in every case (the line counts of
+every ``rx.hex`` match), and the watch of the appended frames and the last
+counter reads add 15 us of simulated time to 5,577 us, 0.3%. Runs
+``eco1-bench-time-base`` (release 1.1) and ``rel10-bench`` (release 1.0), made
+one after the other with the function checks at four jobs on a loaded
+machine, summed 44.71 s and 47.29 s, so the sum follows the machine's load,
+not the patch.
+
+No run carries padding that can go without a check. Every run ends one frame
+after its last case frame starts, plus the 256-word watch, the first frame
+of each is needed for lock, and offsets (about 10.7 frames, the longest) is
+made of its lock, sync-loss, two relock and final lock frames, which the
+latency check needs too. Cutting the idle tail of the last frames would save
+up to about 4 s over all runs but would end the runs before the appended
+frames, so it was not done. The whole sign-offs of this release summed
+40 to 45 s while other jobs shared the machine. The release run's figure is
+in ``runs/release_1_1.rst``.
+
 Not run
 -------
 

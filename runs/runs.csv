@@ -126,3 +126,5 @@ eco1-mutant-discard,make sim with chk_valid inverted in the staging reader's dis
 eco1-mutant-range,backpressure at --slow-frames 95 to 112 and --drop-gem-lead 25 to 1200 on the patched and the mutant RTL: patched passes and mutant fails at all 10 points; other slow-frames values refused by the generator,n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
 eco1-watch-probe,make sim-fec with three faulted copies of the testbench's rx driver: BIP and PLOAMd faults in the first appended frame fail; a BIP fault in the second passes (the run ends before it),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
 eco1-rate-probe,staging write rate probe on release 1.1's RTL (small-frame grant behind a used lead: 1 B pass 58 fail 59; 4 B pass 71 fail 72; 8 B pass 87 fail 88; 16 B pass to 127; first in its burst all pass to 104/115/127/127),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_rate_probe.rst
+eco1-bench-time-base,the function checks of release 1.1 at four jobs on a loaded machine (12 runs pass; rtl_simulation_s 44.71 s; 5592.3 us simulated),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+rel10-bench,the testbench runs of release 1.0 at four jobs right after run eco1-bench-time-base (rtl_simulation_s 47.29 s; 5576.9 us simulated),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
