@@ -128,3 +128,4 @@ eco1-watch-probe,make sim-fec with three faulted copies of the testbench's rx dr
 eco1-rate-probe,staging write rate probe on release 1.1's RTL (small-frame grant behind a used lead: 1 B pass 58 fail 59; 4 B pass 71 fail 72; 8 B pass 87 fail 88; 16 B pass to 127; first in its burst all pass to 104/115/127/127),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_rate_probe.rst
 eco1-bench-time-base,the function checks of release 1.1 at four jobs on a loaded machine (12 runs pass; rtl_simulation_s 44.71 s; 5592.3 us simulated),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
 rel10-bench,the testbench runs of release 1.0 at four jobs right after run eco1-bench-time-base (rtl_simulation_s 47.29 s; 5576.9 us simulated),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
+record-1.1,make eco-signoff-run SIGNOFF_FLAGS=--record in a fresh clone of 677a106 after make signoff built it: SIGNOFF PASS (32 passed; 16 figures written to runs/signoff.csv; 43 minutes),0.438,0.000,0.065,0,0,1541944,runs/release_1_1.rst
