@@ -129,3 +129,9 @@ eco1-rate-probe,staging write rate probe on release 1.1's RTL (small-frame grant
 eco1-bench-time-base,the function checks of release 1.1 at four jobs on a loaded machine (12 runs pass; rtl_simulation_s 44.71 s; 5592.3 us simulated),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
 rel10-bench,the testbench runs of release 1.0 at four jobs right after run eco1-bench-time-base (rtl_simulation_s 47.29 s; 5576.9 us simulated),n/a,n/a,n/a,n/a,n/a,n/a,runs/eco1_tests.rst
 record-1.1,make eco-signoff-run SIGNOFF_FLAGS=--record in a fresh clone of 677a106 after make signoff built it: SIGNOFF PASS (32 passed; 16 figures written to runs/signoff.csv; 43 minutes),0.438,0.000,0.065,0,0,1541944,runs/release_1_1.rst
+eco1-spares-150,make eco-layout with spare groups in bins of 150 um (not kept: groups in the empty channels along the macros),n/a,n/a,n/a,0,0,n/a,runs/eco1_layout.rst
+eco1-slew,whole sign-off of the ECO layout with the added registers beside their logic (failed: clock slew 197.37 ps at typical against 150 on 8 of 15684 pins),0.438,0.000,0.065,0,0,n/a,runs/eco1_layout.rst
+eco1-dev,whole sign-off of the final ECO layout in the working build (31 passed; faults failed for a missing netlist in the fault's copy; no record yet),0.438,0.000,0.065,0,0,1541944,runs/eco1_layout.rst
+ci-677a106,.ci/run on a fresh clone of 677a106 in the workspace with an empty HOME (passed in 17 min 0 s beside a record run),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_1.rst
+release-1.1,make signoff SIGNOFF_FLAGS=--release from a fresh clone of b0c7406 in the workspace: SIGNOFF PASS with the lock compared and the record compared (33 checks); every own check passes; 88 minutes,0.438,0.000,0.065,0,0,1541944,runs/release_1_1.rst
+drc-extra-1.1,signoff run --only drc with the kit's extra rules on the GDS of run record-1.1 which equals the release run's apart from its dates (862 rules; no marker; 127 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/release_1_1.rst
