@@ -135,3 +135,4 @@ eco1-dev,whole sign-off of the final ECO layout in the working build (31 passed;
 ci-677a106,.ci/run on a fresh clone of 677a106 in the workspace with an empty HOME (passed in 17 min 0 s beside a record run),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_1.rst
 release-1.1,make signoff SIGNOFF_FLAGS=--release from a fresh clone of b0c7406 in the workspace: SIGNOFF PASS with the lock compared and the record compared (33 checks); every own check passes; 88 minutes,0.438,0.000,0.065,0,0,1541944,runs/release_1_1.rst
 drc-extra-1.1,signoff run --only drc with the kit's extra rules on the GDS of run record-1.1 which equals the release run's apart from its dates (862 rules; no marker; 127 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/release_1_1.rst
+ci-1a8b12a,.ci/run on a fresh clone of 1a8b12a in the workspace with an empty HOME (passed in 16 min 5 s; both configurations' function checks and the flow to the early sign-off),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_1.rst
