@@ -80,11 +80,14 @@ eco-own-checks: $(ECO_DIR)/design.json
 # Hand-off views of the ECO's layout
 # Release 1.0's view rules run on the ECO's final stage, with none of their scripts
 # patched. The inner make takes the final stage as made, since the ECO's own rules
-# would read other folders under its flow folder. The title names the last commit that changed an input of the ECO or of
-# release 1.0's layout.
-ECO_INPUTS := eco tools/eco.mk tools/eco_layout.mk $(LAYOUT_INPUTS)
-ECO_VIEW_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) 2>/dev/null | cut -c1-12)
-ECO_VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(ECO_INPUTS) 2>/dev/null || echo ' with local changes')
+# would read other folders under its flow folder. The title names the last commit that
+# changed a layout input of the ECO or of release 1.0, so a change of the ECO's tests,
+# check scripts or the tools notes leaves it as it is.
+ECO_INPUTS := eco/rtl.patch eco/cones.py eco/common.tcl eco/patch.tcl eco/rounds.tcl tools/eco.mk tools/eco_layout.mk \
+  $(LAYOUT_INPUTS)
+ECO_VIEW_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) ':(exclude)tools/README.rst' 2>/dev/null | cut -c1-12)
+ECO_VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(ECO_INPUTS) ':(exclude)tools/README.rst' 2>/dev/null \
+  || echo ' with local changes')
 ECO_VIEW_ORIGIN = the ECO layout of commit $(ECO_VIEW_COMMIT)$(ECO_VIEW_CHANGES) on the routed layout of release 1.0, \
   the last commit that changed its inputs ($(ECO_INPUTS))
 ECO_VIEWS_COMMITTED ?= views/eco1
