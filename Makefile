@@ -13,18 +13,11 @@ include tools/eco_layout.mk
 # Release 1.0's views keep their title
 # Release 1.0 is frozen at its commit, so its views name the last commit up to it
 # that changed their inputs. The ECO's make files and the tools notes are not inputs
-# of either layout, so they are left out of the check for local changes and of the
-# ECO views' title.
+# of release 1.0's layout, so they are left out of the check for local changes.
 RELEASE_1_0_COMMIT := 6e7bd86
 NOT_LAYOUT_INPUTS := ':(exclude)tools/eco.mk' ':(exclude)tools/eco_layout.mk' ':(exclude)tools/README.rst'
 VIEW_COMMIT = $(shell git log -1 --format=%H $(RELEASE_1_0_COMMIT) -- $(LAYOUT_INPUTS) 2>/dev/null | cut -c1-12)
 VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) $(NOT_LAYOUT_INPUTS) 2>/dev/null || echo ' with local changes')
-# The ECO's views take only its layout inputs, so that a change of its tests or
-# check scripts leaves their title as it is.
-ECO_INPUTS := eco/rtl.patch eco/cones.py eco/common.tcl eco/patch.tcl eco/rounds.tcl tools/eco.mk tools/eco_layout.mk \
-  $(LAYOUT_INPUTS)
-ECO_VIEW_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) ':(exclude)tools/README.rst' 2>/dev/null | cut -c1-12)
-ECO_VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(ECO_INPUTS) ':(exclude)tools/README.rst' 2>/dev/null || echo ' with local changes')
 
 SIGNOFF_OUT ?= build/signoff
 
