@@ -7,21 +7,10 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/backend.mk
-include tools/eco.mk
-include tools/eco_layout.mk
-
-# Release 1.0's views keep their title
-# Release 1.0 is frozen at its commit, so its views name the last commit up to it
-# that changed their inputs. The ECO's make files and the tools notes are not inputs
-# of release 1.0's layout, so they are left out of the check for local changes.
-RELEASE_1_0_COMMIT := 6e7bd86
-NOT_LAYOUT_INPUTS := ':(exclude)tools/eco.mk' ':(exclude)tools/eco_layout.mk' ':(exclude)tools/README.rst'
-VIEW_COMMIT = $(shell git log -1 --format=%H $(RELEASE_1_0_COMMIT) -- $(LAYOUT_INPUTS) 2>/dev/null | cut -c1-12)
-VIEW_CHANGES = $(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) $(NOT_LAYOUT_INPUTS) 2>/dev/null || echo ' with local changes')
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help model cases cases-check probe-short-grants signoff-function ci signoff signoff-1.0 timing-summary eco-picture
+.PHONY: help model cases cases-check probe-short-grants signoff-function ci signoff timing-summary
 
 help:
 	@echo "make model          self-checks of the reference model"
@@ -31,12 +20,9 @@ help:
 	@echo "make probe-short-grants  the workload with a run of short grants (PROBE_COUNT, PROBE_ARGS)"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
-	@echo "make signoff        release 1.0's routed layout, the ECO of release 1.1 on it, its views, its whole sign-off and own checks"
-	@echo "make signoff-1.0    release 1.0 from the RTL to GDS and views, its whole sign-off and own checks"
-	@echo "make eco-views      the ECO's hand-off views copied into views/eco1/ for commit"
+	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
 	@echo "make views          hand-off views copied into views/ for commit"
 	@echo "make timing-summary runs/timing_summary.rst and doc/timing_risks.rst from the whole sign-off's layout"
-	@echo "make eco-picture    runs/routed_eco1.png, the ECO's layout by unit with its added and spare cells marked"
 
 # Reference model and cases
 model:
@@ -68,21 +54,12 @@ probe-short-grants:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
-ci: model cases-check signoff-function eco-function flow-ci
+ci: model cases-check signoff-function flow-ci
 
-# Whole sign-off of release 1.1
-# Release 1.0's routed layout is rebuilt and checked against its recorded checksum,
-# and the ECO is made on it. Both the sign-off command and the own checks run to the
-# end even when one of them misses, so that one run lists every open item; the target
-# fails if either failed.
-signoff: eco-start eco-flow-views
-	@status=0; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-# Whole sign-off of release 1.0, kept as it was
-signoff-1.0: flow-ci flow-gds flow-views
+# Whole sign-off
+# Both the sign-off command and the own checks run to the end even when one of them
+# misses, so that one run lists every open item; the target fails if either failed.
+signoff: flow-ci flow-gds flow-views
 	@status=0; \
 	$(MAKE) --no-print-directory flow-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks CLOCK_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def \
@@ -119,12 +96,3 @@ timing-summary:
 	@python3 scripts/timing_summary.py --facts $(TIMING_DIR) --compare $(TIMING_DIR)/compare --layout $(TIMING_DEF) \
 	  --spef slow=$(TIMING_SPEF_slow) typical=$(TIMING_SPEF_typical) fast=$(TIMING_SPEF_fast) \
 	  --signoff $(TIMING_SIGNOFF) --summary runs/timing_summary.rst --risks doc/timing_risks.rst
-
-# Layout picture of release 1.1
-# Each unit in its own colour, the SRAM macros named, the ECO's cells and the spares marked.
-ECO_PICTURE ?= runs/routed_eco1.png
-ECO_PICTURE_TITLE ?= bilimbi_gtc release 1.1: the ECO layout on release 1.0 by unit
-
-eco-picture: $(ECO_FINAL).odb
-	python3 eco/picture.py --def $(ECO_FINAL).def --start-def $(ECO_START_DEF) $(addprefix --lef ,$(GDS_LEFS)) \
-	  --out $(ECO_PICTURE) --title '$(ECO_PICTURE_TITLE)'

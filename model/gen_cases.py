@@ -35,20 +35,36 @@ AGE_ORIGIN_WORD = -150
 # settings copy, are taken well within this many rx words
 CAP_SETTLE_WORDS = 1000
 
-# Grant runs that backpressure drops while e_dn_ready is held low
-# The first run is dropped on an idle line, so each of its grants gives an
-# event entry of its own, and its six entries fill the e_dn register slice and
-# east_tx's event queue. A long GEM frame is sent across the last run, whose
-# drops behind the first then merge into one entry of five, and east_tx drops
-# both of its entries. The frame is centred on that run's drops and the burst
-# between the runs keeps them far apart, so the frame can move by 500 rx words
-# either way and still cover the last run alone. The runs and the bursts
-# before them take the 2 x NUM_TCONT grants of ours that one map may carry.
-DROP_RUNS = (6, 6)
-DROP_GAP_BYTES = 1400
+# Grants that backpressure drops while e_dn_ready is held low
+# UP_EN is low until the last run has fallen due, so each burst is dropped
+# at its start and keeps its sequence numbers. The first run, the idle grant,
+# the grant of small frames and the short grant are dropped on an idle line,
+# each grant as an event entry of its own, and these entries fill the e_dn
+# register slice and east_tx's event queue. A long GEM frame is sent
+# across the last run, whose drops behind the first then merge into one entry
+# of five, and east_tx drops both of its entries. The frame is centred on that
+# run's drops. The drops and the bursts sent after them take the
+# 2 x NUM_TCONT grants of ours that one map may carry.
+DROP_RUNS = (3, 6)
+DROP_FIRST_BYTES = 600
+DROP_RUN_GAP_BYTES = 4000
 DROP_GEM_SIZE = 2400
 DROP_GEM_LEAD_WORDS = DROP_GEM_SIZE // 4
 DROP_MARGIN_WORDS = 300
+UP_EN_AFTER_WORDS = 200
+SENT_AFTER_BYTES = 1400
+
+# Slow discard in backpressure
+# The idle grant fills the staging FIFO, so us_payload starts the small
+# frames only about when the idle grant is dropped, and writes them at about
+# 16 core cycles a frame. The read side discards their words as they come,
+# past the start of the short grant, which is then dropped before its header
+# has been read. That header is older than the last run's first grant and
+# must be discarded with its words.
+SLOW_TCONT = 3
+SLOW_IDLE_BYTES = 1200
+SLOW_FRAMES = 100
+SLOW_FRAME_CYCLES = 16
 
 # Grants of ours that one bandwidth map may carry, per T-CONT
 MAP_GRANTS_PER_TCONT = 2
@@ -59,11 +75,13 @@ SHORT_RUN_PLACES = ("ploamu", "first", "middle")
 SHORT_RUN_CYCLE = (6, 7, 4)
 
 # Dropped grants of the fec case
-# us_payload takes about 16 core cycles for each frame of 1 byte, so the
-# staging reader discards them faster than they are written once the staging
-# FIFO's lead is gone. The idle grant ahead of them uses up most of that lead.
+# us_payload writes frames of 40 bytes more slowly than the staging reader
+# would discard them, so the grant sized for them must be dropped before its
+# record reaches us_payload, or the last burst waits behind the discard.
 TINY_FRAMES = 100
+TINY_SIZE = 40
 DROP_IDLE_BYTES = 1200
+SHORT_DROPS = 1
 
 # Burst of PLOAMu grants in idle_gem shorter than their PLOAMu and DBRu
 # The grant of 8 bytes cuts its PLOAMu, the FEC grant of 16 bytes carries no
@@ -130,6 +148,8 @@ class Case:
         self.notes = list(notes)
         self.epoch_starts = [0]
         self.dropped_at_tail = []
+        self.parked = {}
+        self.freed = {}
 
     # Settings
     def configure(self, time=0, **changes):
@@ -284,6 +304,7 @@ class Case:
 
         # Keep only the e_up frames that the bursts reach, then run again
         used = {piece.frame.index for own in model.built for piece in own.content.pieces}
+        used |= set(self.parked)
         kept = [frame for frame in self.up_frames if frame.index in used]
         if len(kept) != len(self.up_frames):
             self.up_frames = kept
@@ -482,6 +503,23 @@ class Case:
             if sum(1 for gem in frame.gem if gem.header_error) > 2:
                 raise ValueError(f"{self.name}: more header corrections in a frame than ds_gem buffers")
 
+    def send_windows(self):
+        """Send windows of every e_up packet in rx words, in send order."""
+        model = self.model
+        tconts = self.timeline[0][1].tconts
+        cap = {index: tconts[index].cap if index in tconts else spec.DEFAULT_CAP_PAGES
+               for index in range(self.num_tcont)}
+        caps = [cap] * len(self.epoch_starts)
+        windows = schedule.frame_windows(model, self.epoch_starts, caps, self.parked, self.freed)
+        extra = []
+        for epoch, message in self.ploamu:
+            first = [own.grant.time for own in model.built
+                     if sum(1 for reset in self.core_resets if reset[0] <= own.grant.time) == epoch]
+            extra.append(schedule.Window(("ploamu", message), self.epoch_starts[epoch],
+                                         min(first), 4))
+        extra += self.dropped_at_tail
+        return schedule.to_words(windows, extra, self.send_factor)
+
     # Output
     def write(self, root):
         model = self.model
@@ -492,19 +530,7 @@ class Case:
         writer.cfg(self.writes(self.timeline[0][1]), self.notes)
 
         # e_up packets with their send windows
-        tconts = self.timeline[0][1].tconts
-        cap = {index: tconts[index].cap if index in tconts else spec.DEFAULT_CAP_PAGES
-               for index in range(self.num_tcont)}
-        caps = [cap] * len(self.epoch_starts)
-        windows = schedule.frame_windows(model, self.epoch_starts, caps)
-        extra = []
-        for epoch, message in self.ploamu:
-            first = [own.grant.time for own in model.built
-                     if sum(1 for reset in self.core_resets if reset[0] <= own.grant.time) == epoch]
-            extra.append(schedule.Window(("ploamu", message), self.epoch_starts[epoch],
-                                         min(first), 4))
-        extra += self.dropped_at_tail
-        windows = schedule.to_words(windows, extra, self.send_factor)
+        windows = self.send_windows()
         packets = []
         sends = []
         for number, window in enumerate(windows):
@@ -989,54 +1015,89 @@ def check_short_ploamu(case):
           f"{', '.join(str(len(own.content.data)) for own in model.built[:4])} data bytes", flush=True)
 
 
-def case_fec(num_tcont, tiny_frames=TINY_FRAMES, tiny_size=1, idle_bytes=DROP_IDLE_BYTES):
+def case_fec(num_tcont, tiny_frames=TINY_FRAMES, tiny_size=TINY_SIZE, idle_bytes=DROP_IDLE_BYTES,
+             short_drops=SHORT_DROPS):
+    short_note = ("a short one with a PLOAMu" if short_drops == 1
+                  else f"{short_drops} short ones, the first with a PLOAMu")
+    idle_note = f", an idle one of {idle_bytes} bytes" if idle_bytes else ""
     case = Case("fec", 505, 3, num_tcont, [
-        "FEC set and clear in alternate grants, and three grants dropped behind a burst, "
-        "an idle one, one carrying frames of 1 byte and a short one"])
+        "FEC set and clear in alternate grants, and grants dropped on arrival because their burst "
+        f"would begin inside a burst: {short_note}{idle_note} and one sized for {tiny_frames} frames "
+        f"of {tiny_size} bytes"])
     tconts = case.tcont_set(4, caps=[spec.DEFAULT_CAP_PAGES] * 3 + [tiny_frames + 8])
     case.configure(onu_id=0x12, up_en=True, tconts=tconts, ports={0x030})
     case.up_traffic(0, 0x210, 12000, 64, 1200)
     case.up_traffic(1, 0x211, 12000, 64, 1200)
-    for _ in range(tiny_frames):
-        case.up_frame(3, 0x213, tiny_size)
+    tiny = [case.up_frame(3, 0x213, tiny_size) for _ in range(tiny_frames)]
     tiny_bytes = (5 + tiny_size) * tiny_frames
     base = case.plou() + GUARD_BYTES
-    dropped = [(2, idle_bytes, {})] if idle_bytes else []
-    dropped += [(3, tiny_bytes, {}), (2, 8, {})]
+
+    # Lay the dropped grants inside the burst at 5500
+    # The short grants come first, so that every dropped grant starts inside
+    # that burst whatever the size of the others. The second short grant
+    # continues the burst of the first, and the third starts a burst of its own.
+    shorts = [(2, 8, {"ploam": True})] + [(2, 8, {})] * (short_drops - 1)
+    dropped = [(5508, shorts[:2])] if shorts else []
+    position = 5516 + 8 * len(shorts[:2])
+    for grant in shorts[2:] + ([(2, idle_bytes, {})] if idle_bytes else []) + [(3, tiny_bytes, {})]:
+        dropped.append((position, [grant]))
+        position += grant[1] + 8
+
+    # Keep the map within 2 x NUM_TCONT grants of ours
+    # Each dropped grant beyond three takes the place of the first burst's last grant.
+    first = [(0, 600, {"fec": True, "plsu": True}), (1, 700, {}), (0, 270, {"fec": True}),
+             (1, 765, {"fec": True}), (0, 500, {})]
+    excess = sum(len(plan) for _, plan in dropped) - 3
+    if excess > 0:
+        first = first[:len(first) - excess]
     bursts = [
-        (0, [(0, 600, {"fec": True, "plsu": True}), (1, 700, {}), (0, 270, {"fec": True}),
-             (1, 765, {"fec": True}), (0, 500, {})]),
+        (0, first),
         (3000, [(1, 520, {}), (0, 1021, {"fec": True}), (2, 255, {"fec": True, "dbru": 2})]),
         (5500, [(0, 3000, {"fec": True, "ploam": True}), (1, 271, {"fec": True}),
                 (2, 200, {"fec": True})]),
     ]
-    position = 5508
-    for grant in dropped:
-        bursts.append((position, [grant]))
-        position += grant[1] + 8
-    bursts.append((12500, [(1, 400, {}), (0, 380, {"fec": True})]))
-    case.ploamu = [(0, bytes([0x0B]) + bytes(range(0x40, 0x4A)))]
+    bursts += dropped
+    bursts.append((12500, [(1, 400, {"ploam": True}), (0, 380, {"fec": True})]))
+    case.ploamu = [(0, bytes([0x0B]) + bytes(range(0x40, 0x4A))),
+                   (0, bytes([0x0C]) + bytes(range(0x50, 0x5A)))]
     case.idle_frame()
 
     # Put the bursts and the dropped grants in one map
-    # The grants after the burst at 5500 start inside it, so all are dropped
-    # when it ends. The idle grant's words are discarded faster than the line
-    # would have sent them, which takes up the staging FIFO's lead, and
-    # us_payload writes the frames of 1 byte more slowly than the staging
-    # reader discards them. The short grant is therefore dropped before its
-    # header has been written. That header is then older than the grant of the
-    # last burst and must be discarded with its words.
+    # Every grant after the burst at 5500 but the last burst's would begin
+    # before that burst ends, so each is dropped as it arrives. None of them
+    # takes a frame or a PLOAMu message, so the small frames stay queued to
+    # the end and the last burst sends the second message.
     allocations = []
     for offset, plan in bursts:
         allocations += grant_run(base + offset, plan)
+    case.parked = {frame.index: None for frame in tiny}
     case.feed([0x030], 3000)
     case.add_frame(allocations, budget=3000)
-    case.run()
+    model = case.run()
     case.check_downstream()
-    model = case.model
     late = [own.grant.sstart - base for own in model.late]
-    if late != [offset for offset, _ in bursts[3:-1]]:
-        raise ValueError(f"fec: grants dropped at {late}, meant the {len(dropped)} after the burst at 5500")
+    meant = [offset + sum(length for _, length, _ in plan[:number])
+             for offset, plan in dropped for number in range(len(plan))]
+    if late != meant or not all(own.refused for own in model.late):
+        raise ValueError(f"fec: grants dropped at {late}, meant the {len(meant)} after the burst at 5500")
+
+    # Queue the small frames by the end of the burst at 5500
+    # us_payload would reach the grant sized for them only after that burst's
+    # words and the short and idle grants ahead of it. Where the page pool
+    # leaves too little time for that, they are queued by the start of the
+    # last burst instead.
+    crowded = [burst for burst in model.bursts if burst.grants[0].grant.sstart == base + 5500]
+    parked = list(case.parked)
+    case.parked = {index: crowded[0].end for index in parked}
+    # Say which of the two the case uses, because model/sweep_fec.py counts
+    # the points queued by the last burst apart from the others.
+    try:
+        case.send_windows()
+        print("case fec: small frames queued by the end of the burst at 5500", flush=True)
+    except ValueError:
+        case.parked = {index: model.bursts[-1].time for index in parked}
+        print("case fec: small frames queued by the last burst's start, "
+              "too late for the grant sized for them", flush=True)
     return case
 
 
@@ -1108,9 +1169,8 @@ def case_eqd(num_tcont):
     case.configure(time=start - 64, eqd=0)
 
     # Queue two bursts behind the old grants, where they are dropped, then one that is sent
-    # The sent burst starts about 100 ln_clk cycles after the read side has
-    # discarded the staging words of the dropped grants, which it does before
-    # it decides the next grant.
+    # The two bursts would begin before the last grant of the old maps ends,
+    # so they are dropped as they arrive and write no staging words.
     case.feed([0x031], 2000)
     case.add_frame(grant_run(1000, [(0, 300, {}), (1, 300, {})])
                    + grant_run(3000, [(0, 200, {}), (2, 200, {})]), budget=2000, edit=resume)
@@ -1298,35 +1358,46 @@ def case_resets_core(num_tcont):
     return case
 
 
-def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS):
+def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_FRAMES):
     case = Case("backpressure", 1212, 10, num_tcont, [
         "Light traffic both ways, so that e_dn_ready can be held low and e_up stalled, "
-        "two runs of dropped grants while e_dn_ready is held low, the second merged into one event entry "
-        "of five grants that east_tx drops, then a frame dropped at the tail of every T-CONT"])
+        "grants dropped with UP_EN low while e_dn_ready is held low, the last run merged into one event entry "
+        "of five grants that east_tx drops, a short grant dropped before its header is read, "
+        "then a frame dropped at the tail of every T-CONT"])
     case.send_factor = 3.0
-    tconts = case.tcont_set(num_tcont)
-    case.configure(onu_id=0x2B, up_en=True, tconts=tconts, ports={0x060, 0x061})
+    caps = [spec.DEFAULT_CAP_PAGES] * num_tcont
+    caps[SLOW_TCONT] = slow_frames + 8
+    tconts = case.tcont_set(num_tcont, caps)
+    case.configure(onu_id=0x2B, up_en=False, tconts=tconts, ports={0x060, 0x061})
     case.up_traffic(0, 0x260, 4000, 64, 1518)
     case.up_traffic(1, 0x261, 4000, 64, 1518)
+    small = [case.up_frame(SLOW_TCONT, 0x263, 1) for _ in range(slow_frames)]
     base = case.plou() + GUARD_BYTES
     case.idle_frame()
     case.feed([0x060, 0x061], 10000, 64, 1518)
 
-    # Drop runs of grants behind short bursts
-    # Each run starts inside the burst before it, so it has passed when that
-    # burst ends and is dropped whole. The burst between the runs keeps their
-    # sequence numbers apart, so the crossing never merges two runs.
-    allocations = grant_run(base, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})])
-    burst_start = base
-    burst_length = 3064
-    drop_bytes = []
-    for number, size in enumerate(DROP_RUNS):
-        allocations += grant_run(burst_start + 8, [(4 + number % 4, 8, {})] * size)
-        drop_bytes.append((spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (burst_start + burst_length)) // 8)
-        if number < len(DROP_RUNS) - 1:
-            burst_start += burst_length + case.plou() + 64
-            burst_length = DROP_GAP_BYTES
-            allocations += grant_run(burst_start, [(3, burst_length, {})])
+    # Drop the runs and the slow grants with UP_EN low
+    # The idle grant, the grant of small frames and the short grant lie
+    # between the runs, each a burst of its own.
+    slow = [(2, SLOW_IDLE_BYTES, {}), (SLOW_TCONT, 6 * slow_frames, {}), (2, 8, {})]
+    first_run = base + DROP_FIRST_BYTES
+    allocations = grant_run(first_run, [(4, 8, {})] * DROP_RUNS[0])
+    position = first_run + 100
+    slow_starts = []
+    for grant in slow:
+        allocations += grant_run(position, [grant])
+        slow_starts.append(position)
+        position += grant[1] + GUARD_BYTES
+    last_run = first_run + DROP_RUN_GAP_BYTES
+    allocations += grant_run(last_run, [(5, 8, {})] * DROP_RUNS[1])
+    run_starts = [first_run, last_run]
+    drop_bytes = [(spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (sstart - case.plou())) // 8
+                  for sstart in run_starts]
+
+    # Send the bursts once UP_EN is back
+    sent = last_run + 8 * DROP_RUNS[1] + SENT_AFTER_BYTES
+    allocations += grant_run(sent, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})])
+    allocations += grant_run(sent + 3064 + case.plou() + 64, [(3, 1400, {})])
 
     # Send a long GEM frame across the last run's drops
     # The crossing sends an event only in a cycle without a GEM word, so the
@@ -1338,22 +1409,43 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS):
         place_gem(frame, [(drop_bytes[-1] - 2 * gem_lead, [busy])])
 
     start, _ = case.add_frame(allocations, budget=10000, edit=traffic)
+    up_en_word = (start + 8 * drop_bytes[-1]) // WORD_BITS + UP_EN_AFTER_WORDS
+    case.timed_writes.append((up_en_word, 0x0004, 1))
+    case.configure(time=WORD_BITS * up_en_word, up_en=True)
     case.run()
     case.check_downstream()
     case.check_header_corrections()
 
-    # Check that the runs are dropped where they were meant to be
+    # Check that every grant up to the last run is dropped where it was meant to be
     model = case.model
-    drops = [burst.end for burst in model.bursts]
-    if (any(abs(time - start - 8 * byte) > WORD_BITS for time, byte in zip(drops, drop_bytes))
-            or len(model.late) != sum(DROP_RUNS)):
-        raise ValueError(f"backpressure: {len(model.late)} grants dropped at {drops}")
-    drop_words = [time // WORD_BITS for time in drops]
+    heads = [own for own in model.late if own.first]
+    decided = [own.decided for own in heads]
+    meant = [run_starts[0]] + slow_starts + [run_starts[1]]
+    if ([own.grant.sstart for own in heads] != meant or len(model.late) != sum(DROP_RUNS) + len(slow)
+            or any(own.refused for own in model.late)
+            or any(abs(time - own.begin()) > WORD_BITS for time, own in zip(decided, heads))):
+        raise ValueError(f"backpressure: {len(model.late)} grants dropped at {decided}")
+    if len(model.bursts) != 2:
+        raise ValueError("backpressure: the bursts after the drops are not both sent")
+
+    # Check that the short grant falls due while the small frames are still written
+    # us_payload starts them about when the idle grant falls due, and the
+    # short grant's header follows them. The last run must come well after.
+    idle, _, short = heads[1:4]
+    written = idle.begin() + round(slow_frames * SLOW_FRAME_CYCLES / schedule.CORE_PER_RX_WORD) * WORD_BITS
+    if short.begin() > written - 2000:
+        raise ValueError(f"backpressure: the short grant falls due at {short.begin()}, "
+                         f"after the small frames are written at about {written}")
+    if heads[-1].begin() < written + 8000:
+        raise ValueError("backpressure: the last run falls due too soon after the slow discard")
+    case.freed = {frame.index: written + 4000 for frame in small}
+    drop_words = [time // WORD_BITS for time in decided[:-1] + [written] + decided[-1:]]
     busy_words = (gem_word(case, busy), gem_word(case, busy, end=True))
 
-    # Check that no GEM frame passes the earlier runs
+    # Check that no GEM frame passes the earlier drops
     # A GEM word there would merge their drops into fewer entries, which
-    # might no longer fill east_tx's event queue.
+    # might no longer fill east_tx's event queue. The short grant is dropped
+    # once the small frames have been written, about the last of these.
     frame_start, frame = case.frames[-1]
     position = frame.gem_start()
     for gem in frame.gem:
@@ -1363,11 +1455,12 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS):
         if gem.user is None:
             continue
         if any(first - DROP_MARGIN_WORDS <= word <= last + DROP_MARGIN_WORDS for word in drop_words[:-1]):
-            raise ValueError(f"backpressure: a GEM frame at rx words {first} to {last} passes a run's drops")
+            raise ValueError(f"backpressure: a GEM frame at rx words {first} to {last} passes a drop")
 
-    # Hold e_dn_ready low from before the first run's drop to after the GEM frame
-    # The first run's entries fill east_tx's event queue, and the last run's
-    # entries leave the crossing only once the GEM frame has passed.
+    # Hold e_dn_ready low from before the first drop to after the GEM frame
+    # The entries of the drops ahead of the last run fill east_tx's event
+    # queue, and the last run's entries leave the crossing only once the GEM
+    # frame has passed.
     hold_word = drop_words[0] - DROP_MARGIN_WORDS
     hold_end = max(drop_words[-1], busy_words[1]) + DROP_MARGIN_WORDS
     hold_cycles = round((hold_end - hold_word) * schedule.CORE_PER_RX_WORD)
@@ -1375,8 +1468,8 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS):
     case.meta.append(("EDN_READY_LOW_MAX_PCT", 50))
     case.meta.append(("EUP_STALL_MAX_PCT", 50))
     print(f"case backpressure: e_dn_ready held low from rx word {hold_word} for {hold_cycles} core cycles, "
-          f"drops at rx words {drop_words}, GEM frame at rx words {busy_words[0]} to {busy_words[1]}",
-          flush=True)
+          f"drops at rx words {drop_words}, GEM frame at rx words {busy_words[0]} to {busy_words[1]}, "
+          f"UP_EN written at rx word {up_en_word}", flush=True)
 
     # Drop a frame at the tail of every T-CONT after the bursts
     # The caps fall to one page after the last grant, so the frames of 121
@@ -1410,22 +1503,30 @@ def main():
                         help="T-CONT count, by default that of rtl/bilimbi_gtc.sv")
     parser.add_argument("--drop-gem-lead", type=int, default=None,
                         help="rx words by which backpressure's GEM frame starts ahead of the last dropped run")
+    parser.add_argument("--slow-frames", type=int, default=None,
+                        help="frames of 1 byte in backpressure's grant ahead of the short grant")
     parser.add_argument("--tiny-frames", type=int, default=None,
                         help="small frames in fec's first dropped grant")
     parser.add_argument("--tiny-size", type=int, default=None,
                         help="bytes in each of those frames")
     parser.add_argument("--idle-bytes", type=int, default=None,
                         help="length of fec's idle dropped grant ahead of them, 0 for none")
+    parser.add_argument("--short-drops", type=int, default=None, choices=(1, 2, 3),
+                        help="short grants that fec drops ahead of the idle grant")
     parser.add_argument("cases", nargs="*", default=sorted(CASES),
                         help="cases to write, by default all")
     options = parser.parse_args()
     if options.tiny_frames is not None or options.tiny_size is not None:
         CASES["fec"] = functools.partial(case_fec, tiny_frames=options.tiny_frames or TINY_FRAMES,
-                                         tiny_size=options.tiny_size or 1)
+                                         tiny_size=options.tiny_size or TINY_SIZE)
     if options.idle_bytes is not None:
         CASES["fec"] = functools.partial(CASES["fec"], idle_bytes=options.idle_bytes)
+    if options.short_drops is not None:
+        CASES["fec"] = functools.partial(CASES["fec"], short_drops=options.short_drops)
     if options.drop_gem_lead is not None:
         CASES["backpressure"] = functools.partial(case_backpressure, gem_lead=options.drop_gem_lead)
+    if options.slow_frames is not None:
+        CASES["backpressure"] = functools.partial(CASES["backpressure"], slow_frames=options.slow_frames)
     num_tcont = options.num_tcont or num_tcont_from_rtl()
     os.makedirs(options.out, exist_ok=True)
 

@@ -5,13 +5,15 @@ import argparse
 import os
 import random
 import sys
+import types
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gtc import bch, crc8, downstream, rs255, scrambler, upstream  # noqa: E402
 from gtc.downstream import Allocation, DownstreamFrame, GemSource  # noqa: E402
 from gtc.line import RxStream  # noqa: E402
-from gtc.receiver import DownstreamReceiver  # noqa: E402
+from gtc.onu import BlockModel, Settings, Tcont  # noqa: E402
+from gtc.receiver import DownstreamReceiver, Grant  # noqa: E402
 
 CHECKS = []
 INJECT = set()
@@ -263,6 +265,39 @@ def short_grant_cut():
 
     # Leave the frame queued for a later grant
     assert queue.frames and queue.offset == 0, "frame still queued"
+
+
+# Grants dropped on arrival
+@check
+def grant_dropped_on_arrival():
+    settings = Settings(onu_id=7, up_en=True,
+                        tconts={index: Tcont(0x100 + index, True, index, 24) for index in range(3)})
+    message = bytes([0x09]) + bytes(range(1, 11))
+    frame = upstream.UpFrame(1, 0x222, bytes(range(50)), 0)
+
+    # A burst, two grants of one burst and a lone grant that would begin inside it, then a burst after it
+    inside = 1150 if bad("grant_dropped_on_arrival") else 200
+    plan = [(0, 100, 1099, 0), (1, inside, inside + 7, 1 << 10), (1, inside + 8, inside + 15, 0),
+            (2, 900, 907, 0), (1, 1200, 1299, 1 << 10)]
+    grants = [Grant(time=1000 + 64 * entry, frame_start=0, entry=entry, alloc_id=0x100 + tcont, flags=flags,
+                    sstart=sstart, sstop=sstop)
+              for entry, (tcont, sstart, sstop, flags) in enumerate(plan)]
+    model = BlockModel([], [(0, settings)], 3, frames=[frame], ploamu=[(0, message)])
+    model.rx = types.SimpleNamespace(grants=grants, losses=[])
+    model.match_grants()
+    model.transmit()
+
+    # Only the kept grants are numbered, built and sent
+    assert [own.seq for own in model.own] == [0, None, None, None, 1], "sequence numbers"
+    assert [own.refused for own in model.own] == [False, True, True, True, False], "grants dropped on arrival"
+    assert model.late == model.own[1:4], "grants counted as dropped"
+    assert all(own.content is None for own in model.late), "dropped grants built"
+    assert len(model.bursts) == 2 and model.built == [model.own[0], model.own[4]], "bursts sent"
+
+    # The message and the frame are left for the last grant
+    data = model.own[4].content.data
+    assert data[:13] == upstream.ploamu_field(7, message), "PLOAMu of the last grant"
+    assert model.own[4].content.pieces[0].frame is frame, "frame of the last grant"
 
 
 def main():

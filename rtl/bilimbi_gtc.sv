@@ -107,6 +107,7 @@ module bilimbi_gtc #(
 
   // PCBd and grants
   logic [2:0]  cur_frame;
+  logic [18:0] cur_time;
   logic        gr_valid;
   logic [4:0]  gr_tcont;
   logic [2:0]  gr_frame;
@@ -737,6 +738,9 @@ module bilimbi_gtc #(
     .rst_ln_n   (rst_ln_n),
     .scan_en    (scan_en),
     .up_flush_ln(up_flush_ln),
+    .sh_pre_len (sh_pre_len),
+    .cur_frame  (cur_frame),
+    .cur_time   (cur_time),
     .gr_valid   (gr_valid),
     .gr_tcont   (gr_tcont),
     .gr_frame   (gr_frame),
@@ -769,7 +773,7 @@ module bilimbi_gtc #(
     .ctr_load      (ctr_load),
     .ctr_load_value(ctr_load_value),
     .cur_frame     (cur_frame),
-    .cur_time      (),
+    .cur_time      (cur_time),
     .fr_sync       (fr_sync),
     .core_reset_ln (core_reset_ln),
     .up_flush_ack  (up_flush_ack),

@@ -6,6 +6,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
+FLOP = re.compile(r"^sg13g2_s?df\w*_\d+$")
+SPARE = re.compile(r"^spare_")
 LOCKUP = re.compile(r"^sg13g2_dllrq_\d+$")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf_|dlygate|and2_)")
 INVERTER = re.compile(r"^sg13g2_inv_")
@@ -194,12 +196,18 @@ def main():
             print(f"MISS chain_clocks chain {index}: {error}")
             failures.append(f"chain_clocks_{index}")
 
-    # Every scan flop sits on exactly one chain
-    missing = scan_flops - set(seen)
+    # Every flop of any type sits on exactly one chain, spare flops aside
+    # A flop that was never swapped for its scan twin is on no chain either, so
+    # flops are counted by cell type, not by scan type alone.
+    flops = {name: cell for name, (cell, _pins) in instances.items() if FLOP.match(cell)}
+    spares = {name for name in flops if SPARE.match(name)}
+    missing = set(flops) - spares - set(seen)
     if missing:
         failures.append("scan_chain_cover")
-        print(f"scan: FAIL {len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
-    print(f"scan: {len(seen)} of {len(scan_flops)} scan flops on {args.chains} chains")
+        kinds = sorted({flops[name] for name in missing})
+        print(f"scan: FAIL {len(missing)} flops on no chain ({', '.join(kinds)}), first {sorted(missing)[0]}")
+    print(f"scan: {len(seen)} of {len(scan_flops)} scan flops and {len(flops) - len(spares)} flops of every type "
+          f"on {args.chains} chains, {len(spares)} spare flops left off")
 
     if args.lengths:
         with open(args.lengths, "w") as out:

@@ -6,6 +6,7 @@ import re
 import sys
 
 PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|tap)")
+SPARE = re.compile(r"^spare_")
 
 
 def read_sizes(lef_paths):
@@ -67,9 +68,10 @@ def main():
     cell_area = 0.0
     macro_area = 0.0
     left_out = 0.0
-    cells = macros = 0
+    spare_area = 0.0
+    cells = macros = spares = 0
     unknown = set()
-    for _name, master in components:
+    for name, master in components:
         if master not in sizes:
             unknown.add(master)
             continue
@@ -80,6 +82,9 @@ def main():
             macros += 1
         elif PHYSICAL_ONLY.match(master):
             left_out += area
+        elif SPARE.match(name):
+            spare_area += area
+            spares += 1
         else:
             cell_area += area
             cells += 1
@@ -93,6 +98,14 @@ def main():
           f"fill, tap and decap left out {left_out:.0f} um2")
     print(f"FIGURE utilization_pct {utilization:.2f}")
     print(f"FIGURE placed_cells {cells}")
+
+    # Count the spare cells apart, since they serve later metal-only changes
+    with_spares = 100.0 * (cell_area + spare_area + macro_area) / core_area
+    print(f"utilization: {spares} spare cells {spare_area:.0f} um2 "
+          f"({100.0 * spare_area / cell_area if cell_area else 0.0:.2f}% of the standard-cell area) counted apart, "
+          f"{with_spares:.2f}% with them")
+    print(f"FIGURE spare_cells {spares}")
+    print(f"FIGURE spare_area_um2 {spare_area:.0f}")
     missed = []
     if abs(utilization - args.limit) > args.tolerance:
         missed.append(f"utilization {utilization:.2f}")

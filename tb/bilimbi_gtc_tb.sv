@@ -20,6 +20,13 @@ module bilimbi_gtc_tb;
   // about 760 would move the step out of the resumed fragment.
   localparam int     EQD_LINE_LEAD_WORDS = 250;
 
+  // Watch of the appended frames
+  // The run goes on this many rx words past the case's last word, or past
+  // the point where its checks end if that comes later, so that the first
+  // frame that the bench appends has been parsed and its PLOAMd and empty
+  // map have crossed to the core side while the pins are watched.
+  localparam int     APPENDED_WATCH_WORDS = 256;
+
   // Ports
   logic        rx_pclk = 0;
   logic        rx_rst_n;
@@ -552,41 +559,57 @@ module bilimbi_gtc_tb;
   endfunction
 
   // Read and compare the counters
-  // Every read is posted before the first answer is awaited.
+  // Every read is posted before the first answer is awaited, except where
+  // the case lets e_dn_ready fall. Posted together behind random e_dn
+  // stalls, the reads can hold e_up off for longer than the driver allows,
+  // so they are then made one at a time.
   task automatic check_counters();
-    int          status_tag;
-    int          count_tag [$];
-    int          event_tag [4];
+    logic [15:0] addr [$];
+    logic [31:0] result [$];
+    int          tag [$];
+    int          last;
+    bit          one_at_a_time;
     logic [31:0] value;
     logic [31:0] drops;
     logic [31:0] skips;
     logic [31:0] losses;
     logic [31:0] lost_events;
     bit ok;
-    status_tag = post_read(16'h0018);
+    addr.push_back(16'h0018);
     foreach (count_addr[i])
-      count_tag.push_back(post_read(count_addr[i]));
-    event_tag[0] = post_read(16'h0074);
-    event_tag[1] = post_read(16'h0058);
-    event_tag[2] = post_read(16'h005C);
-    event_tag[3] = post_read(16'h0060);
+      addr.push_back(count_addr[i]);
+    addr.push_back(16'h0074);
+    addr.push_back(16'h0058);
+    addr.push_back(16'h005C);
+    addr.push_back(16'h0060);
+    one_at_a_time = edn_low_max > 0;
+    if (!one_at_a_time)
+      foreach (addr[i])
+        tag.push_back(post_read(addr[i]));
+    foreach (addr[i]) begin
+      if (one_at_a_time)
+        tag.push_back(post_read(addr[i]));
+      wait_response(tag[i], addr[i], value, ok);
+      result.push_back(ok ? value : 32'hxxxxxxxx);
+    end
 
-    wait_response(status_tag, 16'h0018, value, ok);
-    if (ok && (value[1:0] != 2'd2 || value[2] || !value[4]))
+    value = result[0];
+    if (!$isunknown(value) && (value[1:0] != 2'd2 || value[2] || !value[4]))
       error($sformatf("STATUS reads %08h at the end, expected sync, line out of reset and settings copied", value));
 
     foreach (count_addr[i]) begin
-      wait_response(count_tag[i], count_addr[i], value, ok);
-      if (ok && value != count_value[i])
+      value = result[1 + i];
+      if (!$isunknown(value) && value != count_value[i])
         error($sformatf("counter %04h reads %0d, expected %0d", count_addr[i], value, count_value[i]));
-      else if (ok)
+      else if (!$isunknown(value))
         $display("[%0t] tb: counter %04h = %0d as expected", $time, count_addr[i], value);
     end
 
-    wait_response(event_tag[0], 16'h0074, lost_events, ok);
-    wait_response(event_tag[1], 16'h0058, drops, ok);
-    wait_response(event_tag[2], 16'h005C, skips, ok);
-    wait_response(event_tag[3], 16'h0060, losses, ok);
+    last = result.size();
+    lost_events = result[last - 4];
+    drops = result[last - 3];
+    skips = result[last - 2];
+    losses = result[last - 1];
 
     // Compare events with their counters
     // A reset clears counters or hides events, so these hold only without one.
@@ -622,31 +645,39 @@ module bilimbi_gtc_tb;
     end
   endtask
 
-  // Check the idle fill up to the end of the case's input
+  // Check the idle fill and the appended frames up to the end of the run
   // The case's work is done, so only answers to the bench's reads may come
-  // on e_dn, the laser stays off and no counter moves.
+  // on e_dn, the laser stays off and no counter moves. The last counters
+  // are read at the end of the run, inside the appended frames.
   task automatic check_idle_fill();
     logic [31:0] first_read [$];
     logic [31:0] last_read [$];
     int          first_word;
+    int          last_word;
     int          changed;
     first_word = u_rx.word_index;
+    last_word = (first_word > u_rx.case_words ? first_word : u_rx.case_words) + APPENDED_WATCH_WORDS;
     changed = 0;
     for (int address = 16'h0040; address <= 16'h0074; address += 4)
       all_counter_addr.push_back(16'(address));
     for (int t = 0; t < num_tcont; t++)
       all_counter_addr.push_back(16'h0300 + 16'(4 * t));
     read_counters(first_read);
+    if (u_rx.word_index < u_rx.case_words)
+      $display("[%0t] tb: watching the idle fill from rx word %0d", $time, first_word);
     wait_word(u_rx.case_words);
+    $display("[%0t] tb: watching the appended frames from rx word %0d to %0d", $time, u_rx.word_index, last_word);
+    wait_word(last_word);
     read_counters(last_read);
     foreach (first_read[i]) begin
       if (last_read[i] !== first_read[i]) begin
         changed++;
-        error($sformatf("counter %04h moves from %0d to %0d in the idle fill", all_counter_addr[i], first_read[i], last_read[i]));
+        error($sformatf("counter %04h moves from %0d to %0d after the case's work", all_counter_addr[i],
+                        first_read[i], last_read[i]));
       end
     end
-    $display("[%0t] tb: idle fill from rx word %0d to %0d: %0d packets, %0d burst words, %0d of %0d counters moved",
-             $time, first_word, u_rx.case_words, u_edn.idle_packets, u_tx.idle_words, changed, first_read.size());
+    $display("[%0t] tb: idle fill and appended frames from rx word %0d to %0d: %0d packets, %0d burst words, %0d of %0d counters moved",
+             $time, first_word, u_rx.word_index, u_edn.idle_packets, u_tx.idle_words, changed, first_read.size());
   endtask
 
   // Print the run figures
@@ -854,20 +885,12 @@ module bilimbi_gtc_tb;
     join_none
 
     // Run the stream until the case's checks are done
-    // After its last burst and packet a case holds only idle fill, which is
-    // watched from here to the end of the case's input.
+    // After its last burst and packet a case holds only idle fill, and the
+    // appended frames that follow it carry nothing for the block. Both are
+    // watched from here to the end of the run.
     while (!checks_done() && u_rx.word_index < u_rx.case_words)
       wait_word(u_rx.word_index + 64 < u_rx.case_words ? u_rx.word_index + 64 : u_rx.case_words);
-    if (u_rx.word_index < u_rx.case_words) begin
-      $display("[%0t] tb: bursts, packets and actions done at rx word %0d of %0d", $time,
-               u_rx.word_index, u_rx.case_words);
-      u_edn.idle_watch = 1;
-      u_tx.idle_watch = 1;
-      check_counters();
-      done_cycles = u_rx.edge_count;
-      check_idle_fill();
-    end else begin
-      wait_word(u_rx.case_words);
+    if (u_rx.word_index >= u_rx.case_words) begin
       $display("[%0t] tb: rx stream sent", $time);
       stop_time = u_tx.now_time() + drain_bits;
       while (u_tx.now_time() < stop_time) begin
@@ -877,8 +900,14 @@ module bilimbi_gtc_tb;
             u_edn.ploam_next >= u_edn.ploam_base.size())
           break;
       end
-      check_counters();
     end
+    $display("[%0t] tb: bursts, packets and actions done at rx word %0d of %0d", $time,
+             u_rx.word_index, u_rx.case_words);
+    u_edn.idle_watch = 1;
+    u_tx.idle_watch = 1;
+    check_counters();
+    done_cycles = u_rx.edge_count;
+    check_idle_fill();
     finish_run();
   end
 

@@ -211,7 +211,8 @@ module tb_edn_monitor (
     packets++;
     if (idle_watch && packet[0][31:28] != 4'h3) begin
       idle_packets++;
-      error($sformatf("packet of type %0h in the idle fill, header %08h", packet[0][31:28], packet[0]));
+      error($sformatf("packet of type %0h in the idle fill or the appended frames, header %08h",
+                      packet[0][31:28], packet[0]));
     end
     case (packet[0][31:28])
       4'h1: judge_data();

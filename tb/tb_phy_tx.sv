@@ -349,7 +349,7 @@ module tb_phy_tx (
         if (idle_watch && tx_burst_en) begin
           idle_words++;
           if (idle_words == 1)
-            error("tx_burst_en high in the idle fill after the last burst");
+            error("tx_burst_en high in the idle fill or the appended frames");
         end
         if (tx_burst_en) begin
           if (!in_burst) begin

@@ -10,6 +10,10 @@ from .upstream import TcontQueue
 
 LN_CYCLE_BITS = 32
 
+# A register write reaches the line side within this many bit times of the
+# time that the timeline gives it
+SETTLE_BITS = 16000
+
 
 @dataclass
 class Tcont:
@@ -56,7 +60,17 @@ class OwnGrant:
     settings: Settings
     flushed: bool = False
     dropped: bool = False
+    refused: bool = False
     content: object = None
+
+    def length(self):
+        return self.grant.sstop - self.grant.sstart + 1
+
+    def begin(self):
+        return self.start - spec.BITS_PER_UP_BYTE * self.settings.plou_bytes()
+
+    def end(self):
+        return self.start + spec.BITS_PER_UP_BYTE * self.length()
 
 
 @dataclass
@@ -89,6 +103,13 @@ class BlockModel:
             if reset[0] <= time < reset[1]:
                 return Settings(valid=False)
         return current
+
+    def up_en_at(self, begin):
+        """UP_EN at a burst's first bit, which must lie clear of the time in which a write of it lands."""
+        for (_, before), (change, after) in zip(self.timeline, self.timeline[1:]):
+            if before.up_en != after.up_en and change - 2000 <= begin < change + SETTLE_BITS:
+                raise ValueError(f"burst at {begin} falls due while UP_EN changes at {change}")
+        return self.settings_at(begin).up_en
 
     def in_core_reset(self, time):
         return any(start <= time < end for start, end in self.core_resets)
@@ -144,9 +165,12 @@ class BlockModel:
         self.flushes = flushes
         rx_reset_starts = [reset[0] for reset in self.rx_resets]
         last_time = -1
+        previous = None
+        refusing = False
         for grant in self.rx.grants:
             if any(last_time < start <= grant.time for start in rx_reset_starts):
                 seq = 0
+                previous = None
             last_time = grant.time
             settings = self.settings_at(grant.time)
             if not settings.valid:
@@ -159,12 +183,28 @@ class BlockModel:
             previous_stop[key] = grant.sstop
             start = (grant.frame_start + spec.RESPONSE_TIME + 2 * settings.eqd
                      + spec.BITS_PER_UP_BYTE * grant.sstart)
-            self.own.append(OwnGrant(grant, seq & 0xFF, tcont, first, start, settings))
+            own = OwnGrant(grant, None, tcont, first, start, settings)
+            self.own.append(own)
+
+            # Drop on arrival a burst that would begin before the last kept grant ends
+            # Such a grant takes no sequence number and never reaches us_payload,
+            # and the rest of its burst goes with it.
+            if first:
+                refusing = previous is not None and self._begins_under(own, previous, flushes)
+            if refusing:
+                own.refused = True
+                own.dropped = True
+                own.discard_time = grant.time
+                continue
+            own.seq = seq & 0xFF
             seq += 1
+            previous = own
 
         # Group into bursts
         self.bursts_planned = []
         for own in self.own:
+            if own.refused:
+                continue
             if own.first or not self.bursts_planned:
                 self.bursts_planned.append([own])
             else:
@@ -178,6 +218,27 @@ class BlockModel:
                 if head.grant.time < flush <= begin + 2000:
                     for own in group:
                         own.flushed = True
+
+    @staticmethod
+    def _begins_under(own, previous, flushes):
+        """Whether a first grant's burst would begin before the last kept grant ends.
+
+        The rule holds only while that grant has not yet ended when the first
+        grant arrives.
+        """
+        begin = own.begin()
+        end = previous.end()
+        if begin >= end:
+            return False
+        arrival = own.grant.time
+        if end - 2000 <= begin or abs(arrival - end) < 2000:
+            raise ValueError(f"burst at {begin} begins or arrives too near the end {end} "
+                             f"of the grant ahead of it")
+        if arrival >= end:
+            return False
+        if any(previous.grant.time < flush <= arrival for flush in flushes):
+            raise ValueError(f"burst at {begin} arrives after a flush, behind a grant that ends at {end}")
+        return True
 
     # Upstream path
     def transmit(self):
@@ -261,10 +322,12 @@ class BlockModel:
             if free - 2000 <= begin < free:
                 raise ValueError(f"grant {head.seq} starts too near the end of the burst "
                                  f"or of the discards before it")
-            if begin < free or not settings.up_en:
+            enabled = self.up_en_at(begin)
+            if begin < free or not enabled:
+                head.decided = max(begin, free)
                 for own in group:
                     own.dropped = True
-                    own.discard_time = line_free
+                    own.discard_time = head.decided
                 words = sum(1 + -(-len(own.content.data) // 4) for own in group)
                 read_free = max(begin, free) + LN_CYCLE_BITS * words
                 self.late.extend(group)
@@ -285,6 +348,11 @@ class BlockModel:
                 offset += own.content.length
             line_free = end
 
+        # Count the grants dropped on arrival in arrival order
+        order = {id(own): index for index, own in enumerate(self.own)}
+        self.late += [own for own in self.own if own.refused]
+        self.late.sort(key=lambda own: order[id(own)])
+
     def _load_epoch(self, queues, epoch):
         for queue in queues.values():
             queue.frames.clear()
@@ -296,8 +364,8 @@ class BlockModel:
     def staged_times(self):
         """Line time of every data byte that us_payload writes, in write order.
 
-        A dropped grant's bytes leave the staging FIFO when it comes up,
-        which is taken as the end of the burst before it.
+        A dropped grant's bytes leave the staging FIFO when it is decided,
+        and a grant dropped on arrival writes none.
         """
         times = []
         for own in self.built:

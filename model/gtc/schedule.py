@@ -71,21 +71,30 @@ def _reach(times, position, own):
     return max(own.grant.time, limit)
 
 
-def frame_windows(model, epoch_starts, caps):
+def frame_windows(model, epoch_starts, caps, parked=None, freed=None):
     """Windows in rx words for the frames that the bursts consume.
 
     epoch_starts[e] is the line time from which frames of epoch e may be
-    sent, and caps[e][t] is T-CONT t's cap in pages during epoch e.
+    sent, and caps[e][t] is T-CONT t's cap in pages during epoch e. parked
+    maps frames that no grant takes to the line time by which each must be
+    queued, and those hold their pages to the end. freed gives the line time
+    before which the pages of a frame are taken as held, where us_payload
+    may read the frame later than the model puts it.
     """
+    parked = parked or {}
+    freed = freed or {}
     times = model.staged_times()
     spans = _frame_spans(model)
-    frames = [frame for frame in model.frames if frame.index in spans]
+    frames = [frame for frame in model.frames if frame.index in spans or frame.index in parked]
 
     # Deadlines
     deadline = {}
     for frame in frames:
-        first, last, own, _, _ = spans[frame.index]
-        deadline[frame.index] = _reach(times, first, own)
+        if frame.index in spans:
+            first, last, own, _, _ = spans[frame.index]
+            deadline[frame.index] = _reach(times, first, own)
+        else:
+            deadline[frame.index] = parked[frame.index]
 
     # Ind counts a T-CONT by the frame at its head, and DBRu by all its frames
     for own in model.built:
@@ -95,7 +104,10 @@ def frame_windows(model, epoch_starts, caps):
                 deadline[index] = min(deadline[index], own.grant.time)
 
     releases = {frame.index: _page_releases(frame, spans[frame.index][4], times)
-                for frame in frames}
+                if frame.index in spans else [10 ** 15] * frame.pages() for frame in frames}
+    for index, time in freed.items():
+        if index in releases:
+            releases[index] = [max(release, time) for release in releases[index]]
 
     # Earliest times in deadline order
     order = sorted(frames, key=lambda frame: (frame.epoch, deadline[frame.index], frame.index))
