@@ -225,9 +225,11 @@ in these cases.
    * - the line side is reset
      - every open frame
 
-A frame that is dropped while it still has fragments to come keeps its
-context until its last fragment, which is discarded with the rest. A frame
-that finds no context cannot do so, and its later fragments arrive as new
+A frame that is dropped for any other reason while it still has fragments to
+come keeps its context until its last fragment, which is discarded with the
+rest. A frame that times out, or whose fragment is cut, frees its context,
+and its later fragments arrive as a frame of their own. A frame that finds
+no context cannot do so, and its later fragments arrive as new
 frames. The same happens to a frame whose context a reset of either side
 has cleared: GEM marks no first fragment, so the fragments that follow the
 reset are delivered as a frame of their own. The Ethernet FCS of such a
@@ -288,8 +290,10 @@ Upstream receiver
 -----------------
 
 ``east_rx`` registers e_up at the pins and keeps the words in a four-word
-buffer. e_up_ready is a register. It is low during a core reset and rises in
-the first cycle after it, and it falls while two words or more wait. A word
+buffer. e_up_ready is a register. It is low during a core reset. It rises at
+the first core_clk edge after the reset synchronizer has released the core
+side, which is the third edge after core_rst_n rises, or the fourth when the
+release falls close to an edge. It falls while two words or more wait. A word
 that is taken while e_up_ready is high is never lost.
 
 Each packet is checked against its type as it arrives.
@@ -323,8 +327,8 @@ and us_queue drops it. The rest of a malformed packet is discarded up to its
 last word.
 
 The PLOAMu buffer holds four messages, which us_payload reads in order
-(pu_valid, pu_data, pu_pop). A message that finds four waiting is dropped and
-counted (0x006C). A push and a pop in the same cycle both take effect.
+(pu_valid, pu_data, pu_pop). A message that finds four waiting when its
+header word is taken is dropped and counted (0x006C). A push and a pop in the same cycle both take effect.
 
 Configuration requests wait for cfg_regs, and data words wait for
 us_queue. e_up stalls while they wait, and the other packet types wait
@@ -383,7 +387,8 @@ cycle in which it is looked up, the cycle after it is taken.
 STATUS bits 1:0 follow the code 7 events and read hunt while the line side is
 in reset. When the core side leaves a reset of its own, the line side sends
 its present sync state once more as a code 7 event, so STATUS and the bridge
-learn it without waiting for the next change. Bit 2 is ln_reset_core. Bit 3 is high while Port-ID lookups are off
+learn it without waiting for the next change. If the line side is then in
+reset, the state is sent when it leaves reset. Bit 2 is ln_reset_core. Bit 3 is high while Port-ID lookups are off
 (pid_map_ready low), and bit 4 while a settings copy is neither pending nor
 in its request phase.
 

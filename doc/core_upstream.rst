@@ -202,7 +202,7 @@ zero unless the record's first bit is set:
    * - 5
      - cfg_rdi
    * - 4, 3, 2, 1
-     - frame_ready of some T-CONT of type 2, 3, 4 or 5 (tcont_type 0, 1, 2 or 3)
+     - frame_ready of some T-CONT of type 2, 3, 4 or 5 (tcont_type 0, 1, 2 or 3), taken when the grant starts, before it takes its own frames
    * - 0
      - zero
 
@@ -240,8 +240,8 @@ frame's Port-ID, the bytes still to send and the place of the next byte in
 the head page. A frame whose descriptor was read but of which no fragment
 was sent is read again at the next grant.
 
-Pages are freed as soon as they have been read, and a page that holds the
-end of a fragment but not the end of its frame stays the head page.
+A page is freed once all its bytes have been read. A page that still holds
+bytes of its frame stays the head page.
 
 Staging FIFO
 ~~~~~~~~~~~~

@@ -443,10 +443,14 @@ tx_phase and the PHY
 The block launches one tx word at every ln_clk edge, which is every second
 rx_pclk edge, and toggles tx_phase with each word. Which of the two rx_pclk
 edges carries ln_clk changes from one rx reset to the next, and only
-tx_phase tells the PHY. The PHY must therefore:
+tx_phase tells the PHY. tx_data and tx_burst_en are timed to the next ln_clk
+edge, and at the slow corner they settle after tx_phase, so the PHY must not
+take them at the edge where it first sees tx_phase change. The PHY must
+therefore:
 
-- sample tx_phase on rx_pclk and start a tx word at the rx_pclk edge where it
-  sees tx_phase change, taking tx_data and tx_burst_en with it,
+- sample tx_phase on rx_pclk, and take tx_data and tx_burst_en at the next
+  rx_pclk edge after the one where it sees the change, which is the next
+  ln_clk edge, and start the tx word there,
 - send tx_data[15] first, 16 bits over the two rx_pclk cycles of the word,
 - keep its own delay from that edge to the line fixed over resets and
   re-locks, just as for its receive path.

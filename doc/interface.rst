@@ -50,7 +50,7 @@ time on the fibre.
      - out
      - 1
      - ln_clk
-     - toggles every ln_clk cycle; a change marks the rx_pclk edge that starts a tx word
+     - toggles at every ln_clk edge. The PHY sees the change at the next rx_pclk edge and takes tx_data and tx_burst_en at the edge after it
    * - core_clk
      - in
      - 1
@@ -311,7 +311,8 @@ Registers
 ---------
 
 Registers are 32 bits at byte addresses, reached by configuration write and
-read packets. A read of an address that is not listed returns zero. A counter
+read packets. An address that is not listed, also one that is not a
+multiple of four, reads as zero, and a write to it is ignored. A counter
 is cleared by a write of any value; an event in the same cycle as the clear
 counts after it, so the counter reads 1.
 
@@ -365,7 +366,7 @@ Settings
      - PID_MAP
      - WO: 23:16 word address, 15:0 enable bits
      -
-     - writes one word of the Port-ID map; bit i enables Port-ID 16 x address + i
+     - writes one word of the Port-ID map; bit i enables Port-ID 16 x address + i. Reads as zero.
    * - 0x0100 + 4 t
      - TCONT_CFG[t]
      - 11:0 Alloc-ID, 12 enable, 14:13 type (0 to 3 for types 2 to 5), 22:16 cap in pages
@@ -389,7 +390,7 @@ All counters are 16 bits, saturate, and read back at these addresses.
    * - 0x0040
      - BIP bit errors
    * - 0x0044
-     - GEM headers corrected
+     - GEM headers corrected, idle headers included
    * - 0x0048
      - GEM headers uncorrectable
    * - 0x004C
@@ -424,6 +425,8 @@ Status events
 
 A status event packet is sent on e_dn for each change of sync state (code 1,
 value the new state) and for each grant dropped or skipped (code 2, value
-the grant's sequence number). A grant dropped because the grant queue was
-full has no sequence number of its own, and its event carries the number
-that the next kept grant gets.
+the grant's sequence number). A grant dropped on arrival, for a full queue,
+a flush or an overlap, and each grant of its burst, has no sequence number
+of its own. Its event carries the number that the next kept grant gets.
+After a line reset one event of code 1 reports hunt, also when the framer
+was in hunt before. A line reset is not counted in 0x0060.

@@ -100,7 +100,9 @@ every rx word. It has three states.
      - 2
      - five consecutive frames miss their Psync at the expected position and offset, which goes to hunt. A match clears the count of misses.
 
-A Psync at any other position is ignored in pre-sync and sync.
+A Psync at any other position is ignored in pre-sync and sync. After a miss,
+hunt takes a Psync that begins in the rx word after the one that held the
+expected position, or later.
 
 Data path
 ~~~~~~~~~
@@ -435,7 +437,7 @@ back-to-back idle frames (a header every 5 bytes) keep line rate.
    * - three bit errors, or any pattern that cannot be corrected
      - ``ev_hec_bad``, the frame is lost, and delineation hunts
    * - all zero after correction (idle frame)
-     - no output and no event
+     - no output, and ``ev_hec_fixed`` when bits were corrected
 
 A header with a nonzero syndrome or parity holds delineation for three
 cycles while it is corrected. The groups that arrive meanwhile wait in a

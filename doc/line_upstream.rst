@@ -451,7 +451,10 @@ Grant outcomes
 
 us_burst takes one grant at a time from the queue and decides it at its
 start time. Each grant that is not sent is counted once, on ev_grant_drop or
-ev_grant_skip with its own sequence number.
+ev_grant_skip with its own sequence number. A grant dropped on arrival, for a
+full queue, a flush or an overlap, and each grant of its burst, has no
+sequence number of its own. Its event carries the number that the next kept
+grant gets.
 
 .. list-table::
    :header-rows: 1
