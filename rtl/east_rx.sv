@@ -142,7 +142,7 @@ module east_rx #(
   // Check a header against its type
   always_comb begin
     case (word_type)
-      4'h1:    header_bad = word_last | (word_tcont >= 5'(NUM_TCONT)) | (word_length == 11'd0);
+      4'h1:    header_bad = word_last | ({1'b0, word_tcont} >= 6'(NUM_TCONT)) | (word_length == 11'd0);
       4'h2:    header_bad = word_last;
       4'h3:    header_bad = ~word_last;
       4'h4:    header_bad = word_last;
@@ -235,7 +235,7 @@ module east_rx #(
           if (word_pop) begin
             hold_tag    <= word_data[27:20];
             hold_addr   <= word_data[15:0];
-            new_words_left  = 10'((word_length + 11'd3) >> 2);
+            new_words_left  = 10'(({1'b0, word_length} + 12'd3) >> 2);
             new_ploam_index = 2'd0;
             ploam_keep  <= (message_count != 3'd4);
             if (header_bad) begin
