@@ -17,6 +17,16 @@ proc report_slacks {} {
 
 if {$step eq "global"} {
 
+  # Add the spare cells and legalize them
+  # They are added after the clock trees, since the tree builder stops on a spare
+  # flop under dont_touch, and dont_touch then keeps repair off them.
+  source flow/spares.tcl
+  set spares [place_spares $SPARE_AREA $SPARE_BIN]
+  puts "route spare cells [llength $spares]"
+  global_connect
+  detailed_placement
+  foreach name $spares { [[ord::get_db_block] findInst $name] setDoNotTouch 1 }
+
   # Cut layer capacity over the core
   # Metal2 carries the pin escapes and crowding it slows detailed routing, so it
   # gives up the most. The cuts stop at the core edge: the queue macros form a wall

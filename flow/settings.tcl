@@ -91,6 +91,10 @@ setting PLACE_SEED 1
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 
+# Spare cells, about 1% of the standard-cell area, added before global routing
+setting SPARE_AREA 15000
+setting SPARE_BIN 75
+
 # Scan chains, stitched after placement
 set SCAN_CHAINS 8
 set SCAN_IN_PORT scan_in
