@@ -67,7 +67,7 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_scan_stitch.odb $(BACKEND_HASH_DIR)/cts_too
 
 flow-cts: $(FLOW_DIR)/6_cts.odb
 
-$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_cts.odb $(call backend_hashed,flow/route.tcl $(BACKEND_COMMON))
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_cts.odb $(call backend_hashed,flow/route.tcl flow/spares.tcl $(BACKEND_COMMON))
 	$(call backend_stage,groute,placement power_grid clocked timed,$(REREAD_ALLOW),7_groute,route,global)
 
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_groute.odb $(call backend_hashed,flow/route.tcl $(BACKEND_COMMON))
