@@ -66,6 +66,10 @@ SLOW_IDLE_BYTES = 1200
 SLOW_FRAMES = 100
 SLOW_FRAME_CYCLES = 16
 
+# The last frame of T-CONT 3 is longer, so that the dropped grant holds only
+# the first byte of it and must leave the whole frame queued for a later grant
+CUT_FRAME_BYTES = 100
+
 # Grants of ours that one bandwidth map may carry, per T-CONT
 MAP_GRANTS_PER_TCONT = 2
 
@@ -386,8 +390,8 @@ class Case:
     def check_upstream(self):
         """Parse the bursts again and hold their GEM frames to the e_up frames.
 
-        A frame that loses a fragment to a dropped grant, or that a flush
-        releases, is left out, since it reaches the OLT broken.
+        A grant that is not sent takes no frame. A frame that a flush releases
+        is left out, since it reaches the OLT broken.
         """
         model = self.model
         fields = {}
@@ -422,13 +426,6 @@ class Case:
                     broken.discard(tcont)
                 continue
             if item.dropped:
-                if item.content.pieces:
-                    last = item.content.pieces[-1]
-                    partial.pop(item.tcont, None)
-                    if last.first + last.count == len(last.frame.payload):
-                        broken.discard(item.tcont)
-                    else:
-                        broken.add(item.tcont)
                 continue
             length = item.grant.sstop - item.grant.sstart + 1
             data = self._grant_data(item, fields[id(item)], length)
@@ -449,13 +446,14 @@ class Case:
         # Frames whose every fragment went out in a sent grant
         pieces = {}
         for own in model.built:
+            if own.dropped:
+                continue
             for piece in own.content.pieces:
                 pieces.setdefault(piece.frame.index, []).append((own, piece))
         expected = {}
         for frame in self.up_frames:
             placed = pieces.get(frame.index, [])
-            if (placed and not any(own.dropped for own, _ in placed)
-                    and placed[-1][1].first + placed[-1][1].count == len(frame.payload)):
+            if placed and placed[0][1].first == 0 and placed[-1][1].first + placed[-1][1].count == len(frame.payload):
                 expected.setdefault(frame.tcont, []).append(frame.payload)
         if reassembled != expected:
             raise ValueError(f"{self.name}: the bursts carry other frames than the e_up packets")
@@ -1371,7 +1369,8 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
     case.configure(onu_id=0x2B, up_en=False, tconts=tconts, ports={0x060, 0x061})
     case.up_traffic(0, 0x260, 4000, 64, 1518)
     case.up_traffic(1, 0x261, 4000, 64, 1518)
-    small = [case.up_frame(SLOW_TCONT, 0x263, 1) for _ in range(slow_frames)]
+    small = [case.up_frame(SLOW_TCONT, 0x263, 1) for _ in range(slow_frames - 1)]
+    small.append(case.up_frame(SLOW_TCONT, 0x263, CUT_FRAME_BYTES))
     base = case.plou() + GUARD_BYTES
     case.idle_frame()
     case.feed([0x060, 0x061], 10000, 64, 1518)
@@ -1395,9 +1394,12 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
                   for sstart in run_starts]
 
     # Send the bursts once UP_EN is back
+    # The small frames stay queued after their grant is dropped and hold most
+    # of the page pool, so T-CONT 3 is sent first to make room for the frames
+    # of T-CONTs 0 and 1.
     sent = last_run + 8 * DROP_RUNS[1] + SENT_AFTER_BYTES
-    allocations += grant_run(sent, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})])
-    allocations += grant_run(sent + 3064 + case.plou() + 64, [(3, 1400, {})])
+    allocations += grant_run(sent, [(SLOW_TCONT, 1400, {})])
+    allocations += grant_run(sent + 1400 + case.plou() + 64, [(0, 1500, {}), (1, 1500, {}), (2, 64, {})])
 
     # Send a long GEM frame across the last run's drops
     # The crossing sends an event only in a cycle without a GEM word, so the

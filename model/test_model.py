@@ -300,6 +300,33 @@ def grant_dropped_on_arrival():
     assert model.own[4].content.pieces[0].frame is frame, "frame of the last grant"
 
 
+# Grants dropped at their start
+@check
+def frames_kept_behind_dropped_grant():
+    message = bytes([0x09]) + bytes(range(1, 11))
+    frames = [upstream.UpFrame(0, 0x222, bytes([index]) * 100, index) for index in range(10)]
+    off = Settings(onu_id=7, up_en=False, tconts={0: Tcont(0x100, True, 0, 60)})
+    on = Settings(onu_id=7, up_en=True, tconts=off.tconts)
+    change = 20000 if bad("frames_kept_behind_dropped_grant") else 110000
+
+    # A grant of 600 bytes with a PLOAMu falls due with UP_EN low, then one of 1,500 bytes
+    plan = [(500, 1099, 1 << 10), (3000, 4499, 1 << 10)]
+    grants = [Grant(time=1000 + 64 * entry, frame_start=0, entry=entry, alloc_id=0x100, flags=flags,
+                    sstart=sstart, sstop=sstop)
+              for entry, (sstart, sstop, flags) in enumerate(plan)]
+    model = BlockModel([], [(0, off), (change, on)], 1, frames=frames, ploamu=[(0, message)])
+    model.rx = types.SimpleNamespace(grants=grants, losses=[])
+    model.match_grants()
+    model.transmit()
+    assert model.late == model.own[:1] and len(model.bursts) == 1, "first grant dropped, second sent"
+
+    # The second grant sends the message and every frame whole, from the first
+    content = model.own[1].content
+    assert content.data[:13] == upstream.ploamu_field(7, message), "PLOAMu left for the second grant"
+    pieces = [(piece.frame.index, piece.first, piece.count) for piece in content.pieces]
+    assert pieces == [(index, 0, 100) for index in range(10)], "frames sent whole from the first"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the model's primitives.")
     parser.add_argument("--inject", action="append", default=[],

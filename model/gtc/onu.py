@@ -280,10 +280,8 @@ class BlockModel:
                         self._load_epoch(queues, epoch)
                         messages = [message for tag, message in self.ploamu if tag == epoch]
 
+            # Leave the frames and messages of flushed grants queued
             if head.flushed:
-                for own in group:
-                    if not queues[own.tcont].empty() or (own.grant.ploam and messages):
-                        raise ValueError(f"grant {own.seq} is flushed while it could take data")
                 continue
 
             # Ind from the state when the burst's first grant starts
@@ -294,7 +292,12 @@ class BlockModel:
                               if not queues[index].offset]
             ind = upstream.ind_byte(waiting > 0, head.grant.fec, settings.rdi, kinds)
 
-            # Build each grant
+            # Build each grant on the queues as they stand
+            # us_payload writes every grant, but a grant takes its frames and
+            # its message only when it starts, so a burst that is not sent
+            # leaves the queues and the message buffer as they were.
+            saved = {own.tcont: (list(queues[own.tcont].frames), queues[own.tcont].offset) for own in group}
+            saved_messages = list(messages)
             contents = []
             for own in group:
                 queue = queues[own.tcont]
@@ -331,6 +334,10 @@ class BlockModel:
                 words = sum(1 + -(-len(own.content.data) // 4) for own in group)
                 read_free = max(begin, free) + LN_CYCLE_BITS * words
                 self.late.extend(group)
+                for index, (frames, offset) in saved.items():
+                    queues[index].frames = frames
+                    queues[index].offset = offset
+                messages = saved_messages
                 continue
 
             data, next_bip = upstream.burst_bytes(

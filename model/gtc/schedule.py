@@ -30,7 +30,11 @@ class Window:
 
 
 def _frame_spans(model):
-    """First and last staged byte index, grants and staged index of every payload byte."""
+    """First and last staged byte index, grants and staged index of every payload byte.
+
+    A grant that is not sent writes its frames too, but only the bytes of
+    sent grants free pages.
+    """
     spans = {}
     index = 0
     for own in model.built:
@@ -40,8 +44,9 @@ def _frame_spans(model):
             span = spans.setdefault(piece.frame.index, [first, last, own, own, {}])
             span[1] = last
             span[3] = own
-            for offset in range(piece.count):
-                span[4][piece.first + offset] = index + piece.start + offset
+            if not own.dropped:
+                for offset in range(piece.count):
+                    span[4][piece.first + offset] = index + piece.start + offset
         index += len(own.content.data)
     return spans
 
@@ -49,9 +54,9 @@ def _frame_spans(model):
 def _page_releases(frame, staged, times):
     """Line time by which each page of a frame has surely been freed.
 
-    Pages are freed as us_payload finishes them, which is before their last
-    byte leaves the tx pins. A page whose bytes are not all sent is never
-    counted as freed.
+    Pages are freed once the grant that finishes them has started, which is
+    before their last byte leaves the tx pins. A page whose bytes are not all
+    sent is never counted as freed.
     """
     out = []
     for page in range(frame.pages()):
