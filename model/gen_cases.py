@@ -97,7 +97,25 @@ SHORT_PLOAMU_GRANTS = [
     (1, 20, {"ploam": True, "fec": True, "dbru": 1}),
     (0, 14, {"ploam": True, "dbru": 3}),
 ]
-SHORT_PLOAMU_LEAD = 400
+SHORT_PLOAMU_LEAD = 401
+
+# Bursts that follow one another closely in idle_gem
+# The FEC grant's burst begins in the line cycle in which the idle grants'
+# burst ends. At offset 9 and divider phase 0 a burst whose first byte is an
+# even number of bytes after the case's first burst starts on bit 14 of its
+# tx word, and one an odd number of bytes after starts on bit 6 (the
+# testbench prints the shift with +verbose). The idle burst starts on bit 6
+# and holds an odd number of bytes, so its last bit is tx_data[2] of the word
+# in which the FEC burst begins.
+# A first grant of 101 bytes after a preamble of 4 bytes ends on the first
+# byte of a line cycle, so the 1-byte grant after it takes the second byte.
+# The grants of that burst, and of the burst whose 1-byte grant ends it, go
+# to T-CONTs 4 to 7, which hold frames that no other grant takes.
+IDLE_GEM_SHIFT = 14
+IDLE_GRANT_BYTES = (3000, 499)
+ODD_BURST_GAP = 1500
+ODD_FIRST_BYTES = 101
+ODD_BEFORE_GAP_BYTES = 2
 SHORT_PLOAMU_MESSAGES = [bytes([message_id]) + bytes(range(first, first + 10))
                          for message_id, first in ((0x09, 0x50), (0x08, 0x60), (0x02, 0x70), (0x05, 0x80))]
 
@@ -106,6 +124,23 @@ SHORT_PLOAMU_MESSAGES = [bytes([message_id]) + bytes(range(first, first + 10))
 SHORT_GEM_SIZES = (1, 2, 5, 6, 65, 66)
 SHORT_GEM_RUNS = {1: 200, 2: 200, 5: 200, 6: 200, 65: 80, 66: 80}
 SHORT_MIXED_RUN = 200
+
+# Corrected GEM headers that ds_gem's group buffer takes in one frame, and in
+# a frame whose previous frame had none
+HEADER_FIXES = 2
+HEADER_FIXES_AFTER_CLEAN = 4
+
+# Grant drops between sent bursts under full downstream GEM load
+# CTRL is written 0 ahead of every odd burst and 1 ahead of every even one,
+# so that the drops keep sequence numbers apart and none joins another's
+# run. Their events wait while the GEM frames fill every line cycle.
+EVENT_BURSTS = 10
+EVENT_FIRST_SSTART = 300
+EVENT_SPACING_BYTES = 1400
+EVENT_GRANT_BYTES = 40
+EVENT_PORT = 0x222
+EVENT_GEM_BYTES = 1499
+EVENT_WRITE_LAG_BITS = 3000
 
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
@@ -263,8 +298,9 @@ class Case:
         self.stream.add_bits(0, bits)
 
     # Upstream traffic
-    def up_frame(self, tcont, port_id, size, epoch=0):
-        payload = bytes(self.rng.getrandbits(8) for _ in range(size))
+    def up_frame(self, tcont, port_id, size, epoch=0, rng=None):
+        rng = rng or self.rng
+        payload = bytes(rng.getrandbits(8) for _ in range(size))
         frame = UpFrame(tcont, port_id, payload, len(self.up_frames), epoch)
         self.up_frames.append(frame)
         return frame
@@ -494,12 +530,19 @@ class Case:
             raise ValueError(f"{self.name}: GEM frames overrun grant {own.seq}")
 
     def check_header_corrections(self):
-        """Hold the header corrections of every parsed frame within ds_gem's group buffer."""
+        """Hold the header corrections of every parsed frame within ds_gem's group buffer.
+
+        A frame may hold two, or four when the frame before it held none.
+        """
+        previous = 0
         for start, frame in self.frames:
             if start not in self.model.rx.frames:
+                previous = 0
                 continue
-            if sum(1 for gem in frame.gem if gem.header_error) > 2:
+            count = sum(1 for gem in frame.gem if gem.header_error)
+            if count > (HEADER_FIXES_AFTER_CLEAN if previous == 0 else HEADER_FIXES):
                 raise ValueError(f"{self.name}: more header corrections in a frame than ds_gem buffers")
+            previous = count
 
     def send_windows(self):
         """Send windows of every e_up packet in rx words, in send order."""
@@ -865,7 +908,7 @@ def case_errors(num_tcont):
         "GEM header errors of 1, 2 and 3 bits, PLend, BWmap, PLOAMd and BIP errors"])
     tconts = case.tcont_set(4)
     ports = [0x010, 0x011, 0x012]
-    case.configure(onu_id=0x33, up_en=True, tconts=tconts, ports=set(ports))
+    case.configure(onu_id=0x33, up_en=True, tconts=tconts, ports=set(ports) | {EVENT_PORT})
     case.up_traffic(0, 0x200, 6000, 64, 600)
     small = case.plou() + GUARD_BYTES
 
@@ -873,15 +916,20 @@ def case_errors(num_tcont):
         return [Allocation(0x100, small, small + 999), Allocation(0x101, small + 1000, small + 1199)]
 
     case.idle_frame()
+    event_drops(case)
 
-    # Frame 1: PLend copy 1 bad, corrected headers and an OAM frame
+    # Frame 1: PLend copy 1 bad, four corrected headers and an OAM frame
+    # The frame before it holds no header error, so ds_gem's group buffer
+    # must take all four corrections.
     case.feed(ports, 6000, 64, 400)
     case.source.add(0x011, bytes(range(60)), oam=True)
     case.feed(ports, 6000, 64, 400)
 
     def first_errors(frame):
         mark_header(frame, 3, header_error([20]))
+        mark_header(frame, 5, header_error([0]))
         mark_header(frame, 9, header_error([35, 5]))
+        mark_header(frame, 12, header_error([39, 12]))
 
     case.add_frame(grants(), budget=14000, plend_errors=(0x00030000, 0), edit=first_errors)
 
@@ -909,11 +957,70 @@ def case_errors(num_tcont):
     case.check_header_corrections()
     counts = {name: case.model.rx.count(name) for name in
               ("hec_fixed", "hec_bad", "plend", "bwmap_crc", "ploamd_crc", "bip_bits", "gem_drop")}
-    want = {"hec_fixed": 3, "hec_bad": 1, "plend": 0, "bwmap_crc": 1, "ploamd_crc": 1,
+    want = {"hec_fixed": 5, "hec_bad": 1, "plend": 0, "bwmap_crc": 1, "ploamd_crc": 1,
             "bip_bits": 7, "gem_drop": 1}
     if counts != want:
         raise ValueError(f"errors: counters {counts}, meant {want}")
+    check_event_drops(case)
     return case
+
+
+def event_drops(case):
+    """A frame full of GEM words whose map holds one-grant bursts, every other one dropped.
+
+    The frame is the first that the block delivers, so ds_gem counts its
+    groups of four bytes from the first byte of its partition. Two idle
+    frames put every header after them in byte 2 of a group, so that every
+    line cycle of the partition carries a GEM word. The bursts alternate
+    between T-CONTs 2 and 3, which hold no frames.
+    """
+    allocations = [Allocation(0x102 + number % 2, EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number,
+                              EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number + EVENT_GRANT_BYTES - 1)
+                   for number in range(EVENT_BURSTS)]
+    rng = random.Random(EVENT_PORT)
+
+    # Fill the partition with user frames to its last byte
+    def load(frame):
+        gem = [downstream.IDLE_GEM] * 2
+        room = frame.partition_length() - 10
+        while room > 0:
+            size = EVENT_GEM_BYTES if room >= EVENT_GEM_BYTES + 5 + 6 else room - 5
+            gem += split_user(case, EVENT_PORT, bytes(rng.getrandbits(8) for _ in range(size)), [size])
+            room -= size + 5
+        frame.gem = gem
+
+    if len(case.frames) != 1:
+        raise ValueError(f"{case.name}: the event frame is not the first frame after the lock")
+    start, frame = case.add_frame(allocations, edit=load)
+
+    # Write CTRL after each burst has begun, well before the next falls due
+    settings = case.settings
+    for number in range(1, EVENT_BURSTS + 1):
+        previous = (start + spec.RESPONSE_TIME + 2 * settings.eqd
+                    + spec.BITS_PER_UP_BYTE * (allocations[number - 1].sstart - case.plou()))
+        word = (previous + EVENT_WRITE_LAG_BITS) // WORD_BITS
+        enable = number % 2 == 0 or number == EVENT_BURSTS
+        case.timed_writes.append((word, 0x0004, int(enable)))
+        case.configure(time=WORD_BITS * word, up_en=enable)
+    case.event_frame = (start, frame)
+
+
+def check_event_drops(case):
+    """Hold the drops of event_drops to every odd burst, inside the frame's GEM partition."""
+    start, frame = case.event_frame
+    first = start + 8 * frame.gem_start()
+    last = start + 8 * downstream.FRAME_BYTES
+    late = [own for own in case.model.late if own.grant.frame_start == start]
+    sent = [burst for burst in case.model.bursts if burst.grants[0].grant.frame_start == start]
+    if [own.grant.sstart for own in late] != [EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number
+                                              for number in range(1, EVENT_BURSTS, 2)]:
+        raise ValueError(f"{case.name}: the event frame's drops are not every odd burst")
+    if len(sent) != EVENT_BURSTS // 2:
+        raise ValueError(f"{case.name}: the event frame's even bursts are not all sent")
+    if any(not first < own.decided < last - 4000 for own in late):
+        raise ValueError(f"{case.name}: a drop falls outside the GEM partition of the event frame")
+    print(f"case {case.name}: {len(late)} drops between rx words {late[0].decided // WORD_BITS} and "
+          f"{late[-1].decided // WORD_BITS} under GEM frames of {EVENT_GEM_BYTES} bytes", flush=True)
 
 
 def case_idle_gem(num_tcont):
@@ -921,7 +1028,7 @@ def case_idle_gem(num_tcont):
         "Idle GEM frames, 64-byte frames and frames of 1, 2, 5, 6, 65 and 66 bytes "
         "back to back at full line rate, both ways, and PLOAMu grants shorter than "
         "their PLOAMu and DBRu"])
-    tconts = case.tcont_set(4)
+    tconts = case.tcont_set(8)
     ports = [0x020, 0x021]
     case.configure(onu_id=0x44, up_en=True, tconts=tconts, ports=set(ports))
 
@@ -931,9 +1038,32 @@ def case_idle_gem(num_tcont):
     base = case.plou() + GUARD_BYTES
     allocations = grant_run(base, SHORT_PLOAMU_GRANTS)
     idle_base = base + SHORT_PLOAMU_LEAD
-    allocations += [Allocation(0x100, idle_base, idle_base + 2999, ploam=True, dbru=3),
-                    Allocation(0x101, idle_base + 3000, idle_base + 3499, dbru=1),
-                    Allocation(0x102, idle_base + 4000, idle_base + 4103, fec=True)]
+    allocations += grant_run(idle_base, [(0, IDLE_GRANT_BYTES[0], {"ploam": True, "dbru": 3}),
+                                         (1, IDLE_GRANT_BYTES[1], {"dbru": 1})])
+
+    # Start the FEC burst right behind the idle burst
+    # Its first preamble bit follows the idle burst's last bit in the same tx word.
+    idle_bytes = case.plou() + sum(IDLE_GRANT_BYTES)
+    joined = idle_base + sum(IDLE_GRANT_BYTES) + case.plou()
+    allocations += [Allocation(0x102, joined, joined + 103, fec=True)]
+    first_bit = (IDLE_GEM_SHIFT + 8 * (idle_base - base)) % 16
+    end_bit = (first_bit + 8 * idle_bytes) % 16
+    if idle_bytes % 2 == 0 or not 10 <= end_bit < 16:
+        raise ValueError(f"idle_gem: the idle burst of {idle_bytes} bytes ends in bit {end_bit} of its tx word")
+
+    # Put a 1-byte grant on the second byte of a line cycle, inside a burst and at its end
+    odd_base = joined + 104 + ODD_BURST_GAP
+    allocations += grant_run(odd_base, [(4, ODD_FIRST_BYTES, {}), (5, 1, {}), (6, 100, {"dbru": 1})])
+    ended = odd_base + ODD_FIRST_BYTES + 101 + ODD_BURST_GAP
+    allocations += grant_run(ended, [(7, ODD_FIRST_BYTES, {}), (4, 1, {})])
+    if (case.plou() + ODD_FIRST_BYTES) % 2 != 1:
+        raise ValueError("idle_gem: the 1-byte grants do not take the second byte of a line cycle")
+    after = ended + ODD_FIRST_BYTES + 1 + ODD_BEFORE_GAP_BYTES + case.plou()
+    allocations += grant_run(after, [(5, 40, {})])
+    rng = random.Random(ODD_FIRST_BYTES)
+    for tcont in (4, 6, 7):
+        for _ in range(10):
+            case.up_frame(tcont, 0x280 + tcont, rng.randint(20, 220), rng=rng)
     case.ploamu = [(0, message) for message in SHORT_PLOAMU_MESSAGES]
     case.idle_frame()
     room = downstream.FRAME_BYTES - downstream.PCBD_FIXED - 8 * len(allocations)
@@ -1006,7 +1136,7 @@ def check_short_ploamu(case):
     for burst in model.bursts:
         head = burst.grants[0].settings.plou_bytes() - 3
         inds.append(scrambler.scramble(burst.data[head:])[2] >> 7)
-    if inds != [1, 0, 0]:
+    if inds != [1] + [0] * (len(inds) - 1):
         raise ValueError(f"idle_gem: PLOAMu waiting bits {inds} in Ind")
     lengths = [own.grant.sstop - own.grant.sstart + 1 for own in model.built[:4]]
     print(f"case idle_gem: short PLOAMu grants of {', '.join(map(str, lengths))} bytes carry "

@@ -158,23 +158,82 @@ module tb_phy_tx (
     return exp_bytes[index];
   endfunction
 
-  // Match and judge one observed burst
+  // Match and judge the bursts of one run of tx words
+  // A burst may begin in the word that ends the burst before it, or in the
+  // word after, so that tx_burst_en stays high across both. Each burst of
+  // the run is then matched from the bit where the one before it ended.
+  int segment_index [$];
+  int segment_first [$];
+  int segment_end [$];
+
   function automatic void judge_burst();
     longint start_time = line_time(burst_edge);
+    int     from_bit = 0;
+    int     last;
+    int     words_needed;
+    bit     full;
+
+    bursts_seen++;
+    segment_index.delete();
+    segment_first.delete();
+    segment_end.delete();
+    while (judge_segment(start_time, from_bit, full) && full && more_bits(segment_end[segment_end.size() - 1]))
+      from_bit = segment_end[segment_end.size() - 1];
+    if (segment_index.size() == 0)
+      return;
+    last = segment_index.size() - 1;
+
+    // Check the pad bits around and between the bursts
+    for (int p = 0, k = 0; p < 16 * burst_words.size(); p++) begin
+      if (k <= last && p == segment_first[k]) begin
+        p = segment_end[k] - 1;
+        k++;
+      end else if (burst_words[p / 16][15 - p % 16] !== 1'b0) begin
+        error($sformatf("burst %0d: pad bit %0d of its words is not zero", segment_index[k > 0 ? k - 1 : 0], p));
+        break;
+      end
+    end
+
+    // Check the laser window
+    words_needed = (segment_end[last] + 15) / 16;
+    if (segment_first[0] >= 16)
+      error($sformatf("burst %0d: laser on for %0d words before its first bit", segment_index[0],
+                      segment_first[0] / 16));
+    if (burst_words.size() != words_needed)
+      error($sformatf("burst %0d: laser on for %0d words, the burst needs %0d (%0d bytes from bit %0d)",
+                      segment_index[last], burst_words.size(), words_needed, exp_bytes[segment_index[last]],
+                      segment_first[last]));
+    if (last > 0)
+      $display("[%0t] tx: bursts %0d to %0d sent in one run of %0d tx words, the first %0d bits apart",
+               $time, segment_index[0], segment_index[last], burst_words.size(),
+               segment_first[1] - segment_end[0]);
+  endfunction
+
+  // Whether any bit of the run from a position on is set
+  function automatic bit more_bits(input int from_bit);
+    for (int p = from_bit; p < 16 * burst_words.size(); p++)
+      if (burst_words[p / 16][15 - p % 16] !== 1'b0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Match and judge the burst that begins at or after a bit of the run
+  // Returns 0 when no expected burst is due there.
+  function automatic bit judge_segment(input longint start_time, input int from_bit, output bit full);
     int     best_index = -1;
     int     best_shift = 0;
     int     best_prefix = -1;
-    bit     full = 0;
 
-    bursts_seen++;
+    full = 0;
 
     // Find the expected burst due here
     foreach (exp_time[i]) begin
+      longint due = exp_time[i] + T_FIX - start_time;
       if (exp_seen[i])
         continue;
-      if (exp_time[i] + T_FIX < start_time || exp_time[i] + T_FIX - 1 > start_time + 2 * SEARCH_BITS)
+      if (due < 2 * from_bit || due - 1 > 2 * (from_bit + SEARCH_BITS))
         continue;
-      for (int shift = 0; shift < SEARCH_BITS; shift++) begin
+      for (int shift = from_bit; shift < from_bit + SEARCH_BITS; shift++) begin
         int prefix = prefix_at(i, shift);
         if (prefix > best_prefix) begin
           best_prefix = prefix;
@@ -191,21 +250,28 @@ module tb_phy_tx (
     end
 
     if (best_index < 0) begin
-      error($sformatf("burst of %0d words at line time %0d matches no expected burst (late or unexpected)",
-                      burst_words.size(), start_time));
-      report_moved(start_time);
-      return;
+      if (from_bit == 0) begin
+        error($sformatf("burst of %0d words at line time %0d matches no expected burst (late or unexpected)",
+                        burst_words.size(), start_time));
+        report_moved(start_time);
+      end else begin
+        error($sformatf("tx words after bit %0d of the burst at line time %0d match no expected burst",
+                        from_bit, start_time));
+      end
+      return 0;
     end
 
     begin
       int     index = best_index;
       longint first_bit = start_time + 2 * best_shift;
       longint delta = first_bit - exp_time[index];
-      int     words_needed = (best_shift + 8 * exp_bytes[index] + 15) / 16;
       int     offset = 0;
       int     matched = 0;
 
       exp_seen[index] = 1;
+      segment_index.push_back(index);
+      segment_first.push_back(best_shift);
+      segment_end.push_back(best_shift + 8 * exp_bytes[index]);
       if (!full) begin
         error($sformatf("burst %0d (grant %0d) differs from byte %0d of %0d: got %02h, expected %02h",
                         index, exp_grant[index], best_prefix, exp_bytes[index],
@@ -213,16 +279,8 @@ module tb_phy_tx (
       end else begin
         bursts_matched++;
       end
-
-      // Check the pad bits of the first and last words
-      for (int p = 0; p < 16 * burst_words.size(); p++) begin
-        if (p == best_shift)
-          p = best_shift + 8 * exp_bytes[index];
-        if (p < 16 * burst_words.size() && burst_words[p / 16][15 - p % 16] !== 1'b0) begin
-          error($sformatf("burst %0d: pad bit %0d of its words is not zero", index, p));
-          break;
-        end
-      end
+      if (from_bit > 0)
+        bursts_seen++;
 
       // Count matching line words
       for (int i = 0; i + 1 < exp_bytes[index]; i += 2)
@@ -230,13 +288,6 @@ module tb_phy_tx (
             burst_byte(best_shift + 8 * i + 8) === exp_data[exp_base[index] + i + 1])
           matched++;
       slots_matched += matched;
-
-      // Check the laser window
-      if (best_shift >= 16)
-        error($sformatf("burst %0d: laser on for %0d words before its first bit", index, best_shift / 16));
-      if (burst_words.size() != words_needed)
-        error($sformatf("burst %0d: laser on for %0d words, the burst needs %0d (%0d bytes from bit %0d)",
-                        index, burst_words.size(), words_needed, exp_bytes[index], best_shift));
 
       // Check the fixed latency
       // Offsets of one parity round alike, since the tx grid is two bits wide.
@@ -258,6 +309,7 @@ module tb_phy_tx (
         $display("[%0t] tx: burst %0d grant %0d, %0d bytes, shift %0d, latency %0d, offset %0d, %0d of %0d words match",
                  $time, index, exp_grant[index], exp_bytes[index], best_shift, delta, offset,
                  matched, exp_bytes[index] / 2);
+      return 1;
     end
   endfunction
 
@@ -368,7 +420,7 @@ module tb_phy_tx (
             error("burst before the first Psync");
           burst_words.delete();
         end
-        if (reference_edge >= 0)
+        if (reference_edge >= 0 && !in_burst)
           check_missing(now_time(), 0);
       end
       last_phase = tx_phase;
