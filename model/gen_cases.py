@@ -70,6 +70,9 @@ SLOW_FRAME_CYCLES = 16
 # the first byte of it and must leave the whole frame queued for a later grant
 CUT_FRAME_BYTES = 100
 
+# Lengths of e_up data packets of 512 words, the longest that e_up takes
+LONGEST_FRAMES = (2045, 2046, 2047)
+
 # Grants of ours that one bandwidth map may carry, per T-CONT
 MAP_GRANTS_PER_TCONT = 2
 
@@ -1323,13 +1326,18 @@ def case_eqd(num_tcont):
 
 def case_frames1522(num_tcont):
     case = Case("frames1522", 707, 11, num_tcont, [
-        "Frames of 1,518 and 1,522 bytes on every T-CONT under the default cap of 24 pages"])
+        "Frames of 1,518 bytes on every T-CONT, then of 2,045 to 2,047 bytes, the longest that e_up takes, "
+        "on T-CONTs 0 to 2 and of 1,522 bytes on the others, under the default cap of 24 pages"])
     tconts = case.tcont_set(num_tcont)
     case.configure(onu_id=0x5A, up_en=True, tconts=tconts, ports={0x040})
+    # Send the three longest e_up packets, whose word count needs a twelfth
+    # bit, in place of the frames of 1,522 bytes of T-CONTs 0 to 2, so that
+    # the page pool still holds every frame that a map counts in Ind
     order = []
     for size in (1518, 1522):
         for tcont in range(num_tcont):
-            order.append(case.up_frame(tcont, 0x300 + tcont, size))
+            length = LONGEST_FRAMES[tcont] if size == 1522 and tcont < len(LONGEST_FRAMES) else size
+            order.append(case.up_frame(tcont, 0x300 + tcont, length))
     first = case.plou() + GUARD_BYTES
     room = 19440 - GUARD_BYTES - first
     maps = [[]]
