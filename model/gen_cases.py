@@ -76,6 +76,9 @@ LONGEST_FRAMES = (2045, 2046, 2047)
 # Grants of ours that one bandwidth map may carry, per T-CONT
 MAP_GRANTS_PER_TCONT = 2
 
+# T-CONTs of the widest build, whose workload case is written beside the others
+WIDE_NUM_TCONT = 32
+
 # Places of a run of short grants in the workload burst, and the T-CONTs
 # without traffic that its grants take in turn
 SHORT_RUN_PLACES = ("ploamu", "first", "middle")
@@ -1618,9 +1621,15 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
     return case
 
 
+def case_workload_wide(num_tcont):
+    """The workload for the block built with the most T-CONTs, whatever the default."""
+    return case_workload(WIDE_NUM_TCONT, name="workload_nt32")
+
+
 CASES = {
     "backpressure": case_backpressure,
     "workload": case_workload,
+    "workload_nt32": case_workload_wide,
     "offsets": case_offsets,
     "errors": case_errors,
     "idle_gem": case_idle_gem,

@@ -1,0 +1,3 @@
+// Widest build of the block
+
+  defparam dut.NUM_TCONT = 32;
