@@ -70,3 +70,46 @@ $(addprefix sim-verilator-,$(SIM_RUNS)): sim-verilator-%: $(SIM_DIR)/verilator/V
 	grep -E 'ERROR|FIGURE|BENCH' $(SIM_DIR)/$*.verilator.log | tail -n 12; \
 	echo "sim: $* took $$(( (end - start) / 1000000 )) ms"; \
 	grep -v '^- ' $(SIM_DIR)/$*.verilator.log | tail -n 1 | grep -qx 'BENCH PASS' && [ $$status -eq 0 ]
+
+# Widest build, NUM_TCONT = 32
+# Verilator takes a defparam of one level only, so the bench is copied with
+# the defparam of tb/bilimbi_gtc_tb_nt32.svh ahead of its endmodule. The run
+# reads its own case, tests/cases/workload_nt32.
+SIM_WIDE_DIR ?= $(SIM_DIR)/nt32
+SIM_WIDE_TB := $(filter-out tb/bilimbi_gtc_tb.sv,$(SIM_TB)) $(SIM_WIDE_DIR)/bilimbi_gtc_tb.sv
+SIM_WIDE_ARGS := +test=workload +case=workload_nt32 $(SIM_ARGS) +period_ns=$(RX_PERIOD_NS)
+
+.PHONY: sim-workload_nt32 sim-verilator-workload_nt32
+
+$(SIM_WIDE_DIR)/bilimbi_gtc_tb.sv: tb/bilimbi_gtc_tb.sv tb/bilimbi_gtc_tb_nt32.svh
+	@mkdir -p $(@D)
+	@{ sed '/^endmodule/,$$d' tb/bilimbi_gtc_tb.sv; cat tb/bilimbi_gtc_tb_nt32.svh; echo endmodule; } > $@
+
+$(SIM_WIDE_DIR)/files.f: $(SIM_RTL) $(SIM_WIDE_TB) tools/sim.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps $(SIM_MODELS) $(SIM_RTL) $(SIM_WIDE_TB) > $@
+
+sim-workload_nt32: $(SIM_WIDE_DIR)/files.f
+	@echo "sim: workload_nt32 in Poppy"
+	@start=$$(date +%s%N); \
+	poppy sim -f $(SIM_WIDE_DIR)/files.f --top bilimbi_gtc_tb --threads $(SIM_THREADS) \
+	  --cache $(SIM_WIDE_DIR)/poppy $(SIM_WIDE_ARGS) > $(SIM_WIDE_DIR)/workload_nt32.poppy.log 2>&1; \
+	status=$$?; end=$$(date +%s%N); \
+	grep -E 'ERROR|FIGURE|BENCH' $(SIM_WIDE_DIR)/workload_nt32.poppy.log | tail -n 12; \
+	echo "sim: workload_nt32 took $$(( (end - start) / 1000000 )) ms"; \
+	tail -n 1 $(SIM_WIDE_DIR)/workload_nt32.poppy.log | grep -qx 'BENCH PASS' && [ $$status -eq 0 ]
+
+$(SIM_WIDE_DIR)/verilator/Vbilimbi_gtc_tb: $(SIM_WIDE_DIR)/files.f
+	@echo "sim: building the bench in Verilator at NUM_TCONT = 32"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module bilimbi_gtc_tb \
+	  -f $(SIM_WIDE_DIR)/files.f -Mdir $(SIM_WIDE_DIR)/verilator -j $(SIM_THREADS) > $(SIM_WIDE_DIR)/verilator.log 2>&1 \
+	  || { grep -A4 '%Error' $(SIM_WIDE_DIR)/verilator.log | head -n 40; exit 1; }
+
+sim-verilator-workload_nt32: $(SIM_WIDE_DIR)/verilator/Vbilimbi_gtc_tb
+	@echo "sim: workload_nt32 in Verilator"
+	@start=$$(date +%s%N); \
+	$(SIM_WIDE_DIR)/verilator/Vbilimbi_gtc_tb $(SIM_WIDE_ARGS) > $(SIM_WIDE_DIR)/workload_nt32.verilator.log 2>&1; \
+	status=$$?; end=$$(date +%s%N); \
+	grep -E 'ERROR|FIGURE|BENCH' $(SIM_WIDE_DIR)/workload_nt32.verilator.log | tail -n 12; \
+	echo "sim: workload_nt32 took $$(( (end - start) / 1000000 )) ms"; \
+	grep -v '^- ' $(SIM_WIDE_DIR)/workload_nt32.verilator.log | tail -n 1 | grep -qx 'BENCH PASS' && [ $$status -eq 0 ]
