@@ -272,8 +272,11 @@ module ds_gem (
     end
   end
 
-  // Group queue, twelve entries and a head register, so that no read mux sits
-  // in the chain below
+  // Group queue and a head register, so that no read mux sits in the chain
+  // below. Four corrected headers stall the chain for 12 cycles on top of the
+  // one group that waits at line rate, so 13 places are needed.
+  localparam int QUEUE_DEPTH = 13;
+
   logic [32:0] queue [16];
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
@@ -288,11 +291,12 @@ module ds_gem (
   logic [12:0] head_trail [4];
   logic        head_clk;
 
-  assign queue_full = queue_count == 4'd12;
+  // Count a place as free when its group moves to the head in the same cycle
+  assign queue_full = queue_count == 4'(QUEUE_DEPTH) && !queue_refill;
   assign queue_push = group_write && !queue_full && !gem_break;
   assign queue_refill = (!head_valid || queue_pop) && queue_count != 4'd0;
 
-  for (genvar entry = 0; entry < 12; entry++) begin : g_queue
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     logic        entry_clk;
     logic [32:0] stored;
 
@@ -315,7 +319,7 @@ module ds_gem (
   end
 
   // Pad the queue to a power of two so that no read passes its end
-  for (genvar entry = 12; entry < 16; entry++) begin : g_queue_pad
+  for (genvar entry = QUEUE_DEPTH; entry < 16; entry++) begin : g_queue_pad
     assign queue[entry] = '0;
   end
 
@@ -327,10 +331,10 @@ module ds_gem (
       head_valid <= 1'b0;
     end else begin
       if (queue_push) begin
-        queue_write <= (queue_write == 4'd11) ? 4'd0 : queue_write + 4'd1;
+        queue_write <= (queue_write == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_write + 4'd1;
       end
       if (queue_refill) begin
-        queue_read <= (queue_read == 4'd11) ? 4'd0 : queue_read + 4'd1;
+        queue_read <= (queue_read == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_read + 4'd1;
         head_valid <= 1'b1;
       end else if (queue_pop) begin
         head_valid <= 1'b0;
