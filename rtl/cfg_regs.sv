@@ -133,6 +133,7 @@ module cfg_regs #(
   logic        flush_drop_q;
   logic [4:0]  flush_tcont_q;
   logic        sync_loss;
+  logic [16:0] status_lost;
   logic [15:0] counter_add [NUM_COUNTERS];
   logic [NUM_COUNTERS-1:0] counter_clear;
   logic [15:0] counter_amount [NUM_COUNTERS];
@@ -333,20 +334,25 @@ module cfg_regs #(
     return (event_valid & (event_code == code)) ? {8'd0, event_value[15:8]} : 16'd0;
   endfunction
 
+  // Add the grants that the line side could not queue to their own counters
+  // and, as lost status packets, to those of east_tx. Codes 8 and 10, 9 and 11
+  // never arrive in one cycle, so their amounts are ORed.
+  assign status_lost = {9'd0, tx_event_drop_q} + {1'b0, code_amount(5'd10) | code_amount(5'd11)};
+
   assign counter_add[0]  = code_amount(5'd0);
   assign counter_add[1]  = code_amount(5'd4);
   assign counter_add[2]  = code_amount(5'd5);
   assign counter_add[3]  = code_amount(5'd1);
   assign counter_add[4]  = code_amount(5'd2);
   assign counter_add[5]  = code_amount(5'd3);
-  assign counter_add[6]  = run_amount(5'd8);
-  assign counter_add[7]  = run_amount(5'd9);
+  assign counter_add[6]  = run_amount(5'd8) | code_amount(5'd10);
+  assign counter_add[7]  = run_amount(5'd9) | code_amount(5'd11);
   assign counter_add[8]  = {15'd0, sync_loss};
   assign counter_add[9]  = code_amount(5'd6) + {14'd0, ra_drop_q};
   assign counter_add[10] = {15'd0, rx_malformed_q};
   assign counter_add[11] = {15'd0, rx_ploamu_drop_q};
   assign counter_add[12] = {15'd0, tx_ploamd_drop_q};
-  assign counter_add[13] = {8'd0, tx_event_drop_q};
+  assign counter_add[13] = status_lost[16] ? 16'hFFFF : status_lost[15:0];
 
   // Register clears and amounts, so a clear lands one cycle after its write
   always_ff @(posedge clk_core or negedge rst_core_n) begin

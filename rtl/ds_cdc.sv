@@ -1,6 +1,8 @@
 // Downstream clock crossing
 
-module ds_cdc (
+module ds_cdc #(
+  parameter int NUM_TCONT = 8
+) (
   input  logic        clk_ln,
   input  logic        rst_ln_n,
   input  logic        core_reset_ln,
@@ -40,7 +42,10 @@ module ds_cdc (
   output logic        dn_last
 );
 
-  localparam int NUM_CODES = 10;
+  localparam int NUM_CODES = 12;
+
+  // A bandwidth map carries up to 2 x NUM_TCONT grants of ours
+  localparam int RUN_DEPTH = 2 * NUM_TCONT;
 
   localparam logic [1:0] KIND_HEAD    = 2'd0;
   localparam logic [1:0] KIND_PAYLOAD = 2'd1;
@@ -77,6 +82,8 @@ module ds_cdc (
   logic [7:0]           drop_count;
   logic [7:0]           skip_seq;
   logic [7:0]           skip_count;
+  logic                 drop_lost;
+  logic                 skip_lost;
 
   // Event arbiter and staging register
   logic [3:0]           last_code;
@@ -176,40 +183,69 @@ module ds_cdc (
   assign sync_resend = core_reset_q & ~core_reset_ln;
 
   // Queue sync changes and runs of grant sequence numbers
-  ds_cdc_runs #(.MERGE(1'b0)) u_sync (
+  ds_cdc_runs #(.MERGE(1'b0), .DEPTH(2)) u_sync (
     .clk       (clk_ln),
     .rst_n     (rst_ln_n),
     .clear     (core_reset_ln),
+    .scan_en   (scan_en),
     .push      (ev_strobe[7] | sync_resend),
     .push_value({6'd0, ev_sync_state}),
     .take      (code_take[7]),
     .pending   (code_pending[7]),
     .head_value(sync_value),
-    .head_count(sync_count)
+    .head_count(sync_count),
+    .lost      ()
   );
 
-  ds_cdc_runs #(.MERGE(1'b1)) u_drop (
+  ds_cdc_runs #(.MERGE(1'b1), .DEPTH(RUN_DEPTH)) u_drop (
     .clk       (clk_ln),
     .rst_n     (rst_ln_n),
     .clear     (core_reset_ln),
+    .scan_en   (scan_en),
     .push      (ev_strobe[8]),
     .push_value(ev_drop_seq),
     .take      (code_take[8]),
     .pending   (code_pending[8]),
     .head_value(drop_seq),
-    .head_count(drop_count)
+    .head_count(drop_count),
+    .lost      (drop_lost)
   );
 
-  ds_cdc_runs #(.MERGE(1'b1)) u_skip (
+  ds_cdc_runs #(.MERGE(1'b1), .DEPTH(RUN_DEPTH)) u_skip (
     .clk       (clk_ln),
     .rst_n     (rst_ln_n),
     .clear     (core_reset_ln),
+    .scan_en   (scan_en),
     .push      (ev_strobe[9]),
     .push_value(ev_skip_seq),
     .take      (code_take[9]),
     .pending   (code_pending[9]),
     .head_value(skip_seq),
-    .head_count(skip_count)
+    .head_count(skip_count),
+    .lost      (skip_lost)
+  );
+
+  // Count the grants whose run found its queue full
+  // They give no status packet, but the core side still counts every drop and
+  // skip from these totals.
+  ds_cdc_counter #(.ADD_WIDTH(1)) u_drop_lost (
+    .clk    (clk_ln),
+    .rst_n  (rst_ln_n),
+    .clear  (core_reset_ln),
+    .add    (drop_lost),
+    .take   (code_take[10]),
+    .pending(code_pending[10]),
+    .value  (code_value[10])
+  );
+
+  ds_cdc_counter #(.ADD_WIDTH(1)) u_skip_lost (
+    .clk    (clk_ln),
+    .rst_n  (rst_ln_n),
+    .clear  (core_reset_ln),
+    .add    (skip_lost),
+    .take   (code_take[11]),
+    .pending(code_pending[11]),
+    .value  (code_value[11])
   );
 
   // Pad the values to a power of two so that no read passes their end
