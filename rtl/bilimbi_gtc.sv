@@ -533,9 +533,10 @@ module bilimbi_gtc #(
 
   // Upstream queues
   logic [NUM_TCONT-1:0] frame_ready;
+  logic [NUM_TCONT-1:0] frame_unread;
   logic                 qc_valid;
   logic                 qc_ready;
-  logic                 qc_free;
+  logic [1:0]           qc_op;
   logic                 qc_end;
   logic [4:0]           qc_tcont;
   logic [3:0]           qc_word;
@@ -563,11 +564,12 @@ module bilimbi_gtc #(
     .tcont_cap    (tcont_cap),
     .tcont_occ    (tcont_occ),
     .frame_ready  (frame_ready),
+    .frame_unread (frame_unread),
     .ev_tail_drop (ev_tail_drop),
     .ev_tail_tcont(ev_tail_tcont),
     .qc_valid     (qc_valid),
     .qc_ready     (qc_ready),
-    .qc_free      (qc_free),
+    .qc_op        (qc_op),
     .qc_end       (qc_end),
     .qc_tcont     (qc_tcont),
     .qc_word      (qc_word),
@@ -633,9 +635,11 @@ module bilimbi_gtc #(
   logic        up_flush_ln;
   logic        up_flush_core;
 
+  // Hold as many records as us_burst can take ahead of us_payload, since the
+  // writer can wait for an earlier burst to start before it takes the next one
   gtc_async_fifo #(
     .WIDTH     (34),
-    .DEPTH_LOG2(2)
+    .DEPTH_LOG2(4)
   ) u_grant_fifo (
     .scan_en (scan_en),
     .wr_clk  (clk_ln),
@@ -651,6 +655,34 @@ module bilimbi_gtc #(
     .rd_valid(grant_valid),
     .rd_ready(grant_ready),
     .rd_data (grant_data)
+  );
+
+  // Grant outcomes from line to core
+  logic        go_valid;
+  logic        go_sent;
+  logic [7:0]  go_seq;
+  logic        oc_valid;
+  logic        oc_sent;
+  logic [7:0]  oc_seq;
+
+  gtc_async_fifo #(
+    .WIDTH     (9),
+    .DEPTH_LOG2(3)
+  ) u_outcome_fifo (
+    .scan_en (scan_en),
+    .wr_clk  (clk_ln),
+    .wr_rst_n(rst_ln_n),
+    .wr_clear(core_reset_ln),
+    .wr_valid(go_valid),
+    .wr_ready(),
+    .wr_room (),
+    .wr_data ({go_sent, go_seq}),
+    .rd_clk  (clk_core),
+    .rd_rst_n(rst_core_n),
+    .rd_clear(ln_reset_core),
+    .rd_valid(oc_valid),
+    .rd_ready(1'b1),
+    .rd_data ({oc_sent, oc_seq})
   );
 
   // Burst payload
@@ -679,12 +711,16 @@ module bilimbi_gtc #(
     .tcont_type    (tcont_type),
     .tcont_occ     (tcont_occ),
     .frame_ready   (frame_ready),
+    .frame_unread  (frame_unread),
+    .oc_valid      (oc_valid),
+    .oc_sent       (oc_sent),
+    .oc_seq        (oc_seq),
     .pu_valid      (pu_valid),
     .pu_data       (pu_data),
     .pu_pop        (pu_pop),
     .qc_valid      (qc_valid),
     .qc_ready      (qc_ready),
-    .qc_free       (qc_free),
+    .qc_op         (qc_op),
     .qc_end        (qc_end),
     .qc_tcont      (qc_tcont),
     .qc_word       (qc_word),
@@ -807,7 +843,10 @@ module bilimbi_gtc #(
     .ev_grant_drop (ev_grant_drop),
     .ev_drop_seq   (ev_drop_seq),
     .ev_grant_skip (ev_grant_skip),
-    .ev_skip_seq   (ev_skip_seq)
+    .ev_skip_seq   (ev_skip_seq),
+    .go_valid      (go_valid),
+    .go_sent       (go_sent),
+    .go_seq        (go_seq)
   );
 
   // Scan chains are stitched after placement

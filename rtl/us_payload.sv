@@ -24,6 +24,12 @@ module us_payload #(
   input  logic [2*NUM_TCONT-1:0] tcont_type,
   input  logic [7*NUM_TCONT-1:0] tcont_occ,
   input  logic [NUM_TCONT-1:0]   frame_ready,
+  input  logic [NUM_TCONT-1:0]   frame_unread,
+
+  // Grant outcomes from the line side
+  input  logic                   oc_valid,
+  input  logic                   oc_sent,
+  input  logic [7:0]             oc_seq,
 
   // PLOAMu buffer
   input  logic                   pu_valid,
@@ -33,7 +39,7 @@ module us_payload #(
   // Queue commands and read data
   output logic                   qc_valid,
   input  logic                   qc_ready,
-  output logic                   qc_free,
+  output logic [1:0]             qc_op,
   output logic                   qc_end,
   output logic [4:0]             qc_tcont,
   output logic [3:0]             qc_word,
@@ -53,11 +59,22 @@ module us_payload #(
   output logic [4:0]             ev_flush_tcont
 );
 
+  localparam int SQ_DEPTH = 2 * NUM_TCONT + 4;
+  localparam int SW       = $clog2(SQ_DEPTH);
+  localparam int OQ_DEPTH = 8;
+
+  localparam logic [1:0] OP_READ   = 2'd0;
+  localparam logic [1:0] OP_NEXT   = 2'd1;
+  localparam logic [1:0] OP_FREE   = 2'd2;
+  localparam logic [1:0] OP_REWIND = 2'd3;
+
   typedef enum logic [4:0] {
     S_HOLD,
     S_DRAIN,
+    S_SETTLE,
     S_SCAN,
     S_SCAN_FREE,
+    S_SCAN_REWIND,
     S_IDLE,
     S_CALC1,
     S_CALC2,
@@ -67,6 +84,7 @@ module us_payload #(
     S_HEAD,
     S_DBRU,
     S_FIELD,
+    S_GEM_LOAD,
     S_GEM,
     S_DESC,
     S_DESC_WAIT,
@@ -78,8 +96,28 @@ module us_payload #(
     S_END
   } state_t;
 
+  typedef enum logic [2:0] {
+    A_IDLE,
+    A_FREE,
+    A_REWIND,
+    A_TAKE,
+    A_EXEC
+  } apply_t;
+
+  typedef struct packed {
+    logic [7:0]  seq;
+    logic [4:0]  tcont;
+    logic        gem;
+    logic [11:0] pid;
+    logic [10:0] rem;
+    logic [6:0]  pos;
+    logic [7:0]  pages;
+  } staged_t;
+
   state_t state;
   state_t field_next;
+  logic   flushing;
+  logic   scanning;
 
   logic        flush_req_sync;
   logic        flush_start;
@@ -125,15 +163,61 @@ module us_payload #(
   logic [11:0] ctx_pid [NUM_TCONT];
   logic [10:0] ctx_rem [NUM_TCONT];
   logic [6:0]  ctx_pos [NUM_TCONT];
+  logic [11:0] com_pid [NUM_TCONT];
+  logic [10:0] com_rem [NUM_TCONT];
+  logic [6:0]  com_pos [NUM_TCONT];
   logic        ctx_write;
-  logic [4:0]  ctx_tcont;
-  logic [11:0] ctx_pid_in;
-  logic [10:0] ctx_rem_in;
-  logic [6:0]  ctx_pos_in;
+  logic        ctx_loaded;
+  logic        load_ok;
   logic [11:0] ctx_pid_sel;
   logic [10:0] ctx_rem_sel;
   logic [6:0]  ctx_pos_sel;
+  logic [11:0] com_pid_sel;
+  logic [10:0] com_rem_sel;
+  logic [6:0]  com_pos_sel;
   logic [6:0]  occ_sel;
+  logic        old_sel;
+  logic [7:0]  grant_pages;
+
+  // Staged grants, in grant order, and their outcomes
+  staged_t     sq_entry [SQ_DEPTH];
+  logic        sq_sent [SQ_DEPTH];
+  staged_t     sq_in;
+  staged_t     sq_head;
+  logic        sq_head_sent;
+  logic        sq_push;
+  logic        sq_pop;
+  logic        sq_room;
+  logic [SW-1:0] sq_wr;
+  logic [SW-1:0] sq_rd;
+  logic [SW-1:0] sq_mark;
+  logic [SW:0] sq_count;
+  logic [SW:0] sq_decided;
+  logic        drain_push;
+  logic        drain_idle;
+  logic [3:0]  drain_timer;
+  logic [8:0]  oq_entry [OQ_DEPTH];
+  logic [2:0]  oq_wr;
+  logic [2:0]  oq_rd;
+  logic [3:0]  oq_count;
+  logic        oq_mark;
+  logic        oq_pop;
+  logic [8:0]  oq_head;
+  logic        live_commit;
+  logic        grant_started;
+  logic [6:0]  pend_count [NUM_TCONT];
+  logic [NUM_TCONT-1:0] pend_old;
+
+  // Outcomes applied to the queues
+  apply_t      apply_state;
+  logic [4:0]  apply_tcont;
+  logic [7:0]  apply_pages;
+  logic        apply_ready;
+  logic        apply_commit;
+  logic        apply_rollback;
+  logic        apply_blocked;
+  logic        apply_issue;
+  logic        writer_issue;
 
   // Byte sources
   logic [103:0] field;
@@ -209,11 +293,13 @@ module us_payload #(
     .sync_out(flush_req_sync)
   );
 
-  assign flush_start = (flush_req_sync || ln_reset_core) && state != S_HOLD && state != S_DRAIN && state != S_SCAN && state != S_SCAN_FREE;
+  assign scanning      = state == S_SCAN || state == S_SCAN_FREE || state == S_SCAN_REWIND || state == S_HOLD;
+  assign flushing      = scanning || state == S_DRAIN || state == S_SETTLE;
+  assign flush_start   = (flush_req_sync || ln_reset_core) && !flushing;
+  assign up_flush_core = flushing;
 
-  assign up_flush_core = state == S_HOLD || state == S_DRAIN || state == S_SCAN || state == S_SCAN_FREE;
-
-  assign rd_ready = state == S_IDLE && !flush_req_sync && !ln_reset_core;
+  // Take a record only while the staged-grant queue has room for it
+  assign rd_ready = state == S_IDLE && !flush_req_sync && !ln_reset_core && sq_room;
 
   // Summarize waiting traffic by T-CONT type
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -229,18 +315,28 @@ module us_payload #(
     end
   end
 
-  // Select the stored context of the grant's T-CONT
+  // Select the stored contexts of the grant's T-CONT and of the one scanned
   always_comb begin
     ctx_pid_sel = '0;
     ctx_rem_sel = '0;
     ctx_pos_sel = '0;
     occ_sel     = '0;
+    old_sel     = 1'b0;
+    com_pid_sel = '0;
+    com_rem_sel = '0;
+    com_pos_sel = '0;
     for (int t = 0; t < NUM_TCONT; t++) begin
-      if ((state == S_SCAN ? scan_tcont : grant_tcont) == 5'(t)) begin
+      if (grant_tcont == 5'(t)) begin
         ctx_pid_sel = ctx_pid[t];
         ctx_rem_sel = ctx_rem[t];
         ctx_pos_sel = ctx_pos[t];
         occ_sel     = tcont_occ[7*t +: 7];
+        old_sel     = pend_old[t];
+      end
+      if (scan_tcont == 5'(t)) begin
+        com_pid_sel = com_pid[t];
+        com_rem_sel = com_rem[t];
+        com_pos_sel = com_pos[t];
       end
     end
   end
@@ -313,12 +409,12 @@ module us_payload #(
     end
   end
 
-  // Look up whether the grant's T-CONT holds a frame
+  // Look up whether the grant's T-CONT holds a frame not yet taken
   always_comb begin
     tcont_has_frame = 1'b0;
     for (int t = 0; t < NUM_TCONT; t++) begin
       if (grant_tcont == 5'(t)) begin
-        tcont_has_frame = frame_ready[t];
+        tcont_has_frame = frame_unread[t];
       end
     end
   end
@@ -448,7 +544,7 @@ module us_payload #(
   );
 
   // Hold the grant record
-  assign grant_take = state == S_IDLE && rd_valid && !flush_start;
+  assign grant_take = state == S_IDLE && rd_valid && sq_room && !flush_start;
 
   gtc_clk_gate u_grant_gate (
     .clk        (clk_core),
@@ -613,23 +709,31 @@ module us_payload #(
           end
         end
 
+        // Stage the grant in progress as it stands, so that its outcome can
+        // still commit what it sent
         S_DRAIN: begin
-          if (!fetch_free && !qc_valid && qc_ready && in_flight == 3'd0) begin
+          if (drain_idle) begin
             new_grant_active = 1'b0;
-            new_scan_tcont   = '0;
-            state        <= S_SCAN;
+            state        <= S_SETTLE;
+          end
+        end
+
+        // Apply the outcomes still crossing, then roll back every grant left
+        S_SETTLE: begin
+          if (drain_timer == 4'd15 && apply_state == A_IDLE && sq_decided == '0 && !qc_valid && qc_ready
+              && (oq_count == 4'd0 || sq_decided == sq_count)) begin
+            new_scan_tcont = '0;
+            state          <= S_SCAN;
           end
         end
 
         S_SCAN: begin
-          new_scan_pages = 5'(({1'b0, ctx_rem_sel} + {5'b0, ctx_pos_sel} + 12'd127) >> 7);
+          new_scan_pages = 5'(({1'b0, com_rem_sel} + {5'b0, com_pos_sel} + 12'd127) >> 7);
           scan_last  <= scan_tcont == 5'(NUM_TCONT - 1);
-          if (ctx_rem_sel != 11'd0) begin
+          if (com_rem_sel != 11'd0) begin
             state <= S_SCAN_FREE;
-          end else if (scan_tcont == 5'(NUM_TCONT - 1)) begin
-            state <= S_HOLD;
           end else begin
-            new_scan_tcont = scan_tcont + 5'd1;
+            state <= S_SCAN_REWIND;
           end
         end
 
@@ -637,18 +741,24 @@ module us_payload #(
           if (!qc_valid) begin
             new_scan_pages = scan_pages - 5'd1;
             if (scan_pages == 5'd1) begin
-              if (scan_last) begin
-                state <= S_HOLD;
-              end else begin
-                new_scan_tcont = scan_tcont + 5'd1;
-                state      <= S_SCAN;
-              end
+              state <= S_SCAN_REWIND;
+            end
+          end
+        end
+
+        S_SCAN_REWIND: begin
+          if (!qc_valid) begin
+            if (scan_last) begin
+              state <= S_HOLD;
+            end else begin
+              new_scan_tcont = scan_tcont + 5'd1;
+              state          <= S_SCAN;
             end
           end
         end
 
         S_IDLE: begin
-          if (rd_valid) begin
+          if (rd_valid && sq_room) begin
             state <= S_CALC1;
           end
         end
@@ -656,10 +766,6 @@ module us_payload #(
         // Split the grant into RS(255,239) codewords
         S_CALC1: begin
           codewords    <= 9'(({1'b0, grant_len} + 17'd1 + {9'b0, grant_len[15:8]}) >> 8);
-          new_frame_pid    = ctx_pid_sel;
-          new_frame_rem    = ctx_rem_sel;
-          new_frame_pos    = ctx_pos_sel;
-          new_frame_begun  = ctx_rem_sel != 11'd0;
           grant_occ    <= occ_sel;
           new_grant_active = 1'b1;
           state        <= S_CALC2;
@@ -697,19 +803,34 @@ module us_payload #(
             if (data_bytes == 16'd0) begin
               state <= S_END;
             end else if (grant_ploam) begin
-              new_field_next = grant_dbru != 2'd0 ? S_DBRU : S_GEM;
+              new_field_next = grant_dbru != 2'd0 ? S_DBRU : S_GEM_LOAD;
               state      <= S_FIELD;
             end else if (grant_dbru != 2'd0) begin
               state <= S_DBRU;
             end else begin
-              state <= S_GEM;
+              state <= S_GEM_LOAD;
             end
           end
         end
 
         S_DBRU: begin
-          new_field_next = S_GEM;
+          new_field_next = S_GEM_LOAD;
           state      <= S_FIELD;
+        end
+
+        // Take the T-CONT's frame context once no grant of an earlier burst may
+        // still roll it back
+        S_GEM_LOAD: begin
+          if (budget < 16'd5 || !grant_tcont_ok) begin
+            new_frame_rem = '0;
+            state         <= S_GEM;
+          end else if (load_ok) begin
+            new_frame_pid   = ctx_pid_sel;
+            new_frame_rem   = ctx_rem_sel;
+            new_frame_pos   = ctx_pos_sel;
+            new_frame_begun = ctx_rem_sel != 11'd0;
+            state           <= S_GEM;
+          end
         end
 
         S_FIELD: begin
@@ -840,57 +961,352 @@ module us_payload #(
     end
   end
 
-  // Store contexts at the end of a grant and after a release
-  always_comb begin
-    ctx_write  = 1'b0;
-    ctx_tcont  = grant_tcont;
-    ctx_pid_in = frame_pid;
-    ctx_rem_in = frame_begun ? frame_rem : 11'd0;
-    ctx_pos_in = frame_pos;
-    if (state == S_END && (stage_room || pack_bytes == 3'd0)) begin
-      ctx_write = grant_tcont_ok;
-    end else if (state == S_DRAIN && grant_active && !fetch_free && !qc_valid && qc_ready && in_flight == 3'd0) begin
-      ctx_write = grant_tcont_ok;
-      if (fetch_active) begin
-        ctx_rem_in = fetch_rem;
-        ctx_pos_in = fetch_pos;
+  // Store the writer's context at the end of a grant
+  assign ctx_write = state == S_END && (stage_room || pack_bytes == 3'd0) && ctx_loaded && grant_tcont_ok && !flush_start;
+
+  // Let the writer take a context that no rollback is about to change
+  assign load_ok = !old_sel && !(apply_state >= A_REWIND && apply_tcont == grant_tcont)
+                   && !(apply_rollback && sq_head.tcont == grant_tcont);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ctx_loaded  <= 1'b0;
+      grant_pages <= '0;
+    end else begin
+      if (state == S_GEM_LOAD && budget >= 16'd5 && grant_tcont_ok && load_ok && !flush_start) begin
+        ctx_loaded <= 1'b1;
+      end else if (ctx_write || drain_push) begin
+        ctx_loaded <= 1'b0;
       end
-    end else if (state == S_SCAN_FREE && !qc_valid && scan_pages == 5'd1) begin
-      ctx_write  = 1'b1;
-      ctx_tcont  = scan_tcont;
-      ctx_rem_in = '0;
-      ctx_pos_in = '0;
+      if (state == S_CALC1) begin
+        grant_pages <= '0;
+      end else if (issue_fetch_free) begin
+        grant_pages <= grant_pages + 8'd1;
+      end
     end
   end
 
   for (genvar t = 0; t < NUM_TCONT; t++) begin : g_ctx
+    logic        writer_hit;
+    logic        rollback_hit;
+    logic        commit_hit;
+    logic        scan_hit;
     logic        ctx_clk;
+    logic        com_clk;
     logic [11:0] pid_q;
     logic [10:0] rem_q;
     logic [6:0]  pos_q;
+    logic [11:0] com_pid_q;
+    logic [10:0] com_rem_q;
+    logic [6:0]  com_pos_q;
+
+    assign writer_hit   = ctx_write && grant_tcont == 5'(t);
+    assign rollback_hit = apply_rollback && sq_head.tcont == 5'(t);
+    assign commit_hit   = apply_commit && sq_head.gem && sq_head.tcont == 5'(t);
+    assign scan_hit     = state == S_SCAN_REWIND && !qc_valid && scan_tcont == 5'(t);
 
     gtc_clk_gate u_ctx_gate (
       .clk        (clk_core),
-      .enable     (ctx_write && ctx_tcont == 5'(t)),
+      .enable     (writer_hit || rollback_hit || scan_hit),
       .test_enable(scan_en),
       .gclk       (ctx_clk)
     );
 
+    gtc_clk_gate u_com_gate (
+      .clk        (clk_core),
+      .enable     (commit_hit || scan_hit),
+      .test_enable(scan_en),
+      .gclk       (com_clk)
+    );
+
+    // A flush ends every frame that a started grant had begun, so the scan
+    // leaves both copies without a current frame
     always_ff @(posedge ctx_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         pid_q <= '0;
         rem_q <= '0;
         pos_q <= '0;
+      end else if (rollback_hit) begin
+        pid_q <= com_pid_q;
+        rem_q <= com_rem_q;
+        pos_q <= com_pos_q;
+      end else if (scan_hit) begin
+        pid_q <= com_pid_q;
+        rem_q <= '0;
+        pos_q <= '0;
       end else begin
-        pid_q <= ctx_pid_in;
-        rem_q <= ctx_rem_in;
-        pos_q <= ctx_pos_in;
+        pid_q <= frame_pid;
+        rem_q <= frame_begun ? frame_rem : 11'd0;
+        pos_q <= frame_pos;
+      end
+    end
+
+    always_ff @(posedge com_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        com_pid_q <= '0;
+        com_rem_q <= '0;
+        com_pos_q <= '0;
+      end else if (scan_hit) begin
+        com_rem_q <= '0;
+        com_pos_q <= '0;
+      end else begin
+        com_pid_q <= sq_head.pid;
+        com_rem_q <= sq_head.rem;
+        com_pos_q <= sq_head.pos;
       end
     end
 
     assign ctx_pid[t] = pid_q;
     assign ctx_rem[t] = rem_q;
     assign ctx_pos[t] = pos_q;
+    assign com_pid[t] = com_pid_q;
+    assign com_rem[t] = com_rem_q;
+    assign com_pos[t] = com_pos_q;
+  end
+
+  // Stage each grant once written, or as it stands when a flush stops it
+  assign drain_idle = !fetch_free && !qc_valid && qc_ready && in_flight == 3'd0;
+  assign drain_push = state == S_DRAIN && drain_idle && grant_active;
+  assign sq_push    = (state == S_END && (stage_room || pack_bytes == 3'd0) && !flush_start) || drain_push;
+  assign sq_room    = sq_count != (SW+1)'(SQ_DEPTH);
+
+  always_comb begin
+    sq_in.seq   = grant_seq;
+    sq_in.tcont = grant_tcont;
+    sq_in.gem   = ctx_loaded && grant_tcont_ok;
+    sq_in.pid   = frame_pid;
+    sq_in.rem   = frame_begun ? frame_rem : 11'd0;
+    sq_in.pos   = frame_pos;
+    sq_in.pages = grant_started ? 8'd0 : grant_pages;
+    if (state == S_DRAIN && fetch_active) begin
+      sq_in.rem = fetch_rem;
+      sq_in.pos = fetch_pos;
+    end
+  end
+
+  for (genvar entry = 0; entry < SQ_DEPTH; entry++) begin : g_staged
+    logic    entry_clk;
+    staged_t entry_q;
+    logic    sent_q;
+
+    gtc_clk_gate u_entry_gate (
+      .clk        (clk_core),
+      .enable     (sq_push && sq_wr == SW'(entry)),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= sq_in;
+      end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        sent_q <= 1'b0;
+      end else if (oq_mark && sq_mark == SW'(entry)) begin
+        sent_q <= oq_head[8];
+      end else if (sq_push && grant_started && sq_wr == SW'(entry)) begin
+        sent_q <= 1'b1;
+      end
+    end
+
+    assign sq_entry[entry] = entry_q;
+    assign sq_sent[entry]  = sent_q;
+  end
+
+  always_comb begin
+    sq_head      = '0;
+    sq_head_sent = 1'b0;
+    for (int entry = 0; entry < SQ_DEPTH; entry++) begin
+      if (sq_rd == SW'(entry)) begin
+        sq_head      = sq_entry[entry];
+        sq_head_sent = sq_sent[entry];
+      end
+    end
+  end
+
+  // Queue outcomes until their grant is staged. The outcome of the grant in
+  // progress commits it at once when it started, so that a long grant frees
+  // the pages it has read while it is still being written.
+  assign oq_head     = oq_entry[oq_rd];
+  assign oq_mark     = oq_count != 4'd0 && sq_decided != sq_count;
+  assign live_commit = oq_count != 4'd0 && sq_count == '0 && oq_head[8] && oq_head[7:0] == grant_seq
+                       && grant_active && !grant_started && apply_state == A_IDLE && state != S_DRAIN && !scanning;
+  assign oq_pop      = oq_mark || live_commit;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      grant_started <= 1'b0;
+    end else if (sq_push || scanning) begin
+      grant_started <= 1'b0;
+    end else if (live_commit) begin
+      grant_started <= 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < OQ_DEPTH; entry++) begin : g_outcome
+    logic [8:0] outcome_q;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        outcome_q <= '0;
+      end else if (oc_valid && oq_wr == 3'(entry)) begin
+        outcome_q <= {oc_sent, oc_seq};
+      end
+    end
+
+    assign oq_entry[entry] = outcome_q;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      oq_wr       <= '0;
+      oq_rd       <= '0;
+      oq_count    <= '0;
+      sq_wr       <= '0;
+      sq_rd       <= '0;
+      sq_mark     <= '0;
+      sq_count    <= '0;
+      sq_decided  <= '0;
+      drain_timer <= '0;
+    end else if (scanning) begin
+      oq_wr       <= '0;
+      oq_rd       <= '0;
+      oq_count    <= '0;
+      sq_wr       <= '0;
+      sq_rd       <= '0;
+      sq_mark     <= '0;
+      sq_count    <= '0;
+      sq_decided  <= '0;
+    end else begin
+      if (oc_valid) begin
+        oq_wr <= oq_wr + 3'd1;
+      end
+      if (oq_pop) begin
+        oq_rd <= oq_rd + 3'd1;
+      end
+      oq_count <= oq_count + {3'b0, oc_valid} - {3'b0, oq_pop};
+
+      if (sq_push) begin
+        sq_wr <= sq_wr == SW'(SQ_DEPTH - 1) ? '0 : sq_wr + SW'(1);
+      end
+      if (oq_mark || (sq_push && grant_started)) begin
+        sq_mark <= sq_mark == SW'(SQ_DEPTH - 1) ? '0 : sq_mark + SW'(1);
+      end
+      if (sq_pop) begin
+        sq_rd <= sq_rd == SW'(SQ_DEPTH - 1) ? '0 : sq_rd + SW'(1);
+      end
+      sq_count   <= sq_count + (SW+1)'(sq_push) - (SW+1)'(sq_pop);
+      sq_decided <= sq_decided + (SW+1)'(oq_mark || (sq_push && grant_started)) - (SW+1)'(sq_pop);
+
+      if (flush_start) begin
+        drain_timer <= '0;
+      end else if (drain_timer != 4'd15) begin
+        drain_timer <= drain_timer + 4'd1;
+      end
+    end
+  end
+
+  // Count the staged grants of each T-CONT that took its context, and mark
+  // those left from before the latest burst began
+  for (genvar t = 0; t < NUM_TCONT; t++) begin : g_pending
+    logic       push_hit;
+    logic       pop_hit;
+    logic [6:0] count_next;
+
+    assign push_hit   = sq_push && sq_in.gem && sq_in.tcont == 5'(t);
+    assign pop_hit    = sq_pop && sq_head.gem && sq_head.tcont == 5'(t);
+    assign count_next = pend_count[t] + 7'(push_hit) - 7'(pop_hit);
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        pend_count[t] <= '0;
+        pend_old[t]   <= 1'b0;
+      end else if (scanning) begin
+        pend_count[t] <= '0;
+        pend_old[t]   <= 1'b0;
+      end else begin
+        pend_count[t] <= count_next;
+        if (count_next == 7'd0) begin
+          pend_old[t] <= 1'b0;
+        end else if (grant_take && rd_data[0] && pend_count[t] != 7'd0) begin
+          pend_old[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Apply the oldest outcome: a started grant commits its context and frees the
+  // pages it finished, a grant not sent rolls its T-CONT back. A rollback waits
+  // while the writer holds that T-CONT's context.
+  assign apply_ready    = sq_decided != '0 && apply_state == A_IDLE && !scanning;
+  assign apply_blocked  = ctx_loaded && grant_tcont == sq_head.tcont;
+  assign apply_commit   = apply_ready && sq_head_sent;
+  assign apply_rollback = apply_ready && !sq_head_sent && sq_head.gem && !apply_blocked;
+  assign sq_pop         = apply_commit || (apply_ready && !sq_head_sent && (!sq_head.gem || !apply_blocked));
+
+  // Leave the queue port to the writer, which has the rate to keep
+  assign writer_issue = issue_fetch_free || issue_read;
+  assign apply_issue  = (apply_state == A_FREE || apply_state == A_REWIND) && !qc_valid && !writer_issue
+                        && state != S_GEM_WAIT && state != S_DRAIN;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      apply_state <= A_IDLE;
+      apply_tcont <= '0;
+      apply_pages <= '0;
+    end else if (scanning) begin
+      apply_state <= A_IDLE;
+    end else if (grant_started && issue_fetch_free) begin
+      apply_state <= A_FREE;
+      apply_tcont <= grant_tcont;
+      apply_pages <= apply_pages + 8'd1;
+    end else begin
+      case (apply_state)
+        A_IDLE: begin
+          if (live_commit && grant_pages + 8'(issue_fetch_free) != 8'd0) begin
+            apply_state <= A_FREE;
+            apply_tcont <= grant_tcont;
+            apply_pages <= grant_pages + 8'(issue_fetch_free);
+          end else if (apply_commit && sq_head.pages != 8'd0) begin
+            apply_state <= A_FREE;
+            apply_tcont <= sq_head.tcont;
+            apply_pages <= sq_head.pages;
+          end else if (apply_rollback) begin
+            apply_state <= A_REWIND;
+            apply_tcont <= sq_head.tcont;
+          end
+        end
+        A_FREE: begin
+          if (apply_issue) begin
+            apply_pages <= apply_pages - 8'd1;
+            if (apply_pages == 8'd1) begin
+              apply_state <= A_IDLE;
+            end
+          end
+        end
+        A_REWIND: begin
+          if (apply_issue) begin
+            apply_state <= A_TAKE;
+          end
+        end
+        // Wait until the queue has carried out the rewind, so that frame_unread is current
+        A_TAKE: begin
+          if (qc_ready) begin
+            apply_state <= A_EXEC;
+          end
+        end
+        default: begin
+          if (qc_ready) begin
+            apply_state <= A_IDLE;
+          end
+        end
+      endcase
+    end
   end
 
   // Report each frame released by a flush
@@ -961,27 +1377,37 @@ module us_payload #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       qc_valid <= 1'b0;
-      qc_free  <= 1'b0;
+      qc_op    <= OP_READ;
       qc_end   <= 1'b0;
       qc_tcont <= '0;
       qc_word  <= '0;
     end else if (!qc_valid) begin
       if (state == S_SCAN_FREE) begin
         qc_valid <= 1'b1;
-        qc_free  <= 1'b1;
-        qc_end   <= scan_pages == 5'd1;
+        qc_op    <= OP_FREE;
+        qc_end   <= 1'b0;
+        qc_tcont <= scan_tcont;
+      end else if (state == S_SCAN_REWIND) begin
+        qc_valid <= 1'b1;
+        qc_op    <= OP_REWIND;
+        qc_end   <= 1'b0;
         qc_tcont <= scan_tcont;
       end else if (issue_fetch_free) begin
         qc_valid <= 1'b1;
-        qc_free  <= 1'b1;
+        qc_op    <= OP_NEXT;
         qc_end   <= fetch_free_end;
         qc_tcont <= grant_tcont;
       end else if (issue_read) begin
         qc_valid <= 1'b1;
-        qc_free  <= 1'b0;
+        qc_op    <= OP_READ;
         qc_end   <= 1'b0;
         qc_tcont <= grant_tcont;
         qc_word  <= state == S_DESC ? 4'd0 : fetch_pos[6:3];
+      end else if (apply_issue) begin
+        qc_valid <= 1'b1;
+        qc_op    <= apply_state == A_FREE ? OP_FREE : OP_REWIND;
+        qc_end   <= 1'b0;
+        qc_tcont <= apply_tcont;
       end
     end else if (qc_ready) begin
       qc_valid <= 1'b0;
@@ -1033,5 +1459,27 @@ module us_payload #(
       end
     end
   end
+
+  // Check that every outcome decides the oldest grant still waiting for one
+  function automatic logic [7:0] marked_seq();
+    logic [7:0] seq;
+    seq = '0;
+    for (int entry = 0; entry < SQ_DEPTH; entry++) begin
+      if (sq_mark == SW'(entry)) begin
+        seq = sq_entry[entry].seq;
+      end
+    end
+    return seq;
+  endfunction
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) oq_mark |-> oq_head[7:0] == marked_seq());
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+                   oq_count != 4'd0 && sq_count == '0 && grant_active && !grant_started |-> oq_head[7:0] == grant_seq);
+
+  // Check that neither queue is written past its depth
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) oc_valid && !oq_pop |-> oq_count != 4'(OQ_DEPTH));
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) sq_push |-> sq_room);
 
 endmodule

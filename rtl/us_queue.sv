@@ -19,13 +19,14 @@ module us_queue #(
   input  logic [7*NUM_TCONT-1:0] tcont_cap,
   output logic [7*NUM_TCONT-1:0] tcont_occ,
   output logic [NUM_TCONT-1:0]   frame_ready,
+  output logic [NUM_TCONT-1:0]   frame_unread,
   output logic                   ev_tail_drop,
   output logic [4:0]             ev_tail_tcont,
 
   // Commands and read data for us_payload
   input  logic                   qc_valid,
   output logic                   qc_ready,
-  input  logic                   qc_free,
+  input  logic [1:0]             qc_op,
   input  logic                   qc_end,
   input  logic [4:0]             qc_tcont,
   input  logic [3:0]             qc_word,
@@ -44,6 +45,11 @@ module us_queue #(
   localparam int PAGES = 128;
   localparam int WB_DEPTH = 4;
 
+  localparam logic [1:0] OP_READ   = 2'd0;
+  localparam logic [1:0] OP_NEXT   = 2'd1;
+  localparam logic [1:0] OP_FREE   = 2'd2;
+  localparam logic [1:0] OP_REWIND = 2'd3;
+
   logic running;
 
   // Gated clocks
@@ -57,6 +63,8 @@ module us_queue #(
   logic [6:0] head [NUM_TCONT];
   logic [6:0] tail [NUM_TCONT];
   logic [NUM_TCONT-1:0] filled;
+  logic [6:0] rd_page [NUM_TCONT];
+  logic [NUM_TCONT-1:0] rd_filled;
   logic [6:0] occ [NUM_TCONT];
   logic [6:0] free_head;
   logic [7:0] free_count;
@@ -107,6 +115,7 @@ module us_queue #(
   logic [63:0] w_push_data;
   logic [10:0] w_push_addr;
   logic        w_alloc;
+  logic        alloc_possible;
   logic [6:0]  alloc_page;
   logic        empty_after;
   logic [6:0]  occ_w2;
@@ -125,18 +134,22 @@ module us_queue #(
 
   // Command stage
   logic        x_valid;
-  logic        x_free;
+  logic [1:0]  x_op;
   logic        x_end;
   logic [4:0]  x_tcont;
   logic [3:0]  x_word;
-  logic [6:0]  x_head;
+  logic [6:0]  x_page;
   logic        x_fire;
+  logic        x_list;
   logic        r_free;
+  logic        r_next;
+  logic        r_rewind;
   logic        r_read;
   logic        w_write;
   logic        read_turn;
   logic        read_hazard;
   logic [6:0]  head_sel;
+  logic [6:0]  rd_page_sel;
 
   // Macro port
   logic [3:0]  q_men_r;
@@ -298,8 +311,11 @@ module us_queue #(
 
   assign w_alloc = w_admit || w_chain;
 
+  // Flag a cycle that may allocate, from stage-2 registers alone
+  assign alloc_possible = w2_valid && (w2_first || (wr_active && wr_half && wr_word == 4'd15));
+
   // Hand a page freed in this cycle straight to the writer
-  assign alloc_page = r_free ? x_head : free_head;
+  assign alloc_page = r_free ? x_page : free_head;
 
   // Select list state of the frame's T-CONT
   always_comb begin
@@ -427,29 +443,32 @@ module us_queue #(
   assign qc_ready = running && !x_valid;
 
   always_comb begin
-    head_sel = '0;
+    head_sel    = '0;
+    rd_page_sel = '0;
     for (int t = 0; t < NUM_TCONT; t++) begin
       if (qc_tcont == 5'(t)) begin
-        head_sel = head[t];
+        head_sel    = head[t];
+        rd_page_sel = rd_page[t];
       end
     end
   end
 
+  // Reads and next steps address the read page, frees the head page
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       x_valid <= 1'b0;
-      x_free  <= 1'b0;
+      x_op    <= OP_READ;
       x_end   <= 1'b0;
       x_tcont <= '0;
       x_word  <= '0;
-      x_head  <= '0;
+      x_page  <= '0;
     end else if (qc_ready) begin
       x_valid <= qc_valid;
-      x_free  <= qc_free;
+      x_op    <= qc_op;
       x_end   <= qc_end;
       x_tcont <= qc_tcont;
       x_word  <= qc_word;
-      x_head  <= head_sel;
+      x_page  <= qc_op == OP_FREE ? head_sel : rd_page_sel;
     end else if (x_fire) begin
       x_valid <= 1'b0;
     end
@@ -459,32 +478,37 @@ module us_queue #(
   always_comb begin
     read_hazard = 1'b0;
     for (int entry = 0; entry < WB_DEPTH; entry++) begin
-      if (3'(2'(entry - int'(wb_rd_ptr))) < wb_count && wb_addr[entry][10:4] == x_head) begin
+      if (3'(2'(entry - int'(wb_rd_ptr))) < wb_count && wb_addr[entry][10:4] == x_page) begin
         read_hazard = 1'b1;
       end
     end
   end
 
   // Share the macro port, alternating when both sides want it
-  assign r_read  = x_valid && !x_free && !read_hazard && (wb_count == 3'd0 || read_turn);
+  assign r_read  = x_valid && x_op == OP_READ && !read_hazard && (wb_count == 3'd0 || read_turn);
   assign w_write = wb_count != 3'd0 && !r_read;
-  // Hold a free while the writer commits or aborts, so that at most one link
-  // is written per cycle and the lists never see a free and an append together
-  assign r_free  = x_valid && x_free && !w_abort && !w_commit;
-  assign x_fire  = r_read || r_free;
+  // Hold list commands while the writer commits or aborts, so that at most one
+  // link is written per cycle and the lists never see a command and an append
+  // together. A next step also waits out a cycle that may allocate, because
+  // the allocation needs the one link read.
+  assign x_list   = x_valid && !w_abort && !w_commit;
+  assign r_free   = x_list && x_op == OP_FREE;
+  assign r_next   = x_list && x_op == OP_NEXT && !alloc_possible;
+  assign r_rewind = x_list && x_op == OP_REWIND;
+  assign x_fire   = r_read || r_free || r_next || r_rewind;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_turn <= 1'b0;
-    end else if (x_valid && !x_free && wb_count != 3'd0) begin
+    end else if (x_valid && x_op == OP_READ && wb_count != 3'd0) begin
       read_turn <= !read_turn;
     end
   end
 
-  // Read one link per cycle: the successor of a page waiting to be freed, else
-  // that of the free head. An allocation while a free waits always takes the
-  // freed page, so it never needs the free head's link.
-  assign link_read = link[x_valid && x_free ? x_head : free_head];
+  // Read one link per cycle: the successor of a page waiting to be freed or
+  // stepped past, else that of the free head. An allocation while a free waits
+  // always takes the freed page, so it never needs the free head's link.
+  assign link_read = link[x_valid && (x_op == OP_FREE || (x_op == OP_NEXT && !alloc_possible)) ? x_page : free_head];
 
   // Update the free list and links
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -506,7 +530,7 @@ module us_queue #(
         new_free_head  = link_read;
         new_free_count = free_count - 8'd1;
       end else if (r_free && !w_alloc) begin
-        new_free_head  = x_head;
+        new_free_head  = x_page;
         new_free_count = free_count + 8'd1;
       end
       free_head  <= new_free_head;
@@ -532,7 +556,7 @@ module us_queue #(
     logic [6:0] link_q;
 
     assign write_hit = ((w_chain || w_abort) && wr_page == 7'(page)) || (w_commit && !empty_after && tail_sel == 7'(page));
-    assign read_hit  = r_free && !w_alloc && x_head == 7'(page);
+    assign read_hit  = r_free && !w_alloc && x_page == 7'(page);
 
     gtc_clk_gate u_link_gate (
       .clk        (clk_core),
@@ -562,7 +586,7 @@ module us_queue #(
     end
   end
 
-  assign occ_admitted = occ_w2 + {2'b0, w2_need} - {6'b0, x_valid && x_free && x_tcont == w2_tcont};
+  assign occ_admitted = occ_w2 + {2'b0, w2_need} - {6'b0, x_valid && x_op == OP_FREE && x_tcont == w2_tcont};
 
   // Update per-T-CONT lists
   for (genvar t = 0; t < NUM_TCONT; t++) begin : g_tcont
@@ -571,6 +595,8 @@ module us_queue #(
     logic [6:0] occ_sub;
     logic [6:0] head_q;
     logic       filled_q;
+    logic [6:0] rd_page_q;
+    logic       rd_filled_q;
 
     assign write_side = wr_tcont == 5'(t);
     assign read_side  = r_free && x_tcont == 5'(t);
@@ -590,15 +616,21 @@ module us_queue #(
       // of a state the register skips is left undefined.
       logic [6:0] new_head;
       logic       new_filled;
+      logic [6:0] new_rd_page;
+      logic       new_rd_filled;
 
       if (!rst_core_n) begin
-        head_q    <= '0;
-        tail[t]   <= '0;
-        filled_q  <= 1'b0;
-        occ[t]    <= '0;
+        head_q      <= '0;
+        tail[t]     <= '0;
+        filled_q    <= 1'b0;
+        occ[t]      <= '0;
+        rd_page_q   <= '0;
+        rd_filled_q <= 1'b0;
       end else begin
-        new_head   = head_q;
-        new_filled = filled_q;
+        new_head      = head_q;
+        new_filled    = filled_q;
+        new_rd_page   = rd_page_q;
+        new_rd_filled = rd_filled_q;
         if (w_admit && w2_tcont == 5'(t)) begin
           occ[t] <= occ_admitted;
         end else begin
@@ -614,18 +646,45 @@ module us_queue #(
         end
         if (w_commit && write_side) begin
           new_filled = 1'b1;
-        end else if (read_side && x_head == tail[t]) begin
+        end else if (read_side && x_page == tail[t]) begin
           new_filled = 1'b0;
         end
-        head_q    <= new_head;
-        filled_q  <= new_filled;
+
+        // Move the read page, which runs ahead of the head for frames taken
+        if (w_commit && write_side) begin
+          if (!rd_filled_q) begin
+            new_rd_page = wr_first_page;
+          end
+          new_rd_filled = 1'b1;
+        end else if (r_next && x_tcont == 5'(t)) begin
+          new_rd_page = link_read;
+          if (x_page == tail[t]) begin
+            new_rd_filled = 1'b0;
+          end
+        end else if (r_rewind && x_tcont == 5'(t)) begin
+          new_rd_page   = head_q;
+          new_rd_filled = filled_q;
+        end else if (read_side && x_page == rd_page_q) begin
+          new_rd_page = link_read;
+          if (x_page == tail[t]) begin
+            new_rd_filled = 1'b0;
+          end
+        end
+
+        head_q      <= new_head;
+        filled_q    <= new_filled;
+        rd_page_q   <= new_rd_page;
+        rd_filled_q <= new_rd_filled;
       end
     end
 
     assign head[t]             = head_q;
     assign filled[t]           = filled_q;
+    assign rd_page[t]          = rd_page_q;
+    assign rd_filled[t]        = rd_filled_q;
     assign tcont_occ[7*t +: 7] = occ[t];
     assign frame_ready[t]      = filled[t];
+    assign frame_unread[t]     = rd_filled[t];
   end
 
   // Drive the macros from registers
@@ -644,9 +703,9 @@ module us_queue #(
         q_wen_r[wb_addr[wb_rd_ptr][10:9]] <= 1'b1;
         q_addr_r                          <= wb_addr[wb_rd_ptr][8:0];
       end else if (r_read) begin
-        q_men_r[x_head[6:5]] <= 1'b1;
-        q_ren_r[x_head[6:5]] <= 1'b1;
-        q_addr_r             <= {x_head[4:0], x_word};
+        q_men_r[x_page[6:5]] <= 1'b1;
+        q_ren_r[x_page[6:5]] <= 1'b1;
+        q_addr_r             <= {x_page[4:0], x_word};
       end
     end
   end
@@ -724,18 +783,18 @@ module us_queue #(
 
   assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) pages_held() == 9'(PAGES));
 
-  // Check that only the end of a frame frees a list's last page
-  function automatic logic frees_tail();
+  // Check that only the end of a frame steps past a list's last page
+  function automatic logic at_tail();
     logic hit;
     hit = 1'b0;
     for (int t = 0; t < NUM_TCONT; t++) begin
-      if (x_tcont == 5'(t) && x_head == tail[t]) begin
+      if (x_tcont == 5'(t) && x_page == tail[t]) begin
         hit = 1'b1;
       end
     end
     return hit;
   endfunction
 
-  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) r_free && frees_tail() |-> x_end);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) r_next && at_tail() |-> x_end);
 
 endmodule
