@@ -30,7 +30,10 @@ A frame of L bytes therefore takes ceil((L + 8) / 128) pages. A frame of
 1,518 or 1,522 bytes takes 12 pages, and one of 2,047 bytes takes 17.
 
 The pages of each T-CONT form a linked list of whole frames, in arrival
-order. The free pages form one more list. The links, the list heads and
+order. The free pages form one more list. Each list has a head page, where
+the oldest page not yet sent lies, and a read page, where us_payload reads.
+The read page runs ahead of the head over the frames that grants have taken
+but that have not been sent yet. The links, the list heads, read pages and
 tails and the free list are registers, so a list operation takes one cycle.
 After a reset every page is free.
 
@@ -70,10 +73,13 @@ Occupancy
 tcont_occ gives, for each T-CONT, the pages of its list plus the whole
 reservation of a frame that is being written into it. It rises by the
 frame's page count at admission and falls by one for each page that
-us_payload frees, so a frame that is partly sent counts only its pages not
-yet read. The value feeds the TCONT_OCC registers and the DBRu.
-frame_ready[t] is 1 while the list of T-CONT t holds at least one complete
-frame, a partly sent one included, and feeds the Ind byte.
+us_payload frees. A page is freed only once the grant that read it has
+started, so the occupancy includes the pages of frames taken by grants that
+are written but not yet sent. The value feeds the TCONT_OCC registers and
+the DBRu. frame_ready[t] is 1 while the list of T-CONT t holds at least one
+complete frame, taken or not, and feeds the Ind byte. frame_unread[t] is 1
+while a complete frame lies at or after the read page, and tells us_payload
+whether the T-CONT has a frame left to take.
 
 Reading the queue
 ~~~~~~~~~~~~~~~~~
@@ -86,12 +92,16 @@ previous command waits, so at most one command is taken every two cycles.
    :header-rows: 1
    :widths: 20 80
 
-   * - command
+   * - command (qc_op)
      - effect
-   * - read (qc_free = 0)
-     - reads word qc_word of the head page of T-CONT qc_tcont. The word appears on qr_data with qr_valid four or more cycles after the command is taken. Words come back in command order and cannot be held, so the reader must have room for every read it has issued.
-   * - free (qc_free = 1)
-     - returns the head page of T-CONT qc_tcont to the free list, and the next page of the list becomes the head. qc_end must be 1 when the page is the last of its frame.
+   * - read (0)
+     - reads word qc_word of the read page of T-CONT qc_tcont. The word appears on qr_data with qr_valid four or more cycles after the command is taken. Words come back in command order and cannot be held, so the reader must have room for every read it has issued.
+   * - next (1)
+     - moves the read page of T-CONT qc_tcont to the next page of its list. qc_end must be 1 when the page is the last of its frame.
+   * - free (2)
+     - returns the head page of T-CONT qc_tcont to the free list, and the next page of the list becomes the head. A read page on the freed page moves with it.
+   * - rewind (3)
+     - sets the read page of T-CONT qc_tcont back to its head page.
 
 The macros have one port. Queue writes go through a four-word write buffer,
 and a read and a buffered write take turns when both want the port. A read
@@ -136,13 +146,17 @@ us_queue ports
      - out
      - NT
      - the T-CONT's list holds a complete frame
+   * - frame_unread
+     - out
+     - NT
+     - a complete frame lies at or after the T-CONT's read page
    * - ev_tail_drop, ev_tail_tcont
      - out
      - 1, 5
      - one-cycle strobe for each frame dropped at admission, with its T-CONT
-   * - qc_valid, qc_free, qc_end, qc_tcont, qc_word
+   * - qc_valid, qc_op, qc_end, qc_tcont, qc_word
      - in
-     - 1, 1, 1, 5, 4
+     - 1, 2, 1, 5, 4
      - commands from us_payload
    * - qc_ready
      - out
@@ -211,12 +225,12 @@ The data bytes come in this order:
 1. The PLOAMu, when the record's ploam bit is set: cfg_onu_id, the
    Message-ID and 10 data bytes of the oldest message (pu_data), and a CRC-8
    over these 12 bytes. The message is taken from the buffer (pu_pop) when
-   the grant starts. With no message waiting, Message-ID 0x04 and ten zero
-   bytes are sent.
+   the grant is written, so a grant that is then not sent loses it. With no
+   message waiting, Message-ID 0x04 and ten zero bytes are sent.
 2. The DBRu, when dbru is 1, 2 or 3 (mode 0, 1 or 2): the T-CONT's
    occupancy as the first DBA byte, zero for the other DBA bytes (none, one
-   or three), and a CRC-8 over the DBA bytes. The occupancy is taken when the
-   grant starts.
+   or three), and a CRC-8 over the DBA bytes. The occupancy is taken when
+   us_payload takes the grant record.
 3. GEM frames of the grant's T-CONT, with G the bytes that are left:
 
    * a frame whose remaining R bytes fit (G >= R + 5) is sent whole, or as
@@ -235,13 +249,56 @@ HEC is the BCH code and parity of the Interface page, sent XORed with
 first D bytes, and its message is still taken from the buffer.
 
 A frame that has begun to be sent stays the T-CONT's current frame until
-its last byte is sent. us_payload keeps, for each T-CONT, the current
-frame's Port-ID, the bytes still to send and the place of the next byte in
-the head page. A frame whose descriptor was read but of which no fragment
-was sent is read again at the next grant.
+its last byte is sent. us_payload keeps, for each T-CONT, a frame context:
+the current frame's Port-ID, the bytes still to send and the place of the
+next byte in the read page. A frame whose descriptor was read but of which
+no fragment was written is read again at the next grant.
 
-A page is freed once all its bytes have been read. A page that still holds
-bytes of its frame stays the head page.
+us_payload steps the read page on (next) once all its bytes have been read.
+A page that still holds bytes of its frame stays the read page.
+
+Grant outcomes
+~~~~~~~~~~~~~~
+
+us_payload writes a grant before the line side knows whether it will be
+sent, so it takes the grant's frames speculatively and keeps two frame
+contexts for each T-CONT: the one it writes from, and a committed copy as of
+the end of the last grant of that T-CONT that started. The pages stay in the
+list until the grant that read them has started.
+
+Each written grant enters the staged-grant queue of 2 x NT + 4 entries, in
+grant order, with its T-CONT, its frame context at the end of the grant and
+the number of pages it stepped past. us_payload takes no grant record while
+that queue is full. us_burst gives every grant it takes one outcome, started
+or not sent, in grant order (Line upstream, Grant outcomes). The outcomes
+cross to core_clk through ``u_outcome_fifo`` (9 bits, 8 entries), which
+us_payload empties in every cycle, and wait in an eight-entry queue until
+their grant is staged. The oldest staged grant with an outcome is then
+applied:
+
+* started: the committed context of its T-CONT takes the grant's end
+  context, and the pages it stepped past are freed, one free command each;
+* not sent: the T-CONT is rolled back. Its writing context takes the
+  committed one, and a rewind command returns the read page to the head. The
+  rollback waits while the writer holds that T-CONT's context, that is while
+  it writes the frame part of a grant of the same T-CONT.
+
+When the outcome of the grant being written arrives and says started, the
+grant is committed at once, and every page it has read or will read is freed
+as it goes. A long grant therefore never holds more than its own pages.
+
+The writer takes a T-CONT's context only when the frame part of a grant
+begins, and it waits there while a staged grant of that T-CONT from an
+earlier burst has not been applied. All grants of a T-CONT that wait for an
+outcome then belong to one burst, and since no grant of a burst is sent
+after one of its grants is not, one committed context per T-CONT is enough.
+A grant waits only for the grant of the same T-CONT in the previous burst to
+start, so a burst that begins soon after the start of that grant can have
+its data written too late and be cut or skipped.
+
+The frames of a grant that is not sent therefore stay queued, and later
+grants send them whole. A grant that starts and is then cut keeps what it
+took (Flush and resets).
 
 Staging FIFO
 ~~~~~~~~~~~~
@@ -263,8 +320,9 @@ The line sends 16 bits per ln_clk cycle, which is 1.30 bytes per core_clk
 cycle, and u_stage holds 1 KB ahead of it. us_payload writes at most one word
 per cycle. A grant costs about seven cycles before its header word, a GEM
 frame about 16 cycles for its descriptor read and header, and a page about
-two cycles for its free command. Queue reads can run at one word every two
-cycles.
+two cycles for its next command and two more for its free command, which
+takes the queue port in a cycle that the writer leaves free. Queue reads can
+run at one word every two cycles.
 
 Measured in the unit testbench, with grants of 1,000 to 1,500 bytes and the
 staging FIFO never full:
@@ -368,10 +426,14 @@ us_payload ports
      - in
      - 2 NT
      - type code of each T-CONT (0 to 3 for types 2 to 5)
-   * - tcont_occ, frame_ready
+   * - tcont_occ, frame_ready, frame_unread
      - in
-     - 7 NT, NT
+     - 7 NT, NT, NT
      - from us_queue
+   * - oc_valid, oc_sent, oc_seq
+     - in
+     - 1, 1, 8
+     - grant outcome from the read side of u_outcome_fifo, taken in every cycle: started (oc_sent = 1) or not sent
    * - pu_valid, pu_data
      - in
      - 1, 88
@@ -380,9 +442,9 @@ us_payload ports
      - out
      - 1
      - removes the oldest message
-   * - qc_valid, qc_free, qc_end, qc_tcont, qc_word
+   * - qc_valid, qc_op, qc_end, qc_tcont, qc_word
      - out
-     - 1, 1, 1, 5, 4
+     - 1, 2, 1, 5, 4
      - commands to us_queue
    * - qc_ready
      - in
@@ -416,13 +478,18 @@ us_payload owns the core side of the four-phase flush of Units and their
 connections. It starts a flush when it sees up_flush_req high through its
 synchronizer, or when ln_reset_core is high. It then:
 
-1. drops the grant in progress and stops writing u_stage;
+1. stops writing u_stage and stages the grant in progress as far as it was
+   written;
 2. lets the commands already issued to us_queue finish and discards the
    words that come back;
-3. releases every frame that has begun to be sent. For each such T-CONT it
-   frees the frame's remaining pages with free commands and raises
-   ev_flush_drop. Frames not yet begun stay in the queues;
-4. holds the write pointer and stage_wr_gray at 0 and up_flush_core high.
+3. applies the outcomes that are still crossing for 15 cycles, then rolls
+   every T-CONT back to its committed context, rewinds every read page and
+   empties the staged-grant and outcome queues. Frames taken only by grants
+   that did not start stay queued;
+4. releases every frame that a started grant has begun. For each such T-CONT
+   it frees the frame's remaining pages with free commands and raises
+   ev_flush_drop;
+5. holds the write pointer and stage_wr_gray at 0 and up_flush_core high.
 
 It then raises up_flush_ack once the synchronized request is high and
 ln_reset_core is low, and it leaves the flush when it sees the request low
@@ -440,7 +507,7 @@ accepting frames.
    * - core side (core_rst_n)
      - every register resets. The pool is empty and every queued frame is lost, every TCONT_OCC reads 0, and us_payload starts in the flush and waits for the line side's request and its release, which core_reset_ln brings. uq_ready and qc_ready are low during the reset and in the first cycle after it.
    * - line side alone (rx_rst_n)
-     - ln_reset_core starts a flush as above. Partly sent frames are released, and the queues keep every other frame and keep taking frames from e_up. us_payload stays in the flush until the line side has left reset and completed a flush.
+     - ln_reset_core starts a flush as above and clears u_outcome_fifo. Partly sent frames are released, and the queues keep every other frame and keep taking frames from e_up. A grant that started just before the reset and whose outcome had not crossed is rolled back, and its frames are sent again. us_payload stays in the flush until the line side has left reset and completed a flush.
    * - loss of sync
      - us_burst raises the request, and the flush is the same as for a line reset without ln_reset_core.
 
@@ -469,6 +536,14 @@ Where requests meet
      - the acknowledge is raised only after the release has issued its last free
    * - pu_pop and a message written into the buffer
      - free, since the buffer belongs to east_rx. us_payload needs pu_valid to show the next message within two cycles after pu_pop
+   * - a next command and a cycle in which the writer may take a new page
+     - the next command waits a cycle, because both need the one link read
+   * - a command of the writer and a free or rewind that applies an outcome
+     - the writer's command goes first. Outcomes use the port in cycles the writer leaves free, and never while the writer waits for its own commands to finish at a GEM boundary
+   * - a rollback and the writer in a grant of the same T-CONT
+     - the rollback waits until the grant is written
+   * - the writer about to take the context of a T-CONT that is being rolled back
+     - the writer waits until the rewind has been carried out, so that frame_unread is current
 
 Checks in the RTL
 -----------------
@@ -478,7 +553,15 @@ Two assertions in us_queue hold in every cycle after reset:
 * the free pages, the occupancies of all T-CONTs less the part of a
   reservation not yet taken, and the pages of the frame being written add
   up to exactly 128;
-* a free of a list's last page carries qc_end.
+* a next command on a list's last page carries qc_end.
+
+Assertions in us_payload check that:
+
+* every outcome carries the sequence number of the oldest staged grant
+  still without one;
+* an outcome that arrives while no grant is staged belongs to the grant
+  being written;
+* neither the outcome queue nor the staged-grant queue is written when full.
 
 Synthesis
 ---------

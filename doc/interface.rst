@@ -229,7 +229,9 @@ message written on e_up, then a CRC-8. With no message waiting, Message-ID is
 0x04 (no message) and the data bytes are zero. DBRu mode 0 carries one DBA
 byte, mode 1 two and mode 2 four, then a CRC-8 over them. The first DBA byte
 is the T-CONT's occupancy in pages of 128 bytes, saturated at 255, and the
-others are zero.
+others are zero. The occupancy counts the pages of every frame still queued,
+including frames that grants already written will carry but have not sent
+yet.
 
 Timing of a burst. For a grant from the bandwidth map of downstream frame N,
 the start time in downstream bit times after frame N's Psync reached the rx
@@ -416,9 +418,9 @@ All counters are 16 bits, saturate, and read back at these addresses.
    * - 0x0074
      - status event packets dropped (event queue full while e_dn is held)
    * - 0x0200 + 4 t
-     - TCONT_OCC[t] (read only): occupancy in pages
+     - TCONT_OCC[t] (read only): occupancy in pages, counting frames until the grant that carries them has started
    * - 0x0300 + 4 t
-     - TCONT_DROP[t]: frames dropped at the tail of T-CONT t, or released unfinished by a flush
+     - TCONT_DROP[t]: frames dropped at the tail of T-CONT t, or released by a flush after a started grant sent part of them
 
 Status events
 ~~~~~~~~~~~~~

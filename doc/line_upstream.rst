@@ -502,7 +502,9 @@ counted.
 The laser stays off for every grant that is not sent. While sh_valid or UP_EN
 is low, grants still pass through the queue and their records go to
 us_payload, and each first grant is dropped as it falls due, with the rest of
-its burst.
+its burst. us_payload writes such grants, and their outcome rolls the frames
+they took back into the queue, so the frames of a grant that is not sent are
+sent whole by later grants (Core upstream, Grant outcomes).
 
 Settings
 --------
