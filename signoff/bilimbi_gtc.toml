@@ -77,6 +77,8 @@ from = ["u_ds_cdc.u_fifo.wr_gray", "u_ds_cdc.u_fifo.rd_gray", "u_ds_cdc.u_fifo.w
         "u_ds_cdc.u_fifo.wr_held", "u_ds_cdc.u_fifo.rd_ack",
         "u_grant_fifo.wr_gray", "u_grant_fifo.rd_gray", "u_grant_fifo.wr_request",
         "u_grant_fifo.wr_held", "u_grant_fifo.rd_ack",
+        "u_outcome_fifo.wr_gray", "u_outcome_fifo.rd_gray", "u_outcome_fifo.wr_request",
+        "u_outcome_fifo.wr_held", "u_outcome_fifo.rd_ack",
         "u_us_payload.u_stage_wr.stage_wr_gray", "u_us_burst.u_reader.stage_rd_gray",
         "u_us_payload.up_flush_ack", "u_us_burst.u_flush.up_flush_req",
         "u_cfg_regs.pid_req", "u_cfg_regs.pid_map_ready", "u_ds_gem.pid_ack",
@@ -86,7 +88,7 @@ reason = "Gray pointers, the FIFO clear handshakes (request, held and acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ds_cdc.u_fifo.g_entry*", "u_grant_fifo.g_entry*"]
+from = ["u_ds_cdc.u_fifo.g_entry*", "u_grant_fifo.g_entry*", "u_outcome_fifo.g_entry*"]
 reason = "FIFO words, read only after the synchronized write pointer has passed them"
 
 [[crossing]]
