@@ -441,11 +441,18 @@ back-to-back idle frames (a header every 5 bytes) keep line rate.
 
 A header with a nonzero syndrome or parity holds delineation for three
 cycles while it is corrected. The groups that arrive meanwhile wait in a
-buffer of twelve groups and a head register, which empties at one group per
-cycle during each PCBd. The PCBd lasts at least 7.5 groups (30 bytes, plus
-8 Blen and 53 Alen). The stream breaks when a group finds the buffer full.
-You can therefore count on no loss for up to two such headers in every frame,
-or up to four in a frame whose previous frame had none.
+buffer of 13 groups in front of a head register. At line rate one group
+waits in the buffer, and each corrected header adds three, so four corrected
+headers fill all 13 places. The buffer empties at one group per cycle while
+no group arrives, which is at least 7 cycles in each PCBd (30 bytes, plus
+8 Blen and 53 Alen). After four corrected headers the next PCBd leaves at
+most 5 extra groups. A frame without corrected headers keeps them, and the
+PCBd after it clears them. Two corrected headers add 6, which every PCBd
+clears. A group is taken when the head register takes one in the same cycle,
+even with all places filled, and the stream breaks when a group finds the
+buffer full otherwise. You can therefore count on no loss for up to two such
+headers in every frame, or up to four in a frame whose previous frame had
+none.
 
 In hunt, the four byte positions of each group are checked, and the first
 position whose header has a zero syndrome and parity is taken as a header.
