@@ -159,10 +159,27 @@ behind a busy one.
    * - 9
      - grant skipped
      - as code 8
+   * - 10
+     - grant drops not queued
+     - number of code 8 strobes that found their queue full since the last entry, saturated at 65,535
+   * - 11
+     - grant skips not queued
+     - as code 10, for code 9
 
-A strobe of code 8 or 9 whose sequence number follows the waiting run adds
-to that run. Codes 7, 8 and 9 each keep two waiting entries, and a run holds
-up to 255 grants. An event beyond that is lost.
+A strobe of code 8 or 9 whose sequence number follows the last waiting run
+of its code adds to that run, which holds up to 255 grants. Any other strobe
+starts a run. Code 7 keeps two waiting entries. Codes 8 and 9 keep
+2 x NUM_TCONT runs each (16 at NUM_TCONT = 8), as many as the grants of ours
+that one bandwidth map can carry, so the runs of one map fit whatever their
+mix of drops and skips.
+
+While GEM words fill every ln_clk cycle, events cross only in the PCBd, a
+few in each, because at least 7 of its cycles carry no GEM word and a PLOAMd
+message takes 3 of them. Under such a load over several frames, the runs of
+more than one map can gather, and they share the PCBd with the other codes.
+A strobe that finds its queue full gives no status packet. Code 10 or 11
+counts it instead and crosses like codes 0 to 6, so 0x0058 and 0x005C count
+every grant dropped or skipped, and 0x0074 counts each status packet lost.
 
 Reassembly
 ----------
@@ -368,7 +385,7 @@ Each counter adds the amount of its events in one cycle and saturates at
    * - 0x004C, 0x0050, 0x0054
      - event codes 1, 2 and 3, by their value
    * - 0x0058, 0x005C
-     - event codes 8 and 9, by their run count
+     - event codes 8 and 9 by their run count, plus codes 10 and 11 by their value
    * - 0x0060
      - a change of sync state from sync to another state
    * - 0x0064
@@ -376,7 +393,7 @@ Each counter adds the amount of its events in one cycle and saturates at
    * - 0x0068, 0x006C
      - malformed packets and PLOAMu drops from east_rx
    * - 0x0070, 0x0074
-     - PLOAMd and status drops from east_tx
+     - PLOAMd and status drops from east_tx. 0x0074 also adds event codes 10 and 11 by their value.
    * - 0x0300 + 4 t
      - ev_tail_drop and ev_flush_drop for T-CONT t from us_queue and us_payload. A flush that meets a tail drop counts one cycle later, which needs tail drops at least two cycles apart (one per descriptor beat).
 

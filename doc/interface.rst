@@ -416,7 +416,7 @@ All counters are 16 bits, saturate, and read back at these addresses.
    * - 0x0070
      - PLOAMd messages dropped (the previous one still waiting for e_dn)
    * - 0x0074
-     - status event packets dropped (event queue full while e_dn is held)
+     - status event packets dropped (event queue full on the line side, or while e_dn is held)
    * - 0x0200 + 4 t
      - TCONT_OCC[t] (read only): occupancy in pages, counting frames until the grant that carries them has started
    * - 0x0300 + 4 t
@@ -430,5 +430,11 @@ value the new state) and for each grant dropped or skipped (code 2, value
 the grant's sequence number). A grant dropped on arrival, for a full queue,
 a flush or an overlap, and each grant of its burst, has no sequence number
 of its own. Its event carries the number that the next kept grant gets.
+The line side holds 2 x NUM_TCONT runs of dropped grants and as many of
+skipped grants, where a run is a set of grants with consecutive sequence
+numbers, so the events of one full map always fit. Under a full GEM load
+that lasts several frames more can wait, and a packet that finds no room is
+not sent but counted in 0x0074, while 0x0058 and 0x005C still count its
+grant.
 After a line reset one event of code 1 reports hunt, also when the framer
 was in hunt before. A line reset is not counted in 0x0060.
