@@ -89,6 +89,60 @@ released exactly 250 rx words after the core side, and the run fails if the
 read-back ends later. Every other run starts the line as soon as the
 read-back is done.
 
+Checks at the block's limits
+----------------------------
+
+These scenarios sit in the run that covers their part of the block. Each
+follows a rule of the documents, and the run fails when the block breaks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - run
+     - scenario
+     - rule
+     - the run fails on
+   * - ``backpressure``
+     - T-CONT 3's grant of 600 bytes is dropped with UP_EN low while it would carry 99 frames of 1 byte and the first byte of a frame of 100 bytes
+     - Line upstream, Grant outcomes (a grant that is not sent takes no frame)
+     - the first burst after UP_EN returns, which must send all 100 frames whole
+   * - ``errors``
+     - bursts 1, 3, 5, 7 and 9 of ten are dropped with UP_EN low while GEM words fill every line cycle of the partition
+     - Interface, Status events and Counters
+     - 0x0058, which must read 5, and the event sum
+   * - ``errors``
+     - four corrected GEM headers in the frame after a frame without header errors
+     - Line downstream, Headers
+     - every e_dn data packet, and 0x0064
+   * - ``idle_gem``
+     - a burst whose first preamble bit follows the last bit of the burst before it in the same tx word
+     - Line upstream, Grant queue and Where requests meet
+     - the second burst, and 0x0058
+   * - ``idle_gem``
+     - a grant of 1 byte on the second byte of a line cycle inside a burst, and at the end of a burst that the next burst follows 2 bytes later
+     - Line upstream, Staging read side and Burst contents
+     - the three bursts, and 0x0058 and 0x005C
+   * - ``frames1522``
+     - e_up data packets of 2,045, 2,046 and 2,047 bytes
+     - Interface, e_up packets
+     - the bursts that carry them, and 0x0068
+   * - ``workload_nt32``
+     - the workload with the block built with 32 T-CONTs: data packets on T-CONTs 0 to 3 and a run of 57 grants of 2 bytes, 64 grants of ours in the map
+     - Interface, e_up packets, and Line upstream, Staging read side
+     - the burst, and 0x0058, 0x005C and 0x0068
+
+Bursts with no empty tx word between them come as one run of tx words with
+tx_burst_en high. The testbench then matches each burst from the bit where
+the one before it ended, and checks the pad bits around all of them.
+
+``workload_nt32`` stays outside the twelve runs of the sign-off, which build
+the block at its default of NUM_TCONT. ``make sim-verilator-workload_nt32``
+builds the testbench with the block at NUM_TCONT = 32 and runs it, and
+``make sim-workload_nt32`` runs it in the four-state simulator. Both put the
+defparam of ``tb/bilimbi_gtc_tb_nt32.svh`` into a copy of the bench, since
+Verilator takes a defparam of one level only.
+
 Catches that depend on the case
 -------------------------------
 
@@ -251,7 +305,7 @@ bursts sent after UP_EN returns are lost (run ``eco1-mutant-discard``)::
      - values run, each catching the mutant
    * - ``--slow-frames``
      - 100 frames
-     - 95, 100, 110 and 112 frames (the generator accepts 95 to 112)
+     - 95, 100, 110 and 112 frames (the generator then accepted 95 to 112)
    * - ``--drop-gem-lead``
      - 600 rx words
      - 25, 300, 600, 900, 1,150 and 1,200 rx words, at 100 frames
@@ -259,9 +313,14 @@ bursts sent after UP_EN returns are lost (run ``eco1-mutant-discard``)::
 The values come from run ``eco1-mutant-range``, where the design passed at
 every point. Below 95 frames the generator refuses the case, because by its
 estimate the small frames would be written less than 2,000 bit times after
-the short grant falls due. Above 112 frames the send windows of e_up can't
+the short grant falls due. Above 115 frames the send windows of e_up can't
 be met. The ``--drop-gem-lead`` range of the status-drop mutant has not been
 measured again on this case.
+
+The case has changed since that run. The last of its frames on T-CONT 3 is
+now 100 bytes long, the frames stay queued after their grant is dropped and
+are sent by the first burst after UP_EN returns, and the generator accepts
+95 to 115 of them. Neither catch has been measured again on this case.
 
 Appended frames
 ~~~~~~~~~~~~~~~
