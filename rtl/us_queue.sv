@@ -124,6 +124,8 @@ module us_queue #(
   logic        filled_sel;
   logic [6:0]  link_read;
   logic [6:0]  link_value;
+  logic [6:0]  chain_value;
+  logic [6:0]  commit_value;
 
   // Write buffer
   logic [63:0] wb_data [WB_DEPTH];
@@ -135,6 +137,7 @@ module us_queue #(
   // Command stage
   logic        x_valid;
   logic [1:0]  x_op;
+  logic        x_free;
   logic        x_end;
   logic [4:0]  x_tcont;
   logic [3:0]  x_word;
@@ -314,8 +317,10 @@ module us_queue #(
   // Flag a cycle that may allocate, from stage-2 registers alone
   assign alloc_possible = w2_valid && (w2_first || (wr_active && wr_half && wr_word == 4'd15));
 
-  // Hand a page freed in this cycle straight to the writer
-  assign alloc_page = r_free ? x_page : free_head;
+  // Hand a page freed in this cycle straight to the writer. The select is
+  // taken from the command registers alone, since an allocation never comes
+  // with an abort or a commit, which are all that can hold a free back.
+  assign alloc_page = x_free ? x_page : free_head;
 
   // Select list state of the frame's T-CONT
   always_comb begin
@@ -458,6 +463,7 @@ module us_queue #(
     if (!rst_core_n) begin
       x_valid <= 1'b0;
       x_op    <= OP_READ;
+      x_free  <= 1'b0;
       x_end   <= 1'b0;
       x_tcont <= '0;
       x_word  <= '0;
@@ -465,12 +471,14 @@ module us_queue #(
     end else if (qc_ready) begin
       x_valid <= qc_valid;
       x_op    <= qc_op;
+      x_free  <= qc_valid && qc_op == OP_FREE;
       x_end   <= qc_end;
       x_tcont <= qc_tcont;
       x_word  <= qc_word;
       x_page  <= qc_op == OP_FREE ? head_sel : rd_page_sel;
     end else if (x_fire) begin
       x_valid <= 1'b0;
+      x_free  <= 1'b0;
     end
   end
 
@@ -538,16 +546,12 @@ module us_queue #(
     end
   end
 
-  // Write at most one link per cycle, from one shared value
-  always_comb begin
-    if (w_chain) begin
-      link_value = alloc_page;
-    end else if (w_commit) begin
-      link_value = wr_first_page;
-    end else begin
-      link_value = free_head;
-    end
-  end
+  // Write at most one link per cycle, from one shared value. The value is
+  // picked from registers, with w2_last last, because it drives all 128 links:
+  // a chain and a commit each happen only in their own half of the select.
+  assign chain_value  = w2_valid && wr_active && !w2_first && wr_half && wr_word == 4'd15 && !wr_final ? alloc_page : free_head;
+  assign commit_value = w2_valid && wr_active && !w2_first && wr_final && !w2_error ? wr_first_page : free_head;
+  assign link_value   = w2_last ? commit_value : chain_value;
 
   for (genvar page = 0; page < PAGES; page++) begin : g_link
     logic       write_hit;
@@ -796,5 +800,19 @@ module us_queue #(
   endfunction
 
   assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) r_next && at_tail() |-> x_end);
+
+  // Check that reads and next steps find frames at the read page, since a read
+  // page that has passed the tail holds a stale link until the next append
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) (r_read || r_next) |-> rd_filled[x_tcont]);
+
+  // Check that the link value matches the list operation of the cycle
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) w_chain |-> link_value == alloc_page);
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) w_commit |-> link_value == wr_first_page);
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) w_abort || (r_free && !w_alloc) |-> link_value == free_head);
+
+  // Check that the writer takes the freed page only when the free goes ahead
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) w_alloc && x_valid && x_op == OP_FREE |-> r_free);
 
 endmodule
