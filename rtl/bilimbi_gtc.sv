@@ -364,7 +364,10 @@ module bilimbi_gtc #(
   logic [31:0] cq_data;
   logic        pu_valid;
   logic [87:0] pu_data;
+  logic        pu_read;
   logic        pu_pop;
+  logic        pu_return;
+  logic        pu_rewind;
   logic        rx_malformed;
   logic        rx_ploamu_drop;
 
@@ -418,7 +421,10 @@ module bilimbi_gtc #(
     .cq_data       (cq_data),
     .pu_valid      (pu_valid),
     .pu_data       (pu_data),
+    .pu_read       (pu_read),
     .pu_pop        (pu_pop),
+    .pu_return     (pu_return),
+    .pu_rewind     (pu_rewind),
     .rx_malformed  (rx_malformed),
     .rx_ploamu_drop(rx_ploamu_drop)
   );
@@ -717,7 +723,10 @@ module bilimbi_gtc #(
     .oc_seq        (oc_seq),
     .pu_valid      (pu_valid),
     .pu_data       (pu_data),
+    .pu_read       (pu_read),
     .pu_pop        (pu_pop),
+    .pu_return     (pu_return),
+    .pu_rewind     (pu_rewind),
     .qc_valid      (qc_valid),
     .qc_ready      (qc_ready),
     .qc_op         (qc_op),

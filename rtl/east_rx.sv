@@ -32,7 +32,10 @@ module east_rx #(
   // PLOAMu messages to us_payload
   output logic        pu_valid,
   output logic [87:0] pu_data,
+  input  logic        pu_read,
   input  logic        pu_pop,
+  input  logic        pu_return,
+  input  logic        pu_rewind,
 
   // Drop strobes
   output logic        rx_malformed,
@@ -78,6 +81,7 @@ module east_rx #(
   logic [1:0]  message_head;
   logic [1:0]  message_tail;
   logic [2:0]  message_count;
+  logic [2:0]  message_read;
   logic        message_push;
 
   // Register the pins; e_up_valid drives nothing but these registers
@@ -347,19 +351,34 @@ module east_rx #(
     assign message[slot] = {lane0, lane1, lane2};
   end
 
+  // Keep messages until their grant is sent. The read index counts the
+  // messages that grants have read and not yet popped or returned, and a pop
+  // takes one off the index in the same cycle, so the message at the index
+  // stays put.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       message_head  <= 2'd0;
       message_tail  <= 2'd0;
       message_count <= 3'd0;
+      message_read  <= 3'd0;
     end else begin
-      message_head  <= message_head + 2'(pu_pop & pu_valid);
+      message_head  <= message_head + 2'(pu_pop);
       message_tail  <= message_tail + 2'(message_push);
-      message_count <= message_count + 3'(message_push) - 3'(pu_pop & pu_valid);
+      message_count <= message_count + 3'(message_push) - 3'(pu_pop);
+      if (pu_rewind) begin
+        message_read <= 3'd0;
+      end else begin
+        message_read <= message_read + 3'(pu_read & pu_valid) - 3'(pu_pop) - 3'(pu_return);
+      end
     end
   end
 
-  assign pu_valid = (message_count != 3'd0);
-  assign pu_data  = message[message_head];
+  assign pu_valid = message_count > message_read;
+  assign pu_data  = message[message_head + message_read[1:0]];
+
+  // Check that only a message that was read is popped or returned
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) pu_pop | pu_return |-> message_read != 3'd0);
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(pu_pop & pu_return));
 
 endmodule

@@ -34,7 +34,10 @@ module us_payload #(
   // PLOAMu buffer
   input  logic                   pu_valid,
   input  logic [87:0]            pu_data,
+  output logic                   pu_read,
   output logic                   pu_pop,
+  output logic                   pu_return,
+  output logic                   pu_rewind,
 
   // Queue commands and read data
   output logic                   qc_valid,
@@ -59,9 +62,12 @@ module us_payload #(
   output logic [4:0]             ev_flush_tcont
 );
 
-  localparam int SQ_DEPTH = 2 * NUM_TCONT + 4;
+  localparam int SQ_DEPTH = 4 * NUM_TCONT + 4;
   localparam int SW       = $clog2(SQ_DEPTH);
-  localparam int OQ_DEPTH = 8;
+  localparam int CQ_DEPTH = 2 * NUM_TCONT + 4;
+  localparam int CW       = $clog2(CQ_DEPTH);
+  localparam int OQ_DEPTH = 32;
+  localparam int OW       = $clog2(OQ_DEPTH);
 
   localparam logic [1:0] OP_READ   = 2'd0;
   localparam logic [1:0] OP_NEXT   = 2'd1;
@@ -79,8 +85,7 @@ module us_payload #(
     S_CALC1,
     S_CALC2,
     S_CALC3,
-    S_WAIT1,
-    S_WAIT2,
+    S_CLAIM,
     S_HEAD,
     S_DBRU,
     S_FIELD,
@@ -105,9 +110,7 @@ module us_payload #(
   } apply_t;
 
   typedef struct packed {
-    logic [7:0]  seq;
     logic [4:0]  tcont;
-    logic        gem;
     logic [11:0] pid;
     logic [10:0] rem;
     logic [6:0]  pos;
@@ -168,7 +171,6 @@ module us_payload #(
   logic [6:0]  com_pos [NUM_TCONT];
   logic        ctx_write;
   logic        ctx_loaded;
-  logic        load_ok;
   logic [11:0] ctx_pid_sel;
   logic [10:0] ctx_rem_sel;
   logic [6:0]  ctx_pos_sel;
@@ -179,12 +181,35 @@ module us_payload #(
   logic        old_sel;
   logic [7:0]  grant_pages;
 
-  // Staged grants, in grant order, and their outcomes
-  staged_t     sq_entry [SQ_DEPTH];
+  // Wait before the header
+  logic [4:0]  field_bytes;
+  logic        gem_wanted;
+  logic        claim_ok;
+  logic        claim;
+  logic        grant_msg;
+  logic [2:0]  msg_count;
+  logic        msg_old;
+
+  // Staged grants, in grant order, and their outcomes. Only a grant that took
+  // its T-CONT's frame context holds a context entry.
+  logic [7:0]  sq_seq [SQ_DEPTH];
+  logic        sq_gem [SQ_DEPTH];
+  logic        sq_msg [SQ_DEPTH];
   logic        sq_sent [SQ_DEPTH];
   staged_t     sq_in;
-  staged_t     sq_head;
+  logic        sq_in_gem;
+  logic        sq_in_msg;
+  logic        sq_head_gem;
+  logic        sq_head_msg;
   logic        sq_head_sent;
+  staged_t     cq_entry [CQ_DEPTH];
+  staged_t     cq_head;
+  logic [CW-1:0] cq_wr;
+  logic [CW-1:0] cq_rd;
+  logic [CW:0] cq_count;
+  logic        cq_room;
+  logic        cq_push;
+  logic        cq_pop;
   logic        sq_push;
   logic        sq_pop;
   logic        sq_room;
@@ -197,9 +222,9 @@ module us_payload #(
   logic        drain_idle;
   logic [3:0]  drain_timer;
   logic [8:0]  oq_entry [OQ_DEPTH];
-  logic [2:0]  oq_wr;
-  logic [2:0]  oq_rd;
-  logic [3:0]  oq_count;
+  logic [OW-1:0] oq_wr;
+  logic [OW-1:0] oq_rd;
+  logic [OW:0] oq_count;
   logic        oq_mark;
   logic        oq_pop;
   logic [8:0]  oq_head;
@@ -583,7 +608,8 @@ module us_payload #(
     field_next_value = {field[71:0], 32'b0};
     field_left_next  = field_left <= 4'd4 ? 4'd0 : field_left - 4'd4;
     case (state)
-      S_CALC3: begin
+      S_CLAIM: begin
+        field_load       = claim_ok;
         field_next_value = {cfg_onu_id, message, 8'h00};
         field_left_next  = 4'd13;
       end
@@ -632,8 +658,31 @@ module us_payload #(
     end
   end
 
-  // Take a PLOAMu message for a grant that asks for one
-  assign pu_pop = state == S_CALC3 && grant_ploam && pu_valid;
+  // Hold a grant before its header while a grant of an earlier burst can still
+  // roll back the context or the PLOAMu message that it would take. Waiting
+  // here, outside every grant, keeps a rollback from ever waiting on the
+  // writer, and a grant that waits too long is skipped whole.
+  always_comb begin
+    field_bytes = grant_ploam ? 5'd13 : 5'd0;
+    case (grant_dbru)
+      2'd1:    field_bytes = field_bytes + 5'd2;
+      2'd2:    field_bytes = field_bytes + 5'd3;
+      2'd3:    field_bytes = field_bytes + 5'd5;
+      default: field_bytes = field_bytes;
+    endcase
+  end
+
+  assign gem_wanted = grant_tcont_ok && data_bytes >= {11'b0, field_bytes} + 16'd5;
+  assign claim_ok   = !(gem_wanted && (old_sel || !cq_room || (apply_state >= A_REWIND && apply_tcont == grant_tcont)
+                                       || (apply_rollback && cq_head.tcont == grant_tcont)))
+                      && !(grant_ploam && msg_old);
+  assign claim      = state == S_CLAIM && claim_ok && !flush_start;
+
+  // Read a PLOAMu message at the read index, and pop it once its grant starts
+  assign pu_read   = claim && grant_ploam && pu_valid;
+  assign pu_pop    = (live_commit && grant_msg) || (sq_pop && sq_head_sent && sq_head_msg);
+  assign pu_return = sq_pop && !sq_head_sent && sq_head_msg;
+  assign pu_rewind = state == S_SCAN && scan_tcont == '0;
 
   // Run the grant
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -721,7 +770,7 @@ module us_payload #(
         // Apply the outcomes still crossing, then roll back every grant left
         S_SETTLE: begin
           if (drain_timer == 4'd15 && apply_state == A_IDLE && sq_decided == '0 && !qc_valid && qc_ready
-              && (oq_count == 4'd0 || sq_decided == sq_count)) begin
+              && (oq_count == '0 || sq_decided == sq_count)) begin
             new_scan_tcont = '0;
             state          <= S_SCAN;
           end
@@ -766,7 +815,6 @@ module us_payload #(
         // Split the grant into RS(255,239) codewords
         S_CALC1: begin
           codewords    <= 9'(({1'b0, grant_len} + 17'd1 + {9'b0, grant_len[15:8]}) >> 8);
-          grant_occ    <= occ_sel;
           new_grant_active = 1'b1;
           state        <= S_CALC2;
         end
@@ -785,16 +833,21 @@ module us_payload #(
           end else begin
             data_bytes <= fec_full;
           end
-          state <= pu_pop ? S_WAIT1 : S_HEAD;
+          state <= S_CLAIM;
         end
 
-        // Let the PLOAMu buffer show its next message before Ind is built
-        S_WAIT1: begin
-          state <= S_WAIT2;
-        end
-
-        S_WAIT2: begin
-          state <= S_HEAD;
+        // Take the occupancy and the T-CONT's frame context once no earlier burst can roll them back
+        S_CLAIM: begin
+          if (claim_ok) begin
+            grant_occ <= occ_sel;
+            if (gem_wanted) begin
+              new_frame_pid   = ctx_pid_sel;
+              new_frame_rem   = ctx_rem_sel;
+              new_frame_pos   = ctx_pos_sel;
+              new_frame_begun = ctx_rem_sel != 11'd0;
+            end
+            state <= S_HEAD;
+          end
         end
 
         S_HEAD: begin
@@ -818,19 +871,11 @@ module us_payload #(
           state      <= S_FIELD;
         end
 
-        // Take the T-CONT's frame context once no grant of an earlier burst may
-        // still roll it back
         S_GEM_LOAD: begin
-          if (budget < 16'd5 || !grant_tcont_ok) begin
+          if (!ctx_loaded) begin
             new_frame_rem = '0;
-            state         <= S_GEM;
-          end else if (load_ok) begin
-            new_frame_pid   = ctx_pid_sel;
-            new_frame_rem   = ctx_rem_sel;
-            new_frame_pos   = ctx_pos_sel;
-            new_frame_begun = ctx_rem_sel != 11'd0;
-            state           <= S_GEM;
           end
+          state <= S_GEM;
         end
 
         S_FIELD: begin
@@ -964,19 +1009,21 @@ module us_payload #(
   // Store the writer's context at the end of a grant
   assign ctx_write = state == S_END && (stage_room || pack_bytes == 3'd0) && ctx_loaded && grant_tcont_ok && !flush_start;
 
-  // Let the writer take a context that no rollback is about to change
-  assign load_ok = !old_sel && !(apply_state >= A_REWIND && apply_tcont == grant_tcont)
-                   && !(apply_rollback && sq_head.tcont == grant_tcont);
-
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ctx_loaded  <= 1'b0;
+      grant_msg   <= 1'b0;
       grant_pages <= '0;
     end else begin
-      if (state == S_GEM_LOAD && budget >= 16'd5 && grant_tcont_ok && load_ok && !flush_start) begin
+      if (claim && gem_wanted) begin
         ctx_loaded <= 1'b1;
       end else if (ctx_write || drain_push) begin
         ctx_loaded <= 1'b0;
+      end
+      if (state == S_CALC1) begin
+        grant_msg <= 1'b0;
+      end else if (pu_read) begin
+        grant_msg <= 1'b1;
       end
       if (state == S_CALC1) begin
         grant_pages <= '0;
@@ -1001,8 +1048,8 @@ module us_payload #(
     logic [6:0]  com_pos_q;
 
     assign writer_hit   = ctx_write && grant_tcont == 5'(t);
-    assign rollback_hit = apply_rollback && sq_head.tcont == 5'(t);
-    assign commit_hit   = apply_commit && sq_head.gem && sq_head.tcont == 5'(t);
+    assign rollback_hit = apply_rollback && cq_head.tcont == 5'(t);
+    assign commit_hit   = apply_commit && sq_head_gem && cq_head.tcont == 5'(t);
     assign scan_hit     = state == S_SCAN_REWIND && !qc_valid && scan_tcont == 5'(t);
 
     gtc_clk_gate u_ctx_gate (
@@ -1050,9 +1097,9 @@ module us_payload #(
         com_rem_q <= '0;
         com_pos_q <= '0;
       end else begin
-        com_pid_q <= sq_head.pid;
-        com_rem_q <= sq_head.rem;
-        com_pos_q <= sq_head.pos;
+        com_pid_q <= cq_head.pid;
+        com_rem_q <= cq_head.rem;
+        com_pos_q <= cq_head.pos;
       end
     end
 
@@ -1071,9 +1118,7 @@ module us_payload #(
   assign sq_room    = sq_count != (SW+1)'(SQ_DEPTH);
 
   always_comb begin
-    sq_in.seq   = grant_seq;
     sq_in.tcont = grant_tcont;
-    sq_in.gem   = ctx_loaded && grant_tcont_ok;
     sq_in.pid   = frame_pid;
     sq_in.rem   = frame_begun ? frame_rem : 11'd0;
     sq_in.pos   = frame_pos;
@@ -1084,10 +1129,16 @@ module us_payload #(
     end
   end
 
+  // Leave the popping of a message that a started grant in progress took to its live commit
+  assign sq_in_gem = ctx_loaded && grant_tcont_ok;
+  assign sq_in_msg = grant_msg && !grant_started;
+
   for (genvar entry = 0; entry < SQ_DEPTH; entry++) begin : g_staged
-    logic    entry_clk;
-    staged_t entry_q;
-    logic    sent_q;
+    logic       entry_clk;
+    logic [7:0] seq_q;
+    logic       gem_q;
+    logic       msg_q;
+    logic       sent_q;
 
     gtc_clk_gate u_entry_gate (
       .clk        (clk_core),
@@ -1098,9 +1149,13 @@ module us_payload #(
 
     always_ff @(posedge entry_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        entry_q <= '0;
+        seq_q <= '0;
+        gem_q <= 1'b0;
+        msg_q <= 1'b0;
       end else begin
-        entry_q <= sq_in;
+        seq_q <= grant_seq;
+        gem_q <= sq_in_gem;
+        msg_q <= sq_in_msg;
       end
     end
 
@@ -1114,17 +1169,57 @@ module us_payload #(
       end
     end
 
-    assign sq_entry[entry] = entry_q;
-    assign sq_sent[entry]  = sent_q;
+    assign sq_seq[entry]  = seq_q;
+    assign sq_gem[entry]  = gem_q;
+    assign sq_msg[entry]  = msg_q;
+    assign sq_sent[entry] = sent_q;
   end
 
   always_comb begin
-    sq_head      = '0;
+    sq_head_gem  = 1'b0;
+    sq_head_msg  = 1'b0;
     sq_head_sent = 1'b0;
     for (int entry = 0; entry < SQ_DEPTH; entry++) begin
       if (sq_rd == SW'(entry)) begin
-        sq_head      = sq_entry[entry];
+        sq_head_gem  = sq_gem[entry];
+        sq_head_msg  = sq_msg[entry];
         sq_head_sent = sq_sent[entry];
+      end
+    end
+  end
+
+  // Keep the frame contexts of staged grants that took one
+  assign cq_push = sq_push && sq_in_gem;
+  assign cq_pop  = sq_pop && sq_head_gem;
+  assign cq_room = cq_count != (CW+1)'(CQ_DEPTH);
+
+  for (genvar entry = 0; entry < CQ_DEPTH; entry++) begin : g_context
+    logic    entry_clk;
+    staged_t entry_q;
+
+    gtc_clk_gate u_entry_gate (
+      .clk        (clk_core),
+      .enable     (cq_push && cq_wr == CW'(entry)),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= sq_in;
+      end
+    end
+
+    assign cq_entry[entry] = entry_q;
+  end
+
+  always_comb begin
+    cq_head = '0;
+    for (int entry = 0; entry < CQ_DEPTH; entry++) begin
+      if (cq_rd == CW'(entry)) begin
+        cq_head = cq_entry[entry];
       end
     end
   end
@@ -1133,8 +1228,8 @@ module us_payload #(
   // progress commits it at once when it started, so that a long grant frees
   // the pages it has read while it is still being written.
   assign oq_head     = oq_entry[oq_rd];
-  assign oq_mark     = oq_count != 4'd0 && sq_decided != sq_count;
-  assign live_commit = oq_count != 4'd0 && sq_count == '0 && oq_head[8] && oq_head[7:0] == grant_seq
+  assign oq_mark     = oq_count != '0 && sq_decided != sq_count;
+  assign live_commit = oq_count != '0 && sq_count == '0 && oq_head[8]
                        && grant_active && !grant_started && apply_state == A_IDLE && state != S_DRAIN && !scanning;
   assign oq_pop      = oq_mark || live_commit;
 
@@ -1154,7 +1249,7 @@ module us_payload #(
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         outcome_q <= '0;
-      end else if (oc_valid && oq_wr == 3'(entry)) begin
+      end else if (oc_valid && oq_wr == OW'(entry)) begin
         outcome_q <= {oc_sent, oc_seq};
       end
     end
@@ -1172,6 +1267,9 @@ module us_payload #(
       sq_mark     <= '0;
       sq_count    <= '0;
       sq_decided  <= '0;
+      cq_wr       <= '0;
+      cq_rd       <= '0;
+      cq_count    <= '0;
       drain_timer <= '0;
     end else if (scanning) begin
       oq_wr       <= '0;
@@ -1182,14 +1280,25 @@ module us_payload #(
       sq_mark     <= '0;
       sq_count    <= '0;
       sq_decided  <= '0;
+      cq_wr       <= '0;
+      cq_rd       <= '0;
+      cq_count    <= '0;
     end else begin
       if (oc_valid) begin
-        oq_wr <= oq_wr + 3'd1;
+        oq_wr <= oq_wr + OW'(1);
       end
       if (oq_pop) begin
-        oq_rd <= oq_rd + 3'd1;
+        oq_rd <= oq_rd + OW'(1);
       end
-      oq_count <= oq_count + {3'b0, oc_valid} - {3'b0, oq_pop};
+      oq_count <= oq_count + (OW+1)'(oc_valid) - (OW+1)'(oq_pop);
+
+      if (cq_push) begin
+        cq_wr <= cq_wr == CW'(CQ_DEPTH - 1) ? '0 : cq_wr + CW'(1);
+      end
+      if (cq_pop) begin
+        cq_rd <= cq_rd == CW'(CQ_DEPTH - 1) ? '0 : cq_rd + CW'(1);
+      end
+      cq_count <= cq_count + (CW+1)'(cq_push) - (CW+1)'(cq_pop);
 
       if (sq_push) begin
         sq_wr <= sq_wr == SW'(SQ_DEPTH - 1) ? '0 : sq_wr + SW'(1);
@@ -1218,8 +1327,8 @@ module us_payload #(
     logic       pop_hit;
     logic [6:0] count_next;
 
-    assign push_hit   = sq_push && sq_in.gem && sq_in.tcont == 5'(t);
-    assign pop_hit    = sq_pop && sq_head.gem && sq_head.tcont == 5'(t);
+    assign push_hit   = cq_push && grant_tcont == 5'(t);
+    assign pop_hit    = cq_pop && cq_head.tcont == 5'(t);
     assign count_next = pend_count[t] + 7'(push_hit) - 7'(pop_hit);
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -1240,14 +1349,36 @@ module us_payload #(
     end
   end
 
+  // Count the staged grants that took a PLOAMu message, which are never more than
+  // the buffer's four, and mark them when a later burst begins
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    logic [2:0] count_next;
+
+    if (!rst_core_n) begin
+      msg_count <= '0;
+      msg_old   <= 1'b0;
+    end else if (scanning) begin
+      msg_count <= '0;
+      msg_old   <= 1'b0;
+    end else begin
+      count_next = msg_count + 3'(sq_push && sq_in_msg) - 3'(sq_pop && sq_head_msg);
+      msg_count <= count_next;
+      if (count_next == 3'd0) begin
+        msg_old <= 1'b0;
+      end else if (grant_take && rd_data[0] && msg_count != 3'd0) begin
+        msg_old <= 1'b1;
+      end
+    end
+  end
+
   // Apply the oldest outcome: a started grant commits its context and frees the
   // pages it finished, a grant not sent rolls its T-CONT back. A rollback waits
   // while the writer holds that T-CONT's context.
   assign apply_ready    = sq_decided != '0 && apply_state == A_IDLE && !scanning;
-  assign apply_blocked  = ctx_loaded && grant_tcont == sq_head.tcont;
+  assign apply_blocked  = ctx_loaded && grant_tcont == cq_head.tcont;
   assign apply_commit   = apply_ready && sq_head_sent;
-  assign apply_rollback = apply_ready && !sq_head_sent && sq_head.gem && !apply_blocked;
-  assign sq_pop         = apply_commit || (apply_ready && !sq_head_sent && (!sq_head.gem || !apply_blocked));
+  assign apply_rollback = apply_ready && !sq_head_sent && sq_head_gem && !apply_blocked;
+  assign sq_pop         = apply_commit || (apply_ready && !sq_head_sent && (!sq_head_gem || !apply_blocked));
 
   // Leave the queue port to the writer, which has the rate to keep
   assign writer_issue = issue_fetch_free || issue_read;
@@ -1272,13 +1403,13 @@ module us_payload #(
             apply_state <= A_FREE;
             apply_tcont <= grant_tcont;
             apply_pages <= grant_pages + 8'(issue_fetch_free);
-          end else if (apply_commit && sq_head.pages != 8'd0) begin
+          end else if (apply_commit && sq_head_gem && cq_head.pages != 8'd0) begin
             apply_state <= A_FREE;
-            apply_tcont <= sq_head.tcont;
-            apply_pages <= sq_head.pages;
+            apply_tcont <= cq_head.tcont;
+            apply_pages <= cq_head.pages;
           end else if (apply_rollback) begin
             apply_state <= A_REWIND;
-            apply_tcont <= sq_head.tcont;
+            apply_tcont <= cq_head.tcont;
           end
         end
         A_FREE: begin
@@ -1466,7 +1597,7 @@ module us_payload #(
     seq = '0;
     for (int entry = 0; entry < SQ_DEPTH; entry++) begin
       if (sq_mark == SW'(entry)) begin
-        seq = sq_entry[entry].seq;
+        seq = sq_seq[entry];
       end
     end
     return seq;
@@ -1475,11 +1606,13 @@ module us_payload #(
   assert property (@(posedge clk_core) disable iff (!rst_core_n) oq_mark |-> oq_head[7:0] == marked_seq());
 
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
-                   oq_count != 4'd0 && sq_count == '0 && grant_active && !grant_started |-> oq_head[7:0] == grant_seq);
+                   oq_count != '0 && sq_count == '0 && grant_active && !grant_started |-> oq_head[7:0] == grant_seq);
 
   // Check that neither queue is written past its depth
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) oc_valid && !oq_pop |-> oq_count != 4'(OQ_DEPTH));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) oc_valid && !oq_pop |-> oq_count != (OW+1)'(OQ_DEPTH));
 
   assert property (@(posedge clk_core) disable iff (!rst_core_n) sq_push |-> sq_room);
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) cq_push |-> cq_room);
 
 endmodule
