@@ -343,9 +343,15 @@ counted once as malformed (0x0068). A data packet that was already passed to
 and us_queue drops it. The rest of a malformed packet is discarded up to its
 last word.
 
-The PLOAMu buffer holds four messages, which us_payload reads in order
-(pu_valid, pu_data, pu_pop). A message that finds four waiting when its
-header word is taken is dropped and counted (0x006C). A push and a pop in the same cycle both take effect.
+The PLOAMu buffer holds four messages. us_payload reads them in order at a
+read index (pu_read), which counts the messages that grants have read and
+not yet popped. pu_valid and pu_data show the message at the index. A grant
+that starts removes the oldest message (pu_pop), a grant that is not sent
+gives its message back (pu_return), and a flush sets the index to zero
+(pu_rewind). A message stays in the buffer until it is popped, so a message
+that finds four waiting when its header word is taken is dropped and counted
+(0x006C), even when some of them have been read. A push and a pop in the
+same cycle both take effect.
 
 Configuration requests wait for cfg_regs, and data words wait for
 us_queue. e_up stalls while they wait, and the other packet types wait

@@ -97,7 +97,7 @@ previous command waits, so at most one command is taken every two cycles.
    * - read (0)
      - reads word qc_word of the read page of T-CONT qc_tcont. The word appears on qr_data with qr_valid four or more cycles after the command is taken. Words come back in command order and cannot be held, so the reader must have room for every read it has issued.
    * - next (1)
-     - moves the read page of T-CONT qc_tcont to the next page of its list. qc_end must be 1 when the page is the last of its frame.
+     - moves the read page of T-CONT qc_tcont to the next page of its list. qc_end must be 1 when the page is the last of its frame. From the list's last page the read page passes the tail, and the first page of the next frame appended to the list becomes the read page.
    * - free (2)
      - returns the head page of T-CONT qc_tcont to the free list, and the next page of the list becomes the head. A read page on the freed page moves with it.
    * - rewind (3)
@@ -210,7 +210,7 @@ zero unless the record's first bit is set:
    * - Ind bit
      - value for the first grant of a burst
    * - 7
-     - a PLOAMu message still waits in east_rx's buffer after this grant has taken its own
+     - a PLOAMu message still waits in east_rx's buffer after this grant has taken its own, counted from the read index
    * - 6
      - the grant's FEC flag
    * - 5
@@ -223,14 +223,14 @@ zero unless the record's first bit is set:
 The data bytes come in this order:
 
 1. The PLOAMu, when the record's ploam bit is set: cfg_onu_id, the
-   Message-ID and 10 data bytes of the oldest message (pu_data), and a CRC-8
-   over these 12 bytes. The message is taken from the buffer (pu_pop) when
-   the grant is written, so a grant that is then not sent loses it. With no
-   message waiting, Message-ID 0x04 and ten zero bytes are sent.
+   Message-ID and 10 data bytes of the message at the read index (pu_data),
+   and a CRC-8 over these 12 bytes. The grant reads the message when it is
+   written (pu_read) and pops it when it starts (Grant outcomes). With no
+   message at the index, Message-ID 0x04 and ten zero bytes are sent.
 2. The DBRu, when dbru is 1, 2 or 3 (mode 0, 1 or 2): the T-CONT's
    occupancy as the first DBA byte, zero for the other DBA bytes (none, one
-   or three), and a CRC-8 over the DBA bytes. The occupancy is taken when
-   us_payload takes the grant record.
+   or three), and a CRC-8 over the DBA bytes. The occupancy is taken just
+   before the header word is written.
 3. GEM frames of the grant's T-CONT, with G the bytes that are left:
 
    * a frame whose remaining R bytes fit (G >= R + 5) is sent whole, or as
@@ -246,7 +246,7 @@ The data bytes come in this order:
 The Port-ID of each GEM header is that of the frame's descriptor, and the
 HEC is the BCH code and parity of the Interface page, sent XORed with
 0xB6AB31E0F0. A grant shorter than its PLOAMu and DBRu carries only their
-first D bytes, and its message is still taken from the buffer.
+first D bytes, and it still reads its message.
 
 A frame that has begun to be sent stays the T-CONT's current frame until
 its last byte is sent. us_payload keeps, for each T-CONT, a frame context:
@@ -266,35 +266,54 @@ contexts for each T-CONT: the one it writes from, and a committed copy as of
 the end of the last grant of that T-CONT that started. The pages stay in the
 list until the grant that read them has started.
 
-Each written grant enters the staged-grant queue of 2 x NT + 4 entries, in
-grant order, with its T-CONT, its frame context at the end of the grant and
-the number of pages it stepped past. us_payload takes no grant record while
-that queue is full. us_burst gives every grant it takes one outcome, started
-or not sent, in grant order (Line upstream, Grant outcomes). The outcomes
-cross to core_clk through ``u_outcome_fifo`` (9 bits, 8 entries), which
-us_payload empties in every cycle, and wait in an eight-entry queue until
-their grant is staged. The oldest staged grant with an outcome is then
-applied:
+Each written grant enters the staged-grant queue of 4 x NT + 4 entries, in
+grant order, with a flag for a frame context and one for a PLOAMu message.
+A grant that took its T-CONT's frame context also takes an entry of the
+context queue (2 x NT + 4 entries) with its T-CONT, its frame context at the
+end of the grant and the number of pages it stepped past. Grants with
+neither, such as DBRu-only grants, cost one small entry, so two maps of
+2 x NT short grants can be written ahead as u_stage allows. us_payload takes
+no grant record while the staged-grant queue is full.
+
+us_burst gives every grant it takes one outcome, started or not sent, in
+grant order and at most one per ln_clk cycle (Line upstream, Grant
+outcomes). The outcomes cross to core_clk through ``u_outcome_fifo`` (9
+bits, 8 entries), which us_payload empties in every cycle, and wait in a
+32-entry queue until their grant is staged. That queue holds the outcomes of
+every record in the grant record FIFO and of the grant being written. The
+oldest staged grant with an outcome is then applied:
 
 * started: the committed context of its T-CONT takes the grant's end
-  context, and the pages it stepped past are freed, one free command each;
+  context, the pages it stepped past are freed, one free command each, and
+  its PLOAMu message is popped;
 * not sent: the T-CONT is rolled back. Its writing context takes the
-  committed one, and a rewind command returns the read page to the head. The
-  rollback waits while the writer holds that T-CONT's context, that is while
-  it writes the frame part of a grant of the same T-CONT.
+  committed one, a rewind command returns the read page to the head, and its
+  PLOAMu message goes back to the buffer (pu_return). The rollback waits
+  while the writer holds that T-CONT's context, that is while it writes a
+  grant of the same T-CONT.
 
 When the outcome of the grant being written arrives and says started, the
 grant is committed at once, and every page it has read or will read is freed
 as it goes. A long grant therefore never holds more than its own pages.
 
-The writer takes a T-CONT's context only when the frame part of a grant
-begins, and it waits there while a staged grant of that T-CONT from an
-earlier burst has not been applied. All grants of a T-CONT that wait for an
-outcome then belong to one burst, and since no grant of a burst is sent
-after one of its grants is not, one committed context per T-CONT is enough.
-A grant waits only for the grant of the same T-CONT in the previous burst to
-start, so a burst that begins soon after the start of that grant can have
-its data written too late and be cut or skipped.
+The writer waits before a grant's header word, before it reads the PLOAMu
+message or the DBRu occupancy, in these cases:
+
+* the grant will carry GEM frames (5 or more bytes after its PLOAMu and
+  DBRu) and a staged grant of its T-CONT from an earlier burst has not been
+  applied, a rollback of its T-CONT is under way, or the context queue is
+  full;
+* the grant asks for a PLOAMu and a staged grant of an earlier burst that
+  took a message has not been applied.
+
+It then takes the T-CONT's frame context with the occupancy. All grants of
+a T-CONT that wait for an outcome belong to one burst, and so do all grants
+that hold a message. Since no grant of a burst is sent after one of its
+grants is not, one committed context per T-CONT and one read index are
+enough. A waiting writer is outside every grant, so no rollback waits for
+it, and the grant it waits on is decided by its own start time. A grant
+that waits too long has no header in u_stage at its start and is skipped
+whole, with the rest of its burst, and rolled back.
 
 The frames of a grant that is not sent therefore stay queued, and later
 grants send them whole. A grant that starts and is then cut keeps what it
@@ -437,11 +456,23 @@ us_payload ports
    * - pu_valid, pu_data
      - in
      - 1, 88
-     - oldest PLOAMu message: Message-ID in bits 87:80, then 10 data bytes
+     - PLOAMu message at the read index: Message-ID in bits 87:80, then 10 data bytes
+   * - pu_read
+     - out
+     - 1
+     - the grant takes the message at the read index, which moves on by one
    * - pu_pop
      - out
      - 1
-     - removes the oldest message
+     - removes the oldest message and moves the read index back by one
+   * - pu_return
+     - out
+     - 1
+     - gives back a message that a grant not sent had read, moving the read index back by one
+   * - pu_rewind
+     - out
+     - 1
+     - sets the read index to zero during a flush
    * - qc_valid, qc_op, qc_end, qc_tcont, qc_word
      - out
      - 1, 2, 1, 5, 4
@@ -483,9 +514,10 @@ synchronizer, or when ln_reset_core is high. It then:
 2. lets the commands already issued to us_queue finish and discards the
    words that come back;
 3. applies the outcomes that are still crossing for 15 cycles, then rolls
-   every T-CONT back to its committed context, rewinds every read page and
-   empties the staged-grant and outcome queues. Frames taken only by grants
-   that did not start stay queued;
+   every T-CONT back to its committed context, rewinds every read page, sets
+   the PLOAMu read index to zero and empties the staged-grant, context and
+   outcome queues. Frames and messages taken only by grants that did not
+   start stay queued;
 4. releases every frame that a started grant has begun. For each such T-CONT
    it frees the frame's remaining pages with free commands and raises
    ev_flush_drop;
@@ -535,7 +567,9 @@ Where requests meet
    * - the last free of a release and the end of the flush
      - the acknowledge is raised only after the release has issued its last free
    * - pu_pop and a message written into the buffer
-     - free, since the buffer belongs to east_rx. us_payload needs pu_valid to show the next message within two cycles after pu_pop
+     - free, since the buffer belongs to east_rx
+   * - pu_pop or pu_return and pu_read in the same cycle
+     - the read takes the message at the index before the pop, which is the one after the popped message, and the index moves by the sum
    * - a next command and a cycle in which the writer may take a new page
      - the next command waits a cycle, because both need the one link read
    * - a command of the writer and a free or rewind that applies an outcome
@@ -543,7 +577,7 @@ Where requests meet
    * - a rollback and the writer in a grant of the same T-CONT
      - the rollback waits until the grant is written
    * - the writer about to take the context of a T-CONT that is being rolled back
-     - the writer waits until the rewind has been carried out, so that frame_unread is current
+     - the writer waits before the header until the rewind has been carried out, so that frame_unread is current
 
 Checks in the RTL
 -----------------
@@ -553,7 +587,15 @@ Two assertions in us_queue hold in every cycle after reset:
 * the free pages, the occupancies of all T-CONTs less the part of a
   reservation not yet taken, and the pages of the frame being written add
   up to exactly 128;
-* a next command on a list's last page carries qc_end.
+* a next command on a list's last page carries qc_end;
+* a read or a next command finds a frame at the read page, since a read
+  page that has passed the tail holds a stale link until the next append
+  loads it with the new frame's first page;
+* the link value shared by the 128 links is the one that the chain, commit,
+  abort or free of the cycle needs.
+
+east_rx checks that a pop or a return finds a read message, and never comes
+with the other in one cycle.
 
 Assertions in us_payload check that:
 
@@ -561,7 +603,8 @@ Assertions in us_payload check that:
   still without one;
 * an outcome that arrives while no grant is staged belongs to the grant
   being written;
-* neither the outcome queue nor the staged-grant queue is written when full.
+* none of the outcome, staged-grant and context queues is written when
+  full.
 
 Synthesis
 ---------

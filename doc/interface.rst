@@ -225,8 +225,10 @@ Everything after the delimiter is scrambled with x^7 + x^6 + 1, set to all
 ones at the first bit of BIP and running through all grants of the burst.
 
 PLOAMu is ONU-ID, the Message-ID and 10 data bytes taken from the oldest
-message written on e_up, then a CRC-8. With no message waiting, Message-ID is
-0x04 (no message) and the data bytes are zero. DBRu mode 0 carries one DBA
+message written on e_up that no sent grant has carried, then a CRC-8. A
+grant that is not sent leaves its message for the next PLOAMu grant. With no
+message waiting, Message-ID is 0x04 (no message) and the data bytes are
+zero. DBRu mode 0 carries one DBA
 byte, mode 1 two and mode 2 four, then a CRC-8 over them. The first DBA byte
 is the T-CONT's occupancy in pages of 128 bytes, saturated at 255, and the
 others are zero. The occupancy counts the pages of every frame still queued,
