@@ -811,7 +811,9 @@ module bilimbi_gtc #(
   );
 
   // Burst builder
-  us_burst u_us_burst (
+  us_burst #(
+    .NUM_TCONT(NUM_TCONT)
+  ) u_us_burst (
     .clk_ln        (clk_ln),
     .rst_ln_n      (rst_ln_n),
     .scan_en       (scan_en),

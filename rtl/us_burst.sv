@@ -1,6 +1,8 @@
 // Upstream burst builder
 
-module us_burst (
+module us_burst #(
+  parameter int NUM_TCONT = 16
+) (
   input  logic        clk_ln,
   input  logic        rst_ln_n,
   input  logic        scan_en,
@@ -57,7 +59,12 @@ module us_burst (
   output logic        ev_grant_drop,
   output logic [7:0]  ev_drop_seq,
   output logic        ev_grant_skip,
-  output logic [7:0]  ev_skip_seq
+  output logic [7:0]  ev_skip_seq,
+
+  // Grant outcomes
+  output logic        go_valid,
+  output logic        go_sent,
+  output logic [7:0]  go_seq
 );
 
   localparam logic [1:0] PHASE_IDLE     = 2'd0;
@@ -75,175 +82,266 @@ module us_burst (
   localparam logic [2:0] SLOT_PARITY    = 3'd5;
 
   localparam logic [18:0] FRAME_TIME = 19'd311040;
-  localparam int          PLAN_DEPTH = 16;
-  localparam int          PW         = $clog2(PLAN_DEPTH);
+
+  // Hold the 2 x NT grants of ours that one map can carry, rounded up to a power of two
+  localparam int PLAN_DEPTH = 2 ** $clog2(2 * NUM_TCONT);
+  localparam int PW         = $clog2(PLAN_DEPTH);
 
   typedef struct packed {
     logic [7:0]  seq;
     logic        fec;
     logic        first;
-    logic [4:0]  pre_len;
-    logic [2:0]  target_frame;
-    logic [18:0] target_time;
     logic [15:0] len;
   } plan_entry_t;
 
-  logic        flush;
-  logic        flush_seen;
-  logic        queue_push;
-  logic [1:0]  plan_kind;
-  logic [15:0] plan_length;
-  logic [15:0] plan_rest;
-  logic [15:0] head_bytes;
-  logic [15:0] check_bytes;
-  plan_entry_t planned;
-  plan_entry_t queue_entry [PLAN_DEPTH];
-  logic [1:0]  queue_status [PLAN_DEPTH];
-  logic [7:0]  queue_ind [PLAN_DEPTH];
-  plan_entry_t head_entry;
-  plan_entry_t check_entry;
-  logic [PW:0] queue_write;
-  logic [PW:0] queue_read;
-  logic [PW:0] queue_count;
-  logic [PW:0] check_order;
-  logic        check_in_next;
-  logic        check_result;
-  logic        result_in_queue;
-  logic        result_at_head;
-  logic [9:0]  lead_time;
-  logic [19:0] early_time;
-  logic        next_valid;
-  logic [1:0]  next_age;
-  logic [1:0]  next_status;
-  logic        next_take;
-  logic        next_load;
-  logic        next_clk;
-  logic [PW:0] next_order;
-  logic [7:0]  next_seq;
-  logic        next_fec;
-  logic        next_first;
-  logic [4:0]  next_pre_len;
-  logic [7:0]  next_ind;
-  logic [2:0]  target_frame;
-  logic [18:0] target_time;
-  logic [1:0]  next_kind;
-  logic [15:0] next_length;
-  logic [15:0] next_rest;
-  logic [15:0] next_bytes;
-  logic        chk_valid;
-  logic [7:0]  chk_seq;
-  logic [15:0] chk_bytes;
-  logic        chk_match;
-  logic        chk_bad;
-  logic [7:0]  chk_ind;
-  logic [1:0]  take_bytes;
-  logic        drop_word;
-  logic [7:0]  byte_a;
-  logic [7:0]  byte_b;
-  logic        avail_a;
-  logic        avail_b;
-  logic        word_present;
-  logic        word_last;
-  logic        start_hit;
-  logic        start_past;
-  logic [3:0]  start_shift;
-  logic [1:0]  phase;
-  logic [5:0]  overhead_left;
-  logic [1:0]  seg_kind;
-  logic [15:0] seg_left;
-  logic [15:0] grant_rest;
-  logic        grant_fec;
-  logic        discarding;
-  logic        after_cut;
-  logic        settings_ok;
-  logic        decide;
-  logic        decide_first;
-  logic        start_now;
-  logic        skip_now;
-  logic        drop_now;
-  logic        discard_now;
-  logic        next_matched;
-  logic        drop_pending;
-  logic [7:0]  drop_pending_seq;
-  logic        cut_pending;
-  logic [7:0]  cut_pending_seq;
-  logic        took_next;
-  logic        underrun;
-  logic        miss0;
-  logic        miss1;
-  logic        stop_early;
-  logic        burst_live;
-  logic        cut_now;
-  logic        drop_seq_clk;
-  logic        cut_seq_clk;
-  logic        current_clk;
-  logic [7:0]  current_seq;
-  logic [1:0]  current_kind;
-  logic [15:0] current_length;
-  logic [15:0] current_rest;
-  logic        current_fec;
-  logic [7:0]  current_ind;
-  logic        overhead_clk;
-  logic [7:0]  pre_byte;
-  logic [23:0] delimiter;
-  logic [7:0]  onu_id;
-  logic [3:0]  burst_shift;
-  logic [7:0]  start_value0;
-  logic [7:0]  start_value1;
-  logic        next_ok;
-  logic [1:0]  codeword_kind;
-  logic [15:0] codeword_length;
-  logic [15:0] codeword_rest;
-  logic [1:0]  plan_cw_kind;
-  logic [15:0] plan_cw_length;
-  logic [15:0] plan_cw_rest;
-  logic [1:0]  phase_mid;
-  logic [5:0]  overhead_mid;
-  logic [1:0]  seg_kind_mid;
-  logic [15:0] seg_left_mid;
-  logic [15:0] grant_rest_mid;
-  logic        grant_fec_mid;
-  logic [2:0]  kind0;
-  logic [7:0]  value0;
-  logic        data0;
-  logic        took0;
-  logic [1:0]  phase_end;
-  logic [5:0]  overhead_end;
-  logic [1:0]  seg_kind_end;
-  logic [15:0] seg_left_end;
-  logic [15:0] grant_rest_end;
-  logic        grant_fec_end;
-  logic [2:0]  kind1;
-  logic [7:0]  value1;
-  logic        data1;
-  logic        took1;
-  logic [2:0]  slot_kind0_1;
-  logic [2:0]  slot_kind1_1;
-  logic [7:0]  slot_value0_1;
-  logic [7:0]  slot_value1_1;
-  logic        word_valid1;
-  logic        absorb0_1;
-  logic        absorb1_1;
-  logic [3:0]  word_shift1;
-  logic [2:0]  slot_kind0_2;
-  logic [2:0]  slot_kind1_2;
-  logic [7:0]  slot_value0_2;
-  logic [7:0]  slot_value1_2;
-  logic        word_valid2;
-  logic [3:0]  word_shift2;
-  logic [7:0]  parity0;
-  logic [7:0]  parity1;
-  logic [7:0]  key0;
-  logic [7:0]  key1;
-  logic [7:0]  bip;
-  logic [7:0]  line0;
-  logic [7:0]  line1;
-  logic [7:0]  bip_mid;
-  logic [7:0]  bip_end;
-  logic        counted0;
-  logic        counted1;
-  logic        scrambled0;
-  logic        scrambled1;
+  typedef struct packed {
+    logic [4:0]  pre_len;
+    logic [2:0]  target_frame;
+    logic [18:0] target_time;
+  } start_entry_t;
+
+  typedef struct packed {
+    logic [PW:0]  order;
+    logic [7:0]   seq;
+    logic         fec;
+    logic         first;
+    logic [1:0]   kind;
+    logic [15:0]  length;
+    logic [15:0]  rest;
+    logic [15:0]  len;
+  } slot_t;
+
+  logic         flush;
+  logic         flush_seen;
+  logic         flush_cause;
+
+  logic         queue_push;
+  logic [PW:0]  queue_write;
+  logic [PW:0]  queue_read;
+  logic [PW:0]  queue_count;
+  plan_entry_t  planned;
+  plan_entry_t  queue_entry [PLAN_DEPTH];
+  logic [1:0]   queue_status [PLAN_DEPTH];
+  logic [7:0]   queue_ind [PLAN_DEPTH];
+
+  logic         start_push;
+  logic         start_pop;
+  logic [PW:0]  start_write;
+  logic [PW:0]  start_read;
+  logic [PW:0]  start_count;
+  logic [1:0]   start_age;
+  start_entry_t start_planned;
+  start_entry_t start_entry [PLAN_DEPTH];
+  start_entry_t start_head;
+  logic [9:0]   lead_time;
+  logic [19:0]  early_time;
+
+  logic [PW-1:0] read_after;
+  logic [PW-2:0] even_half;
+  logic [PW-2:0] odd_half;
+  plan_entry_t  fresh_entry [2];
+  logic [1:0]   fresh_stored [2];
+  logic [7:0]   fresh_stored_ind [2];
+  logic [1:0]   fresh_kind [2];
+  logic [15:0]  fresh_length [2];
+  logic [15:0]  fresh_rest [2];
+  logic         fresh_hit [2];
+  slot_t        fresh [2];
+  logic [1:0]   fresh_status [2];
+  logic [7:0]   fresh_ind [2];
+  logic         fresh_ready [2];
+
+  slot_t        next_slot;
+  logic         next_valid;
+  logic [1:0]   next_status;
+  logic [7:0]   next_ind;
+  slot_t        later_slot;
+  logic         later_valid;
+  logic [1:0]   later_status;
+  logic [7:0]   later_ind;
+  logic         next_clk;
+  logic         later_clk;
+  logic         next_change;
+  logic         later_change;
+  logic [1:0]   leave_count;
+  logic [1:0]   held_count;
+  logic [1:0]   load_count;
+  slot_t        next_fill;
+  logic         next_fill_valid;
+  logic [1:0]   next_fill_status;
+  logic [7:0]   next_fill_ind;
+  slot_t        later_fill;
+  logic         later_fill_valid;
+  logic [1:0]   later_fill_status;
+  logic [7:0]   later_fill_ind;
+  logic [1:0]   next_updated;
+  logic [7:0]   next_updated_ind;
+  logic [1:0]   later_updated;
+  logic [7:0]   later_updated_ind;
+
+  logic [PW:0]  check_order;
+  plan_entry_t  check_entry;
+  logic [15:0]  check_len;
+  logic         check_fec;
+  logic         check_in_next;
+  logic         check_in_later;
+  logic         check_result;
+  logic         result_in_queue;
+  logic         chk_valid;
+  logic [7:0]   chk_seq;
+  logic [15:0]  chk_bytes;
+  logic         chk_match;
+  logic         chk_bad;
+  logic [7:0]   chk_ind;
+
+  logic [1:0]   take_bytes;
+  logic         drop_word;
+  logic [7:0]   byte_a;
+  logic [7:0]   byte_b;
+  logic         avail_a;
+  logic         avail_b;
+  logic         word_present;
+  logic         word_last;
+
+  logic         start_hit;
+  logic         start_past;
+  logic [3:0]   start_shift;
+
+  logic [1:0]   phase;
+  logic [5:0]   overhead_left;
+  logic [1:0]   seg_kind;
+  logic [15:0]  seg_left;
+  logic [15:0]  grant_rest;
+  logic         grant_fec;
+  logic         discarding;
+  logic         after_cut;
+  logic         settings_ok;
+  logic         late_start;
+  logic         decide_first;
+  logic         decide_follow;
+  logic         start_now;
+  logic         odd_start;
+  logic         skip_now;
+  logic         drop_now;
+  logic         discard_now;
+  logic         next_matched;
+  logic         later_matched;
+  logic         next_words;
+  logic         later_words;
+  logic         next_ok;
+  logic         later_ok;
+  logic         step1_ok;
+  slot_t        step1_next;
+  logic         pass0;
+  logic         pass1;
+  logic         step_skip;
+  logic         skip_later;
+  logic         skip_next;
+  logic         take0;
+  logic         take1;
+  logic         leave_next;
+  logic         leave_later;
+  logic         sent_next;
+  logic         sent_later;
+  logic         drop_pending;
+  logic [7:0]   drop_pending_seq;
+  logic         cut_pending;
+  logic [7:0]   cut_pending_seq;
+  logic         underrun;
+  logic         miss0;
+  logic         miss1;
+  logic         stop_early;
+  logic         burst_live;
+  logic         cut_now;
+  logic         drop_seq_clk;
+  logic         cut_seq_clk;
+
+  logic         outcome_waiting;
+  logic         outcome_bit;
+  logic [PLAN_DEPTH-1:0] outcome_sent;
+  logic [PW-1:0] outcome_write;
+  logic [PW-1:0] outcome_read;
+  logic [PW:0]  outcome_count;
+  logic [7:0]   outcome_seq;
+  logic         give_valid;
+  logic         give_sent;
+  logic [7:0]   give_seq;
+  logic         push_a;
+  logic         push_a_sent;
+  logic         push_b;
+  logic [PW+2:0] grants_open;
+
+  logic         current_clk;
+  logic [7:0]   current_seq;
+  logic [1:0]   current_kind;
+  logic [15:0]  current_length;
+  logic [15:0]  current_rest;
+  logic         current_fec;
+  logic [7:0]   current_ind;
+  slot_t        current_source;
+  logic [7:0]   current_source_ind;
+  logic         overhead_clk;
+  logic [7:0]   pre_byte;
+  logic [23:0]  delimiter;
+  logic [7:0]   onu_id;
+  logic [3:0]   burst_shift;
+  logic [7:0]   start_value0;
+  logic [7:0]   start_value1;
+  logic [1:0]   codeword_kind;
+  logic [15:0]  codeword_length;
+  logic [15:0]  codeword_rest;
+  logic [1:0]   plan_cw_kind;
+  logic [15:0]  plan_cw_length;
+  logic [15:0]  plan_cw_rest;
+  logic [1:0]   phase_mid;
+  logic [5:0]   overhead_mid;
+  logic [1:0]   seg_kind_mid;
+  logic [15:0]  seg_left_mid;
+  logic [15:0]  grant_rest_mid;
+  logic         grant_fec_mid;
+  logic [2:0]   kind0;
+  logic [7:0]   value0;
+  logic         data0;
+  logic         done0;
+  logic         took0;
+  logic [1:0]   phase_end;
+  logic [5:0]   overhead_end;
+  logic [1:0]   seg_kind_end;
+  logic [15:0]  seg_left_end;
+  logic [15:0]  grant_rest_end;
+  logic         grant_fec_end;
+  logic [2:0]   kind1;
+  logic [7:0]   value1;
+  logic         data1;
+  logic         done1;
+  logic         took1;
+  logic [2:0]   slot_kind0_1;
+  logic [2:0]   slot_kind1_1;
+  logic [7:0]   slot_value0_1;
+  logic [7:0]   slot_value1_1;
+  logic         word_valid1;
+  logic         absorb0_1;
+  logic         absorb1_1;
+  logic [3:0]   word_shift1;
+  logic [2:0]   slot_kind0_2;
+  logic [2:0]   slot_kind1_2;
+  logic [7:0]   slot_value0_2;
+  logic [7:0]   slot_value1_2;
+  logic         word_valid2;
+  logic [3:0]   word_shift2;
+  logic [7:0]   parity0;
+  logic [7:0]   parity1;
+  logic [7:0]   key0;
+  logic [7:0]   key1;
+  logic [7:0]   bip;
+  logic [7:0]   line0;
+  logic [7:0]   line1;
+  logic [7:0]   bip_mid;
+  logic [7:0]   bip_end;
+  logic         counted0;
+  logic         counted1;
+  logic         scrambled0;
+  logic         scrambled1;
 
   // Count the upstream frame
   us_frame_counter u_counter (
@@ -266,7 +364,8 @@ module us_burst (
     .up_flush_ln  (up_flush_ln)
   );
 
-  assign flush = up_flush_ln;
+  assign flush       = up_flush_ln;
+  assign flush_cause = core_reset_ln || !fr_sync;
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
@@ -278,26 +377,29 @@ module us_burst (
 
   // Take one grant a cycle from the head of the grant queue
   assign queue_count = queue_write - queue_read;
-  assign hd_ready    = (queue_count != (PW+1)'(PLAN_DEPTH)) && !flush;
+  assign start_count = start_write - start_read;
+  assign hd_ready    = (queue_count != (PW+1)'(PLAN_DEPTH)) && (start_count != (PW+1)'(PLAN_DEPTH)) && !flush;
   assign queue_push  = hd_valid && hd_ready;
+  assign start_push  = queue_push && hd_first;
+
+  assign planned.seq   = hd_seq;
+  assign planned.fec   = hd_fec;
+  assign planned.first = hd_first;
+  assign planned.len   = hd_len;
 
   // Aim the compare at the first preamble bit, less the 160 bit times of the pipeline
   assign lead_time  = {1'b0, sh_pre_len, 4'd0} + 10'd256;
   assign early_time = {1'b0, hd_time} - {10'd0, lead_time};
 
-  // Work out the start of the grant's burst on the way into the queue
+  // Work out the start of a first grant's burst on the way in
   always_comb begin
-    planned.seq     = hd_seq;
-    planned.fec     = hd_fec;
-    planned.first   = hd_first;
-    planned.pre_len = sh_pre_len;
-    planned.len     = hd_len;
+    start_planned.pre_len = sh_pre_len;
     if (early_time[19]) begin
-      planned.target_time  = 19'(early_time + {1'b0, FRAME_TIME});
-      planned.target_frame = hd_frame - 3'd1;
+      start_planned.target_time  = 19'(early_time + {1'b0, FRAME_TIME});
+      start_planned.target_frame = hd_frame - 3'd1;
     end else begin
-      planned.target_time  = early_time[18:0];
-      planned.target_frame = hd_frame;
+      start_planned.target_time  = early_time[18:0];
+      start_planned.target_frame = hd_frame;
     end
   end
 
@@ -347,23 +449,6 @@ module us_burst (
     assign queue_ind[slot]    = ind;
   end
 
-  // Plan the first codeword and count the data bytes of the grant at the head
-  assign head_entry = queue_entry[queue_read[PW-1:0]];
-
-  us_codeword_plan u_first_plan (
-    .bytes_left (head_entry.len),
-    .fec        (head_entry.fec),
-    .seg_kind   (plan_kind),
-    .seg_length (plan_length),
-    .bytes_after(plan_rest)
-  );
-
-  us_grant_bytes u_head_bytes (
-    .length(head_entry.len),
-    .fec   (head_entry.fec),
-    .bytes (head_bytes)
-  );
-
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
       queue_write <= '0;
@@ -373,68 +458,280 @@ module us_burst (
       queue_read  <= '0;
     end else begin
       queue_write <= queue_write + (PW+1)'(queue_push);
-      queue_read  <= queue_read + (PW+1)'(next_load);
+      queue_read  <= queue_read + (PW+1)'(load_count);
     end
   end
 
-  // Hold the next grant for its start
-  // The slot is refilled in the cycle that takes its grant, because a grant of two
-  // bytes is sent in one cycle and the grant after it is needed in the next.
-  assign next_load = (queue_write != queue_read) && (!next_valid || next_take) && !flush;
+  // Queue the start of every first grant apart
+  // The compare then runs on the oldest first grant not yet decided, wherever it waits,
+  // and is ready when that grant reaches the next-grant slot, however short the grants
+  // before it.
+  for (genvar slot = 0; slot < PLAN_DEPTH; slot++) begin : g_start
+    logic         entry_clk;
+    start_entry_t fields;
+
+    gtc_clk_gate u_gate (
+      .clk        (clk_ln),
+      .enable     (start_push && (start_write[PW-1:0] == PW'(slot))),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_ln_n) begin
+      if (!rst_ln_n) begin
+        fields <= '0;
+      end else begin
+        fields <= start_planned;
+      end
+    end
+
+    assign start_entry[slot] = fields;
+  end
+
+  assign start_head = start_entry[start_read[PW-1:0]];
+  assign start_pop  = leave_next && next_slot.first;
+
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      start_write <= '0;
+      start_read  <= '0;
+      start_age   <= '0;
+    end else if (flush) begin
+      start_write <= '0;
+      start_read  <= '0;
+      start_age   <= '0;
+    end else begin
+      start_write <= start_write + (PW+1)'(start_push);
+      start_read  <= start_read + (PW+1)'(start_pop);
+      if (start_pop || (start_count == '0)) begin
+        start_age <= '0;
+      end else if (start_age != 2'd2) begin
+        start_age <= start_age + 2'd1;
+      end
+    end
+  end
+
+  // Read the two grants at the head of the queue, one from each half
+  assign read_after = queue_read[PW-1:0] + PW'(1);
+  assign even_half  = read_after[PW-1:1];
+  assign odd_half   = queue_read[PW-1:1];
+
+  always_comb begin
+    if (queue_read[0]) begin
+      fresh_entry[0]      = queue_entry[{odd_half, 1'b1}];
+      fresh_entry[1]      = queue_entry[{even_half, 1'b0}];
+      fresh_stored[0]     = queue_status[{odd_half, 1'b1}];
+      fresh_stored[1]     = queue_status[{even_half, 1'b0}];
+      fresh_stored_ind[0] = queue_ind[{odd_half, 1'b1}];
+      fresh_stored_ind[1] = queue_ind[{even_half, 1'b0}];
+    end else begin
+      fresh_entry[0]      = queue_entry[{even_half, 1'b0}];
+      fresh_entry[1]      = queue_entry[{odd_half, 1'b1}];
+      fresh_stored[0]     = queue_status[{even_half, 1'b0}];
+      fresh_stored[1]     = queue_status[{odd_half, 1'b1}];
+      fresh_stored_ind[0] = queue_ind[{even_half, 1'b0}];
+      fresh_stored_ind[1] = queue_ind[{odd_half, 1'b1}];
+    end
+  end
+
+  // Plan the first codeword of both
+  for (genvar index = 0; index < 2; index++) begin : g_fresh
+    us_codeword_plan u_first_plan (
+      .bytes_left (fresh_entry[index].len),
+      .fec        (fresh_entry[index].fec),
+      .seg_kind   (fresh_kind[index]),
+      .seg_length (fresh_length[index]),
+      .bytes_after(fresh_rest[index])
+    );
+
+    assign fresh_ready[index] = queue_count > (PW+1)'(index);
+    assign fresh_hit[index]   = result_in_queue && (check_order == queue_read + (PW+1)'(index));
+
+    assign fresh[index].order  = queue_read + (PW+1)'(index);
+    assign fresh[index].seq    = fresh_entry[index].seq;
+    assign fresh[index].fec    = fresh_entry[index].fec;
+    assign fresh[index].first  = fresh_entry[index].first;
+    assign fresh[index].kind   = fresh_kind[index];
+    assign fresh[index].length = fresh_length[index];
+    assign fresh[index].rest   = fresh_rest[index];
+    assign fresh[index].len    = fresh_entry[index].len;
+
+    // Take a header result that lands in the cycle the grant leaves the queue
+    always_comb begin
+      fresh_status[index] = fresh_stored[index];
+      fresh_ind[index]    = fresh_stored_ind[index];
+      if (fresh_hit[index] && chk_match) begin
+        fresh_status[index] = STATUS_MATCHED;
+        fresh_ind[index]    = chk_ind;
+      end else if (fresh_hit[index]) begin
+        fresh_status[index] = STATUS_BAD;
+      end
+    end
+  end
+
+  // Hold the next two grants for their start
+  // Both slots are refilled in the cycle that empties them, because two grants of one
+  // byte are sent in one cycle and the two after them are needed in the next.
+  assign leave_count = 2'(leave_next) + 2'(leave_later);
+  assign held_count  = 2'(next_valid) + 2'(later_valid) - leave_count;
+
+  always_comb begin
+    next_updated      = next_status;
+    next_updated_ind  = next_ind;
+    later_updated     = later_status;
+    later_updated_ind = later_ind;
+    if (check_in_next && chk_match) begin
+      next_updated     = STATUS_MATCHED;
+      next_updated_ind = chk_ind;
+    end else if (check_in_next && chk_bad) begin
+      next_updated = STATUS_BAD;
+    end
+    if (check_in_later && chk_match) begin
+      later_updated     = STATUS_MATCHED;
+      later_updated_ind = chk_ind;
+    end else if (check_in_later && chk_bad) begin
+      later_updated = STATUS_BAD;
+    end
+  end
+
+  // Keep what stays, move the second grant up, and fill from the queue
+  always_comb begin
+    next_fill         = next_slot;
+    next_fill_valid   = next_valid;
+    next_fill_status  = next_updated;
+    next_fill_ind     = next_updated_ind;
+    later_fill        = later_slot;
+    later_fill_valid  = later_valid;
+    later_fill_status = later_updated;
+    later_fill_ind    = later_updated_ind;
+    load_count        = 2'd0;
+    next_change       = 1'b0;
+    later_change      = 1'b0;
+    case (held_count)
+      2'd1: begin
+        if (leave_next) begin
+          next_change      = 1'b1;
+          next_fill        = later_slot;
+          next_fill_status = later_updated;
+          next_fill_ind    = later_updated_ind;
+        end
+        next_fill_valid   = 1'b1;
+        later_change      = fresh_ready[0];
+        later_fill        = fresh[0];
+        later_fill_valid  = fresh_ready[0];
+        later_fill_status = fresh_status[0];
+        later_fill_ind    = fresh_ind[0];
+        load_count        = 2'(fresh_ready[0]);
+      end
+      2'd0: begin
+        next_change       = fresh_ready[0];
+        next_fill         = fresh[0];
+        next_fill_valid   = fresh_ready[0];
+        next_fill_status  = fresh_status[0];
+        next_fill_ind     = fresh_ind[0];
+        later_change      = fresh_ready[1];
+        later_fill        = fresh[1];
+        later_fill_valid  = fresh_ready[1];
+        later_fill_status = fresh_status[1];
+        later_fill_ind    = fresh_ind[1];
+        load_count        = 2'(fresh_ready[0]) + 2'(fresh_ready[1]);
+      end
+      default: begin
+      end
+    endcase
+    if (flush) begin
+      load_count   = 2'd0;
+      next_change  = 1'b0;
+      later_change = 1'b0;
+    end
+  end
 
   gtc_clk_gate u_next_gate (
     .clk        (clk_ln),
-    .enable     (next_load),
+    .enable     (next_change),
     .test_enable(scan_en),
     .gclk       (next_clk)
   );
 
+  gtc_clk_gate u_later_gate (
+    .clk        (clk_ln),
+    .enable     (later_change),
+    .test_enable(scan_en),
+    .gclk       (later_clk)
+  );
+
   always_ff @(posedge next_clk or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
-      next_order   <= '0;
-      next_seq     <= '0;
-      next_fec     <= 1'b0;
-      next_first   <= 1'b0;
-      next_pre_len <= '0;
-      target_frame <= '0;
-      target_time  <= '0;
-      next_kind    <= '0;
-      next_length  <= '0;
-      next_rest    <= '0;
-      next_bytes   <= '0;
+      next_slot <= '0;
     end else begin
-      next_order   <= queue_read;
-      next_seq     <= head_entry.seq;
-      next_fec     <= head_entry.fec;
-      next_first   <= head_entry.first;
-      next_pre_len <= head_entry.pre_len;
-      target_frame <= head_entry.target_frame;
-      target_time  <= head_entry.target_time;
-      next_kind    <= plan_kind;
-      next_length  <= plan_length;
-      next_rest    <= plan_rest;
-      next_bytes   <= head_bytes;
+      next_slot <= next_fill;
+    end
+  end
+
+  always_ff @(posedge later_clk or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      later_slot <= '0;
+    end else begin
+      later_slot <= later_fill;
+    end
+  end
+
+  // Carry the header check result along with each grant
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      next_valid   <= 1'b0;
+      next_status  <= STATUS_PENDING;
+      next_ind     <= '0;
+      later_valid  <= 1'b0;
+      later_status <= STATUS_PENDING;
+      later_ind    <= '0;
+    end else if (flush) begin
+      next_valid   <= 1'b0;
+      next_status  <= STATUS_PENDING;
+      later_valid  <= 1'b0;
+      later_status <= STATUS_PENDING;
+    end else begin
+      next_valid   <= next_fill_valid;
+      next_status  <= next_fill_status;
+      next_ind     <= next_fill_ind;
+      later_valid  <= later_fill_valid;
+      later_status <= later_fill_status;
+      later_ind    <= later_fill_ind;
     end
   end
 
   // Read the staging FIFO
 
   // Check headers in grant order, from the oldest grant whose header is not checked yet
-  assign check_in_next   = next_valid && (check_order == next_order);
-  assign check_entry     = queue_entry[check_order[PW-1:0]];
+  assign check_in_next  = next_valid && (check_order == next_slot.order);
+  assign check_in_later = later_valid && (check_order == later_slot.order);
+  assign check_entry    = queue_entry[check_order[PW-1:0]];
+
+  always_comb begin
+    if (check_in_next) begin
+      chk_seq   = next_slot.seq;
+      check_len = next_slot.len;
+      check_fec = next_slot.fec;
+    end else if (check_in_later) begin
+      chk_seq   = later_slot.seq;
+      check_len = later_slot.len;
+      check_fec = later_slot.fec;
+    end else begin
+      chk_seq   = check_entry.seq;
+      check_len = check_entry.len;
+      check_fec = check_entry.fec;
+    end
+  end
 
   us_grant_bytes u_check_bytes (
-    .length(check_entry.len),
-    .fec   (check_entry.fec),
-    .bytes (check_bytes)
+    .length(check_len),
+    .fec   (check_fec),
+    .bytes (chk_bytes)
   );
 
   assign chk_valid       = (check_order != queue_write) && !flush;
-  assign chk_seq         = check_in_next ? next_seq : check_entry.seq;
-  assign chk_bytes       = check_in_next ? next_bytes : check_bytes;
   assign check_result    = chk_match || chk_bad;
-  assign result_in_queue = check_result && !check_in_next;
-  assign result_at_head  = result_in_queue && (check_order == queue_read);
+  assign result_in_queue = check_result && !check_in_next && !check_in_later;
 
   // Step past a grant once its header is checked, or once it leaves unchecked
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
@@ -442,13 +739,13 @@ module us_burst (
       check_order <= '0;
     end else if (flush) begin
       check_order <= '0;
-    end else if (check_result || (next_take && check_in_next)) begin
+    end else if (check_result || (check_in_next && leave_next) || (check_in_later && leave_later)) begin
       check_order <= check_order + (PW+1)'(1);
     end
   end
 
   us_stage_reader #(
-    .QUEUE_DEPTH(16)
+    .QUEUE_DEPTH(PLAN_DEPTH)
   ) u_reader (
     .clk          (clk_ln),
     .rst_n        (rst_ln_n),
@@ -480,8 +777,8 @@ module us_burst (
   us_start_compare u_compare (
     .clk         (clk_ln),
     .rst_n       (rst_ln_n),
-    .target_frame(target_frame),
-    .target_time (target_time),
+    .target_frame(start_head.target_frame),
+    .target_time (start_head.target_time),
     .cur_frame   (cur_frame),
     .cur_time    (cur_time),
     .start_hit   (start_hit),
@@ -490,9 +787,17 @@ module us_burst (
   );
 
   // Decide each grant
-  assign settings_ok  = sh_valid && sh_up_en;
-  assign decide       = !flush && next_valid && (next_age == 2'd2) && (phase == PHASE_IDLE) && !discarding;
-  assign decide_first = decide && next_first;
+  assign settings_ok = sh_valid && sh_up_en;
+
+  // Start a burst whose first byte follows at once the byte that ends the burst before
+  // it, when that byte is the first of its cycle. The new burst then takes the second
+  // byte of the cycle and the old burst's shift, which puts it at the same line time.
+  assign late_start = (phase != PHASE_IDLE) && (phase_mid == PHASE_IDLE) && !miss0 && start_hit
+                      && !burst_shift[3] && start_shift[3] && (start_shift[2:0] == burst_shift[2:0]);
+
+  assign decide_first  = !flush && next_valid && next_slot.first && (start_age == 2'd2) && !discarding
+                         && ((phase == PHASE_IDLE) || late_start);
+  assign decide_follow = !flush && next_valid && !next_slot.first && (phase == PHASE_IDLE) && !discarding;
 
   // Start, skip or drop the next grant, one decision a cycle
   always_comb begin
@@ -509,7 +814,7 @@ module us_burst (
       end
     end else if (decide_first && start_past) begin
       drop_now = !drop_pending;
-    end else if (decide && !next_first) begin
+    end else if (decide_follow) begin
       if (!after_cut || (next_status == STATUS_BAD)) begin
         skip_now = 1'b1;
       end else begin
@@ -518,56 +823,45 @@ module us_burst (
     end
   end
 
-  assign next_take   = start_now || skip_now || drop_now || took_next;
-  // A grant can match in the cycle that drops it, and then its words must go too
-  assign next_matched = (next_status == STATUS_MATCHED) || (check_in_next && chk_match);
-  assign discard_now  = (skip_now || drop_now) && next_matched && (next_bytes != 16'd0);
+  assign odd_start = start_now && (phase != PHASE_IDLE);
 
-  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
-    if (!rst_ln_n) begin
-      next_valid <= 1'b0;
-      next_age   <= '0;
-    end else if (flush) begin
-      next_valid <= 1'b0;
-      next_age   <= '0;
-    end else if (next_load) begin
-      next_valid <= 1'b1;
-      next_age   <= '0;
-    end else if (next_take) begin
-      next_valid <= 1'b0;
-    end else if (next_valid && (next_age != 2'd2)) begin
-      next_age <= next_age + 2'd1;
-    end
-  end
+  // Skip a following grant at the byte that ends the grant before it, when its header
+  // has not matched, so that a burst right behind it finds it gone
+  assign next_ok    = next_valid && !next_slot.first && (next_status == STATUS_MATCHED);
+  assign later_ok   = later_valid && !later_slot.first && (later_status == STATUS_MATCHED);
+  assign step1_ok   = took0 ? later_ok : next_ok;
+  assign step1_next = took0 ? later_slot : next_slot;
+  assign pass0      = done0 && next_valid && !next_slot.first && !next_ok;
+  assign pass1      = done1 && (took0 ? (later_valid && !later_slot.first && !later_ok)
+                                      : (next_valid && !next_slot.first && !next_ok));
+  assign step_skip  = (pass0 || pass1) && !underrun && !stop_early && !flush;
+  assign skip_later = step_skip && pass1 && took0;
+  assign skip_next  = step_skip && !skip_later;
 
-  // Carry the header check result along with the grant
-  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
-    if (!rst_ln_n) begin
-      next_status <= STATUS_PENDING;
-      next_ind    <= '0;
-    end else if (next_load) begin
-      if (result_at_head && chk_match) begin
-        next_status <= STATUS_MATCHED;
-        next_ind    <= chk_ind;
-      end else if (result_at_head) begin
-        next_status <= STATUS_BAD;
-      end else begin
-        next_status <= queue_status[queue_read[PW-1:0]];
-        next_ind    <= queue_ind[queue_read[PW-1:0]];
-      end
-    end else if (check_in_next && chk_match) begin
-      next_status <= STATUS_MATCHED;
-      next_ind    <= chk_ind;
-    end else if (check_in_next && chk_bad) begin
-      next_status <= STATUS_BAD;
-    end
-  end
+  // Count what leaves the slots, N1 before N2
+  assign take0       = took0 && !stop_early && !underrun && !flush;
+  assign take1       = took1 && !stop_early && !underrun && !flush;
+  assign leave_next  = take0 || take1 || start_now || skip_now || drop_now || skip_next;
+  assign leave_later = (take0 && take1) || skip_later;
+  assign sent_next   = take0 || take1 || start_now;
+  assign sent_later  = take0 && take1;
 
+  // A grant can match in the cycle that passes it, and then its words must go too
+  // A FEC grant of 16 bytes or less carries no data byte, so it leaves no word.
+  assign next_words    = next_slot.fec ? (next_slot.len > 16'd16) : (next_slot.len != 16'd0);
+  assign later_words   = later_slot.fec ? (later_slot.len > 16'd16) : (later_slot.len != 16'd0);
+  assign next_matched  = (next_status == STATUS_MATCHED) || (check_in_next && chk_match);
+  assign later_matched = (later_status == STATUS_MATCHED) || (check_in_later && chk_match);
+  assign discard_now   = ((skip_now || drop_now || skip_next) && next_matched && next_words)
+                         || (skip_later && later_matched && later_words);
 
   // Keep the grant being sent
+  assign current_source     = (take0 && take1) ? later_slot : next_slot;
+  assign current_source_ind = (take0 && take1) ? later_ind : next_ind;
+
   gtc_clk_gate u_current_gate (
     .clk        (clk_ln),
-    .enable     (start_now || took_next),
+    .enable     (start_now || take0 || take1),
     .test_enable(scan_en),
     .gclk       (current_clk)
   );
@@ -581,12 +875,12 @@ module us_burst (
       current_fec    <= 1'b0;
       current_ind    <= '0;
     end else begin
-      current_seq    <= next_seq;
-      current_kind   <= next_kind;
-      current_length <= next_length;
-      current_rest   <= next_rest;
-      current_fec    <= next_fec;
-      current_ind    <= next_ind;
+      current_seq    <= current_source.seq;
+      current_kind   <= current_source.kind;
+      current_length <= current_source.length;
+      current_rest   <= current_source.rest;
+      current_fec    <= current_source.fec;
+      current_ind    <= current_source_ind;
     end
   end
 
@@ -608,11 +902,83 @@ module us_burst (
       end
       if (start_now) begin
         after_cut <= 1'b0;
-      end else if (skip_now || drop_now || underrun) begin
+      end else if (skip_now || drop_now || step_skip || underrun) begin
         after_cut <= 1'b1;
       end
     end
   end
+
+  // Give one outcome a cycle for every grant, in grant order
+  // Two grants can leave the slots in one cycle, so the later outcomes wait in a queue of
+  // sent flags. Their sequence numbers follow on from the oldest one waiting, because
+  // us_grant numbers every grant that it hands on.
+  assign outcome_waiting = outcome_count != '0;
+  assign outcome_bit     = outcome_sent[outcome_read];
+  assign give_valid      = outcome_waiting || leave_next;
+  assign give_sent       = outcome_waiting ? outcome_bit : sent_next;
+  assign give_seq        = outcome_waiting ? outcome_seq : next_slot.seq;
+
+  assign push_a      = outcome_waiting ? leave_next : leave_later;
+  assign push_a_sent = outcome_waiting ? sent_next : sent_later;
+  assign push_b      = outcome_waiting && leave_later;
+
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      outcome_sent  <= '0;
+      outcome_write <= '0;
+      outcome_read  <= '0;
+      outcome_count <= '0;
+      outcome_seq   <= '0;
+    end else if (flush) begin
+      outcome_write <= '0;
+      outcome_read  <= '0;
+      outcome_count <= '0;
+    end else begin
+      if (push_a) begin
+        outcome_sent[outcome_write] <= push_a_sent;
+      end
+      if (push_b) begin
+        outcome_sent[outcome_write + PW'(1)] <= sent_later;
+      end
+      outcome_write <= outcome_write + PW'(push_a) + PW'(push_b);
+      outcome_read  <= outcome_read + PW'(outcome_waiting);
+      outcome_count <= outcome_count + (PW+1)'(push_a) + (PW+1)'(push_b) - (PW+1)'(outcome_waiting);
+      if (outcome_waiting) begin
+        outcome_seq <= outcome_seq + 8'd1;
+      end else begin
+        outcome_seq <= later_slot.seq;
+      end
+    end
+  end
+
+  // Give nothing in a cycle with up_flush_ln high, nor at the edge that raises it
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      go_valid <= 1'b0;
+      go_sent  <= 1'b0;
+      go_seq   <= '0;
+    end else begin
+      go_valid <= give_valid && !flush && !flush_cause;
+      go_sent  <= give_sent;
+      go_seq   <= give_seq;
+    end
+  end
+
+  // Check that every grant taken gets exactly one outcome, in grant order
+  assign grants_open = (PW+3)'(queue_count) + (PW+3)'(next_valid) + (PW+3)'(later_valid)
+                       + (PW+3)'(outcome_count);
+
+  assert property (@(posedge clk_ln) disable iff (!rst_ln_n)
+                   !flush && !$past(flush) |-> grants_open == $past(grants_open)
+                   + (PW+3)'($past(queue_push)) - (PW+3)'($past(give_valid)));
+  assert property (@(posedge clk_ln) disable iff (!rst_ln_n) outcome_count <= (PW+1)'(PLAN_DEPTH));
+  assert property (@(posedge clk_ln) disable iff (!rst_ln_n)
+                   leave_later |-> later_slot.seq == next_slot.seq + 8'd1);
+  assert property (@(posedge clk_ln) disable iff (!rst_ln_n)
+                   outcome_waiting && leave_next |-> next_slot.seq == outcome_seq + 8'(outcome_count));
+  assert property (@(posedge clk_ln) disable iff (!rst_ln_n)
+                   next_valid && next_slot.first |-> start_count != '0);
+  assert property (@(posedge clk_ln) disable iff (!rst_ln_n) !(later_valid && !next_valid));
 
   // Build two burst bytes a cycle
 
@@ -658,9 +1024,9 @@ module us_burst (
   end
 
   // Give the first two overhead bytes of a new burst directly, to keep the start off the step logic
-  assign start_value0 = (next_pre_len != 5'd0) ? pre_byte : delimiter[23:16];
-  assign start_value1 = (next_pre_len >= 5'd2) ? pre_byte : ((next_pre_len == 5'd1) ? delimiter[23:16] : delimiter[15:8]);
-  assign next_ok     = next_valid && !next_first && (next_status == STATUS_MATCHED);
+  assign start_value0 = (start_head.pre_len != 5'd0) ? pre_byte : delimiter[23:16];
+  assign start_value1 = (start_head.pre_len >= 5'd2) ? pre_byte
+                        : ((start_head.pre_len == 5'd1) ? delimiter[23:16] : delimiter[15:8]);
 
   us_byte_step u_step0 (
     .phase            (phase),
@@ -677,10 +1043,10 @@ module us_burst (
     .codeword_length  (codeword_length),
     .codeword_rest    (codeword_rest),
     .next_ok          (next_ok),
-    .next_kind        (next_kind),
-    .next_length      (next_length),
-    .next_rest        (next_rest),
-    .next_fec         (next_fec),
+    .next_kind        (next_slot.kind),
+    .next_length      (next_slot.length),
+    .next_rest        (next_slot.rest),
+    .next_fec         (next_slot.fec),
     .pre_byte         (pre_byte),
     .delimiter        (delimiter),
     .onu_id           (onu_id),
@@ -694,6 +1060,7 @@ module us_burst (
     .slot_kind        (kind0),
     .slot_value       (value0),
     .slot_data        (data0),
+    .grant_done       (done0),
     .took_next        (took0)
   );
 
@@ -711,11 +1078,11 @@ module us_burst (
     .codeword_kind    (codeword_kind),
     .codeword_length  (codeword_length),
     .codeword_rest    (codeword_rest),
-    .next_ok          (next_ok && !took0),
-    .next_kind        (next_kind),
-    .next_length      (next_length),
-    .next_rest        (next_rest),
-    .next_fec         (next_fec),
+    .next_ok          (step1_ok),
+    .next_kind        (step1_next.kind),
+    .next_length      (step1_next.length),
+    .next_rest        (step1_next.rest),
+    .next_fec         (step1_next.fec),
     .pre_byte         (pre_byte),
     .delimiter        (delimiter),
     .onu_id           (onu_id),
@@ -729,17 +1096,17 @@ module us_burst (
     .slot_kind        (kind1),
     .slot_value       (value1),
     .slot_data        (data1),
+    .grant_done       (done1),
     .took_next        (took1)
   );
 
-  // Cut the burst when a byte of the grant being sent is missing, and end it
-
-  // after slot 0 when the first byte of the following grant is
+  // Cut the burst when a byte of the grant being sent is missing
+  // The burst ends after slot 0 instead when the missing byte is the first of the
+  // following grant.
   assign miss0      = data0 && !avail_a;
   assign miss1      = data1 && !(data0 ? avail_b : avail_a);
   assign underrun   = miss0 || (miss1 && !took0);
   assign stop_early = miss1 && took0 && !miss0;
-  assign took_next  = ((took0 && !stop_early) || took1) && !underrun && !flush;
   assign take_bytes = underrun ? 2'd0 : (2'(data0) + 2'(data1 && !stop_early));
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
@@ -753,9 +1120,12 @@ module us_burst (
       burst_shift   <= '0;
     end else if (flush || underrun || stop_early) begin
       phase <= PHASE_IDLE;
+    end else if (odd_start) begin
+      phase         <= PHASE_OVERHEAD;
+      overhead_left <= 6'(start_head.pre_len) + 6'd5;
     end else if (start_now) begin
       phase         <= PHASE_OVERHEAD;
-      overhead_left <= 6'(next_pre_len) + 6'd4;
+      overhead_left <= 6'(start_head.pre_len) + 6'd4;
       burst_shift   <= start_shift;
     end else begin
       phase         <= phase_end;
@@ -788,7 +1158,7 @@ module us_burst (
     if (!rst_ln_n) begin
       drop_pending_seq <= '0;
     end else begin
-      drop_pending_seq <= next_seq;
+      drop_pending_seq <= next_slot.seq;
     end
   end
 
@@ -834,8 +1204,14 @@ module us_burst (
         ev_drop_seq <= drop_pending_seq;
       end
 
-      ev_grant_skip <= skip_now || (underrun && !flush);
-      ev_skip_seq   <= skip_now ? next_seq : current_seq;
+      ev_grant_skip <= skip_now || step_skip || (underrun && !flush);
+      if (skip_now || skip_next) begin
+        ev_skip_seq <= next_slot.seq;
+      end else if (skip_later) begin
+        ev_skip_seq <= later_slot.seq;
+      end else begin
+        ev_skip_seq <= current_seq;
+      end
     end
   end
 
@@ -858,7 +1234,7 @@ module us_burst (
       word_valid1  <= 1'b0;
       absorb0_1    <= 1'b0;
       absorb1_1    <= 1'b0;
-    end else if (start_now) begin
+    end else if (start_now && !odd_start) begin
       slot_kind0_1  <= SLOT_PLAIN;
       slot_kind1_1  <= SLOT_PLAIN;
       slot_value0_1 <= start_value0;
@@ -869,9 +1245,14 @@ module us_burst (
       absorb1_1     <= 1'b0;
     end else begin
       slot_kind0_1  <= kind0;
-      slot_kind1_1  <= stop_early ? SLOT_NONE : kind1;
       slot_value0_1 <= data0 ? byte_a : value0;
-      slot_value1_1 <= data1 ? (data0 ? byte_b : byte_a) : value1;
+      if (odd_start) begin
+        slot_kind1_1  <= SLOT_PLAIN;
+        slot_value1_1 <= start_value0;
+      end else begin
+        slot_kind1_1  <= stop_early ? SLOT_NONE : kind1;
+        slot_value1_1 <= data1 ? (data0 ? byte_b : byte_a) : value1;
+      end
       word_valid1   <= kind0 != SLOT_NONE;
       word_shift1   <= burst_shift;
       absorb0_1     <= kind0 == SLOT_FEC_DATA;

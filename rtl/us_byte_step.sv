@@ -42,6 +42,7 @@ module us_byte_step (
   output logic [2:0]  slot_kind,
   output logic [7:0]  slot_value,
   output logic        slot_data,
+  output logic        grant_done,
   output logic        took_next
 );
 
@@ -69,6 +70,7 @@ module us_byte_step (
     slot_kind         = SLOT_NONE;
     slot_value        = 8'h00;
     slot_data         = 1'b0;
+    grant_done        = 1'b0;
     took_next         = 1'b0;
 
     case (phase)
@@ -140,13 +142,15 @@ module us_byte_step (
             seg_left_out   = codeword_length;
             grant_rest_out = codeword_rest;
           end else if (next_ok) begin
+            grant_done     = 1'b1;
             seg_kind_out   = next_kind;
             seg_left_out   = next_length;
             grant_rest_out = next_rest;
             grant_fec_out  = next_fec;
             took_next      = 1'b1;
           end else begin
-            phase_out = PHASE_IDLE;
+            grant_done = 1'b1;
+            phase_out  = PHASE_IDLE;
           end
         end
       end
