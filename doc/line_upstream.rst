@@ -149,15 +149,20 @@ both high, on both outputs.
      - out
      - 1, 8
      - a grant skipped for its staging header, with its sequence number
+   * - go_valid, go_sent, go_seq
+     - out
+     - 1, 1, 8
+     - outcome of a grant taken from us_grant, 1 when it starts and 0 when it is not sent, with its sequence number (Grant outcomes)
 
-Both event strobes are registers and last one cycle. ev_grant_drop carries
+Both event strobes and the outcome are registers and last one cycle. ev_grant_drop carries
 the drops of us_grant as well, so the top connects only us_burst's strobes to
 ``ds_cdc`` (ev_strobe bits 8 and 9).
 
 Sub-modules of us_burst, one per file: ``us_frame_counter``,
-``us_start_compare``, ``us_stage_reader``, ``us_codeword_plan``,
-``us_grant_bytes`` (two instances, for the grant whose header is checked and
-the grant at the head of the planned-grant queue), ``us_byte_step`` (two
+``us_start_compare``, ``us_stage_reader``, ``us_codeword_plan`` (three
+instances, for the two grants at the head of the planned-grant queue and the
+next codeword of the grant being sent), ``us_grant_bytes`` (for the grant
+whose header is checked), ``us_byte_step`` (two
 instances, one for each byte of a cycle), ``us_rs_encoder``, ``us_scrambler``,
 ``us_align_shifter`` and ``us_flush``.
 
@@ -172,10 +177,10 @@ us_burst, so us_burst never takes a grant before its record has been read out
 for the FIFO. Forwarding waits while rec_ready is low.
 
 The queue holds 4 x NT grants (32 at NT = 8), enough for NT grants of ours
-in each of four consecutive bandwidth maps. Eighteen more wait behind it
-(us_grant's head register, and in us_burst the planned-grant queue of
-sixteen and the grant due next), so 4 x NT + 18 grants
-can be outstanding. A grant that arrives when all of these are taken,
+in each of four consecutive bandwidth maps. P + 3 more wait behind it:
+us_grant's head register, and in us_burst the planned-grant queue of P, which
+is 2 x NT rounded up to a power of two (Staging read side), and the two
+grants due next. So 4 x NT + P + 3 grants can be outstanding (51 at NT = 8). A grant that arrives when all of these are taken,
 or while ``up_flush_ln`` is high, is dropped and reported on gq_drop. It gets
 no sequence number, so its event carries the number that the next grant kept
 will get.
@@ -260,8 +265,13 @@ time after every reset, re-lock and divider phase.
 Start compare
 ~~~~~~~~~~~~~
 
-When a grant enters us_burst, its target, the first preamble time less 160,
-is worked out once, with a borrow into the frame number. The compare then
+When a grant that begins a burst enters us_burst, its target, the first
+preamble time less 160, is worked out once, with a borrow into the frame
+number, and is written into a start queue of its own. The compare works on
+the oldest first grant not yet decided, and its result is valid from the
+third cycle after the first grant before it was decided, however short the
+grants between the two. A burst holds at least 7 bytes, so the next start hit
+comes no sooner than that. The compare then
 subtracts the counter from the target in every cycle, frame and time apart,
 and joins them as one signed difference D:
 
@@ -315,6 +325,8 @@ Burst contents
 
 A burst is a continuous string of bytes, sent most significant bit first, two
 bytes for each ln_clk cycle, with no gap between the grants of the burst.
+Either byte of a cycle can end a grant and go on with the next, so grants of
+one byte are sent like any other, two in a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -386,15 +398,18 @@ the pointer has passed it. It publishes its own read pointer in Gray code, one
 cycle after the macro has taken the read. Read data is registered at the
 macro.
 
-us_burst takes one grant a cycle from us_grant, works out its start target on
-the way in, and queues up to sixteen planned grants behind the grant that is
-due next. A grant's first codeword is worked out as it leaves the queue for
-the next-grant slot. Headers are checked in grant order,
+us_burst takes one grant a cycle from us_grant and queues up to P planned
+grants behind the two grants due next. P is 2 x NT rounded up to a power of
+two (16 at NT = 8, 64 at NT = 32), and the start queue holds P entries too.
+The two grants due next wait in two next-grant slots, which are refilled from
+the head of the queue in the cycle that empties them, two grants in a cycle
+when both are sent. A grant's first codeword is worked out as it enters a
+slot. Headers are checked in grant order,
 from the oldest grant whose header has not been checked, so a header is
 usually checked long before its grant is due. The header is compared with
 the grant's sequence number and its data byte count D, which us_burst works
 out from L and the FEC flag. When both match, the grant's data words are read
-into a sixteen-word queue as room frees up, so the first words are there before
+into a word queue of P words as room frees up, so the first words are there before
 the grant is due and no SRAM read lies on the start path. A header is held
 until a grant is there to compare it with.
 
@@ -432,10 +447,14 @@ D / 4 data words, and two cycles when D is 4 or less, against L / 2 cycles on
 the line. Only grants under 4 bytes and grants of 5 bytes take longer to read
 than to send.
 The planned-grant queue and the word queue let the read side run ahead of the
-line by up to sixteen grants and sixteen words, so every run of short grants
-that a map can carry (2 x NT grants of ours) is sent without a gap. Workload
-variants beyond that limit first fell behind at a run of 26 DBRu-only grants
-of 2 bytes, and then a grant is skipped and its burst ends there.
+line by up to P grants and P words. A run of G grants of 2 bytes, one word
+each, is sent in G cycles and read in 2 G, so G / 2 words must be queued when
+it begins. A run of grants of 1 byte is sent two grants a cycle, and needs
+3 G / 4 words. For the 2 x NT grants of ours that a map can carry that is
+NT and 1.5 x NT words, within P, so every run of short grants that a map can
+carry is sent without a gap at every NT from 8 to 32. With a word queue of NT
+words instead, a run of 62 grants of 2 bytes at NT = 32 fell behind after
+about 60 of them, and then a grant is skipped and its burst ends there.
 
 The words of a grant that is dropped or skipped at its start are discarded
 at one word a cycle, twice the line's rate, as fast as us_payload writes them.
@@ -449,8 +468,9 @@ A grant dropped on arrival adds no words at all, whatever its content.
 Grant outcomes
 --------------
 
-us_burst takes one grant at a time from the queue and decides it at its
-start time. Each grant that is not sent is counted once, on ev_grant_drop or
+us_burst decides each grant in grant order, a first grant at its start hit
+and a following grant in the cycle that builds the last byte of the grant
+before it. Each grant that is not sent is counted once, on ev_grant_drop or
 ev_grant_skip with its own sequence number. A grant dropped on arrival, for a
 full queue, a flush or an overlap, and each grant of its burst, has no
 sequence number of its own. Its event carries the number that the next kept
@@ -483,7 +503,7 @@ grant gets.
      - none
    * - grant that follows a grant of the burst, not matched when the grant before it ends
      - burst ends after the grant before it
-     - skip
+     - skip, in the cycle of that last byte
    * - grant behind a skipped, dropped or cut grant of its burst
      - nothing
      - drop (skip if its own header is bad)
@@ -498,6 +518,47 @@ The words of every grant whose header matched but which is not sent are read
 and discarded at one word per cycle, before the next grant is decided. A
 burst that is cut never loses bytes silently, since its grant is always
 counted.
+
+Every grant that us_burst takes from us_grant gets exactly one outcome on
+go_valid, go_sent and go_seq, in grant order: go_sent is 1 when the grant
+starts and 0 when it is not sent. A grant that starts and is then cut keeps
+the outcome 1 that it was given. The outcome is registered and is high in the
+cycle after the one that decides the grant. With h the cycle of the burst's
+start hit and b the place of the grant's first byte in the burst (0 for the
+first preamble byte, plus 1 when the burst took the second byte of its first
+cycle), it is given in these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - grant
+     - go_sent
+     - go_valid high in cycle
+   * - first grant that starts
+     - 1
+     - h + 1
+   * - first grant skipped or dropped at its start hit
+     - 0
+     - h + 1
+   * - first grant found past in cycle c
+     - 0
+     - c + 1
+   * - following grant that is sent, or skipped when the grant before it ends
+     - 1 or 0
+     - h + 1 + floor((b - 1) / 2)
+   * - grant behind one of its burst that is not sent, decided in cycle c
+     - 0
+     - c + 1
+
+At most one outcome is given in a cycle. Two grants leave in one cycle when a
+grant of one byte is sent, and then the second outcome waits in a queue of P
+flags, with every outcome after it one cycle later until the queue is empty.
+A run of 2 x NT grants of one byte leaves at most NT outcomes waiting. Nothing
+is given while up_flush_ln is high or at the edge that raises it, and a flush
+empties the queue, so the grants that it discards and the outcomes still
+waiting get none. The RTL checks that the grants taken equal the grants held
+plus the outcomes given, and that the outcomes follow the sequence numbers.
 
 The laser stays off for every grant that is not sent. While sh_valid or UP_EN
 is low, grants still pass through the queue and their records go to
@@ -575,8 +636,12 @@ Where requests meet
      - the grant's words are read and discarded
    * - a grant is skipped or dropped while its header is being read
      - the header is compared with the following grant instead, found older, and skipped with its words. A word read ahead of it is taken back
+   * - a burst's start hit falls in the last cycle of the previous burst, whose last byte is the first of that cycle
+     - the new burst takes the second byte of that cycle and keeps the previous burst's shift, which puts it at the same line time. A burst that would begin less than a byte after that last byte, which only a change of EQD between the two can cause, is found past and dropped
    * - a new burst starts while the last word of the previous one is still in the pipeline
      - each word is shifted by its own burst's shift and the two are ORed. The bits meet only when the two bursts overlap on the line
+   * - two grants leave the next-grant slots in one cycle
+     - both outcomes are given, the second one a cycle later (Grant outcomes)
    * - u_stage read and write of one address
      - cannot happen, because the reader stays behind the synchronized write pointer and the writer behind the published read pointer
 
@@ -619,6 +684,18 @@ one-in-64 read, about 390 cells for each T-CONT. In us_burst the word queue,
 the two grant slots and the RS remainder take most of the registers. The
 build for area deepens the RS step to 21 cells, past the guide of 18 for
 ln_clk, but it keeps 2.28 ns of slack, and a build for speed of the same unit
-reaches a period of 3.5 ns. The planned-grant queue and the sixteen-word
-queue, added after these figures, bring about 1,300 more registers into
-us_burst.
+reaches a period of 3.5 ns. The planned-grant queue and the word queue,
+added after these figures, bring about 1,300 more registers into us_burst at
+NT = 8.
+
+us_burst alone at NT = 8, with the planned-grant, start and word queues, the
+second next-grant slot and the outcome queue, synthesizes to 10,268 cells and
+2,481 registers at the slow corner, against 8,979 and 2,374 for release 1.1's
+us_burst in the same build (3% uncertainty, no derates, inputs at 3.0 ns and
+outputs due 3.0 ns before the edge). Its worst path, from the header check
+order to the read side, keeps 0.55 ns of slack, where release 1.1's path
+into the next-grant slot missed by 0.47 ns in that build. Each entry of P holds 99 registers (36 in the
+planned-grant queue, 27 in the start queue, 35 in the word queue and one
+outcome flag), so the same build at NT = 32 gives 23,013 cells and 7,258
+registers. Its worst paths there fan out from the queue inputs to 64 entries,
+which synthesis leaves unbuffered, so its timing is left to placement.
