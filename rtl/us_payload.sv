@@ -1592,18 +1592,20 @@ module us_payload #(
   end
 
   // Check that every outcome decides the oldest grant still waiting for one
-  function automatic logic [7:0] marked_seq();
-    logic [7:0] seq;
-    seq = '0;
+  // The marked number is a signal of its own, so that the property samples it like
+  // the outcome; a function reading the queue would see its values after the edge.
+  logic [7:0] marked_seq;
+
+  always_comb begin
+    marked_seq = '0;
     for (int entry = 0; entry < SQ_DEPTH; entry++) begin
       if (sq_mark == SW'(entry)) begin
-        seq = sq_seq[entry];
+        marked_seq = sq_seq[entry];
       end
     end
-    return seq;
-  endfunction
+  end
 
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) oq_mark |-> oq_head[7:0] == marked_seq());
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) oq_mark |-> oq_head[7:0] == marked_seq);
 
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
                    oq_count != '0 && sq_count == '0 && grant_active && !grant_started |-> oq_head[7:0] == grant_seq);
