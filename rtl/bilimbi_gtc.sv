@@ -256,7 +256,7 @@ module bilimbi_gtc #(
   assign ev_strobe = {ev_grant_skip, ev_grant_drop, ev_sync, ev_gem_drop, ev_hec_bad,
                       ev_hec_fixed, ev_ploamd_crc, ev_bwmap_crc, ev_plend, ev_bip};
 
-  ds_cdc u_ds_cdc (
+  ds_cdc #(.NUM_TCONT(NUM_TCONT)) u_ds_cdc (
     .clk_ln         (clk_ln),
     .rst_ln_n       (rst_ln_n),
     .core_reset_ln  (core_reset_ln),
