@@ -641,11 +641,11 @@ module bilimbi_gtc #(
   logic        up_flush_ln;
   logic        up_flush_core;
 
-  // Hold as many records as us_burst can take ahead of us_payload, since the
-  // writer can wait for an earlier burst to start before it takes the next one
+  // Hold the records of a map's grants of ours (2 x NT), since the writer can wait
+  // for an earlier burst to start while us_burst takes grants ahead
   gtc_async_fifo #(
     .WIDTH     (34),
-    .DEPTH_LOG2(4)
+    .DEPTH_LOG2($clog2(2 * NUM_TCONT))
   ) u_grant_fifo (
     .scan_en (scan_en),
     .wr_clk  (clk_ln),
