@@ -320,7 +320,13 @@ measured again on this case.
 The case has changed since that run. The last of its frames on T-CONT 3 is
 now 100 bytes long, the frames stay queued after their grant is dropped and
 are sent by the first burst after UP_EN returns, and the generator accepts
-95 to 115 of them. Neither catch has been measured again on this case.
+95 to 115 of them. With the inverted discard condition in the RTL that keeps
+those frames queued, the case at 100 frames still loses both bursts::
+
+  tx: ERROR burst 0 (grant 12, line time 495411) was not sent
+  tb: ERROR counter 0058 reads 14, expected 12
+
+The ranges in the table above have not been measured again on this case.
 
 Appended frames
 ~~~~~~~~~~~~~~~
