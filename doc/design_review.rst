@@ -11,7 +11,9 @@ of the workload case with a DBRu-only grant, and probes of longer runs of
 short grants then widened its fix. P1 and P2 correct two statements of the
 plan that runs of the first full pass showed to be wrong. E1 to E5 were found by
 reading the plan of release 1.1, the functional ECO on release 1.0's routed
-layout, before its patch was written. Each row gives the failing case,
+layout, before its patch was written. G1 to G9 were found by reading the
+plan of release 1.2's change that lets only a grant that starts take its
+frames and PLOAMu message, before its RTL was finished. Each row gives the failing case,
 its fix and the run that shows it; the status column gives the outcome on the
 design as it stands.
 
@@ -184,3 +186,57 @@ sign-off runs of the project.
      - A named run must catch that mutant on the fixed RTL.
      - +test=backpressure (run ``eco1-mutant-discard``); mutants item of run ``release-1.1``
      - fixed
+   * - G1
+     - A grant that has started and is then cut, by a flush or by a data byte missing from u_stage, has its frames taken. The frames after the cut in that grant never reach the line and are not counted, and after a missing byte the frame that was cut is continued by the T-CONT's next grant as a lone last fragment.
+     - serious
+     - None. A grant is committed when it starts, because a long grant that held its pages until its last byte would hold most of the pool. A flush releases and counts the frame that the cut grant began. The missing byte arises only beyond the small-frame bound of the staging writer.
+     - listed in the README's known weaknesses with the small-frame bound (``signoff/pending``, own:rate:small_frames)
+     - open
+   * - G2
+     - A grant starts while us_payload still writes it, or is dropped while its record still waits in the record FIFO, so its outcome arrives before its entry is complete or exists. The plan applied every outcome at once to the oldest entry.
+     - serious
+     - Outcomes wait in a core-side queue of 32 until their grant is staged, and a started grant that is still being written is committed at once and frees its pages as they are read. An assertion compares each outcome's sequence number with its grant.
+     - all twelve testbench runs with the RTL's assertions; backpressure (a grant dropped with UP_EN low behind a grant of 99 frames of 1 byte)
+     - fixed
+   * - G3
+     - The writer waited for an earlier burst's grant of the same T-CONT at the grant's GEM part, after its header. A grant whose wait ended late then missed its first GEM byte and was cut, which loses frames (G1), instead of being skipped.
+     - serious
+     - The writer waits before the grant's header word, before it reads the PLOAMu message, the DBRu occupancy or the frame context, so a late grant is skipped and rolled back whole.
+     - all twelve testbench runs; eqd has the closest bursts of one T-CONT (290 bytes apart)
+     - fixed
+   * - G4
+     - With the wait inside a grant, a rollback of the T-CONT waited for the writer to leave that grant, while the writer waited for the earlier grant to be decided and rolled back, so both waited for ever.
+     - serious
+     - The wait before the header leaves the writer outside every grant, and it ends only once the earlier grant's outcome has been applied, rewind included.
+     - all twelve testbench runs
+     - fixed
+   * - G5
+     - A grant that is not sent lost its PLOAMu message, which was taken when the grant was written, and a grant of a later burst could send the next message while the first was returned.
+     - serious
+     - Messages stay in east_rx's buffer at a read index until their grant starts, and come back when it is not sent. A grant that asks for a PLOAMu waits before its header while a message-taking grant of an earlier burst is undecided. Index and head move on the same edge.
+     - model self-check frames_kept_behind_dropped_grant; all twelve testbench runs
+     - fixed
+   * - G6
+     - ``next`` off the last page of a T-CONT's list could leave the read page on a stale link, so a frame appended later would be skipped and another T-CONT's page read.
+     - serious
+     - us_queue keeps a flag for a frame at or after the read page; an append while it is clear loads the new frame's first page. An assertion checks that every read and ``next`` finds a frame there.
+     - the assertion in all twelve testbench runs
+     - did not arise; asserted
+   * - G7
+     - Once the second byte of a line cycle can move to the following grant, two grants can be decided in one ln_clk cycle, against a crossing of one outcome per cycle.
+     - serious
+     - us_burst queues the second outcome and gives at most one per cycle, with an assertion that every grant taken gets exactly one outcome in order.
+     - idle_gem (one-byte grants on the second byte of a cycle); workload_nt32 (57 grants of 2 bytes at NUM_TCONT = 32)
+     - fixed
+   * - G8
+     - A staged-grant queue of 2 x NT + 4 full entries stops the writer four grants into a second map's run of DBRu-only grants, where release 1.1 wrote all 32 headers ahead.
+     - minor
+     - One small entry per grant (4 x NT + 4) and frame contexts only for the grants that took one (2 x NT + 4).
+     - not simulated: no case has two back-to-back maps of 16 DBRu-only grants
+     - fixed by sizing, not shown
+   * - G9
+     - Pages stay in the queue until their grant starts, so the cap admits fewer frames and the DBRu reports pages that an earlier grant will already have carried.
+     - minor
+     - Kept. TCONT_OCC, the DBRu and the cap count a frame's pages until its grant starts, and the Interface and Core upstream pages say so. The default cap was not derived again.
+     - backpressure (frames kept behind a dropped grant of T-CONT 3)
+     - accepted
