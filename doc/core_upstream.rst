@@ -216,7 +216,7 @@ zero unless the record's first bit is set:
    * - 5
      - cfg_rdi
    * - 4, 3, 2, 1
-     - frame_ready of some T-CONT of type 2, 3, 4 or 5 (tcont_type 0, 1, 2 or 3), taken when the grant starts, before it takes its own frames
+     - frame_ready of some T-CONT of type 2, 3, 4 or 5 (tcont_type 0, 1, 2 or 3), taken when the grant's header word is written, before it takes its own frames
    * - 0
      - zero
 

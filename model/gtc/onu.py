@@ -14,6 +14,11 @@ LN_CYCLE_BITS = 32
 # time that the timeline gives it
 SETTLE_BITS = 16000
 
+# us_payload writes a grant's header no earlier than this many staged bytes
+# ahead of the line, and frees a started burst's pages within this many bit times
+STAGE_LEAD_BYTES = spec.STAGE_BYTES + 128
+FREE_BITS = 2000
+
 
 @dataclass
 class Tcont:
@@ -259,6 +264,7 @@ class BlockModel:
         self.bursts = []
         self.late = []
         self.built = []
+        listed = []
         for group in self.bursts_planned:
             head = group[0]
             settings = head.settings
@@ -269,6 +275,7 @@ class BlockModel:
                     flush = flushes.pop(0)
                     previous_bip = 0
                     read_free = -10 ** 12
+                    listed = []
                     core = any(reset[0] == flush for reset in self.core_resets)
                     for index, queue in queues.items():
                         if queue.offset and not core:
@@ -284,12 +291,21 @@ class BlockModel:
             if head.flushed:
                 continue
 
-            # Ind from the state when the burst's first grant starts
+            # Ind from the lists when the burst's header word is written
+            # A frame stays listed until the grant that takes it has started, so
+            # the frames of an earlier burst that starts after the write still count.
             waiting = len(messages) - (1 if head.grant.ploam and messages else 0)
             busy = [index for index, queue in queues.items() if not queue.empty()]
+            written = self._header_time(head)
+            for begin, before in reversed(listed):
+                if begin != written and abs(begin - written) < FREE_BITS and before != set(busy):
+                    raise ValueError(f"burst at {begin} starts too near the header of grant {head.seq}")
+                if begin < written:
+                    break
+                busy = sorted(before)
             kinds = sorted({settings.tconts[index].kind for index in busy})
             head.ind_heads = [queues[index].frames[0].index for index in busy
-                              if not queues[index].offset]
+                              if not queues[index].empty() and not queues[index].offset]
             ind = upstream.ind_byte(waiting > 0, head.grant.fec, settings.rdi, kinds)
 
             # Build each grant on the queues as they stand
@@ -297,6 +313,7 @@ class BlockModel:
             # its message only when it starts, so a burst that is not sent
             # leaves the queues and the message buffer as they were.
             saved = {own.tcont: (list(queues[own.tcont].frames), queues[own.tcont].offset) for own in group}
+            saved_lists = {index: not queue.empty() for index, queue in queues.items()}
             saved_messages = list(messages)
             contents = []
             for own in group:
@@ -349,6 +366,7 @@ class BlockModel:
                 if begin - 2000 < flush < end + 2000:
                     raise ValueError(f"burst of grant {head.seq} meets a flush")
             self.bursts.append(Burst(begin, data, group, end))
+            listed.append((begin, {index for index, queue in saved_lists.items() if queue}))
             offset = settings.plou_bytes()
             for own in group:
                 own.line_start = begin + spec.BITS_PER_UP_BYTE * offset
@@ -359,6 +377,28 @@ class BlockModel:
         order = {id(own): index for index, own in enumerate(self.own)}
         self.late += [own for own in self.own if own.refused]
         self.late.sort(key=lambda own: order[id(own)])
+
+    def _header_time(self, head):
+        """Line time at which us_payload writes the header of a burst's first grant.
+
+        It waits for the grant, for room in the staging FIFO, and for an earlier
+        sent burst that holds a grant of its T-CONT to start.
+        """
+        written = head.grant.time
+        position = sum(len(own.content.data) for own in self.built) - STAGE_LEAD_BYTES
+        for own in self.built:
+            count = len(own.content.data)
+            if position < count:
+                if position >= 0:
+                    time = own.discard_time if own.dropped else (
+                        own.line_start + spec.BITS_PER_UP_BYTE * own.content.data_position(position))
+                    written = max(written, time)
+                break
+            position -= count
+        for burst in self.bursts:
+            if burst.time > written and any(own.tcont == head.tcont for own in burst.grants):
+                written = burst.time
+        return written
 
     def _load_epoch(self, queues, epoch):
         for queue in queues.values():
