@@ -237,6 +237,9 @@ module us_payload #(
   apply_t      apply_state;
   logic [4:0]  apply_tcont;
   logic [7:0]  apply_pages;
+  logic        live_free;
+  logic [7:0]  pages_next;
+  logic        head_free;
   logic        apply_ready;
   logic        apply_commit;
   logic        apply_rollback;
@@ -1385,39 +1388,59 @@ module us_payload #(
   assign apply_issue  = (apply_state == A_FREE || apply_state == A_REWIND) && !qc_valid && !writer_issue
                         && state != S_GEM_WAIT && state != S_DRAIN;
 
+  // Count the frees still to issue
+  assign live_free = live_commit && grant_pages + 8'(issue_fetch_free) != 8'd0;
+  assign head_free = apply_commit && sq_head_gem && cq_head.pages != 8'd0;
+
+  always_comb begin
+    pages_next = apply_pages;
+    if (!scanning) begin
+      if (grant_started && issue_fetch_free) begin
+        pages_next = apply_pages + 8'd1;
+      end else if (apply_state == A_IDLE && live_free) begin
+        pages_next = grant_pages + 8'(issue_fetch_free);
+      end else if (apply_state == A_IDLE && head_free) begin
+        pages_next = cq_head.pages;
+      end else if (apply_state == A_FREE && apply_issue) begin
+        pages_next = apply_pages - 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      apply_pages <= '0;
+    end else begin
+      apply_pages <= pages_next;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       apply_state <= A_IDLE;
       apply_tcont <= '0;
-      apply_pages <= '0;
     end else if (scanning) begin
       apply_state <= A_IDLE;
     end else if (grant_started && issue_fetch_free) begin
       apply_state <= A_FREE;
       apply_tcont <= grant_tcont;
-      apply_pages <= apply_pages + 8'd1;
     end else begin
       case (apply_state)
         A_IDLE: begin
-          if (live_commit && grant_pages + 8'(issue_fetch_free) != 8'd0) begin
+          if (live_free) begin
             apply_state <= A_FREE;
             apply_tcont <= grant_tcont;
-            apply_pages <= grant_pages + 8'(issue_fetch_free);
-          end else if (apply_commit && sq_head_gem && cq_head.pages != 8'd0) begin
+          end else if (head_free) begin
             apply_state <= A_FREE;
             apply_tcont <= cq_head.tcont;
-            apply_pages <= cq_head.pages;
           end else if (apply_rollback) begin
             apply_state <= A_REWIND;
             apply_tcont <= cq_head.tcont;
           end
         end
         A_FREE: begin
-          if (apply_issue) begin
-            apply_pages <= apply_pages - 8'd1;
-            if (apply_pages == 8'd1) begin
-              apply_state <= A_IDLE;
-            end
+          if (apply_issue && apply_pages == 8'd1) begin
+            apply_state <= A_IDLE;
           end
         end
         A_REWIND: begin
