@@ -137,8 +137,6 @@ module us_burst #(
   logic [19:0]  early_time;
 
   logic [PW-1:0] read_after;
-  logic [PW-2:0] even_half;
-  logic [PW-2:0] odd_half;
   plan_entry_t  fresh_entry [2];
   logic [1:0]   fresh_stored [2];
   logic [7:0]   fresh_stored_ind [2];
@@ -511,27 +509,19 @@ module us_burst #(
     end
   end
 
-  // Read the two grants at the head of the queue, one from each half
+  // Read the two grants at the head of the queue
+  // Both reads index the whole queue, because a read of each half, swapped by the
+  // head's lowest bit, left an index out of range that the equivalence reference
+  // takes as an x.
   assign read_after = queue_read[PW-1:0] + PW'(1);
-  assign even_half  = read_after[PW-1:1];
-  assign odd_half   = queue_read[PW-1:1];
 
   always_comb begin
-    if (queue_read[0]) begin
-      fresh_entry[0]      = queue_entry[{odd_half, 1'b1}];
-      fresh_entry[1]      = queue_entry[{even_half, 1'b0}];
-      fresh_stored[0]     = queue_status[{odd_half, 1'b1}];
-      fresh_stored[1]     = queue_status[{even_half, 1'b0}];
-      fresh_stored_ind[0] = queue_ind[{odd_half, 1'b1}];
-      fresh_stored_ind[1] = queue_ind[{even_half, 1'b0}];
-    end else begin
-      fresh_entry[0]      = queue_entry[{even_half, 1'b0}];
-      fresh_entry[1]      = queue_entry[{odd_half, 1'b1}];
-      fresh_stored[0]     = queue_status[{even_half, 1'b0}];
-      fresh_stored[1]     = queue_status[{odd_half, 1'b1}];
-      fresh_stored_ind[0] = queue_ind[{even_half, 1'b0}];
-      fresh_stored_ind[1] = queue_ind[{odd_half, 1'b1}];
-    end
+    fresh_entry[0]      = queue_entry[queue_read[PW-1:0]];
+    fresh_entry[1]      = queue_entry[read_after];
+    fresh_stored[0]     = queue_status[queue_read[PW-1:0]];
+    fresh_stored[1]     = queue_status[read_after];
+    fresh_stored_ind[0] = queue_ind[queue_read[PW-1:0]];
+    fresh_stored_ind[1] = queue_ind[read_after];
   end
 
   // Plan the first codeword of both
