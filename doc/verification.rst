@@ -108,9 +108,9 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Line upstream, Grant outcomes (a grant that is not sent takes no frame)
      - the first burst after UP_EN returns, which must send all 100 frames whole
    * - ``errors``
-     - bursts 1, 3, 5, 7 and 9 of ten are dropped with UP_EN low while GEM words fill every line cycle of the partition
-     - Interface, Status events and Counters
-     - 0x0058, which must read 5, and the event sum
+     - eleven grants are dropped on arrival, then bursts 1, 3 and 4 of five are dropped with UP_EN low while GEM words fill every line cycle of the partition, so that the drops of bursts 3 and 4 join one run in the thirteenth entry of ds_cdc's drop queue
+     - Interface, Status events and Counters, and Core side, Downstream crossing
+     - 0x0058, which must read 14, and the event sum
    * - ``errors``
      - four corrected GEM headers in the frame after a frame without header errors
      - Line downstream, Headers

@@ -137,10 +137,18 @@ HEADER_FIXES = 2
 HEADER_FIXES_AFTER_CLEAN = 4
 
 # Grant drops between sent bursts under full downstream GEM load
-# CTRL is written 0 ahead of every odd burst and 1 ahead of every even one,
-# so that the drops keep sequence numbers apart and none joins another's
-# run. Their events wait while the GEM frames fill every line cycle.
-EVENT_BURSTS = 10
+# CTRL is written 0 ahead of each dropped burst and 1 ahead of each sent one.
+# A sent burst keeps the sequence numbers of the drops on either side apart,
+# and the last two bursts are dropped together, so their drops join one run.
+# The refused burst goes ahead of the first burst in time but behind it in
+# the map, and each of its grants is dropped on arrival as a run of its own.
+# Its runs and the single drop take the first 12 places of ds_cdc's drop
+# queue, so the joined run is built in the 13th while the single drop waits
+# in the staging register for the next PCBd.
+EVENT_PATTERN = (True, False, True, False, False)
+EVENT_REFUSED = 11
+EVENT_REFUSED_SSTART = 100
+EVENT_REFUSED_BYTES = 8
 EVENT_FIRST_SSTART = 300
 EVENT_SPACING_BYTES = 1400
 EVENT_GRANT_BYTES = 40
@@ -972,7 +980,7 @@ def case_errors(num_tcont):
 
 
 def event_drops(case):
-    """A frame full of GEM words whose map holds one-grant bursts, every other one dropped.
+    """A frame full of GEM words whose map holds one-grant bursts and a refused burst.
 
     The frame is the first that the block delivers, so ds_gem counts its
     groups of four bytes from the first byte of its partition. Two idle
@@ -980,9 +988,13 @@ def event_drops(case):
     line cycle of the partition carries a GEM word. The bursts alternate
     between T-CONTs 2 and 3, which hold no frames.
     """
+    bursts = len(EVENT_PATTERN)
     allocations = [Allocation(0x102 + number % 2, EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number,
                               EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number + EVENT_GRANT_BYTES - 1)
-                   for number in range(EVENT_BURSTS)]
+                   for number in range(bursts)]
+    refused = grant_run(EVENT_REFUSED_SSTART, [(2 + number % 2, EVENT_REFUSED_BYTES, {})
+                                               for number in range(EVENT_REFUSED)])
+    allocations[1:1] = refused
     rng = random.Random(EVENT_PORT)
 
     # Fill the partition with user frames to its last byte
@@ -1000,33 +1012,46 @@ def event_drops(case):
     start, frame = case.add_frame(allocations, edit=load)
 
     # Write CTRL after each burst has begun, well before the next falls due
+    # UP_EN is set again after the last burst.
     settings = case.settings
-    for number in range(1, EVENT_BURSTS + 1):
+    for number in range(1, bursts + 1):
+        enable = number == bursts or EVENT_PATTERN[number]
+        if enable == EVENT_PATTERN[number - 1]:
+            continue
         previous = (start + spec.RESPONSE_TIME + 2 * settings.eqd
-                    + spec.BITS_PER_UP_BYTE * (allocations[number - 1].sstart - case.plou()))
+                    + spec.BITS_PER_UP_BYTE * (EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * (number - 1)
+                                               - case.plou()))
         word = (previous + EVENT_WRITE_LAG_BITS) // WORD_BITS
-        enable = number % 2 == 0 or number == EVENT_BURSTS
         case.timed_writes.append((word, 0x0004, int(enable)))
         case.configure(time=WORD_BITS * word, up_en=enable)
     case.event_frame = (start, frame)
 
 
 def check_event_drops(case):
-    """Hold the drops of event_drops to every odd burst, inside the frame's GEM partition."""
+    """Hold the event frame's drops to its pattern, inside the frame's GEM partition."""
     start, frame = case.event_frame
     first = start + 8 * frame.gem_start()
     last = start + 8 * downstream.FRAME_BYTES
     late = [own for own in case.model.late if own.grant.frame_start == start]
+    refused = [own for own in late if own.refused]
+    dropped = [own for own in late if not own.refused]
     sent = [burst for burst in case.model.bursts if burst.grants[0].grant.frame_start == start]
-    if [own.grant.sstart for own in late] != [EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number
-                                              for number in range(1, EVENT_BURSTS, 2)]:
-        raise ValueError(f"{case.name}: the event frame's drops are not every odd burst")
-    if len(sent) != EVENT_BURSTS // 2:
-        raise ValueError(f"{case.name}: the event frame's even bursts are not all sent")
-    if any(not first < own.decided < last - 4000 for own in late):
+    meant = [EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number
+             for number, kept in enumerate(EVENT_PATTERN) if not kept]
+    if [own.grant.sstart for own in dropped] != meant:
+        raise ValueError(f"{case.name}: the event frame's drops are not those of its pattern")
+    if len(refused) != EVENT_REFUSED:
+        raise ValueError(f"{case.name}: {len(refused)} grants of the event frame dropped on arrival, "
+                         f"meant {EVENT_REFUSED}")
+    if len(sent) != sum(EVENT_PATTERN):
+        raise ValueError(f"{case.name}: the event frame's kept bursts are not all sent")
+    if [own.seq for own in dropped[-2:]] != [dropped[-2].seq, (dropped[-2].seq + 1) & 0xFF]:
+        raise ValueError(f"{case.name}: the event frame's last two drops do not follow each other")
+    if any(not first < own.decided < last - 4000 for own in dropped):
         raise ValueError(f"{case.name}: a drop falls outside the GEM partition of the event frame")
-    print(f"case {case.name}: {len(late)} drops between rx words {late[0].decided // WORD_BITS} and "
-          f"{late[-1].decided // WORD_BITS} under GEM frames of {EVENT_GEM_BYTES} bytes", flush=True)
+    print(f"case {case.name}: {len(refused)} grants dropped on arrival, {len(dropped)} dropped between "
+          f"rx words {dropped[0].decided // WORD_BITS} and {dropped[-1].decided // WORD_BITS} "
+          f"under GEM frames of {EVENT_GEM_BYTES} bytes", flush=True)
 
 
 def case_idle_gem(num_tcont):
