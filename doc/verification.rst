@@ -112,6 +112,10 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Interface, Status events and Counters, and Core side, Downstream crossing
      - 0x0058, which must read 14, and the event sum
    * - ``errors``
+     - a late burst of ten grants is outstanding when the next map arrives, and that map's first burst, on other T-CONTs, fills the context queue of 2 x NUM_TCONT + 4 entries while its eleventh grant waits, with the late burst's first grant in entry 6
+     - Core upstream, Grant outcomes
+     - the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
+   * - ``errors``
      - four corrected GEM headers in the frame after a frame without header errors
      - Line downstream, Headers
      - every e_dn data packet, and 0x0064

@@ -156,6 +156,20 @@ EVENT_PORT = 0x222
 EVENT_GEM_BYTES = 1499
 EVENT_WRITE_LAG_BITS = 3000
 
+# Full context queue in errors
+# The late burst of frame 1 starts after the map of frame 2 has arrived, and
+# the early burst of frame 2 goes to other T-CONTs, so us_payload writes both
+# ahead and the context queue of 2 x NUM_TCONT + 4 entries fills up. Six
+# contexts are written before the late burst, so the full queue's oldest
+# entry, which the waiting writer must leave alone, is entry 6.
+CONTEXT_LATE_SSTART = 16000
+CONTEXT_LATE_GRANTS = 10
+CONTEXT_EARLY_GRANTS = 11
+CONTEXT_LEAD_BYTES = 300
+CONTEXT_GRANT_BYTES = 8
+CONTEXT_ENTRY = 6
+CONTEXT_MARGIN_BITS = 10000
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -926,8 +940,8 @@ def case_errors(num_tcont):
     case.up_traffic(0, 0x200, 6000, 64, 600)
     small = case.plou() + GUARD_BYTES
 
-    def grants():
-        return [Allocation(0x100, small, small + 999), Allocation(0x101, small + 1000, small + 1199)]
+    def grants(first=small):
+        return [Allocation(0x100, first, first + 999), Allocation(0x101, first + 1000, first + 1199)]
 
     case.idle_frame()
     event_drops(case)
@@ -945,7 +959,10 @@ def case_errors(num_tcont):
         mark_header(frame, 9, header_error([35, 5]))
         mark_header(frame, 12, header_error([39, 12]))
 
-    case.add_frame(grants(), budget=14000, plend_errors=(0x00030000, 0), edit=first_errors)
+    late = grant_run(CONTEXT_LATE_SSTART, [(0, CONTEXT_LEAD_BYTES, {})]
+                     + [(1, CONTEXT_GRANT_BYTES, {})] * (CONTEXT_LATE_GRANTS - 1))
+    late_start, _ = case.add_frame(grants()[:1] + late, budget=14000, plend_errors=(0x00030000, 0),
+                                   edit=first_errors)
 
     # Frame 2: both PLend copies bad and the second corrected, bad BWmap entry,
     # bad PLOAMd, 3-bit and PLI header errors, BIP error and an ATM partition
@@ -954,14 +971,15 @@ def case_errors(num_tcont):
     bad_user = len(case.source.log) - 1
     case.source.add(0x077, bytes(40))
     case.feed(ports, 6000, 64, 400)
-    allocations = grants() + [Allocation(0x102, small + 3000, small + 3099, crc_error=0x41)]
+    early = grant_run(small, [(2 + number % 2, CONTEXT_GRANT_BYTES, {}) for number in range(CONTEXT_EARLY_GRANTS)])
+    allocations = early + grants(small + 200) + [Allocation(0x102, small + 3000, small + 3099, crc_error=0x41)]
 
     def second_errors(frame):
         users = [gem.user for gem in frame.gem if gem.user is not None]
         mark_header(frame, users.index(bad_user), header_error([33, 21, 7]))
         mark_header(frame, 2, header_error([30, 29]))
 
-    case.add_frame(allocations, budget=12000, plend_errors=(0x00000300, 0x00000400),
+    early_start, _ = case.add_frame(allocations, budget=12000, plend_errors=(0x00000300, 0x00000400),
                    bip_error=0x7F, alen=2,
                    ploam=downstream.ploam_message(0x33, 0x14, b"\x55" * 10),
                    ploam_error=0x08, edit=second_errors)
@@ -976,7 +994,31 @@ def case_errors(num_tcont):
     if counts != want:
         raise ValueError(f"errors: counters {counts}, meant {want}")
     check_event_drops(case)
+    check_full_contexts(case, late_start, early_start)
     return case
+
+
+def check_full_contexts(case, late_start, early_start):
+    """Hold frame 1's late burst until frame 2's early burst has filled the context queue."""
+    model = case.model
+    depth = 2 * case.num_tcont + 4
+    gem = [own for own in model.built if own.length() >= 5]
+    late = [own for own in gem if own.grant.frame_start == late_start and own.grant.sstart >= CONTEXT_LATE_SSTART]
+    early = [own for own in gem if own.grant.frame_start == early_start and own.tcont in (2, 3)]
+    if len(late) + len(early) <= depth:
+        raise ValueError(f"{case.name}: {len(late) + len(early)} contexts outstanding, not above {depth}")
+    if {own.tcont for own in late} & {own.tcont for own in early}:
+        raise ValueError(f"{case.name}: the late and early bursts share a T-CONT")
+    if min(own.start for own in late) < max(own.grant.time for own in early) + CONTEXT_MARGIN_BITS:
+        raise ValueError(f"{case.name}: the late burst starts before frame 2's map has been written")
+    if any(own.dropped for own in late + early):
+        raise ValueError(f"{case.name}: a grant of the late or early burst is not sent")
+    before = gem.index(late[0])
+    if before % depth != CONTEXT_ENTRY:
+        raise ValueError(f"{case.name}: the late burst's first context takes entry {before % depth}, "
+                         f"meant {CONTEXT_ENTRY}")
+    print(f"case {case.name}: {len(late) + len(early)} contexts outstanding behind frame 1's late burst, "
+          f"whose first grant takes entry {CONTEXT_ENTRY}", flush=True)
 
 
 def event_drops(case):
