@@ -115,6 +115,10 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - a late burst of ten grants is outstanding when the next map arrives, and that map's first burst, on other T-CONTs, fills the context queue of 2 x NUM_TCONT + 4 entries while its eleventh grant waits, with the late burst's first grant in entry 6
      - Core upstream, Grant outcomes
      - the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
+   * - ``fragment``
+     - four one-grant bursts on T-CONT 3 are skipped right behind a short burst of the same T-CONT, the first on an idle line and the other three under a GEM frame, so that the last two join one run in the third entry of ds_cdc's skip queue
+     - Core upstream, Grant outcomes, and Core side, Downstream crossing
+     - 0x005C, which must read 4, and the event sum
    * - ``errors``
      - four corrected GEM headers in the frame after a frame without header errors
      - Line downstream, Headers
@@ -146,6 +150,20 @@ builds the testbench with the block at NUM_TCONT = 32 and runs it, and
 ``make sim-workload_nt32`` runs it in the four-state simulator. Both put the
 defparam of ``tb/bilimbi_gtc_tb_nt32.svh`` into a copy of the bench, since
 Verilator takes a defparam of one level only.
+
+Skipped grants
+--------------
+
+us_payload writes the header of a grant that carries GEM frames only once
+every earlier burst with a GEM grant of the same T-CONT has started or been
+decided (Core upstream, Grant outcomes). A first grant that is due right
+after such a burst therefore finds no header and is skipped. The model
+skips a burst whose first grant is due less than 320 bit times after the
+first bit of that earlier burst, and the generator refuses a grant that is
+due between 320 and 1,600 bit times after it. A skipped burst's first grant
+counts in 0x005C and the rest of its burst in 0x0058, and its frames stay
+queued. The bound of the block lies between 26 and 30 upstream bytes behind
+a burst of one grant of 8 bytes, that is 416 to 480 bit times.
 
 Catches that depend on the case
 -------------------------------

@@ -170,6 +170,22 @@ CONTEXT_GRANT_BYTES = 8
 CONTEXT_ENTRY = 6
 CONTEXT_MARGIN_BITS = 10000
 
+# Skipped bursts in fragment
+# Each burst of SKIP_TCONT behind a short sent one of the same T-CONT is due
+# before us_payload can write its header, so it is skipped, and so is each
+# skipped burst's follower. The first skip meets an idle line and crosses at
+# once. A GEM frame then starts, the second skip waits in ds_cdc's staging
+# register, and the third and fourth join one run in the third entry of the
+# skip queue.
+SKIP_TCONT = 3
+SKIP_PATTERN = (True, False, True, False, False, False)
+SKIP_FIRST_SSTART = 6000
+SKIP_SECOND_BYTES = 600
+SKIP_GRANT_BYTES = 8
+SKIP_GEM_BYTES = 1200
+SKIP_GEM_AHEAD_BYTES = 0
+SKIP_MARGIN_WORDS = 200
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -660,7 +676,8 @@ class Case:
             items.append(("COUNT", f"{address:04x}", f"{min(value, 0xFFFF):04x}"))
         if 0x0058 not in self.unchecked:
             items.append(("COUNT", "0058", f"{min(len(model.late), 0xFFFF):04x}"))
-        for address in (0x005C, 0x0068, 0x006C, 0x0070):
+        items.append(("COUNT", "005c", f"{min(len(model.skipped), 0xFFFF):04x}"))
+        for address in (0x0068, 0x006C, 0x0070):
             items.append(("COUNT", f"{address:04x}", "0000"))
         for index in range(self.num_tcont):
             drops = sum(1 for time, tcont in model.flush_drops
@@ -1429,22 +1446,66 @@ def case_frames1522(num_tcont):
 
 def case_fragment(num_tcont):
     case = Case("fragment", 808, 13, num_tcont, [
-        "Frames fragmented across grants, bursts and upstream frames"])
-    tconts = case.tcont_set(3)
+        "Frames fragmented across grants, bursts and upstream frames, "
+        "and bursts skipped behind a short burst of their T-CONT"])
+    tconts = case.tcont_set(4)
     case.configure(onu_id=0x66, up_en=True, tconts=tconts, ports={0x050})
     for tcont in range(3):
         case.up_traffic(tcont, 0x230 + tcont, 6000, 700, 2000)
     case.idle_frame()
+    busy = None
     for number in range(2):
         allocations = grant_run(100, [(0, 300 + 50 * number, {}), (1, 517, {})])
         allocations += grant_run(1500, [(2, 401, {}), (0, 350, {})])
         allocations += grant_run(3000 + 100 * number, [(1, 450, {"fec": number == 1})])
         allocations += grant_run(4500, [(2, 257, {}), (0, 12, {}), (1, 13, {})])
+        edit = None
+        if number == 0:
+            chain, places = skip_chain(case)
+            allocations += chain
+            busy = split_user(case, 0x050, bytes(case.rng.getrandbits(8) for _ in range(SKIP_GEM_BYTES)),
+                              [SKIP_GEM_BYTES])[0]
+
+            def edit(frame):
+                place_gem(frame, [(places[1], [busy])])
         case.feed([0x050], 3000)
-        case.add_frame(allocations, budget=3000, alen=number + 1)
+        case.add_frame(allocations, budget=3000, alen=number + 1, edit=edit)
     case.run()
     case.check_downstream()
+    check_skip_chain(case, busy)
     return case
+
+
+def skip_chain(case):
+    """One-grant bursts of SKIP_TCONT, each skipped one right behind a short sent one.
+
+    Returns the allocations and the frame bytes at which the first skipped
+    burst and the first burst under the GEM frame begin.
+    """
+    step = SKIP_GRANT_BYTES + case.plou()
+    starts = [SKIP_FIRST_SSTART, SKIP_FIRST_SSTART + step]
+    second = SKIP_FIRST_SSTART + SKIP_SECOND_BYTES
+    starts += [second + step * number for number in range(len(SKIP_PATTERN) - 2)]
+    allocations = [Allocation(0x100 + SKIP_TCONT, start, start + SKIP_GRANT_BYTES - 1) for start in starts]
+    places = [(spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (start - case.plou())) // 8 for start in starts]
+    middle = (places[1] + places[3]) // 2
+    return allocations, (places[1], middle - SKIP_GEM_AHEAD_BYTES)
+
+
+def check_skip_chain(case, busy):
+    """Hold the skipped bursts to their pattern and the GEM frame to the later ones."""
+    model = case.model
+    chain = [own for own in model.own if own.tcont == SKIP_TCONT]
+    skipped = [own in model.skipped for own in chain]
+    if skipped != [not sent for sent in SKIP_PATTERN] or len(model.skipped) != SKIP_PATTERN.count(False):
+        raise ValueError(f"{case.name}: skipped bursts {skipped}, meant the opposite of {SKIP_PATTERN}")
+    first, last = gem_word(case, busy), gem_word(case, busy, end=True)
+    times = [own.decided // WORD_BITS for own in chain if own in model.skipped]
+    if not times[0] + SKIP_MARGIN_WORDS < first < times[1] - SKIP_MARGIN_WORDS or last < times[-1] + SKIP_MARGIN_WORDS:
+        raise ValueError(f"{case.name}: the GEM frame at rx words {first} to {last} does not lie across the "
+                         f"later skips at {times[1:]} alone")
+    print(f"case {case.name}: bursts skipped at rx words {times}, GEM frame at rx words {first} to {last}",
+          flush=True)
 
 
 def case_pidmap(num_tcont):

@@ -327,6 +327,43 @@ def frames_kept_behind_dropped_grant():
     assert pieces == [(index, 0, 100) for index in range(10)], "frames sent whole from the first"
 
 
+# Bursts skipped behind a short burst of their T-CONT
+@check
+def burst_skipped_behind_short_burst():
+    settings = Settings(onu_id=7, up_en=True, tconts={0: Tcont(0x100, True, 0, 60)})
+    frames = [upstream.UpFrame(0, 0x222, bytes([index]) * 100, index) for index in range(4)]
+    step = 8 + settings.plou_bytes()
+    follow = 400 if bad("burst_skipped_behind_short_burst") else step
+
+    # A short burst, one right behind it, and a third well after both
+    plan = [(500, 507), (500 + follow, 500 + follow + 7), (1500, 1699)]
+    grants = [Grant(time=1000 + 64 * entry, frame_start=0, entry=entry, alloc_id=0x100, flags=0,
+                    sstart=sstart, sstop=sstop)
+              for entry, (sstart, sstop) in enumerate(plan)]
+    model = BlockModel([], [(0, settings)], 1, frames=frames)
+    model.rx = types.SimpleNamespace(grants=grants, losses=[])
+    model.match_grants()
+    model.transmit()
+    assert model.skipped == model.own[1:2] and not model.late, "second burst skipped"
+    assert len(model.bursts) == 2, "first and third bursts sent"
+
+    # The third grant carries on from where the first stopped
+    first = model.own[0].content.pieces[-1]
+    third = model.own[2].content.pieces[0]
+    assert (third.frame, third.first) == (first.frame, first.first + first.count), "frames kept for the third"
+
+    # A grant between the bounds is refused
+    grants[1] = Grant(time=1064, frame_start=0, entry=1, alloc_id=0x100, flags=0, sstart=560, sstop=567)
+    model = BlockModel([], [(0, settings)], 1, frames=frames)
+    model.rx = types.SimpleNamespace(grants=grants, losses=[])
+    model.match_grants()
+    try:
+        model.transmit()
+    except ValueError:
+        return
+    raise AssertionError("grant between the bounds accepted")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the model's primitives.")
     parser.add_argument("--inject", action="append", default=[],

@@ -5,7 +5,7 @@ Line times are bit positions from the first bit of rx word 0.
 
 from dataclasses import dataclass, field
 
-from . import receiver, spec, upstream
+from . import receiver, rs255, spec, upstream
 from .upstream import TcontQueue
 
 LN_CYCLE_BITS = 32
@@ -18,6 +18,13 @@ SETTLE_BITS = 16000
 # ahead of the line, and frees a started burst's pages within this many bit times
 STAGE_LEAD_BYTES = spec.STAGE_BYTES + 128
 FREE_BITS = 2000
+
+# A grant of GEM frames whose T-CONT has a GEM grant in an earlier burst is
+# written only once that burst has started or been decided. Its header then
+# misses a first grant due within SKIP_BITS of that burst's first bit, and is
+# in time for one due SENT_BITS or more after it.
+SKIP_BITS = 320
+SENT_BITS = 1600
 
 
 @dataclass
@@ -67,6 +74,7 @@ class OwnGrant:
     dropped: bool = False
     refused: bool = False
     content: object = None
+    gem: bool = False
 
     def length(self):
         return self.grant.sstop - self.grant.sstart + 1
@@ -263,7 +271,9 @@ class BlockModel:
         self.flush_drops = []
         self.bursts = []
         self.late = []
+        self.skipped = []
         self.built = []
+        decided_gem = {}
         listed = []
         for group in self.bursts_planned:
             head = group[0]
@@ -330,6 +340,8 @@ class BlockModel:
                     own.dbru_frames = [frame.index for frame in queue.frames]
                     dbru = upstream.dbru_field(own.grant.dbru, queue.pages())
                 length = own.grant.sstop - own.grant.sstart + 1
+                size = rs255.data_bytes(length) if own.grant.fec else length
+                own.gem = size - len(ploamu or b"") - len(dbru or b"") >= 5
                 own.content = upstream.build_grant(length, own.grant.fec, queue, ploamu, dbru)
                 contents.append(own.content)
                 self.built.append(own)
@@ -338,6 +350,35 @@ class BlockModel:
             # A burst is decided once the line is free and the staging words of
             # the dropped grants before it have been discarded, one a cycle.
             begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
+
+            # Skip a burst whose first grant waits for an earlier burst of its T-CONT
+            # The first grant counts as skipped and the rest of the burst as
+            # dropped, and the queues and messages stay as they were.
+            skip = False
+            for own in group:
+                if not own.gem or own.tcont not in decided_gem:
+                    continue
+                lead = (begin if own is head else own.start) - decided_gem[own.tcont]
+                if own is head and lead < SKIP_BITS:
+                    skip = True
+                elif lead < SENT_BITS:
+                    raise ValueError(f"grant {own.seq} is due {lead} bit times after an earlier burst "
+                                     f"of T-CONT {own.tcont}, too near the bound of the header write")
+            if skip:
+                head.decided = begin
+                for own in group:
+                    own.dropped = True
+                    own.discard_time = begin
+                    if own.gem:
+                        decided_gem[own.tcont] = begin
+                self.skipped.append(head)
+                self.late.extend(group[1:])
+                for index, (frames, offset) in saved.items():
+                    queues[index].frames = frames
+                    queues[index].offset = offset
+                messages = saved_messages
+                continue
+
             free = max(line_free, read_free)
             if free - 2000 <= begin < free:
                 raise ValueError(f"grant {head.seq} starts too near the end of the burst "
@@ -351,6 +392,7 @@ class BlockModel:
                 words = sum(1 + -(-len(own.content.data) // 4) for own in group)
                 read_free = max(begin, free) + LN_CYCLE_BITS * words
                 self.late.extend(group)
+                decided_gem.update({own.tcont: head.decided for own in group if own.gem})
                 for index, (frames, offset) in saved.items():
                     queues[index].frames = frames
                     queues[index].offset = offset
@@ -366,6 +408,7 @@ class BlockModel:
                 if begin - 2000 < flush < end + 2000:
                     raise ValueError(f"burst of grant {head.seq} meets a flush")
             self.bursts.append(Burst(begin, data, group, end))
+            decided_gem.update({own.tcont: begin for own in group if own.gem})
             listed.append((begin, {index for index, queue in saved_lists.items() if queue}))
             offset = settings.plou_bytes()
             for own in group:
