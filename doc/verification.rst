@@ -165,6 +165,19 @@ counts in 0x005C and the rest of its burst in 0x0058, and its frames stay
 queued. The bound of the block lies between 26 and 30 upstream bytes behind
 a burst of one grant of 8 bytes, that is 416 to 480 bit times.
 
+Mutants that no input shows
+---------------------------
+
+One mutant of the function sign-off's draw changes no output under any input
+that the documents allow: the lost reset of ds_pcbd's frame_ref. ds_pcbd
+loads frame_ref from the upstream frame counter at word 0 of every frame
+that the framer passes, and reads it only to number the grants of that
+frame's map. The framer passes words only in sync, and it enters sync at the
+edge that also restarts its word count, so word 0 is the first word passed
+after every reset and every new lock. The reset value is therefore never
+read. The check's proof does not settle it in the time it allows, so it is
+listed as a survivor.
+
 Catches that depend on the case
 -------------------------------
 
