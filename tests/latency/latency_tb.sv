@@ -41,20 +41,173 @@ module latency_tb;
   wire [2:0]  cur_frame =
     {bench.dut.\u_us_burst.u_counter.cur_frame[2] , bench.dut.\u_us_burst.u_counter.cur_frame[1] ,
      bench.dut.\u_us_burst.u_counter.cur_frame[0] };
-  wire [18:0] target_time =
-    {bench.dut.\u_us_burst.target_time[18] , bench.dut.\u_us_burst.target_time[17] ,
-     bench.dut.\u_us_burst.target_time[16] , bench.dut.\u_us_burst.target_time[15] ,
-     bench.dut.\u_us_burst.target_time[14] , bench.dut.\u_us_burst.target_time[13] ,
-     bench.dut.\u_us_burst.target_time[12] , bench.dut.\u_us_burst.target_time[11] ,
-     bench.dut.\u_us_burst.target_time[10] , bench.dut.\u_us_burst.target_time[9] ,
-     bench.dut.\u_us_burst.target_time[8] , bench.dut.\u_us_burst.target_time[7] ,
-     bench.dut.\u_us_burst.target_time[6] , bench.dut.\u_us_burst.target_time[5] ,
-     bench.dut.\u_us_burst.target_time[4] , bench.dut.\u_us_burst.target_time[3] ,
-     bench.dut.\u_us_burst.target_time[2] , bench.dut.\u_us_burst.target_time[1] ,
-     bench.dut.\u_us_burst.target_time[0] };
-  wire [2:0]  target_frame =
-    {bench.dut.\u_us_burst.target_frame[2] , bench.dut.\u_us_burst.target_frame[1] ,
-     bench.dut.\u_us_burst.target_frame[0] };
+  // The compare's target is the start entry at the queue's read index
+  wire [26:0] start_fields [16];
+  wire [3:0]  start_read =
+    {bench.dut.\u_us_burst.start_read[3] , bench.dut.\u_us_burst.start_read[2] ,
+     bench.dut.\u_us_burst.start_read[1] , bench.dut.\u_us_burst.start_read[0] };
+  assign start_fields[0] =
+    {bench.dut.\u_us_burst.g_start[0].fields[26] , bench.dut.\u_us_burst.g_start[0].fields[25] , bench.dut.\u_us_burst.g_start[0].fields[24] ,
+     bench.dut.\u_us_burst.g_start[0].fields[23] , bench.dut.\u_us_burst.g_start[0].fields[22] , bench.dut.\u_us_burst.g_start[0].fields[21] ,
+     bench.dut.\u_us_burst.g_start[0].fields[20] , bench.dut.\u_us_burst.g_start[0].fields[19] , bench.dut.\u_us_burst.g_start[0].fields[18] ,
+     bench.dut.\u_us_burst.g_start[0].fields[17] , bench.dut.\u_us_burst.g_start[0].fields[16] , bench.dut.\u_us_burst.g_start[0].fields[15] ,
+     bench.dut.\u_us_burst.g_start[0].fields[14] , bench.dut.\u_us_burst.g_start[0].fields[13] , bench.dut.\u_us_burst.g_start[0].fields[12] ,
+     bench.dut.\u_us_burst.g_start[0].fields[11] , bench.dut.\u_us_burst.g_start[0].fields[10] , bench.dut.\u_us_burst.g_start[0].fields[9] ,
+     bench.dut.\u_us_burst.g_start[0].fields[8] , bench.dut.\u_us_burst.g_start[0].fields[7] , bench.dut.\u_us_burst.g_start[0].fields[6] ,
+     bench.dut.\u_us_burst.g_start[0].fields[5] , bench.dut.\u_us_burst.g_start[0].fields[4] , bench.dut.\u_us_burst.g_start[0].fields[3] ,
+     bench.dut.\u_us_burst.g_start[0].fields[2] , bench.dut.\u_us_burst.g_start[0].fields[1] , bench.dut.\u_us_burst.g_start[0].fields[0] };
+  assign start_fields[1] =
+    {bench.dut.\u_us_burst.g_start[1].fields[26] , bench.dut.\u_us_burst.g_start[1].fields[25] , bench.dut.\u_us_burst.g_start[1].fields[24] ,
+     bench.dut.\u_us_burst.g_start[1].fields[23] , bench.dut.\u_us_burst.g_start[1].fields[22] , bench.dut.\u_us_burst.g_start[1].fields[21] ,
+     bench.dut.\u_us_burst.g_start[1].fields[20] , bench.dut.\u_us_burst.g_start[1].fields[19] , bench.dut.\u_us_burst.g_start[1].fields[18] ,
+     bench.dut.\u_us_burst.g_start[1].fields[17] , bench.dut.\u_us_burst.g_start[1].fields[16] , bench.dut.\u_us_burst.g_start[1].fields[15] ,
+     bench.dut.\u_us_burst.g_start[1].fields[14] , bench.dut.\u_us_burst.g_start[1].fields[13] , bench.dut.\u_us_burst.g_start[1].fields[12] ,
+     bench.dut.\u_us_burst.g_start[1].fields[11] , bench.dut.\u_us_burst.g_start[1].fields[10] , bench.dut.\u_us_burst.g_start[1].fields[9] ,
+     bench.dut.\u_us_burst.g_start[1].fields[8] , bench.dut.\u_us_burst.g_start[1].fields[7] , bench.dut.\u_us_burst.g_start[1].fields[6] ,
+     bench.dut.\u_us_burst.g_start[1].fields[5] , bench.dut.\u_us_burst.g_start[1].fields[4] , bench.dut.\u_us_burst.g_start[1].fields[3] ,
+     bench.dut.\u_us_burst.g_start[1].fields[2] , bench.dut.\u_us_burst.g_start[1].fields[1] , bench.dut.\u_us_burst.g_start[1].fields[0] };
+  assign start_fields[2] =
+    {bench.dut.\u_us_burst.g_start[2].fields[26] , bench.dut.\u_us_burst.g_start[2].fields[25] , bench.dut.\u_us_burst.g_start[2].fields[24] ,
+     bench.dut.\u_us_burst.g_start[2].fields[23] , bench.dut.\u_us_burst.g_start[2].fields[22] , bench.dut.\u_us_burst.g_start[2].fields[21] ,
+     bench.dut.\u_us_burst.g_start[2].fields[20] , bench.dut.\u_us_burst.g_start[2].fields[19] , bench.dut.\u_us_burst.g_start[2].fields[18] ,
+     bench.dut.\u_us_burst.g_start[2].fields[17] , bench.dut.\u_us_burst.g_start[2].fields[16] , bench.dut.\u_us_burst.g_start[2].fields[15] ,
+     bench.dut.\u_us_burst.g_start[2].fields[14] , bench.dut.\u_us_burst.g_start[2].fields[13] , bench.dut.\u_us_burst.g_start[2].fields[12] ,
+     bench.dut.\u_us_burst.g_start[2].fields[11] , bench.dut.\u_us_burst.g_start[2].fields[10] , bench.dut.\u_us_burst.g_start[2].fields[9] ,
+     bench.dut.\u_us_burst.g_start[2].fields[8] , bench.dut.\u_us_burst.g_start[2].fields[7] , bench.dut.\u_us_burst.g_start[2].fields[6] ,
+     bench.dut.\u_us_burst.g_start[2].fields[5] , bench.dut.\u_us_burst.g_start[2].fields[4] , bench.dut.\u_us_burst.g_start[2].fields[3] ,
+     bench.dut.\u_us_burst.g_start[2].fields[2] , bench.dut.\u_us_burst.g_start[2].fields[1] , bench.dut.\u_us_burst.g_start[2].fields[0] };
+  assign start_fields[3] =
+    {bench.dut.\u_us_burst.g_start[3].fields[26] , bench.dut.\u_us_burst.g_start[3].fields[25] , bench.dut.\u_us_burst.g_start[3].fields[24] ,
+     bench.dut.\u_us_burst.g_start[3].fields[23] , bench.dut.\u_us_burst.g_start[3].fields[22] , bench.dut.\u_us_burst.g_start[3].fields[21] ,
+     bench.dut.\u_us_burst.g_start[3].fields[20] , bench.dut.\u_us_burst.g_start[3].fields[19] , bench.dut.\u_us_burst.g_start[3].fields[18] ,
+     bench.dut.\u_us_burst.g_start[3].fields[17] , bench.dut.\u_us_burst.g_start[3].fields[16] , bench.dut.\u_us_burst.g_start[3].fields[15] ,
+     bench.dut.\u_us_burst.g_start[3].fields[14] , bench.dut.\u_us_burst.g_start[3].fields[13] , bench.dut.\u_us_burst.g_start[3].fields[12] ,
+     bench.dut.\u_us_burst.g_start[3].fields[11] , bench.dut.\u_us_burst.g_start[3].fields[10] , bench.dut.\u_us_burst.g_start[3].fields[9] ,
+     bench.dut.\u_us_burst.g_start[3].fields[8] , bench.dut.\u_us_burst.g_start[3].fields[7] , bench.dut.\u_us_burst.g_start[3].fields[6] ,
+     bench.dut.\u_us_burst.g_start[3].fields[5] , bench.dut.\u_us_burst.g_start[3].fields[4] , bench.dut.\u_us_burst.g_start[3].fields[3] ,
+     bench.dut.\u_us_burst.g_start[3].fields[2] , bench.dut.\u_us_burst.g_start[3].fields[1] , bench.dut.\u_us_burst.g_start[3].fields[0] };
+  assign start_fields[4] =
+    {bench.dut.\u_us_burst.g_start[4].fields[26] , bench.dut.\u_us_burst.g_start[4].fields[25] , bench.dut.\u_us_burst.g_start[4].fields[24] ,
+     bench.dut.\u_us_burst.g_start[4].fields[23] , bench.dut.\u_us_burst.g_start[4].fields[22] , bench.dut.\u_us_burst.g_start[4].fields[21] ,
+     bench.dut.\u_us_burst.g_start[4].fields[20] , bench.dut.\u_us_burst.g_start[4].fields[19] , bench.dut.\u_us_burst.g_start[4].fields[18] ,
+     bench.dut.\u_us_burst.g_start[4].fields[17] , bench.dut.\u_us_burst.g_start[4].fields[16] , bench.dut.\u_us_burst.g_start[4].fields[15] ,
+     bench.dut.\u_us_burst.g_start[4].fields[14] , bench.dut.\u_us_burst.g_start[4].fields[13] , bench.dut.\u_us_burst.g_start[4].fields[12] ,
+     bench.dut.\u_us_burst.g_start[4].fields[11] , bench.dut.\u_us_burst.g_start[4].fields[10] , bench.dut.\u_us_burst.g_start[4].fields[9] ,
+     bench.dut.\u_us_burst.g_start[4].fields[8] , bench.dut.\u_us_burst.g_start[4].fields[7] , bench.dut.\u_us_burst.g_start[4].fields[6] ,
+     bench.dut.\u_us_burst.g_start[4].fields[5] , bench.dut.\u_us_burst.g_start[4].fields[4] , bench.dut.\u_us_burst.g_start[4].fields[3] ,
+     bench.dut.\u_us_burst.g_start[4].fields[2] , bench.dut.\u_us_burst.g_start[4].fields[1] , bench.dut.\u_us_burst.g_start[4].fields[0] };
+  assign start_fields[5] =
+    {bench.dut.\u_us_burst.g_start[5].fields[26] , bench.dut.\u_us_burst.g_start[5].fields[25] , bench.dut.\u_us_burst.g_start[5].fields[24] ,
+     bench.dut.\u_us_burst.g_start[5].fields[23] , bench.dut.\u_us_burst.g_start[5].fields[22] , bench.dut.\u_us_burst.g_start[5].fields[21] ,
+     bench.dut.\u_us_burst.g_start[5].fields[20] , bench.dut.\u_us_burst.g_start[5].fields[19] , bench.dut.\u_us_burst.g_start[5].fields[18] ,
+     bench.dut.\u_us_burst.g_start[5].fields[17] , bench.dut.\u_us_burst.g_start[5].fields[16] , bench.dut.\u_us_burst.g_start[5].fields[15] ,
+     bench.dut.\u_us_burst.g_start[5].fields[14] , bench.dut.\u_us_burst.g_start[5].fields[13] , bench.dut.\u_us_burst.g_start[5].fields[12] ,
+     bench.dut.\u_us_burst.g_start[5].fields[11] , bench.dut.\u_us_burst.g_start[5].fields[10] , bench.dut.\u_us_burst.g_start[5].fields[9] ,
+     bench.dut.\u_us_burst.g_start[5].fields[8] , bench.dut.\u_us_burst.g_start[5].fields[7] , bench.dut.\u_us_burst.g_start[5].fields[6] ,
+     bench.dut.\u_us_burst.g_start[5].fields[5] , bench.dut.\u_us_burst.g_start[5].fields[4] , bench.dut.\u_us_burst.g_start[5].fields[3] ,
+     bench.dut.\u_us_burst.g_start[5].fields[2] , bench.dut.\u_us_burst.g_start[5].fields[1] , bench.dut.\u_us_burst.g_start[5].fields[0] };
+  assign start_fields[6] =
+    {bench.dut.\u_us_burst.g_start[6].fields[26] , bench.dut.\u_us_burst.g_start[6].fields[25] , bench.dut.\u_us_burst.g_start[6].fields[24] ,
+     bench.dut.\u_us_burst.g_start[6].fields[23] , bench.dut.\u_us_burst.g_start[6].fields[22] , bench.dut.\u_us_burst.g_start[6].fields[21] ,
+     bench.dut.\u_us_burst.g_start[6].fields[20] , bench.dut.\u_us_burst.g_start[6].fields[19] , bench.dut.\u_us_burst.g_start[6].fields[18] ,
+     bench.dut.\u_us_burst.g_start[6].fields[17] , bench.dut.\u_us_burst.g_start[6].fields[16] , bench.dut.\u_us_burst.g_start[6].fields[15] ,
+     bench.dut.\u_us_burst.g_start[6].fields[14] , bench.dut.\u_us_burst.g_start[6].fields[13] , bench.dut.\u_us_burst.g_start[6].fields[12] ,
+     bench.dut.\u_us_burst.g_start[6].fields[11] , bench.dut.\u_us_burst.g_start[6].fields[10] , bench.dut.\u_us_burst.g_start[6].fields[9] ,
+     bench.dut.\u_us_burst.g_start[6].fields[8] , bench.dut.\u_us_burst.g_start[6].fields[7] , bench.dut.\u_us_burst.g_start[6].fields[6] ,
+     bench.dut.\u_us_burst.g_start[6].fields[5] , bench.dut.\u_us_burst.g_start[6].fields[4] , bench.dut.\u_us_burst.g_start[6].fields[3] ,
+     bench.dut.\u_us_burst.g_start[6].fields[2] , bench.dut.\u_us_burst.g_start[6].fields[1] , bench.dut.\u_us_burst.g_start[6].fields[0] };
+  assign start_fields[7] =
+    {bench.dut.\u_us_burst.g_start[7].fields[26] , bench.dut.\u_us_burst.g_start[7].fields[25] , bench.dut.\u_us_burst.g_start[7].fields[24] ,
+     bench.dut.\u_us_burst.g_start[7].fields[23] , bench.dut.\u_us_burst.g_start[7].fields[22] , bench.dut.\u_us_burst.g_start[7].fields[21] ,
+     bench.dut.\u_us_burst.g_start[7].fields[20] , bench.dut.\u_us_burst.g_start[7].fields[19] , bench.dut.\u_us_burst.g_start[7].fields[18] ,
+     bench.dut.\u_us_burst.g_start[7].fields[17] , bench.dut.\u_us_burst.g_start[7].fields[16] , bench.dut.\u_us_burst.g_start[7].fields[15] ,
+     bench.dut.\u_us_burst.g_start[7].fields[14] , bench.dut.\u_us_burst.g_start[7].fields[13] , bench.dut.\u_us_burst.g_start[7].fields[12] ,
+     bench.dut.\u_us_burst.g_start[7].fields[11] , bench.dut.\u_us_burst.g_start[7].fields[10] , bench.dut.\u_us_burst.g_start[7].fields[9] ,
+     bench.dut.\u_us_burst.g_start[7].fields[8] , bench.dut.\u_us_burst.g_start[7].fields[7] , bench.dut.\u_us_burst.g_start[7].fields[6] ,
+     bench.dut.\u_us_burst.g_start[7].fields[5] , bench.dut.\u_us_burst.g_start[7].fields[4] , bench.dut.\u_us_burst.g_start[7].fields[3] ,
+     bench.dut.\u_us_burst.g_start[7].fields[2] , bench.dut.\u_us_burst.g_start[7].fields[1] , bench.dut.\u_us_burst.g_start[7].fields[0] };
+  assign start_fields[8] =
+    {bench.dut.\u_us_burst.g_start[8].fields[26] , bench.dut.\u_us_burst.g_start[8].fields[25] , bench.dut.\u_us_burst.g_start[8].fields[24] ,
+     bench.dut.\u_us_burst.g_start[8].fields[23] , bench.dut.\u_us_burst.g_start[8].fields[22] , bench.dut.\u_us_burst.g_start[8].fields[21] ,
+     bench.dut.\u_us_burst.g_start[8].fields[20] , bench.dut.\u_us_burst.g_start[8].fields[19] , bench.dut.\u_us_burst.g_start[8].fields[18] ,
+     bench.dut.\u_us_burst.g_start[8].fields[17] , bench.dut.\u_us_burst.g_start[8].fields[16] , bench.dut.\u_us_burst.g_start[8].fields[15] ,
+     bench.dut.\u_us_burst.g_start[8].fields[14] , bench.dut.\u_us_burst.g_start[8].fields[13] , bench.dut.\u_us_burst.g_start[8].fields[12] ,
+     bench.dut.\u_us_burst.g_start[8].fields[11] , bench.dut.\u_us_burst.g_start[8].fields[10] , bench.dut.\u_us_burst.g_start[8].fields[9] ,
+     bench.dut.\u_us_burst.g_start[8].fields[8] , bench.dut.\u_us_burst.g_start[8].fields[7] , bench.dut.\u_us_burst.g_start[8].fields[6] ,
+     bench.dut.\u_us_burst.g_start[8].fields[5] , bench.dut.\u_us_burst.g_start[8].fields[4] , bench.dut.\u_us_burst.g_start[8].fields[3] ,
+     bench.dut.\u_us_burst.g_start[8].fields[2] , bench.dut.\u_us_burst.g_start[8].fields[1] , bench.dut.\u_us_burst.g_start[8].fields[0] };
+  assign start_fields[9] =
+    {bench.dut.\u_us_burst.g_start[9].fields[26] , bench.dut.\u_us_burst.g_start[9].fields[25] , bench.dut.\u_us_burst.g_start[9].fields[24] ,
+     bench.dut.\u_us_burst.g_start[9].fields[23] , bench.dut.\u_us_burst.g_start[9].fields[22] , bench.dut.\u_us_burst.g_start[9].fields[21] ,
+     bench.dut.\u_us_burst.g_start[9].fields[20] , bench.dut.\u_us_burst.g_start[9].fields[19] , bench.dut.\u_us_burst.g_start[9].fields[18] ,
+     bench.dut.\u_us_burst.g_start[9].fields[17] , bench.dut.\u_us_burst.g_start[9].fields[16] , bench.dut.\u_us_burst.g_start[9].fields[15] ,
+     bench.dut.\u_us_burst.g_start[9].fields[14] , bench.dut.\u_us_burst.g_start[9].fields[13] , bench.dut.\u_us_burst.g_start[9].fields[12] ,
+     bench.dut.\u_us_burst.g_start[9].fields[11] , bench.dut.\u_us_burst.g_start[9].fields[10] , bench.dut.\u_us_burst.g_start[9].fields[9] ,
+     bench.dut.\u_us_burst.g_start[9].fields[8] , bench.dut.\u_us_burst.g_start[9].fields[7] , bench.dut.\u_us_burst.g_start[9].fields[6] ,
+     bench.dut.\u_us_burst.g_start[9].fields[5] , bench.dut.\u_us_burst.g_start[9].fields[4] , bench.dut.\u_us_burst.g_start[9].fields[3] ,
+     bench.dut.\u_us_burst.g_start[9].fields[2] , bench.dut.\u_us_burst.g_start[9].fields[1] , bench.dut.\u_us_burst.g_start[9].fields[0] };
+  assign start_fields[10] =
+    {bench.dut.\u_us_burst.g_start[10].fields[26] , bench.dut.\u_us_burst.g_start[10].fields[25] , bench.dut.\u_us_burst.g_start[10].fields[24] ,
+     bench.dut.\u_us_burst.g_start[10].fields[23] , bench.dut.\u_us_burst.g_start[10].fields[22] , bench.dut.\u_us_burst.g_start[10].fields[21] ,
+     bench.dut.\u_us_burst.g_start[10].fields[20] , bench.dut.\u_us_burst.g_start[10].fields[19] , bench.dut.\u_us_burst.g_start[10].fields[18] ,
+     bench.dut.\u_us_burst.g_start[10].fields[17] , bench.dut.\u_us_burst.g_start[10].fields[16] , bench.dut.\u_us_burst.g_start[10].fields[15] ,
+     bench.dut.\u_us_burst.g_start[10].fields[14] , bench.dut.\u_us_burst.g_start[10].fields[13] , bench.dut.\u_us_burst.g_start[10].fields[12] ,
+     bench.dut.\u_us_burst.g_start[10].fields[11] , bench.dut.\u_us_burst.g_start[10].fields[10] , bench.dut.\u_us_burst.g_start[10].fields[9] ,
+     bench.dut.\u_us_burst.g_start[10].fields[8] , bench.dut.\u_us_burst.g_start[10].fields[7] , bench.dut.\u_us_burst.g_start[10].fields[6] ,
+     bench.dut.\u_us_burst.g_start[10].fields[5] , bench.dut.\u_us_burst.g_start[10].fields[4] , bench.dut.\u_us_burst.g_start[10].fields[3] ,
+     bench.dut.\u_us_burst.g_start[10].fields[2] , bench.dut.\u_us_burst.g_start[10].fields[1] , bench.dut.\u_us_burst.g_start[10].fields[0] };
+  assign start_fields[11] =
+    {bench.dut.\u_us_burst.g_start[11].fields[26] , bench.dut.\u_us_burst.g_start[11].fields[25] , bench.dut.\u_us_burst.g_start[11].fields[24] ,
+     bench.dut.\u_us_burst.g_start[11].fields[23] , bench.dut.\u_us_burst.g_start[11].fields[22] , bench.dut.\u_us_burst.g_start[11].fields[21] ,
+     bench.dut.\u_us_burst.g_start[11].fields[20] , bench.dut.\u_us_burst.g_start[11].fields[19] , bench.dut.\u_us_burst.g_start[11].fields[18] ,
+     bench.dut.\u_us_burst.g_start[11].fields[17] , bench.dut.\u_us_burst.g_start[11].fields[16] , bench.dut.\u_us_burst.g_start[11].fields[15] ,
+     bench.dut.\u_us_burst.g_start[11].fields[14] , bench.dut.\u_us_burst.g_start[11].fields[13] , bench.dut.\u_us_burst.g_start[11].fields[12] ,
+     bench.dut.\u_us_burst.g_start[11].fields[11] , bench.dut.\u_us_burst.g_start[11].fields[10] , bench.dut.\u_us_burst.g_start[11].fields[9] ,
+     bench.dut.\u_us_burst.g_start[11].fields[8] , bench.dut.\u_us_burst.g_start[11].fields[7] , bench.dut.\u_us_burst.g_start[11].fields[6] ,
+     bench.dut.\u_us_burst.g_start[11].fields[5] , bench.dut.\u_us_burst.g_start[11].fields[4] , bench.dut.\u_us_burst.g_start[11].fields[3] ,
+     bench.dut.\u_us_burst.g_start[11].fields[2] , bench.dut.\u_us_burst.g_start[11].fields[1] , bench.dut.\u_us_burst.g_start[11].fields[0] };
+  assign start_fields[12] =
+    {bench.dut.\u_us_burst.g_start[12].fields[26] , bench.dut.\u_us_burst.g_start[12].fields[25] , bench.dut.\u_us_burst.g_start[12].fields[24] ,
+     bench.dut.\u_us_burst.g_start[12].fields[23] , bench.dut.\u_us_burst.g_start[12].fields[22] , bench.dut.\u_us_burst.g_start[12].fields[21] ,
+     bench.dut.\u_us_burst.g_start[12].fields[20] , bench.dut.\u_us_burst.g_start[12].fields[19] , bench.dut.\u_us_burst.g_start[12].fields[18] ,
+     bench.dut.\u_us_burst.g_start[12].fields[17] , bench.dut.\u_us_burst.g_start[12].fields[16] , bench.dut.\u_us_burst.g_start[12].fields[15] ,
+     bench.dut.\u_us_burst.g_start[12].fields[14] , bench.dut.\u_us_burst.g_start[12].fields[13] , bench.dut.\u_us_burst.g_start[12].fields[12] ,
+     bench.dut.\u_us_burst.g_start[12].fields[11] , bench.dut.\u_us_burst.g_start[12].fields[10] , bench.dut.\u_us_burst.g_start[12].fields[9] ,
+     bench.dut.\u_us_burst.g_start[12].fields[8] , bench.dut.\u_us_burst.g_start[12].fields[7] , bench.dut.\u_us_burst.g_start[12].fields[6] ,
+     bench.dut.\u_us_burst.g_start[12].fields[5] , bench.dut.\u_us_burst.g_start[12].fields[4] , bench.dut.\u_us_burst.g_start[12].fields[3] ,
+     bench.dut.\u_us_burst.g_start[12].fields[2] , bench.dut.\u_us_burst.g_start[12].fields[1] , bench.dut.\u_us_burst.g_start[12].fields[0] };
+  assign start_fields[13] =
+    {bench.dut.\u_us_burst.g_start[13].fields[26] , bench.dut.\u_us_burst.g_start[13].fields[25] , bench.dut.\u_us_burst.g_start[13].fields[24] ,
+     bench.dut.\u_us_burst.g_start[13].fields[23] , bench.dut.\u_us_burst.g_start[13].fields[22] , bench.dut.\u_us_burst.g_start[13].fields[21] ,
+     bench.dut.\u_us_burst.g_start[13].fields[20] , bench.dut.\u_us_burst.g_start[13].fields[19] , bench.dut.\u_us_burst.g_start[13].fields[18] ,
+     bench.dut.\u_us_burst.g_start[13].fields[17] , bench.dut.\u_us_burst.g_start[13].fields[16] , bench.dut.\u_us_burst.g_start[13].fields[15] ,
+     bench.dut.\u_us_burst.g_start[13].fields[14] , bench.dut.\u_us_burst.g_start[13].fields[13] , bench.dut.\u_us_burst.g_start[13].fields[12] ,
+     bench.dut.\u_us_burst.g_start[13].fields[11] , bench.dut.\u_us_burst.g_start[13].fields[10] , bench.dut.\u_us_burst.g_start[13].fields[9] ,
+     bench.dut.\u_us_burst.g_start[13].fields[8] , bench.dut.\u_us_burst.g_start[13].fields[7] , bench.dut.\u_us_burst.g_start[13].fields[6] ,
+     bench.dut.\u_us_burst.g_start[13].fields[5] , bench.dut.\u_us_burst.g_start[13].fields[4] , bench.dut.\u_us_burst.g_start[13].fields[3] ,
+     bench.dut.\u_us_burst.g_start[13].fields[2] , bench.dut.\u_us_burst.g_start[13].fields[1] , bench.dut.\u_us_burst.g_start[13].fields[0] };
+  assign start_fields[14] =
+    {bench.dut.\u_us_burst.g_start[14].fields[26] , bench.dut.\u_us_burst.g_start[14].fields[25] , bench.dut.\u_us_burst.g_start[14].fields[24] ,
+     bench.dut.\u_us_burst.g_start[14].fields[23] , bench.dut.\u_us_burst.g_start[14].fields[22] , bench.dut.\u_us_burst.g_start[14].fields[21] ,
+     bench.dut.\u_us_burst.g_start[14].fields[20] , bench.dut.\u_us_burst.g_start[14].fields[19] , bench.dut.\u_us_burst.g_start[14].fields[18] ,
+     bench.dut.\u_us_burst.g_start[14].fields[17] , bench.dut.\u_us_burst.g_start[14].fields[16] , bench.dut.\u_us_burst.g_start[14].fields[15] ,
+     bench.dut.\u_us_burst.g_start[14].fields[14] , bench.dut.\u_us_burst.g_start[14].fields[13] , bench.dut.\u_us_burst.g_start[14].fields[12] ,
+     bench.dut.\u_us_burst.g_start[14].fields[11] , bench.dut.\u_us_burst.g_start[14].fields[10] , bench.dut.\u_us_burst.g_start[14].fields[9] ,
+     bench.dut.\u_us_burst.g_start[14].fields[8] , bench.dut.\u_us_burst.g_start[14].fields[7] , bench.dut.\u_us_burst.g_start[14].fields[6] ,
+     bench.dut.\u_us_burst.g_start[14].fields[5] , bench.dut.\u_us_burst.g_start[14].fields[4] , bench.dut.\u_us_burst.g_start[14].fields[3] ,
+     bench.dut.\u_us_burst.g_start[14].fields[2] , bench.dut.\u_us_burst.g_start[14].fields[1] , bench.dut.\u_us_burst.g_start[14].fields[0] };
+  assign start_fields[15] =
+    {bench.dut.\u_us_burst.g_start[15].fields[26] , bench.dut.\u_us_burst.g_start[15].fields[25] , bench.dut.\u_us_burst.g_start[15].fields[24] ,
+     bench.dut.\u_us_burst.g_start[15].fields[23] , bench.dut.\u_us_burst.g_start[15].fields[22] , bench.dut.\u_us_burst.g_start[15].fields[21] ,
+     bench.dut.\u_us_burst.g_start[15].fields[20] , bench.dut.\u_us_burst.g_start[15].fields[19] , bench.dut.\u_us_burst.g_start[15].fields[18] ,
+     bench.dut.\u_us_burst.g_start[15].fields[17] , bench.dut.\u_us_burst.g_start[15].fields[16] , bench.dut.\u_us_burst.g_start[15].fields[15] ,
+     bench.dut.\u_us_burst.g_start[15].fields[14] , bench.dut.\u_us_burst.g_start[15].fields[13] , bench.dut.\u_us_burst.g_start[15].fields[12] ,
+     bench.dut.\u_us_burst.g_start[15].fields[11] , bench.dut.\u_us_burst.g_start[15].fields[10] , bench.dut.\u_us_burst.g_start[15].fields[9] ,
+     bench.dut.\u_us_burst.g_start[15].fields[8] , bench.dut.\u_us_burst.g_start[15].fields[7] , bench.dut.\u_us_burst.g_start[15].fields[6] ,
+     bench.dut.\u_us_burst.g_start[15].fields[5] , bench.dut.\u_us_burst.g_start[15].fields[4] , bench.dut.\u_us_burst.g_start[15].fields[3] ,
+     bench.dut.\u_us_burst.g_start[15].fields[2] , bench.dut.\u_us_burst.g_start[15].fields[1] , bench.dut.\u_us_burst.g_start[15].fields[0] };
+  wire [18:0] target_time = start_fields[start_read][18:0];
+  wire [2:0]  target_frame = start_fields[start_read][21:19];
 `else
   wire        counter_clk = bench.dut.u_us_burst.u_counter.clk;
   wire        counter_rst_n = bench.dut.u_us_burst.u_counter.rst_n;
@@ -62,8 +215,8 @@ module latency_tb;
   wire [18:0] ctr_load_value = bench.dut.u_us_burst.u_counter.ctr_load_value;
   wire [18:0] cur_time = bench.dut.u_us_burst.cur_time;
   wire [2:0]  cur_frame = bench.dut.u_us_burst.cur_frame;
-  wire [18:0] target_time = bench.dut.u_us_burst.target_time;
-  wire [2:0]  target_frame = bench.dut.u_us_burst.target_frame;
+  wire [18:0] target_time = bench.dut.u_us_burst.start_head.target_time;
+  wire [2:0]  target_frame = bench.dut.u_us_burst.start_head.target_frame;
 `endif
 
   // Coverage that the run must reach
