@@ -156,9 +156,9 @@ fails = "structure:listed"
 # timing item fails on it and the chain trace of the routed netlist catches it.
 [[fault]]
 name = "lockup_dropped"
-build = "FAULT_LOCKUPS=scan_lockup_3_1313 openroad -exit -no_splash -threads 2 tests/faults/drop_lockups.tcl"
+build = "FAULT_LOCKUPS=scan_lockup_3_1831 openroad -exit -no_splash -threads 2 tests/faults/drop_lockups.tcl"
 command = "make check-scan-clocks"
-says = "MISS chain_clocks chain 3 position 1313: core_clk to ln_clk without a lockup latch"
+says = "MISS chain_clocks chain 3 position 1831: core_clk to ln_clk without a lockup latch"
 
 # Two inverters fit in the setup slack of tx_phase, so the port check catches them.
 [[fault]]
