@@ -110,7 +110,11 @@ follows a rule of the documents, and the run fails when the block breaks it.
    * - ``errors``
      - eleven grants are dropped on arrival, then bursts 1, 3 and 4 of five are dropped with UP_EN low while GEM words fill every line cycle of the partition, so that the drops of bursts 3 and 4 join one run in the thirteenth entry of ds_cdc's drop queue
      - Interface, Status events and Counters, and Core side, Downstream crossing
-     - 0x0058, which must read 14, and the event sum
+     - 0x0058 and the event sum
+   * - ``errors``
+     - in the next frame, also full of GEM words, bursts 1, 3, 5, 7 and 9 of ten are dropped with UP_EN low and a sent burst between each two, so that five separate runs wait in ds_cdc for the next PCBd
+     - Interface, Status events and Counters
+     - 0x0058, which must read 19 after both frames, and the event sum
    * - ``errors``
      - a late burst of ten grants is outstanding when the next map arrives, and that map's first burst, on other T-CONTs, fills the context queue of 2 x NUM_TCONT + 4 entries while its eleventh grant waits, with the late burst's first grant in entry 6
      - Core upstream, Grant outcomes

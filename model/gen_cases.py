@@ -156,6 +156,13 @@ EVENT_PORT = 0x222
 EVENT_GEM_BYTES = 1499
 EVENT_WRITE_LAG_BITS = 3000
 
+# Separate drops in the frame after the event frame
+# Every other one of ten bursts is dropped, so five runs wait under the GEM
+# frames at once. The grants are too short for a GEM part and take no frame
+# context, which keeps the late burst of frame 1 in its context entry.
+SPREAD_PATTERN = (True, False) * 5
+SPREAD_GRANT_BYTES = 4
+
 # Full context queue in errors
 # The late burst of frame 1 starts after the map of frame 2 has arrived, and
 # the early burst of frame 2 goes to other T-CONTs, so us_payload writes both
@@ -961,7 +968,9 @@ def case_errors(num_tcont):
         return [Allocation(0x100, first, first + 999), Allocation(0x101, first + 1000, first + 1199)]
 
     case.idle_frame()
-    event_drops(case)
+    case.event_frames = []
+    event_drops(case, EVENT_PATTERN, EVENT_REFUSED)
+    event_drops(case, SPREAD_PATTERN, grant_bytes=SPREAD_GRANT_BYTES)
 
     # Frame 1: PLend copy 1 bad, four corrected headers and an OAM frame
     # The frame before it holds no header error, so ds_gem's group buffer
@@ -1038,44 +1047,51 @@ def check_full_contexts(case, late_start, early_start):
           f"whose first grant takes entry {CONTEXT_ENTRY}", flush=True)
 
 
-def event_drops(case):
-    """A frame full of GEM words whose map holds one-grant bursts and a refused burst.
+def event_drops(case, pattern, refused_count=0, grant_bytes=EVENT_GRANT_BYTES):
+    """A frame full of GEM words whose map holds one-grant bursts and, if asked, a refused burst.
 
-    The frame is the first that the block delivers, so ds_gem counts its
-    groups of four bytes from the first byte of its partition. Two idle
-    frames put every header after them in byte 2 of a group, so that every
-    line cycle of the partition carries a GEM word. The bursts alternate
-    between T-CONTs 2 and 3, which hold no frames.
+    ds_gem counts its groups of four bytes from the first byte of the first
+    partition that the block delivers, across the partitions after it. Idle
+    GEM frames at the head of the partition put every header after them in
+    byte 2 of a group, so that every line cycle of the partition carries a
+    GEM word. The bursts alternate between T-CONTs 2 and 3, which hold no
+    frames.
     """
-    bursts = len(EVENT_PATTERN)
+    bursts = len(pattern)
     allocations = [Allocation(0x102 + number % 2, EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number,
-                              EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number + EVENT_GRANT_BYTES - 1)
+                              EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number + grant_bytes - 1)
                    for number in range(bursts)]
     refused = grant_run(EVENT_REFUSED_SSTART, [(2 + number % 2, EVENT_REFUSED_BYTES, {})
-                                               for number in range(EVENT_REFUSED)])
+                                               for number in range(refused_count)])
     allocations[1:1] = refused
-    rng = random.Random(EVENT_PORT)
+
+    # Find the stream's place in its group at the partition start
+    # The frame before the first delivered one is the lock frame.
+    if not case.frames:
+        raise ValueError(f"{case.name}: the event frame has no lock frame before it")
+    delivered = case.frames[1:]
+    offset = sum(frame.partition_length() for _, frame in delivered)
+    idles = (2 - offset) % 4
+    rng = random.Random(EVENT_PORT + len(delivered))
 
     # Fill the partition with user frames to its last byte
     def load(frame):
-        gem = [downstream.IDLE_GEM] * 2
-        room = frame.partition_length() - 10
+        gem = [downstream.IDLE_GEM] * idles
+        room = frame.partition_length() - 5 * idles
         while room > 0:
             size = EVENT_GEM_BYTES if room >= EVENT_GEM_BYTES + 5 + 6 else room - 5
             gem += split_user(case, EVENT_PORT, bytes(rng.getrandbits(8) for _ in range(size)), [size])
             room -= size + 5
         frame.gem = gem
 
-    if len(case.frames) != 1:
-        raise ValueError(f"{case.name}: the event frame is not the first frame after the lock")
     start, frame = case.add_frame(allocations, edit=load)
 
     # Write CTRL after each burst has begun, well before the next falls due
     # UP_EN is set again after the last burst.
     settings = case.settings
     for number in range(1, bursts + 1):
-        enable = number == bursts or EVENT_PATTERN[number]
-        if enable == EVENT_PATTERN[number - 1]:
+        enable = number == bursts or pattern[number]
+        if enable == pattern[number - 1]:
             continue
         previous = (start + spec.RESPONSE_TIME + 2 * settings.eqd
                     + spec.BITS_PER_UP_BYTE * (EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * (number - 1)
@@ -1083,34 +1099,40 @@ def event_drops(case):
         word = (previous + EVENT_WRITE_LAG_BITS) // WORD_BITS
         case.timed_writes.append((word, 0x0004, int(enable)))
         case.configure(time=WORD_BITS * word, up_en=enable)
-    case.event_frame = (start, frame)
+    case.event_frames.append((start, frame, pattern, refused_count))
 
 
 def check_event_drops(case):
-    """Hold the event frame's drops to its pattern, inside the frame's GEM partition."""
-    start, frame = case.event_frame
-    first = start + 8 * frame.gem_start()
-    last = start + 8 * downstream.FRAME_BYTES
-    late = [own for own in case.model.late if own.grant.frame_start == start]
-    refused = [own for own in late if own.refused]
-    dropped = [own for own in late if not own.refused]
-    sent = [burst for burst in case.model.bursts if burst.grants[0].grant.frame_start == start]
-    meant = [EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number
-             for number, kept in enumerate(EVENT_PATTERN) if not kept]
-    if [own.grant.sstart for own in dropped] != meant:
-        raise ValueError(f"{case.name}: the event frame's drops are not those of its pattern")
-    if len(refused) != EVENT_REFUSED:
-        raise ValueError(f"{case.name}: {len(refused)} grants of the event frame dropped on arrival, "
-                         f"meant {EVENT_REFUSED}")
-    if len(sent) != sum(EVENT_PATTERN):
-        raise ValueError(f"{case.name}: the event frame's kept bursts are not all sent")
-    if [own.seq for own in dropped[-2:]] != [dropped[-2].seq, (dropped[-2].seq + 1) & 0xFF]:
-        raise ValueError(f"{case.name}: the event frame's last two drops do not follow each other")
-    if any(not first < own.decided < last - 4000 for own in dropped):
-        raise ValueError(f"{case.name}: a drop falls outside the GEM partition of the event frame")
-    print(f"case {case.name}: {len(refused)} grants dropped on arrival, {len(dropped)} dropped between "
-          f"rx words {dropped[0].decided // WORD_BITS} and {dropped[-1].decided // WORD_BITS} "
-          f"under GEM frames of {EVENT_GEM_BYTES} bytes", flush=True)
+    """Hold each event frame's drops to its pattern, inside the frame's GEM partition."""
+    for start, frame, pattern, refused_count in case.event_frames:
+        first = start + 8 * frame.gem_start()
+        last = start + 8 * downstream.FRAME_BYTES
+        late = [own for own in case.model.late if own.grant.frame_start == start]
+        refused = [own for own in late if own.refused]
+        dropped = [own for own in late if not own.refused]
+        sent = [burst for burst in case.model.bursts if burst.grants[0].grant.frame_start == start]
+        meant = [EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number
+                 for number, kept in enumerate(pattern) if not kept]
+        if [own.grant.sstart for own in dropped] != meant:
+            raise ValueError(f"{case.name}: the event frame's drops are not those of its pattern")
+        if len(refused) != refused_count:
+            raise ValueError(f"{case.name}: {len(refused)} grants of the event frame dropped on arrival, "
+                             f"meant {refused_count}")
+        if len(sent) != sum(pattern):
+            raise ValueError(f"{case.name}: the event frame's kept bursts are not all sent")
+
+        # Compare the runs of sequence numbers with the runs of dropped bursts
+        runs = 1 + sum(1 for before, after in zip(dropped, dropped[1:])
+                       if after.seq != (before.seq + 1) & 0xFF)
+        meant_runs = sum(1 for number, kept in enumerate(pattern)
+                         if not kept and (number == 0 or pattern[number - 1]))
+        if runs != meant_runs:
+            raise ValueError(f"{case.name}: the event frame's drops form {runs} runs, meant {meant_runs}")
+        if any(not first < own.decided < last - 4000 for own in dropped):
+            raise ValueError(f"{case.name}: a drop falls outside the GEM partition of the event frame")
+        print(f"case {case.name}: {len(refused)} grants dropped on arrival, {len(dropped)} dropped in "
+              f"{runs} runs between rx words {dropped[0].decided // WORD_BITS} and "
+              f"{dropped[-1].decided // WORD_BITS} under GEM frames of {EVENT_GEM_BYTES} bytes", flush=True)
 
 
 def case_idle_gem(num_tcont):
