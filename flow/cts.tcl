@@ -135,8 +135,10 @@ set ln_mux [$block findInst u_clk_rst.u_ln_mux.u_mux]
 set core_mux [$block findInst u_clk_rst.u_core_mux.u_mux]
 # The placement estimate puts the large ln_clk tree about RX_LN_OFFSET later than its
 # extracted wires do, while the short rx_pclk tree reads the same in both, so the
-# chain aims that much under the estimated ln_clk mean.
-set RX_LN_OFFSET 0.1
+# chain aims that much under the estimated ln_clk mean. With about 9,300 ln_clk sinks
+# the estimate reads about 0.3 ns late, and an offset of 0.1 put the rx_pclk registers
+# 30 ps over their insertion limit of 2.7 ns.
+set RX_LN_OFFSET 0.25
 set ln_mean [mean_arrival [tree_sinks [[$ln_mux findITerm X] getNet]] slow]
 delay_to rx $rx_root rx_root_loads [expr {$ln_mean - $RX_LN_OFFSET}] slow [location_of $rx_mux]
 
