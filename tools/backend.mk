@@ -23,9 +23,11 @@ endif
 
 # Router options that OpenROAD lacks
 # -max_skew bounds the skew that the tree builder may spend on timing, which it
-# does without a bound. -no_gate_clones keeps the root muxes single, because copies
-# of the rx_pclk mux would bypass the chain that balances rx_pclk against ln_clk.
-CTS_TOOL_ARGS ?= -max_skew 0.2 -no_gate_clones
+# does without a bound. At 0.2 ns the core_clk registers spread by 0.67 ns, which
+# leaves no lead window for the SRAM clock pins inside the 0.6 ns skew limit.
+# -no_gate_clones keeps the root muxes single, because copies of the rx_pclk mux
+# would bypass the chain that balances rx_pclk against ln_clk.
+CTS_TOOL_ARGS ?= -max_skew 0.15 -no_gate_clones
 
 # Stamp of the tree options, rewritten only when they change
 $(BACKEND_HASH_DIR)/cts_tool_args.txt: BACKEND_FORCE
