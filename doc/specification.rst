@@ -375,14 +375,14 @@ A larger value can put a grant four or more frames ahead, where the signed
 compare reads it as passed, so it is dropped and counted too.
 
 us_grant holds 4 x NUM_TCONT grants (32 at NUM_TCONT = 8), and its head
-register and us_burst's planned-grant queue and next grant take eighteen
-more. With EQD at its largest (262,143 upstream bits) and
+register and us_burst's planned-grant queue and its two next-grant slots
+take nineteen more (P + 3, with P = 16 the planned-grant queue). With EQD at its largest (262,143 upstream bits) and
 StartTime inside the upstream frame, the last byte of a grant from map N
 leaves by 922,482 bit times after frame N, before the map of frame N + 3
 arrives at 933,120, so at most three maps have grants outstanding. A map
 carries at most 2 x NUM_TCONT grants of ours, so at most 6 x NUM_TCONT grants
-can be outstanding. At NUM_TCONT = 8 that is 48, and the 4 x NUM_TCONT + 18
-places (50) hold them all. Above NUM_TCONT = 9 the places fall short of three
+can be outstanding. At NUM_TCONT = 8 that is 48, and the 4 x NUM_TCONT + 19
+places (51) hold them all. Above NUM_TCONT = 8 the places can fall short of three
 full maps. A grant that finds the queue full is dropped and counted.
 
 Budgets
@@ -406,31 +406,44 @@ to reach a size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 37 21 21 21
 
    * - figure
      - estimate
-     - measured, run ``release-1.0``
+     - release 1.0, run ``release-1.0``
+     - release 1.2, run ``release-1.2``
    * - synthesized standard cells
      - 31,400 at NUM_TCONT = 16
      - 51,219
+     - 61,441
    * - registers
      - about 7,500
      - 15,658
+     - 18,317
    * - standard cells placed after scan stitch
      - about 31,000
      - 60,339
+     - 72,291
    * - standard cells in the routed layout
      - 34,500 to 36,100
      - 68,982
+     - 82,551 and 1,332 spare cells
    * - standard-cell area of the routed layout
      - 790,000 um2
      - 1,521,282 um2
+     - 1,797,303 um2 and 15,105 um2 of spares
 
-Placed and routed counts leave out fill, tap and decap cells. The block is
+Placed and routed counts leave out fill, tap and decap cells. Release 1.2
+carries the mends of eight defects found at the ports. Most of its growth
+over release 1.0 is in the core upstream units, which keep the frames of a
+grant until the grant starts (about 1,400 registers in us_payload and the
+grant record FIFO of 16 entries), and in ds_cdc, whose queues of grant drops
+and skips hold the 2 x NUM_TCONT runs of one map. The outline stayed the one
+fixed at RTL freeze, so the routed layout fills 57.1% of the core against
+the 52% that the outline was sized for. The block is
 larger than estimated for two reasons. The units keep their queues, contexts,
 grant records, FIFOs and maps in registers, and the register files listed
-below hold 10,158 of the 15,658 registers, each with its write enable and a
+below held 10,158 of release 1.0's 15,658 registers, each with its write enable and a
 read multiplexer. Synthesis also leaves the buffering of nets with many loads
 to layout, and the kit's fanout limit of 8 then makes the repair at placement
 insert 11,702 buffers, where synthesis had built about 2,800. The estimate
@@ -440,7 +453,7 @@ Cells by unit
 ^^^^^^^^^^^^^
 
 The table below was written by ``scripts/unit_sizes.py`` (``make flow-units``
-at commit 6e7bd86, on the RTL of run ``release-1.0``). That target synthesizes
+at commit 64a7aac, on the RTL of run ``release-1.2``). That target synthesizes
 the block with every unit kept as a module and optimized across the module
 borders, so each cell keeps the path of the unit it came from. Sub-units of
 300 cells or more that hold registers are listed below their unit. The row
@@ -457,110 +470,122 @@ of the synthesized cells, before the flops are swapped for their scan twins.
      - cells
      - registers
      - area um2
-   * - ``u_us_burst``
-     - 8,098
-     - 2,375
-     - 172,572
-   * - ``u_us_burst.u_reader``
-     - 1,362
-     - 739
-     - 42,284
-   * - ``u_us_burst.u_rs``
-     - 795
-     - 128
-     - 14,472
-   * - ``u_us_burst.u_shifter``
-     - 300
-     - 39
-     - 4,271
-   * - ``u_ds_reassembly``
-     - 6,777
-     - 2,021
-     - 142,583
-   * - ``u_ds_reassembly.u_reader``
-     - 2,567
-     - 858
-     - 57,419
-   * - ``u_ds_reassembly.u_pages``
-     - 908
-     - 188
-     - 16,442
-   * - ``u_us_queue``
-     - 5,820
-     - 1,950
-     - 134,694
    * - ``u_us_payload``
-     - 5,689
-     - 1,032
-     - 97,155
+     - 10,281
+     - 2,436
+     - 195,319
    * - ``u_us_payload.u_stage_wr``
-     - 340
+     - 338
      - 97
-     - 6,981
+     - 6,979
+   * - ``u_us_burst``
+     - 9,782
+     - 2,464
+     - 191,989
+   * - ``u_us_burst.u_reader``
+     - 1,376
+     - 739
+     - 42,397
+   * - ``u_us_burst.u_rs``
+     - 805
+     - 128
+     - 14,583
+   * - ``u_us_burst.u_compare``
+     - 401
+     - 28
+     - 5,287
+   * - ``u_ds_reassembly``
+     - 6,784
+     - 2,021
+     - 142,835
+   * - ``u_ds_reassembly.u_reader``
+     - 2,569
+     - 858
+     - 57,406
+   * - ``u_ds_reassembly.u_pages``
+     - 900
+     - 188
+     - 16,454
+   * - ``u_us_queue``
+     - 6,416
+     - 2,016
+     - 143,026
+   * - ``u_ds_cdc``
+     - 5,557
+     - 2,174
+     - 141,074
+   * - ``u_ds_cdc.u_fifo``
+     - 2,657
+     - 1,255
+     - 76,047
+   * - ``u_ds_cdc.u_skip``
+     - 566
+     - 290
+     - 17,443
+   * - ``u_ds_cdc.u_drop``
+     - 565
+     - 290
+     - 17,418
+   * - ``u_ds_cdc.g_count[*].u_count`` (6 copies)
+     - 455
+     - 102
+     - 8,210
    * - ``u_ds_gem``
-     - 4,911
-     - 1,449
-     - 106,187
+     - 5,036
+     - 1,482
+     - 108,348
    * - ``u_ds_gem.u_hec``
-     - 1,001
+     - 1,021
      - 129
-     - 14,980
+     - 15,062
    * - ``u_cfg_regs``
-     - 4,347
+     - 4,511
      - 1,174
-     - 87,216
+     - 88,444
    * - ``u_cfg_regs.g_counter[*].u_counter`` (14 copies)
-     - 1,746
+     - 1,785
      - 224
-     - 25,419
+     - 25,536
    * - ``u_cfg_regs.u_lookup``
-     - 663
+     - 672
      - 103
-     - 10,768
+     - 10,839
    * - ``u_cfg_regs.g_drop[*].u_drop`` (8 copies)
      - 312
      - 128
-     - 7,811
-   * - ``u_ds_cdc``
-     - 4,279
-     - 1,626
-     - 106,008
-   * - ``u_ds_cdc.u_fifo``
-     - 2,646
-     - 1,255
-     - 76,032
-   * - ``u_ds_cdc.g_count[*].u_count`` (6 copies)
-     - 443
-     - 102
-     - 8,152
+     - 7,818
    * - ``u_us_grant``
-     - 3,582
-     - 1,702
-     - 102,772
+     - 3,937
+     - 1,726
+     - 107,271
    * - ``u_ds_pcbd``
-     - 2,568
+     - 2,581
      - 699
-     - 54,517
+     - 54,536
    * - ``u_east_tx``
-     - 1,500
+     - 1,511
      - 257
-     - 24,643
-   * - ``u_ds_framer``
-     - 1,131
-     - 396
-     - 26,231
-   * - ``u_east_rx``
-     - 843
-     - 575
-     - 30,900
+     - 25,006
    * - ``u_grant_fifo``
-     - 452
-     - 215
-     - 12,796
+     - 1,400
+     - 643
+     - 38,996
+   * - ``u_ds_framer``
+     - 1,133
+     - 396
+     - 26,313
+   * - ``u_east_rx``
+     - 869
+     - 578
+     - 31,328
    * - ``u_cfg_shadow``
      - 184
      - 176
-     - 8,724
+     - 8,718
+   * - ``u_outcome_fifo``
+     - 165
+     - 64
+     - 4,249
    * - ``u_stage``
      - 40
      - 0
@@ -598,29 +623,63 @@ of the synthesized cells, before the flops are swapped for their scan twins.
      - 11
      - 599
    * - between units
-     - 1,582
+     - 2,111
      - 0
-     - 14,600
+     - 19,257
    * - sum of the units
-     - 52,025
-     - 15,658
-     - 1,123,995
+     - 62,520
+     - 18,317
+     - 1,329,106
    * - flat synthesis
-     - 51,219
-     - 15,658
-     - 1,117,886
+     - 61,441
+     - 18,317
+     - 1,320,770
 
-The units sum to 806 cells (1.6%) more than the flat synthesis of the flow,
+.. list-table:: Placed standard cells by kind
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - kind
+     - 5_scan_stitch.def
+     - 11_eco.def
+   * - synthesized logic
+     - 39,038
+     - 38,926
+   * - registers and lockup latches
+     - 18,319
+     - 18,430
+   * - buffers of the fanout, slew and capacitance repair
+     - 14,132
+     - 15,105
+   * - clock tree cells
+     - 0
+     - 7,258
+   * - hold buffers
+     - 0
+     - 2,112
+   * - other cells (scan, port, antenna, remap)
+     - 9
+     - 926
+   * - clock gates and clock muxes
+     - 575
+     - 575
+   * - tie cells
+     - 218
+     - 551
+   * - standard cells
+     - 72,291
+     - 83,883
+
+The units sum to 1,079 cells (1.8%) more than the flat synthesis of the flow,
 because the kept borders stop some sharing. Each SRAM wrapper takes about 30
 buffers to carry a constant to its tied pins, and signals that cross a border
-get buffers and inverters of their own (1,229 more sg13g2_buf_1 and
-sg13g2_inv_1 cells, partly offset by fewer larger cells). The register counts
-agree. The script fails when the sum parts from the flat synthesis by more than 3%.
+get buffers and inverters of their own. The register counts agree. The script
+fails when the sum parts from the flat synthesis by more than 3%.
 
 Register files
 ^^^^^^^^^^^^^^
 
-Registers are counted by name in the flat synthesis of run ``release-1.0``. The
+Registers are counted by name in the flat synthesis of commit 64a7aac (run ``release-1.2``), pointers and flags of a file included where the file keeps them. The
 depth of each file is set where the last column says.
 
 .. list-table::
@@ -669,9 +728,14 @@ depth of each file is set where the last column says.
      - one register for each macro output (Memories above)
    * - ``u_us_burst``
      - planned-grant queue
-     - 16 x 63
-     - 1,008
-     - a run of 2 x NUM_TCONT short grants, the most that one map carries, is sent without a gap (Line upstream, Staging read side)
+     - 16 x 36
+     - 576
+     - a run of 2 x NUM_TCONT short grants, the most that one map carries, is sent without a gap (Line upstream, Staging read side), rounded up to a power of two
+   * - ``u_us_burst``
+     - start targets of first grants
+     - 16 x 27
+     - 432
+     - as the planned-grant queue (Line upstream, Start compare)
    * - ``u_us_burst``
      - staging word queue
      - 16 x 35
@@ -704,9 +768,9 @@ depth of each file is set where the last column says.
      - one register for each macro input and output (Memories above)
    * - ``u_ds_gem``
      - group buffer
-     - 12 x 33
-     - 396
-     - two corrected headers in every frame (Line downstream, Headers)
+     - 13 x 33
+     - 429
+     - four corrected headers in a frame after a clean frame (Line downstream, Headers)
    * - ``u_ds_gem``
      - input delay
      - 4 x 48
@@ -749,9 +813,24 @@ depth of each file is set where the last column says.
      - one current frame per T-CONT (Core upstream, Staging words)
    * - ``u_grant_fifo``
      - grant record FIFO
-     - 4 x 34
-     - 136
-     - Units and their connections, Crossings
+     - 16 x 34
+     - 643
+     - 2 x NUM_TCONT records, a map's grants of ours, while us_payload waits for an earlier burst (Core upstream)
+   * - ``u_outcome_fifo``
+     - grant outcome FIFO
+     - 8 x 9
+     - 64
+     - one outcome per ln_clk cycle across the crossing (Core upstream)
+   * - ``u_ds_cdc``
+     - runs of grant drops and of grant skips
+     - 2 x 16 runs
+     - 580
+     - 2 x NUM_TCONT runs each, the drops and skips of one map (Core side, Downstream crossing)
+   * - ``u_us_payload``
+     - frame contexts of undecided grants
+     - 20 x 43
+     - 860
+     - 2 x NUM_TCONT + 4 grants that took a frame context (Core upstream)
    * - ``u_cfg_shadow``
      - Alloc-ID copy
      - 8 x 13
@@ -761,9 +840,10 @@ depth of each file is set where the last column says.
 Cells in the layout
 ^^^^^^^^^^^^^^^^^^^
 
-The table below was written by the same run from the scan-stitched and routed
-DEFs of the layout of run ``release-1.0``. Cells are sorted by the names and
-masters that the layout steps give them.
+The table below was written by the same target from the scan-stitched and
+routed DEFs of the layout of commit 64a7aac, which run ``release-1.2`` built
+again. Cells are sorted by the names and masters that the layout steps give
+them, and the routed column counts the 1,332 spare cells among them.
 
 .. list-table:: Placed standard cells by kind
    :header-rows: 1
@@ -773,41 +853,40 @@ masters that the layout steps give them.
      - 5_scan_stitch.def
      - 11_eco.def
    * - synthesized logic
-     - 32,343
-     - 32,271
+     - 39,038
+     - 38,926
    * - registers and lockup latches
-     - 15,660
-     - 15,660
+     - 18,319
+     - 18,430
    * - buffers of the fanout, slew and capacitance repair
-     - 11,702
-     - 12,446
+     - 14,132
+     - 15,105
    * - clock tree cells
      - 0
-     - 6,181
+     - 7,258
    * - hold buffers
      - 0
-     - 1,748
-   * - clock gates and clock muxes
-     - 407
-     - 407
-   * - tie cells
-     - 218
-     - 218
+     - 2,112
    * - other cells (scan, port, antenna, remap)
      - 9
-     - 51
+     - 926
+   * - clock gates and clock muxes
+     - 575
+     - 575
+   * - tie cells
+     - 218
+     - 551
    * - standard cells
-     - 60,339
-     - 68,982
+     - 72,291
+     - 83,883
 
 The repair at placement takes out the buffers that synthesis built and
-buffers every net again for the kit's limits on fanout, slew and capacitance.
-The synthesized logic therefore shrinks by about 2,800 cells, nearly all of
-them buffers and inverters, and 11,702 buffers are added. Repair also gives
-each tied macro pin a tie cell of its own, about 1,640 in all, and the
-placement stage then joins the pins of each macro and polarity in runs of
-eight along the macro's edge, within the kit's fanout limit, which leaves 218. The clock trees, the
-SRAM clock buffers and the hold buffers come with the routed layout.
+buffers every net again for the kit's limits on fanout, slew and capacitance,
+which adds about 14,100 buffers at this size. The placement stage joins the
+tied macro pins of each macro and polarity in runs of eight along the macro's
+edge, within the kit's fanout limit, which leaves 218 tie cells. The clock
+trees, the SRAM clock buffers, the hold buffers and the spare cells come with
+the routed layout.
 
 Standard-cell area
 ^^^^^^^^^^^^^^^^^^

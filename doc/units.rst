@@ -182,7 +182,7 @@ ds_cdc and the grant record crossing use.
 
 The grant record FIFO carries, from us_grant to us_payload, for each grant
 in order: seq (8), tcont (TW), len (16), ploam, fec, dbru (2), first. It is
-four entries deep; us_grant holds back forwarding while it is full.
+2 x NUM_TCONT entries deep (16 at NUM_TCONT = 8); us_grant holds back forwarding while it is full.
 
 The staging FIFO ``u_stage`` is written by us_payload on port A (clk_core)
 and read by us_burst on port B (clk_ln). Pointers are 9 bits (8 address bits
