@@ -13,6 +13,57 @@ TopMetal2 is yours. You can route supply and signal wires over the block on
 TopMetal2, and the block expects its supply from TopMetal2 straps that cross
 its TopMetal1 straps.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the RTL with the mends of eight defects found
+at the ports. Its views stand in ``views/``, and you use them in place of
+release 1.0's and release 1.1's. The outline and the pin table
+(``views/bilimbi_gtc.pins.txt``) equal release 1.1's, so a chip floorplan
+made for release 1.0 or 1.1 takes release 1.2 unchanged. The abstract LEF
+differs from release 1.1's only in its title line and the antenna areas of
+the pins. What the mends change at the ports is stated in the Interface and
+unit pages. These are the points that a user of the ports notices:
+
+- TCONT_OCC and the DBRu count the pages of a frame until the grant that
+  carries it starts, and a grant that is not sent leaves its frames and its
+  PLOAMu message queued, so they are sent whole by later grants.
+- Every grant drop and skip is counted in 0x0058 or 0x005C, also when its
+  status event cannot wait for e_dn, and such a lost event counts in 0x0074.
+- A build with NUM_TCONT = 32 takes data packets for every T-CONT.
+
+The figures elsewhere in these notes are release 1.0's. The table below gives
+those that changed (``views/bilimbi_gtc.clocks.txt`` and the scan order).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - rx_pclk insertion at slow (max)
+     - 2.624 ns
+     - 2.477 ns
+   * - ln_clk insertion at slow (max, from the rx_pclk pin) and skew
+     - 2.555 and 0.452 ns
+     - 2.588 and 0.419 ns
+   * - core_clk insertion at slow (max) and skew
+     - 2.051 and 0.525 ns
+     - 2.394 and 0.517 ns
+   * - flops on the scan chains
+     - 15,682
+     - 18,317
+   * - chain lengths
+     - 1,957 to 1,967
+     - 2,289 and 2,290
+   * - lockup latches
+     - 2, on chains 3 and 7
+     - 2, on chains 3 and 7 (positions 1,831 and 1,999)
+
+Release 1.2 places the same spare cells as release 1.1 (111 groups, 1,332
+cells of 15,105 um2), by the same rule, in the flow's global-route stage.
+
 Release 1.1
 -----------
 
@@ -57,8 +108,8 @@ patterns, since the chains from 4 to 7 are longer.
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.1 places 111 groups of spare cells, 1,332 cells of 15,105 um2,
-about 1% of the standard-cell area. They are named ``spare_G_KIND_N`` (group
+Releases 1.1 and 1.2 place 111 groups of spare cells, 1,332 cells of 15,105 um2,
+about 1% of the standard-cell area (0.84% in release 1.2). They are named ``spare_G_KIND_N`` (group
 G, cell kind, copy N), and their tie cells ``spare_G_tieN``, on nets
 ``spare_G_lowN``. Every group holds the same cells:
 
