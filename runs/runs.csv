@@ -140,3 +140,4 @@ trial-1.2,make signoff on commit 7100e3e in a worktree (trial of the mended RTL;
 trees-1.2,flow from the clock trees with a tree skew bound of 0.15 ns and 0.1 ns (rx_pclk insertion 2.731 and 2.712 ns over the 2.7 ns limit; core_clk skew 0.525 and 0.537 ns),n/a,n/a,n/a,0,0,n/a,runs/release_1_2.rst
 release-1.2,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 64a7aac: SIGNOFF PASS with the lock compared (31 checks); every own check passes but utilization (57.08% and 82551 cells); 47 minutes,0.480,0.000,0.071,0,0,1812408,runs/release_1_2.rst
 ci-f8533a6,.ci/run on a fresh clone of f8533a6 in the workspace with an empty HOME (passed in 5 min 55 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
+ci-69949cf,.ci/run on a fresh clone of 69949cf in the workspace with an empty HOME (passed in 6 min 55 s; bench 43 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
