@@ -27,12 +27,13 @@ start a burst in the last cycle of the previous one.
 The release 1.1 patches became part of the sources, so release 1.2 is a new
 layout, and the spare cells are placed in the flow's global-route stage.
 
-Two equivalence-reference findings stopped the first trial before eqcheck
-ran: ``x Const`` from a register that a case statement updated in some
-branches only (us_payload's count of frees still to issue), and ``x Index``
-from us_burst's read of each half of the planned-grant queue. Both were
-rewritten without a change of function (commits 7abe323 and 7100e3e), and
-eqcheck then proved the stitched netlist equal to the RTL.
+The equivalence reference of the first trial named two x values, so the
+flow stopped before the equivalence check ran: one from a register that a
+case statement updated in some branches only (us_payload's count of frees
+still to issue), and one from us_burst's read of each half of the
+planned-grant queue (``tools/README.rst`` gives the findings). Both were
+rewritten without a change of function (commits 7abe323 and 7100e3e), and the
+equivalence check then proved the stitched netlist equal to the RTL.
 
 Clock trees
 -----------
