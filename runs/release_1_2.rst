@@ -26,8 +26,11 @@ start a burst in the last cycle of the previous one.
 
 The release 1.1 patches became part of the sources, so release 1.2 is a new
 layout, and the spare cells are placed in the flow's global-route stage.
+A flow to GDS on the working tree before the last core-side mends (run
+``layout-1.2-wip``) already routed with no marker and showed the utilization
+that the outline now holds (57.04%).
 
-The equivalence reference of the first trial named two x values, so the
+The equivalence reference of the first trial (run ``trial-1.2-eq``) named two x values, so the
 flow stopped before the equivalence check ran: one from a register that a
 case statement updated in some branches only (us_payload's count of frees
 still to issue), and one from us_burst's read of each half of the

@@ -136,6 +136,8 @@ ci-677a106,.ci/run on a fresh clone of 677a106 in the workspace with an empty HO
 release-1.1,make signoff SIGNOFF_FLAGS=--release from a fresh clone of b0c7406 in the workspace: SIGNOFF PASS with the lock compared and the record compared (33 checks); every own check passes; 88 minutes,0.438,0.000,0.065,0,0,1541944,runs/release_1_1.rst
 drc-extra-1.1,signoff run --only drc with the kit's extra rules on the GDS of run record-1.1 which equals the release run's apart from its dates (862 rules; no marker; 127 minutes),n/a,n/a,n/a,n/a,0,n/a,runs/release_1_1.rst
 ci-1a8b12a,.ci/run on a fresh clone of 1a8b12a in the workspace with an empty HOME (passed in 16 min 5 s; both configurations' function checks and the flow to the early sign-off),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_1.rst
+layout-1.2-wip,flow to GDS on the working tree before the last core-side mends (every stage passed; 0 router markers; utilization 57.04% and 82030 placed cells against 52% and 69000; slacks are the flow's own),0.334,0.000,0.046,0,0,n/a,runs/release_1_2.rst
+trial-1.2-eq,make signoff on commit b1cee91 in a worktree (stopped at the equivalence step: the reference named an x from us_payload and one from us_burst),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
 trial-1.2,make signoff on commit 7100e3e in a worktree (trial of the mended RTL; SIGNOFF FAIL only on rebuilt with release 1.1's views and on the record and one planted fault; own clock check missed with core_clk skew 0.667 ns at a tree skew bound of 0.2 ns),0.440,0.000,0.070,0,0,1817419,runs/release_1_2.rst
 trees-1.2,flow from the clock trees with a tree skew bound of 0.15 ns and 0.1 ns (rx_pclk insertion 2.731 and 2.712 ns over the 2.7 ns limit; core_clk skew 0.525 and 0.537 ns),n/a,n/a,n/a,0,0,n/a,runs/release_1_2.rst
 release-1.2,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 64a7aac: SIGNOFF PASS with the lock compared (31 checks); every own check passes but utilization (57.08% and 82551 cells); 47 minutes,0.480,0.000,0.071,0,0,1812408,runs/release_1_2.rst
