@@ -1229,10 +1229,12 @@ module us_payload #(
 
   // Queue outcomes until their grant is staged. The outcome of the grant in
   // progress commits it at once when it started, so that a long grant frees
-  // the pages it has read while it is still being written.
+  // the pages it has read while it is still being written. In the cycle that
+  // stages the grant the outcome stays queued and marks the new entry next,
+  // because the push clears grant_started and the entry would lose it.
   assign oq_head     = oq_entry[oq_rd];
   assign oq_mark     = oq_count != '0 && sq_decided != sq_count;
-  assign live_commit = oq_count != '0 && sq_count == '0 && oq_head[8]
+  assign live_commit = oq_count != '0 && sq_count == '0 && oq_head[8] && !sq_push
                        && grant_active && !grant_started && apply_state == A_IDLE && state != S_DRAIN && !scanning;
   assign oq_pop      = oq_mark || live_commit;
 
