@@ -576,6 +576,8 @@ Where requests meet
      - the writer's command goes first. Outcomes use the port in cycles the writer leaves free, and never while the writer waits for its own commands to finish at a GEM boundary
    * - a rollback and the writer in a grant of the same T-CONT
      - the rollback waits until the grant is written
+   * - the outcome of the grant being written and the cycle that stages that grant
+     - the outcome stays in the queue and is applied to the staged grant in the next cycle
    * - the writer about to take the context of a T-CONT that is being rolled back
      - the writer waits before the header until the rewind has been carried out, so that frame_unread is current
 
