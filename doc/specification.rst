@@ -374,16 +374,23 @@ is the rest of its burst. G.984.3 keeps StartTime inside the upstream frame.
 A larger value can put a grant four or more frames ahead, where the signed
 compare reads it as passed, so it is dropped and counted too.
 
-us_grant holds 4 x NUM_TCONT grants (32 at NUM_TCONT = 8), and its head
-register and us_burst's planned-grant queue and its two next-grant slots
-take nineteen more (P + 3, with P = 16 the planned-grant queue). With EQD at its largest (262,143 upstream bits) and
-StartTime inside the upstream frame, the last byte of a grant from map N
-leaves by 922,482 bit times after frame N, before the map of frame N + 3
-arrives at 933,120, so at most three maps have grants outstanding. A map
-carries at most 2 x NUM_TCONT grants of ours, so at most 6 x NUM_TCONT grants
-can be outstanding. At NUM_TCONT = 8 that is 48, and the 4 x NUM_TCONT + 19
-places (51) hold them all. Above NUM_TCONT = 8 the places can fall short of three
-full maps. A grant that finds the queue full is dropped and counted.
+us_grant holds 4 x NUM_TCONT grants (32 at NUM_TCONT = 8). Its head
+register, us_burst's planned-grant queue and us_burst's two next-grant slots
+take up to P + 3 more, where P, the depth of the planned-grant queue, is
+2 x NUM_TCONT rounded up to a power of two (16 at NUM_TCONT = 8). us_burst
+also keeps the start of each first grant in a queue of P until the grant
+leaves the next-grant slot, so first grants in the two slots can take two
+places of the planned-grant queue. The places therefore number at least
+4 x NUM_TCONT + P + 1 (49 at NUM_TCONT = 8).
+
+With EQD at its largest (262,143 upstream bits) and StartTime inside the
+upstream frame, the last byte of a grant from map N leaves by 922,482 bit
+times after frame N, before the map of frame N + 3 arrives at 933,120, so at
+most three maps have grants outstanding. A map carries at most
+2 x NUM_TCONT grants of ours, so at most 6 x NUM_TCONT grants can be
+outstanding (48 at NUM_TCONT = 8). P is at least 2 x NUM_TCONT, so the
+4 x NUM_TCONT + P + 1 places hold three full maps at every NUM_TCONT. A grant
+that finds the queue full is dropped and counted.
 
 Budgets
 -------
