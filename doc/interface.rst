@@ -381,6 +381,15 @@ Sync state is 0 hunt, 1 pre-sync, 2 sync. Writing a line-side setting
 (ONU_ID, EQD, PREAMBLE, DELIMITER, UP_EN, TCONT_CFG Alloc-IDs) starts a new
 copy to the line side; STATUS bit 4 is low until it has arrived.
 
+Every write of a line-side setting, TCONT_CFG included, waits while a copy is
+in its request phase, but data packets behind it on e_up go on to the queues.
+A data packet whose header word is taken on e_up at most 7 core_clk cycles
+after the last word of a TCONT_CFG write (9 with the largest delays that the
+crossing constraints allow) can therefore be admitted against the cap before
+that write. When an earlier configuration request is still waiting, count
+from the cycle it is done. A data packet that you send after the response to
+a read that follows the write is always judged against the new cap.
+
 Counters
 ~~~~~~~~
 
