@@ -365,7 +365,9 @@ it takes the next, so requests are carried out in arrival order and a read
 after a write returns the written value. A read answers on rr_* three cycles
 after it is taken, and the response stays there until east_tx takes it.
 
-Two writes are held back, with e_up stalled behind them:
+Two writes are held back in cfg_regs' request register. A later configuration
+request waits behind them with e_up stalled, but data packets go on to the
+queues:
 
 * a write of a line-side setting (CTRL, ONU_ID, EQD, PREAMBLE, DELIMITER,
   TCONT_CFG) while a settings copy is in its request phase, up to about ten

@@ -378,7 +378,7 @@ Settings
      - one register for each T-CONT t below NUM_TCONT
 
 Sync state is 0 hunt, 1 pre-sync, 2 sync. Writing a line-side setting
-(ONU_ID, EQD, PREAMBLE, DELIMITER, UP_EN, TCONT_CFG Alloc-IDs) starts a new
+(ONU_ID, EQD, PREAMBLE, DELIMITER, UP_EN, TCONT_CFG) starts a new
 copy to the line side; STATUS bit 4 is low until it has arrived.
 
 Every write of a line-side setting, TCONT_CFG included, waits while a copy is

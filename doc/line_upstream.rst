@@ -180,7 +180,10 @@ The queue holds 4 x NT grants (32 at NT = 8), enough for NT grants of ours
 in each of four consecutive bandwidth maps. P + 3 more wait behind it:
 us_grant's head register, and in us_burst the planned-grant queue of P, which
 is 2 x NT rounded up to a power of two (Staging read side), and the two
-grants due next. So 4 x NT + P + 3 grants can be outstanding (51 at NT = 8). A grant that arrives when all of these are taken,
+grants due next. So up to 4 x NT + P + 3 grants can be outstanding (51 at NT = 8).
+A first grant keeps its entry of the start queue, which is also P deep, until
+it leaves the next-grant slot, so when every grant begins a burst the places
+number 4 x NT + P + 1. A grant that arrives when all of these are taken,
 or while ``up_flush_ln`` is high, is dropped and reported on gq_drop. It gets
 no sequence number, so its event carries the number that the next grant kept
 will get.
