@@ -371,7 +371,7 @@ module bilimbi_gtc #(
   logic        rx_malformed;
   logic        rx_ploamu_drop;
 
-  east_tx u_east_tx (
+  east_tx #(.NUM_TCONT(NUM_TCONT)) u_east_tx (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .ln_reset_core (ln_reset_core),

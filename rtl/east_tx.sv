@@ -1,6 +1,8 @@
 // Bridge downstream transmitter
 
-module east_tx (
+module east_tx #(
+  parameter int NUM_TCONT = 8
+) (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        ln_reset_core,
@@ -41,6 +43,16 @@ module east_tx (
   localparam logic [1:0] SOURCE_EVENT  = 2'd2;
   localparam logic [1:0] SOURCE_DATA   = 2'd3;
 
+  // Size the event queue for one full map
+  // A map's grants of ours give up to 2 x NUM_TCONT runs of drops and skips,
+  // and ds_cdc keeps two sync changes beside them. All of them can cross in one
+  // PCBd while a data frame holds e_dn, so each needs an entry here.
+  localparam int EVENT_DEPTH = 2 * NUM_TCONT + 2;
+  localparam int EVENT_INDEX_WIDTH = $clog2(EVENT_DEPTH);
+  localparam int EVENT_SLOTS = 2 ** EVENT_INDEX_WIDTH;
+  localparam logic [EVENT_INDEX_WIDTH-1:0] EVENT_LAST = EVENT_INDEX_WIDTH'(EVENT_DEPTH - 1);
+  localparam logic [EVENT_INDEX_WIDTH:0] EVENT_FULL = (EVENT_INDEX_WIDTH + 1)'(EVENT_DEPTH);
+
   // PLOAMd buffer
   logic [31:0] ploamd_word [4];
   logic [1:0]  ploamd_fill;
@@ -50,20 +62,23 @@ module east_tx (
   logic        ploamd_take;
 
   // Status event queue
-  logic        event_in;
-  logic        event_is_sync;
-  logic        event_is_run;
-  logic [8:0]  event_entry [4];
-  logic [7:0]  event_count [4];
-  logic [1:0]  event_head;
-  logic [1:0]  event_tail;
-  logic [2:0]  event_used;
-  logic        event_push;
-  logic        event_step;
-  logic        event_pop;
-  logic [8:0]  head_entry;
-  logic [7:0]  head_count;
-  logic [7:0]  head_step;
+  logic                         event_in;
+  logic                         event_is_sync;
+  logic                         event_is_run;
+  logic [15:0]                  event_word;
+  logic [15:0]                  event_entry [EVENT_SLOTS];
+  logic [EVENT_INDEX_WIDTH-1:0] event_head;
+  logic [EVENT_INDEX_WIDTH-1:0] event_tail;
+  logic [EVENT_INDEX_WIDTH:0]   event_used;
+  logic                         event_full;
+  logic                         event_push;
+  logic                         event_step;
+  logic                         event_pop;
+  logic [7:0]                   head_value;
+  logic [7:0]                   head_count;
+  logic                         head_sync;
+  logic [7:0]                   head_offset;
+  logic [7:0]                   next_offset;
 
   // Arbiter
   logic        in_packet;
@@ -141,63 +156,69 @@ module east_tx (
   end
 
   // Queue sync changes and grant runs for status packets
+  // An entry is a run's count and first sequence number. A sync change is kept
+  // as count 0 with the state as its value, since a run from ds_cdc always
+  // holds one grant or more.
   assign event_in      = dn_valid & (dn_kind == 2'd3);
   assign event_is_sync = (dn_data[20:16] == 5'd7);
   assign event_is_run  = (dn_data[20:16] == 5'd8) | (dn_data[20:16] == 5'd9);
-  assign event_push    = event_in & (event_is_sync | event_is_run) & (event_used != 3'd4);
+  assign event_full    = (event_used == EVENT_FULL);
+  assign event_push    = event_in & (event_is_sync | event_is_run) & ~event_full;
+  assign event_word    = event_is_sync ? {14'd0, dn_data[1:0]} : dn_data[15:0];
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_event
-    logic        slot_clk;
-    logic [8:0]  entry_q;
-    logic [7:0]  count_q;
-    logic        slot_load;
-    logic        slot_step;
+  for (genvar slot = 0; slot < EVENT_SLOTS; slot++) begin : g_event
+    if (slot < EVENT_DEPTH) begin : g_used
+      logic        slot_clk;
+      logic [15:0] entry_q;
 
-    assign slot_load = event_push & (event_tail == 2'(slot));
-    assign slot_step = event_step & (event_head == 2'(slot));
+      gtc_clk_gate u_gate (
+        .clk        (clk_core),
+        .enable     (event_push & (event_tail == EVENT_INDEX_WIDTH'(slot))),
+        .test_enable(scan_en),
+        .gclk       (slot_clk)
+      );
 
-    gtc_clk_gate u_gate (
-      .clk        (clk_core),
-      .enable     (slot_load | slot_step),
-      .test_enable(scan_en),
-      .gclk       (slot_clk)
-    );
-
-    // Hold kind and value, and step a run through its sequence numbers
-    always_ff @(posedge slot_clk or negedge rst_core_n) begin
-      if (!rst_core_n) begin
-        entry_q <= 9'd0;
-        count_q <= 8'd0;
-      end else if (slot_load) begin
-        entry_q <= {event_is_sync, event_is_sync ? {6'd0, dn_data[1:0]} : dn_data[7:0]};
-        count_q <= event_is_sync ? 8'd1 : dn_data[15:8];
-      end else begin
-        entry_q <= {entry_q[8], entry_q[7:0] + 8'd1};
-        count_q <= count_q - 8'd1;
+      always_ff @(posedge slot_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+          entry_q <= 16'd0;
+        end else begin
+          entry_q <= event_word;
+        end
       end
-    end
 
-    assign event_entry[slot] = entry_q;
-    assign event_count[slot] = count_q;
+      assign event_entry[slot] = entry_q;
+    end else begin : g_pad
+      assign event_entry[slot] = 16'd0;
+    end
   end
 
-  assign head_entry = event_entry[event_head];
-  assign head_count = event_count[event_head];
-  assign head_step  = head_entry[7:0];
-  assign event_pop  = event_step & (head_count == 8'd1);
+  // Step the head run through its sequence numbers with one offset
+  assign head_value  = event_entry[event_head][7:0];
+  assign head_count  = event_entry[event_head][15:8];
+  assign head_sync   = (head_count == 8'd0);
+  assign next_offset = head_offset + 8'd1;
+  assign event_pop   = event_step & (head_sync | (next_offset == head_count));
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      event_head    <= 2'd0;
-      event_tail    <= 2'd0;
-      event_used    <= 3'd0;
+      event_head    <= '0;
+      event_tail    <= '0;
+      event_used    <= '0;
+      head_offset   <= 8'd0;
       tx_event_drop <= 8'd0;
     end else begin
-      event_head    <= event_head + 2'(event_pop);
-      event_tail    <= event_tail + 2'(event_push);
-      event_used    <= event_used + 3'(event_push) - 3'(event_pop);
+      if (event_pop) begin
+        event_head  <= (event_head == EVENT_LAST) ? '0 : event_head + 1'b1;
+        head_offset <= 8'd0;
+      end else if (event_step) begin
+        head_offset <= next_offset;
+      end
+      if (event_push) begin
+        event_tail <= (event_tail == EVENT_LAST) ? '0 : event_tail + 1'b1;
+      end
+      event_used    <= event_used + (EVENT_INDEX_WIDTH + 1)'(event_push) - (EVENT_INDEX_WIDTH + 1)'(event_pop);
       tx_event_drop <= 8'd0;
-      if (event_in & (event_used == 3'd4)) begin
+      if (event_in & event_full) begin
         tx_event_drop <= event_is_sync ? 8'd1 : (event_is_run ? dn_data[15:8] : 8'd0);
       end
     end
@@ -212,7 +233,7 @@ module east_tx (
       source = SOURCE_READ;
     end else if (ploamd_full) begin
       source = SOURCE_PLOAMD;
-    end else if (event_used != 3'd0) begin
+    end else if (event_used != '0) begin
       source = SOURCE_EVENT;
     end else begin
       source       = SOURCE_DATA;
@@ -234,7 +255,7 @@ module east_tx (
         word_last = (packet_word == 2'd3);
       end
       SOURCE_EVENT: begin
-        word_data = {4'h6, head_entry[8] ? 4'd1 : 4'd2, 8'd0, 8'd0, head_step};
+        word_data = {4'h6, head_sync ? 4'd1 : 4'd2, 8'd0, 8'd0, head_value + head_offset};
         word_last = 1'b1;
       end
       default: begin
