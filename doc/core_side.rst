@@ -289,14 +289,19 @@ data frame.
      - one message of three words
    * - status event
      - dn_kind 3 entries of codes 7, 8 and 9
-     - four entries, where a run of *n* grants gives *n* packets with consecutive sequence numbers
+     - 2 x NUM_TCONT + 2 entries (18 at NUM_TCONT = 8), where a run of *n* grants gives *n* packets with consecutive sequence numbers
    * - data frame
      - ra_* from ds_reassembly
      - the reassembly buffer
 
 A PLOAMd message that arrives while the previous one still waits is dropped
-and counted (0x0070). An event entry that finds the four entries taken is
-dropped, and the status packets it would have given are counted (0x0074).
+and counted (0x0070). The event queue holds the 2 x NUM_TCONT runs that the
+dropped and skipped grants of one map can give, in any mix, and the two sync
+changes that ds_cdc keeps beside them. All of them can cross in one PCBd while
+a data frame holds e_dn, and they wait until the frame ends. An event entry
+that finds every entry taken, which needs the runs of more than one map or
+e_dn held, is dropped, and the status packets it would have given are counted
+(0x0074).
 
 e_dn has a full register slice at the pins: e_dn_valid, e_dn_data and
 e_dn_last come from registers, and e_dn_ready only steers the slice

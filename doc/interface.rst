@@ -443,9 +443,10 @@ a flush or an overlap, and each grant of its burst, has no sequence number
 of its own. Its event carries the number that the next kept grant gets.
 The line side holds 2 x NUM_TCONT runs of dropped grants and as many of
 skipped grants, where a run is a set of grants with consecutive sequence
-numbers, so the events of one full map always fit. Under a full GEM load
-that lasts several frames more can wait, and a packet that finds no room is
-not sent but counted in 0x0074, while 0x0058 and 0x005C still count its
-grant.
+numbers, and the core side holds 2 x NUM_TCONT + 2 runs and sync changes for
+e_dn, so the events of one full map always fit, also while a data frame is
+being sent. Under a full GEM load that lasts several frames, or while e_dn is
+held, more can wait, and a packet that finds no room is not sent but counted
+in 0x0074, while 0x0058 and 0x005C still count its grant.
 After a line reset one event of code 1 reports hunt, also when the framer
 was in hunt before. A line reset is not counted in 0x0060.
