@@ -246,6 +246,7 @@ module us_payload #(
   logic        apply_blocked;
   logic        apply_issue;
   logic        writer_issue;
+  logic        writer_due;
 
   // Byte sources
   logic [103:0] field;
@@ -281,6 +282,8 @@ module us_payload #(
   logic [7:0]   fetch_pos_next;
   logic [2:0]   in_flight;
   logic         issue_read;
+  logic         desc_wanted;
+  logic         issue_desc;
   logic         issue_fetch_read;
   logic         issue_fetch_free;
   logic         credit;
@@ -909,7 +912,7 @@ module us_payload #(
             gem_pti <= 3'b000;
             state   <= S_GEM_HEADER;
           end else if (frame_rem == 11'd0 && tcont_has_frame) begin
-            state <= S_DESC;
+            state <= issue_desc ? S_DESC_WAIT : S_DESC;
           end else if (frame_rem != 11'd0) begin
             state <= S_GEM_HEADER;
           end else begin
@@ -1385,10 +1388,15 @@ module us_payload #(
   assign apply_rollback = apply_ready && !sq_head_sent && sq_head_gem && !apply_blocked;
   assign sq_pop         = apply_commit || (apply_ready && !sq_head_sent && (!sq_head_gem || !apply_blocked));
 
-  // Leave the queue port to the writer, which has the rate to keep
+  // Leave the queue port to the writer, which has the rate to keep. A command
+  // holds the port for two cycles, so a free or rewind also waits in the cycle
+  // before the writer's descriptor or payload read, and while the last words of
+  // a payload can still be written, since S_GEM_WAIT would then wait for it.
   assign writer_issue = issue_fetch_free || issue_read;
+  assign writer_due   = state == S_GEM || state == S_GEM_HEADER
+                        || (state == S_PAYLOAD && fetch_bytes == 11'd0 && stage_room);
   assign apply_issue  = (apply_state == A_FREE || apply_state == A_REWIND) && !qc_valid && !writer_issue
-                        && state != S_GEM_WAIT && state != S_DRAIN;
+                        && !writer_due && state != S_GEM_WAIT && state != S_DRAIN;
 
   // Count the frees still to issue
   assign live_free = live_commit && grant_pages + 8'(issue_fetch_free) != 8'd0;
@@ -1486,7 +1494,11 @@ module us_payload #(
   assign credit           = {1'b0, in_flight} + {1'b0, word_count} < 4'd4;
   assign issue_fetch_free = !qc_valid && fetch_free;
   assign issue_fetch_read = !qc_valid && !fetch_free && fetch_active && fetch_bytes != 11'd0 && credit && !up_flush_core;
-  assign issue_read       = issue_fetch_read || (state == S_DESC && !qc_valid && credit);
+
+  // Issue the descriptor read from S_GEM when the port is free, a cycle ahead of S_DESC
+  assign desc_wanted = state == S_DESC || (state == S_GEM && budget >= 16'd5 && frame_rem == 11'd0 && tcont_has_frame);
+  assign issue_desc  = desc_wanted && !qc_valid && credit;
+  assign issue_read  = issue_fetch_read || issue_desc;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     // Build next values in locals that start at the held value, so that no select
@@ -1558,7 +1570,7 @@ module us_payload #(
         qc_op    <= OP_READ;
         qc_end   <= 1'b0;
         qc_tcont <= grant_tcont;
-        qc_word  <= state == S_DESC ? 4'd0 : fetch_pos[6:3];
+        qc_word  <= issue_desc ? 4'd0 : fetch_pos[6:3];
       end else if (apply_issue) begin
         qc_valid <= 1'b1;
         qc_op    <= apply_state == A_FREE ? OP_FREE : OP_REWIND;
