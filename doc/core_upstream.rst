@@ -337,62 +337,108 @@ Rate
 
 The line sends 16 bits per ln_clk cycle, which is 1.30 bytes per core_clk
 cycle, and u_stage holds 1 KB ahead of it. us_payload writes at most one word
-per cycle. A grant costs about seven cycles before its header word, a GEM
-frame about 16 cycles for its descriptor read and header, and a page about
-two cycles for its next command and two more for its free command, which
-takes the queue port in a cycle that the writer leaves free. Queue reads can
-run at one word every two cycles.
+per cycle.
 
-Measured in the unit testbench, with grants of 1,000 to 1,500 bytes and the
-staging FIFO never full:
+A grant that does not wait before its header writes its header word five
+cycles after its record is taken, and issues its first descriptor read two
+cycles later. A GEM frame of up to 4 bytes then takes 17 cycles: six while
+its descriptor is read, two in S_GEM, the second of which issues the next
+descriptor read, one to set up the GEM header and two to write its five
+bytes, five while the payload word is read and written, and one in
+S_GEM_WAIT. Each further 4 payload bytes add about one cycle.
+
+Each page costs a next command as it is read and, once its grant has started,
+a free command. A command holds the queue port for two cycles, and queue
+reads can run at one word every two cycles. The writer's reads and next
+commands go first. Frees and rewinds take the port only in cycles that the
+writer leaves free, and never in the cycle before the writer's descriptor or
+payload read or while the last words of a payload can still be written. A
+frame therefore costs the same before and after its grant starts, also while
+the frees of the pages read before the start are still going out.
+
+Run ``rate-probe`` counted the cycles of each state of us_payload over a
+grant of small frames in the testbench:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 25 25 25 25
 
-   * - frames in the grants
+   * - frame bytes
+     - cycles a frame
      - bytes per core_clk cycle
      - against the line
-   * - none (idle fill)
-     - 2.96
-     - 2.3 times
-   * - 16 bytes
+   * - 1
+     - 17
+     - 0.35
+     - 0.27 times
+   * - 4
+     - 17
+     - 0.53
+     - 0.41 times
+   * - 8
+     - 18
+     - 0.72
+     - 0.56 times
+   * - 16
+     - 20
+     - 1.05
+     - 0.81 times
+   * - 24
+     - 22, with u_stage full at times
      - 1.32
-     - 1.02 times
-   * - 24 bytes
-     - 1.62
-     - 1.25 times
-   * - 64 bytes
-     - 2.29
-     - 1.8 times
-   * - 256 bytes
-     - 2.85
-     - 2.2 times
-   * - 1,518 bytes
-     - 2.81
-     - 2.2 times
+     - 1.01 times
 
-The line is kept fed for frames of 16 bytes and more, with a margin from
-about 24 bytes. A grant made mostly of shorter frames is written more slowly
-than the line sends it, and only the 1 KB in u_stage covers the difference,
-so a long run of such grants can starve the burst. Ethernet frames are at
-least 60 bytes, so this does not arise in normal traffic.
+The writer keeps pace with the line from frames of about 24 bytes. Idle fill
+and frames of 64 bytes and more are written at 2.3 to 3 bytes per cycle
+(measured in the unit testbench of release 1.0 and not measured again). A
+grant made mostly of shorter frames is written more slowly than the line
+sends it, and only the 1 KB in u_stage covers the difference, so a long run
+of such grants can starve the burst. Ethernet frames are at least 60 bytes,
+so this does not arise in normal traffic.
 
-The page pool bounds such a run, since every frame takes a page of its own.
-A frame of 1 byte costs about 18 cycles to write and 4.6 cycles on the line,
-so each one takes about 13 cycles of the lead, and the 1 KB lead (about 790
-cycles) covers about 60 of them. A grant that carries more frames of 1 byte
-than that, behind a grant of its burst that has used the lead, can still be
-cut short. Run ``eco1-rate-probe`` measured the bound on the RTL of release
-1.1: behind a grant of 3,000 bytes in large frames, 58 frames of 1 byte were
-sent, and from 59 the grant after them was skipped because its header came
-too late. The bound is 71 frames of 4 bytes and 87 of 8 bytes, and frames of
-16 bytes passed up to the 127 that the queue cap allows. The reference model
-does not model the write rate, so it expects such a case to pass, and no
-case of the testbench comes near the bound. This is an open item of the
-release. A grant dropped on arrival (Line upstream, Grant queue) takes no
-frames, so the rate applies only to grants that are sent or dropped at their
-start.
+A frame of 1 byte costs 17 cycles to write and 4.6 cycles on the line, so
+each one uses about 12.4 cycles of the lead, and the 1 KB lead (about 790
+cycles) covers about 64 of them. Behind a grant of its burst that has used
+the lead, a grant with more small frames than the table below allows is
+written too late. The next grant's header is then missing, so that grant is
+skipped and the burst ends, and with a few more frames the small-frame grant
+itself is cut. The bound therefore applies to the burst and not only to the
+grant that carries the frames.
+
+Run ``rate-probe`` found the largest number N of frames of S bytes that is
+sent with the burst whole, each point a case of its own in the testbench's
+fec run at divider phase 0 and an rx_pclk period of 6.43 ns. The burst has
+three grants: 3,000 bytes for T-CONT 0, which holds three frames of 1,500
+bytes, at SStart 500, then N (5 + S) bytes for T-CONT 1 (cap 127) with its N
+frames, then 200 bytes for T-CONT 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - frame bytes
+     - largest N sent whole
+     - smallest N that fails
+     - release 1.1
+   * - 1
+     - 63
+     - 64
+     - 58
+   * - 4
+     - 77
+     - 78
+     - 71
+   * - 8
+     - 98
+     - 99
+     - 87
+   * - 16
+     - 127 (cap limit)
+     - none
+     - 127
+
+A grant dropped on arrival (Line upstream, Grant queue) takes no frames, so
+the rate applies only to grants that are sent or dropped at their start.
 
 us_payload ports
 ~~~~~~~~~~~~~~~~

@@ -465,7 +465,7 @@ Such a grant keeps its own line time, because a later burst that would begin
 inside it is dropped on arrival, so its 1 + D / 4 words take at most half of
 its L / 2 cycles to discard. The next grant is then reached in time whenever
 us_payload writes at least as fast as the line sends, which holds for every
-queue content whose GEM frames are 16 bytes or longer (Core upstream, Rate).
+queue content whose GEM frames are 24 bytes or longer (Core upstream, Rate).
 A grant dropped on arrival adds no words at all, whatever its content.
 
 Grant outcomes

@@ -143,3 +143,4 @@ trees-1.2,flow from the clock trees with a tree skew bound of 0.15 ns and 0.1 ns
 release-1.2,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 64a7aac: SIGNOFF PASS with the lock compared (31 checks); every own check passes but utilization (57.08% and 82551 cells); 47 minutes,0.480,0.000,0.071,0,0,1812408,runs/release_1_2.rst
 ci-f8533a6,.ci/run on a fresh clone of f8533a6 in the workspace with an empty HOME (passed in 5 min 55 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
 ci-69949cf,.ci/run on a fresh clone of 69949cf in the workspace with an empty HOME (passed in 6 min 55 s; bench 43 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
+rate-probe,staging small-frame bound in the testbench on ffa2068 and f770580 (1 byte 56 to 63 frames; 4 bytes 68 to 77; 8 bytes 84 to 98),n/a,n/a,n/a,n/a,n/a,n/a,runs/rate_probe.rst
