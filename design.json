@@ -102,7 +102,8 @@
       "+test=pidmap",
       "+test=resets_rx",
       "+test=resets_core",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=outcomes"
     ]
   },
   "spec": "doc/specification.rst",

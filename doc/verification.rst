@@ -123,6 +123,10 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - four one-grant bursts on T-CONT 3 are skipped right behind a short burst of the same T-CONT, the first on an idle line and the other three under a GEM frame, so that the last two join one run in the third entry of ds_cdc's skip queue
      - Core upstream, Grant outcomes, and Core side, Downstream crossing
      - 0x005C, which must read 4, and the event sum
+   * - ``outcomes``
+     - the second burst of each of sixteen pairs on T-CONT 0 is written as the first starts, and its own outcome arrives about when us_payload stages it, at four leads and four core_clk phases
+     - Line upstream and Core upstream, Grant outcomes (each outcome is applied to its own grant, in grant order)
+     - us_payload's assertion that each outcome carries the sequence number of the oldest staged grant still without one, every burst after that grant, and 0x005C
    * - ``errors``
      - four corrected GEM headers in the frame after a frame without header errors
      - Line downstream, Headers
@@ -148,7 +152,7 @@ Bursts with no empty tx word between them come as one run of tx words with
 tx_burst_en high. The testbench then matches each burst from the bit where
 the one before it ended, and checks the pad bits around all of them.
 
-``workload_nt32`` stays outside the twelve runs of the sign-off, which build
+``workload_nt32`` stays outside the runs of the sign-off, which build
 the block at its default of NUM_TCONT. ``make sim-verilator-workload_nt32``
 builds the testbench with the block at NUM_TCONT = 32 and runs it, and
 ``make sim-workload_nt32`` runs it in the four-state simulator. Both put the
@@ -168,6 +172,11 @@ due between 320 and 1,600 bit times after it. A skipped burst's first grant
 counts in 0x005C and the rest of its burst in 0x0058, and its frames stay
 queued. The bound of the block lies between 26 and 30 upstream bytes behind
 a burst of one grant of 8 bytes, that is 416 to 480 bit times.
+
+``outcomes`` needs its second bursts close behind the first, so for that
+case alone the generator takes a burst due 480 bit times or more after the
+earlier burst as sent. Its second bursts are due 832 to 880 bit times after
+the first burst's first bit.
 
 Mutants that no input shows
 ---------------------------
@@ -445,3 +454,36 @@ and of 64 bytes. At the other 17 (frames of 1 or 16 bytes, and frames of 32
 or 40 bytes with fewer frames or a smaller idle grant) release 1.0 sent the
 burst, and only its Ind byte showed that the dropped grant had taken the
 small frames.
+
+Release 1.2
+-----------
+
+The cases of this section fail on release 1.2's RTL (commit 64a7aac) and
+pass on the RTL with the mend. Each run takes the same case files in both
+simulators, with ``SIM_RTL`` naming release 1.2's RTL for the failing runs.
+
+Outcome lost as its grant is staged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.2, us_payload could commit the grant in progress with its
+outcome in the very cycle that staged that grant. The push cleared
+grant_started, so the grant was staged as still waiting, and each later
+outcome was applied to the grant before its own. ``outcomes`` meets that
+cycle at several of its pairs. The four-state simulator reports the failed
+assertion at line 1631 of us_payload, then loses every burst after it::
+
+  [171739000] tx: ERROR burst 4 (grant 4, line time 423059) was not sent
+  [172549000] tx: ERROR burst 5 (grant 5, line time 423923) was not sent
+  [316096000] tb: ERROR counter 005c reads 28, expected 0
+
+Verilator stops at the assertion::
+
+  [171335000] %Error: us_payload.sv:1631: Assertion failed in bilimbi_gtc_tb.dut.u_us_payload: 'assert' failed.
+
+The run failed in Verilator at every line lead from 250 to 262 rx words
+(``+line_lead``), which moves the core_clk phase over ten cycles, and at
+divider phase 1, and in the four-state simulator at leads 250, 253, 257 and
+261 and at phase 1. With ``--outcome-size`` of 66, 70 and 78 bytes it also
+failed at all thirteen leads, and with 62 bytes at none, because the second
+grant is then staged before its outcome arrives at every pair. The mended
+RTL (commit ffa2068) passes at each of these points.

@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gtc import bch, casefiles, crc8, downstream, rs255, schedule, scrambler, spec, upstream  # noqa: E402
+from gtc import bch, casefiles, crc8, downstream, onu, rs255, schedule, scrambler, spec, upstream  # noqa: E402
 from gtc.downstream import Allocation, DownstreamFrame, GemFrame, GemSource  # noqa: E402
 from gtc.line import BitView, RxStream  # noqa: E402
 from gtc.onu import BlockModel, Settings, Tcont  # noqa: E402
@@ -193,6 +193,28 @@ SKIP_GEM_BYTES = 1200
 SKIP_GEM_AHEAD_BYTES = 0
 SKIP_MARGIN_WORDS = 200
 
+# Pairs of one-grant bursts of T-CONT 0 in outcomes
+# The second burst's header waits for the first burst's outcome, so it is
+# written as the first burst starts, and its own outcome arrives in about the
+# cycle that stages it. Each first grant carries one frame of 3 bytes and each
+# second grant one frame of OUTCOME_SIZE bytes, so that every second grant
+# takes as long to write. Its lead runs over OUTCOME_LEADS bytes from the
+# first grant's SStart to its first preamble byte, and each lead comes at
+# OUTCOME_PHASES core_clk phases, so that the outcome meets that cycle at
+# several pairs whatever the phase of the run. The block writes such a
+# header in time from 480 bit times after the first burst's first bit.
+OUTCOME_MAPS = 2
+OUTCOME_PAIRS = 8
+OUTCOME_LEADS = (42, 43, 44, 45)
+OUTCOME_PHASES = 4
+OUTCOME_NUDGE_BYTES = 5
+OUTCOME_FIRST_SSTART = 500
+OUTCOME_FIRST_FRAME = 3
+OUTCOME_SIZE = 74
+OUTCOME_PAIR_GAP = 400
+OUTCOME_CAP = 60
+OUTCOME_SENT_BITS = 480
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -212,6 +234,7 @@ def num_tcont_from_rtl():
 class Case:
     unchecked = ()
     map_limit_lifted = False
+    header_bounds = (onu.SKIP_BITS, onu.SENT_BITS)
     send_factor = schedule.SEND_FACTOR
 
     def __init__(self, name, seed, offset, num_tcont, notes=()):
@@ -391,7 +414,7 @@ class Case:
     def run(self):
         words = self.stream.words()
         model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
-                           self.core_resets, self.up_frames, self.ploamu).run()
+                           self.core_resets, self.up_frames, self.ploamu, self.header_bounds).run()
 
         # Keep only the e_up frames that the bursts reach, then run again
         used = {piece.frame.index for own in model.built for piece in own.content.pieces}
@@ -400,7 +423,7 @@ class Case:
         if len(kept) != len(self.up_frames):
             self.up_frames = kept
             model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
-                               self.core_resets, self.up_frames, self.ploamu).run()
+                               self.core_resets, self.up_frames, self.ploamu, self.header_bounds).run()
         self.words = words
         self.model = model
         self.check_psyncs()
@@ -1530,6 +1553,63 @@ def check_skip_chain(case, busy):
           flush=True)
 
 
+def core_phase(case, start, sstart):
+    """Fraction of a core_clk cycle at which a grant of the frame at start falls due."""
+    time = start + spec.RESPONSE_TIME + 2 * case.settings.eqd + spec.BITS_PER_UP_BYTE * sstart
+    return time / WORD_BITS * schedule.CORE_PER_RX_WORD % 1
+
+
+def case_outcomes(num_tcont, size=OUTCOME_SIZE):
+    case = Case("outcomes", 1313, 3, num_tcont, [
+        "Pairs of one-grant bursts on T-CONT 0, the second written as the first starts "
+        "and started about when it is staged"])
+    case.header_bounds = (onu.SKIP_BITS, OUTCOME_SENT_BITS)
+    tconts = case.tcont_set(1, caps=[OUTCOME_CAP])
+    case.configure(onu_id=0x3C, up_en=True, tconts=tconts, ports={0x070})
+    case.idle_frame()
+    plou = case.plou()
+    first = 5 + OUTCOME_FIRST_FRAME
+    second = 5 + size
+    pairs = []
+    origin = None
+    for number in range(OUTCOME_MAPS):
+        start = case.now()
+        sstart = OUTCOME_FIRST_SSTART
+        allocations = []
+        for place in range(OUTCOME_PAIRS):
+            index = number * OUTCOME_PAIRS + place
+            lead = OUTCOME_LEADS[index % len(OUTCOME_LEADS)]
+
+            # Nudge the pair to its phase, counted from the first pair's
+            if origin is None:
+                origin = core_phase(case, start, sstart)
+            target = origin + index // len(OUTCOME_LEADS) / OUTCOME_PHASES
+            sstart = min(range(sstart, sstart + OUTCOME_NUDGE_BYTES),
+                         key=lambda value: abs((core_phase(case, start, value) - target + 0.5) % 1 - 0.5))
+            follow = sstart + lead + plou
+            allocations += [Allocation(0x100, sstart, sstart + first - 1),
+                            Allocation(0x100, follow, follow + second - 1)]
+            case.up_frame(0, 0x270, OUTCOME_FIRST_FRAME)
+            case.up_frame(0, 0x270, size)
+            pairs.append((lead, (core_phase(case, start, sstart) - origin) % 1))
+            sstart = follow + second + OUTCOME_PAIR_GAP
+        case.feed([0x070], 2000)
+        case.add_frame(allocations, budget=2000)
+    case.run()
+    case.check_downstream()
+
+    # Check that every burst is sent with its own whole frame
+    model = case.model
+    if model.late or model.skipped or len(model.bursts) != 2 * len(pairs):
+        raise ValueError(f"outcomes: {len(model.bursts)} bursts sent of {2 * len(pairs)}")
+    if any(len(own.content.pieces) != 1 or own.content.pieces[0].count + 5 != own.length()
+           for own in model.built):
+        raise ValueError("outcomes: a grant does not carry exactly its own frame")
+    print("case outcomes: lead and core_clk phase of each pair "
+          + " ".join(f"{lead}/{phase:.2f}" for lead, phase in pairs), flush=True)
+    return case
+
+
 def case_pidmap(num_tcont):
     case = Case("pidmap", 909, 2, num_tcont, [
         "Port-ID map update under traffic: 0x031 is turned off and 0x032 on at a stated frame"])
@@ -1787,6 +1867,7 @@ CASES = {
     "eqd": case_eqd,
     "frames1522": case_frames1522,
     "fragment": case_fragment,
+    "outcomes": case_outcomes,
     "pidmap": case_pidmap,
     "resets_rx": case_resets_rx,
     "resets_core": case_resets_core,
@@ -1812,6 +1893,8 @@ def main():
                         help="length of fec's idle dropped grant ahead of them, 0 for none")
     parser.add_argument("--short-drops", type=int, default=None, choices=(1, 2, 3),
                         help="short grants that fec drops ahead of the idle grant")
+    parser.add_argument("--outcome-size", type=int, default=None,
+                        help="bytes of the frame that each second burst of outcomes carries")
     parser.add_argument("cases", nargs="*", default=sorted(CASES),
                         help="cases to write, by default all")
     options = parser.parse_args()
@@ -1826,6 +1909,8 @@ def main():
         CASES["backpressure"] = functools.partial(case_backpressure, gem_lead=options.drop_gem_lead)
     if options.slow_frames is not None:
         CASES["backpressure"] = functools.partial(CASES["backpressure"], slow_frames=options.slow_frames)
+    if options.outcome_size is not None:
+        CASES["outcomes"] = functools.partial(case_outcomes, size=options.outcome_size)
     num_tcont = options.num_tcont or num_tcont_from_rtl()
     os.makedirs(options.out, exist_ok=True)
 

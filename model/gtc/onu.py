@@ -98,7 +98,7 @@ class BlockModel:
     """The block at its ports for one case."""
 
     def __init__(self, words, timeline, num_tcont, rx_resets=(), core_resets=(),
-                 frames=(), ploamu=()):
+                 frames=(), ploamu=(), header_bounds=(SKIP_BITS, SENT_BITS)):
         self.words = words
         self.timeline = sorted(timeline, key=lambda item: item[0])
         self.num_tcont = num_tcont
@@ -106,6 +106,7 @@ class BlockModel:
         self.core_resets = sorted(core_resets)
         self.frames = list(frames)
         self.ploamu = list(ploamu)
+        self.skip_bits, self.sent_bits = header_bounds
 
     def settings_at(self, time):
         current = self.timeline[0][1]
@@ -359,9 +360,9 @@ class BlockModel:
                 if not own.gem or own.tcont not in decided_gem:
                     continue
                 lead = (begin if own is head else own.start) - decided_gem[own.tcont]
-                if own is head and lead < SKIP_BITS:
+                if own is head and lead < self.skip_bits:
                     skip = True
-                elif lead < SENT_BITS:
+                elif lead < self.sent_bits:
                     raise ValueError(f"grant {own.seq} is due {lead} bit times after an earlier burst "
                                      f"of T-CONT {own.tcont}, too near the bound of the header write")
             if skip:
