@@ -127,6 +127,10 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - the second burst of each of sixteen pairs on T-CONT 0 is written as the first starts, and its own outcome arrives about when us_payload stages it, at four leads and four core_clk phases
      - Line upstream and Core upstream, Grant outcomes (each outcome is applied to its own grant, in grant order)
      - us_payload's assertion that each outcome carries the sequence number of the oldest staged grant still without one, every burst after that grant, and 0x005C
+   * - ``pidmap``
+     - three bursts in which 58 frames of 1 byte, 71 of 4 and 87 of 8 follow a grant of 3,000 bytes in large frames that has used the staging lead, each with a grant of 200 bytes after them
+     - Core upstream, Rate
+     - the three bursts, which must be sent whole, and 0x0058 and 0x005C
    * - ``errors``
      - four corrected GEM headers in the frame after a frame without header errors
      - Line downstream, Headers
@@ -487,3 +491,32 @@ divider phase 1, and in the four-state simulator at leads 250, 253, 257 and
 failed at all thirteen leads, and with 62 bytes at none, because the second
 grant is then staged before its outcome arrives at every pair. The mended
 RTL (commit ffa2068) passes at each of these points.
+
+Small-frame rate
+~~~~~~~~~~~~~~~~
+
+On release 1.2, us_payload wrote small frames more slowly than release 1.1.
+After the outcome of a started grant, the frees of the pages it had stepped
+past held the queue port ahead of the writer's descriptor and payload reads,
+so a frame of 1 byte took 22 core_clk cycles in place of 18. Behind a grant
+that had used the staging lead the grant of small frames then ran out of
+staged bytes a few bytes before its end, and the grant behind it was
+skipped. ``pidmap`` fails at each of its three rate bursts::
+
+  [186837000] tx: ERROR burst 1 (grant 1) differs from byte 3354 of 3558: got 00, expected 29
+  [186837000] tx: ERROR burst 1: laser on for 1678 words, the burst needs 1780 (3558 bytes from bit 11)
+  [216595000] tx: ERROR burst 2 (grant 4) differs from byte 7 of 3849: got 99, expected 9f
+  [216595000] tx: ERROR burst 2: laser on for 1818 words, the burst needs 1926 (3849 bytes from bit 11)
+  [249619000] tx: ERROR burst 3 (grant 7) differs from byte 7 of 4341: got 35, expected eb
+  [249619000] tx: ERROR burst 3: laser on for 2066 words, the burst needs 2171 (4341 bytes from bit 3)
+  [297295000] tb: ERROR counter 0058 reads 3, expected 0
+  [297295000] tb: ERROR counter 005c reads 3, expected 0
+
+A burst whose first difference is byte 7 differs first in its BIP, which
+covers the bytes that the cut burst before it did not send. With
+``--rate-counts`` of ``58,10,10``, ``10,71,10`` and ``10,10,87`` each burst
+at the bound is cut on its own, at bytes 3,354, 3,634 and 4,130. The four-state
+simulator reports the same differences about 0.1 us earlier. The RTL of
+commit f770580, which keeps frees and rewinds off the queue port ahead of the
+writer's reads, passes in both simulators, and in Verilator also at line
+leads of 430, 433, 437 and 441 rx words and at divider phase 1.

@@ -215,6 +215,29 @@ OUTCOME_PAIR_GAP = 400
 OUTCOME_CAP = 60
 OUTCOME_SENT_BITS = 480
 
+# Grants of small frames behind a grant that has used the staging lead, in pidmap
+# Each burst is a grant of 3,000 bytes that carries two frames of 1,495
+# bytes, which us_payload writes faster than the line sends them, so the
+# staging FIFO is full when the grant behind it is written. That grant
+# carries a count of small frames, which are written more slowly than the
+# line sends them, and a grant of 200 bytes with one frame of 195 bytes
+# follows it. The counts are the bound of release 1.1. Each burst has two
+# T-CONTs of its own, because Ind counts the head frame of every T-CONT at
+# the map's arrival, and a T-CONT that held all three counts would pass
+# the pool. The large frames' T-CONTs share one traffic type and the small
+# frames' another, so that Ind is the same whether or not the burst before
+# has started when us_payload writes a burst's header.
+RATE_POINTS = ((1, 58), (4, 71), (8, 87))
+RATE_TCONTS = ((2, 3), (4, 5), (6, 7))
+RATE_KINDS = (1, 2)
+RATE_LARGE_BYTES = 1495
+RATE_AFTER_BYTES = 195
+RATE_LARGE_CAP = 32
+RATE_SMALL_CAP = 127
+RATE_FIRST_SSTART = 300
+RATE_GAP_BYTES = 800
+RATE_FREE_BITS = 2000
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -1610,10 +1633,59 @@ def case_outcomes(num_tcont, size=OUTCOME_SIZE):
     return case
 
 
-def case_pidmap(num_tcont):
+def rate_bursts(case, points):
+    """One burst for each (bytes, count) point: large frames, count small frames, one short frame."""
+    allocations = []
+    sstart = RATE_FIRST_SSTART
+    rng = random.Random(RATE_FIRST_SSTART)
+    for (size, count), (large, small) in zip(points, RATE_TCONTS):
+        for _ in range(2):
+            case.up_frame(large, 0x2A0 + large, RATE_LARGE_BYTES, rng=rng)
+        for _ in range(count):
+            case.up_frame(small, 0x2A0 + small, size, rng=rng)
+        case.up_frame(large, 0x2A0 + large, RATE_AFTER_BYTES, rng=rng)
+        plan = [(large, 2 * (5 + RATE_LARGE_BYTES), {}), (small, count * (5 + size), {}),
+                (large, 5 + RATE_AFTER_BYTES, {})]
+        allocations += grant_run(sstart, plan)
+        sstart += sum(length for _, length, _ in plan) + RATE_GAP_BYTES
+    return allocations
+
+
+def check_rate_bursts(case, points):
+    """Hold every grant of the rate bursts to exactly its own whole frames."""
+    wanted = []
+    for size, count in points:
+        wanted += [[RATE_LARGE_BYTES] * 2, [size] * count, [RATE_AFTER_BYTES]]
+    tconts = {tcont for pair in RATE_TCONTS for tcont in pair}
+    built = [own for own in case.model.built if own.tcont in tconts]
+    carried = [[piece.count for piece in own.content.pieces] for own in built]
+    whole = all(piece.count == len(piece.frame.payload) for own in built for piece in own.content.pieces)
+    if carried != wanted or not whole or any(own.dropped for own in built):
+        raise ValueError(f"{case.name}: the rate bursts do not carry their own whole frames")
+
+    # Hold the pages of each burst's frames until the burst has ended
+    # us_payload frees the pages of the small frames only in cycles that the
+    # writer leaves free, which can be after the line has sent them.
+    for burst in case.model.bursts:
+        for own in burst.grants:
+            if own.tcont in tconts:
+                for piece in own.content.pieces:
+                    case.freed[piece.frame.index] = burst.end + RATE_FREE_BITS
+    print(f"case {case.name}: rate bursts of {', '.join(f'{count} frames of {size} bytes' for size, count in points)}",
+          flush=True)
+
+
+def case_pidmap(num_tcont, rate_points=RATE_POINTS):
     case = Case("pidmap", 909, 2, num_tcont, [
-        "Port-ID map update under traffic: 0x031 is turned off and 0x032 on at a stated frame"])
-    tconts = case.tcont_set(2)
+        "Port-ID map update under traffic: 0x031 is turned off and 0x032 on at a stated frame, "
+        "and grants of small frames behind grants that have used the staging lead"])
+    caps = [spec.DEFAULT_CAP_PAGES] * 2
+    for _ in RATE_TCONTS:
+        caps += [RATE_LARGE_CAP, RATE_SMALL_CAP]
+    tconts = case.tcont_set(len(caps), caps)
+    for large, small in RATE_TCONTS:
+        tconts[large] = dataclasses.replace(tconts[large], kind=RATE_KINDS[0])
+        tconts[small] = dataclasses.replace(tconts[small], kind=RATE_KINDS[1])
     before = {0x031, 0x040}
     after = {0x032, 0x040}
     case.configure(onu_id=0x07, up_en=True, tconts=tconts, ports=before)
@@ -1624,7 +1696,7 @@ def case_pidmap(num_tcont):
     # Send mixed Port-IDs first, then only 0x040 while the write is made
     case.feed([0x031, 0x032, 0x040], 3000)
     case.feed([0x040], 8000)
-    start, frame = case.add_frame(allocations, budget=11000)
+    start, frame = case.add_frame(allocations + rate_bursts(case, rate_points), budget=11000)
     write = start // WORD_BITS + 3000
     case.timed_writes.append((write, 0x001C, 3 << 16 | 1 << 2))
 
@@ -1641,6 +1713,7 @@ def case_pidmap(num_tcont):
     case.add_frame(allocations, budget=12000)
     case.run()
     case.check_downstream()
+    check_rate_bursts(case, rate_points)
     return case
 
 
@@ -1895,6 +1968,8 @@ def main():
                         help="short grants that fec drops ahead of the idle grant")
     parser.add_argument("--outcome-size", type=int, default=None,
                         help="bytes of the frame that each second burst of outcomes carries")
+    parser.add_argument("--rate-counts", default=None,
+                        help="small frames in each of pidmap's three rate bursts, such as 58,71,87")
     parser.add_argument("cases", nargs="*", default=sorted(CASES),
                         help="cases to write, by default all")
     options = parser.parse_args()
@@ -1911,6 +1986,10 @@ def main():
         CASES["backpressure"] = functools.partial(CASES["backpressure"], slow_frames=options.slow_frames)
     if options.outcome_size is not None:
         CASES["outcomes"] = functools.partial(case_outcomes, size=options.outcome_size)
+    if options.rate_counts is not None:
+        counts = [int(count) for count in options.rate_counts.split(",")]
+        points = tuple((size, count) for (size, _), count in zip(RATE_POINTS, counts))
+        CASES["pidmap"] = functools.partial(case_pidmap, rate_points=points)
     num_tcont = options.num_tcont or num_tcont_from_rtl()
     os.makedirs(options.out, exist_ok=True)
 
