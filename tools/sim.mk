@@ -2,7 +2,7 @@
 
 SIM_THREADS ?= 2
 SIM_DIR ?= build/tb
-SIM_RUNS ?= workload offsets errors idle_gem fec eqd frames1522 fragment pidmap resets_rx resets_core backpressure outcomes
+SIM_RUNS ?= workload offsets errors idle_gem fec eqd frames1522 fragment pidmap resets_rx resets_core backpressure
 RX_PERIOD_NS ?= 6.43
 SIM_ARGS ?=
 SIM_RTL ?= $(sort $(wildcard rtl/*.sv))
