@@ -102,8 +102,7 @@
       "+test=pidmap",
       "+test=resets_rx",
       "+test=resets_core",
-      "+test=backpressure",
-      "+test=outcomes"
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",

@@ -123,8 +123,8 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - four one-grant bursts on T-CONT 3 are skipped right behind a short burst of the same T-CONT, the first on an idle line and the other three under a GEM frame, so that the last two join one run in the third entry of ds_cdc's skip queue
      - Core upstream, Grant outcomes, and Core side, Downstream crossing
      - 0x005C, which must read 4, and the event sum
-   * - ``outcomes``
-     - the second burst of each of sixteen pairs on T-CONT 0 is written as the first starts, and its own outcome arrives about when us_payload stages it, at four leads and four core_clk phases
+   * - ``pidmap``
+     - the second burst of each of ten pairs on T-CONT 1 is written as the first starts, and its own outcome arrives about when us_payload stages it, at four leads and several core_clk phases
      - Line upstream and Core upstream, Grant outcomes (each outcome is applied to its own grant, in grant order)
      - us_payload's assertion that each outcome carries the sequence number of the oldest staged grant still without one, every burst after that grant, and 0x005C
    * - ``pidmap``
@@ -177,10 +177,10 @@ counts in 0x005C and the rest of its burst in 0x0058, and its frames stay
 queued. The bound of the block lies between 26 and 30 upstream bytes behind
 a burst of one grant of 8 bytes, that is 416 to 480 bit times.
 
-``outcomes`` needs its second bursts close behind the first, so for that
-case alone the generator takes a burst due 480 bit times or more after the
-earlier burst as sent. Its second bursts are due 832 to 880 bit times after
-the first burst's first bit.
+The pairs of ``pidmap`` need their second bursts close behind the first,
+so for that case alone the generator takes a burst due 480 bit times or more
+after the earlier burst as sent. The second bursts are due 832 to 880 bit
+times after the first burst's first bit.
 
 Mutants that no input shows
 ---------------------------
@@ -472,25 +472,30 @@ Outcome lost as its grant is staged
 On release 1.2, us_payload could commit the grant in progress with its
 outcome in the very cycle that staged that grant. The push cleared
 grant_started, so the grant was staged as still waiting, and each later
-outcome was applied to the grant before its own. ``outcomes`` meets that
-cycle at several of its pairs. The four-state simulator reports the failed
-assertion at line 1631 of us_payload, then loses every burst after it::
+outcome was applied to the grant before its own. The rate bursts of
+``pidmap`` fail first on release 1.2, so the pairs were also run alone, with
+``--rate-counts 10,10,10``, which release 1.2 sends whole. Verilator stops
+at the assertion::
 
-  [171739000] tx: ERROR burst 4 (grant 4, line time 423059) was not sent
-  [172549000] tx: ERROR burst 5 (grant 5, line time 423923) was not sent
-  [316096000] tb: ERROR counter 005c reads 28, expected 0
+  [257400000] %Error: us_payload.sv:1631: Assertion failed in bilimbi_gtc_tb.dut.u_us_payload: 'assert' failed.
 
-Verilator stops at the assertion::
+The four-state simulator reports the failed assertion at line 1631 of
+us_payload and goes on, losing every burst after it::
 
-  [171335000] %Error: us_payload.sv:1631: Assertion failed in bilimbi_gtc_tb.dut.u_us_payload: 'assert' failed.
+  [257811000] tx: ERROR burst 6 (grant 12, line time 631971) was not sent
+  [258582000] tx: ERROR burst 7 (grant 13, line time 632819) was not sent
+  [314471000] tb: ERROR counter 005c reads 17, expected 0
 
-The run failed in Verilator at every line lead from 250 to 262 rx words
-(``+line_lead``), which moves the core_clk phase over ten cycles, and at
-divider phase 1, and in the four-state simulator at leads 250, 253, 257 and
-261 and at phase 1. With ``--outcome-size`` of 66, 70 and 78 bytes it also
-failed at all thirteen leads, and with 62 bytes at none, because the second
-grant is then staged before its outcome arrives at every pair. The mended
-RTL (commit ffa2068) passes at each of these points.
+In Verilator the run failed the same way at every line lead from 430 to
+442 rx words (``+line_lead``), which moves the core_clk phase over ten
+cycles, and at divider phase 1, and so does the whole case. On the RTL of
+commit ffa2068, which holds this mend and not the next, the staging cycle
+meets the outcome at three to seven of the ten pairs at each of these
+points, which is how often release 1.2 meets the fault. With ``--pair-sizes
+74`` it met it at two to four, and with 78 or 82 at none at most leads. On
+main's RTL, whose writer is faster since commit f770580, it meets it at one
+or two pairs at 13 of the 14 points and at none at one of them. The whole
+case passes on main's RTL in both simulators at each of these points.
 
 Small-frame rate
 ~~~~~~~~~~~~~~~~
@@ -501,22 +506,25 @@ past held the queue port ahead of the writer's descriptor and payload reads,
 so a frame of 1 byte took 22 core_clk cycles in place of 18. Behind a grant
 that had used the staging lead the grant of small frames then ran out of
 staged bytes a few bytes before its end, and the grant behind it was
-skipped. ``pidmap`` fails at each of its three rate bursts::
+skipped. ``pidmap`` fails at each of its three rate bursts. With
+``--pair-sizes 62``, at which no pair meets the fault above, Verilator
+gives::
 
   [186837000] tx: ERROR burst 1 (grant 1) differs from byte 3354 of 3558: got 00, expected 29
   [186837000] tx: ERROR burst 1: laser on for 1678 words, the burst needs 1780 (3558 bytes from bit 11)
   [216595000] tx: ERROR burst 2 (grant 4) differs from byte 7 of 3849: got 99, expected 9f
   [216595000] tx: ERROR burst 2: laser on for 1818 words, the burst needs 1926 (3849 bytes from bit 11)
-  [249619000] tx: ERROR burst 3 (grant 7) differs from byte 7 of 4341: got 35, expected eb
-  [249619000] tx: ERROR burst 3: laser on for 2066 words, the burst needs 2171 (4341 bytes from bit 3)
-  [297295000] tb: ERROR counter 0058 reads 3, expected 0
-  [297295000] tb: ERROR counter 005c reads 3, expected 0
+  [249683000] tx: ERROR burst 3 (grant 7) differs from byte 7 of 4341: got 31, expected ef
+  [249683000] tx: ERROR burst 3: laser on for 2071 words, the burst needs 2171 (4341 bytes from bit 3)
+  [314163000] tb: ERROR counter 0058 reads 2, expected 0
+  [314163000] tb: ERROR counter 005c reads 3, expected 0
 
 A burst whose first difference is byte 7 differs first in its BIP, which
-covers the bytes that the cut burst before it did not send. With
-``--rate-counts`` of ``58,10,10``, ``10,71,10`` and ``10,10,87`` each burst
-at the bound is cut on its own, at bytes 3,354, 3,634 and 4,130. The four-state
+covers the bytes that the cut burst before it did not send, and so does
+every burst after them. With ``--rate-counts`` of ``58,10,10``,
+``10,71,10`` and ``10,10,87`` (and ``--pair-sizes 62``) each burst at the
+bound is cut on its own, at bytes 3,354, 3,634 and 4,130. The four-state
 simulator reports the same differences about 0.1 us earlier. The RTL of
 commit f770580, which keeps frees and rewinds off the queue port ahead of the
-writer's reads, passes in both simulators, and in Verilator also at line
-leads of 430, 433, 437 and 441 rx words and at divider phase 1.
+writer's reads, passes in both simulators, and in Verilator also at every
+line lead from 430 to 442 rx words and at divider phase 1.

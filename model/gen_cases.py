@@ -193,27 +193,26 @@ SKIP_GEM_BYTES = 1200
 SKIP_GEM_AHEAD_BYTES = 0
 SKIP_MARGIN_WORDS = 200
 
-# Pairs of one-grant bursts of T-CONT 0 in outcomes
+# Pairs of one-grant bursts on T-CONT 1 in pidmap
 # The second burst's header waits for the first burst's outcome, so it is
 # written as the first burst starts, and its own outcome arrives in about the
 # cycle that stages it. Each first grant carries one frame of 3 bytes and each
-# second grant one frame of OUTCOME_SIZE bytes, so that every second grant
-# takes as long to write. Its lead runs over OUTCOME_LEADS bytes from the
-# first grant's SStart to its first preamble byte, and each lead comes at
-# OUTCOME_PHASES core_clk phases, so that the outcome meets that cycle at
-# several pairs whatever the phase of the run. The block writes such a
-# header in time from 480 bit times after the first burst's first bit.
-OUTCOME_MAPS = 2
-OUTCOME_PAIRS = 8
-OUTCOME_LEADS = (42, 43, 44, 45)
-OUTCOME_PHASES = 4
-OUTCOME_NUDGE_BYTES = 5
-OUTCOME_FIRST_SSTART = 500
-OUTCOME_FIRST_FRAME = 3
-OUTCOME_SIZE = 74
-OUTCOME_PAIR_GAP = 400
-OUTCOME_CAP = 60
-OUTCOME_SENT_BITS = 480
+# second grant one frame of PAIR_SIZES bytes in turn, which sets how long it
+# takes to write. Its lead runs over PAIR_LEADS bytes from the first grant's
+# SStart to its first preamble byte, and the leads come at phases a quarter
+# of a core_clk cycle apart, so that the outcome meets that cycle at some
+# pairs whatever the phase of the run. The block writes such a header in time
+# from 480 bit times after the first burst's first bit.
+PAIR_TCONT = 1
+PAIR_COUNTS = (3, 7)
+PAIR_STARTS = (14100, 500)
+PAIR_LEADS = (42, 43, 44, 45)
+PAIR_PHASES = 4
+PAIR_NUDGE_BYTES = 5
+PAIR_FIRST_FRAME = 3
+PAIR_SIZES = (66, 70)
+PAIR_GAP_BYTES = 400
+PAIR_SENT_BITS = 480
 
 # Grants of small frames behind a grant that has used the staging lead, in pidmap
 # Each burst is a grant of 3,000 bytes that carries two frames of 1,495
@@ -224,12 +223,12 @@ OUTCOME_SENT_BITS = 480
 # follows it. The counts are the bound of release 1.1. Each burst has two
 # T-CONTs of its own, because Ind counts the head frame of every T-CONT at
 # the map's arrival, and a T-CONT that held all three counts would pass
-# the pool. The large frames' T-CONTs share one traffic type and the small
-# frames' another, so that Ind is the same whether or not the burst before
-# has started when us_payload writes a burst's header.
+# the pool. These T-CONTs and that of the pairs below are all of traffic
+# type 1, so that Ind is the same whether or not the burst before has
+# started when us_payload writes a burst's header.
 RATE_POINTS = ((1, 58), (4, 71), (8, 87))
 RATE_TCONTS = ((2, 3), (4, 5), (6, 7))
-RATE_KINDS = (1, 2)
+RATE_KIND = 1
 RATE_LARGE_BYTES = 1495
 RATE_AFTER_BYTES = 195
 RATE_LARGE_CAP = 32
@@ -1582,55 +1581,47 @@ def core_phase(case, start, sstart):
     return time / WORD_BITS * schedule.CORE_PER_RX_WORD % 1
 
 
-def case_outcomes(num_tcont, size=OUTCOME_SIZE):
-    case = Case("outcomes", 1313, 3, num_tcont, [
-        "Pairs of one-grant bursts on T-CONT 0, the second written as the first starts "
-        "and started about when it is staged"])
-    case.header_bounds = (onu.SKIP_BITS, OUTCOME_SENT_BITS)
-    tconts = case.tcont_set(1, caps=[OUTCOME_CAP])
-    case.configure(onu_id=0x3C, up_en=True, tconts=tconts, ports={0x070})
-    case.idle_frame()
+def outcome_pairs(case, start, sstart, count, pairs, sizes):
+    """count pairs of one-grant bursts from sstart in the frame at start.
+
+    pairs collects the lead and core_clk phase of every pair of the case, and
+    phases count from the first pair's.
+    """
     plou = case.plou()
-    first = 5 + OUTCOME_FIRST_FRAME
-    second = 5 + size
-    pairs = []
-    origin = None
-    for number in range(OUTCOME_MAPS):
-        start = case.now()
-        sstart = OUTCOME_FIRST_SSTART
-        allocations = []
-        for place in range(OUTCOME_PAIRS):
-            index = number * OUTCOME_PAIRS + place
-            lead = OUTCOME_LEADS[index % len(OUTCOME_LEADS)]
+    first = 5 + PAIR_FIRST_FRAME
+    allocations = []
+    for _ in range(count):
+        index = len(pairs)
+        lead = PAIR_LEADS[index % len(PAIR_LEADS)]
+        size = sizes[index % len(sizes)]
+        second = 5 + size
 
-            # Nudge the pair to its phase, counted from the first pair's
-            if origin is None:
-                origin = core_phase(case, start, sstart)
-            target = origin + index // len(OUTCOME_LEADS) / OUTCOME_PHASES
-            sstart = min(range(sstart, sstart + OUTCOME_NUDGE_BYTES),
-                         key=lambda value: abs((core_phase(case, start, value) - target + 0.5) % 1 - 0.5))
-            follow = sstart + lead + plou
-            allocations += [Allocation(0x100, sstart, sstart + first - 1),
-                            Allocation(0x100, follow, follow + second - 1)]
-            case.up_frame(0, 0x270, OUTCOME_FIRST_FRAME)
-            case.up_frame(0, 0x270, size)
-            pairs.append((lead, (core_phase(case, start, sstart) - origin) % 1))
-            sstart = follow + second + OUTCOME_PAIR_GAP
-        case.feed([0x070], 2000)
-        case.add_frame(allocations, budget=2000)
-    case.run()
-    case.check_downstream()
+        # Nudge the pair to its phase
+        if not pairs:
+            case.pair_origin = core_phase(case, start, sstart)
+        target = case.pair_origin + index // len(PAIR_LEADS) / PAIR_PHASES
+        sstart = min(range(sstart, sstart + PAIR_NUDGE_BYTES),
+                     key=lambda value: abs((core_phase(case, start, value) - target + 0.5) % 1 - 0.5))
+        follow = sstart + lead + plou
+        allocations += [Allocation(0x100 + PAIR_TCONT, sstart, sstart + first - 1),
+                        Allocation(0x100 + PAIR_TCONT, follow, follow + second - 1)]
+        case.up_frame(PAIR_TCONT, 0x2A0 + PAIR_TCONT, PAIR_FIRST_FRAME, rng=case.pair_rng)
+        case.up_frame(PAIR_TCONT, 0x2A0 + PAIR_TCONT, size, rng=case.pair_rng)
+        pairs.append((lead, (core_phase(case, start, sstart) - case.pair_origin) % 1, size))
+        sstart = follow + second + PAIR_GAP_BYTES
+    return allocations
 
-    # Check that every burst is sent with its own whole frame
-    model = case.model
-    if model.late or model.skipped or len(model.bursts) != 2 * len(pairs):
-        raise ValueError(f"outcomes: {len(model.bursts)} bursts sent of {2 * len(pairs)}")
-    if any(len(own.content.pieces) != 1 or own.content.pieces[0].count + 5 != own.length()
-           for own in model.built):
-        raise ValueError("outcomes: a grant does not carry exactly its own frame")
-    print("case outcomes: lead and core_clk phase of each pair "
-          + " ".join(f"{lead}/{phase:.2f}" for lead, phase in pairs), flush=True)
-    return case
+
+def check_outcome_pairs(case, pairs):
+    """Hold every pair to two sent bursts, each with exactly its own frame."""
+    bursts = [burst for burst in case.model.bursts if burst.grants[0].tcont == PAIR_TCONT]
+    carried = [[piece.count for own in burst.grants for piece in own.content.pieces] for burst in bursts]
+    whole = all(piece.count == len(piece.frame.payload)
+                for burst in bursts for own in burst.grants for piece in own.content.pieces)
+    if carried != [sizes for _, _, size in pairs for sizes in ([PAIR_FIRST_FRAME], [size])] or not whole:
+        raise ValueError(f"{case.name}: the pairs are not sent whole, each burst with its own frame")
+    print(f"case {case.name}: lead, core_clk phase and frame of each pair "
+          + " ".join(f"{lead}/{phase:.2f}/{size}" for lead, phase, size in pairs), flush=True)
 
 
 def rate_bursts(case, points):
@@ -1675,17 +1666,20 @@ def check_rate_bursts(case, points):
           flush=True)
 
 
-def case_pidmap(num_tcont, rate_points=RATE_POINTS):
+def case_pidmap(num_tcont, rate_points=RATE_POINTS, pair_sizes=PAIR_SIZES):
     case = Case("pidmap", 909, 2, num_tcont, [
         "Port-ID map update under traffic: 0x031 is turned off and 0x032 on at a stated frame, "
-        "and grants of small frames behind grants that have used the staging lead"])
+        "grants of small frames behind grants that have used the staging lead, "
+        "and pairs of one-grant bursts whose second is written as the first starts"])
+    case.header_bounds = (onu.SKIP_BITS, PAIR_SENT_BITS)
+    case.pair_rng = random.Random(PAIR_TCONT)
+    pairs = []
     caps = [spec.DEFAULT_CAP_PAGES] * 2
     for _ in RATE_TCONTS:
         caps += [RATE_LARGE_CAP, RATE_SMALL_CAP]
     tconts = case.tcont_set(len(caps), caps)
-    for large, small in RATE_TCONTS:
-        tconts[large] = dataclasses.replace(tconts[large], kind=RATE_KINDS[0])
-        tconts[small] = dataclasses.replace(tconts[small], kind=RATE_KINDS[1])
+    for index in [PAIR_TCONT] + [tcont for pair in RATE_TCONTS for tcont in pair]:
+        tconts[index] = dataclasses.replace(tconts[index], kind=RATE_KIND)
     before = {0x031, 0x040}
     after = {0x032, 0x040}
     case.configure(onu_id=0x07, up_en=True, tconts=tconts, ports=before)
@@ -1696,7 +1690,9 @@ def case_pidmap(num_tcont, rate_points=RATE_POINTS):
     # Send mixed Port-IDs first, then only 0x040 while the write is made
     case.feed([0x031, 0x032, 0x040], 3000)
     case.feed([0x040], 8000)
-    start, frame = case.add_frame(allocations + rate_bursts(case, rate_points), budget=11000)
+    start = case.now()
+    late = outcome_pairs(case, start, PAIR_STARTS[0], PAIR_COUNTS[0], pairs, pair_sizes)
+    start, frame = case.add_frame(allocations + rate_bursts(case, rate_points) + late, budget=11000)
     write = start // WORD_BITS + 3000
     case.timed_writes.append((write, 0x001C, 3 << 16 | 1 << 2))
 
@@ -1710,10 +1706,13 @@ def case_pidmap(num_tcont, rate_points=RATE_POINTS):
     case.meta.append(("PIDMAP_FRAME", len(case.frames)))
     case.configure(time=case.now() - 64, ports=after)
     case.feed([0x031, 0x032, 0x040], 12000)
-    case.add_frame(allocations, budget=12000)
+    start = case.now()
+    case.add_frame(allocations + outcome_pairs(case, start, PAIR_STARTS[1], PAIR_COUNTS[1], pairs, pair_sizes),
+                   budget=12000)
     case.run()
     case.check_downstream()
     check_rate_bursts(case, rate_points)
+    check_outcome_pairs(case, pairs)
     return case
 
 
@@ -1940,7 +1939,6 @@ CASES = {
     "eqd": case_eqd,
     "frames1522": case_frames1522,
     "fragment": case_fragment,
-    "outcomes": case_outcomes,
     "pidmap": case_pidmap,
     "resets_rx": case_resets_rx,
     "resets_core": case_resets_core,
@@ -1966,8 +1964,8 @@ def main():
                         help="length of fec's idle dropped grant ahead of them, 0 for none")
     parser.add_argument("--short-drops", type=int, default=None, choices=(1, 2, 3),
                         help="short grants that fec drops ahead of the idle grant")
-    parser.add_argument("--outcome-size", type=int, default=None,
-                        help="bytes of the frame that each second burst of outcomes carries")
+    parser.add_argument("--pair-sizes", default=None,
+                        help="bytes of the frame that the second burst of pidmap's pairs carries, in turn, such as 66,74")
     parser.add_argument("--rate-counts", default=None,
                         help="small frames in each of pidmap's three rate bursts, such as 58,71,87")
     parser.add_argument("cases", nargs="*", default=sorted(CASES),
@@ -1984,12 +1982,13 @@ def main():
         CASES["backpressure"] = functools.partial(case_backpressure, gem_lead=options.drop_gem_lead)
     if options.slow_frames is not None:
         CASES["backpressure"] = functools.partial(CASES["backpressure"], slow_frames=options.slow_frames)
-    if options.outcome_size is not None:
-        CASES["outcomes"] = functools.partial(case_outcomes, size=options.outcome_size)
     if options.rate_counts is not None:
         counts = [int(count) for count in options.rate_counts.split(",")]
         points = tuple((size, count) for (size, _), count in zip(RATE_POINTS, counts))
         CASES["pidmap"] = functools.partial(case_pidmap, rate_points=points)
+    if options.pair_sizes is not None:
+        sizes = tuple(int(size) for size in options.pair_sizes.split(","))
+        CASES["pidmap"] = functools.partial(CASES["pidmap"], pair_sizes=sizes)
     num_tcont = options.num_tcont or num_tcont_from_rtl()
     os.makedirs(options.out, exist_ok=True)
 

@@ -761,7 +761,7 @@ module bilimbi_gtc_tb;
       "offsets": phase = 1;
       "backpressure": phase = 1;
       "eqd": line_lead = EQD_LINE_LEAD_WORDS;
-      "errors", "idle_gem", "fec", "frames1522", "fragment", "pidmap", "resets_rx", "resets_core", "outcomes": ;
+      "errors", "idle_gem", "fec", "frames1522", "fragment", "pidmap", "resets_rx", "resets_core": ;
       default: begin
         $display("tb: unknown test %s", test_name);
         $display("BENCH FAIL");
