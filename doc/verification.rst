@@ -112,9 +112,9 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Interface, Status events and Counters, and Core side, Downstream crossing
      - 0x0058 and the event sum
    * - ``errors``
-     - in the next frame, also full of GEM words, bursts 1, 3, 5, 7 and 9 of ten are dropped with UP_EN low and a sent burst between each two, so that five separate runs wait in ds_cdc for the next PCBd
-     - Interface, Status events and Counters
-     - 0x0058, which must read 19 after both frames, and the event sum
+     - in the next frame, also full of GEM words, bursts 1, 3, 5, 7 and 9 of ten are dropped with UP_EN low and a sent burst between each two, so that five separate runs wait in ds_cdc for the next PCBd, and cross while a data frame holds e_dn
+     - Interface, Status events and Counters (the events of one full map always fit)
+     - 0x0058, which must read 19 after both frames, 0x0074, which must read 0, and the event sum
    * - ``errors``
      - a late burst of ten grants is outstanding when the next map arrives, and that map's first burst, on other T-CONTs, fills the context queue of 2 x NUM_TCONT + 4 entries while its eleventh grant waits, with the late burst's first grant in entry 6
      - Core upstream, Grant outcomes
@@ -496,6 +496,29 @@ points, which is how often release 1.2 meets the fault. With ``--pair-sizes
 main's RTL, whose writer is faster since commit f770580, it meets it at one
 or two pairs at 13 of the 14 points and at none at one of them. The whole
 case passes on main's RTL in both simulators at each of these points.
+
+Status events of one map lost under GEM load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.2, east_tx's event queue held four entries. ds_cdc sends the
+runs that wait under a full GEM partition in the next PCBd, so when a data
+frame held e_dn then, the fifth run found the queue full, and its status
+packet was dropped and counted at 0x0074 with e_dn_ready high throughout.
+``errors`` had the five runs, but its partition ended on a long GEM frame,
+whose data packet began only as the runs crossed, so east_tx took the first
+run before it and never held more than three. The run also checked 0x0074
+only through the event sum, which a lost packet keeps. The partition now
+ends on a short frame, so the frame before it is still on e_dn when the
+runs cross, and every case that keeps e_dn_ready high lists 0x0074 as 0.
+Neither change catches the fault alone. On release 1.2 the packet of burst
+9 (sequence number 0x0E) is lost::
+
+  [549048000] tb: ERROR counter 0074 reads 1, expected 0
+  [549048000] tb: 18 grant events and 1 lost add up to 19 dropped and 0 skipped
+
+The four-state simulator gives the same error at 548940000. On main's RTL,
+whose event queue holds 2 x NUM_TCONT + 2 entries since commit ca4bfe0, all
+19 events arrive and the run passes in both simulators.
 
 Small-frame rate
 ~~~~~~~~~~~~~~~~

@@ -163,6 +163,11 @@ EVENT_WRITE_LAG_BITS = 3000
 SPREAD_PATTERN = (True, False) * 5
 SPREAD_GRANT_BYTES = 4
 
+# The frame ends on a short GEM frame, so the long one before it is still on
+# e_dn when the five runs cross at the next PCBd, and all of them must wait
+# in east_tx's event queue
+SPREAD_TAIL_BYTES = 100
+
 # Full context queue in errors
 # The late burst of frame 1 starts after the map of frame 2 has arrived, and
 # the early burst of frame 2 goes to other T-CONTs, so us_payload writes both
@@ -729,6 +734,10 @@ class Case:
         if 0x0058 not in self.unchecked:
             items.append(("COUNT", "0058", f"{min(len(model.late), 0xFFFF):04x}"))
         items.append(("COUNT", "005c", f"{min(len(model.skipped), 0xFFFF):04x}"))
+
+        # Lose no status packet while e_dn_ready stays high
+        if not any(item[0].startswith("EDN_READY") for item in self.meta):
+            items.append(("COUNT", "0074", "0000"))
         for address in (0x0068, 0x006C, 0x0070):
             items.append(("COUNT", f"{address:04x}", "0000"))
         for index in range(self.num_tcont):
@@ -1015,7 +1024,7 @@ def case_errors(num_tcont):
     case.idle_frame()
     case.event_frames = []
     event_drops(case, EVENT_PATTERN, EVENT_REFUSED)
-    event_drops(case, SPREAD_PATTERN, grant_bytes=SPREAD_GRANT_BYTES)
+    event_drops(case, SPREAD_PATTERN, grant_bytes=SPREAD_GRANT_BYTES, tail_bytes=SPREAD_TAIL_BYTES)
 
     # Frame 1: PLend copy 1 bad, four corrected headers and an OAM frame
     # The frame before it holds no header error, so ds_gem's group buffer
@@ -1092,7 +1101,7 @@ def check_full_contexts(case, late_start, early_start):
           f"whose first grant takes entry {CONTEXT_ENTRY}", flush=True)
 
 
-def event_drops(case, pattern, refused_count=0, grant_bytes=EVENT_GRANT_BYTES):
+def event_drops(case, pattern, refused_count=0, grant_bytes=EVENT_GRANT_BYTES, tail_bytes=None):
     """A frame full of GEM words whose map holds one-grant bursts and, if asked, a refused burst.
 
     ds_gem counts its groups of four bytes from the first byte of the first
@@ -1100,7 +1109,8 @@ def event_drops(case, pattern, refused_count=0, grant_bytes=EVENT_GRANT_BYTES):
     GEM frames at the head of the partition put every header after them in
     byte 2 of a group, so that every line cycle of the partition carries a
     GEM word. The bursts alternate between T-CONTs 2 and 3, which hold no
-    frames.
+    frames. tail_bytes, if given, ends the partition on a frame of about that
+    many bytes.
     """
     bursts = len(pattern)
     allocations = [Allocation(0x102 + number % 2, EVENT_FIRST_SSTART + EVENT_SPACING_BYTES * number,
@@ -1123,10 +1133,21 @@ def event_drops(case, pattern, refused_count=0, grant_bytes=EVENT_GRANT_BYTES):
     def load(frame):
         gem = [downstream.IDLE_GEM] * idles
         room = frame.partition_length() - 5 * idles
+        sizes = []
         while room > 0:
             size = EVENT_GEM_BYTES if room >= EVENT_GEM_BYTES + 5 + 6 else room - 5
-            gem += split_user(case, EVENT_PORT, bytes(rng.getrandbits(8) for _ in range(size)), [size])
+            sizes.append(size)
             room -= size + 5
+
+        # Cut the last frame, or the last two, into a long one and the short tail
+        # The long frame keeps the tail's header in byte 2 of a group.
+        if tail_bytes is not None:
+            joined = 2 if sizes[-1] < tail_bytes + 16 else 1
+            total = sum(size + 5 for size in sizes[-joined:])
+            tail = tail_bytes + (total - 5 - tail_bytes) % 4
+            sizes[-joined:] = [total - tail - 10, tail]
+        for size in sizes:
+            gem += split_user(case, EVENT_PORT, bytes(rng.getrandbits(8) for _ in range(size)), [size])
         frame.gem = gem
 
     start, frame = case.add_frame(allocations, edit=load)
