@@ -156,7 +156,7 @@ Bursts with no empty tx word between them come as one run of tx words with
 tx_burst_en high. The testbench then matches each burst from the bit where
 the one before it ended, and checks the pad bits around all of them.
 
-``workload_nt32`` stays outside the runs of the sign-off, which build
+``workload_nt32`` stays outside the twelve runs of the sign-off, which build
 the block at its default of NUM_TCONT. ``make sim-verilator-workload_nt32``
 builds the testbench with the block at NUM_TCONT = 32 and runs it, and
 ``make sim-workload_nt32`` runs it in the four-state simulator. Both put the
