@@ -666,13 +666,16 @@ module bilimbi_gtc #(
   // Grant outcomes from line to core
   logic        go_valid;
   logic        go_sent;
+  logic        go_toggle;
   logic [7:0]  go_seq;
   logic        oc_valid;
   logic        oc_sent;
+  logic        oc_toggle;
   logic [7:0]  oc_seq;
+  logic        up_hurry;
 
   gtc_async_fifo #(
-    .WIDTH     (9),
+    .WIDTH     (10),
     .DEPTH_LOG2(3)
   ) u_outcome_fifo (
     .scan_en (scan_en),
@@ -682,13 +685,13 @@ module bilimbi_gtc #(
     .wr_valid(go_valid),
     .wr_ready(),
     .wr_room (),
-    .wr_data ({go_sent, go_seq}),
+    .wr_data ({go_toggle, go_sent, go_seq}),
     .rd_clk  (clk_core),
     .rd_rst_n(rst_core_n),
     .rd_clear(ln_reset_core),
     .rd_valid(oc_valid),
     .rd_ready(1'b1),
-    .rd_data ({oc_sent, oc_seq})
+    .rd_data ({oc_toggle, oc_sent, oc_seq})
   );
 
   // Burst payload
@@ -720,7 +723,9 @@ module bilimbi_gtc #(
     .frame_unread  (frame_unread),
     .oc_valid      (oc_valid),
     .oc_sent       (oc_sent),
+    .oc_toggle     (oc_toggle),
     .oc_seq        (oc_seq),
+    .up_hurry      (up_hurry),
     .pu_valid      (pu_valid),
     .pu_data       (pu_data),
     .pu_read       (pu_read),
@@ -773,6 +778,9 @@ module bilimbi_gtc #(
   logic [15:0] hd_len;
   logic        hd_fec;
   logic        hd_first;
+  logic [4:0]  hd_tcont;
+  logic        hd_ploam;
+  logic [1:0]  hd_dbru;
   logic        gq_drop;
   logic [7:0]  gq_drop_seq;
 
@@ -806,6 +814,9 @@ module bilimbi_gtc #(
     .hd_len     (hd_len),
     .hd_fec     (hd_fec),
     .hd_first   (hd_first),
+    .hd_tcont   (hd_tcont),
+    .hd_ploam   (hd_ploam),
+    .hd_dbru    (hd_dbru),
     .gq_drop    (gq_drop),
     .gq_drop_seq(gq_drop_seq)
   );
@@ -840,6 +851,9 @@ module bilimbi_gtc #(
     .hd_len        (hd_len),
     .hd_fec        (hd_fec),
     .hd_first      (hd_first),
+    .hd_tcont      (hd_tcont),
+    .hd_ploam      (hd_ploam),
+    .hd_dbru       (hd_dbru),
     .gq_drop       (gq_drop),
     .gq_drop_seq   (gq_drop_seq),
     .st_b_men      (st_b_men),
@@ -857,7 +871,9 @@ module bilimbi_gtc #(
     .ev_skip_seq   (ev_skip_seq),
     .go_valid      (go_valid),
     .go_sent       (go_sent),
-    .go_seq        (go_seq)
+    .go_toggle     (go_toggle),
+    .go_seq        (go_seq),
+    .up_hurry      (up_hurry)
   );
 
   // Scan chains are stitched after placement

@@ -37,6 +37,9 @@ module us_burst #(
   input  logic [15:0] hd_len,
   input  logic        hd_fec,
   input  logic        hd_first,
+  input  logic [4:0]  hd_tcont,
+  input  logic        hd_ploam,
+  input  logic [1:0]  hd_dbru,
 
   // Grants dropped in the grant queue
   input  logic        gq_drop,
@@ -64,7 +67,11 @@ module us_burst #(
   // Grant outcomes
   output logic        go_valid,
   output logic        go_sent,
-  output logic [7:0]  go_seq
+  output logic        go_toggle,
+  output logic [7:0]  go_seq,
+
+  // A grant without a header is due soon
+  output logic        up_hurry
 );
 
   localparam logic [1:0] PHASE_IDLE     = 2'd0;
@@ -87,11 +94,17 @@ module us_burst #(
   localparam int PLAN_DEPTH = 2 ** $clog2(2 * NUM_TCONT);
   localparam int PW         = $clog2(PLAN_DEPTH);
 
+  // Hold the headers of grants that are due within 2,048 bit times
+  localparam logic [19:0] HURRY_TIME = 20'd2048;
+
   typedef struct packed {
     logic [7:0]  seq;
     logic        fec;
     logic        first;
     logic [15:0] len;
+    logic [4:0]  tcont;
+    logic        gem;
+    logic [PW:0] burst;
   } plan_entry_t;
 
   typedef struct packed {
@@ -105,6 +118,8 @@ module us_burst #(
     logic [7:0]   seq;
     logic         fec;
     logic         first;
+    logic [4:0]   tcont;
+    logic         gem;
     logic [1:0]   kind;
     logic [15:0]  length;
     logic [15:0]  rest;
@@ -116,6 +131,8 @@ module us_burst #(
   logic         flush_cause;
 
   logic         queue_push;
+  logic [15:0]  hd_bytes;
+  logic [4:0]   hd_field;
   logic [PW:0]  queue_write;
   logic [PW:0]  queue_read;
   logic [PW:0]  queue_count;
@@ -269,6 +286,29 @@ module us_burst #(
   logic         push_b;
   logic [PW+2:0] grants_open;
 
+  logic [NUM_TCONT-1:0] epoch;
+  logic         next_epoch;
+  logic         later_epoch;
+  logic         next_stale;
+  logic         later_stale;
+  logic         next_good;
+  logic         later_good;
+  logic         toggle_next;
+  logic         toggle_later;
+  logic [PLAN_DEPTH-1:0] outcome_toggle;
+  logic         give_toggle;
+  logic         push_a_toggle;
+
+  logic [PW:0]  check_burst;
+  logic [PW:0]  check_ahead;
+  start_entry_t check_start;
+  logic [19:0]  hurry_early;
+  logic [18:0]  hurry_time;
+  logic [2:0]   hurry_frame;
+  logic         hurry_hit;
+  logic         hurry_past;
+  logic         hurry_now;
+
   logic         current_clk;
   logic [7:0]   current_seq;
   logic [1:0]   current_kind;
@@ -384,6 +424,27 @@ module us_burst #(
   assign planned.fec   = hd_fec;
   assign planned.first = hd_first;
   assign planned.len   = hd_len;
+  assign planned.tcont = hd_tcont;
+  assign planned.burst = hd_first ? start_write : start_write - (PW+1)'(1);
+
+  // Mark a grant that takes its T-CONT's frames, as us_payload decides it
+  us_grant_bytes u_plan_bytes (
+    .length(hd_len),
+    .fec   (hd_fec),
+    .bytes (hd_bytes)
+  );
+
+  always_comb begin
+    hd_field = hd_ploam ? 5'd13 : 5'd0;
+    case (hd_dbru)
+      2'd1:    hd_field = hd_field + 5'd2;
+      2'd2:    hd_field = hd_field + 5'd3;
+      2'd3:    hd_field = hd_field + 5'd5;
+      default: hd_field = hd_field;
+    endcase
+  end
+
+  assign planned.gem = ({27'd0, hd_tcont} < NUM_TCONT) && (hd_bytes >= {11'd0, hd_field} + 16'd5);
 
   // Aim the compare at the first preamble bit, less the 160 bit times of the pipeline
   assign lead_time  = {1'b0, sh_pre_len, 4'd0} + 10'd256;
@@ -541,6 +602,8 @@ module us_burst #(
     assign fresh[index].seq    = fresh_entry[index].seq;
     assign fresh[index].fec    = fresh_entry[index].fec;
     assign fresh[index].first  = fresh_entry[index].first;
+    assign fresh[index].tcont  = fresh_entry[index].tcont;
+    assign fresh[index].gem    = fresh_entry[index].gem;
     assign fresh[index].kind   = fresh_kind[index];
     assign fresh[index].length = fresh_length[index];
     assign fresh[index].rest   = fresh_rest[index];
@@ -776,8 +839,71 @@ module us_burst #(
     .start_shift (start_shift)
   );
 
+  // Tell us_payload when the oldest grant without a checked header is due soon
+  // A header can then no longer wait for the outcome of an earlier burst.
+  assign check_burst = check_entry.burst;
+  assign check_ahead = check_burst - start_read;
+  assign check_start = start_entry[check_burst[PW-1:0]];
+  assign hurry_early = {1'b0, check_start.target_time} - HURRY_TIME;
+
+  always_comb begin
+    if (hurry_early[19]) begin
+      hurry_time  = 19'(hurry_early + {1'b0, FRAME_TIME});
+      hurry_frame = check_start.target_frame - 3'd1;
+    end else begin
+      hurry_time  = hurry_early[18:0];
+      hurry_frame = check_start.target_frame;
+    end
+  end
+
+  us_start_compare u_hurry_compare (
+    .clk         (clk_ln),
+    .rst_n       (rst_ln_n),
+    .target_frame(hurry_frame),
+    .target_time (hurry_time),
+    .cur_frame   (cur_frame),
+    .cur_time    (cur_time),
+    .start_hit   (hurry_hit),
+    .start_past  (hurry_past),
+    .start_shift ()
+  );
+
+  assign hurry_now = chk_valid && (check_in_next || check_in_later || check_ahead[PW] || hurry_hit || hurry_past);
+
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      up_hurry <= 1'b0;
+    end else begin
+      up_hurry <= hurry_now && !flush;
+    end
+  end
+
   // Decide each grant
   assign settings_ok = sh_valid && sh_up_en;
+
+  // Refuse a header written on the frames of a grant of its T-CONT that was not sent
+  // us_payload writes a grant's T-CONT epoch into Ind bit 0 of its header, and
+  // both sides turn the epoch over for each such grant, the line side when it
+  // decides the grant and us_payload when it rolls the T-CONT back. A header
+  // written in between carries the old epoch. A grant whose header has not
+  // matched turns the epoch over too, since us_payload follows go_toggle.
+  always_comb begin
+    next_epoch  = 1'b0;
+    later_epoch = 1'b0;
+    for (int t = 0; t < NUM_TCONT; t++) begin
+      if (next_slot.tcont == 5'(t)) begin
+        next_epoch = epoch[t];
+      end
+      if (later_slot.tcont == 5'(t)) begin
+        later_epoch = epoch[t];
+      end
+    end
+  end
+
+  assign next_stale  = next_slot.gem && (next_status == STATUS_MATCHED) && (next_ind[0] != next_epoch);
+  assign later_stale = later_slot.gem && (later_status == STATUS_MATCHED) && (later_ind[0] != later_epoch);
+  assign next_good   = (next_status == STATUS_MATCHED) && !next_stale;
+  assign later_good  = (later_status == STATUS_MATCHED) && !later_stale;
 
   // Start a burst whose first byte follows at once the byte that ends the burst before
   // it, when that byte is the first of its cycle. The new burst then takes the second
@@ -797,7 +923,7 @@ module us_burst #(
     if (decide_first && start_hit) begin
       if (!settings_ok) begin
         drop_now = !drop_pending;
-      end else if (next_status == STATUS_MATCHED) begin
+      end else if (next_good) begin
         start_now = 1'b1;
       end else begin
         skip_now = 1'b1;
@@ -817,8 +943,8 @@ module us_burst #(
 
   // Skip a following grant at the byte that ends the grant before it, when its header
   // has not matched, so that a burst right behind it finds it gone
-  assign next_ok    = next_valid && !next_slot.first && (next_status == STATUS_MATCHED);
-  assign later_ok   = later_valid && !later_slot.first && (later_status == STATUS_MATCHED);
+  assign next_ok    = next_valid && !next_slot.first && next_good;
+  assign later_ok   = later_valid && !later_slot.first && later_good;
   assign step1_ok   = took0 ? later_ok : next_ok;
   assign step1_next = took0 ? later_slot : next_slot;
   assign pass0      = done0 && next_valid && !next_slot.first && !next_ok;
@@ -835,6 +961,23 @@ module us_burst #(
   assign leave_later = (take0 && take1) || skip_later;
   assign sent_next   = take0 || take1 || start_now;
   assign sent_later  = take0 && take1;
+
+  // Turn a T-CONT's epoch over for each grant of its frames that is not sent
+  assign toggle_next  = (skip_now || drop_now || skip_next) && next_slot.gem && !next_stale;
+  assign toggle_later = skip_later && later_slot.gem && !later_stale;
+
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      epoch <= '0;
+    end else if (flush) begin
+      epoch <= '0;
+    end else begin
+      for (int t = 0; t < NUM_TCONT; t++) begin
+        epoch[t] <= epoch[t] ^ (toggle_next && next_slot.tcont == 5'(t))
+                             ^ (toggle_later && later_slot.tcont == 5'(t));
+      end
+    end
+  end
 
   // A grant can match in the cycle that passes it, and then its words must go too
   // A FEC grant of 16 bytes or less carries no data byte, so it leaves no word.
@@ -870,7 +1013,7 @@ module us_burst #(
       current_length <= current_source.length;
       current_rest   <= current_source.rest;
       current_fec    <= current_source.fec;
-      current_ind    <= current_source_ind;
+      current_ind    <= {current_source_ind[7:1], 1'b0};
     end
   end
 
@@ -906,15 +1049,18 @@ module us_burst #(
   assign outcome_bit     = outcome_sent[outcome_read];
   assign give_valid      = outcome_waiting || leave_next;
   assign give_sent       = outcome_waiting ? outcome_bit : sent_next;
+  assign give_toggle     = outcome_waiting ? outcome_toggle[outcome_read] : toggle_next;
   assign give_seq        = outcome_waiting ? outcome_seq : next_slot.seq;
 
   assign push_a      = outcome_waiting ? leave_next : leave_later;
   assign push_a_sent = outcome_waiting ? sent_next : sent_later;
+  assign push_a_toggle = outcome_waiting ? toggle_next : toggle_later;
   assign push_b      = outcome_waiting && leave_later;
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
-      outcome_sent  <= '0;
+      outcome_sent   <= '0;
+      outcome_toggle <= '0;
       outcome_write <= '0;
       outcome_read  <= '0;
       outcome_count <= '0;
@@ -925,10 +1071,12 @@ module us_burst #(
       outcome_count <= '0;
     end else begin
       if (push_a) begin
-        outcome_sent[outcome_write] <= push_a_sent;
+        outcome_sent[outcome_write]   <= push_a_sent;
+        outcome_toggle[outcome_write] <= push_a_toggle;
       end
       if (push_b) begin
-        outcome_sent[outcome_write + PW'(1)] <= sent_later;
+        outcome_sent[outcome_write + PW'(1)]   <= sent_later;
+        outcome_toggle[outcome_write + PW'(1)] <= toggle_later;
       end
       outcome_write <= outcome_write + PW'(push_a) + PW'(push_b);
       outcome_read  <= outcome_read + PW'(outcome_waiting);
@@ -944,13 +1092,15 @@ module us_burst #(
   // Give nothing in a cycle with up_flush_ln high, nor at the edge that raises it
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
-      go_valid <= 1'b0;
-      go_sent  <= 1'b0;
-      go_seq   <= '0;
+      go_valid  <= 1'b0;
+      go_sent   <= 1'b0;
+      go_toggle <= 1'b0;
+      go_seq    <= '0;
     end else begin
-      go_valid <= give_valid && !flush && !flush_cause;
-      go_sent  <= give_sent;
-      go_seq   <= give_seq;
+      go_valid  <= give_valid && !flush && !flush_cause;
+      go_sent   <= give_sent;
+      go_toggle <= give_toggle;
+      go_seq    <= give_seq;
     end
   end
 

@@ -38,6 +38,9 @@ module us_grant #(
   output logic [15:0] hd_len,
   output logic        hd_fec,
   output logic        hd_first,
+  output logic [4:0]  hd_tcont,
+  output logic        hd_ploam,
+  output logic [1:0]  hd_dbru,
 
   // Grants dropped on arrival
   output logic        gq_drop,
@@ -281,6 +284,9 @@ module us_grant #(
       hd_len   <= '0;
       hd_fec   <= 1'b0;
       hd_first <= 1'b0;
+      hd_tcont <= '0;
+      hd_ploam <= 1'b0;
+      hd_dbru  <= '0;
     end else begin
       hd_seq   <= read_seq;
       hd_frame <= read_entry[42:40];
@@ -288,6 +294,9 @@ module us_grant #(
       hd_len   <= read_entry[20:5];
       hd_fec   <= read_entry[3];
       hd_first <= read_entry[0];
+      hd_tcont <= read_entry[47:43];
+      hd_ploam <= read_entry[4];
+      hd_dbru  <= read_entry[2:1];
     end
   end
 

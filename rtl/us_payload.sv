@@ -29,7 +29,9 @@ module us_payload #(
   // Grant outcomes from the line side
   input  logic                   oc_valid,
   input  logic                   oc_sent,
+  input  logic                   oc_toggle,
   input  logic [7:0]             oc_seq,
+  input  logic                   up_hurry,
 
   // PLOAMu buffer
   input  logic                   pu_valid,
@@ -189,6 +191,11 @@ module us_payload #(
   logic        grant_msg;
   logic [2:0]  msg_count;
   logic        msg_old;
+  logic        hurry_sync;
+  logic        msg_take;
+  logic [NUM_TCONT-1:0] epoch;
+  logic        epoch_sel;
+  logic        grant_epoch;
 
   // Staged grants, in grant order, and their outcomes. Only a grant that took
   // its T-CONT's frame context holds a context entry.
@@ -196,12 +203,14 @@ module us_payload #(
   logic        sq_gem [SQ_DEPTH];
   logic        sq_msg [SQ_DEPTH];
   logic        sq_sent [SQ_DEPTH];
+  logic        sq_toggle [SQ_DEPTH];
   staged_t     sq_in;
   logic        sq_in_gem;
   logic        sq_in_msg;
   logic        sq_head_gem;
   logic        sq_head_msg;
   logic        sq_head_sent;
+  logic        sq_head_toggle;
   staged_t     cq_entry [CQ_DEPTH];
   staged_t     cq_head;
   logic [CW-1:0] cq_wr;
@@ -221,13 +230,13 @@ module us_payload #(
   logic        drain_push;
   logic        drain_idle;
   logic [3:0]  drain_timer;
-  logic [8:0]  oq_entry [OQ_DEPTH];
+  logic [9:0]  oq_entry [OQ_DEPTH];
   logic [OW-1:0] oq_wr;
   logic [OW-1:0] oq_rd;
   logic [OW:0] oq_count;
   logic        oq_mark;
   logic        oq_pop;
-  logic [8:0]  oq_head;
+  logic [9:0]  oq_head;
   logic        live_commit;
   logic        grant_started;
   logic [6:0]  pend_count [NUM_TCONT];
@@ -324,6 +333,13 @@ module us_payload #(
     .sync_out(flush_req_sync)
   );
 
+  gtc_sync u_hurry_sync (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .async_in(up_hurry),
+    .sync_out(hurry_sync)
+  );
+
   assign scanning      = state == S_SCAN || state == S_SCAN_FREE || state == S_SCAN_REWIND || state == S_HOLD;
   assign flushing      = scanning || state == S_DRAIN || state == S_SETTLE;
   assign flush_start   = (flush_req_sync || ln_reset_core) && !flushing;
@@ -353,6 +369,7 @@ module us_payload #(
     ctx_pos_sel = '0;
     occ_sel     = '0;
     old_sel     = 1'b0;
+    epoch_sel   = 1'b0;
     com_pid_sel = '0;
     com_rem_sel = '0;
     com_pos_sel = '0;
@@ -363,6 +380,7 @@ module us_payload #(
         ctx_pos_sel = ctx_pos[t];
         occ_sel     = tcont_occ[7*t +: 7];
         old_sel     = pend_old[t];
+        epoch_sel   = epoch[t];
       end
       if (scan_tcont == 5'(t)) begin
         com_pid_sel = com_pid[t];
@@ -408,7 +426,8 @@ module us_payload #(
     .header (gem_header)
   );
 
-  assign ind = grant_first ? {pu_valid, grant_fec, cfg_rdi, traffic[0], traffic[1], traffic[2], traffic[3], 1'b0} : 8'h00;
+  assign ind = {grant_first ? {pu_valid, grant_fec, cfg_rdi, traffic[0], traffic[1], traffic[2], traffic[3]} : 7'h00,
+                ctx_loaded && grant_epoch};
 
   // Pick the bytes of this cycle
   always_comb begin
@@ -607,7 +626,7 @@ module us_payload #(
   end
 
   // Load the byte field: PLOAMu, DBRu or GEM header
-  assign message = pu_valid ? pu_data : {8'h04, 80'b0};
+  assign message = msg_take ? pu_data : {8'h04, 80'b0};
 
   always_comb begin
     field_load       = 1'b1;
@@ -667,7 +686,9 @@ module us_payload #(
   // Hold a grant before its header while a grant of an earlier burst can still
   // roll back the context or the PLOAMu message that it would take. Waiting
   // here, outside every grant, keeps a rollback from ever waiting on the
-  // writer, and a grant that waits too long is skipped whole.
+  // writer. Once the line side has no time left for the header, the grant goes
+  // ahead on the context as it stands, with its T-CONT's epoch in the header, and
+  // a PLOAMu grant sends no message, so that it takes none that can come back.
   always_comb begin
     field_bytes = grant_ploam ? 5'd13 : 5'd0;
     case (grant_dbru)
@@ -679,13 +700,15 @@ module us_payload #(
   end
 
   assign gem_wanted = grant_tcont_ok && data_bytes >= {11'b0, field_bytes} + 16'd5;
-  assign claim_ok   = !(gem_wanted && (old_sel || !cq_room || (apply_state >= A_REWIND && apply_tcont == grant_tcont)
+  assign claim_ok   = !(gem_wanted && ((old_sel && !hurry_sync) || !cq_room
+                                       || (apply_state >= A_REWIND && apply_tcont == grant_tcont)
                                        || (apply_rollback && cq_head.tcont == grant_tcont)))
-                      && !(grant_ploam && msg_old);
+                      && !(grant_ploam && msg_old && !hurry_sync);
   assign claim      = state == S_CLAIM && claim_ok && !flush_start;
 
   // Read a PLOAMu message at the read index, and pop it once its grant starts
-  assign pu_read   = claim && grant_ploam && pu_valid;
+  assign msg_take  = pu_valid && !msg_old;
+  assign pu_read   = claim && grant_ploam && msg_take;
   assign pu_pop    = (live_commit && grant_msg) || (sq_pop && sq_head_sent && sq_head_msg);
   assign pu_return = sq_pop && !sq_head_sent && sq_head_msg;
   assign pu_rewind = state == S_SCAN && scan_tcont == '0;
@@ -713,6 +736,7 @@ module us_payload #(
       up_flush_ack   <= 1'b0;
       grant_active   <= 1'b0;
       grant_occ      <= '0;
+      grant_epoch    <= 1'b0;
       codewords      <= '0;
       fec_tail       <= '0;
       fec_full       <= '0;
@@ -845,7 +869,8 @@ module us_payload #(
         // Take the occupancy and the T-CONT's frame context once no earlier burst can roll them back
         S_CLAIM: begin
           if (claim_ok) begin
-            grant_occ <= occ_sel;
+            grant_occ   <= occ_sel;
+            grant_epoch <= epoch_sel;
             if (gem_wanted) begin
               new_frame_pid   = ctx_pid_sel;
               new_frame_rem   = ctx_rem_sel;
@@ -1145,6 +1170,7 @@ module us_payload #(
     logic       gem_q;
     logic       msg_q;
     logic       sent_q;
+    logic       toggle_q;
 
     gtc_clk_gate u_entry_gate (
       .clk        (clk_core),
@@ -1167,29 +1193,35 @@ module us_payload #(
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        sent_q <= 1'b0;
+        sent_q   <= 1'b0;
+        toggle_q <= 1'b0;
       end else if (oq_mark && sq_mark == SW'(entry)) begin
-        sent_q <= oq_head[8];
+        sent_q   <= oq_head[8];
+        toggle_q <= oq_head[9];
       end else if (sq_push && grant_started && sq_wr == SW'(entry)) begin
-        sent_q <= 1'b1;
+        sent_q   <= 1'b1;
+        toggle_q <= 1'b0;
       end
     end
 
     assign sq_seq[entry]  = seq_q;
     assign sq_gem[entry]  = gem_q;
     assign sq_msg[entry]  = msg_q;
-    assign sq_sent[entry] = sent_q;
+    assign sq_sent[entry]   = sent_q;
+    assign sq_toggle[entry] = toggle_q;
   end
 
   always_comb begin
     sq_head_gem  = 1'b0;
     sq_head_msg  = 1'b0;
-    sq_head_sent = 1'b0;
+    sq_head_sent   = 1'b0;
+    sq_head_toggle = 1'b0;
     for (int entry = 0; entry < SQ_DEPTH; entry++) begin
       if (sq_rd == SW'(entry)) begin
-        sq_head_gem  = sq_gem[entry];
-        sq_head_msg  = sq_msg[entry];
-        sq_head_sent = sq_sent[entry];
+        sq_head_gem    = sq_gem[entry];
+        sq_head_msg    = sq_msg[entry];
+        sq_head_sent   = sq_sent[entry];
+        sq_head_toggle = sq_toggle[entry];
       end
     end
   end
@@ -1252,13 +1284,13 @@ module us_payload #(
   end
 
   for (genvar entry = 0; entry < OQ_DEPTH; entry++) begin : g_outcome
-    logic [8:0] outcome_q;
+    logic [9:0] outcome_q;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         outcome_q <= '0;
       end else if (oc_valid && oq_wr == OW'(entry)) begin
-        outcome_q <= {oc_sent, oc_seq};
+        outcome_q <= {oc_toggle, oc_sent, oc_seq};
       end
     end
 
@@ -1381,12 +1413,30 @@ module us_payload #(
 
   // Apply the oldest outcome: a started grant commits its context and frees the
   // pages it finished, a grant not sent rolls its T-CONT back. A rollback waits
-  // while the writer holds that T-CONT's context.
+  // while the writer holds that T-CONT's context. A grant not sent whose outcome
+  // leaves the epoch as it was was written on frames that an earlier rollback
+  // has already given back, so it rolls nothing back.
   assign apply_ready    = sq_decided != '0 && apply_state == A_IDLE && !scanning;
   assign apply_blocked  = ctx_loaded && grant_tcont == cq_head.tcont;
   assign apply_commit   = apply_ready && sq_head_sent;
-  assign apply_rollback = apply_ready && !sq_head_sent && sq_head_gem && !apply_blocked;
-  assign sq_pop         = apply_commit || (apply_ready && !sq_head_sent && (!sq_head_gem || !apply_blocked));
+  assign apply_rollback = apply_ready && !sq_head_sent && sq_head_gem && sq_head_toggle && !apply_blocked;
+  assign sq_pop         = apply_commit
+                          || (apply_ready && !sq_head_sent && (!sq_head_gem || !sq_head_toggle || !apply_blocked));
+
+  // Turn the T-CONT's epoch over with each rollback, as the line side did
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      epoch <= '0;
+    end else if (scanning) begin
+      epoch <= '0;
+    end else begin
+      for (int t = 0; t < NUM_TCONT; t++) begin
+        if (apply_rollback && cq_head.tcont == 5'(t)) begin
+          epoch[t] <= !epoch[t];
+        end
+      end
+    end
+  end
 
   // Leave the queue port to the writer, which has the rate to keep. A command
   // holds the port for two cycles, so a free or rewind also waits in the cycle
