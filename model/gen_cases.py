@@ -177,21 +177,18 @@ CONTEXT_GRANT_BYTES = 8
 CONTEXT_ENTRY = 6
 CONTEXT_MARGIN_BITS = 10000
 
-# Skipped bursts in fragment
-# Each burst of SKIP_TCONT behind a short sent one of the same T-CONT is due
-# before us_payload can write its header, so it is skipped, and so is each
-# skipped burst's follower. The first skip meets an idle line and crosses at
-# once. A GEM frame then starts, the second skip waits in ds_cdc's staging
-# register, and the third and fourth join one run in the third entry of the
-# skip queue.
-SKIP_TCONT = 3
-SKIP_PATTERN = (True, False, True, False, False, False)
-SKIP_FIRST_SSTART = 6000
-SKIP_SECOND_BYTES = 600
-SKIP_GRANT_BYTES = 8
-SKIP_GEM_BYTES = 1200
-SKIP_GEM_AHEAD_BYTES = 0
-SKIP_MARGIN_WORDS = 200
+# Close bursts in fragment
+# One-grant bursts of CLOSE_TCONT follow each other CLOSE_GRANT_BYTES plus the
+# PLOu apart, in a pair and then a run of four, so that each falls due before
+# the outcome of the one before it reaches us_payload. Each header is then
+# written on the frames of the burst before it, and every burst is sent. A GEM
+# frame holds e_dn across the run of four.
+CLOSE_TCONT = 3
+CLOSE_COUNT = 6
+CLOSE_FIRST_SSTART = 6000
+CLOSE_SECOND_BYTES = 600
+CLOSE_GRANT_BYTES = 8
+CLOSE_GEM_BYTES = 1200
 
 # Pairs of one-grant bursts of T-CONT 0 in outcomes
 # The second burst's header waits for the first burst's outcome, so it is
@@ -1515,7 +1512,7 @@ def case_frames1522(num_tcont):
 def case_fragment(num_tcont):
     case = Case("fragment", 808, 13, num_tcont, [
         "Frames fragmented across grants, bursts and upstream frames, "
-        "and bursts skipped behind a short burst of their T-CONT"])
+        "and one-grant bursts of one T-CONT close behind each other"])
     tconts = case.tcont_set(4)
     case.configure(onu_id=0x66, up_en=True, tconts=tconts, ports={0x050})
     for tcont in range(3):
@@ -1529,10 +1526,10 @@ def case_fragment(num_tcont):
         allocations += grant_run(4500, [(2, 257, {}), (0, 12, {}), (1, 13, {})])
         edit = None
         if number == 0:
-            chain, places = skip_chain(case)
+            chain, places = close_chain(case)
             allocations += chain
-            busy = split_user(case, 0x050, bytes(case.rng.getrandbits(8) for _ in range(SKIP_GEM_BYTES)),
-                              [SKIP_GEM_BYTES])[0]
+            busy = split_user(case, 0x050, bytes(case.rng.getrandbits(8) for _ in range(CLOSE_GEM_BYTES)),
+                              [CLOSE_GEM_BYTES])[0]
 
             def edit(frame):
                 place_gem(frame, [(places[1], [busy])])
@@ -1540,40 +1537,34 @@ def case_fragment(num_tcont):
         case.add_frame(allocations, budget=3000, alen=number + 1, edit=edit)
     case.run()
     case.check_downstream()
-    check_skip_chain(case, busy)
+    check_close_chain(case)
     return case
 
 
-def skip_chain(case):
-    """One-grant bursts of SKIP_TCONT, each skipped one right behind a short sent one.
+def close_chain(case):
+    """One-grant bursts of CLOSE_TCONT, each due right behind the one before it.
 
-    Returns the allocations and the frame bytes at which the first skipped
-    burst and the first burst under the GEM frame begin.
+    Returns the allocations and the frame bytes at which the second burst and
+    the middle of the run of four begin.
     """
-    step = SKIP_GRANT_BYTES + case.plou()
-    starts = [SKIP_FIRST_SSTART, SKIP_FIRST_SSTART + step]
-    second = SKIP_FIRST_SSTART + SKIP_SECOND_BYTES
-    starts += [second + step * number for number in range(len(SKIP_PATTERN) - 2)]
-    allocations = [Allocation(0x100 + SKIP_TCONT, start, start + SKIP_GRANT_BYTES - 1) for start in starts]
+    step = CLOSE_GRANT_BYTES + case.plou()
+    starts = [CLOSE_FIRST_SSTART, CLOSE_FIRST_SSTART + step]
+    second = CLOSE_FIRST_SSTART + CLOSE_SECOND_BYTES
+    starts += [second + step * number for number in range(CLOSE_COUNT - 2)]
+    allocations = [Allocation(0x100 + CLOSE_TCONT, start, start + CLOSE_GRANT_BYTES - 1) for start in starts]
     places = [(spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (start - case.plou())) // 8 for start in starts]
     middle = (places[1] + places[3]) // 2
-    return allocations, (places[1], middle - SKIP_GEM_AHEAD_BYTES)
+    return allocations, (places[1], middle)
 
 
-def check_skip_chain(case, busy):
-    """Hold the skipped bursts to their pattern and the GEM frame to the later ones."""
+def check_close_chain(case):
+    """Hold every close burst to being sent whole."""
     model = case.model
-    chain = [own for own in model.own if own.tcont == SKIP_TCONT]
-    skipped = [own in model.skipped for own in chain]
-    if skipped != [not sent for sent in SKIP_PATTERN] or len(model.skipped) != SKIP_PATTERN.count(False):
-        raise ValueError(f"{case.name}: skipped bursts {skipped}, meant the opposite of {SKIP_PATTERN}")
-    first, last = gem_word(case, busy), gem_word(case, busy, end=True)
-    times = [own.decided // WORD_BITS for own in chain if own in model.skipped]
-    if not times[0] + SKIP_MARGIN_WORDS < first < times[1] - SKIP_MARGIN_WORDS or last < times[-1] + SKIP_MARGIN_WORDS:
-        raise ValueError(f"{case.name}: the GEM frame at rx words {first} to {last} does not lie across the "
-                         f"later skips at {times[1:]} alone")
-    print(f"case {case.name}: bursts skipped at rx words {times}, GEM frame at rx words {first} to {last}",
-          flush=True)
+    chain = [own for own in model.own if own.tcont == CLOSE_TCONT]
+    lost = [own.seq for own in chain if own.dropped or own in model.skipped]
+    if len(chain) != CLOSE_COUNT or lost:
+        raise ValueError(f"{case.name}: close bursts {[own.seq for own in chain]}, not sent {lost}")
+    print(f"case {case.name}: {CLOSE_COUNT} close bursts of T-CONT {CLOSE_TCONT} sent", flush=True)
 
 
 def core_phase(case, start, sstart):

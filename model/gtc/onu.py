@@ -19,12 +19,17 @@ SETTLE_BITS = 16000
 STAGE_LEAD_BYTES = spec.STAGE_BYTES + 128
 FREE_BITS = 2000
 
-# A grant of GEM frames whose T-CONT has a GEM grant in an earlier burst is
-# written only once that burst has started or been decided. Its header then
-# misses a first grant due within SKIP_BITS of that burst's first bit, and is
-# in time for one due SENT_BITS or more after it.
-SKIP_BITS = 320
-SENT_BITS = 1600
+# A grant of GEM frames whose T-CONT has a GEM grant in an earlier burst waits
+# before its header for that burst's outcome, until the line side asks for the
+# header about HURRY_BITS before the burst's first bit. A grant written on the
+# frames of an earlier grant that is then not sent is skipped, and that holds
+# for a burst that begins within SKIP_BITS of the earlier burst's first bit.
+# The block's bound lies between SKIP_BITS and SENT_BITS. A PLOAMu grant that
+# is written while a message of an earlier burst can still come back sends
+# no message.
+HURRY_BITS = 2050
+SKIP_BITS = 1850
+SENT_BITS = 2300
 
 
 @dataclass
@@ -274,7 +279,8 @@ class BlockModel:
         self.late = []
         self.skipped = []
         self.built = []
-        decided_gem = {}
+        failed_gem = {}
+        message_burst = None
         listed = []
         for group in self.bursts_planned:
             head = group[0]
@@ -327,12 +333,23 @@ class BlockModel:
             saved_lists = {index: not queue.empty() for index, queue in queues.items()}
             saved_messages = list(messages)
             contents = []
+            begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
+            message_free = True
+            if message_burst is not None and any(own.grant.ploam for own in group):
+                lead = begin - message_burst
+                if lead < self.skip_bits:
+                    message_free = False
+                elif lead < self.sent_bits:
+                    raise ValueError(f"burst at {begin} with a PLOAMu is due {lead} bit times after an earlier "
+                                     f"burst that took a message, too near the bound of the header write")
+            took_message = False
             for own in group:
                 queue = queues[own.tcont]
                 ploamu = None
                 if own.grant.ploam:
                     # Take the message even when the grant is too short to carry it
-                    message = messages.pop(0) if messages else None
+                    message = messages.pop(0) if messages and message_free else None
+                    took_message = took_message or message is not None
                     ploamu = upstream.ploamu_field(settings.onu_id, message)
                 dbru = None
                 if own.grant.dbru:
@@ -352,34 +369,22 @@ class BlockModel:
             # the dropped grants before it have been discarded, one a cycle.
             begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
 
-            # Skip a burst whose first grant waits for an earlier burst of its T-CONT
-            # The first grant counts as skipped and the rest of the burst as
-            # dropped, and the queues and messages stay as they were.
-            skip = False
+            # Find the grants written on the frames of an earlier grant of their T-CONT that was not sent
+            # Such a grant gives its frames back with the earlier one, so it
+            # does not count as a grant not sent of its own.
+            stale = []
             for own in group:
-                if not own.gem or own.tcont not in decided_gem:
+                if not own.gem or own.tcont not in failed_gem:
                     continue
-                lead = (begin if own is head else own.start) - decided_gem[own.tcont]
-                if own is head and lead < self.skip_bits:
-                    skip = True
+                lead = begin - failed_gem[own.tcont]
+                if lead < self.skip_bits:
+                    stale.append(own)
                 elif lead < self.sent_bits:
-                    raise ValueError(f"grant {own.seq} is due {lead} bit times after an earlier burst "
-                                     f"of T-CONT {own.tcont}, too near the bound of the header write")
-            if skip:
-                head.decided = begin
-                for own in group:
-                    own.dropped = True
-                    own.discard_time = begin
-                    if own.gem:
-                        decided_gem[own.tcont] = begin
-                self.skipped.append(head)
-                self.late.extend(group[1:])
-                for index, (frames, offset) in saved.items():
-                    queues[index].frames = frames
-                    queues[index].offset = offset
-                messages = saved_messages
-                continue
-
+                    raise ValueError(f"grant {own.seq} is due {lead} bit times after an earlier grant "
+                                     f"of T-CONT {own.tcont} that was not sent, too near the bound of the header write")
+            if stale and head not in stale:
+                raise ValueError(f"grant {stale[0].seq} follows in the burst of grant {head.seq} and was "
+                                 f"written on frames of T-CONT {stale[0].tcont} that go back")
             free = max(line_free, read_free)
             if free - 2000 <= begin < free:
                 raise ValueError(f"grant {head.seq} starts too near the end of the burst "
@@ -393,7 +398,29 @@ class BlockModel:
                 words = sum(1 + -(-len(own.content.data) // 4) for own in group)
                 read_free = max(begin, free) + LN_CYCLE_BITS * words
                 self.late.extend(group)
-                decided_gem.update({own.tcont: head.decided for own in group if own.gem})
+                failed_gem.update({own.tcont: head.decided for own in group if own.gem and own not in stale})
+                if took_message:
+                    message_burst = head.decided
+                for index, (frames, offset) in saved.items():
+                    queues[index].frames = frames
+                    queues[index].offset = offset
+                messages = saved_messages
+                continue
+
+            # Skip a burst whose first grant was written on frames that went back
+            # The first grant counts as skipped and the rest of the burst as
+            # dropped, and the queues and messages stay as they were.
+            if stale:
+                head.decided = begin
+                for own in group:
+                    own.dropped = True
+                    own.discard_time = begin
+                    if own.gem and own not in stale:
+                        failed_gem[own.tcont] = begin
+                if took_message:
+                    message_burst = begin
+                self.skipped.append(head)
+                self.late.extend(group[1:])
                 for index, (frames, offset) in saved.items():
                     queues[index].frames = frames
                     queues[index].offset = offset
@@ -409,7 +436,8 @@ class BlockModel:
                 if begin - 2000 < flush < end + 2000:
                     raise ValueError(f"burst of grant {head.seq} meets a flush")
             self.bursts.append(Burst(begin, data, group, end))
-            decided_gem.update({own.tcont: begin for own in group if own.gem})
+            if took_message:
+                message_burst = begin
             listed.append((begin, {index for index, queue in saved_lists.items() if queue}))
             offset = settings.plou_bytes()
             for own in group:
@@ -426,7 +454,8 @@ class BlockModel:
         """Line time at which us_payload writes the header of a burst's first grant.
 
         It waits for the grant, for room in the staging FIFO, and for an earlier
-        sent burst that holds a grant of its T-CONT to start.
+        sent burst that holds a grant of its T-CONT to start, but no longer than
+        until the line side asks for the header.
         """
         written = head.grant.time
         position = sum(len(own.content.data) for own in self.built) - STAGE_LEAD_BYTES
@@ -439,9 +468,10 @@ class BlockModel:
                     written = max(written, time)
                 break
             position -= count
+        hurry = head.start - spec.BITS_PER_UP_BYTE * head.settings.plou_bytes() - HURRY_BITS
         for burst in self.bursts:
             if burst.time > written and any(own.tcont == head.tcont for own in burst.grants):
-                written = burst.time
+                written = max(written, min(burst.time, hurry))
         return written
 
     def _load_epoch(self, queues, epoch):
