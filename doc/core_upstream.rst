@@ -200,25 +200,27 @@ Staging words
 
 For each grant us_payload writes a header word {seq, Ind, D} and then the D
 data bytes, four to a word with the first byte in bits 31:24. The last word
-is padded with zero bytes, so a grant takes 1 + ceil(D / 4) words. Ind is
-zero unless the record's first bit is set:
+is padded with zero bytes, so a grant takes 1 + ceil(D / 4) words. Bits 7 to 1 of
+Ind are zero unless the record's first bit is set, and bit 0 carries the
+epoch of the grant's T-CONT when the grant takes its T-CONT's frames (Grant
+outcomes). us_burst clears bit 0 before the Ind byte goes on the line.
 
 .. list-table::
    :header-rows: 1
    :widths: 15 85
 
    * - Ind bit
-     - value for the first grant of a burst
+     - value
    * - 7
-     - a PLOAMu message still waits in east_rx's buffer after this grant has taken its own, counted from the read index
+     - first grant of a burst: a PLOAMu message still waits in east_rx's buffer after this grant has taken its own, counted from the read index
    * - 6
-     - the grant's FEC flag
+     - first grant of a burst: the grant's FEC flag
    * - 5
-     - cfg_rdi
+     - first grant of a burst: cfg_rdi
    * - 4, 3, 2, 1
-     - frame_ready of some T-CONT of type 2, 3, 4 or 5 (tcont_type 0, 1, 2 or 3), taken when the grant's header word is written, before it takes its own frames
+     - first grant of a burst: frame_ready of some T-CONT of type 2, 3, 4 or 5 (tcont_type 0, 1, 2 or 3), taken when the grant's header word is written, before it takes its own frames
    * - 0
-     - zero
+     - a grant that takes its T-CONT's frames: the T-CONT's epoch when the grant was claimed
 
 The data bytes come in this order:
 
@@ -226,7 +228,9 @@ The data bytes come in this order:
    Message-ID and 10 data bytes of the message at the read index (pu_data),
    and a CRC-8 over these 12 bytes. The grant reads the message when it is
    written (pu_read) and pops it when it starts (Grant outcomes). With no
-   message at the index, Message-ID 0x04 and ten zero bytes are sent.
+   message at the index, and for a grant that goes ahead while a message of
+   an earlier burst can still come back (Grant outcomes), Message-ID 0x04 and
+   ten zero bytes are sent.
 2. The DBRu, when dbru is 1, 2 or 3 (mode 0, 1 or 2): the T-CONT's
    occupancy as the first DBA byte, zero for the other DBA bytes (none, one
    or three), and a CRC-8 over the DBA bytes. The occupancy is taken just
@@ -277,7 +281,7 @@ no grant record while the staged-grant queue is full.
 
 us_burst gives every grant it takes one outcome, started or not sent, in
 grant order and at most one per ln_clk cycle (Line upstream, Grant
-outcomes). The outcomes cross to core_clk through ``u_outcome_fifo`` (9
+outcomes). The outcomes cross to core_clk through ``u_outcome_fifo`` (10
 bits, 8 entries), which us_payload empties in every cycle, and wait in a
 32-entry queue until their grant is staged. That queue holds the outcomes of
 every record in the grant record FIFO and of the grant being written. The
@@ -286,11 +290,12 @@ oldest staged grant with an outcome is then applied:
 * started: the committed context of its T-CONT takes the grant's end
   context, the pages it stepped past are freed, one free command each, and
   its PLOAMu message is popped;
-* not sent: the T-CONT is rolled back. Its writing context takes the
-  committed one, a rewind command returns the read page to the head, and its
-  PLOAMu message goes back to the buffer (pu_return). The rollback waits
-  while the writer holds that T-CONT's context, that is while it writes a
-  grant of the same T-CONT.
+* not sent: its PLOAMu message goes back to the buffer (pu_return). When the
+  outcome says that the line side turned the T-CONT's epoch over (oc_toggle),
+  the T-CONT is rolled back. Its writing context takes the committed one, a
+  rewind command returns the read page to the head, and the T-CONT's epoch
+  turns over on this side too. The rollback waits while the writer holds that
+  T-CONT's context, that is while it writes a grant of the same T-CONT.
 
 When the outcome of the grant being written arrives and says started, the
 grant is committed at once, and every page it has read or will read is freed
@@ -300,24 +305,35 @@ The writer waits before a grant's header word, before it reads the PLOAMu
 message or the DBRu occupancy, in these cases:
 
 * the grant will carry GEM frames (5 or more bytes after its PLOAMu and
-  DBRu) and a staged grant of its T-CONT from an earlier burst has not been
-  applied, a rollback of its T-CONT is under way, or the context queue is
+  DBRu) and a rollback of its T-CONT is under way or the context queue is
   full;
-* the grant asks for a PLOAMu and a staged grant of an earlier burst that
-  took a message has not been applied.
+* the grant will carry GEM frames and a staged grant of its T-CONT from an
+  earlier burst has not been applied, or the grant asks for a PLOAMu and a
+  staged grant of an earlier burst that took a message has not been applied,
+  but only until us_burst raises up_hurry.
 
-It then takes the T-CONT's frame context with the occupancy. All grants of
-a T-CONT that wait for an outcome belong to one burst, and so do all grants
-that hold a message. Since no grant of a burst is sent after one of its
-grants is not, one committed context per T-CONT and one read index are
-enough. A waiting writer is outside every grant, so no rollback waits for
-it, and the grant it waits on is decided by its own start time. A grant
-that waits too long has no header in u_stage at its start and is skipped
-whole, with the rest of its burst, and rolled back.
+It then takes the T-CONT's frame context with the occupancy. us_burst raises
+up_hurry when the oldest grant whose header it has not checked is in one of
+its next-grant slots, belongs to a burst that has started, or belongs to a
+burst whose start compare falls within 2,048 bit times (Line upstream, Grant
+outcomes). A grant that goes ahead then is written on the frames that the
+earlier grant took, and a PLOAMu grant takes no message, so that it holds
+none that can come back. The wait lets the earlier outcome arrive first
+whenever the burst is due late enough, and goes no further, since a header
+must be in u_stage before its grant is due.
 
-The frames of a grant that is not sent therefore stay queued, and later
-grants send them whole. A grant that starts and is then cut keeps what it
-took (Flush and resets).
+Each grant that takes its T-CONT's frames writes the T-CONT's epoch into Ind
+bit 0 of its header. Both sides hold an epoch for each T-CONT, and both turn
+it over for each such grant that is not sent, us_burst when it decides the
+grant and us_payload when it rolls the T-CONT back. A header written in
+between carries the old epoch, because its grant was written on frames that
+the rollback gives back. us_burst skips that grant without turning the epoch
+over, and us_payload then rolls nothing back for it. One committed context
+per T-CONT is therefore enough, and so is one read index, since every grant
+that holds a message was written after the earlier ones were applied or
+belongs to their burst. The frames of a grant
+that is not sent therefore stay queued, and later grants send them whole. A
+grant that starts and is then cut keeps what it took (Flush and resets).
 
 Staging FIFO
 ~~~~~~~~~~~~
@@ -495,10 +511,14 @@ us_payload ports
      - in
      - 7 NT, NT, NT
      - from us_queue
-   * - oc_valid, oc_sent, oc_seq
+   * - oc_valid, oc_sent, oc_toggle, oc_seq
      - in
-     - 1, 1, 8
-     - grant outcome from the read side of u_outcome_fifo, taken in every cycle: started (oc_sent = 1) or not sent
+     - 1, 1, 1, 8
+     - grant outcome from the read side of u_outcome_fifo, taken in every cycle: started (oc_sent = 1) or not sent, and whether us_burst turned the T-CONT's epoch over for it
+   * - up_hurry
+     - in
+     - 1
+     - from us_burst, asynchronous: the oldest grant without a checked header is due soon
    * - pu_valid, pu_data
      - in
      - 1, 88
@@ -561,8 +581,8 @@ synchronizer, or when ln_reset_core is high. It then:
    words that come back;
 3. applies the outcomes that are still crossing for 15 cycles, then rolls
    every T-CONT back to its committed context, rewinds every read page, sets
-   the PLOAMu read index to zero and empties the staged-grant, context and
-   outcome queues. Frames and messages taken only by grants that did not
+   the PLOAMu read index to zero, clears the epochs and empties the
+   staged-grant, context and outcome queues. Frames and messages taken only by grants that did not
    start stay queued;
 4. releases every frame that a started grant has begun. For each such T-CONT
    it frees the frame's remaining pages with free commands and raises

@@ -48,9 +48,9 @@ Both units run on clk_ln and reset on rst_ln_n. ``NT`` is ``NUM_TCONT``.
      - in
      - 1
      - wr_ready of the grant record FIFO
-   * - hd_valid, hd_seq, hd_frame, hd_time, hd_len, hd_fec, hd_first
+   * - hd_valid, hd_seq, hd_frame, hd_time, hd_len, hd_fec, hd_first, hd_tcont, hd_ploam, hd_dbru
      - out
-     - 1, 8, 3, 19, 16, 1, 1
+     - 1, 8, 3, 19, 16, 1, 1, 5, 1, 2
      - head grant for us_burst
    * - hd_ready
      - in
@@ -109,9 +109,9 @@ both high, on both outputs.
      - in
      - 1, 1, 8, 8, 5, 24
      - line-side settings from cfg_shadow
-   * - hd_valid, hd_seq, hd_frame, hd_time, hd_len, hd_fec, hd_first
+   * - hd_valid, hd_seq, hd_frame, hd_time, hd_len, hd_fec, hd_first, hd_tcont, hd_ploam, hd_dbru
      - in
-     - 1, 8, 3, 19, 16, 1, 1
+     - 1, 8, 3, 19, 16, 1, 1, 5, 1, 2
      - head grant from us_grant
    * - hd_ready
      - out
@@ -149,20 +149,26 @@ both high, on both outputs.
      - out
      - 1, 8
      - a grant skipped for its staging header, with its sequence number
-   * - go_valid, go_sent, go_seq
+   * - go_valid, go_sent, go_toggle, go_seq
      - out
-     - 1, 1, 8
-     - outcome of a grant taken from us_grant, 1 when it starts and 0 when it is not sent, with its sequence number (Grant outcomes)
+     - 1, 1, 1, 8
+     - outcome of a grant taken from us_grant, 1 when it starts and 0 when it is not sent, whether it turned its T-CONT's epoch over, and its sequence number (Grant outcomes)
+   * - up_hurry
+     - out
+     - 1
+     - register, to us_payload: the oldest grant without a checked header is due soon (Grant outcomes)
 
 Both event strobes and the outcome are registers and last one cycle. ev_grant_drop carries
 the drops of us_grant as well, so the top connects only us_burst's strobes to
 ``ds_cdc`` (ev_strobe bits 8 and 9).
 
 Sub-modules of us_burst, one per file: ``us_frame_counter``,
-``us_start_compare``, ``us_stage_reader``, ``us_codeword_plan`` (three
-instances, for the two grants at the head of the planned-grant queue and the
-next codeword of the grant being sent), ``us_grant_bytes`` (for the grant
-whose header is checked), ``us_byte_step`` (two
+``us_start_compare`` (two instances, for the start of the oldest first grant
+not yet decided and for up_hurry), ``us_stage_reader``, ``us_codeword_plan``
+(three instances, for the two grants at the head of the planned-grant queue
+and the next codeword of the grant being sent), ``us_grant_bytes`` (two
+instances, for the grant whose header is checked and for the grant taken
+from us_grant), ``us_byte_step`` (two
 instances, one for each byte of a cycle), ``us_rs_encoder``, ``us_scrambler``,
 ``us_align_shifter`` and ``us_flush``.
 
@@ -517,14 +523,36 @@ grant gets.
      - burst cut at once
      - drop of the grant being sent
 
+A header matches only while it carries the epoch of its T-CONT in Ind bit 0,
+for a grant that takes its T-CONT's frames (5 or more data bytes after its
+PLOAMu and DBRu, on a T-CONT below NUM_TCONT). us_burst works that out from
+hd_tcont, hd_ploam and hd_dbru as the grant enters, keeps an epoch for each
+T-CONT, and turns it over whenever such a grant is not sent, unless the grant
+was refused for its epoch. us_payload turns its own copy over as it rolls the
+T-CONT back (Core upstream, Grant outcomes), so a header with the old epoch
+was written on frames that go back to the queue, and its grant is handled
+like one whose header has not matched. Both sides clear the epochs in a
+flush.
+
 The words of every grant whose header matched but which is not sent are read
 and discarded at one word per cycle, before the next grant is decided. A
 burst that is cut never loses bytes silently, since its grant is always
 counted.
 
+us_burst raises up_hurry while the oldest grant whose header it has not
+checked is in a next-grant slot, belongs to a burst that has been decided,
+or belongs to a burst whose start compare falls within 2,048 bit times. A
+second us_start_compare judges that time, with the compare target of the
+grant's burst less 2,048 bit times. up_hurry is a register and is low during
+a flush. us_payload then stops waiting for the outcome of an earlier burst
+before it writes the header (Core upstream, Grant outcomes). The 2,048 bit
+times cover the crossing, the header and the first GEM frame of the grant,
+about 20 ln_clk cycles, with room to spare.
+
 Every grant that us_burst takes from us_grant gets exactly one outcome on
-go_valid, go_sent and go_seq, in grant order: go_sent is 1 when the grant
-starts and 0 when it is not sent. A grant that starts and is then cut keeps
+go_valid, go_sent, go_toggle and go_seq, in grant order: go_sent is 1 when
+the grant starts and 0 when it is not sent, and go_toggle is 1 when the grant
+turned its T-CONT's epoch over. A grant that starts and is then cut keeps
 the outcome 1 that it was given. The outcome is registered and is high in the
 cycle after the one that decides the grant. With h the cycle of the burst's
 start hit and b the place of the grant's first byte in the burst (0 for the

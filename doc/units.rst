@@ -250,9 +250,12 @@ in the same order.
 reads u_stage ahead of the start, and drives tx_data, tx_burst_en and
 tx_phase from registers at the pins. It gives cur_frame (3) and cur_time (19)
 to ds_pcbd. It takes the head grant from us_grant as hd_valid, hd_ready,
-hd_seq, hd_frame, hd_time, hd_len, hd_fec and hd_first, and us_grant's queue
-drops as gq_drop and gq_drop_seq, which it reports with its own. It owns the
-ln side of the flush and gives up_flush_ln to us_grant and the record FIFO.
+hd_seq, hd_frame, hd_time, hd_len, hd_fec, hd_first, hd_tcont, hd_ploam and
+hd_dbru, and us_grant's queue drops as gq_drop and gq_drop_seq, which it
+reports with its own. It owns the ln side of the flush and gives up_flush_ln
+to us_grant and the record FIFO. Each grant's outcome goes to us_payload
+through u_outcome_fifo (go_sent, go_toggle, go_seq), and up_hurry goes to
+us_payload through a synchronizer.
 
 Upstream, core side
 -------------------
