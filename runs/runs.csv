@@ -144,3 +144,4 @@ release-1.2,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 64a7aac: S
 ci-f8533a6,.ci/run on a fresh clone of f8533a6 in the workspace with an empty HOME (passed in 5 min 55 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
 ci-69949cf,.ci/run on a fresh clone of 69949cf in the workspace with an empty HOME (passed in 6 min 55 s; bench 43 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
 rate-probe,staging small-frame bound in the testbench on ffa2068 and f770580 (1 byte 56 to 63 frames; 4 bytes 68 to 77; 8 bytes 84 to 98),n/a,n/a,n/a,n/a,n/a,n/a,runs/rate_probe.rst
+trial-close,make flow-gds in a fresh clone of 096b253 (5 min 15 s; every stage passed; SRAM leads left outside their windows by the ECO stages),0.259,0.000,0.049,0,n/a,2926146,runs/trial_close.rst
