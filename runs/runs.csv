@@ -145,3 +145,5 @@ ci-f8533a6,.ci/run on a fresh clone of f8533a6 in the workspace with an empty HO
 ci-69949cf,.ci/run on a fresh clone of 69949cf in the workspace with an empty HOME (passed in 6 min 55 s; bench 43 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
 rate-probe,staging small-frame bound in the testbench on ffa2068 and f770580 (1 byte 56 to 63 frames; 4 bytes 68 to 77; 8 bytes 84 to 98),n/a,n/a,n/a,n/a,n/a,n/a,runs/rate_probe.rst
 trial-close,make flow-gds in a fresh clone of 096b253 (5 min 15 s; every stage passed; SRAM leads left outside their windows by the ECO stages),0.259,0.000,0.049,0,n/a,2926146,runs/trial_close.rst
+unit-east-tx,unit testbench of ds_cdc and east_tx outside the project (one map's runs under a 1,499-byte data frame: 4 of 5 sent with four entries; all sent with 2 x NUM_TCONT + 2),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
+close-cases,fragment's close pairs and stale runs and the hurry case on the close-burst RTL (the single hurry flag sent far grants ahead; the Gray count of 25f10c3 passes),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
