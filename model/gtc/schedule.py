@@ -108,6 +108,16 @@ def frame_windows(model, epoch_starts, caps, parked=None, freed=None):
             if index in deadline:
                 deadline[index] = min(deadline[index], own.grant.time)
 
+    # Keep each T-CONT's frames in queue order
+    # A frame is sent no later than the frames queued behind it, so a later
+    # frame's earlier deadline holds for every frame ahead of it.
+    latest = {}
+    for frame in reversed(frames):
+        key = (frame.epoch, frame.tcont)
+        if key in latest:
+            deadline[frame.index] = min(deadline[frame.index], latest[key])
+        latest[key] = deadline[frame.index]
+
     releases = {frame.index: _page_releases(frame, spans[frame.index][4], times)
                 if frame.index in spans else [10 ** 15] * frame.pages() for frame in frames}
     for index, time in freed.items():
