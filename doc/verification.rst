@@ -124,7 +124,7 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Core upstream, Grant outcomes, and Core side, Downstream crossing
      - 0x005C, which must read 4, and the event sum
    * - ``pidmap``
-     - the second burst of each of ten pairs on T-CONT 1 is written as the first starts, and its own outcome arrives about when us_payload stages it, at four leads and several core_clk phases
+     - in two runs of one-grant bursts on T-CONT 1, each burst is written as the one before it starts, and its own outcome arrives about when us_payload stages it, at steps that cover every core_clk phase
      - Line upstream and Core upstream, Grant outcomes (each outcome is applied to its own grant, in grant order)
      - us_payload's assertion that each outcome carries the sequence number of the oldest staged grant still without one, every burst after that grant, and 0x005C
    * - ``pidmap``
@@ -177,10 +177,9 @@ counts in 0x005C and the rest of its burst in 0x0058, and its frames stay
 queued. The bound of the block lies between 26 and 30 upstream bytes behind
 a burst of one grant of 8 bytes, that is 416 to 480 bit times.
 
-The pairs of ``pidmap`` need their second bursts close behind the first,
-so for that case alone the generator takes a burst due 480 bit times or more
-after the earlier burst as sent. The second bursts are due 832 to 880 bit
-times after the first burst's first bit.
+In the runs of ``pidmap`` each burst follows one of the same T-CONT that is
+sent, 928 to 2,784 bit times after its first bit, and the block sends every
+one of them.
 
 Mutants that no input shows
 ---------------------------
@@ -496,6 +495,65 @@ points, which is how often release 1.2 meets the fault. With ``--pair-sizes
 main's RTL, whose writer is faster since commit f770580, it meets it at one
 or two pairs at 13 of the 14 points and at none at one of them. The whole
 case passes on main's RTL in both simulators at each of these points.
+
+Since commit 096b253 a grant whose burst is due within 2,048 bit times no
+longer waits for an earlier burst's outcome, so the second grants of the
+pairs, due 832 to 880 bit times after the first burst, were written long
+before their bursts, and at the default start in Verilator the pairs met the
+fault at none. ``pidmap`` now holds two runs of one-grant bursts in their
+place (Testbench cases), and the generator's ``--pair-sizes`` option went
+with the pairs. A run's first
+burst is due 2,592 bit times or more after its anchor burst, so its header
+waits for the anchor's outcome, and each later burst is written as the one
+before it starts. The runs were timed on main's RTL of commit 25f10c3.
+
+The cycles that meet the fault were counted with a monitor kept outside the
+project. It counts the cycles in which sq_push is high while every other
+term of live_commit holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - simulator
+     - points
+     - bursts that meet the fault
+   * - main
+     - four-state
+     - line leads 430 to 439 rx words at divider phases 0 and 1 (20 points)
+     - 4 to 7 of 10 at every point
+   * - main
+     - four-state
+     - default line start, divider phases 0 and 1
+     - 7 and 5
+   * - main
+     - Verilator
+     - default line start, divider phases 0 and 1
+     - 5 and 7
+   * - release 1.2
+     - four-state
+     - the same 20 points
+     - 1 at every point, and the assertion fails
+
+Every point passes on main's RTL. On release 1.2 the rate bursts still fail
+first, and the whole case and the runs alone (``--rate-counts 10,10,10``)
+then stop at the assertion in Verilator::
+
+  [255550000] %Error: us_payload.sv:1631: Assertion failed in bilimbi_gtc_tb.dut.u_us_payload: 'assert' failed.
+
+The four-state simulator reports the failed assertion at line 1631 at
+255907971 ps, goes on and loses the next burst of the run::
+
+  [256641000] tx: ERROR burst 7 (grant 13, line time 628531) was not sent
+
+A copy of main's us_payload without ``!sq_push`` in live_commit fails the
+same assertion, now at line 1711, in the second run. Verilator gives::
+
+  [293011000] %Error: us_payload.sv:1711: Assertion failed in bilimbi_gtc_tb.dut.u_us_payload: 'assert' failed.
+
+and the four-state simulator fails it at 292910931 ps and then::
+
+  [293639000] tx: ERROR burst 12 (grant 18) differs from byte 15 of 52: got 9c, expected 9d
 
 Status events of one map lost under GEM load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -195,26 +195,25 @@ CLOSE_SECOND_BYTES = 600
 CLOSE_GRANT_BYTES = 8
 CLOSE_GEM_BYTES = 1200
 
-# Pairs of one-grant bursts on T-CONT 1 in pidmap
-# The second burst's header waits for the first burst's outcome, so it is
-# written as the first burst starts, and its own outcome arrives in about the
-# cycle that stages it. Each first grant carries one frame of 3 bytes and each
-# second grant one frame of PAIR_SIZES bytes in turn, which sets how long it
-# takes to write. Its lead runs over PAIR_LEADS bytes from the first grant's
-# SStart to its first preamble byte, and the leads come at phases a quarter
-# of a core_clk cycle apart, so that the outcome meets that cycle at some
-# pairs whatever the phase of the run. The block writes such a header in time
-# from 480 bit times after the first burst's first bit.
-PAIR_TCONT = 1
-PAIR_COUNTS = (3, 7)
-PAIR_STARTS = (14100, 500)
-PAIR_LEADS = (42, 43, 44, 45)
-PAIR_PHASES = 4
-PAIR_NUDGE_BYTES = 5
-PAIR_FIRST_FRAME = 3
-PAIR_SIZES = (66, 70)
-PAIR_GAP_BYTES = 400
-PAIR_SENT_BITS = 480
+# Runs of one-grant bursts on T-CONT 1 in pidmap
+# Each run starts with an anchor burst, a grant of 8 bytes with one frame of
+# 3 bytes. The run's first burst is due more than 2,300 bit times after it, so
+# its header waits for the anchor's outcome, and its small frames take about
+# as long to write as the line takes to reach it. Each later burst carries two
+# frames and is written as the burst before it starts. A run is the anchor's
+# SStart, the lead from there to the first preamble byte, the first burst's
+# frame sizes and, for each later burst, its frame size and its distance in
+# bytes from the burst before. The steps were measured so that the writes end
+# in the cycle that brings their own outcome. The first run is set for the
+# slower writer and outcome wait of release 1.2, on which the second run's
+# bursts come too late, and on later RTL its writes end early.
+OUTCOME_TCONT = 1
+OUTCOME_ANCHOR_FRAME = 3
+OUTCOME_RUNS = (
+    (14100, 164, (1, 1, 1, 1, 1, 5, 5), ((12, 64), (16, 72))),
+    (500, 152, (1,) * 7, ((12, 62), (16, 64), (8, 58), (16, 64), (8, 58), (8, 58))),
+)
+OUTCOME_CAP = 40
 
 # Grants of small frames behind a grant that has used the staging lead, in pidmap
 # Each burst is a grant of 3,000 bytes that carries two frames of 1,495
@@ -1587,53 +1586,65 @@ def check_close_chain(case):
     print(f"case {case.name}: {CLOSE_COUNT} close bursts of T-CONT {CLOSE_TCONT} sent", flush=True)
 
 
-def core_phase(case, start, sstart):
-    """Fraction of a core_clk cycle at which a grant of the frame at start falls due."""
-    time = start + spec.RESPONSE_TIME + 2 * case.settings.eqd + spec.BITS_PER_UP_BYTE * sstart
-    return time / WORD_BITS * schedule.CORE_PER_RX_WORD % 1
+def outcome_run(case, sstart, lead, first, steps, runs):
+    """An anchor burst at sstart and a run of one-grant bursts behind it.
 
-
-def outcome_pairs(case, start, sstart, count, pairs, sizes):
-    """count pairs of one-grant bursts from sstart in the frame at start.
-
-    pairs collects the lead and core_clk phase of every pair of the case, and
-    phases count from the first pair's.
+    runs collects the anchor's SStart and the frame sizes of every burst of
+    the case's runs.
     """
     plou = case.plou()
-    first = 5 + PAIR_FIRST_FRAME
-    allocations = []
-    for _ in range(count):
-        index = len(pairs)
-        lead = PAIR_LEADS[index % len(PAIR_LEADS)]
-        size = sizes[index % len(sizes)]
-        second = 5 + size
+    rng = case.outcome_rng
+    tcont = OUTCOME_TCONT
+    allocations = [Allocation(0x100 + tcont, sstart, sstart + 4 + OUTCOME_ANCHOR_FRAME)]
+    case.up_frame(tcont, 0x2A0 + tcont, OUTCOME_ANCHOR_FRAME, rng=rng)
 
-        # Nudge the pair to its phase
-        if not pairs:
-            case.pair_origin = core_phase(case, start, sstart)
-        target = case.pair_origin + index // len(PAIR_LEADS) / PAIR_PHASES
-        sstart = min(range(sstart, sstart + PAIR_NUDGE_BYTES),
-                     key=lambda value: abs((core_phase(case, start, value) - target + 0.5) % 1 - 0.5))
-        follow = sstart + lead + plou
-        allocations += [Allocation(0x100 + PAIR_TCONT, sstart, sstart + first - 1),
-                        Allocation(0x100 + PAIR_TCONT, follow, follow + second - 1)]
-        case.up_frame(PAIR_TCONT, 0x2A0 + PAIR_TCONT, PAIR_FIRST_FRAME, rng=case.pair_rng)
-        case.up_frame(PAIR_TCONT, 0x2A0 + PAIR_TCONT, size, rng=case.pair_rng)
-        pairs.append((lead, (core_phase(case, start, sstart) - case.pair_origin) % 1, size))
-        sstart = follow + second + PAIR_GAP_BYTES
+    # Add the first burst, then one burst for each step
+    place = sstart + lead + plou
+    plan = [(first, 0)] + [((size, size), distance) for size, distance in steps]
+    lengths = []
+    for sizes, distance in plan:
+        place += distance
+        if lengths and distance < plou + lengths[-1]:
+            raise ValueError(f"{case.name}: an outcome burst at {place} overlaps the one before it")
+        length = sum(5 + size for size in sizes)
+        allocations.append(Allocation(0x100 + tcont, place, place + length - 1))
+        for size in sizes:
+            case.up_frame(tcont, 0x2A0 + tcont, size, rng=rng)
+        lengths.append(length)
+        runs.append((sstart, sizes))
     return allocations
 
 
-def check_outcome_pairs(case, pairs):
-    """Hold every pair to two sent bursts, each with exactly its own frame."""
-    bursts = [burst for burst in case.model.bursts if burst.grants[0].tcont == PAIR_TCONT]
+def check_outcome_runs(case, runs):
+    """Hold every burst of the runs to exactly its own whole frames.
+
+    The first burst of a run must also be due far enough behind its anchor
+    burst that its header waits for the anchor's outcome.
+    """
+    bursts = [burst for burst in case.model.bursts if burst.grants[0].tcont == OUTCOME_TCONT]
     carried = [[piece.count for own in burst.grants for piece in own.content.pieces] for burst in bursts]
     whole = all(piece.count == len(piece.frame.payload)
                 for burst in bursts for own in burst.grants for piece in own.content.pieces)
-    if carried != [sizes for _, _, size in pairs for sizes in ([PAIR_FIRST_FRAME], [size])] or not whole:
-        raise ValueError(f"{case.name}: the pairs are not sent whole, each burst with its own frame")
-    print(f"case {case.name}: lead, core_clk phase and frame of each pair "
-          + " ".join(f"{lead}/{phase:.2f}/{size}" for lead, phase, size in pairs), flush=True)
+    anchors = list(dict.fromkeys(anchor for anchor, _ in runs))
+    wanted = []
+    for anchor in anchors:
+        wanted.append([OUTCOME_ANCHOR_FRAME])
+        wanted += [list(sizes) for start, sizes in runs if start == anchor]
+    if carried != wanted or not whole:
+        raise ValueError(f"{case.name}: the outcome runs are not sent whole, each burst with its own frames")
+
+    # Check the lead of each run's first burst
+    index = 0
+    lengths = []
+    for anchor in anchors:
+        length = sum(1 for start, _ in runs if start == anchor)
+        lead = bursts[index + 1].time - bursts[index].time
+        if lead < onu.SENT_BITS:
+            raise ValueError(f"{case.name}: the first burst of an outcome run is due {lead} bit times "
+                             f"after its anchor burst")
+        index += 1 + length
+        lengths.append(str(length))
+    print(f"case {case.name}: outcome runs of {' and '.join(lengths)} bursts", flush=True)
 
 
 def rate_bursts(case, points):
@@ -1678,19 +1689,19 @@ def check_rate_bursts(case, points):
           flush=True)
 
 
-def case_pidmap(num_tcont, rate_points=RATE_POINTS, pair_sizes=PAIR_SIZES):
+def case_pidmap(num_tcont, rate_points=RATE_POINTS):
     case = Case("pidmap", 909, 2, num_tcont, [
         "Port-ID map update under traffic: 0x031 is turned off and 0x032 on at a stated frame, "
         "grants of small frames behind grants that have used the staging lead, "
-        "and pairs of one-grant bursts whose second is written as the first starts"])
-    case.header_bounds = (onu.SKIP_BITS, PAIR_SENT_BITS)
-    case.pair_rng = random.Random(PAIR_TCONT)
-    pairs = []
+        "and runs of one-grant bursts, each written as the one before it starts"])
+    case.outcome_rng = random.Random(OUTCOME_TCONT)
+    runs = []
     caps = [spec.DEFAULT_CAP_PAGES] * 2
+    caps[OUTCOME_TCONT] = OUTCOME_CAP
     for _ in RATE_TCONTS:
         caps += [RATE_LARGE_CAP, RATE_SMALL_CAP]
     tconts = case.tcont_set(len(caps), caps)
-    for index in [PAIR_TCONT] + [tcont for pair in RATE_TCONTS for tcont in pair]:
+    for index in [OUTCOME_TCONT] + [tcont for pair in RATE_TCONTS for tcont in pair]:
         tconts[index] = dataclasses.replace(tconts[index], kind=RATE_KIND)
     before = {0x031, 0x040}
     after = {0x032, 0x040}
@@ -1702,8 +1713,7 @@ def case_pidmap(num_tcont, rate_points=RATE_POINTS, pair_sizes=PAIR_SIZES):
     # Send mixed Port-IDs first, then only 0x040 while the write is made
     case.feed([0x031, 0x032, 0x040], 3000)
     case.feed([0x040], 8000)
-    start = case.now()
-    late = outcome_pairs(case, start, PAIR_STARTS[0], PAIR_COUNTS[0], pairs, pair_sizes)
+    late = outcome_run(case, *OUTCOME_RUNS[0], runs)
     start, frame = case.add_frame(allocations + rate_bursts(case, rate_points) + late, budget=11000)
     write = start // WORD_BITS + 3000
     case.timed_writes.append((write, 0x001C, 3 << 16 | 1 << 2))
@@ -1718,13 +1728,11 @@ def case_pidmap(num_tcont, rate_points=RATE_POINTS, pair_sizes=PAIR_SIZES):
     case.meta.append(("PIDMAP_FRAME", len(case.frames)))
     case.configure(time=case.now() - 64, ports=after)
     case.feed([0x031, 0x032, 0x040], 12000)
-    start = case.now()
-    case.add_frame(allocations + outcome_pairs(case, start, PAIR_STARTS[1], PAIR_COUNTS[1], pairs, pair_sizes),
-                   budget=12000)
+    case.add_frame(allocations + outcome_run(case, *OUTCOME_RUNS[1], runs), budget=12000)
     case.run()
     case.check_downstream()
     check_rate_bursts(case, rate_points)
-    check_outcome_pairs(case, pairs)
+    check_outcome_runs(case, runs)
     return case
 
 
@@ -1976,8 +1984,6 @@ def main():
                         help="length of fec's idle dropped grant ahead of them, 0 for none")
     parser.add_argument("--short-drops", type=int, default=None, choices=(1, 2, 3),
                         help="short grants that fec drops ahead of the idle grant")
-    parser.add_argument("--pair-sizes", default=None,
-                        help="bytes of the frame that the second burst of pidmap's pairs carries, in turn, such as 66,74")
     parser.add_argument("--rate-counts", default=None,
                         help="small frames in each of pidmap's three rate bursts, such as 58,71,87")
     parser.add_argument("cases", nargs="*", default=sorted(CASES),
@@ -1998,9 +2004,6 @@ def main():
         counts = [int(count) for count in options.rate_counts.split(",")]
         points = tuple((size, count) for (size, _), count in zip(RATE_POINTS, counts))
         CASES["pidmap"] = functools.partial(case_pidmap, rate_points=points)
-    if options.pair_sizes is not None:
-        sizes = tuple(int(size) for size in options.pair_sizes.split(","))
-        CASES["pidmap"] = functools.partial(CASES["pidmap"], pair_sizes=sizes)
     num_tcont = options.num_tcont or num_tcont_from_rtl()
     os.makedirs(options.out, exist_ok=True)
 
