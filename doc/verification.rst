@@ -578,6 +578,30 @@ The four-state simulator gives the same error at 548940000. On main's RTL,
 whose event queue holds 2 x NUM_TCONT + 2 entries since commit ca4bfe0, all
 19 events arrive and the run passes in both simulators.
 
+Status-drop count behind a full event queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With east_tx's queue of 2 x NUM_TCONT + 2 entries, the twelve drops of
+``backpressure`` all fit, no status packet was lost, and the sign-off
+mutant that holds bit 2 of the amount added to 0x0074 at 0
+(``u_cfg_regs.g_counter[13].u_counter``) passed the run. ``backpressure``
+now drops a full map of one-grant bursts ahead of its twelve grants, all
+while e_dn_ready is held low (Testbench cases). The 22 single drops come as
+entries of their own, so the queue is full when the last run's merged entry
+of five grants arrives, and east_tx drops it with a single add of 5. The
+event sum then needs 10 lost packets. With the mutant in a scratch copy of
+cfg_regs_counter, Verilator gives::
+
+  [367759000] tb: ERROR 18 grant events and 6 lost, counters give 28 dropped and 0 skipped
+
+The four-state simulator gives the same error at 367159000. Main's RTL
+passes in both simulators with 18 grant events and 10 lost, and the case's
+old layout passes with the mutant. In the four-state simulator the catch
+holds with the GEM frame started 25 to 1,200 rx words ahead of the last
+run's drop (``--drop-gem-lead``). At 1,300 the run's drops no longer merge
+and the mutant passes. The inverted discard condition of the staging read
+side still fails the run there, with bursts 0 and 1 not sent.
+
 Small-frame rate
 ~~~~~~~~~~~~~~~~
 

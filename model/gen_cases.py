@@ -37,14 +37,19 @@ CAP_SETTLE_WORDS = 1000
 
 # Grants that backpressure drops while e_dn_ready is held low
 # UP_EN is low until the last run has fallen due, so each burst is dropped
-# at its start and keeps its sequence numbers. The first run, the idle grant,
-# the grant of small frames and the short grant are dropped on an idle line,
-# each grant as an event entry of its own, and these entries fill the e_dn
-# register slice and east_tx's event queue. A long GEM frame is sent
+# at its start and keeps its sequence numbers. A full map of one-grant
+# bursts comes first, then the first run, the idle grant, the grant of small
+# frames and the short grant, all dropped on an idle line, each grant as an
+# event entry of its own. These entries fill the e_dn register slice and
+# east_tx's event queue of 2 x NUM_TCONT + 2 entries. A long GEM frame is sent
 # across the last run, whose drops behind the first then merge into one entry
-# of five, and east_tx drops both of its entries. The frame is centred on that
-# run's drops. The drops and the bursts sent after them take the
-# 2 x NUM_TCONT grants of ours that one map may carry.
+# of five, and east_tx drops it with the entries before it, adding 5 to
+# 0x0074 in one cycle. The frame is centred on that run's drops. The drops
+# and the bursts sent after them take the 2 x NUM_TCONT grants of ours that
+# the second map may carry.
+FILL_FIRST_BYTES = 600
+FILL_SPACING_BYTES = 400
+FILL_TCONTS = (4, 5, 6, 7)
 DROP_RUNS = (3, 6)
 DROP_FIRST_BYTES = 600
 DROP_RUN_GAP_BYTES = 4000
@@ -1836,7 +1841,15 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
     small.append(case.up_frame(SLOW_TCONT, 0x263, CUT_FRAME_BYTES))
     base = case.plou() + GUARD_BYTES
     case.idle_frame()
+
+    # Drop a full map of one-grant bursts behind the frame's user frames
+    # The user frames end before the first drop, so e_dn delivers them before
+    # it is held.
+    fill = [base + FILL_FIRST_BYTES + FILL_SPACING_BYTES * index
+            for index in range(MAP_GRANTS_PER_TCONT * num_tcont)]
     case.feed([0x060, 0x061], 10000, 64, 1518)
+    case.add_frame([Allocation(0x100 + FILL_TCONTS[index % len(FILL_TCONTS)], sstart, sstart + 7)
+                    for index, sstart in enumerate(fill)], budget=10000)
 
     # Drop the runs and the slow grants with UP_EN low
     # The idle grant, the grant of small frames and the short grant lie
@@ -1873,7 +1886,7 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
     def traffic(frame):
         place_gem(frame, [(drop_bytes[-1] - 2 * gem_lead, [busy])])
 
-    start, _ = case.add_frame(allocations, budget=10000, edit=traffic)
+    start, _ = case.add_frame(allocations, budget=0, edit=traffic)
     up_en_word = (start + 8 * drop_bytes[-1]) // WORD_BITS + UP_EN_AFTER_WORDS
     case.timed_writes.append((up_en_word, 0x0004, 1))
     case.configure(time=WORD_BITS * up_en_word, up_en=True)
@@ -1885,8 +1898,9 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
     model = case.model
     heads = [own for own in model.late if own.first]
     decided = [own.decided for own in heads]
-    meant = [run_starts[0]] + slow_starts + [run_starts[1]]
-    if ([own.grant.sstart for own in heads] != meant or len(model.late) != sum(DROP_RUNS) + len(slow)
+    meant = fill + [run_starts[0]] + slow_starts + [run_starts[1]]
+    if ([own.grant.sstart for own in heads] != meant
+            or len(model.late) != len(fill) + sum(DROP_RUNS) + len(slow)
             or any(own.refused for own in model.late)
             or any(abs(time - own.begin()) > WORD_BITS for time, own in zip(decided, heads))):
         raise ValueError(f"backpressure: {len(model.late)} grants dropped at {decided}")
@@ -1896,7 +1910,7 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
     # Check that the short grant falls due while the small frames are still written
     # us_payload starts them about when the idle grant falls due, and the
     # short grant's header follows them. The last run must come well after.
-    idle, _, short = heads[1:4]
+    idle, _, short = heads[len(fill) + 1:len(fill) + 4]
     written = idle.begin() + round(slow_frames * SLOW_FRAME_CYCLES / schedule.CORE_PER_RX_WORD) * WORD_BITS
     if short.begin() > written - 2000:
         raise ValueError(f"backpressure: the short grant falls due at {short.begin()}, "
@@ -1907,20 +1921,20 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
     drop_words = [time // WORD_BITS for time in decided[:-1] + [written] + decided[-1:]]
     busy_words = (gem_word(case, busy), gem_word(case, busy, end=True))
 
-    # Check that no GEM frame passes the earlier drops
+    # Check that no GEM frame passes the earlier drops or the start of the hold
     # A GEM word there would merge their drops into fewer entries, which
     # might no longer fill east_tx's event queue. The short grant is dropped
     # once the small frames have been written, about the last of these.
-    frame_start, frame = case.frames[-1]
-    position = frame.gem_start()
-    for gem in frame.gem:
-        first = (frame_start + 8 * position) // WORD_BITS
-        last = (frame_start + 8 * (position + gem.size() - 1)) // WORD_BITS
-        position += gem.size()
-        if gem.user is None:
-            continue
-        if any(first - DROP_MARGIN_WORDS <= word <= last + DROP_MARGIN_WORDS for word in drop_words[:-1]):
-            raise ValueError(f"backpressure: a GEM frame at rx words {first} to {last} passes a drop")
+    for frame_start, frame in case.frames[1:]:
+        position = frame.gem_start()
+        for gem in frame.gem:
+            first = (frame_start + 8 * position) // WORD_BITS
+            last = (frame_start + 8 * (position + gem.size() - 1)) // WORD_BITS
+            position += gem.size()
+            if gem.user is None:
+                continue
+            if any(first - DROP_MARGIN_WORDS <= word <= last + 2 * DROP_MARGIN_WORDS for word in drop_words[:-1]):
+                raise ValueError(f"backpressure: a GEM frame at rx words {first} to {last} passes a drop")
 
     # Hold e_dn_ready low from before the first drop to after the GEM frame
     # The entries of the drops ahead of the last run fill east_tx's event
