@@ -256,6 +256,47 @@ catches".
 These are release 1.0's cases. Release 1.1 moves the catch of the inverted
 discard condition from ``fec`` to ``backpressure`` (Release 1.1 below).
 
+Listed misses
+-------------
+
+A listed miss is a case that follows the documents and fails on the RTL. It
+stays out of the twelve runs until the defect is mended, and you run it
+alone with ``make sim-NAME`` or ``make sim-verilator-NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - case
+     - defect
+     - rule
+     - the run fails on
+   * - ``cut_grant``
+     - a started grant that a line reset cuts loses the frames it had taken ahead of the line
+     - Core upstream, Admission and Flush and resets, and Interface, Counters (TCONT_DROP)
+     - TCONT_OCC and TCONT_DROP read after the re-lock, the burst of the later grant, and TCONT_DROP at the end
+
+In ``cut_grant`` the line is in sync with UP_EN set, and T-CONT 0 holds 40
+frames of 62 bytes under a cap of 60 pages, so TCONT_OCC reads 40 before
+the map. One grant of 2,600 bytes at SStart 500 takes them. rx_rst_n falls
+378 bytes into its burst, in the sixth frame after five have gone out
+whole, and stays low for 47 rx_pclk cycles (about 300 ns). The testbench
+does not judge a burst that a reset cuts. After the re-lock TCONT_OCC must
+read 34 and TCONT_DROP 1, and a grant of 3,500 bytes for T-CONT 0 must send
+those 34 frames whole. The frame in progress is released and counted, and
+the frames that the cut grant had staged ahead of the line stay queued.
+On main's RTL (commit 25f10c3) the four-state simulator gives::
+
+  [293819000] tb: ERROR register 0200 reads 18 at rx word 45570, expected 34
+  [293853000] tb: ERROR register 0300 reads 0 at rx word 45571, expected 1
+  [354505000] tx: ERROR burst 0 (grant 0) differs from byte 15 of 3510: got 06, expected fe
+  [355999000] tb: ERROR counter 0300 reads 0, expected 1
+
+Verilator gives the same four errors about 0.1 us later, the first at
+293928000. TCONT_OCC falls by 22, the frames that the cut grant had sent or
+read, and none of them is counted, so the later grant carries other frames
+than the seventh to the 40th.
+
 Planted faults
 --------------
 

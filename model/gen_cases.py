@@ -243,6 +243,23 @@ RATE_FIRST_SSTART = 300
 RATE_GAP_BYTES = 800
 RATE_FREE_BITS = 2000
 
+# Grant cut by a line reset in cut_grant
+# T-CONT 0 holds RESET_CUT_FRAMES frames, all queued before the map, and one
+# grant takes them. The reset falls RESET_CUT_SENT_BYTES into the burst, in
+# the sixth frame after five have gone out whole, while us_payload has staged
+# the frames behind it up to its lead. The grant after the re-lock must send
+# every frame behind the sixth whole.
+RESET_CUT_TCONT = 0
+RESET_CUT_FRAMES = 40
+RESET_CUT_FRAME_BYTES = 62
+RESET_CUT_CAP = 60
+RESET_CUT_SSTART = 500
+RESET_CUT_GRANT_BYTES = 2600
+RESET_CUT_SENT_BYTES = 378
+RESET_CUT_CYCLES = 47
+RESET_CUT_LATER_BYTES = 3500
+RESET_CUT_LOCK_OFFSET = 5
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -291,6 +308,7 @@ class Case:
         self.dropped_at_tail = []
         self.parked = {}
         self.freed = {}
+        self.queued_by = {}
 
     # Settings
     def configure(self, time=0, **changes):
@@ -529,7 +547,8 @@ class Case:
         """Parse the bursts again and hold their GEM frames to the e_up frames.
 
         A grant that is not sent takes no frame. A frame that a flush releases
-        is left out, since it reaches the OLT broken.
+        is left out, since it reaches the OLT broken, and so is every frame of
+        a burst that a line reset cuts, which the bench does not judge.
         """
         model = self.model
         fields = {}
@@ -563,7 +582,7 @@ class Case:
                     partial.pop(tcont, None)
                     broken.discard(tcont)
                 continue
-            if item.dropped:
+            if item.dropped or item.cut:
                 continue
             length = item.grant.sstop - item.grant.sstart + 1
             data = self._grant_data(item, fields[id(item)], length)
@@ -584,7 +603,7 @@ class Case:
         # Frames whose every fragment went out in a sent grant
         pieces = {}
         for own in model.built:
-            if own.dropped:
+            if own.dropped or own.cut:
                 continue
             for piece in own.content.pieces:
                 pieces.setdefault(piece.frame.index, []).append((own, piece))
@@ -654,6 +673,8 @@ class Case:
                for index in range(self.num_tcont)}
         caps = [cap] * len(self.epoch_starts)
         windows = schedule.frame_windows(model, self.epoch_starts, caps, self.parked, self.freed)
+        windows = [dataclasses.replace(window, deadline=min(window.deadline, self.queued_by[window.packet.index]))
+                   if window.packet.index in self.queued_by else window for window in windows]
         extra = []
         for epoch, message in self.ploamu:
             first = [own.grant.time for own in model.built
@@ -1957,6 +1978,55 @@ def case_backpressure(num_tcont, gem_lead=DROP_GEM_LEAD_WORDS, slow_frames=SLOW_
     return case
 
 
+def case_cut_grant(num_tcont):
+    case = Case("cut_grant", 1313, 3, num_tcont, [
+        "A grant cut by rx_rst_n after five of its frames: the frame in progress is released and counted, "
+        "and the frames that the grant had taken ahead of the line stay queued for the next grant"])
+    tconts = case.tcont_set(1, caps=[RESET_CUT_CAP])
+    case.configure(onu_id=0x2C, up_en=True, tconts=tconts)
+    frames = [case.up_frame(RESET_CUT_TCONT, 0x2C0, RESET_CUT_FRAME_BYTES) for _ in range(RESET_CUT_FRAMES)]
+    case.idle_frame()
+
+    # Cut the grant's burst in its sixth frame
+    start = case.now()
+    begin = (start + spec.RESPONSE_TIME + 2 * case.settings.eqd
+             + spec.BITS_PER_UP_BYTE * (RESET_CUT_SSTART - case.plou()))
+    reset = begin + spec.BITS_PER_UP_BYTE * RESET_CUT_SENT_BYTES
+    grant = Allocation(0x100 + RESET_CUT_TCONT, RESET_CUT_SSTART, RESET_CUT_SSTART + RESET_CUT_GRANT_BYTES - 1)
+    case.add_frame([grant], keep_bits=reset - start + 4000)
+    case.rx_reset(reset, RESET_CUT_CYCLES)
+
+    # Re-lock, read the queue, then send the rest with a later grant
+    case.align(RESET_CUT_LOCK_OFFSET)
+    case.idle_frame()
+    later = case.now()
+    case.add_frame([Allocation(0x100 + RESET_CUT_TCONT, RESET_CUT_SSTART,
+                               RESET_CUT_SSTART + RESET_CUT_LATER_BYTES - 1)])
+    case.unchecked = (0x0060,)
+    case.run()
+    case.check_downstream()
+
+    # Queue every frame before the map, and read the queue on both sides of the reset
+    case.queued_by = {frame.index: start - 64 * WORD_BITS for frame in frames}
+    model = case.model
+    cut = [own for burst in model.cut_bursts for own in burst.grants]
+    sent = [piece.count for burst in model.bursts for own in burst.grants for piece in own.content.pieces]
+    whole = (RESET_CUT_SENT_BYTES - case.plou()) // (5 + RESET_CUT_FRAME_BYTES)
+    kept = RESET_CUT_FRAMES - whole - 1
+    drops = len(model.flush_drops)
+    if len(cut) != 1 or sent != [RESET_CUT_FRAME_BYTES] * kept or drops != 1:
+        raise ValueError(f"cut_grant: {len(cut)} cut grants, {len(sent)} frames sent after the reset, "
+                         f"{drops} frames released")
+    pages = frames[0].pages()
+    case.meta.append(("READ_AT", start // WORD_BITS, "0200", f"{RESET_CUT_FRAMES * pages:08x}"))
+    case.meta.append(("READ_AT", later // WORD_BITS, "0200", f"{kept * pages:08x}"))
+    case.meta.append(("READ_AT", later // WORD_BITS + 1, "0300", f"{drops:08x}"))
+    case.meta.append(("COUNT", "0200", "0000"))
+    print(f"case cut_grant: reset {RESET_CUT_SENT_BYTES} bytes into the burst, {whole} frames sent whole, "
+          f"1 released, {kept} kept for the later grant", flush=True)
+    return case
+
+
 def case_workload_wide(num_tcont):
     """The workload for the block built with the most T-CONTs, whatever the default."""
     return case_workload(WIDE_NUM_TCONT, name="workload_nt32")
@@ -1964,6 +2034,7 @@ def case_workload_wide(num_tcont):
 
 CASES = {
     "backpressure": case_backpressure,
+    "cut_grant": case_cut_grant,
     "workload": case_workload,
     "workload_nt32": case_workload_wide,
     "offsets": case_offsets,

@@ -271,11 +271,12 @@ module bilimbi_gtc_tb;
         eup_stall_max = int'(a);
       end else if (key == "NUM_TCONT") begin
         void'($sscanf(line, "%s %d", key, num_tcont));
-      end else if (key == "RX_RESET" || key == "CORE_RESET" || key == "CFG_AT" || key == "EDN_READY_HOLD") begin
+      end else if (key == "RX_RESET" || key == "CORE_RESET" || key == "CFG_AT" || key == "READ_AT" ||
+                   key == "EDN_READY_HOLD") begin
         a = 0;
         b = 0;
         c = 0;
-        if (key == "CFG_AT")
+        if (key == "CFG_AT" || key == "READ_AT")
           void'($sscanf(line, "%s %d %h %h", key, a, b, c));
         else
           void'($sscanf(line, "%s %d %d", key, a, b));
@@ -459,8 +460,12 @@ module bilimbi_gtc_tb;
     $display("[%0t] tb: rx reset at rx word %0d for %0d cycles", $time, u_rx.word_index, cycles);
     rx_resets++;
     lenient_window();
+
+    // Drive the fall a quarter cycle after the edge, so that it never races
+    // the tx checker, which samples on that edge
     @(negedge rx_pclk);
-    rx_rst_n = 0;
+    #(rx_period_ns / 4.0);
+    rx_rst_n = 1'b0;
     if ((u_rx.edge_count + cycles) % 2 == release_parity)
       cycles++;
     repeat (cycles) @(negedge rx_pclk);
@@ -547,6 +552,16 @@ module bilimbi_gtc_tb;
         else
           $display("[%0t] tb: Port-ID map write taken by rx word %0d", $time, u_rx.word_index);
       end
+    end else if (action_kind[index] == "READ_AT") begin
+      logic [31:0] value;
+      bit          ok;
+      read_reg(action_arg0[index][15:0], value, ok);
+      if (ok && value != action_arg1[index][31:0])
+        error($sformatf("register %04h reads %0d at rx word %0d, expected %0d", action_arg0[index][15:0],
+                        value, action_word[index], action_arg1[index][31:0]));
+      else if (ok)
+        $display("[%0t] tb: register %04h = %0d at rx word %0d as expected", $time, action_arg0[index][15:0],
+                 value, action_word[index]);
     end
     actions_left--;
   endtask
@@ -761,7 +776,7 @@ module bilimbi_gtc_tb;
       "offsets": phase = 1;
       "backpressure": phase = 1;
       "eqd": line_lead = EQD_LINE_LEAD_WORDS;
-      "errors", "idle_gem", "fec", "frames1522", "fragment", "pidmap", "resets_rx", "resets_core": ;
+      "errors", "idle_gem", "fec", "frames1522", "fragment", "pidmap", "resets_rx", "resets_core", "cut_grant": ;
       default: begin
         $display("tb: unknown test %s", test_name);
         $display("BENCH FAIL");

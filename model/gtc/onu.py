@@ -31,6 +31,11 @@ HURRY_BITS = 2050
 SKIP_BITS = 1850
 SENT_BITS = 2300
 
+# A line reset that cuts a started burst must fall this many upstream bytes
+# clear of every GEM frame boundary, which covers the pin offset and the
+# cycle in which the reset stops the tx pins
+CUT_MARGIN_BYTES = 16
+
 
 @dataclass
 class Tcont:
@@ -80,6 +85,7 @@ class OwnGrant:
     refused: bool = False
     content: object = None
     gem: bool = False
+    cut: bool = False
 
     def length(self):
         return self.grant.sstop - self.grant.sstart + 1
@@ -276,6 +282,7 @@ class BlockModel:
         flushes = list(self.flushes)
         self.flush_drops = []
         self.bursts = []
+        self.cut_bursts = []
         self.late = []
         self.skipped = []
         self.built = []
@@ -432,9 +439,22 @@ class BlockModel:
                 previous_bip, settings.onu_id, ind, contents)
             previous_bip = next_bip
             end = begin + spec.BITS_PER_UP_BYTE * len(data)
-            for flush in self.flushes:
-                if begin - 2000 < flush < end + 2000:
+
+            # Cut a started burst at a line reset
+            # The tx pins stop at the reset, so the bench judges no byte of the
+            # burst, and the queues keep what the reset leaves (_cut).
+            line_resets = [reset[0] for reset in self.rx_resets]
+            meeting = [flush for flush in self.flushes if begin - 2000 < flush < end + 2000]
+            if meeting:
+                cut = meeting[0]
+                if len(meeting) > 1 or cut not in line_resets or not begin + 2000 < cut < end - 2000:
                     raise ValueError(f"burst of grant {head.seq} meets a flush")
+                self._cut(group, saved, queues, begin, cut)
+                self.cut_bursts.append(Burst(begin, data, group, cut))
+                if took_message:
+                    message_burst = begin
+                line_free = cut
+                continue
             self.bursts.append(Burst(begin, data, group, end))
             if took_message:
                 message_burst = begin
@@ -449,6 +469,44 @@ class BlockModel:
         order = {id(own): index for index, own in enumerate(self.own)}
         self.late += [own for own in self.own if own.refused]
         self.late.sort(key=lambda own: order[id(own)])
+
+    def _cut(self, group, saved, queues, begin, cut):
+        """Leave the queues as a line reset at cut leaves them behind a started burst.
+
+        Every frame that went out whole is taken. The frame in progress keeps
+        the bytes sent as its offset, so the flush at the reset releases it
+        and counts it, and every frame that the grants had only staged stays
+        queued.
+        """
+        for index, (frames, kept) in saved.items():
+            queues[index].frames = list(frames)
+            queues[index].offset = kept
+        margin = CUT_MARGIN_BYTES
+        offset = group[0].settings.plou_bytes()
+        sent = (cut - begin) // spec.BITS_PER_UP_BYTE - offset
+        for own in group:
+            if own.grant.fec:
+                raise ValueError(f"grant {own.seq} with FEC is cut by a line reset")
+            own.cut = True
+            own.line_start = begin + spec.BITS_PER_UP_BYTE * offset
+            offset += own.content.length
+            queue = queues[own.tcont]
+            for piece in own.content.pieces:
+                first = piece.start - 5
+                last = piece.start + piece.count
+                if any(-margin < sent - edge < margin for edge in (first, last)):
+                    raise ValueError(f"line reset {sent} bytes into grant {own.seq}, too near a GEM frame boundary")
+                if sent < first:
+                    break
+                if sent < last:
+                    queue.offset = piece.first + sent - piece.start
+                    break
+                if piece.first + piece.count == len(piece.frame.payload):
+                    queue.frames.pop(0)
+                    queue.offset = 0
+                else:
+                    queue.offset = piece.first + piece.count
+            sent -= own.content.length
 
     def _header_time(self, head):
         """Line time at which us_payload writes the header of a burst's first grant.
