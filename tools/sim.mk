@@ -113,3 +113,17 @@ sim-verilator-workload_nt32: $(SIM_WIDE_DIR)/verilator/Vbilimbi_gtc_tb
 	grep -E 'ERROR|FIGURE|BENCH' $(SIM_WIDE_DIR)/workload_nt32.verilator.log | tail -n 12; \
 	echo "sim: workload_nt32 took $$(( (end - start) / 1000000 )) ms"; \
 	grep -v '^- ' $(SIM_WIDE_DIR)/workload_nt32.verilator.log | tail -n 1 | grep -qx 'BENCH PASS' && [ $$status -eq 0 ]
+
+# Listed misses
+# Each of these runs fails until the defect that it shows is mended, so it
+# stays out of SIM_RUNS and is made by a second make that sets SIM_RUNS to
+# it alone. cut_grant: a started grant that a line reset cuts loses the
+# frames that it had taken ahead of the line.
+SIM_MISSES := cut_grant
+
+ifeq ($(filter $(SIM_MISSES),$(SIM_RUNS)),)
+.PHONY: $(addprefix sim-,$(SIM_MISSES)) $(addprefix sim-verilator-,$(SIM_MISSES))
+
+$(addprefix sim-,$(SIM_MISSES)) $(addprefix sim-verilator-,$(SIM_MISSES)):
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $@ SIM_RUNS="$(SIM_MISSES)"
+endif
