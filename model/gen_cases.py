@@ -190,6 +190,31 @@ CLOSE_SECOND_BYTES = 600
 CLOSE_GRANT_BYTES = 8
 CLOSE_GEM_BYTES = 1200
 
+# PLOAMu bursts close behind each other in fragment
+# Each map of the case holds one pair: a PLOAMu grant of T-CONT 0, then a
+# one-grant burst with a PLOAMu on T-CONT 1 whose first preamble byte follows
+# the first grant's SStart by the lead, while messages wait in the buffer. The
+# second grant is written before the first burst's outcome, so it sends no
+# message, and the first grant of the next map's pair sends that message.
+# A PLOAMu grant of a later burst in the same map would be written before the
+# outcome as well, so each map holds one pair. Entries are (first grant
+# bytes, lead bytes, second grant bytes).
+CLOSE_PLOAMU_PAIRS = ((13, 13, 40), (14, 21, 13), (17, 29, 60))
+CLOSE_PLOAMU_SSTART = 8000
+CLOSE_PLOAMU_MESSAGES = [bytes([0x09]) + bytes(range(first, first + 10)) for first in (0x10, 0x20, 0x30, 0x40)]
+
+# GEM bursts close behind each other in fragment
+# Each pair is a short grant of T-CONT 0 and a one-grant burst of T-CONT 0
+# whose first preamble byte follows the short grant's SStart by the lead. The
+# second grant is written on the frames of the first before its outcome, so
+# both carry their own fragments. The pairs go into the second and third maps.
+# Entries are (first grant bytes, lead bytes, second grant bytes).
+CLOSE_GEM_PAIRS = ((6, 16, 40), (7, 29, 80), (8, 22, 46), (9, 18, 69),
+                   (10, 26, 52), (11, 20, 75), (12, 28, 57), (13, 24, 63))
+CLOSE_GEM_SPLIT = 3
+CLOSE_GEM_SSTART = (6000, 300)
+CLOSE_PAIR_GAP = 400
+
 # Pairs of one-grant bursts of T-CONT 0 in outcomes
 # The second burst's header waits for the first burst's outcome, so it is
 # written as the first burst starts, and its own outcome arrives in about the
@@ -1517,13 +1542,18 @@ def case_fragment(num_tcont):
     case.configure(onu_id=0x66, up_en=True, tconts=tconts, ports={0x050})
     for tcont in range(3):
         case.up_traffic(tcont, 0x230 + tcont, 6000, 700, 2000)
+    case.ploamu = [(0, message) for message in CLOSE_PLOAMU_MESSAGES]
     case.idle_frame()
     busy = None
-    for number in range(2):
-        allocations = grant_run(100, [(0, 300 + 50 * number, {}), (1, 517, {})])
-        allocations += grant_run(1500, [(2, 401, {}), (0, 350, {})])
-        allocations += grant_run(3000 + 100 * number, [(1, 450, {"fec": number == 1})])
-        allocations += grant_run(4500, [(2, 257, {}), (0, 12, {}), (1, 13, {})])
+    starts = []
+    gem_pairs = [CLOSE_GEM_PAIRS[:CLOSE_GEM_SPLIT], CLOSE_GEM_PAIRS[CLOSE_GEM_SPLIT:]]
+    for number in range(3):
+        allocations = []
+        if number < 2:
+            allocations += grant_run(100, [(0, 300 + 50 * number, {}), (1, 517, {})])
+            allocations += grant_run(1500, [(2, 401, {}), (0, 350, {})])
+            allocations += grant_run(3000 + 100 * number, [(1, 450, {"fec": number == 1})])
+            allocations += grant_run(4500, [(2, 257, {}), (0, 12, {}), (1, 13, {})])
         edit = None
         if number == 0:
             chain, places = close_chain(case)
@@ -1533,12 +1563,75 @@ def case_fragment(num_tcont):
 
             def edit(frame):
                 place_gem(frame, [(places[1], [busy])])
+        else:
+            allocations += close_pairs(case, gem_pairs[number - 1], CLOSE_GEM_SSTART[number - 1], (0, 0))
+        allocations += close_pairs(case, CLOSE_PLOAMU_PAIRS[number:number + 1], CLOSE_PLOAMU_SSTART, (0, 1),
+                                   {"ploam": True})
         case.feed([0x050], 3000)
-        case.add_frame(allocations, budget=3000, alen=number + 1, edit=edit)
+        start, _ = case.add_frame(allocations, budget=3000, alen=number + 1 if number < 2 else 0, edit=edit)
+        starts.append(start)
     case.run()
     case.check_downstream()
     check_close_chain(case)
+    check_close_ploamu(case, starts)
+    check_close_gem(case, starts[1:])
     return case
+
+
+def close_pairs(case, pairs, sstart, tconts, options=None):
+    """Pairs of one-grant bursts, the second's first preamble byte a lead after the first's SStart."""
+    allocations = []
+    for length, lead, follow in pairs:
+        if lead < length:
+            raise ValueError(f"{case.name}: a lead of {lead} bytes overlaps a grant of {length}")
+        second = sstart + lead + case.plou()
+        allocations += [Allocation(0x100 + tconts[0], sstart, sstart + length - 1, **(options or {})),
+                        Allocation(0x100 + tconts[1], second, second + follow - 1, **(options or {}))]
+        sstart += CLOSE_PAIR_GAP
+    return allocations
+
+
+def pair_grants(case, frame_start, pairs, sstart):
+    """The grants of the pairs that close_pairs laid from sstart in a frame's map."""
+    found = {own.grant.sstart: own for own in case.model.own if own.grant.frame_start == frame_start}
+    out = []
+    for length, lead, _ in pairs:
+        out += [found[sstart], found[sstart + lead + case.plou()]]
+        sstart += CLOSE_PAIR_GAP
+    return out
+
+
+def check_close_ploamu(case, frame_starts):
+    """Hold each close PLOAMu pair to a message in its first grant and none in its second."""
+    onu_id = case.settings.onu_id
+    grants = []
+    for start, pair in zip(frame_starts, CLOSE_PLOAMU_PAIRS):
+        grants += pair_grants(case, start, [pair], CLOSE_PLOAMU_SSTART)
+    want = []
+    for message in CLOSE_PLOAMU_MESSAGES[:len(CLOSE_PLOAMU_PAIRS)]:
+        want += [upstream.ploamu_field(onu_id, message), upstream.ploamu_field(onu_id, None)]
+    got = [own.content.data[:13] for own in grants]
+    lost = [own.seq for own in grants if own.dropped]
+    if got != want or lost:
+        raise ValueError(f"{case.name}: the close PLOAMu pairs carry other messages, or grants {lost} are not sent")
+    leads = [lead for _, lead, _ in CLOSE_PLOAMU_PAIRS]
+    print(f"case {case.name}: close PLOAMu pairs at leads of {', '.join(map(str, leads))} bytes, "
+          f"each second grant without a message", flush=True)
+
+
+def check_close_gem(case, frame_starts):
+    """Hold each close GEM pair to being sent, each grant with frames of T-CONT 0."""
+    grants = []
+    split = [CLOSE_GEM_PAIRS[:CLOSE_GEM_SPLIT], CLOSE_GEM_PAIRS[CLOSE_GEM_SPLIT:]]
+    for start, pairs, sstart in zip(frame_starts, split, CLOSE_GEM_SSTART):
+        grants += pair_grants(case, start, pairs, sstart)
+    lost = [own.seq for own in grants if own.dropped or own in case.model.skipped]
+    empty = [own.seq for own in grants if not own.content.pieces]
+    if lost or empty:
+        raise ValueError(f"{case.name}: close GEM pairs not sent {lost}, without frames {empty}")
+    print(f"case {case.name}: close GEM pairs of "
+          f"{', '.join(f'{length}/{lead}/{follow}' for length, lead, follow in CLOSE_GEM_PAIRS)} "
+          f"bytes (first, lead, second) sent", flush=True)
 
 
 def close_chain(case):

@@ -308,10 +308,23 @@ class BlockModel:
             if head.flushed:
                 continue
 
+            # Send no message in a PLOAMu burst close behind one that took a message
+            begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
+            message_free = True
+            if message_burst is not None and any(own.grant.ploam for own in group):
+                lead = begin - message_burst
+                if lead < self.skip_bits:
+                    message_free = False
+                elif lead < self.sent_bits:
+                    raise ValueError(f"burst at {begin} with a PLOAMu is due {lead} bit times after an earlier "
+                                     f"burst that took a message, too near the bound of the header write")
+
             # Ind from the lists when the burst's header word is written
             # A frame stays listed until the grant that takes it has started, so
             # the frames of an earlier burst that starts after the write still count.
-            waiting = len(messages) - (1 if head.grant.ploam and messages else 0)
+            # A first grant that sends no message leaves the next one waiting.
+            taken = 1 if head.grant.ploam and messages and message_free else 0
+            waiting = len(messages) - taken
             busy = [index for index, queue in queues.items() if not queue.empty()]
             written = self._header_time(head)
             for begin, before in reversed(listed):
@@ -333,15 +346,6 @@ class BlockModel:
             saved_lists = {index: not queue.empty() for index, queue in queues.items()}
             saved_messages = list(messages)
             contents = []
-            begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
-            message_free = True
-            if message_burst is not None and any(own.grant.ploam for own in group):
-                lead = begin - message_burst
-                if lead < self.skip_bits:
-                    message_free = False
-                elif lead < self.sent_bits:
-                    raise ValueError(f"burst at {begin} with a PLOAMu is due {lead} bit times after an earlier "
-                                     f"burst that took a message, too near the bound of the header write")
             took_message = False
             for own in group:
                 queue = queues[own.tcont]
