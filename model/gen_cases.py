@@ -215,6 +215,30 @@ CLOSE_GEM_SPLIT = 3
 CLOSE_GEM_SSTART = (6000, 300)
 CLOSE_PAIR_GAP = 400
 
+# Stale skips in fragment
+# Each run begins with a GEM grant of a T-CONT of its own that is dropped with
+# UP_EN low, and one-grant bursts of that T-CONT follow it. They are written
+# on the dropped grant's frames before its outcome, so each carries the old
+# epoch and is skipped. CTRL returns to 1 between the dropped grant's start
+# and the first skipped burst's start. The first two runs meet an idle line
+# and take the first two entries of ds_cdc's skip queue. A GEM frame holds
+# e_dn across the third, so its drop waits in the staging register and its
+# three skips join one run in the third entry. Entries are (T-CONT, skips).
+STALE_RUNS = ((4, 1), (5, 1), (6, 3))
+STALE_SSTART = 2000
+STALE_GAP = 1300
+STALE_GRANT_BYTES = 6
+STALE_LEAD = 60
+STALE_GEM_LEAD_BYTES = 300
+
+# A CTRL write lands about 100 ns (250 bit times) after its CFG_AT word. The
+# write that sets UP_EN again lands STALE_UP_EN_BITS after the dropped grant's
+# first bit, halfway to the first skipped burst, and the write that clears it
+# lands STALE_LOW_BITS ahead of the dropped grant.
+STALE_WRITE_BITS = 250
+STALE_UP_EN_BITS = 560
+STALE_LOW_BITS = 17000
+
 # Pairs of one-grant bursts of T-CONT 0 in outcomes
 # The second burst's header waits for the first burst's outcome, so it is
 # written as the first burst starts, and its own outcome arrives in about the
@@ -281,6 +305,7 @@ class Case:
     map_limit_lifted = False
     header_bounds = (onu.SKIP_BITS, onu.SENT_BITS)
     send_factor = schedule.SEND_FACTOR
+    exact_changes = ()
 
     def __init__(self, name, seed, offset, num_tcont, notes=()):
         self.name = name
@@ -459,7 +484,8 @@ class Case:
     def run(self):
         words = self.stream.words()
         model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
-                           self.core_resets, self.up_frames, self.ploamu, self.header_bounds).run()
+                           self.core_resets, self.up_frames, self.ploamu, self.header_bounds,
+                           self.exact_changes).run()
 
         # Keep only the e_up frames that the bursts reach, then run again
         used = {piece.frame.index for own in model.built for piece in own.content.pieces}
@@ -468,7 +494,8 @@ class Case:
         if len(kept) != len(self.up_frames):
             self.up_frames = kept
             model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
-                               self.core_resets, self.up_frames, self.ploamu, self.header_bounds).run()
+                               self.core_resets, self.up_frames, self.ploamu, self.header_bounds,
+                               self.exact_changes).run()
         self.words = words
         self.model = model
         self.check_psyncs()
@@ -1538,7 +1565,7 @@ def case_fragment(num_tcont):
     case = Case("fragment", 808, 13, num_tcont, [
         "Frames fragmented across grants, bursts and upstream frames, "
         "and one-grant bursts of one T-CONT close behind each other"])
-    tconts = case.tcont_set(4)
+    tconts = case.tcont_set(4 + len(STALE_RUNS))
     case.configure(onu_id=0x66, up_en=True, tconts=tconts, ports={0x050})
     for tcont in range(3):
         case.up_traffic(tcont, 0x230 + tcont, 6000, 700, 2000)
@@ -1570,12 +1597,81 @@ def case_fragment(num_tcont):
         case.feed([0x050], 3000)
         start, _ = case.add_frame(allocations, budget=3000, alen=number + 1 if number < 2 else 0, edit=edit)
         starts.append(start)
+    stale_runs(case)
     case.run()
     case.check_downstream()
     check_close_chain(case)
     check_close_ploamu(case, starts)
     check_close_gem(case, starts[1:])
+    check_stale_runs(case)
     return case
+
+
+def stale_runs(case):
+    """A frame whose map holds the stale runs, with a GEM frame across the last of them."""
+    start = case.now()
+    plou = case.plou()
+    allocations = []
+    sstart = STALE_SSTART
+    case.stale_writes = []
+    for tcont, count in STALE_RUNS:
+        allocations += grant_run(sstart, [(tcont, STALE_GRANT_BYTES, {})])
+        follow = sstart + STALE_LEAD + plou
+        for _ in range(count):
+            allocations += grant_run(follow, [(tcont, STALE_GRANT_BYTES, {})])
+            follow += STALE_GRANT_BYTES + plou
+
+        # Clear UP_EN well ahead of the dropped grant and set it again right behind its start
+        begin = start + spec.RESPONSE_TIME + 2 * case.settings.eqd + spec.BITS_PER_UP_BYTE * (sstart - plou)
+        for offset, value in ((-STALE_LOW_BITS, 0), (STALE_UP_EN_BITS, 1)):
+            word = (begin + offset - STALE_WRITE_BITS) // WORD_BITS
+            case.timed_writes.append((word, 0x0004, value))
+            case.stale_writes.append(word)
+            time = WORD_BITS * word + STALE_WRITE_BITS
+            case.configure(time=time, up_en=bool(value))
+            if value:
+                case.exact_changes += (time,)
+        place = (spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (sstart - plou)) // 8
+        sstart += STALE_GAP
+
+    # Start the GEM frame ahead of the last run's dropped grant
+    busy = split_user(case, 0x050, bytes(case.rng.getrandbits(8) for _ in range(CLOSE_GEM_BYTES)),
+                      [CLOSE_GEM_BYTES])[0]
+    case.stale_busy = busy
+
+    def edit(frame):
+        place_gem(frame, [(place - STALE_GEM_LEAD_BYTES, [busy])])
+
+    case.feed([0x050], 3000)
+    case.add_frame(allocations, budget=3000, edit=edit)
+
+
+def check_stale_runs(case):
+    """Hold each stale run to a drop and its skips, clear of e_up traffic and of the GEM frame."""
+    model = case.model
+    tconts = {tcont for tcont, _ in STALE_RUNS}
+    grants = [own for own in model.own if own.tcont in tconts]
+    heads = [own for own in grants if own in model.late]
+    skipped = [own for own in grants if own in model.skipped]
+    if len(heads) != len(STALE_RUNS) or len(skipped) != sum(count for _, count in STALE_RUNS):
+        raise ValueError(f"{case.name}: stale runs drop {[own.seq for own in heads]} "
+                         f"and skip {[own.seq for own in skipped]}")
+
+    # Keep the CTRL writes off e_up packets, behind which they would land late
+    last_send = max(window.deadline for window in case.send_windows())
+    if min(case.stale_writes) <= last_send:
+        raise ValueError(f"{case.name}: a CTRL write at rx word {min(case.stale_writes)} meets e_up "
+                         f"packets sent up to rx word {last_send}")
+
+    # Cover the last run's drop and skips with the GEM frame, and only those
+    first, last = gem_word(case, case.stale_busy), gem_word(case, case.stale_busy, end=True)
+    count = STALE_RUNS[-1][1]
+    times = sorted(own.begin() // WORD_BITS for own in heads + skipped)
+    covered = [first + 100 <= word <= last - 100 for word in times]
+    if covered != [False] * (len(times) - count - 1) + [True] * (count + 1):
+        raise ValueError(f"{case.name}: the GEM frame at rx words {first} to {last} covers {covered}")
+    print(f"case {case.name}: stale runs of {', '.join(str(count) for _, count in STALE_RUNS)} skips, "
+          f"the last under a GEM frame at rx words {first} to {last}", flush=True)
 
 
 def close_pairs(case, pairs, sstart, tconts, options=None):

@@ -31,6 +31,10 @@ HURRY_BITS = 2050
 SKIP_BITS = 1850
 SENT_BITS = 2300
 
+# A CTRL write whose landing the case has measured is held only this far
+# from any burst's first bit
+EXACT_BITS = 300
+
 
 @dataclass
 class Tcont:
@@ -103,7 +107,7 @@ class BlockModel:
     """The block at its ports for one case."""
 
     def __init__(self, words, timeline, num_tcont, rx_resets=(), core_resets=(),
-                 frames=(), ploamu=(), header_bounds=(SKIP_BITS, SENT_BITS)):
+                 frames=(), ploamu=(), header_bounds=(SKIP_BITS, SENT_BITS), exact_changes=()):
         self.words = words
         self.timeline = sorted(timeline, key=lambda item: item[0])
         self.num_tcont = num_tcont
@@ -112,6 +116,7 @@ class BlockModel:
         self.frames = list(frames)
         self.ploamu = list(ploamu)
         self.skip_bits, self.sent_bits = header_bounds
+        self.exact_changes = set(exact_changes)
 
     def settings_at(self, time):
         current = self.timeline[0][1]
@@ -124,9 +129,13 @@ class BlockModel:
         return current
 
     def up_en_at(self, begin):
-        """UP_EN at a burst's first bit, which must lie clear of the time in which a write of it lands."""
+        """UP_EN at a burst's first bit, which must lie clear of the time in which a write of it lands.
+
+        A change in exact_changes lands within EXACT_BITS of its time.
+        """
         for (_, before), (change, after) in zip(self.timeline, self.timeline[1:]):
-            if before.up_en != after.up_en and change - 2000 <= begin < change + SETTLE_BITS:
+            early, late = (EXACT_BITS, EXACT_BITS) if change in self.exact_changes else (2000, SETTLE_BITS)
+            if before.up_en != after.up_en and change - early <= begin < change + late:
                 raise ValueError(f"burst at {begin} falls due while UP_EN changes at {change}")
         return self.settings_at(begin).up_en
 
