@@ -239,6 +239,17 @@ STALE_WRITE_BITS = 250
 STALE_UP_EN_BITS = 560
 STALE_LOW_BITS = 17000
 
+# Grants written long before their burst in hurry
+# Three PLOAMu pairs lie in one map, 400 bytes apart, so that each pair's first
+# grant is due well after the last burst that took a message. A GEM grant of
+# T-CONT 2 is dropped with UP_EN low, and one-grant bursts of T-CONT 2 follow it
+# HURRY_FAR_BYTES later, well past the bound of the header write.
+HURRY_PAIRS_SSTART = 300
+HURRY_DROP_SSTART = 4000
+HURRY_FAR_BYTES = 1500
+HURRY_FAR_COUNT = 2
+HURRY_UP_EN_BITS = 2500
+
 # Pairs of one-grant bursts of T-CONT 0 in outcomes
 # The second burst's header waits for the first burst's outcome, so it is
 # written as the first burst starts, and its own outcome arrives in about the
@@ -1756,6 +1767,45 @@ def check_close_chain(case):
     print(f"case {case.name}: {CLOSE_COUNT} close bursts of T-CONT {CLOSE_TCONT} sent", flush=True)
 
 
+def case_hurry(num_tcont):
+    case = Case("hurry", 1414, 9, num_tcont, [
+        "PLOAMu pairs 400 bytes apart in one map, and bursts of a T-CONT well behind a dropped grant "
+        "of that T-CONT"])
+    tconts = case.tcont_set(3)
+    case.configure(onu_id=0x6B, up_en=True, tconts=tconts, ports={0x050})
+    case.up_traffic(1, 0x231, 3000, 700, 2000)
+    case.ploamu = [(0, message) for message in CLOSE_PLOAMU_MESSAGES]
+    case.idle_frame()
+    start = case.now()
+    allocations = close_pairs(case, CLOSE_PLOAMU_PAIRS, HURRY_PAIRS_SSTART, (0, 1), {"ploam": True})
+    allocations += grant_run(HURRY_DROP_SSTART, [(2, STALE_GRANT_BYTES, {})])
+    follow = HURRY_DROP_SSTART + HURRY_FAR_BYTES
+    for _ in range(HURRY_FAR_COUNT):
+        allocations += grant_run(follow, [(2, STALE_GRANT_BYTES, {})])
+        follow += STALE_GRANT_BYTES + case.plou()
+
+    # Clear UP_EN for the dropped grant alone
+    begin = start + spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (HURRY_DROP_SSTART - case.plou())
+    for offset, value in ((-STALE_LOW_BITS, 0), (HURRY_UP_EN_BITS, 1)):
+        word = (begin + offset - STALE_WRITE_BITS) // WORD_BITS
+        case.timed_writes.append((word, 0x0004, value))
+        case.configure(time=WORD_BITS * word + STALE_WRITE_BITS, up_en=bool(value))
+    case.feed([0x050], 3000)
+    case.add_frame(allocations, budget=3000)
+    case.run()
+    case.check_downstream()
+
+    # Check that the model sends every message and every far burst
+    model = case.model
+    got = [own.content.data[1] for own in model.built if own.grant.ploam]
+    far = [own for own in model.own if own.tcont == 2][1:]
+    if got != [0x09, spec.PLOAMU_NONE] * len(CLOSE_PLOAMU_PAIRS) or any(own.dropped for own in far):
+        raise ValueError(f"hurry: messages {got}, far bursts not sent {[own.seq for own in far if own.dropped]}")
+    print(f"case hurry: {len(CLOSE_PLOAMU_PAIRS)} PLOAMu pairs {CLOSE_PAIR_GAP} bytes apart, "
+          f"{HURRY_FAR_COUNT} bursts {HURRY_FAR_BYTES} bytes behind a dropped grant", flush=True)
+    return case
+
+
 def core_phase(case, start, sstart):
     """Fraction of a core_clk cycle at which a grant of the frame at start falls due."""
     time = start + spec.RESPONSE_TIME + 2 * case.settings.eqd + spec.BITS_PER_UP_BYTE * sstart
@@ -2124,6 +2174,7 @@ CASES = {
     "pidmap": case_pidmap,
     "resets_rx": case_resets_rx,
     "resets_core": case_resets_core,
+    "hurry": case_hurry,
 }
 
 
