@@ -120,9 +120,13 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Core upstream, Grant outcomes
      - the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
    * - ``fragment``
-     - four one-grant bursts on T-CONT 3 are skipped right behind a short burst of the same T-CONT, the first on an idle line and the other three under a GEM frame, so that the last two join one run in the third entry of ds_cdc's skip queue
-     - Core upstream, Grant outcomes, and Core side, Downstream crossing
-     - 0x005C, which must read 4, and the event sum
+     - one-grant bursts on T-CONT 3 right behind each other, PLOAMu bursts 13 to 29 bytes behind a PLOAMu grant while messages wait, and bursts of 40 to 80 bytes 16 to 29 bytes behind a grant of 6 to 13 bytes of the same T-CONT
+     - Core upstream and Line upstream, Grant outcomes (a grant goes ahead at up_hurry, and a PLOAMu grant then sends no message)
+     - every burst, which must be sent whole with its own fragments, Message-ID 0x04 with Ind bit 7 set in each second PLOAMu grant, and 0x005C
+   * - ``fragment``
+     - three runs of one-grant bursts skipped behind a grant of their T-CONT dropped with UP_EN low, the first two on an idle line and the last under a GEM frame, so that its three skips join one run in the third entry of ds_cdc's skip queue
+     - Line upstream, Grant outcomes (a header with the old epoch), and Core side, Downstream crossing
+     - the bursts, 0x0058 and 0x005C, which must read 3 and 5, and the event sum
    * - ``outcomes``
      - the second burst of each of sixteen pairs on T-CONT 0 is written as the first starts, and its own outcome arrives about when us_payload stages it, at four leads and four core_clk phases
      - Line upstream and Core upstream, Grant outcomes (each outcome is applied to its own grant, in grant order)
@@ -166,21 +170,25 @@ Verilator takes a defparam of one level only.
 Skipped grants
 --------------
 
-us_payload writes the header of a grant that carries GEM frames only once
-every earlier burst with a GEM grant of the same T-CONT has started or been
-decided (Core upstream, Grant outcomes). A first grant that is due right
-after such a burst therefore finds no header and is skipped. The model
-skips a burst whose first grant is due less than 320 bit times after the
-first bit of that earlier burst, and the generator refuses a grant that is
-due between 320 and 1,600 bit times after it. A skipped burst's first grant
-counts in 0x005C and the rest of its burst in 0x0058, and its frames stay
-queued. The bound of the block lies between 26 and 30 upstream bytes behind
-a burst of one grant of 8 bytes, that is 416 to 480 bit times.
+A grant that carries GEM frames, or asks for a PLOAMu, waits before its
+header for the outcome of an earlier burst that can give back its frames or
+its message, but only until us_burst raises up_hurry (Core upstream, Grant
+outcomes). It is then written on the earlier grant's frames with its
+T-CONT's epoch, and it is skipped if the earlier grant is not sent. A PLOAMu
+grant written then sends no message. The model takes such a header as
+written 2,050 bit times before its own burst begins, or when the earlier
+burst is decided if that comes first. It skips a burst whose first grant is
+a GEM grant due less than 1,850 bit times after an earlier grant of its
+T-CONT that was not sent, and sends no message in a PLOAMu burst due less
+than 1,850 bit times after an earlier burst that took one. The generator
+refuses a case with such a burst due between 1,850 and 2,300 bit times
+after the earlier one. A skipped burst's first grant counts in 0x005C and
+the rest of its burst in 0x0058, and its frames stay queued.
 
-``outcomes`` needs its second bursts close behind the first, so for that
-case alone the generator takes a burst due 480 bit times or more after the
-earlier burst as sent. Its second bursts are due 832 to 880 bit times after
-the first burst's first bit.
+The block writes these headers sooner than the model assumes, often as soon
+as the map arrives (Close bursts below). A case therefore keeps such a
+burst within 1,850 bit times of the earlier one, or puts it in a later map,
+which arrives after the earlier burst has been decided.
 
 Mutants that no input shows
 ---------------------------
@@ -520,3 +528,82 @@ simulator reports the same differences about 0.1 us earlier. The RTL of
 commit f770580, which keeps frees and rewinds off the queue port ahead of the
 writer's reads, passes in both simulators, and in Verilator also at line
 leads of 430, 433, 437 and 441 rx words and at divider phase 1.
+
+Close bursts
+------------
+
+``fragment`` passes on the RTL of the close-burst change and fails on the
+RTL before it (commit fa78a25), on which a grant behind an earlier burst of
+its T-CONT waited for that burst's outcome whatever the time left. It fails
+there at each kind of close burst::
+
+  [200661000] tx: ERROR burst 5 (grant 9, line time 494259) was not sent
+  [204519000] tx: ERROR burst 7 (grant 11, line time 503859) was not sent
+  [204635000] tx: ERROR burst 8 (grant 12, line time 504147) was not sent
+  [204750000] tx: ERROR burst 9 (grant 13, line time 504435) was not sent
+  [213752000] tx: ERROR burst 11 (grant 15, line time 526339) was not sent
+  [325917000] tx: ERROR burst 17 (grant 25, line time 805427) was not sent
+  [549836000] tx: ERROR burst of 8 words at line time 1364275 matches no expected burst (late or unexpected)
+  [572742000] tb: ERROR counter 005c reads 8, expected 5
+
+Grants 9 and 11 to 13 are the bursts of T-CONT 3, grant 15 is the PLOAMu
+burst at a lead of 13 bytes and grant 25 the GEM burst at a lead of 16
+bytes. The other GEM pairs were sent there, at leads of 18 bytes and more.
+The last line is the first skip of a stale run, which the old RTL wrote
+after the drop and sent. Without the stale runs (commit 16a5cd7) the GEM
+burst at a lead of 18 bytes was not sent either, and 0x005C read 7.
+
+The stale runs of ``fragment`` catch two mutants of the function sign-off
+that no other run catches. With the merge of
+``u_ds_cdc.u_skip.g_entry[2]`` removed, the third run's skips leave as
+separate counts::
+
+  [572742000] tb: ERROR counter 005c reads 3, expected 5
+
+With us_burst's ``next_stale`` held at 0, the stale bursts are sent::
+
+  [549836000] tx: ERROR burst of 8 words at line time 1364275 matches no expected burst (late or unexpected)
+  [558195000] tx: ERROR burst of 8 words at line time 1385075 matches no expected burst (late or unexpected)
+  [566759000] tx: ERROR burst of 24 words at line time 1405875 matches no expected burst (late or unexpected)
+  [572742000] tb: ERROR counter 005c reads 0, expected 5
+
+Both mutants pass the other twelve runs. The catch rests on the ``CTRL``
+writes that set UP_EN again, which must land between the start of the
+dropped grant and that of the first skip, 1,120 bit times later. The case
+passes with these writes moved from 32 rx words earlier to 37 later, and
+fails at 33 earlier (the dropped grants are sent) and 38 later (the first
+skips are dropped), at both divider phases and three line leads. If you move
+the stale runs, try these edges again with a copy of ``meta.txt`` whose
+``CFG_AT`` words are moved.
+
+Headers written as the map arrives
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+us_burst raises up_hurry while the oldest grant whose header it has not
+checked sits in a next-grant slot. A header behind a grant with data can only
+be checked once the line side has read that grant's words, so this holds from
+the map's arrival until its bursts are sent, and us_payload writes nearly
+every grant at once, not 2,048 bit times before its burst. ``hurry`` holds the
+two consequences that the model does not expect. A PLOAMu grant 400 bytes
+behind an earlier message-taking burst of the same map sends no message, and
+a burst 1,500 bytes behind a grant of its T-CONT that is dropped with UP_EN
+low is skipped for the old epoch::
+
+  [165881000] tx: ERROR burst 2 (grant 2) differs from byte 11 of 24: got e0, expected ed
+  [168479000] tx: ERROR burst 4 (grant 4) differs from byte 11 of 27: got e0, expected ed
+  [197105000] tx: ERROR burst 6 (grant 7, line time 485971) was not sent
+  [197208000] tx: ERROR burst 7 (grant 8, line time 486227) was not sent
+  [198470000] tb: ERROR counter 005c reads 2, expected 0
+
+Byte 11 is the Message-ID, 0x04 in place of 0x09. For the same reason
+``outcomes`` no longer meets the cycle it was built for. Its second grants
+are written microseconds before the first burst starts, long before their
+own outcome arrives.
+
+``hurry`` is a listed miss. It stays outside the testbench runs until the
+block and the model agree, and you run it with ``make sim-fragment
+SIM_ARGS=+case=hurry``. With the slot terms taken out of up_hurry in a
+scratch copy of us_burst, the far bursts are sent and the thirteen runs
+still pass, but the third pair's PLOAMu grant still sends no message,
+because up_hurry stays high until the header written under it has been
+checked.
