@@ -672,7 +672,7 @@ module bilimbi_gtc #(
   logic        oc_sent;
   logic        oc_toggle;
   logic [7:0]  oc_seq;
-  logic        up_hurry;
+  logic [7:0]  up_hurry_gray;
 
   gtc_async_fifo #(
     .WIDTH     (10),
@@ -725,7 +725,7 @@ module bilimbi_gtc #(
     .oc_sent       (oc_sent),
     .oc_toggle     (oc_toggle),
     .oc_seq        (oc_seq),
-    .up_hurry      (up_hurry),
+    .up_hurry_gray (up_hurry_gray),
     .pu_valid      (pu_valid),
     .pu_data       (pu_data),
     .pu_read       (pu_read),
@@ -873,7 +873,7 @@ module bilimbi_gtc #(
     .go_sent       (go_sent),
     .go_toggle     (go_toggle),
     .go_seq        (go_seq),
-    .up_hurry      (up_hurry)
+    .up_hurry_gray (up_hurry_gray)
   );
 
   // Scan chains are stitched after placement

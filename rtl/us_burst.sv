@@ -70,8 +70,8 @@ module us_burst #(
   output logic        go_toggle,
   output logic [7:0]  go_seq,
 
-  // A grant without a header is due soon
-  output logic        up_hurry
+  // Grants whose header is due soon, counted in Gray code
+  output logic [7:0]  up_hurry_gray
 );
 
   localparam logic [1:0] PHASE_IDLE     = 2'd0;
@@ -120,6 +120,7 @@ module us_burst #(
     logic         first;
     logic [4:0]   tcont;
     logic         gem;
+    logic [PW:0]  burst;
     logic [1:0]   kind;
     logic [15:0]  length;
     logic [15:0]  rest;
@@ -300,6 +301,11 @@ module us_burst #(
   logic         push_a_toggle;
 
   logic [PW:0]  check_burst;
+  logic [PW:0]  check_burst_held;
+  logic [1:0]   hurry_age;
+  logic [7:0]   hurry_target;
+  logic [7:0]   hurry_gap;
+  logic [7:0]   hurry_count;
   logic [PW:0]  check_ahead;
   start_entry_t check_start;
   logic [19:0]  hurry_early;
@@ -604,6 +610,7 @@ module us_burst #(
     assign fresh[index].first  = fresh_entry[index].first;
     assign fresh[index].tcont  = fresh_entry[index].tcont;
     assign fresh[index].gem    = fresh_entry[index].gem;
+    assign fresh[index].burst  = fresh_entry[index].burst;
     assign fresh[index].kind   = fresh_kind[index];
     assign fresh[index].length = fresh_length[index];
     assign fresh[index].rest   = fresh_rest[index];
@@ -839,9 +846,21 @@ module us_burst #(
     .start_shift (start_shift)
   );
 
-  // Tell us_payload when the oldest grant without a checked header is due soon
-  // A header can then no longer wait for the outcome of an earlier burst.
-  assign check_burst = check_entry.burst;
+  // Tell us_payload which grants' headers are due soon
+  // hurry_count runs up to the sequence number after the oldest grant whose
+  // header is not checked yet once that grant is due within HURRY_TIME, one
+  // step a cycle, so that it crosses as a Gray count and us_payload can tell
+  // for which grant the line side has no time left.
+  always_comb begin
+    if (check_in_next) begin
+      check_burst = next_slot.burst;
+    end else if (check_in_later) begin
+      check_burst = later_slot.burst;
+    end else begin
+      check_burst = check_entry.burst;
+    end
+  end
+
   assign check_ahead = check_burst - start_read;
   assign check_start = start_entry[check_burst[PW-1:0]];
   assign hurry_early = {1'b0, check_start.target_time} - HURRY_TIME;
@@ -868,13 +887,35 @@ module us_burst #(
     .start_shift ()
   );
 
-  assign hurry_now = chk_valid && (check_in_next || check_in_later || check_ahead[PW] || hurry_hit || hurry_past);
+  // Trust the compare only two cycles after its burst was selected, as its pipeline needs
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      check_burst_held <= '0;
+      hurry_age        <= '0;
+    end else begin
+      check_burst_held <= check_burst;
+      if (check_burst != check_burst_held) begin
+        hurry_age <= '0;
+      end else if (hurry_age != 2'd2) begin
+        hurry_age <= hurry_age + 2'd1;
+      end
+    end
+  end
+
+  assign hurry_now    = check_ahead[PW]
+                        || ((hurry_age == 2'd2) && (check_burst == check_burst_held) && (hurry_hit || hurry_past));
+  assign hurry_target = chk_seq + 8'(hurry_now);
+  assign hurry_gap    = hurry_target - hurry_count;
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
-      up_hurry <= 1'b0;
+      hurry_count   <= '0;
+      up_hurry_gray <= '0;
     end else begin
-      up_hurry <= hurry_now && !flush;
+      if (chk_valid && (hurry_gap != 8'd0) && !hurry_gap[7]) begin
+        hurry_count <= hurry_count + 8'd1;
+      end
+      up_hurry_gray <= hurry_count ^ (hurry_count >> 1);
     end
   end
 

@@ -31,7 +31,7 @@ module us_payload #(
   input  logic                   oc_sent,
   input  logic                   oc_toggle,
   input  logic [7:0]             oc_seq,
-  input  logic                   up_hurry,
+  input  logic [7:0]             up_hurry_gray,
 
   // PLOAMu buffer
   input  logic                   pu_valid,
@@ -191,7 +191,10 @@ module us_payload #(
   logic        grant_msg;
   logic [2:0]  msg_count;
   logic        msg_old;
-  logic        hurry_sync;
+  logic [7:0]  hurry_gray;
+  logic [7:0]  hurry_count;
+  logic [7:0]  hurry_lead;
+  logic        hurry;
   logic        msg_take;
   logic [NUM_TCONT-1:0] epoch;
   logic        epoch_sel;
@@ -333,12 +336,25 @@ module us_payload #(
     .sync_out(flush_req_sync)
   );
 
-  gtc_sync u_hurry_sync (
-    .clk     (clk_core),
-    .rst_n   (rst_core_n),
-    .async_in(up_hurry),
-    .sync_out(hurry_sync)
-  );
+  // Take the count of grants whose header is due soon, and see whether it covers this grant
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_hurry_sync
+    gtc_sync u_sync (
+      .clk     (clk_core),
+      .rst_n   (rst_core_n),
+      .async_in(up_hurry_gray[bit_index]),
+      .sync_out(hurry_gray[bit_index])
+    );
+  end
+
+  always_comb begin
+    hurry_count[7] = hurry_gray[7];
+    for (int bit_index = 6; bit_index >= 0; bit_index--) begin
+      hurry_count[bit_index] = hurry_count[bit_index + 1] ^ hurry_gray[bit_index];
+    end
+  end
+
+  assign hurry_lead = hurry_count - grant_seq;
+  assign hurry      = (hurry_lead != 8'd0) && !hurry_lead[7];
 
   assign scanning      = state == S_SCAN || state == S_SCAN_FREE || state == S_SCAN_REWIND || state == S_HOLD;
   assign flushing      = scanning || state == S_DRAIN || state == S_SETTLE;
@@ -700,10 +716,10 @@ module us_payload #(
   end
 
   assign gem_wanted = grant_tcont_ok && data_bytes >= {11'b0, field_bytes} + 16'd5;
-  assign claim_ok   = !(gem_wanted && ((old_sel && !hurry_sync) || !cq_room
+  assign claim_ok   = !(gem_wanted && ((old_sel && !hurry) || !cq_room
                                        || (apply_state >= A_REWIND && apply_tcont == grant_tcont)
                                        || (apply_rollback && cq_head.tcont == grant_tcont)))
-                      && !(grant_ploam && msg_old && !hurry_sync);
+                      && !(grant_ploam && msg_old && !hurry);
   assign claim      = state == S_CLAIM && claim_ok && !flush_start;
 
   // Read a PLOAMu message at the read index, and pop it once its grant starts

@@ -79,12 +79,12 @@ from = ["u_ds_cdc.u_fifo.wr_gray", "u_ds_cdc.u_fifo.rd_gray", "u_ds_cdc.u_fifo.w
         "u_grant_fifo.wr_held", "u_grant_fifo.rd_ack",
         "u_outcome_fifo.wr_gray", "u_outcome_fifo.rd_gray", "u_outcome_fifo.wr_request",
         "u_outcome_fifo.wr_held", "u_outcome_fifo.rd_ack",
-        "u_us_payload.u_stage_wr.stage_wr_gray", "u_us_burst.u_reader.stage_rd_gray", "u_us_burst.up_hurry",
+        "u_us_payload.u_stage_wr.stage_wr_gray", "u_us_burst.u_reader.stage_rd_gray", "u_us_burst.up_hurry_gray",
         "u_us_payload.up_flush_ack", "u_us_burst.u_flush.up_flush_req",
         "u_cfg_regs.pid_req", "u_cfg_regs.pid_map_ready", "u_ds_gem.pid_ack",
         "u_cfg_shadow.sh_req", "u_cfg_shadow.sh_ack",
         "u_clk_rst.u_ln_rst.stage2", "u_clk_rst.u_core_rst.stage2"]
-reason = "Gray pointers, the FIFO clear handshakes (request, held and acknowledge), the settings and Port-ID map handshakes, the flush handshake, the Port-ID map ready flag, the header hurry flag and each side's reset state, each a single register bit into a two-stage synchronizer"
+reason = "Gray pointers, the FIFO clear handshakes (request, held and acknowledge), the settings and Port-ID map handshakes, the flush handshake, the Port-ID map ready flag, the count of grants whose header is due soon and each side's reset state, each a single register bit or a Gray count into two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
