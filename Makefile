@@ -10,7 +10,7 @@ include tools/backend.mk
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help model cases cases-check probe-short-grants signoff-function ci signoff timing-summary
+.PHONY: help model cases cases-check probe-short-grants sim-hurry signoff-function ci signoff timing-summary
 
 help:
 	@echo "make model          self-checks of the reference model"
@@ -18,6 +18,7 @@ help:
 	@echo "make cases-check    fail when the committed cases differ from the model's"
 	@echo "make sim            every testbench run in the simulator"
 	@echo "make probe-short-grants  the workload with a run of short grants (PROBE_COUNT, PROBE_ARGS)"
+	@echo "make sim-hurry      the hurry case, outside the sign-off's twelve runs"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
 	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
@@ -54,7 +55,11 @@ probe-short-grants:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
-ci: model cases-check signoff-function flow-ci
+# Headers of far grants, outside the sign-off's twelve runs
+sim-hurry:
+	$(MAKE) --no-print-directory sim-fragment SIM_ARGS=+case=hurry
+
+ci: model cases-check sim-hurry signoff-function flow-ci
 
 # Whole sign-off
 # Both the sign-off command and the own checks run to the end even when one of them

@@ -310,13 +310,15 @@ message or the DBRu occupancy, in these cases:
 * the grant will carry GEM frames and a staged grant of its T-CONT from an
   earlier burst has not been applied, or the grant asks for a PLOAMu and a
   staged grant of an earlier burst that took a message has not been applied,
-  but only until us_burst raises up_hurry.
+  but only until the line side counts the grant as due soon.
 
-It then takes the T-CONT's frame context with the occupancy. us_burst raises
-up_hurry when the oldest grant whose header it has not checked is in one of
-its next-grant slots, belongs to a burst that has started, or belongs to a
-burst whose start compare falls within 2,048 bit times (Line upstream, Grant
-outcomes). A grant that goes ahead then is written on the frames that the
+It then takes the T-CONT's frame context with the occupancy. us_burst counts
+on up_hurry_gray, as a Gray count of sequence numbers, the grants whose
+header it wants soon: a grant is counted once it is the oldest grant whose
+header has not been checked and its burst has been decided or has its start
+compare within 2,048 bit times (Line upstream, Grant outcomes). us_payload
+takes the count through a synchronizer for each bit and goes ahead with a
+grant whose sequence number the count has passed. A grant that goes ahead then is written on the frames that the
 earlier grant took, and a PLOAMu grant takes no message, so that it holds
 none that can come back. The wait lets the earlier outcome arrive first
 whenever the burst is due late enough, and goes no further, since a header
@@ -515,10 +517,10 @@ us_payload ports
      - in
      - 1, 1, 1, 8
      - grant outcome from the read side of u_outcome_fifo, taken in every cycle: started (oc_sent = 1) or not sent, and whether us_burst turned the T-CONT's epoch over for it
-   * - up_hurry
+   * - up_hurry_gray
      - in
-     - 1
-     - from us_burst, asynchronous: the oldest grant without a checked header is due soon
+     - 8
+     - from us_burst, asynchronous: Gray count up to the sequence number after the last grant whose header is due soon
    * - pu_valid, pu_data
      - in
      - 1, 88

@@ -207,13 +207,13 @@ sign-off runs of the project.
    * - G4
      - With the wait inside a grant, a rollback of the T-CONT waited for the writer to leave that grant, while the writer waited for the earlier grant to be decided and rolled back, so both waited for ever.
      - serious
-     - The wait before the header leaves the writer outside every grant. It ends once the earlier grant's outcome has been applied, rewind included, or when us_burst raises up_hurry, and a grant written then on the earlier grant's frames is skipped if that grant is not sent (Core upstream, Grant outcomes).
+     - The wait before the header leaves the writer outside every grant. It ends once the earlier grant's outcome has been applied, rewind included, or once us_burst counts the grant as due soon (up_hurry_gray), and a grant written then on the earlier grant's frames is skipped if that grant is not sent (Core upstream, Grant outcomes).
      - all twelve testbench runs
      - fixed
    * - G5
      - A grant that is not sent lost its PLOAMu message, which was taken when the grant was written, and a grant of a later burst could send the next message while the first was returned.
      - serious
-     - Messages stay in east_rx's buffer at a read index until their grant starts, and come back when it is not sent. A grant that asks for a PLOAMu waits before its header while a message-taking grant of an earlier burst is undecided, and sends no message if up_hurry ends the wait. Index and head move on the same edge.
+     - Messages stay in east_rx's buffer at a read index until their grant starts, and come back when it is not sent. A grant that asks for a PLOAMu waits before its header while a message-taking grant of an earlier burst is undecided, and sends no message if the count ends the wait. Index and head move on the same edge.
      - model self-check frames_kept_behind_dropped_grant; all twelve testbench runs
      - fixed
    * - G6

@@ -153,10 +153,10 @@ both high, on both outputs.
      - out
      - 1, 1, 1, 8
      - outcome of a grant taken from us_grant, 1 when it starts and 0 when it is not sent, whether it turned its T-CONT's epoch over, and its sequence number (Grant outcomes)
-   * - up_hurry
+   * - up_hurry_gray
      - out
-     - 1
-     - register, to us_payload: the oldest grant without a checked header is due soon (Grant outcomes)
+     - 8
+     - register, to us_payload: Gray count up to the sequence number after the last grant whose header is due soon (Grant outcomes)
 
 Both event strobes and the outcome are registers and last one cycle. ev_grant_drop carries
 the drops of us_grant as well, so the top connects only us_burst's strobes to
@@ -164,7 +164,7 @@ the drops of us_grant as well, so the top connects only us_burst's strobes to
 
 Sub-modules of us_burst, one per file: ``us_frame_counter``,
 ``us_start_compare`` (two instances, for the start of the oldest first grant
-not yet decided and for up_hurry), ``us_stage_reader``, ``us_codeword_plan``
+not yet decided and for up_hurry_gray), ``us_stage_reader``, ``us_codeword_plan``
 (three instances, for the two grants at the head of the planned-grant queue
 and the next codeword of the grant being sent), ``us_grant_bytes`` (two
 instances, for the grant whose header is checked and for the grant taken
@@ -539,15 +539,18 @@ and discarded at one word per cycle, before the next grant is decided. A
 burst that is cut never loses bytes silently, since its grant is always
 counted.
 
-us_burst raises up_hurry while the oldest grant whose header it has not
-checked is in a next-grant slot, belongs to a burst that has been decided,
-or belongs to a burst whose start compare falls within 2,048 bit times. A
-second us_start_compare judges that time, with the compare target of the
-grant's burst less 2,048 bit times. up_hurry is a register and is low during
-a flush. us_payload then stops waiting for the outcome of an earlier burst
-before it writes the header (Core upstream, Grant outcomes). The 2,048 bit
-times cover the crossing, the header and the first GEM frame of the grant,
-about 20 ln_clk cycles, with room to spare.
+us_burst counts, on up_hurry_gray, the grants whose header it wants soon. The
+count runs up to the sequence number after the oldest grant whose header has
+not been checked once that grant's burst has been decided or has its start
+compare within 2,048 bit times, one step a cycle, so that it crosses to
+core_clk as a Gray count. A second us_start_compare judges that time, with
+the compare target of the grant's burst less 2,048 bit times, and its result
+counts only once it has seen that burst for two cycles. us_payload stops
+waiting for the outcome of an earlier burst before it writes the header of a
+grant that the count has passed (Core upstream, Grant outcomes). The 2,048
+bit times cover the crossing, the header and the first GEM frame of the
+grant, about 20 ln_clk cycles, with room to spare. The count starts at 0
+after a line reset, like the sequence numbers, and holds during a flush.
 
 Every grant that us_burst takes from us_grant gets exactly one outcome on
 go_valid, go_sent, go_toggle and go_seq, in grant order: go_sent is 1 when

@@ -254,8 +254,8 @@ hd_seq, hd_frame, hd_time, hd_len, hd_fec, hd_first, hd_tcont, hd_ploam and
 hd_dbru, and us_grant's queue drops as gq_drop and gq_drop_seq, which it
 reports with its own. It owns the ln side of the flush and gives up_flush_ln
 to us_grant and the record FIFO. Each grant's outcome goes to us_payload
-through u_outcome_fifo (go_sent, go_toggle, go_seq), and up_hurry goes to
-us_payload through a synchronizer.
+through u_outcome_fifo (go_sent, go_toggle, go_seq), and up_hurry_gray goes to
+us_payload through a synchronizer for each bit.
 
 Upstream, core side
 -------------------

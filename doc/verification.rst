@@ -121,7 +121,7 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
    * - ``fragment``
      - one-grant bursts on T-CONT 3 right behind each other, PLOAMu bursts 13 to 29 bytes behind a PLOAMu grant while messages wait, and bursts of 40 to 80 bytes 16 to 29 bytes behind a grant of 6 to 13 bytes of the same T-CONT
-     - Core upstream and Line upstream, Grant outcomes (a grant goes ahead at up_hurry, and a PLOAMu grant then sends no message)
+     - Core upstream and Line upstream, Grant outcomes (a grant goes ahead once the line side counts it as due soon, and a PLOAMu grant then sends no message)
      - every burst, which must be sent whole with its own fragments, Message-ID 0x04 with Ind bit 7 set in each second PLOAMu grant, and 0x005C
    * - ``fragment``
      - three runs of one-grant bursts skipped behind a grant of their T-CONT dropped with UP_EN low, the first two on an idle line and the last under a GEM frame, so that its three skips join one run in the third entry of ds_cdc's skip queue
@@ -172,8 +172,8 @@ Skipped grants
 
 A grant that carries GEM frames, or asks for a PLOAMu, waits before its
 header for the outcome of an earlier burst that can give back its frames or
-its message, but only until us_burst raises up_hurry (Core upstream, Grant
-outcomes). It is then written on the earlier grant's frames with its
+its message, but only until us_burst counts it as due soon (Core upstream,
+Grant outcomes). It is then written on the earlier grant's frames with its
 T-CONT's epoch, and it is skipped if the earlier grant is not sent. A PLOAMu
 grant written then sends no message. The model takes such a header as
 written 2,050 bit times before its own burst begins, or when the earlier
@@ -576,18 +576,16 @@ skips are dropped), at both divider phases and three line leads. If you move
 the stale runs, try these edges again with a copy of ``meta.txt`` whose
 ``CFG_AT`` words are moved.
 
-Headers written as the map arrives
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Headers of far grants
+~~~~~~~~~~~~~~~~~~~~~
 
-us_burst raises up_hurry while the oldest grant whose header it has not
-checked sits in a next-grant slot. A header behind a grant with data can only
-be checked once the line side has read that grant's words, so this holds from
-the map's arrival until its bursts are sent, and us_payload writes nearly
-every grant at once, not 2,048 bit times before its burst. ``hurry`` holds the
-two consequences that the model does not expect. A PLOAMu grant 400 bytes
-behind an earlier message-taking burst of the same map sends no message, and
-a burst 1,500 bytes behind a grant of its T-CONT that is dropped with UP_EN
-low is skipped for the old epoch::
+``hurry`` checks that a grant well behind an earlier burst still waits for
+that burst's outcome. A PLOAMu grant 400 bytes behind an earlier
+message-taking burst of the same map must send the next message, and bursts
+1,500 bytes behind a grant of their T-CONT that is dropped with UP_EN low
+must be sent. It failed while the line side raised a single hurry flag,
+which stood for the grant in a next-grant slot from the map's arrival and
+was still high for the grant written just before::
 
   [165881000] tx: ERROR burst 2 (grant 2) differs from byte 11 of 24: got e0, expected ed
   [168479000] tx: ERROR burst 4 (grant 4) differs from byte 11 of 27: got e0, expected ed
@@ -595,15 +593,7 @@ low is skipped for the old epoch::
   [197208000] tx: ERROR burst 7 (grant 8, line time 486227) was not sent
   [198470000] tb: ERROR counter 005c reads 2, expected 0
 
-Byte 11 is the Message-ID, 0x04 in place of 0x09. For the same reason
-``outcomes`` no longer meets the cycle it was built for. Its second grants
-are written microseconds before the first burst starts, long before their
-own outcome arrives.
-
-``hurry`` is a listed miss. It stays outside the testbench runs until the
-block and the model agree, and you run it with ``make sim-fragment
-SIM_ARGS=+case=hurry``. With the slot terms taken out of up_hurry in a
-scratch copy of us_burst, the far bursts are sent and the thirteen runs
-still pass, but the third pair's PLOAMu grant still sends no message,
-because up_hurry stays high until the header written under it has been
-checked.
+Byte 11 is the Message-ID, 0x04 in place of 0x09. With the count of grants
+due soon (up_hurry_gray) it passes. The sign-off's bench takes twelve runs,
+so ``hurry`` runs beside them as ``make sim-hurry``, which ``make ci``
+includes.

@@ -9,7 +9,7 @@ import types
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gtc import bch, crc8, downstream, rs255, scrambler, upstream  # noqa: E402
+from gtc import bch, crc8, downstream, rs255, scrambler, spec, upstream  # noqa: E402
 from gtc.downstream import Allocation, DownstreamFrame, GemSource  # noqa: E402
 from gtc.line import RxStream  # noqa: E402
 from gtc.onu import BlockModel, Settings, Tcont  # noqa: E402
@@ -329,39 +329,48 @@ def frames_kept_behind_dropped_grant():
 
 # Bursts skipped behind a short burst of their T-CONT
 @check
-def burst_skipped_behind_short_burst():
-    settings = Settings(onu_id=7, up_en=True, tconts={0: Tcont(0x100, True, 0, 60)})
+def close_bursts_and_stale_skip():
+    tcont = {0: Tcont(0x100, True, 0, 60)}
+    settings = Settings(onu_id=7, up_en=True, tconts=tcont)
     frames = [upstream.UpFrame(0, 0x222, bytes([index]) * 100, index) for index in range(4)]
     step = 8 + settings.plou_bytes()
-    follow = 400 if bad("burst_skipped_behind_short_burst") else step
 
-    # A short burst, one right behind it, and a third well after both
-    plan = [(500, 507), (500 + follow, 500 + follow + 7), (1500, 1699)]
-    grants = [Grant(time=1000 + 64 * entry, frame_start=0, entry=entry, alloc_id=0x100, flags=0,
-                    sstart=sstart, sstop=sstop)
-              for entry, (sstart, sstop) in enumerate(plan)]
-    model = BlockModel([], [(0, settings)], 1, frames=frames)
-    model.rx = types.SimpleNamespace(grants=grants, losses=[])
-    model.match_grants()
-    model.transmit()
-    assert model.skipped == model.own[1:2] and not model.late, "second burst skipped"
-    assert len(model.bursts) == 2, "first and third bursts sent"
-
-    # The third grant carries on from where the first stopped
-    first = model.own[0].content.pieces[-1]
-    third = model.own[2].content.pieces[0]
-    assert (third.frame, third.first) == (first.frame, first.first + first.count), "frames kept for the third"
-
-    # A grant between the bounds is refused
-    grants[1] = Grant(time=1064, frame_start=0, entry=1, alloc_id=0x100, flags=0, sstart=560, sstop=567)
-    model = BlockModel([], [(0, settings)], 1, frames=frames)
-    model.rx = types.SimpleNamespace(grants=grants, losses=[])
-    model.match_grants()
-    try:
+    def run(plan, timeline, exact=()):
+        grants = [Grant(time=1000 + 64 * entry, frame_start=0, entry=entry, alloc_id=0x100, flags=0,
+                        sstart=sstart, sstop=sstop)
+                  for entry, (sstart, sstop) in enumerate(plan)]
+        model = BlockModel([], timeline, 1, frames=frames, exact_changes=exact)
+        model.rx = types.SimpleNamespace(grants=grants, losses=[])
+        model.match_grants()
         model.transmit()
+        return model
+
+    # A short burst and one right behind it are both sent, the second on from the first's frames
+    model = run([(500, 507), (500 + step, 500 + step + 7)], [(0, settings)])
+    assert len(model.bursts) == 2 and not model.skipped and not model.late, "close bursts sent"
+    first = model.own[0].content.pieces[-1]
+    second = model.own[1].content.pieces[0]
+    assert (second.frame, second.first) == (first.frame, first.first + first.count), "frames carried on"
+
+    # A burst right behind a dropped grant of its T-CONT is skipped, and a far one is sent
+    off = Settings(onu_id=7, up_en=False, tconts=tcont)
+    first_bit = spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (500 - settings.plou_bytes())
+    back_on = first_bit + 600
+    follow = 200 if bad("close_bursts_and_stale_skip") else 60
+    plan = [(500, 507), (500 + follow, 500 + follow + 7), (1500, 1699)]
+    model = run(plan, [(0, off), (back_on, settings)], exact=[back_on])
+    assert model.late == model.own[:1] and model.skipped == model.own[1:2], "second burst skipped"
+    assert len(model.bursts) == 1, "third burst sent"
+    third = model.own[2].content.pieces[0]
+    assert (third.frame.index, third.first) == (0, 0), "frames kept for the third"
+
+    # A burst between the bounds is refused
+    plan[1] = (500 + 120, 507 + 120)
+    try:
+        run(plan, [(0, off), (back_on, settings)], exact=[back_on])
     except ValueError:
         return
-    raise AssertionError("grant between the bounds accepted")
+    raise AssertionError("burst between the bounds accepted")
 
 
 def main():
