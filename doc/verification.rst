@@ -128,7 +128,7 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Line upstream, Grant outcomes (a header with the old epoch), and Core side, Downstream crossing
      - the bursts, 0x0058 and 0x005C, which must read 3 and 5, and the event sum
    * - ``pidmap``
-     - the second burst of each of ten pairs on T-CONT 1 is written as the first starts, and its own outcome arrives about when us_payload stages it, at four leads and several core_clk phases
+     - in two runs of one-grant bursts on T-CONT 1, each burst is written as the one before it starts, and its own outcome arrives about when us_payload stages it, at steps that cover every core_clk phase
      - Line upstream and Core upstream, Grant outcomes (each outcome is applied to its own grant, in grant order)
      - us_payload's assertion that each outcome carries the sequence number of the oldest staged grant still without one, every burst after that grant, and 0x005C
    * - ``pidmap``
@@ -185,6 +185,9 @@ refuses a case with such a burst due between 1,850 and 2,300 bit times
 after the earlier one. A skipped burst's first grant counts in 0x005C and
 the rest of its burst in 0x0058, and its frames stay queued.
 
+In the runs of ``pidmap`` each burst follows one of the same T-CONT that is
+sent, 928 to 2,784 bit times after its first bit, and the block sends every
+one of them.
 
 Mutants that no input shows
 ---------------------------
@@ -501,6 +504,65 @@ main's RTL, whose writer is faster since commit f770580, it meets it at one
 or two pairs at 13 of the 14 points and at none at one of them. The whole
 case passes on main's RTL in both simulators at each of these points.
 
+Since commit 096b253 a grant whose burst is due within 2,048 bit times no
+longer waits for an earlier burst's outcome, so the second grants of the
+pairs, due 832 to 880 bit times after the first burst, were written long
+before their bursts, and at the default start in Verilator the pairs met the
+fault at none. ``pidmap`` now holds two runs of one-grant bursts in their
+place (Testbench cases), and the generator's ``--pair-sizes`` option went
+with the pairs. A run's first
+burst is due 2,592 bit times or more after its anchor burst, so its header
+waits for the anchor's outcome, and each later burst is written as the one
+before it starts. The runs were timed on main's RTL of commit 25f10c3.
+
+The cycles that meet the fault were counted with a monitor kept outside the
+project. It counts the cycles in which sq_push is high while every other
+term of live_commit holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - simulator
+     - points
+     - bursts that meet the fault
+   * - main
+     - four-state
+     - line leads 430 to 439 rx words at divider phases 0 and 1 (20 points)
+     - 4 to 7 of 10 at every point
+   * - main
+     - four-state
+     - default line start, divider phases 0 and 1
+     - 7 and 5
+   * - main
+     - Verilator
+     - default line start, divider phases 0 and 1
+     - 5 and 7
+   * - release 1.2
+     - four-state
+     - the same 20 points
+     - 1 at every point, and the assertion fails
+
+Every point passes on main's RTL. On release 1.2 the rate bursts still fail
+first, and the whole case and the runs alone (``--rate-counts 10,10,10``)
+then stop at the assertion in Verilator::
+
+  [255550000] %Error: us_payload.sv:1631: Assertion failed in bilimbi_gtc_tb.dut.u_us_payload: 'assert' failed.
+
+The four-state simulator reports the failed assertion at line 1631 at
+255907971 ps, goes on and loses the next burst of the run::
+
+  [256641000] tx: ERROR burst 7 (grant 13, line time 628531) was not sent
+
+A copy of main's us_payload without ``!sq_push`` in live_commit fails the
+same assertion, now at line 1711, in the second run. Verilator gives::
+
+  [293011000] %Error: us_payload.sv:1711: Assertion failed in bilimbi_gtc_tb.dut.u_us_payload: 'assert' failed.
+
+and the four-state simulator fails it at 292910931 ps and then::
+
+  [293639000] tx: ERROR burst 12 (grant 18) differs from byte 15 of 52: got 9c, expected 9d
+
 Status events of one map lost under GEM load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -523,6 +585,30 @@ Neither change catches the fault alone. On release 1.2 the packet of burst
 The four-state simulator gives the same error at 548940000. On main's RTL,
 whose event queue holds 2 x NUM_TCONT + 2 entries since commit ca4bfe0, all
 19 events arrive and the run passes in both simulators.
+
+Status-drop count behind a full event queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With east_tx's queue of 2 x NUM_TCONT + 2 entries, the twelve drops of
+``backpressure`` all fit, no status packet was lost, and the sign-off
+mutant that holds bit 2 of the amount added to 0x0074 at 0
+(``u_cfg_regs.g_counter[13].u_counter``) passed the run. ``backpressure``
+now drops a full map of one-grant bursts ahead of its twelve grants, all
+while e_dn_ready is held low (Testbench cases). The 22 single drops come as
+entries of their own, so the queue is full when the last run's merged entry
+of five grants arrives, and east_tx drops it with a single add of 5. The
+event sum then needs 10 lost packets. With the mutant in a scratch copy of
+cfg_regs_counter, Verilator gives::
+
+  [367759000] tb: ERROR 18 grant events and 6 lost, counters give 28 dropped and 0 skipped
+
+The four-state simulator gives the same error at 367159000. Main's RTL
+passes in both simulators with 18 grant events and 10 lost, and the case's
+old layout passes with the mutant. In the four-state simulator the catch
+holds with the GEM frame started 25 to 1,200 rx words ahead of the last
+run's drop (``--drop-gem-lead``). At 1,300 the run's drops no longer merge
+and the mutant passes. The inverted discard condition of the staging read
+side still fails the run there, with bursts 0 and 1 not sent.
 
 Small-frame rate
 ~~~~~~~~~~~~~~~~
