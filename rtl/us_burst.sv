@@ -94,7 +94,7 @@ module us_burst #(
   localparam int PLAN_DEPTH = 2 ** $clog2(2 * NUM_TCONT);
   localparam int PW         = $clog2(PLAN_DEPTH);
 
-  // Hold the headers of grants that are due within 2,048 bit times
+  // Count a header as due soon 2,048 bit times before its burst's start compare
   localparam logic [19:0] HURRY_TIME = 20'd2048;
 
   typedef struct packed {
