@@ -200,6 +200,65 @@ CLOSE_SECOND_BYTES = 600
 CLOSE_GRANT_BYTES = 8
 CLOSE_GEM_BYTES = 1200
 
+# PLOAMu bursts close behind each other in fragment
+# Each map of the case holds one pair: a PLOAMu grant of T-CONT 0, then a
+# one-grant burst with a PLOAMu on T-CONT 1 whose first preamble byte follows
+# the first grant's SStart by the lead, while messages wait in the buffer. The
+# second grant is written before the first burst's outcome, so it sends no
+# message, and the first grant of the next map's pair sends that message.
+# Each map holds one pair. Entries are (first grant bytes, lead bytes, second
+# grant bytes).
+CLOSE_PLOAMU_PAIRS = ((13, 13, 40), (14, 21, 13), (17, 29, 60))
+CLOSE_PLOAMU_SSTART = 8000
+CLOSE_PLOAMU_MESSAGES = [bytes([0x09]) + bytes(range(first, first + 10)) for first in (0x10, 0x20, 0x30, 0x40)]
+
+# GEM bursts close behind each other in fragment
+# Each pair is a short grant of T-CONT 0 and a one-grant burst of T-CONT 0
+# whose first preamble byte follows the short grant's SStart by the lead. The
+# second grant is written on the frames of the first before its outcome, so
+# both carry their own fragments. The pairs go into the second and third maps.
+# Entries are (first grant bytes, lead bytes, second grant bytes).
+CLOSE_GEM_PAIRS = ((6, 16, 40), (7, 29, 80), (8, 22, 46), (9, 18, 69),
+                   (10, 26, 52), (11, 20, 75), (12, 28, 57), (13, 24, 63))
+CLOSE_GEM_SPLIT = 3
+CLOSE_GEM_SSTART = (6000, 300)
+CLOSE_PAIR_GAP = 400
+
+# Stale skips in fragment
+# Each run begins with a GEM grant of a T-CONT of its own that is dropped with
+# UP_EN low, and one-grant bursts of that T-CONT follow it. They are written
+# on the dropped grant's frames before its outcome, so each carries the old
+# epoch and is skipped. CTRL returns to 1 between the dropped grant's start
+# and the first skipped burst's start. The first two runs meet an idle line
+# and take the first two entries of ds_cdc's skip queue. A GEM frame holds
+# e_dn across the third, so its drop waits in the staging register and its
+# three skips join one run in the third entry. Entries are (T-CONT, skips).
+STALE_RUNS = ((4, 1), (5, 1), (6, 3))
+STALE_SSTART = 2000
+STALE_GAP = 1300
+STALE_GRANT_BYTES = 6
+STALE_LEAD = 60
+STALE_GEM_LEAD_BYTES = 300
+
+# A CTRL write lands about 100 ns (250 bit times) after its CFG_AT word. The
+# write that sets UP_EN again lands STALE_UP_EN_BITS after the dropped grant's
+# first bit, halfway to the first skipped burst, and the write that clears it
+# lands STALE_LOW_BITS ahead of the dropped grant.
+STALE_WRITE_BITS = 250
+STALE_UP_EN_BITS = 560
+STALE_LOW_BITS = 17000
+
+# Grants written long before their burst in hurry
+# Three PLOAMu pairs lie in one map, 400 bytes apart, so that each pair's first
+# grant is due well after the last burst that took a message. A GEM grant of
+# T-CONT 2 is dropped with UP_EN low, and one-grant bursts of T-CONT 2 follow it
+# HURRY_FAR_BYTES later, well past the bound of the header write.
+HURRY_PAIRS_SSTART = 300
+HURRY_DROP_SSTART = 4000
+HURRY_FAR_BYTES = 1500
+HURRY_FAR_COUNT = 2
+HURRY_UP_EN_BITS = 2500
+
 # Runs of one-grant bursts on T-CONT 1 in pidmap
 # Each run starts with an anchor burst, a grant of 8 bytes with one frame of
 # 3 bytes. The run's first burst is due more than 2,300 bit times after it, so
@@ -281,6 +340,7 @@ class Case:
     map_limit_lifted = False
     header_bounds = (onu.SKIP_BITS, onu.SENT_BITS)
     send_factor = schedule.SEND_FACTOR
+    exact_changes = ()
 
     def __init__(self, name, seed, offset, num_tcont, notes=()):
         self.name = name
@@ -460,7 +520,8 @@ class Case:
     def run(self):
         words = self.stream.words()
         model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
-                           self.core_resets, self.up_frames, self.ploamu, self.header_bounds).run()
+                           self.core_resets, self.up_frames, self.ploamu, self.header_bounds,
+                           self.exact_changes).run()
 
         # Keep only the e_up frames that the bursts reach, then run again
         used = {piece.frame.index for own in model.built for piece in own.content.pieces}
@@ -469,7 +530,8 @@ class Case:
         if len(kept) != len(self.up_frames):
             self.up_frames = kept
             model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
-                               self.core_resets, self.up_frames, self.ploamu, self.header_bounds).run()
+                               self.core_resets, self.up_frames, self.ploamu, self.header_bounds,
+                               self.exact_changes).run()
         self.words = words
         self.model = model
         self.check_psyncs()
@@ -1558,17 +1620,22 @@ def case_fragment(num_tcont):
     case = Case("fragment", 808, 13, num_tcont, [
         "Frames fragmented across grants, bursts and upstream frames, "
         "and one-grant bursts of one T-CONT close behind each other"])
-    tconts = case.tcont_set(4)
+    tconts = case.tcont_set(4 + len(STALE_RUNS))
     case.configure(onu_id=0x66, up_en=True, tconts=tconts, ports={0x050})
     for tcont in range(3):
         case.up_traffic(tcont, 0x230 + tcont, 6000, 700, 2000)
+    case.ploamu = [(0, message) for message in CLOSE_PLOAMU_MESSAGES]
     case.idle_frame()
     busy = None
-    for number in range(2):
-        allocations = grant_run(100, [(0, 300 + 50 * number, {}), (1, 517, {})])
-        allocations += grant_run(1500, [(2, 401, {}), (0, 350, {})])
-        allocations += grant_run(3000 + 100 * number, [(1, 450, {"fec": number == 1})])
-        allocations += grant_run(4500, [(2, 257, {}), (0, 12, {}), (1, 13, {})])
+    starts = []
+    gem_pairs = [CLOSE_GEM_PAIRS[:CLOSE_GEM_SPLIT], CLOSE_GEM_PAIRS[CLOSE_GEM_SPLIT:]]
+    for number in range(3):
+        allocations = []
+        if number < 2:
+            allocations += grant_run(100, [(0, 300 + 50 * number, {}), (1, 517, {})])
+            allocations += grant_run(1500, [(2, 401, {}), (0, 350, {})])
+            allocations += grant_run(3000 + 100 * number, [(1, 450, {"fec": number == 1})])
+            allocations += grant_run(4500, [(2, 257, {}), (0, 12, {}), (1, 13, {})])
         edit = None
         if number == 0:
             chain, places = close_chain(case)
@@ -1578,12 +1645,144 @@ def case_fragment(num_tcont):
 
             def edit(frame):
                 place_gem(frame, [(places[1], [busy])])
+        else:
+            allocations += close_pairs(case, gem_pairs[number - 1], CLOSE_GEM_SSTART[number - 1], (0, 0))
+        allocations += close_pairs(case, CLOSE_PLOAMU_PAIRS[number:number + 1], CLOSE_PLOAMU_SSTART, (0, 1),
+                                   {"ploam": True})
         case.feed([0x050], 3000)
-        case.add_frame(allocations, budget=3000, alen=number + 1, edit=edit)
+        start, _ = case.add_frame(allocations, budget=3000, alen=number + 1 if number < 2 else 0, edit=edit)
+        starts.append(start)
+    stale_runs(case)
     case.run()
     case.check_downstream()
     check_close_chain(case)
+    check_close_ploamu(case, starts)
+    check_close_gem(case, starts[1:])
+    check_stale_runs(case)
     return case
+
+
+def stale_runs(case):
+    """A frame whose map holds the stale runs, with a GEM frame across the last of them."""
+    start = case.now()
+    plou = case.plou()
+    allocations = []
+    sstart = STALE_SSTART
+    case.stale_writes = []
+    for tcont, count in STALE_RUNS:
+        allocations += grant_run(sstart, [(tcont, STALE_GRANT_BYTES, {})])
+        follow = sstart + STALE_LEAD + plou
+        for _ in range(count):
+            allocations += grant_run(follow, [(tcont, STALE_GRANT_BYTES, {})])
+            follow += STALE_GRANT_BYTES + plou
+
+        # Clear UP_EN well ahead of the dropped grant and set it again right behind its start
+        begin = start + spec.RESPONSE_TIME + 2 * case.settings.eqd + spec.BITS_PER_UP_BYTE * (sstart - plou)
+        for offset, value in ((-STALE_LOW_BITS, 0), (STALE_UP_EN_BITS, 1)):
+            word = (begin + offset - STALE_WRITE_BITS) // WORD_BITS
+            case.timed_writes.append((word, 0x0004, value))
+            case.stale_writes.append(word)
+            time = WORD_BITS * word + STALE_WRITE_BITS
+            case.configure(time=time, up_en=bool(value))
+            if value:
+                case.exact_changes += (time,)
+        place = (spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (sstart - plou)) // 8
+        sstart += STALE_GAP
+
+    # Start the GEM frame ahead of the last run's dropped grant
+    busy = split_user(case, 0x050, bytes(case.rng.getrandbits(8) for _ in range(CLOSE_GEM_BYTES)),
+                      [CLOSE_GEM_BYTES])[0]
+    case.stale_busy = busy
+
+    def edit(frame):
+        place_gem(frame, [(place - STALE_GEM_LEAD_BYTES, [busy])])
+
+    case.feed([0x050], 3000)
+    case.add_frame(allocations, budget=3000, edit=edit)
+
+
+def check_stale_runs(case):
+    """Hold each stale run to a drop and its skips, clear of e_up traffic and of the GEM frame."""
+    model = case.model
+    tconts = {tcont for tcont, _ in STALE_RUNS}
+    grants = [own for own in model.own if own.tcont in tconts]
+    heads = [own for own in grants if own in model.late]
+    skipped = [own for own in grants if own in model.skipped]
+    if len(heads) != len(STALE_RUNS) or len(skipped) != sum(count for _, count in STALE_RUNS):
+        raise ValueError(f"{case.name}: stale runs drop {[own.seq for own in heads]} "
+                         f"and skip {[own.seq for own in skipped]}")
+
+    # Keep the CTRL writes off e_up packets, behind which they would land late
+    last_send = max(window.deadline for window in case.send_windows())
+    if min(case.stale_writes) <= last_send:
+        raise ValueError(f"{case.name}: a CTRL write at rx word {min(case.stale_writes)} meets e_up "
+                         f"packets sent up to rx word {last_send}")
+
+    # Cover the last run's drop and skips with the GEM frame, and only those
+    first, last = gem_word(case, case.stale_busy), gem_word(case, case.stale_busy, end=True)
+    count = STALE_RUNS[-1][1]
+    times = sorted(own.begin() // WORD_BITS for own in heads + skipped)
+    covered = [first + 100 <= word <= last - 100 for word in times]
+    if covered != [False] * (len(times) - count - 1) + [True] * (count + 1):
+        raise ValueError(f"{case.name}: the GEM frame at rx words {first} to {last} covers {covered}")
+    print(f"case {case.name}: stale runs of {', '.join(str(count) for _, count in STALE_RUNS)} skips, "
+          f"the last under a GEM frame at rx words {first} to {last}", flush=True)
+
+
+def close_pairs(case, pairs, sstart, tconts, options=None):
+    """Pairs of one-grant bursts, the second's first preamble byte a lead after the first's SStart."""
+    allocations = []
+    for length, lead, follow in pairs:
+        if lead < length:
+            raise ValueError(f"{case.name}: a lead of {lead} bytes overlaps a grant of {length}")
+        second = sstart + lead + case.plou()
+        allocations += [Allocation(0x100 + tconts[0], sstart, sstart + length - 1, **(options or {})),
+                        Allocation(0x100 + tconts[1], second, second + follow - 1, **(options or {}))]
+        sstart += CLOSE_PAIR_GAP
+    return allocations
+
+
+def pair_grants(case, frame_start, pairs, sstart):
+    """The grants of the pairs that close_pairs laid from sstart in a frame's map."""
+    found = {own.grant.sstart: own for own in case.model.own if own.grant.frame_start == frame_start}
+    out = []
+    for length, lead, _ in pairs:
+        out += [found[sstart], found[sstart + lead + case.plou()]]
+        sstart += CLOSE_PAIR_GAP
+    return out
+
+
+def check_close_ploamu(case, frame_starts):
+    """Hold each close PLOAMu pair to a message in its first grant and none in its second."""
+    onu_id = case.settings.onu_id
+    grants = []
+    for start, pair in zip(frame_starts, CLOSE_PLOAMU_PAIRS):
+        grants += pair_grants(case, start, [pair], CLOSE_PLOAMU_SSTART)
+    want = []
+    for message in CLOSE_PLOAMU_MESSAGES[:len(CLOSE_PLOAMU_PAIRS)]:
+        want += [upstream.ploamu_field(onu_id, message), upstream.ploamu_field(onu_id, None)]
+    got = [own.content.data[:13] for own in grants]
+    lost = [own.seq for own in grants if own.dropped]
+    if got != want or lost:
+        raise ValueError(f"{case.name}: the close PLOAMu pairs carry other messages, or grants {lost} are not sent")
+    leads = [lead for _, lead, _ in CLOSE_PLOAMU_PAIRS]
+    print(f"case {case.name}: close PLOAMu pairs at leads of {', '.join(map(str, leads))} bytes, "
+          f"each second grant without a message", flush=True)
+
+
+def check_close_gem(case, frame_starts):
+    """Hold each close GEM pair to being sent, each grant with frames of T-CONT 0."""
+    grants = []
+    split = [CLOSE_GEM_PAIRS[:CLOSE_GEM_SPLIT], CLOSE_GEM_PAIRS[CLOSE_GEM_SPLIT:]]
+    for start, pairs, sstart in zip(frame_starts, split, CLOSE_GEM_SSTART):
+        grants += pair_grants(case, start, pairs, sstart)
+    lost = [own.seq for own in grants if own.dropped or own in case.model.skipped]
+    empty = [own.seq for own in grants if not own.content.pieces]
+    if lost or empty:
+        raise ValueError(f"{case.name}: close GEM pairs not sent {lost}, without frames {empty}")
+    print(f"case {case.name}: close GEM pairs of "
+          f"{', '.join(f'{length}/{lead}/{follow}' for length, lead, follow in CLOSE_GEM_PAIRS)} "
+          f"bytes (first, lead, second) sent", flush=True)
 
 
 def close_chain(case):
@@ -1610,6 +1809,45 @@ def check_close_chain(case):
     if len(chain) != CLOSE_COUNT or lost:
         raise ValueError(f"{case.name}: close bursts {[own.seq for own in chain]}, not sent {lost}")
     print(f"case {case.name}: {CLOSE_COUNT} close bursts of T-CONT {CLOSE_TCONT} sent", flush=True)
+
+
+def case_hurry(num_tcont):
+    case = Case("hurry", 1414, 9, num_tcont, [
+        "PLOAMu pairs 400 bytes apart in one map, and bursts of a T-CONT well behind a dropped grant "
+        "of that T-CONT"])
+    tconts = case.tcont_set(3)
+    case.configure(onu_id=0x6B, up_en=True, tconts=tconts, ports={0x050})
+    case.up_traffic(1, 0x231, 3000, 700, 2000)
+    case.ploamu = [(0, message) for message in CLOSE_PLOAMU_MESSAGES]
+    case.idle_frame()
+    start = case.now()
+    allocations = close_pairs(case, CLOSE_PLOAMU_PAIRS, HURRY_PAIRS_SSTART, (0, 1), {"ploam": True})
+    allocations += grant_run(HURRY_DROP_SSTART, [(2, STALE_GRANT_BYTES, {})])
+    follow = HURRY_DROP_SSTART + HURRY_FAR_BYTES
+    for _ in range(HURRY_FAR_COUNT):
+        allocations += grant_run(follow, [(2, STALE_GRANT_BYTES, {})])
+        follow += STALE_GRANT_BYTES + case.plou()
+
+    # Clear UP_EN for the dropped grant alone
+    begin = start + spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (HURRY_DROP_SSTART - case.plou())
+    for offset, value in ((-STALE_LOW_BITS, 0), (HURRY_UP_EN_BITS, 1)):
+        word = (begin + offset - STALE_WRITE_BITS) // WORD_BITS
+        case.timed_writes.append((word, 0x0004, value))
+        case.configure(time=WORD_BITS * word + STALE_WRITE_BITS, up_en=bool(value))
+    case.feed([0x050], 3000)
+    case.add_frame(allocations, budget=3000)
+    case.run()
+    case.check_downstream()
+
+    # Check that the model sends every message and every far burst
+    model = case.model
+    got = [own.content.data[1] for own in model.built if own.grant.ploam]
+    far = [own for own in model.own if own.tcont == 2][1:]
+    if got != [0x09, spec.PLOAMU_NONE] * len(CLOSE_PLOAMU_PAIRS) or any(own.dropped for own in far):
+        raise ValueError(f"hurry: messages {got}, far bursts not sent {[own.seq for own in far if own.dropped]}")
+    print(f"case hurry: {len(CLOSE_PLOAMU_PAIRS)} PLOAMu pairs {CLOSE_PAIR_GAP} bytes apart, "
+          f"{HURRY_FAR_COUNT} bursts {HURRY_FAR_BYTES} bytes behind a dropped grant", flush=True)
+    return case
 
 
 def outcome_run(case, sstart, lead, first, steps, runs):
@@ -2047,6 +2285,7 @@ CASES = {
     "pidmap": case_pidmap,
     "resets_rx": case_resets_rx,
     "resets_core": case_resets_core,
+    "hurry": case_hurry,
 }
 
 

@@ -36,6 +36,10 @@ SENT_BITS = 2300
 # cycle in which the reset stops the tx pins
 CUT_MARGIN_BYTES = 16
 
+# A CTRL write whose landing the case has measured is held only this far
+# from any burst's first bit
+EXACT_BITS = 300
+
 
 @dataclass
 class Tcont:
@@ -109,7 +113,7 @@ class BlockModel:
     """The block at its ports for one case."""
 
     def __init__(self, words, timeline, num_tcont, rx_resets=(), core_resets=(),
-                 frames=(), ploamu=(), header_bounds=(SKIP_BITS, SENT_BITS)):
+                 frames=(), ploamu=(), header_bounds=(SKIP_BITS, SENT_BITS), exact_changes=()):
         self.words = words
         self.timeline = sorted(timeline, key=lambda item: item[0])
         self.num_tcont = num_tcont
@@ -118,6 +122,7 @@ class BlockModel:
         self.frames = list(frames)
         self.ploamu = list(ploamu)
         self.skip_bits, self.sent_bits = header_bounds
+        self.exact_changes = set(exact_changes)
 
     def settings_at(self, time):
         current = self.timeline[0][1]
@@ -130,9 +135,13 @@ class BlockModel:
         return current
 
     def up_en_at(self, begin):
-        """UP_EN at a burst's first bit, which must lie clear of the time in which a write of it lands."""
+        """UP_EN at a burst's first bit, which must lie clear of the time in which a write of it lands.
+
+        A change in exact_changes lands within EXACT_BITS of its time.
+        """
         for (_, before), (change, after) in zip(self.timeline, self.timeline[1:]):
-            if before.up_en != after.up_en and change - 2000 <= begin < change + SETTLE_BITS:
+            early, late = (EXACT_BITS, EXACT_BITS) if change in self.exact_changes else (2000, SETTLE_BITS)
+            if before.up_en != after.up_en and change - early <= begin < change + late:
                 raise ValueError(f"burst at {begin} falls due while UP_EN changes at {change}")
         return self.settings_at(begin).up_en
 
@@ -315,10 +324,23 @@ class BlockModel:
             if head.flushed:
                 continue
 
+            # Send no message in a PLOAMu burst close behind one that took a message
+            begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
+            message_free = True
+            if message_burst is not None and any(own.grant.ploam for own in group):
+                lead = begin - message_burst
+                if lead < self.skip_bits:
+                    message_free = False
+                elif lead < self.sent_bits:
+                    raise ValueError(f"burst at {begin} with a PLOAMu is due {lead} bit times after an earlier "
+                                     f"burst that took a message, too near the bound of the header write")
+
             # Ind from the lists when the burst's header word is written
             # A frame stays listed until the grant that takes it has started, so
             # the frames of an earlier burst that starts after the write still count.
-            waiting = len(messages) - (1 if head.grant.ploam and messages else 0)
+            # A first grant that sends no message leaves the next one waiting.
+            taken = 1 if head.grant.ploam and messages and message_free else 0
+            waiting = len(messages) - taken
             busy = [index for index, queue in queues.items() if not queue.empty()]
             written = self._header_time(head)
             for begin, before in reversed(listed):
@@ -340,15 +362,6 @@ class BlockModel:
             saved_lists = {index: not queue.empty() for index, queue in queues.items()}
             saved_messages = list(messages)
             contents = []
-            begin = head.start - spec.BITS_PER_UP_BYTE * settings.plou_bytes()
-            message_free = True
-            if message_burst is not None and any(own.grant.ploam for own in group):
-                lead = begin - message_burst
-                if lead < self.skip_bits:
-                    message_free = False
-                elif lead < self.sent_bits:
-                    raise ValueError(f"burst at {begin} with a PLOAMu is due {lead} bit times after an earlier "
-                                     f"burst that took a message, too near the bound of the header write")
             took_message = False
             for own in group:
                 queue = queues[own.tcont]
