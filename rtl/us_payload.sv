@@ -1062,16 +1062,10 @@ module us_payload #(
       grant_msg   <= 1'b0;
       grant_pages <= '0;
     end else begin
-      if (claim && gem_wanted) begin
-        ctx_loaded <= 1'b1;
-      end else if (ctx_write || drain_push) begin
-        ctx_loaded <= 1'b0;
-      end
-      if (state == S_CALC1) begin
-        grant_msg <= 1'b0;
-      end else if (pu_read) begin
-        grant_msg <= 1'b1;
-      end
+      // Give each flag a value in every branch, since the equivalence reference
+      // leaves an x in the select of two constants that it cannot prove apart
+      ctx_loaded <= (claim && gem_wanted) || (ctx_loaded && !(ctx_write || drain_push));
+      grant_msg  <= (state != S_CALC1) && (pu_read || grant_msg);
       if (state == S_CALC1) begin
         grant_pages <= '0;
       end else if (issue_fetch_free) begin
