@@ -117,8 +117,8 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - 0x0058, which must read 19 after both frames, 0x0074, which must read 0, and the event sum
    * - ``errors``
      - a late burst of ten grants is outstanding when the next map arrives, and that map's first burst, on other T-CONTs, fills the context queue of 2 x NUM_TCONT + 4 entries while its eleventh grant waits, with the late burst's first grant in entry 6
-     - Core upstream, Grant outcomes
-     - the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
+     - Core upstream, Grant outcomes, and Interface, Counters (TCONT_OCC)
+     - TCONT_OCC of T-CONT 0 at the end, the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
    * - ``fragment``
      - one-grant bursts on T-CONT 3 right behind each other, PLOAMu bursts 13 to 29 bytes behind a PLOAMu grant while messages wait, and bursts of 40 to 80 bytes 16 to 29 bytes behind a grant of 6 to 13 bytes of the same T-CONT
      - Core upstream and Line upstream, Grant outcomes (a grant goes ahead once the line side counts it as due soon, and a PLOAMu grant then sends no message)
@@ -751,3 +751,28 @@ Byte 11 is the Message-ID, 0x04 in place of 0x09. With the count of grants
 due soon (up_hurry_gray) it passes. The sign-off's bench takes twelve runs,
 so ``hurry`` runs beside them as ``make sim-hurry``, which ``make ci``
 includes.
+
+Context entry 6
+~~~~~~~~~~~~~~~
+
+The sign-off mutant that inverts cq_push in the clock-gate enable of
+context-queue entry 6 (``u_us_payload.g_context[6].u_entry_gate.enable``)
+passed all twelve runs. With it, entry 6 is loaded in every cycle in which
+the write index stands on it without a push. In ``errors`` the late burst's
+first grant still takes entry 6, and the write index stands there while the
+full queue holds the early burst's eleventh grant, so the entry takes that
+grant's T-CONT 2 and no pages. The late grant's commit then goes to T-CONT 2.
+T-CONT 0 keeps a pending context that never leaves, and the 2 pages that the
+grant stepped past are never freed.
+
+On release 1.2 that pending context held the header of T-CONT 0's next
+grant until its burst was lost. Since commit 096b253 the grant goes ahead
+once it is due soon and is sent, and no burst or counter of the case
+changed. ``errors`` now lists TCONT_OCC of every enabled T-CONT as a
+``COUNT`` (Testbench cases). With the mutant in a scratch copy of
+us_payload, Verilator gives::
+
+  [549181000] tb: ERROR counter 0200 reads 3, expected 1
+
+The four-state simulator gives the same error at 549073000. Main's RTL
+passes in both simulators, and the mutant passes the case's earlier layout.

@@ -1159,7 +1159,21 @@ def case_errors(num_tcont):
         raise ValueError(f"errors: counters {counts}, meant {want}")
     check_event_drops(case)
     check_full_contexts(case, late_start, early_start)
+
+    # Read every T-CONT's occupancy at the end
+    # A commit that misses the late burst's first context leaves the pages
+    # that grant stepped past counted on T-CONT 0 to the end of the case.
+    for tcont in tconts:
+        pages = held_pages(case.model.queues[tcont])
+        case.meta.append(("COUNT", f"{0x0200 + 4 * tcont:04x}", f"{pages:04x}"))
+    print(f"case errors: T-CONT 0 holds {held_pages(case.model.queues[0])} pages at the end", flush=True)
     return case
+
+
+def held_pages(queue):
+    """Pages still counted in a T-CONT's occupancy, less those its sent part has stepped past."""
+    stepped = (spec.QUEUE_DESCRIPTOR_BYTES + queue.offset) // spec.QUEUE_PAGE_BYTES if queue.offset else 0
+    return queue.pages() - stepped
 
 
 def check_full_contexts(case, late_start, early_start):

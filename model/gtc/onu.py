@@ -482,6 +482,7 @@ class BlockModel:
         order = {id(own): index for index, own in enumerate(self.own)}
         self.late += [own for own in self.own if own.refused]
         self.late.sort(key=lambda own: order[id(own)])
+        self.queues = queues
 
     def _cut(self, group, saved, queues, begin, cut):
         """Leave the queues as a line reset at cut leaves them behind a started burst.
