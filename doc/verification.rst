@@ -119,6 +119,10 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - a late burst of ten grants is outstanding when the next map arrives, and that map's first burst, on other T-CONTs, fills the context queue of 2 x NUM_TCONT + 4 entries while its eleventh grant waits, with the late burst's first grant in entry 6
      - Core upstream, Grant outcomes, and Interface, Counters (TCONT_OCC)
      - TCONT_OCC of T-CONT 0 at the end, the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
+   * - ``eqd``
+     - under the largest EQD, the first map opens with a one-grant burst of T-CONT 0 dropped with UP_EN low, and the grant of T-CONT 0 that opens the next burst, which us_payload reaches more than two upstream frames ahead, must wait for that outcome
+     - Core upstream and Line upstream, Grant outcomes (a grant goes ahead only once the line side counts it as due soon)
+     - that burst, which must be sent, every burst after it, and 0x0058 and 0x005C
    * - ``fragment``
      - one-grant bursts on T-CONT 3 right behind each other, PLOAMu bursts 13 to 29 bytes behind a PLOAMu grant while messages wait, and bursts of 40 to 80 bytes 16 to 29 bytes behind a grant of 6 to 13 bytes of the same T-CONT
      - Core upstream and Line upstream, Grant outcomes (a grant goes ahead once the line side counts it as due soon, and a PLOAMu grant then sends no message)
@@ -776,3 +780,31 @@ us_payload, Verilator gives::
 
 The four-state simulator gives the same error at 549073000. Main's RTL
 passes in both simulators, and the mutant passes the case's earlier layout.
+
+Far grants under the largest EQD
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant that holds ``frame_diff == 3'd2`` at 0 in us_burst's
+second start compare (``u_us_burst.u_hurry_compare.later_frame``) passed all
+twelve runs. With it, a target two upstream frames ahead counts as past, so
+us_payload stops waiting for an earlier outcome for a grant that is still
+two frames away. us_burst counts only the oldest grant whose header is not
+checked, which is the grant right behind the staging FIFO's head. The
+mutant therefore shows only where such a grant waits behind a one-grant
+burst of its T-CONT that is not sent, with both bursts two frames out, and
+no run had one. The first map of ``eqd`` now opens with that burst
+(Testbench cases). With the mutant in a scratch copy of us_burst and
+us_start_compare, the grant is written with the old epoch and skipped, and
+every later burst differs from its BIP on. Verilator gives::
+
+  [486571000] tx: ERROR burst 0 (grant 1, line time 1191057) was not sent
+  [491946000] tx: ERROR burst 1 (grant 9) differs from byte 7 of 710: got fe, expected e7
+  [751764000] tb: ERROR counter 0058 reads 12, expected 5
+  [751764000] tb: ERROR counter 005c reads 1, expected 0
+
+and five more bursts that differ from byte 7. The four-state simulator gives
+the same errors about 0.1 us earlier, the first at 486462000. Main's RTL
+passes in both simulators and at divider phase 1 in Verilator, where the
+mutant fails the same way. The mutant passes the case's earlier layout. The
+dropped burst takes a grant of the same map, so the run is no longer than
+before.

@@ -187,6 +187,16 @@ CONTEXT_GRANT_BYTES = 8
 CONTEXT_ENTRY = 6
 CONTEXT_MARGIN_BITS = 10000
 
+# Dropped grant ahead of a grant two frames out in eqd
+# The first map begins with a one-grant burst of T-CONT 0 that is dropped with
+# UP_EN low. The next burst begins with T-CONT 0, so us_payload reaches that
+# grant more than two upstream frames ahead of its burst and must hold its
+# header until the dropped grant's outcome. UP_EN falls EQD_UP_EN_LOW_BITS
+# ahead of the dropped burst and rises EQD_UP_EN_BITS after it.
+EQD_DROP_SSTART = 15000
+EQD_UP_EN_LOW_BITS = 20000
+EQD_UP_EN_BITS = 6000
+
 # Close bursts in fragment
 # One-grant bursts of CLOSE_TCONT follow each other CLOSE_GRANT_BYTES plus the
 # PLOu apart, in a pair and then a run of four, so that each falls due before
@@ -1557,14 +1567,19 @@ def case_eqd(num_tcont):
     # arrives, so three maps are the most that can be outstanding. Each carries
     # 2 x NUM_TCONT grants, two for every T-CONT, which is the most that the
     # grant queue, us_grant's head register and us_burst's stages must hold.
+    # One grant of T-CONT 0 leaves the first map's second burst for a burst
+    # of its own ahead of the first, which is dropped.
     total = 3 * MAP_GRANTS_PER_TCONT * num_tcont
     length = min(100, 1600 // -(-total // 3))
     for number in range(3):
         count = total // 3 + (number < total % 3)
         plan = [(tcont, length, {}) for tcont in range(num_tcont)]
         extra = [(tcont, length, {}) for tcont in range(count - num_tcont)]
-        allocations = grant_run(16800, plan) + grant_run(16800 + length * num_tcont + 200, extra)
+        allocations = grant_run(16800, plan) + grant_run(16800 + length * num_tcont + 200, extra[number == 0:])
         case.feed([0x031], 2000)
+        if number == 0:
+            allocations = grant_run(EQD_DROP_SSTART, extra[:1]) + allocations
+            drop_far_burst(case, EQD_DROP_SSTART, 16800)
         case.add_frame(allocations, budget=2000, edit=park if number == 1 else None)
 
     # Write EQD 0 while the three maps are outstanding
@@ -1583,8 +1598,14 @@ def case_eqd(num_tcont):
     case.run()
     case.check_downstream()
     model = case.model
-    if sum(1 for own in model.late if own.first) != 2 or len(model.late) != 4:
-        raise ValueError(f"eqd: {len(model.late)} grants dropped, meant two bursts of two")
+    far = [own for own in model.own if own.grant.frame_start == case.far_frame]
+    dropped = [own for own in far if own.dropped]
+    if dropped != far[:1] or model.skipped:
+        raise ValueError(f"eqd: grants {[own.seq for own in dropped]} of the first map not sent, "
+                         f"meant its first burst alone")
+    late = [own for own in model.late if own not in far]
+    if sum(1 for own in late if own.first) != 2 or len(late) != 4:
+        raise ValueError(f"eqd: {len(late)} grants dropped after the EQD write, meant two bursts of two")
     peak = outstanding_peak(model)
     if peak != total:
         raise ValueError(f"eqd: at most {peak} grants outstanding, meant {total}")
@@ -1595,6 +1616,27 @@ def case_eqd(num_tcont):
           flush=True)
     print(f"case eqd: {peak} grants outstanding at once", flush=True)
     return case
+
+
+def drop_far_burst(case, first, second):
+    """Clear UP_EN for the next map's burst at SStart first, and set it again before the one at second.
+
+    The model takes a CTRL write as landing up to SETTLE_BITS late, so the
+    second burst must follow the write that sets UP_EN by at least that much.
+    """
+    start = case.now()
+    plou = case.plou()
+
+    def begin(sstart):
+        return start + spec.RESPONSE_TIME + 2 * case.settings.eqd + spec.BITS_PER_UP_BYTE * (sstart - plou)
+
+    if begin(second) - begin(first) < EQD_UP_EN_BITS + onu.SETTLE_BITS:
+        raise ValueError(f"eqd: the first map's bursts lie {begin(second) - begin(first)} bit times apart")
+    for offset, value in ((-EQD_UP_EN_LOW_BITS, 0), (EQD_UP_EN_BITS, 1)):
+        word = (begin(first) + offset) // WORD_BITS
+        case.timed_writes.append((word, 0x0004, value))
+        case.configure(time=WORD_BITS * word, up_en=bool(value))
+    case.far_frame = start
 
 
 def case_frames1522(num_tcont):
