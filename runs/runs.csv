@@ -147,3 +147,4 @@ rate-probe,staging small-frame bound in the testbench on ffa2068 and f770580 (1 
 trial-close,make flow-gds in a fresh clone of 096b253 (5 min 15 s; every stage passed; SRAM leads left outside their windows by the ECO stages),0.259,0.000,0.049,0,n/a,2926146,runs/trial_close.rst
 unit-east-tx,unit testbench of ds_cdc and east_tx outside the project (one map's runs under a 1,499-byte data frame: 4 of 5 sent with four entries; all sent with 2 x NUM_TCONT + 2),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
 close-cases,fragment's close pairs and stale runs and the hurry case on the close-burst RTL (the single hurry flag sent far grants ahead; the Gray count of 25f10c3 passes),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
+cut-trial,RTL that frees pages behind the line's count of sent words, outside main: every run and cut_grant pass; flow-ci floorplan check fails at 61.5% utilization (22275 scan flops),0.503,n/a,n/a,n/a,n/a,n/a,runs/cut_trial.rst
