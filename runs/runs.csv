@@ -148,3 +148,4 @@ trial-close,make flow-gds in a fresh clone of 096b253 (5 min 15 s; every stage p
 unit-east-tx,unit testbench of ds_cdc and east_tx outside the project (one map's runs under a 1,499-byte data frame: 4 of 5 sent with four entries; all sent with 2 x NUM_TCONT + 2),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
 close-cases,fragment's close pairs and stale runs and the hurry case on the close-burst RTL (the single hurry flag sent far grants ahead; the Gray count of 25f10c3 passes),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
 cut-trial,RTL that frees pages behind the line's count of sent words, outside main: every run and cut_grant pass; flow-ci floorplan check fails at 61.5% utilization (22275 scan flops),0.503,n/a,n/a,n/a,n/a,n/a,runs/cut_trial.rst
+ci-2742ba6,.ci/run on a fresh clone of 2742ba6 with an empty HOME (passed in 5 min 52 s; bench 34 s; coverage 96.69/93.92; mutants 29/30 and 20/20),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst

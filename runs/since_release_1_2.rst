@@ -92,6 +92,27 @@ The stale runs of fragment catch two mutants that no other run catches: the
 merge of the skip queue's third entry removed (0x005C reads 3 against 5) and
 us_burst's stale check held off (three bursts sent that must be skipped).
 
+Continuous integration
+----------------------
+
+Run ``ci-2742ba6`` was ``.ci/run`` on a fresh clone of commit 2742ba6 with an
+empty HOME, as CI runs it. It passed in 5 minutes 52 seconds::
+
+  PASS  bench        17 of 17 items passed, 34 s
+  PASS  coverage     3 of 3 items passed, 42 s
+  PASS  mutants      2 of 2 items passed, 224 s
+          note: survivor 9 (all): rtl/ds_pcbd.sv:191: u_ds_pcbd.frame_ref is never reset
+  floorplan: core 2736.48 x 1825.74 um, utilization 54.1% from synthesis, 58.7% expected when routed
+  Verdict: EQUIVALENT (exit 0)
+
+Coverage reached 96.69% of lines and 93.92% of branches, and 29 of 30 and 20
+of 20 mutants were caught. An earlier run on commit 14bab92 stopped at the
+equivalence step, because the reference wrote an x for two flags of
+us_payload (commit 78a8c6a writes each as one expression), and one on commit
+0c9bdef passed with two more survivors, context entry 6 of us_payload and the
+hurry compare's frame difference of two, which the errors and eqd cases now
+catch.
+
 Not run
 -------
 
