@@ -37,6 +37,7 @@
     "rtl/us_frame_counter.sv",
     "rtl/us_grant.sv",
     "rtl/us_grant_bytes.sv",
+    "rtl/us_grant_gem.sv",
     "rtl/us_payload.sv",
     "rtl/us_queue.sv",
     "rtl/us_rs_encoder.sv",

@@ -312,7 +312,9 @@ message or the DBRu occupancy, in these cases:
   staged grant of an earlier burst that took a message has not been applied,
   but only until the line side counts the grant as due soon.
 
-It then takes the T-CONT's frame context with the occupancy. us_burst counts
+Both us_payload and us_burst decide whether a grant takes its T-CONT's
+frames with the module ``us_grant_gem``, so the two sides always agree on it.
+The writer then takes the T-CONT's frame context with the occupancy. us_burst counts
 on up_hurry_gray, as a Gray count of sequence numbers, the grants whose
 header it wants soon: a grant is counted once it is the oldest grant whose
 header has not been checked and its burst has been decided or has its start

@@ -168,7 +168,8 @@ not yet decided and for up_hurry_gray), ``us_stage_reader``, ``us_codeword_plan`
 (three instances, for the two grants at the head of the planned-grant queue
 and the next codeword of the grant being sent), ``us_grant_bytes`` (two
 instances, for the grant whose header is checked and for the grant taken
-from us_grant), ``us_byte_step`` (two
+from us_grant), ``us_grant_gem`` (whether the grant taken from us_grant takes
+its T-CONT's frames, the same module that us_payload uses), ``us_byte_step`` (two
 instances, one for each byte of a cycle), ``us_rs_encoder``, ``us_scrambler``,
 ``us_align_shifter`` and ``us_flush``.
 

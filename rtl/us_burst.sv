@@ -133,7 +133,6 @@ module us_burst #(
 
   logic         queue_push;
   logic [15:0]  hd_bytes;
-  logic [4:0]   hd_field;
   logic [PW:0]  queue_write;
   logic [PW:0]  queue_read;
   logic [PW:0]  queue_count;
@@ -440,17 +439,15 @@ module us_burst #(
     .bytes (hd_bytes)
   );
 
-  always_comb begin
-    hd_field = hd_ploam ? 5'd13 : 5'd0;
-    case (hd_dbru)
-      2'd1:    hd_field = hd_field + 5'd2;
-      2'd2:    hd_field = hd_field + 5'd3;
-      2'd3:    hd_field = hd_field + 5'd5;
-      default: hd_field = hd_field;
-    endcase
-  end
-
-  assign planned.gem = ({27'd0, hd_tcont} < NUM_TCONT) && (hd_bytes >= {11'd0, hd_field} + 16'd5);
+  us_grant_gem #(
+    .NUM_TCONT(NUM_TCONT)
+  ) u_plan_gem (
+    .tcont     (hd_tcont),
+    .data_bytes(hd_bytes),
+    .ploam     (hd_ploam),
+    .dbru      (hd_dbru),
+    .gem       (planned.gem)
+  );
 
   // Aim the compare at the first preamble bit, less the 160 bit times of the pipeline
   assign lead_time  = {1'b0, sh_pre_len, 4'd0} + 10'd256;
@@ -1093,18 +1090,18 @@ module us_burst #(
   assign give_toggle     = outcome_waiting ? outcome_toggle[outcome_read] : toggle_next;
   assign give_seq        = outcome_waiting ? outcome_seq : next_slot.seq;
 
-  assign push_a      = outcome_waiting ? leave_next : leave_later;
-  assign push_a_sent = outcome_waiting ? sent_next : sent_later;
+  assign push_a        = outcome_waiting ? leave_next : leave_later;
+  assign push_a_sent   = outcome_waiting ? sent_next : sent_later;
   assign push_a_toggle = outcome_waiting ? toggle_next : toggle_later;
-  assign push_b      = outcome_waiting && leave_later;
+  assign push_b        = outcome_waiting && leave_later;
 
   always_ff @(posedge clk_ln or negedge rst_ln_n) begin
     if (!rst_ln_n) begin
       outcome_sent   <= '0;
       outcome_toggle <= '0;
-      outcome_write <= '0;
-      outcome_read  <= '0;
-      outcome_count <= '0;
+      outcome_write  <= '0;
+      outcome_read   <= '0;
+      outcome_count  <= '0;
       outcome_seq   <= '0;
     end else if (flush) begin
       outcome_write <= '0;

@@ -184,7 +184,6 @@ module us_payload #(
   logic [7:0]  grant_pages;
 
   // Wait before the header
-  logic [4:0]  field_bytes;
   logic        gem_wanted;
   logic        claim_ok;
   logic        claim;
@@ -337,19 +336,18 @@ module us_payload #(
   );
 
   // Take the count of grants whose header is due soon, and see whether it covers this grant
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_hurry_sync
-    gtc_sync u_sync (
-      .clk     (clk_core),
-      .rst_n   (rst_core_n),
-      .async_in(up_hurry_gray[bit_index]),
-      .sync_out(hurry_gray[bit_index])
-    );
-  end
+  gtc_sync #(
+    .WIDTH(8)
+  ) u_hurry_sync (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .async_in(up_hurry_gray),
+    .sync_out(hurry_gray)
+  );
 
   always_comb begin
-    hurry_count[7] = hurry_gray[7];
-    for (int bit_index = 6; bit_index >= 0; bit_index--) begin
-      hurry_count[bit_index] = hurry_count[bit_index + 1] ^ hurry_gray[bit_index];
+    for (int position = 0; position < 8; position++) begin
+      hurry_count[position] = ^(hurry_gray >> position);
     end
   end
 
@@ -705,17 +703,17 @@ module us_payload #(
   // writer. Once the line side has no time left for the header, the grant goes
   // ahead on the context as it stands, with its T-CONT's epoch in the header, and
   // a PLOAMu grant sends no message, so that it takes none that can come back.
-  always_comb begin
-    field_bytes = grant_ploam ? 5'd13 : 5'd0;
-    case (grant_dbru)
-      2'd1:    field_bytes = field_bytes + 5'd2;
-      2'd2:    field_bytes = field_bytes + 5'd3;
-      2'd3:    field_bytes = field_bytes + 5'd5;
-      default: field_bytes = field_bytes;
-    endcase
-  end
+  // The grant takes its T-CONT's frames by the rule that us_burst applies to it.
+  us_grant_gem #(
+    .NUM_TCONT(NUM_TCONT)
+  ) u_grant_gem (
+    .tcont     (grant_tcont),
+    .data_bytes(data_bytes),
+    .ploam     (grant_ploam),
+    .dbru      (grant_dbru),
+    .gem       (gem_wanted)
+  );
 
-  assign gem_wanted = grant_tcont_ok && data_bytes >= {11'b0, field_bytes} + 16'd5;
   assign claim_ok   = !(gem_wanted && ((old_sel && !hurry) || !cq_room
                                        || (apply_state >= A_REWIND && apply_tcont == grant_tcont)
                                        || (apply_rollback && cq_head.tcont == grant_tcont)))
@@ -1214,16 +1212,16 @@ module us_payload #(
       end
     end
 
-    assign sq_seq[entry]  = seq_q;
-    assign sq_gem[entry]  = gem_q;
-    assign sq_msg[entry]  = msg_q;
+    assign sq_seq[entry]    = seq_q;
+    assign sq_gem[entry]    = gem_q;
+    assign sq_msg[entry]    = msg_q;
     assign sq_sent[entry]   = sent_q;
     assign sq_toggle[entry] = toggle_q;
   end
 
   always_comb begin
-    sq_head_gem  = 1'b0;
-    sq_head_msg  = 1'b0;
+    sq_head_gem    = 1'b0;
+    sq_head_msg    = 1'b0;
     sq_head_sent   = 1'b0;
     sq_head_toggle = 1'b0;
     for (int entry = 0; entry < SQ_DEPTH; entry++) begin
