@@ -106,7 +106,11 @@ empty HOME, as CI runs it. It passed in 5 minutes 52 seconds::
   Verdict: EQUIVALENT (exit 0)
 
 Coverage reached 96.69% of lines and 93.92% of branches, and 29 of 30 and 20
-of 20 mutants were caught. An earlier run on commit 14bab92 stopped at the
+of 20 mutants were caught. Run ``ci-5598c03``, on the commit that gave the
+frame rule one module for both sides and the count one synchronizer, passed
+in 6 minutes 29 seconds with 96.68% of lines, 93.90% of branches, the same
+mutant figures and the testbench runs at 52 s, on a machine with a load of
+about 4. An earlier run on commit 14bab92 stopped at the
 equivalence step, because the reference wrote an x for two flags of
 us_payload (commit 78a8c6a writes each as one expression), and one on commit
 0c9bdef passed with two more survivors, context entry 6 of us_payload and the
