@@ -145,10 +145,10 @@ ci-f8533a6,.ci/run on a fresh clone of f8533a6 in the workspace with an empty HO
 ci-69949cf,.ci/run on a fresh clone of 69949cf in the workspace with an empty HOME (passed in 6 min 55 s; bench 43 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_2.rst
 rate-probe,staging small-frame bound in the testbench on ffa2068 and f770580 (1 byte 56 to 63 frames; 4 bytes 68 to 77; 8 bytes 84 to 98),n/a,n/a,n/a,n/a,n/a,n/a,runs/rate_probe.rst
 trial-close,make flow-gds in a fresh clone of 096b253 (5 min 15 s; every stage passed; SRAM leads left outside their windows by the ECO stages),0.259,0.000,0.049,0,n/a,2926146,runs/trial_close.rst
-unit-east-tx,unit testbench of ds_cdc and east_tx outside the project (one map's runs under a 1,499-byte data frame: 4 of 5 sent with four entries; all sent with 2 x NUM_TCONT + 2),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
+unit-east-tx,unit testbench of ds_cdc and east_tx outside the project (one map's runs under a 1499-byte data frame: 4 of 5 sent with four entries; all sent with 2 x NUM_TCONT + 2),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
 close-cases,fragment's close pairs and stale runs and the hurry case on the close-burst RTL (the single hurry flag sent far grants ahead; the Gray count of 25f10c3 passes),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
-cut-trial,RTL that frees pages behind the line's count of sent words, outside main: every run and cut_grant pass; flow-ci floorplan check fails at 61.5% utilization (22275 scan flops),0.503,n/a,n/a,n/a,n/a,n/a,runs/cut_trial.rst
+cut-trial,RTL that frees pages behind the line's count of sent words outside main: every run and cut_grant pass; flow-ci floorplan check fails at 61.5% utilization (22275 scan flops),0.503,n/a,n/a,n/a,n/a,n/a,runs/cut_trial.rst
 ci-2742ba6,.ci/run on a fresh clone of 2742ba6 with an empty HOME (passed in 5 min 52 s; bench 34 s; coverage 96.69/93.92; mutants 29/30 and 20/20),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
 ci-14bab92,.ci/run on a fresh clone of 14bab92 with an empty HOME (failed: the equivalence reference left an x in two us_payload flags; mutants passed with two new survivors),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
-ci-0c9bdef,.ci/run on a fresh clone of 0c9bdef with an empty HOME (passed in 6 min 36 s; survivors context entry 6 and the hurry compare's frame difference, since caught),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
+ci-0c9bdef,.ci/run on a fresh clone of 0c9bdef with an empty HOME (passed in 6 min 36 s; survivors context entry 6 and the hurry compare's frame difference; both since caught),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
 ci-5598c03,.ci/run on a fresh clone of 5598c03 with an empty HOME (passed in 6 min 29 s; bench 52 s; coverage 96.68/93.90; mutants 29/30 and 20/20),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
