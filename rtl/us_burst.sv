@@ -94,8 +94,12 @@ module us_burst #(
   localparam int PLAN_DEPTH = 2 ** $clog2(2 * NUM_TCONT);
   localparam int PW         = $clog2(PLAN_DEPTH);
 
-  // Count a header as due soon 2,048 bit times before its burst's start compare
-  localparam logic [19:0] HURRY_TIME = 20'd2048;
+  // Count a header as due soon 65,536 bit times (26.3 us) before its burst's
+  // start compare. us_payload fills u_stage in that time even with the content
+  // it writes most slowly (frames of 1 byte, about 2,900 core_clk cycles for
+  // 255 words), so a grant that waited before its header leaves the line no
+  // less lead than one that never waited.
+  localparam logic [19:0] HURRY_TIME = 20'd65536;
 
   typedef struct packed {
     logic [7:0]  seq;
