@@ -471,9 +471,14 @@ at one word a cycle, twice the line's rate, as fast as us_payload writes them.
 Such a grant keeps its own line time, because a later burst that would begin
 inside it is dropped on arrival, so its 1 + D / 4 words take at most half of
 its L / 2 cycles to discard. The next grant is then reached in time whenever
-us_payload writes at least as fast as the line sends, which holds for every
-queue content whose GEM frames are 24 bytes or longer (Core upstream, Rate).
-A grant dropped on arrival adds no words at all, whatever its content.
+us_payload writes at least as fast as the line sends, which holds for grants
+of about 42 bytes or more whose GEM frames are 24 bytes or longer. The writer
+spends about 24 core_clk cycles on a grant up to the end of its first GEM
+frame and about one more for every 4 payload bytes after it (Core upstream,
+Rate), while the line sends 1.30 bytes per core_clk cycle, so a shorter grant
+that carries GEM bytes is written more slowly than it is sent, whatever the
+size of its frames. A grant dropped on arrival adds no words at all, whatever
+its content.
 
 Grant outcomes
 --------------
