@@ -191,9 +191,12 @@ CONTEXT_MARGIN_BITS = 10000
 # The first map begins with a one-grant burst of T-CONT 0 that is dropped with
 # UP_EN low. The next burst begins with T-CONT 0, so us_payload reaches that
 # grant more than two upstream frames ahead of its burst and must hold its
-# header until the dropped grant's outcome. UP_EN falls EQD_UP_EN_LOW_BITS
-# ahead of the dropped burst and rises EQD_UP_EN_BITS after it.
-EQD_DROP_SSTART = 15000
+# header until the dropped grant's outcome. The dropped burst lies 4,800
+# bytes ahead, beyond the time in which the line side counts a header as due
+# soon, since a grant due within it would be skipped for its old epoch. UP_EN
+# falls EQD_UP_EN_LOW_BITS ahead of the dropped burst and rises
+# EQD_UP_EN_BITS after it.
+EQD_DROP_SSTART = 12000
 EQD_UP_EN_LOW_BITS = 20000
 EQD_UP_EN_BITS = 6000
 
@@ -259,33 +262,42 @@ STALE_UP_EN_BITS = 560
 STALE_LOW_BITS = 17000
 
 # Grants written long before their burst in hurry
-# Three PLOAMu pairs lie in one map, 400 bytes apart, so that each pair's first
-# grant is due well after the last burst that took a message. A GEM grant of
-# T-CONT 2 is dropped with UP_EN low, and one-grant bursts of T-CONT 2 follow it
-# HURRY_FAR_BYTES later, well past the bound of the header write.
+# Three PLOAMu pairs lie in one map, 4,400 bytes apart, so that each pair's
+# first grant is due beyond the time in which the line side counts a header
+# as due soon (65,536 bit times, 4,096 bytes) after the last burst that took
+# a message, and must wait for its outcome. A PLOAMu burst 400 bytes behind
+# the third pair's first grant is due within that time and sends no message.
+# A GEM grant of T-CONT 2 is dropped with UP_EN low. A one-grant burst of
+# T-CONT 2 1,500 bytes behind it is written on its frames before the outcome
+# and skipped, and two more follow it 4,400 bytes behind the drop, where they
+# must wait for the outcome and be sent.
 HURRY_PAIRS_SSTART = 300
-HURRY_DROP_SSTART = 4000
-HURRY_FAR_BYTES = 1500
+HURRY_PAIR_GAP = 4400
+HURRY_NEAR_BYTES = 400
+HURRY_NEAR_GRANT_BYTES = 13
+HURRY_DROP_SSTART = 12000
+HURRY_STALE_BYTES = 1500
+HURRY_FAR_BYTES = 4400
 HURRY_FAR_COUNT = 2
 HURRY_UP_EN_BITS = 2500
 
 # Runs of one-grant bursts on T-CONT 1 in pidmap
 # Each run starts with an anchor burst, a grant of 8 bytes with one frame of
-# 3 bytes. The run's first burst is due more than 2,300 bit times after it, so
-# its header waits for the anchor's outcome, and its small frames take about
-# as long to write as the line takes to reach it. Each later burst carries two
-# frames and is written as the burst before it starts. A run is the anchor's
-# SStart, the lead from there to the first preamble byte, the first burst's
-# frame sizes and, for each later burst, its frame size and its distance in
-# bytes from the burst before. The steps were measured so that the writes end
-# in the cycle that brings their own outcome. The first run is set for the
-# slower writer and outcome wait of release 1.2, on which the second run's
-# bursts come too late, and on later RTL its writes end early.
+# 3 bytes. The run's first burst is due 4,200 bytes (67,200 bit times) after
+# it, beyond the time in which the line side counts a header as due soon, so
+# its header waits for the anchor's outcome. Each later burst carries two
+# frames. A run is the anchor's SStart, the lead from there to the first
+# preamble byte, the first burst's frame sizes and, for each later burst, its
+# frame size and its distance in bytes from the burst before. The frame sizes
+# and steps were measured, with a lead of about 160 bytes, so that the writes
+# ended in the cycle that brought their own outcome. That timing held while a
+# header counted as due soon 2,048 bit times ahead, and the runs have not been
+# timed again for the longer lead.
 OUTCOME_TCONT = 1
 OUTCOME_ANCHOR_FRAME = 3
 OUTCOME_RUNS = (
-    (14100, 164, (1, 1, 1, 1, 1, 5, 5), ((12, 64), (16, 72))),
-    (500, 152, (1,) * 7, ((12, 62), (16, 64), (8, 58), (16, 64), (8, 58), (8, 58))),
+    (14100, 4200, (1, 1, 1, 1, 1, 5, 5), ((12, 64), (16, 72))),
+    (500, 4200, (1,) * 7, ((12, 62), (16, 64), (8, 58), (16, 64), (8, 58), (8, 58))),
 )
 OUTCOME_CAP = 40
 
@@ -1785,7 +1797,7 @@ def check_stale_runs(case):
           f"the last under a GEM frame at rx words {first} to {last}", flush=True)
 
 
-def close_pairs(case, pairs, sstart, tconts, options=None):
+def close_pairs(case, pairs, sstart, tconts, options=None, gap=CLOSE_PAIR_GAP):
     """Pairs of one-grant bursts, the second's first preamble byte a lead after the first's SStart."""
     allocations = []
     for length, lead, follow in pairs:
@@ -1794,7 +1806,7 @@ def close_pairs(case, pairs, sstart, tconts, options=None):
         second = sstart + lead + case.plou()
         allocations += [Allocation(0x100 + tconts[0], sstart, sstart + length - 1, **(options or {})),
                         Allocation(0x100 + tconts[1], second, second + follow - 1, **(options or {}))]
-        sstart += CLOSE_PAIR_GAP
+        sstart += gap
     return allocations
 
 
@@ -1869,16 +1881,24 @@ def check_close_chain(case):
 
 def case_hurry(num_tcont):
     case = Case("hurry", 1414, 9, num_tcont, [
-        "PLOAMu pairs 400 bytes apart in one map, and bursts of a T-CONT well behind a dropped grant "
-        "of that T-CONT"])
+        "PLOAMu pairs 4,400 bytes apart in one map and a PLOAMu burst 400 bytes behind one of them, "
+        "and bursts of a T-CONT 1,500 and 4,400 bytes behind a dropped grant of that T-CONT"])
     tconts = case.tcont_set(3)
     case.configure(onu_id=0x6B, up_en=True, tconts=tconts, ports={0x050})
     case.up_traffic(1, 0x231, 3000, 700, 2000)
     case.ploamu = [(0, message) for message in CLOSE_PLOAMU_MESSAGES]
     case.idle_frame()
     start = case.now()
-    allocations = close_pairs(case, CLOSE_PLOAMU_PAIRS, HURRY_PAIRS_SSTART, (0, 1), {"ploam": True})
+    allocations = close_pairs(case, CLOSE_PLOAMU_PAIRS, HURRY_PAIRS_SSTART, (0, 1), {"ploam": True},
+                              HURRY_PAIR_GAP)
+
+    # Add the PLOAMu burst close behind the last pair
+    near = HURRY_PAIRS_SSTART + HURRY_PAIR_GAP * (len(CLOSE_PLOAMU_PAIRS) - 1) + HURRY_NEAR_BYTES
+    allocations += grant_run(near, [(0, HURRY_NEAR_GRANT_BYTES, {"ploam": True})])
+
+    # Add the dropped grant, the skipped burst and the far bursts
     allocations += grant_run(HURRY_DROP_SSTART, [(2, STALE_GRANT_BYTES, {})])
+    allocations += grant_run(HURRY_DROP_SSTART + HURRY_STALE_BYTES, [(2, STALE_GRANT_BYTES, {})])
     follow = HURRY_DROP_SSTART + HURRY_FAR_BYTES
     for _ in range(HURRY_FAR_COUNT):
         allocations += grant_run(follow, [(2, STALE_GRANT_BYTES, {})])
@@ -1892,17 +1912,22 @@ def case_hurry(num_tcont):
         case.configure(time=WORD_BITS * word + STALE_WRITE_BITS, up_en=bool(value))
     case.feed([0x050], 3000)
     case.add_frame(allocations, budget=3000)
+    case.idle_frame()
     case.run()
     case.check_downstream()
 
-    # Check that the model sends every message and every far burst
+    # Check the messages, the skip and the far bursts
     model = case.model
     got = [own.content.data[1] for own in model.built if own.grant.ploam]
-    far = [own for own in model.own if own.tcont == 2][1:]
-    if got != [0x09, spec.PLOAMU_NONE] * len(CLOSE_PLOAMU_PAIRS) or any(own.dropped for own in far):
-        raise ValueError(f"hurry: messages {got}, far bursts not sent {[own.seq for own in far if own.dropped]}")
-    print(f"case hurry: {len(CLOSE_PLOAMU_PAIRS)} PLOAMu pairs {CLOSE_PAIR_GAP} bytes apart, "
-          f"{HURRY_FAR_COUNT} bursts {HURRY_FAR_BYTES} bytes behind a dropped grant", flush=True)
+    want = [0x09, spec.PLOAMU_NONE] * len(CLOSE_PLOAMU_PAIRS) + [spec.PLOAMU_NONE]
+    later = [own for own in model.own if own.tcont == 2][1:]
+    stale, far = later[:1], later[1:]
+    if got != want or model.skipped != stale or any(own.dropped for own in far):
+        raise ValueError(f"hurry: messages {got}, skipped {[own.seq for own in model.skipped]}, "
+                         f"far bursts not sent {[own.seq for own in far if own.dropped]}")
+    print(f"case hurry: {len(CLOSE_PLOAMU_PAIRS)} PLOAMu pairs {HURRY_PAIR_GAP} bytes apart, a PLOAMu burst "
+          f"{HURRY_NEAR_BYTES} bytes behind one without a message, a burst {HURRY_STALE_BYTES} bytes behind "
+          f"a dropped grant skipped and {HURRY_FAR_COUNT} bursts {HURRY_FAR_BYTES} bytes behind it sent", flush=True)
     return case
 
 

@@ -309,8 +309,8 @@ def frames_kept_behind_dropped_grant():
     on = Settings(onu_id=7, up_en=True, tconts=off.tconts)
     change = 20000 if bad("frames_kept_behind_dropped_grant") else 110000
 
-    # A grant of 600 bytes with a PLOAMu falls due with UP_EN low, then one of 1,500 bytes
-    plan = [(500, 1099, 1 << 10), (3000, 4499, 1 << 10)]
+    # A grant of 600 bytes with a PLOAMu falls due with UP_EN low, then one of 1,500 bytes far behind it
+    plan = [(500, 1099, 1 << 10), (5000, 6499, 1 << 10)]
     grants = [Grant(time=1000 + 64 * entry, frame_start=0, entry=entry, alloc_id=0x100, flags=flags,
                     sstart=sstart, sstop=sstop)
               for entry, (sstart, sstop, flags) in enumerate(plan)]
@@ -356,8 +356,8 @@ def close_bursts_and_stale_skip():
     off = Settings(onu_id=7, up_en=False, tconts=tcont)
     first_bit = spec.RESPONSE_TIME + spec.BITS_PER_UP_BYTE * (500 - settings.plou_bytes())
     back_on = first_bit + 600
-    follow = 200 if bad("close_bursts_and_stale_skip") else 60
-    plan = [(500, 507), (500 + follow, 500 + follow + 7), (1500, 1699)]
+    follow = 4200 if bad("close_bursts_and_stale_skip") else 60
+    plan = [(500, 507), (500 + follow, 500 + follow + 7), (4800, 4999)]
     model = run(plan, [(0, off), (back_on, settings)], exact=[back_on])
     assert model.late == model.own[:1] and model.skipped == model.own[1:2], "second burst skipped"
     assert len(model.bursts) == 1, "third burst sent"
@@ -365,7 +365,7 @@ def close_bursts_and_stale_skip():
     assert (third.frame.index, third.first) == (0, 0), "frames kept for the third"
 
     # A burst between the bounds is refused
-    plan[1] = (500 + 120, 507 + 120)
+    plan[1] = (500 + 4100, 507 + 4100)
     try:
         run(plan, [(0, off), (back_on, settings)], exact=[back_on])
     except ValueError:

@@ -27,9 +27,9 @@ FREE_BITS = 2000
 # The block's bound lies between SKIP_BITS and SENT_BITS. A PLOAMu grant that
 # is written while a message of an earlier burst can still come back sends
 # no message.
-HURRY_BITS = 2050
-SKIP_BITS = 1850
-SENT_BITS = 2300
+HURRY_BITS = 65538
+SKIP_BITS = 65336
+SENT_BITS = 65786
 
 # A line reset that cuts a started burst must fall this many upstream bytes
 # clear of every GEM frame boundary, which covers the pin offset and the
