@@ -98,6 +98,11 @@ TINY_SIZE = 40
 DROP_IDLE_BYTES = 1200
 SHORT_DROPS = 1
 
+# T-CONTs 0 and 1 of fec carry frames of up to 1,200 bytes, which hold their
+# pages until their last byte has left the line. With the default cap of 24
+# pages a frame can then be sent on e_up only after us_payload needs it.
+FEC_TRAFFIC_CAP = 32
+
 # Burst of PLOAMu grants in idle_gem shorter than their PLOAMu and DBRu
 # The grant of 8 bytes cuts its PLOAMu, the FEC grant of 16 bytes carries no
 # data byte, the FEC grant of 20 bytes carries 4 and the grant of 14 bytes cuts
@@ -1193,9 +1198,8 @@ def case_errors(num_tcont):
 
 
 def held_pages(queue):
-    """Pages still counted in a T-CONT's occupancy, less those its sent part has stepped past."""
-    stepped = (spec.QUEUE_DESCRIPTOR_BYTES + queue.offset) // spec.QUEUE_PAGE_BYTES if queue.offset else 0
-    return queue.pages() - stepped
+    """Pages still counted in a T-CONT's occupancy, which holds a partly sent frame whole."""
+    return queue.pages()
 
 
 def check_full_contexts(case, late_start, early_start):
@@ -1450,7 +1454,7 @@ def case_fec(num_tcont, tiny_frames=TINY_FRAMES, tiny_size=TINY_SIZE, idle_bytes
         "FEC set and clear in alternate grants, and grants dropped on arrival because their burst "
         f"would begin inside a burst: {short_note}{idle_note} and one sized for {tiny_frames} frames "
         f"of {tiny_size} bytes"])
-    tconts = case.tcont_set(4, caps=[spec.DEFAULT_CAP_PAGES] * 3 + [tiny_frames + 8])
+    tconts = case.tcont_set(4, caps=[FEC_TRAFFIC_CAP] * 2 + [spec.DEFAULT_CAP_PAGES] + [tiny_frames + 8])
     case.configure(onu_id=0x12, up_en=True, tconts=tconts, ports={0x030})
     case.up_traffic(0, 0x210, 12000, 64, 1200)
     case.up_traffic(1, 0x211, 12000, 64, 1200)

@@ -373,6 +373,51 @@ def close_bursts_and_stale_skip():
     raise AssertionError("burst between the bounds accepted")
 
 
+# Frames counted until they leave the line
+@check
+def dbru_counts_frames_on_line():
+    settings = Settings(onu_id=7, up_en=True, tconts={0: Tcont(0x100, True, 0, 60)})
+    frames = [upstream.UpFrame(0, 0x222, bytes([index]) * 100, index) for index in range(6)]
+
+    # Two grants of one burst each with a DBRu of mode 0, the first taking two frames
+    plan = [(500, 711), (712, 1011)]
+    grants = [Grant(time=1000 + 64 * entry, frame_start=0, entry=entry, alloc_id=0x100, flags=1 << 7,
+                    sstart=sstart, sstop=sstop)
+              for entry, (sstart, sstop) in enumerate(plan)]
+    model = BlockModel([], [(0, settings)], 1, frames=frames)
+    model.rx = types.SimpleNamespace(grants=grants, losses=[])
+    model.match_grants()
+    model.transmit()
+    first, second = (own.content.data[0] for own in model.own)
+    if bad("dbru_counts_frames_on_line"):
+        second -= 2
+    assert first == 6, "first DBRu counts every queued frame"
+    assert second == 6, "second DBRu still counts the frames that the first grant carries"
+
+
+# Burst cut where a data byte is missing from u_stage
+@check
+def stage_cut_keeps_frames():
+    settings = Settings(onu_id=7, up_en=True, tconts={0: Tcont(0x100, True, 0, 60)})
+    frames = [upstream.UpFrame(0, 0x222, bytes([index]) * 20, index) for index in range(10)]
+
+    # A grant for all ten frames is cut 60 bytes in, inside the third frame, and a later grant follows
+    cut = 52 if bad("stage_cut_keeps_frames") else 60
+    plan = [(500, 749), (4000, 4249)]
+    grants = [Grant(time=1000 + 64 * entry, frame_start=0, entry=entry, alloc_id=0x100, flags=0,
+                    sstart=sstart, sstop=sstop)
+              for entry, (sstart, sstop) in enumerate(plan)]
+    model = BlockModel([], [(0, settings)], 1, frames=frames, stage_cuts={0: cut})
+    model.rx = types.SimpleNamespace(grants=grants, losses=[])
+    model.match_grants()
+    model.transmit()
+    assert model.skipped == model.own[:1] and len(model.bursts) == 2, "cut grant counted as skipped"
+    assert len(model.bursts[0].data) == settings.plou_bytes() + cut, "burst ends at the cut"
+    assert [tcont for _, tcont in model.flush_drops] == [0], "frame of the cut released and counted"
+    pieces = [(piece.frame.index, piece.first, piece.count) for piece in model.own[1].content.pieces]
+    assert pieces == [(index, 0, 20) for index in range(3, 10)], "later frames sent whole by the later grant"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the model's primitives.")
     parser.add_argument("--inject", action="append", default=[],

@@ -5,7 +5,7 @@ Line times are bit positions from the first bit of rx word 0.
 
 from dataclasses import dataclass, field
 
-from . import receiver, rs255, spec, upstream
+from . import bip, receiver, rs255, spec, upstream
 from .upstream import TcontQueue
 
 LN_CYCLE_BITS = 32
@@ -15,7 +15,9 @@ LN_CYCLE_BITS = 32
 SETTLE_BITS = 16000
 
 # us_payload writes a grant's header no earlier than this many staged bytes
-# ahead of the line, and frees a started burst's pages within this many bit times
+# ahead of the line. It frees a frame's pages once the frame's last byte has
+# left the tx pins, within FREE_BITS of that time, so a queue list, TCONT_OCC
+# and the DBRu count a frame until then.
 STAGE_LEAD_BYTES = spec.STAGE_BYTES + 128
 FREE_BITS = 2000
 
@@ -113,7 +115,8 @@ class BlockModel:
     """The block at its ports for one case."""
 
     def __init__(self, words, timeline, num_tcont, rx_resets=(), core_resets=(),
-                 frames=(), ploamu=(), header_bounds=(SKIP_BITS, SENT_BITS), exact_changes=()):
+                 frames=(), ploamu=(), header_bounds=(SKIP_BITS, SENT_BITS), exact_changes=(),
+                 stage_cuts=None):
         self.words = words
         self.timeline = sorted(timeline, key=lambda item: item[0])
         self.num_tcont = num_tcont
@@ -123,6 +126,7 @@ class BlockModel:
         self.ploamu = list(ploamu)
         self.skip_bits, self.sent_bits = header_bounds
         self.exact_changes = set(exact_changes)
+        self.stage_cuts = dict(stage_cuts or {})
 
     def settings_at(self, time):
         current = self.timeline[0][1]
@@ -297,7 +301,8 @@ class BlockModel:
         self.built = []
         failed_gem = {}
         message_burst = None
-        listed = []
+        leaving = {index: [] for index in range(self.num_tcont)}
+        self.stage_drops = []
         for group in self.bursts_planned:
             head = group[0]
             settings = head.settings
@@ -308,7 +313,6 @@ class BlockModel:
                     flush = flushes.pop(0)
                     previous_bip = 0
                     read_free = -10 ** 12
-                    listed = []
                     core = any(reset[0] == flush for reset in self.core_resets)
                     for index, queue in queues.items():
                         if queue.offset and not core:
@@ -319,6 +323,7 @@ class BlockModel:
                         epoch += 1
                         self._load_epoch(queues, epoch)
                         messages = [message for tag, message in self.ploamu if tag == epoch]
+                        leaving = {index: [] for index in range(self.num_tcont)}
 
             # Leave the frames and messages of flushed grants queued
             if head.flushed:
@@ -336,19 +341,20 @@ class BlockModel:
                                      f"burst that took a message, too near the bound of the header write")
 
             # Ind from the lists when the burst's header word is written
-            # A frame stays listed until the grant that takes it has started, so
-            # the frames of an earlier burst that starts after the write still count.
+            # A frame stays listed until its last byte has left the tx pins, so
+            # the frames of an earlier burst that is still to be sent count.
             # A first grant that sends no message leaves the next one waiting.
             taken = 1 if head.grant.ploam and messages and message_free else 0
             waiting = len(messages) - taken
-            busy = [index for index, queue in queues.items() if not queue.empty()]
             written = self._header_time(head)
-            for begin, before in reversed(listed):
-                if begin != written and abs(begin - written) < FREE_BITS and before != set(busy):
-                    raise ValueError(f"burst at {begin} starts too near the header of grant {head.seq}")
-                if begin < written:
-                    break
-                busy = sorted(before)
+            busy = []
+            for index, queue in queues.items():
+                last = max((leave for leave, _ in leaving[index]), default=None)
+                if queue.empty() and last is not None and abs(last - written) < FREE_BITS:
+                    raise ValueError(f"the last frame of T-CONT {index} leaves the line too near the "
+                                     f"header of grant {head.seq}")
+                if not queue.empty() or last is not None and last > written:
+                    busy.append(index)
             kinds = sorted({settings.tconts[index].kind for index in busy})
             head.ind_heads = [queues[index].frames[0].index for index in busy
                               if not queues[index].empty() and not queues[index].offset]
@@ -359,10 +365,11 @@ class BlockModel:
             # its message only when it starts, so a burst that is not sent
             # leaves the queues and the message buffer as they were.
             saved = {own.tcont: (list(queues[own.tcont].frames), queues[own.tcont].offset) for own in group}
-            saved_lists = {index: not queue.empty() for index, queue in queues.items()}
             saved_messages = list(messages)
             contents = []
             took_message = False
+            finished = {}
+            place = settings.plou_bytes()
             for own in group:
                 queue = queues[own.tcont]
                 ploamu = None
@@ -373,16 +380,20 @@ class BlockModel:
                     ploamu = upstream.ploamu_field(settings.onu_id, message)
                 dbru = None
                 if own.grant.dbru:
-                    if queue.offset:
-                        raise ValueError(f"DBRu of grant {own.seq} follows a fragment")
                     own.dbru_frames = [frame.index for frame in queue.frames]
-                    dbru = upstream.dbru_field(own.grant.dbru, queue.pages())
+                    read = max(written, begin + spec.BITS_PER_UP_BYTE * (place - STAGE_LEAD_BYTES))
+                    dbru = upstream.dbru_field(own.grant.dbru,
+                                               self._occupancy(own, queue, leaving, finished, read, begin))
                 length = own.grant.sstop - own.grant.sstart + 1
                 size = rs255.data_bytes(length) if own.grant.fec else length
                 own.gem = size - len(ploamu or b"") - len(dbru or b"") >= 5
                 own.content = upstream.build_grant(length, own.grant.fec, queue, ploamu, dbru)
                 contents.append(own.content)
                 self.built.append(own)
+                place += length
+                for piece in own.content.pieces:
+                    if piece.first + piece.count == len(piece.frame.payload):
+                        finished.setdefault(own.tcont, []).append(piece.frame)
 
             # Drop a burst whose start has passed
             # A burst is decided once the line is free and the staging words of
@@ -450,6 +461,7 @@ class BlockModel:
             data, next_bip = upstream.burst_bytes(
                 settings.pre_byte, settings.pre_len, settings.delimiter,
                 previous_bip, settings.onu_id, ind, contents)
+            self.burst_data = data
             previous_bip = next_bip
             end = begin + spec.BITS_PER_UP_BYTE * len(data)
 
@@ -468,14 +480,35 @@ class BlockModel:
                     message_burst = begin
                 line_free = cut
                 continue
-            self.bursts.append(Burst(begin, data, group, end))
-            if took_message:
-                message_burst = begin
-            listed.append((begin, {index for index, queue in saved_lists.items() if queue}))
             offset = settings.plou_bytes()
             for own in group:
                 own.line_start = begin + spec.BITS_PER_UP_BYTE * offset
                 offset += own.content.length
+
+            # Cut the burst where a data byte is missing from u_stage
+            cut = next((own for own in group if own.seq in self.stage_cuts), None)
+            if cut is not None:
+                data = self._stage_cut(group, cut, saved, queues)
+                previous_bip = bip.bip8(data[settings.pre_len + 3:])
+                end = begin + spec.BITS_PER_UP_BYTE * len(data)
+                behind = group[group.index(cut) + 1:]
+                for own in behind:
+                    own.dropped = True
+                    own.discard_time = end
+                failed_gem.update({own.tcont: end for own in behind if own.gem})
+                self.skipped.append(cut)
+                self.late.extend(behind)
+                group = group[:group.index(cut) + 1]
+
+            self.bursts.append(Burst(begin, data, group, end))
+            if took_message:
+                message_burst = begin
+            for own in group:
+                for piece in own.content.pieces:
+                    if piece.first + piece.count == len(piece.frame.payload) and not own.cut:
+                        last = own.content.data_position(piece.start + piece.count - 1) + 1
+                        leave = own.line_start + spec.BITS_PER_UP_BYTE * last
+                        leaving[own.tcont].append((leave, piece.frame.pages()))
             line_free = end
 
         # Count the grants dropped on arrival in arrival order
@@ -483,6 +516,62 @@ class BlockModel:
         self.late += [own for own in self.own if own.refused]
         self.late.sort(key=lambda own: order[id(own)])
         self.queues = queues
+
+    def _occupancy(self, own, queue, leaving, finished, read, begin):
+        """Pages that a DBRu read at line time read counts for the grant's T-CONT.
+
+        Frames still queued count, and so does every frame taken by an earlier
+        grant until its last byte has left the tx pins, which for a frame
+        finished earlier in this burst is after the burst's first bit.
+        """
+        pages = queue.pages()
+        earlier = finished.get(own.tcont, [])
+        if earlier and read > begin - FREE_BITS:
+            raise ValueError(f"DBRu of grant {own.seq} is read while its burst sends frames of its T-CONT")
+        pages += sum(frame.pages() for frame in earlier)
+        for leave, count in leaving[own.tcont]:
+            if abs(leave - read) < FREE_BITS:
+                raise ValueError(f"a frame of T-CONT {own.tcont} leaves the line too near the DBRu of grant {own.seq}")
+            if leave > read:
+                pages += count
+        return pages
+
+    def _stage_cut(self, group, cut, saved, queues):
+        """Cut a burst after the first stage_cuts[seq] bytes of grant cut and return the bytes sent.
+
+        The grants ahead of it are sent whole. In the cut grant, every frame
+        that left the pins whole is taken, and the frame in which the cut
+        falls is released and counted once its GEM header has left the pins.
+        Every later frame stays queued for later grants.
+        """
+        sent = self.stage_cuts[cut.seq]
+        if cut.grant.fec or not 0 < sent < cut.content.length:
+            raise ValueError(f"grant {cut.seq} cannot be cut after {sent} bytes")
+        for index, (frames, kept) in saved.items():
+            queues[index].frames = list(frames)
+            queues[index].offset = kept
+        for own in group[:group.index(cut) + 1]:
+            queue = queues[own.tcont]
+            limit = sent if own is cut else own.content.length
+            for piece in own.content.pieces:
+                if limit >= piece.start + piece.count:
+                    if piece.first + piece.count == len(piece.frame.payload):
+                        queue.frames.pop(0)
+                        queue.offset = 0
+                    else:
+                        queue.offset = piece.first + piece.count
+                    continue
+                if limit >= piece.start - 5 and piece.first:
+                    raise ValueError(f"grant {own.seq} is cut in a fragment that an earlier grant began")
+                if limit >= piece.start:
+                    queue.frames.pop(0)
+                    queue.offset = 0
+                    self.flush_drops.append((own.line_start + spec.BITS_PER_UP_BYTE * limit, own.tcont))
+                break
+        cut.cut = True
+        cut.cut_pieces = [piece for piece in cut.content.pieces if piece.start + piece.count <= sent]
+        position = (cut.line_start - group[0].begin()) // spec.BITS_PER_UP_BYTE + sent
+        return self.burst_data[:position]
 
     def _cut(self, group, saved, queues, begin, cut):
         """Leave the queues as a line reset at cut leaves them behind a started burst.

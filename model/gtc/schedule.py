@@ -54,19 +54,12 @@ def _frame_spans(model):
 def _page_releases(frame, staged, times):
     """Line time by which each page of a frame has surely been freed.
 
-    Pages are freed once the grant that finishes them has started, which is
-    before their last byte leaves the tx pins. A page whose bytes are not all
-    sent is never counted as freed.
+    Every page of a frame is freed once its last byte has left the tx pins. A
+    frame whose bytes are not all sent is never counted as freed.
     """
-    out = []
-    for page in range(frame.pages()):
-        end = min(len(frame.payload), (page + 1) * spec.QUEUE_PAGE_BYTES
-                  - spec.QUEUE_DESCRIPTOR_BYTES) - 1
-        if end in staged:
-            out.append(times[staged[end]] + 64)
-        else:
-            out.append(10 ** 15)
-    return out
+    last = len(frame.payload) - 1
+    release = times[staged[last]] + 64 if last in staged else 10 ** 15
+    return [release] * frame.pages()
 
 
 def _reach(times, position, own):
