@@ -10,7 +10,7 @@ include tools/backend.mk
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help model cases cases-check probe-short-grants sim-hurry signoff-function ci signoff timing-summary
+.PHONY: help model cases cases-check probe-short-grants sim-hurry sim-held-runs signoff-function ci signoff timing-summary
 
 help:
 	@echo "make model          self-checks of the reference model"
@@ -19,6 +19,7 @@ help:
 	@echo "make sim            every testbench run in the simulator"
 	@echo "make probe-short-grants  the workload with a run of short grants (PROBE_COUNT, PROBE_ARGS)"
 	@echo "make sim-hurry      the hurry case, outside the sign-off's twelve runs"
+	@echo "make sim-held-runs  the held_runs case, and held_runs_nt32 on the block built with 32 T-CONTs"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
 	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
@@ -59,7 +60,13 @@ signoff-function:
 sim-hurry:
 	$(MAKE) --no-print-directory sim-fragment SIM_ARGS=+case=hurry
 
-ci: model cases-check sim-hurry signoff-function flow-ci
+# Short grants behind a held grant, outside the sign-off's twelve runs
+# held_runs_nt32 runs on the bench built with 32 T-CONTs, like workload_nt32.
+sim-held-runs:
+	$(MAKE) --no-print-directory sim-fragment SIM_ARGS=+case=held_runs
+	$(MAKE) --no-print-directory sim-workload_nt32 SIM_WIDE_ARGS="+test=workload +case=held_runs_nt32 +period_ns=$(RX_PERIOD_NS)"
+
+ci: model cases-check sim-hurry sim-held-runs signoff-function flow-ci
 
 # Whole sign-off
 # Both the sign-off command and the own checks run to the end even when one of them

@@ -286,6 +286,29 @@ HURRY_FAR_BYTES = 4400
 HURRY_FAR_COUNT = 2
 HURRY_UP_EN_BITS = 2500
 
+# Runs of short grants behind a held grant in held_runs
+# Burst X is one grant of T-CONT 0, and burst Y opens with another grant of
+# T-CONT 0 that us_payload must hold before its header until the line side
+# counts it as due soon, since X has no outcome yet. The grants behind it in
+# Y are written only then, so they have no more lead than that time gives.
+# Every grant carries a DBRu of mode 0. Each T-CONT holds frames of 60 to 119
+# bytes under a cap of 40 pages. The first map has 14 DBRu-only grants of 2
+# bytes behind Y's first grant, the second map 14 grants of 8 to 30 bytes,
+# and the third 16 grants of 2 to 31 bytes on T-CONTs 0 to 3 in bursts of one
+# to three grants, HELD_PACK_GAP bytes or so apart.
+HELD_TCONTS = 4
+HELD_CAP = 40
+HELD_FRAMES = 10
+HELD_FIRST_SSTART = 300
+HELD_FIRST_BYTES = 13
+HELD_LEAD_BYTES = 54
+HELD_SECOND_BYTES = 34
+HELD_RUN = 14
+HELD_RUN_SIZES = ((2, 2), (8, 30))
+HELD_PACK_GRANTS = 16
+HELD_PACK_SIZES = (2, 31)
+HELD_PACK_GAP = (3, 6)
+
 # Runs of one-grant bursts on T-CONT 1 in pidmap
 # Each run starts with an anchor burst, a grant of 8 bytes with one frame of
 # 3 bytes. The run's first burst is due 4,200 bytes (67,200 bit times) after
@@ -1935,6 +1958,69 @@ def case_hurry(num_tcont):
     return case
 
 
+def held_map(case, run_sizes, rng):
+    """Burst X, then burst Y with a grant of T-CONT 0 and a run of grants of T-CONTs 1 to 3."""
+    plou = case.plou()
+    mode = {"dbru": 1}
+    first = grant_run(HELD_FIRST_SSTART, [(0, HELD_FIRST_BYTES, mode)])
+    second = HELD_FIRST_SSTART + HELD_FIRST_BYTES + HELD_LEAD_BYTES + plou
+    plan = [(0, HELD_SECOND_BYTES, mode)]
+    for number in range(HELD_RUN):
+        plan.append((1 + number % (HELD_TCONTS - 1), rng.randint(*run_sizes), dict(mode)))
+    return first + grant_run(second, plan)
+
+
+def packed_map(case, rng):
+    """HELD_PACK_GRANTS grants on T-CONTs 0 to 3 in bursts of one to three, a few bytes apart."""
+    plou = case.plou()
+    allocations = []
+    sstart = HELD_FIRST_SSTART
+    left = HELD_PACK_GRANTS
+    while left:
+        count = min(left, rng.randint(1, 3))
+        plan = [(rng.randrange(HELD_TCONTS), rng.randint(*HELD_PACK_SIZES), {"dbru": 1}) for _ in range(count)]
+        allocations += grant_run(sstart, plan)
+        sstart += sum(length for _, length, _ in plan) + rng.randint(*HELD_PACK_GAP) + plou
+        left -= count
+    return allocations
+
+
+def case_held_runs(num_tcont, name="held_runs"):
+    case = Case(name, 1717, 12, num_tcont, [
+        "Runs of short grants behind a grant held for the outcome of an earlier burst of its T-CONT, "
+        "and short grants of four T-CONTs in bursts a few bytes apart"])
+    rng = random.Random(HELD_FIRST_SSTART)
+    tconts = case.tcont_set(HELD_TCONTS, caps=[HELD_CAP] * HELD_TCONTS)
+    case.configure(onu_id=0x3A, up_en=True, tconts=tconts, ports={0x060})
+    for tcont in range(HELD_TCONTS):
+        for _ in range(HELD_FRAMES):
+            case.up_frame(tcont, 0x260 + tcont, rng.randint(60, 119), rng=rng)
+    case.idle_frame()
+
+    # Lay the three maps in frames of their own
+    maps = [held_map(case, sizes, rng) for sizes in HELD_RUN_SIZES] + [packed_map(case, rng)]
+    starts = []
+    for allocations in maps:
+        case.feed([0x060], 1500)
+        starts.append(case.add_frame(allocations, budget=1500)[0])
+    case.idle_frame()
+    case.run()
+    case.check_downstream()
+
+    # Check that every grant is sent and that each Y first grant waits for X
+    model = case.model
+    lost = [own.seq for own in model.own if own.dropped or own in model.skipped]
+    if lost or len(model.own) != sum(len(allocations) for allocations in maps):
+        raise ValueError(f"{name}: grants {lost} are not sent")
+    for start in starts[:len(HELD_RUN_SIZES)]:
+        bursts = [burst for burst in model.bursts if burst.grants[0].grant.frame_start == start]
+        if len(bursts) != 2 or bursts[1].time - bursts[0].time >= onu.SKIP_BITS:
+            raise ValueError(f"{name}: burst Y is not due within the wait of burst X")
+    print(f"case {name}: runs of {HELD_RUN} grants of {HELD_RUN_SIZES[0]} and {HELD_RUN_SIZES[1]} bytes "
+          f"behind a held grant, {HELD_PACK_GRANTS} grants in bursts a few bytes apart, all sent", flush=True)
+    return case
+
+
 def outcome_run(case, sstart, lead, first, steps, runs):
     """An anchor burst at sstart and a run of one-grant bursts behind it.
 
@@ -2350,6 +2436,11 @@ def case_cut_grant(num_tcont):
     return case
 
 
+def case_held_runs_wide(num_tcont):
+    """held_runs for the block built with the most T-CONTs, whatever the default."""
+    return case_held_runs(WIDE_NUM_TCONT, name="held_runs_nt32")
+
+
 def case_workload_wide(num_tcont):
     """The workload for the block built with the most T-CONTs, whatever the default."""
     return case_workload(WIDE_NUM_TCONT, name="workload_nt32")
@@ -2371,6 +2462,8 @@ CASES = {
     "resets_rx": case_resets_rx,
     "resets_core": case_resets_core,
     "hurry": case_hurry,
+    "held_runs": case_held_runs,
+    "held_runs_nt32": case_held_runs_wide,
 }
 
 
