@@ -10,7 +10,7 @@ include tools/backend.mk
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help model cases cases-check probe-short-grants sim-hurry sim-held-runs signoff-function ci signoff timing-summary
+.PHONY: help model cases cases-check probe-short-grants sim-hurry sim-held-runs sim-cut-stage signoff-function ci signoff timing-summary
 
 help:
 	@echo "make model          self-checks of the reference model"
@@ -20,6 +20,7 @@ help:
 	@echo "make probe-short-grants  the workload with a run of short grants (PROBE_COUNT, PROBE_ARGS)"
 	@echo "make sim-hurry      the hurry case, outside the sign-off's twelve runs"
 	@echo "make sim-held-runs  the held_runs case, and held_runs_nt32 on the block built with 32 T-CONTs"
+	@echo "make sim-cut-stage  the cut_stage case, written again for the cut that the run shows"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
 	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
@@ -66,7 +67,18 @@ sim-held-runs:
 	$(MAKE) --no-print-directory sim-fragment SIM_ARGS=+case=held_runs
 	$(MAKE) --no-print-directory sim-workload_nt32 SIM_WIDE_ARGS="+test=workload +case=held_runs_nt32 +period_ns=$(RX_PERIOD_NS)"
 
-ci: model cases-check sim-hurry sim-held-runs signoff-function flow-ci
+# Grant cut where a data byte is missing from the staging FIFO
+# The writer's speed sets where the cut falls. When the run shows the cut
+# elsewhere than the case, the case is written again for that cut into
+# build/cut_stage, and that run must pass.
+STAGE_CUT_DIR ?= build/cut_stage
+
+sim-cut-stage:
+	@$(MAKE) --no-print-directory sim-fragment SIM_ARGS=+case=cut_stage || { \
+	  python3 model/gen_cases.py --out $(STAGE_CUT_DIR) --stage-cut-from $(SIM_DIR)/fragment.poppy.log cut_stage && \
+	  $(MAKE) --no-print-directory sim-fragment SIM_ARGS="+case=cut_stage +case_dir=$(STAGE_CUT_DIR)/cut_stage"; }
+
+ci: model cases-check sim-hurry sim-held-runs sim-cut-stage signoff-function flow-ci
 
 # Whole sign-off
 # Both the sign-off command and the own checks run to the end even when one of them

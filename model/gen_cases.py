@@ -369,6 +369,24 @@ RESET_CUT_CYCLES = 47
 RESET_CUT_LATER_BYTES = 3500
 RESET_CUT_LOCK_OFFSET = 5
 
+# Grant cut where a data byte is missing from u_stage, in cut_stage
+# T-CONT 2 holds two frames of 700 bytes, which us_payload writes faster than
+# the line sends them, so the staging FIFO is full when it writes the grant of
+# STAGE_CUT_FRAMES frames of STAGE_CUT_SIZE bytes on T-CONT 3 behind them. Those are written
+# more slowly than the line sends them, so the lead runs out and the line side
+# cuts the burst inside that grant. STAGE_CUT_BYTES is where the cut falls, in
+# bytes of the burst that leave the tx pins, as measured in the simulator. A
+# later grant of T-CONT 3 must send every frame behind the cut one whole.
+STAGE_CUT_LARGE_TCONT = 2
+STAGE_CUT_SMALL_TCONT = 3
+STAGE_CUT_LARGE_BYTES = 700
+STAGE_CUT_FRAMES = 110
+STAGE_CUT_SIZE = 7
+STAGE_CUT_SSTART = 300
+STAGE_CUT_BYTES = 2524
+STAGE_CUT_LARGE_CAP = 32
+STAGE_CUT_SMALL_CAP = 127
+
 COUNTER_NAMES = [
     (0x0040, "bip_bits"), (0x0044, "hec_fixed"), (0x0048, "hec_bad"),
     (0x004C, "plend"), (0x0050, "bwmap_crc"), (0x0054, "ploamd_crc"),
@@ -391,6 +409,7 @@ class Case:
     header_bounds = (onu.SKIP_BITS, onu.SENT_BITS)
     send_factor = schedule.SEND_FACTOR
     exact_changes = ()
+    stage_cuts = {}
 
     def __init__(self, name, seed, offset, num_tcont, notes=()):
         self.name = name
@@ -571,7 +590,7 @@ class Case:
         words = self.stream.words()
         model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
                            self.core_resets, self.up_frames, self.ploamu, self.header_bounds,
-                           self.exact_changes).run()
+                           self.exact_changes, self.stage_cuts).run()
 
         # Keep only the e_up frames that the bursts reach, then run again
         used = {piece.frame.index for own in model.built for piece in own.content.pieces}
@@ -581,7 +600,7 @@ class Case:
             self.up_frames = kept
             model = BlockModel(words, self.timeline, self.num_tcont, self.rx_resets,
                                self.core_resets, self.up_frames, self.ploamu, self.header_bounds,
-                               self.exact_changes).run()
+                               self.exact_changes, self.stage_cuts).run()
         self.words = words
         self.model = model
         self.check_psyncs()
@@ -678,6 +697,8 @@ class Case:
                 length = own.grant.sstop - own.grant.sstart + 1
                 fields[id(own)] = clear[position:position + length]
                 position += length
+            if burst.grants[-1].cut:
+                position = min(position, len(clear))
             if position != len(clear):
                 raise ValueError(f"{self.name}: burst {burst.grants[0].seq} length")
 
@@ -2436,6 +2457,56 @@ def case_cut_grant(num_tcont):
     return case
 
 
+def case_cut_stage(num_tcont, cut_bytes=STAGE_CUT_BYTES):
+    case = Case("cut_stage", 1515, 0, num_tcont, [
+        "A grant of small frames behind a grant of large frames, cut where a data byte is missing "
+        "from the staging FIFO: the frame of the cut is released and counted, and a later grant sends "
+        "every frame behind it whole"])
+    caps = [spec.DEFAULT_CAP_PAGES] * 4
+    caps[STAGE_CUT_LARGE_TCONT] = STAGE_CUT_LARGE_CAP
+    caps[STAGE_CUT_SMALL_TCONT] = STAGE_CUT_SMALL_CAP
+    tconts = case.tcont_set(4, caps)
+    case.configure(onu_id=0x51, up_en=True, tconts=tconts)
+    rng = random.Random(STAGE_CUT_SSTART)
+    large = [case.up_frame(STAGE_CUT_LARGE_TCONT, 0x2D2, STAGE_CUT_LARGE_BYTES, rng=rng) for _ in range(2)]
+    small = [case.up_frame(STAGE_CUT_SMALL_TCONT, 0x2D3, STAGE_CUT_SIZE, rng=rng) for _ in range(STAGE_CUT_FRAMES)]
+    case.idle_frame()
+
+    # Send the large frames and then the small ones in one burst
+    plan = [(STAGE_CUT_LARGE_TCONT, 2 * (5 + STAGE_CUT_LARGE_BYTES), {}),
+            (STAGE_CUT_SMALL_TCONT, 3 + (5 + STAGE_CUT_SIZE) * STAGE_CUT_FRAMES, {"dbru": 2})]
+    first = case.add_frame(grant_run(STAGE_CUT_SSTART, plan))[0]
+    case.stage_cuts = {1: cut_bytes - case.plou() - plan[0][1]}
+
+    # Read the queue between the cut and a later grant for every small frame
+    later = case.idle_frame()[0]
+    case.add_frame(grant_run(STAGE_CUT_SSTART, [(STAGE_CUT_SMALL_TCONT, plan[1][1], {"dbru": 2})]))
+    case.idle_frame()
+    case.run()
+    case.check_downstream()
+
+    # Check that every small frame is sent once or released and counted
+    model = case.model
+    before = [piece.frame.index for piece in model.own[1].cut_pieces]
+    after = [piece.frame.index for piece in model.own[2].content.pieces
+             if piece.first == 0 and piece.count == len(piece.frame.payload)]
+    released = [tcont for _, tcont in model.flush_drops]
+    lost = set(frame.index for frame in small) - set(before) - set(after)
+    if len(lost) != len(released) or set(before) & set(after) or model.own[2].dropped:
+        raise ValueError(f"cut_stage: {len(before)} frames sent before the cut, {len(after)} after, "
+                         f"{len(released)} released")
+    case.queued_by = {frame.index: first - 64 * WORD_BITS for frame in large + small}
+    kept = len(after)
+    case.meta.append(("READ_AT", later // WORD_BITS, f"{0x0200 + 4 * STAGE_CUT_SMALL_TCONT:04x}", f"{kept:08x}"))
+    case.meta.append(("READ_AT", later // WORD_BITS + 1, f"{0x0300 + 4 * STAGE_CUT_SMALL_TCONT:04x}",
+                      f"{len(released):08x}"))
+    case.meta.append(("COUNT", f"{0x0200 + 4 * STAGE_CUT_SMALL_TCONT:04x}", "0000"))
+    case.meta.append(("COUNT", f"{0x0200 + 4 * STAGE_CUT_LARGE_TCONT:04x}", "0000"))
+    print(f"case cut_stage: cut {cut_bytes} bytes into the burst, {len(before)} small frames sent before it, "
+          f"{len(released)} released, {kept} sent by the later grant", flush=True)
+    return case
+
+
 def case_held_runs_wide(num_tcont):
     """held_runs for the block built with the most T-CONTs, whatever the default."""
     return case_held_runs(WIDE_NUM_TCONT, name="held_runs_nt32")
@@ -2449,6 +2520,7 @@ def case_workload_wide(num_tcont):
 CASES = {
     "backpressure": case_backpressure,
     "cut_grant": case_cut_grant,
+    "cut_stage": case_cut_stage,
     "workload": case_workload,
     "workload_nt32": case_workload_wide,
     "offsets": case_offsets,
@@ -2465,6 +2537,20 @@ CASES = {
     "held_runs": case_held_runs,
     "held_runs_nt32": case_held_runs_wide,
 }
+
+
+def stage_cut_from_log(path):
+    """Bytes that cut_stage's first burst sent, from the laser window that a run reports for it."""
+    pattern = re.compile(r"tx: ERROR burst 0: laser on for (\d+) words, the burst needs \d+ \(\d+ bytes from bit (\d+)\)")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.search(line)
+            if match:
+                words, shift = int(match.group(1)), int(match.group(2))
+                sent = (WORD_BITS * words - shift) // 8
+                print(f"case cut_stage: the run's first burst ends after {sent} bytes", flush=True)
+                return sent
+    raise SystemExit(f"{path}: the first burst of cut_stage ends where the case says, or was not sent")
 
 
 def main():
@@ -2488,6 +2574,10 @@ def main():
                         help="short grants that fec drops ahead of the idle grant")
     parser.add_argument("--rate-counts", default=None,
                         help="small frames in each of pidmap's three rate bursts, such as 58,71,87")
+    parser.add_argument("--stage-cut", type=int, default=None,
+                        help="bytes of cut_stage's burst that leave the tx pins before the cut")
+    parser.add_argument("--stage-cut-from", default=None,
+                        help="take that count from a run's log, in which the cut burst ends elsewhere")
     parser.add_argument("cases", nargs="*", default=sorted(CASES),
                         help="cases to write, by default all")
     options = parser.parse_args()
@@ -2506,6 +2596,10 @@ def main():
         counts = [int(count) for count in options.rate_counts.split(",")]
         points = tuple((size, count) for (size, _), count in zip(RATE_POINTS, counts))
         CASES["pidmap"] = functools.partial(case_pidmap, rate_points=points)
+    if options.stage_cut_from is not None:
+        options.stage_cut = stage_cut_from_log(options.stage_cut_from)
+    if options.stage_cut is not None:
+        CASES["cut_stage"] = functools.partial(case_cut_stage, cut_bytes=options.stage_cut)
     num_tcont = options.num_tcont or num_tcont_from_rtl()
     os.makedirs(options.out, exist_ok=True)
 
