@@ -120,7 +120,7 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Core upstream, Grant outcomes, and Interface, Counters (TCONT_OCC)
      - TCONT_OCC of T-CONT 0 at the end, the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
    * - ``eqd``
-     - under the largest EQD, the first map opens with a one-grant burst of T-CONT 0 dropped with UP_EN low, and the grant of T-CONT 0 that opens the next burst, which us_payload reaches more than two upstream frames ahead, must wait for that outcome
+     - under the largest EQD, the first map opens with a one-grant burst of T-CONT 0 dropped with UP_EN low, and the grant of T-CONT 0 that opens the next burst 4,800 bytes later, which us_payload reaches more than two upstream frames ahead, must wait for that outcome
      - Core upstream and Line upstream, Grant outcomes (a grant goes ahead only once the line side counts it as due soon)
      - that burst, which must be sent, every burst after it, and 0x0058 and 0x005C
    * - ``fragment``
@@ -132,9 +132,9 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Line upstream, Grant outcomes (a header with the old epoch), and Core side, Downstream crossing
      - the bursts, 0x0058 and 0x005C, which must read 3 and 5, and the event sum
    * - ``pidmap``
-     - in two runs of one-grant bursts on T-CONT 1, each burst is written as the one before it starts, and its own outcome arrives about when us_payload stages it, at steps that cover every core_clk phase
+     - in two runs of one-grant bursts on T-CONT 1, the first burst waits for the outcome of an anchor burst 4,210 bytes ahead, and each later burst follows the one before it 58 to 72 bytes later
      - Line upstream and Core upstream, Grant outcomes (each outcome is applied to its own grant, in grant order)
-     - us_payload's assertion that each outcome carries the sequence number of the oldest staged grant still without one, every burst after that grant, and 0x005C
+     - us_payload's assertion that each outcome carries the sequence number of the oldest staged grant still without one, every burst of the runs, and 0x005C
    * - ``pidmap``
      - three bursts in which 58 frames of 1 byte, 71 of 4 and 87 of 8 follow a grant of 3,000 bytes in large frames that has used the staging lead, each with a grant of 200 bytes after them
      - Core upstream, Rate
@@ -159,6 +159,14 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - the workload with the block built with 32 T-CONTs: data packets on T-CONTs 0 to 3 and a run of 57 grants of 2 bytes, 64 grants of ours in the map
      - Interface, e_up packets, and Line upstream, Staging read side
      - the burst, and 0x0058, 0x005C and 0x0068
+   * - ``held_runs``
+     - a grant that waits for the outcome of an earlier burst of its T-CONT until it is due soon, with 14 grants of 2 bytes or of 8 to 30 bytes behind it in its burst, and 16 grants of 2 to 31 bytes in bursts a few bytes apart
+     - Core upstream, Grant outcomes and Rate, and Line upstream, Staging read side
+     - every burst, which must be sent whole, each DBRu, and 0x0058 and 0x005C
+   * - ``held_runs_nt32``
+     - ``held_runs`` with the block built with 32 T-CONTs
+     - the same
+     - the same
 
 Bursts with no empty tx word between them come as one run of tx words with
 tx_burst_en high. The testbench then matches each burst from the bit where
@@ -179,19 +187,21 @@ header for the outcome of an earlier burst that can give back its frames or
 its message, but only until us_burst counts it as due soon (Core upstream,
 Grant outcomes). It is then written on the earlier grant's frames with its
 T-CONT's epoch, and it is skipped if the earlier grant is not sent. A PLOAMu
-grant written then sends no message. The model takes such a header as
-written 2,050 bit times before its own burst begins, or when the earlier
-burst is decided if that comes first. It skips a burst whose first grant is
-a GEM grant due less than 1,850 bit times after an earlier grant of its
-T-CONT that was not sent, and sends no message in a PLOAMu burst due less
-than 1,850 bit times after an earlier burst that took one. The generator
-refuses a case with such a burst due between 1,850 and 2,300 bit times
-after the earlier one. A skipped burst's first grant counts in 0x005C and
+grant written then sends no message. us_burst counts a grant as due soon
+65,536 bit times before its burst's start compare. The model takes such a
+header as written 65,538 bit times before its own burst begins, or when the
+earlier burst is decided if that comes first. It skips a burst whose first
+grant is a GEM grant due less than 65,336 bit times after an earlier grant
+of its T-CONT that was not sent, and sends no message in a PLOAMu burst due
+less than 65,336 bit times after an earlier burst that took one. The
+generator refuses a case with such a burst due between 65,336 and 65,786
+bit times after the earlier one. A skipped burst's first grant counts in 0x005C and
 the rest of its burst in 0x0058, and its frames stay queued.
 
 In the runs of ``pidmap`` each burst follows one of the same T-CONT that is
-sent, 928 to 2,784 bit times after its first bit, and the block sends every
-one of them.
+sent, 928 to 1,152 bit times after its first bit, 23,904 for the second
+run's anchor and 67,360 for the first burst of each run, and the block sends
+every one of them.
 
 Mutants that no input shows
 ---------------------------
@@ -275,6 +285,13 @@ A listed miss is a case that follows the documents and fails on the RTL. It
 stays out of the twelve runs until the defect is mended, and you run it
 alone with ``make sim-NAME`` or ``make sim-verilator-NAME``.
 
+``cut_stage`` runs with ``make sim-cut-stage``, which ``make ci`` includes.
+Two cases show that a started grant that is cut loses the frames it had
+taken ahead of the line. The RTL that frees a frame's pages only once its
+last byte has left the tx pins, and at a cut releases and counts the frame
+in which the cut falls, mends both. Until that RTL is on your branch, both
+fail.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 40 22 24
@@ -287,6 +304,10 @@ alone with ``make sim-NAME`` or ``make sim-verilator-NAME``.
      - a started grant that a line reset cuts loses the frames it had taken ahead of the line
      - Core upstream, Admission and Flush and resets, and Interface, Counters (TCONT_DROP)
      - TCONT_OCC and TCONT_DROP read after the re-lock, the burst of the later grant, and TCONT_DROP at the end
+   * - ``cut_stage``
+     - a started grant that the line side cuts for a data byte missing from u_stage loses the frames it had taken ahead of the line
+     - Line upstream, Grant outcomes, Core upstream, Rate, and Interface, Counters (TCONT_OCC, TCONT_DROP)
+     - TCONT_OCC and TCONT_DROP read after the cut, the burst of the later grant, and TCONT_DROP at the end
 
 In ``cut_grant`` the line is in sync with UP_EN set, and T-CONT 0 holds 40
 frames of 62 bytes under a cap of 60 pages, so TCONT_OCC reads 40 before
@@ -297,17 +318,50 @@ does not judge a burst that a reset cuts. After the re-lock TCONT_OCC must
 read 34 and TCONT_DROP 1, and a grant of 3,500 bytes for T-CONT 0 must send
 those 34 frames whole. The frame in progress is released and counted, and
 the frames that the cut grant had staged ahead of the line stay queued.
-On main's RTL (commit 25f10c3) the four-state simulator gives::
+On the RTL of commit 584ade3 the four-state simulator gives::
 
   [293819000] tb: ERROR register 0200 reads 18 at rx word 45570, expected 34
   [293853000] tb: ERROR register 0300 reads 0 at rx word 45571, expected 1
   [354505000] tx: ERROR burst 0 (grant 0) differs from byte 15 of 3510: got 06, expected fe
   [355999000] tb: ERROR counter 0300 reads 0, expected 1
 
-Verilator gives the same four errors about 0.1 us later, the first at
-293928000. TCONT_OCC falls by 22, the frames that the cut grant had sent or
-read, and none of them is counted, so the later grant carries other frames
-than the seventh to the 40th.
+On commit 25f10c3 Verilator gave the same four errors about 0.1 us later,
+the first at 293928000. TCONT_OCC falls by 22, the frames that the cut grant
+had sent or read, and none of them is counted, so the later grant carries
+other frames than the seventh to the 40th.
+
+``cut_stage`` (Testbench cases) cuts a grant of 110 frames of 7 bytes 2,524
+bytes into its burst, inside the 92nd frame, where us_payload has fallen
+behind the line. The cut burst itself matches on the RTL of commit 584ade3,
+and 0x005C counts the cut grant, but the 18 frames behind the cut, which the
+grant had read, are freed and lost::
+
+  [251366000] tb: ERROR register 020c reads 0 at rx word 38944, expected 18
+  [251399000] tb: ERROR register 030c reads 0 at rx word 38945, expected 1
+  [421763000] tx: ERROR burst 1 (grant 2) differs from byte 9 of 1333: got 18, expected 1a
+  [423288000] tb: ERROR counter 030c reads 0, expected 1
+
+Byte 9 is the later burst's Ind byte, which no longer counts T-CONT 3. The
+check that matters does not depend on where the cut falls: no frame may be
+lost without a count, and none may be sent twice. ``make sim-cut-stage``
+therefore writes the case again for the cut that a run shows when it falls
+elsewhere (Testbench cases). It was tried with the case written for a cut at
+2,500 bytes, where the run reported::
+
+  [179416000] tx: ERROR burst 0: laser on for 1263 words, the burst needs 1251 (2500 bytes from bit 10)
+
+and the case written from that log is the committed one.
+
+The page mend also changes what the model expects of two of the twelve
+runs, since a frame now counts in TCONT_OCC, the DBRu and Ind until its last
+byte has left the line. On the RTL of commit 584ade3 they fail::
+
+  [549073000] tb: ERROR counter 0200 reads 1, expected 3
+  [354917000] tx: ERROR burst 1 (grant 29) differs from byte 9 of 3074: got 00, expected 02
+
+The first is ``errors``, whose T-CONT 0 ends with a frame partly sent, and
+the second ``backpressure``, whose burst of T-CONTs 0 to 2 has its header
+written while T-CONT 3's frames are still on the line.
 
 Planted faults
 --------------
@@ -556,9 +610,13 @@ before their bursts, and at the default start in Verilator the pairs met the
 fault at none. ``pidmap`` now holds two runs of one-grant bursts in their
 place (Testbench cases), and the generator's ``--pair-sizes`` option went
 with the pairs. A run's first
-burst is due 2,592 bit times or more after its anchor burst, so its header
-waits for the anchor's outcome, and each later burst is written as the one
-before it starts. The runs were timed on main's RTL of commit 25f10c3.
+burst was due 2,592 bit times or more after its anchor burst, so its header
+waited for the anchor's outcome, and each later burst was written as the one
+before it started. The runs were timed on main's RTL of commit 25f10c3.
+Since us_burst counts a header as due soon 65,536 bit times ahead, a run's
+first burst follows its anchor by 4,210 bytes so that it still waits, and
+the writes of the runs end long before their outcomes. The runs have not
+been timed again for that.
 
 The cycles that meet the fault were counted with a monitor kept outside the
 project. It counts the cycles in which sq_push is high while every other
@@ -737,13 +795,20 @@ the stale runs, try these edges again with a copy of ``meta.txt`` whose
 Headers of far grants
 ~~~~~~~~~~~~~~~~~~~~~
 
-``hurry`` checks that a grant well behind an earlier burst still waits for
-that burst's outcome. A PLOAMu grant 400 bytes behind an earlier
-message-taking burst of the same map must send the next message, and bursts
-1,500 bytes behind a grant of their T-CONT that is dropped with UP_EN low
-must be sent. It failed while the line side raised a single hurry flag,
-which stood for the grant in a next-grant slot from the map's arrival and
-was still high for the grant written just before::
+``hurry`` checks that a grant due beyond the time in which the line side
+counts a header as due soon still waits for an earlier burst's outcome, and
+that a grant due within it does not. A PLOAMu grant 4,400 bytes behind an
+earlier message-taking burst of the same map must send the next message,
+and one 400 bytes behind must send Message-ID 0x04. Behind a grant of
+T-CONT 2 that is dropped with UP_EN low, a burst 1,500 bytes on is written
+on the dropped grant's frames and skipped, and two bursts 4,400 bytes on
+must wait for the outcome and be sent.
+
+The case first had its PLOAMu pairs 400 bytes apart and its far bursts
+1,500 bytes behind the drop, for a wait that ended 2,048 bit times before a
+burst. It failed while the line side raised a single hurry flag, which
+stood for the grant in a next-grant slot from the map's arrival and was
+still high for the grant written just before::
 
   [165881000] tx: ERROR burst 2 (grant 2) differs from byte 11 of 24: got e0, expected ed
   [168479000] tx: ERROR burst 4 (grant 4) differs from byte 11 of 27: got e0, expected ed
@@ -751,9 +816,26 @@ was still high for the grant written just before::
   [197208000] tx: ERROR burst 7 (grant 8, line time 486227) was not sent
   [198470000] tb: ERROR counter 005c reads 2, expected 0
 
-Byte 11 is the Message-ID, 0x04 in place of 0x09. With the count of grants
-due soon (up_hurry_gray) it passes. The sign-off's bench takes twelve runs,
-so ``hurry`` runs beside them as ``make sim-hurry``, which ``make ci``
+Byte 11 is the Message-ID, 0x04 in place of 0x09. The count of grants due
+soon (up_hurry_gray) mended that. Since us_burst counts a header as due soon
+65,536 bit times ahead (commit 584ade3), that layout shows the new wait and
+no longer the old fault, and the case was laid out again. On the RTL before
+that commit (7e88c57) the new layout fails at the PLOAMu burst 400 bytes
+behind a pair, which takes the next message, and at the burst 1,500 bytes
+behind the drop, which is sent, so that the far bursts after it carry other
+frames and the second of them is lost::
+
+  [222465000] tx: ERROR burst 6 (grant 6) differs from byte 9 of 23: got 10, expected 90
+  [248134000] tx: ERROR burst of 9 words at line time 614007 matches no expected burst (late or unexpected)
+  [266884000] tx: ERROR burst 7 (grant 9) differs from byte 7 of 16: got 11, expected 1a
+  [266884000] tx: ERROR burst 7: pad bit 142 of its words is not zero
+  [266884000] tx: ERROR burst 7: laser on for 17 words, the burst needs 9 (16 bytes from bit 14)
+  [267295000] tx: ERROR burst 8 (grant 10, line time 660627) was not sent
+  [268459000] tb: ERROR counter 005c reads 0, expected 1
+
+Byte 9 is the Ind byte, whose bit 7 says that a message still waits. The
+case passes on the RTL of commit 584ade3. The sign-off's bench takes twelve
+runs, so ``hurry`` runs beside them as ``make sim-hurry``, which ``make ci``
 includes.
 
 Context entry 6
@@ -780,6 +862,11 @@ us_payload, Verilator gives::
 
 The four-state simulator gives the same error at 549073000. Main's RTL
 passes in both simulators, and the mutant passes the case's earlier layout.
+
+Once a frame counts in TCONT_OCC until its last byte has left the line, the
+model counts T-CONT 0's partly sent frame whole, and T-CONT 0 must read 3.
+That is what the mutant read, so this catch has to be found again on the RTL
+that frees pages at a frame's end.
 
 Far grants under the largest EQD
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,3 +895,51 @@ passes in both simulators and at divider phase 1 in Verilator, where the
 mutant fails the same way. The mutant passes the case's earlier layout. The
 dropped burst takes a grant of the same map, so the run is no longer than
 before.
+
+The dropped burst began at SStart 15,000, 1,800 bytes ahead of the grant
+that waits. Since us_burst counts a header as due soon 65,536 bit times
+ahead, that grant would be written on the dropped grant's frames and
+skipped, and the run failed in the same way as with the mutant. The dropped
+burst now begins at SStart 12,000, 76,800 bit times ahead. The case passes
+on the RTL of commit 584ade3, and with the mutant in scratch copies of that
+commit's us_burst and us_start_compare it fails as before, in Verilator
+with::
+
+  [486571000] tx: ERROR burst 0 (grant 1, line time 1191057) was not sent
+  [491946000] tx: ERROR burst 1 (grant 9) differs from byte 7 of 710: got fe, expected e7
+
+and in the four-state simulator with the same errors at 486462000 and
+491837000.
+
+Short grants behind a held grant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+us_payload holds a grant that takes its T-CONT's frames, or a PLOAMu grant,
+before its header while a grant of its T-CONT in an earlier burst has no
+outcome, until us_burst counts the grant as due soon. Up to commit 7e88c57
+that was 2,048 bit times before the burst's start compare. The writer then
+had about 128 bytes of lead in place of 1 KB, so a run of short grants
+behind the held grant, which the read side takes longer to read than the
+line takes to send, was cut. Commit 584ade3 counts the grant as due soon
+65,536 bit times ahead, the time that us_payload needs to fill u_stage with
+its slowest content, so a grant that waited leaves the line as much lead as
+one that never waited.
+
+``held_runs`` (Testbench cases) holds such runs, and every grant must be
+sent. On the RTL of commit 7e88c57 the first burst Y ends after 62 of its
+72 bytes, where its tenth grant of 2 bytes (sequence number 11) is skipped,
+and the second after 80 of the 137 words it needs::
+
+  [164106000] tx: ERROR burst 1 (grant 1) differs from byte 62 of 72: got 00, expected d1
+  [164106000] tx: ERROR burst 1: laser on for 32 words, the burst needs 37 (72 bytes from bit 8)
+  [288360000] tx: ERROR burst 2 (grant 16) differs from byte 7 of 23: got d4, expected 8f
+  [289723000] tx: ERROR burst 3 (grant 17) differs from byte 7 of 273: got 84, expected df
+  [289723000] tx: ERROR burst 3: laser on for 80 words, the burst needs 137 (273 bytes from bit 8)
+  [417071000] tb: ERROR counter 0058 reads 11, expected 0
+  [417071000] tb: ERROR counter 005c reads 2, expected 0
+
+Every later burst differs from its BIP on (byte 7), so the third map's
+bursts show no fault of their own there. ``held_runs_nt32`` fails on that RTL
+with the same first two lines. Both cases pass on the RTL of commit 584ade3.
+The sign-off's bench takes twelve runs, so ``make sim-held-runs`` runs both
+beside them, and ``make ci`` includes it.
