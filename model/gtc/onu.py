@@ -302,7 +302,6 @@ class BlockModel:
         failed_gem = {}
         message_burst = None
         leaving = {index: [] for index in range(self.num_tcont)}
-        self.stage_drops = []
         for group in self.bursts_planned:
             head = group[0]
             settings = head.settings
@@ -461,7 +460,6 @@ class BlockModel:
             data, next_bip = upstream.burst_bytes(
                 settings.pre_byte, settings.pre_len, settings.delimiter,
                 previous_bip, settings.onu_id, ind, contents)
-            self.burst_data = data
             previous_bip = next_bip
             end = begin + spec.BITS_PER_UP_BYTE * len(data)
 
@@ -486,9 +484,10 @@ class BlockModel:
                 offset += own.content.length
 
             # Cut the burst where a data byte is missing from u_stage
+            # The cut grant counts as skipped, each grant behind it as dropped.
             cut = next((own for own in group if own.seq in self.stage_cuts), None)
             if cut is not None:
-                data = self._stage_cut(group, cut, saved, queues)
+                data = self._stage_cut(group, cut, saved, queues, data)
                 previous_bip = bip.bip8(data[settings.pre_len + 3:])
                 end = begin + spec.BITS_PER_UP_BYTE * len(data)
                 behind = group[group.index(cut) + 1:]
@@ -518,7 +517,7 @@ class BlockModel:
         self.queues = queues
 
     def _occupancy(self, own, queue, leaving, finished, read, begin):
-        """Pages that a DBRu read at line time read counts for the grant's T-CONT.
+        """Pages that the DBRu of a grant counts when it is read at line time read.
 
         Frames still queued count, and so does every frame taken by an earlier
         grant until its last byte has left the tx pins, which for a frame
@@ -536,8 +535,8 @@ class BlockModel:
                 pages += count
         return pages
 
-    def _stage_cut(self, group, cut, saved, queues):
-        """Cut a burst after the first stage_cuts[seq] bytes of grant cut and return the bytes sent.
+    def _stage_cut(self, group, cut, saved, queues, data):
+        """Cut burst data after the first stage_cuts[seq] bytes of grant cut and return the bytes sent.
 
         The grants ahead of it are sent whole. In the cut grant, every frame
         that left the pins whole is taken, and the frame in which the cut
@@ -571,7 +570,7 @@ class BlockModel:
         cut.cut = True
         cut.cut_pieces = [piece for piece in cut.content.pieces if piece.start + piece.count <= sent]
         position = (cut.line_start - group[0].begin()) // spec.BITS_PER_UP_BYTE + sent
-        return self.burst_data[:position]
+        return data[:position]
 
     def _cut(self, group, saved, queues, begin, cut):
         """Leave the queues as a line reset at cut leaves them behind a started burst.
