@@ -540,12 +540,14 @@ module bilimbi_gtc #(
   // Upstream queues
   logic [NUM_TCONT-1:0] frame_ready;
   logic [NUM_TCONT-1:0] frame_unread;
+  logic [NUM_TCONT-1:0] head_held;
   logic                 qc_valid;
   logic                 qc_ready;
-  logic [1:0]           qc_op;
+  logic [2:0]           qc_op;
   logic                 qc_end;
   logic [4:0]           qc_tcont;
   logic [3:0]           qc_word;
+  logic                 qc_head_last;
   logic                 qr_valid;
   logic [63:0]          qr_data;
   logic [3:0]           q_men;
@@ -571,6 +573,7 @@ module bilimbi_gtc #(
     .tcont_occ    (tcont_occ),
     .frame_ready  (frame_ready),
     .frame_unread (frame_unread),
+    .head_held    (head_held),
     .ev_tail_drop (ev_tail_drop),
     .ev_tail_tcont(ev_tail_tcont),
     .qc_valid     (qc_valid),
@@ -579,6 +582,7 @@ module bilimbi_gtc #(
     .qc_end       (qc_end),
     .qc_tcont     (qc_tcont),
     .qc_word      (qc_word),
+    .qc_head_last (qc_head_last),
     .qr_valid     (qr_valid),
     .qr_data      (qr_data),
     .q_men        (q_men),
@@ -663,36 +667,48 @@ module bilimbi_gtc #(
     .rd_data (grant_data)
   );
 
-  // Grant outcomes from line to core
+  // Grant outcomes and frame events from line to core
+  // An entry holds an event, an outcome or both, and us_payload applies the
+  // event first.
   logic        go_valid;
   logic        go_sent;
   logic        go_toggle;
   logic [7:0]  go_seq;
+  logic [1:0]  go_event;
+  logic [4:0]  go_event_tcont;
+  logic        oc_entry;
+  logic        oc_outcome;
   logic        oc_valid;
   logic        oc_sent;
   logic        oc_toggle;
   logic [7:0]  oc_seq;
+  logic [1:0]  oc_event_raw;
+  logic [1:0]  oc_event;
+  logic [4:0]  oc_event_tcont;
   logic [7:0]  up_hurry_gray;
 
   gtc_async_fifo #(
-    .WIDTH     (10),
+    .WIDTH     (18),
     .DEPTH_LOG2(3)
   ) u_outcome_fifo (
     .scan_en (scan_en),
     .wr_clk  (clk_ln),
     .wr_rst_n(rst_ln_n),
     .wr_clear(core_reset_ln),
-    .wr_valid(go_valid),
+    .wr_valid(go_valid || go_event != 2'd0),
     .wr_ready(),
     .wr_room (),
-    .wr_data ({go_toggle, go_sent, go_seq}),
+    .wr_data ({go_event, go_event_tcont, go_valid, go_toggle, go_sent, go_seq}),
     .rd_clk  (clk_core),
     .rd_rst_n(rst_core_n),
     .rd_clear(ln_reset_core),
-    .rd_valid(oc_valid),
+    .rd_valid(oc_entry),
     .rd_ready(1'b1),
-    .rd_data ({oc_toggle, oc_sent, oc_seq})
+    .rd_data ({oc_event_raw, oc_event_tcont, oc_outcome, oc_toggle, oc_sent, oc_seq})
   );
+
+  assign oc_valid = oc_entry && oc_outcome;
+  assign oc_event = oc_entry ? oc_event_raw : 2'd0;
 
   // Burst payload
   logic        st_a_men;
@@ -721,10 +737,13 @@ module bilimbi_gtc #(
     .tcont_occ     (tcont_occ),
     .frame_ready   (frame_ready),
     .frame_unread  (frame_unread),
+    .head_held     (head_held),
     .oc_valid      (oc_valid),
     .oc_sent       (oc_sent),
     .oc_toggle     (oc_toggle),
     .oc_seq        (oc_seq),
+    .oc_event      (oc_event),
+    .oc_event_tcont(oc_event_tcont),
     .up_hurry_gray (up_hurry_gray),
     .pu_valid      (pu_valid),
     .pu_data       (pu_data),
@@ -738,6 +757,7 @@ module bilimbi_gtc #(
     .qc_end        (qc_end),
     .qc_tcont      (qc_tcont),
     .qc_word       (qc_word),
+    .qc_head_last  (qc_head_last),
     .qr_valid      (qr_valid),
     .qr_data       (qr_data),
     .st_a_men      (st_a_men),
@@ -873,6 +893,8 @@ module bilimbi_gtc #(
     .go_sent       (go_sent),
     .go_toggle     (go_toggle),
     .go_seq        (go_seq),
+    .go_event      (go_event),
+    .go_event_tcont(go_event_tcont),
     .up_hurry_gray (up_hurry_gray)
   );
 

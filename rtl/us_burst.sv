@@ -70,6 +70,10 @@ module us_burst #(
   output logic        go_toggle,
   output logic [7:0]  go_seq,
 
+  // Frames on the line: BEGUN, END or CUT, with the T-CONT
+  output logic [1:0]  go_event,
+  output logic [4:0]  go_event_tcont,
+
   // Grants whose header is due soon, counted in Gray code
   output logic [7:0]  up_hurry_gray
 );
@@ -90,6 +94,13 @@ module us_burst #(
 
   localparam logic [18:0] FRAME_TIME = 19'd311040;
 
+  localparam logic [1:0] EVENT_NONE  = 2'd0;
+  localparam logic [1:0] EVENT_BEGUN = 2'd1;
+  localparam logic [1:0] EVENT_END   = 2'd2;
+  localparam logic [1:0] EVENT_CUT   = 2'd3;
+
+  localparam logic [2:0] PLACE_PAYLOAD = 3'd5;
+
   // Hold the 2 x NT grants of ours that one map can carry, rounded up to a power of two
   localparam int PLAN_DEPTH = 2 ** $clog2(2 * NUM_TCONT);
   localparam int PW         = $clog2(PLAN_DEPTH);
@@ -107,9 +118,28 @@ module us_burst #(
     logic        first;
     logic [15:0] len;
     logic [4:0]  tcont;
+    logic        ploam;
+    logic [1:0]  dbru;
     logic        gem;
     logic [PW:0] burst;
   } plan_entry_t;
+
+  // Place in the GEM frames of the grant on the line: PLOAMu and DBRu bytes to
+  // skip, data bytes left, header byte or payload, and PLI then payload bytes left
+  typedef struct packed {
+    logic        gem;
+    logic [4:0]  tcont;
+    logic [4:0]  skip;
+    logic [15:0] left;
+    logic [2:0]  place;
+    logic [11:0] count;
+    logic        last;
+  } piece_t;
+
+  typedef struct packed {
+    logic [1:0] event_kind;
+    piece_t     piece;
+  } piece_step_t;
 
   typedef struct packed {
     logic [4:0]  pre_len;
@@ -123,6 +153,8 @@ module us_burst #(
     logic         fec;
     logic         first;
     logic [4:0]   tcont;
+    logic         ploam;
+    logic [1:0]   dbru;
     logic         gem;
     logic [PW:0]  burst;
     logic [1:0]   kind;
@@ -390,6 +422,43 @@ module us_burst #(
   logic         scrambled0;
   logic         scrambled1;
 
+  piece_t       piece;
+  piece_t       piece_fresh;
+  piece_t       piece_mid;
+  piece_t       piece_after;
+  piece_step_t  piece_step0;
+  piece_step_t  piece_step1;
+  slot_t        piece_source;
+  logic [15:0]  piece_bytes;
+  logic         piece_gem;
+  logic [4:0]   piece_fields;
+  logic         piece_take0;
+  logic         piece_take1;
+  logic [7:0]   piece_value1;
+  logic [1:0]   event0;
+  logic [1:0]   event1;
+  logic [1:0]   event_kind0;
+  logic [4:0]   event_tcont0;
+  logic         event_slot0;
+  logic         cut_grant;
+  logic         cut_clk;
+  logic [4:0]   cut_tcont;
+  logic [1:0]   event_kind1;
+  logic [4:0]   event_tcont1;
+  logic         event_slot1;
+  logic         cut1;
+  logic [1:0]   event_kind2;
+  logic [4:0]   event_tcont2;
+  logic         event_slot2;
+  logic         cut2;
+  logic         late2;
+  logic         now2;
+  logic [1:0]   event_kind3;
+  logic [4:0]   event_tcont3;
+  logic         cut3;
+  logic [1:0]   event_out;
+  logic [4:0]   event_out_tcont;
+
   // Count the upstream frame
   us_frame_counter u_counter (
     .clk           (clk_ln),
@@ -434,6 +503,8 @@ module us_burst #(
   assign planned.first = hd_first;
   assign planned.len   = hd_len;
   assign planned.tcont = hd_tcont;
+  assign planned.ploam = hd_ploam;
+  assign planned.dbru  = hd_dbru;
   assign planned.burst = hd_first ? start_write : start_write - (PW+1)'(1);
 
   // Mark a grant that takes its T-CONT's frames, as us_payload decides it
@@ -446,11 +517,12 @@ module us_burst #(
   us_grant_gem #(
     .NUM_TCONT(NUM_TCONT)
   ) u_plan_gem (
-    .tcont     (hd_tcont),
-    .data_bytes(hd_bytes),
-    .ploam     (hd_ploam),
-    .dbru      (hd_dbru),
-    .gem       (planned.gem)
+    .tcont      (hd_tcont),
+    .data_bytes (hd_bytes),
+    .ploam      (hd_ploam),
+    .dbru       (hd_dbru),
+    .gem        (planned.gem),
+    .field_bytes()
   );
 
   // Aim the compare at the first preamble bit, less the 160 bit times of the pipeline
@@ -610,6 +682,8 @@ module us_burst #(
     assign fresh[index].fec    = fresh_entry[index].fec;
     assign fresh[index].first  = fresh_entry[index].first;
     assign fresh[index].tcont  = fresh_entry[index].tcont;
+    assign fresh[index].ploam  = fresh_entry[index].ploam;
+    assign fresh[index].dbru   = fresh_entry[index].dbru;
     assign fresh[index].gem    = fresh_entry[index].gem;
     assign fresh[index].burst  = fresh_entry[index].burst;
     assign fresh[index].kind   = fresh_kind[index];
@@ -1004,7 +1078,7 @@ module us_burst #(
   assign sent_next   = take0 || take1 || start_now;
   assign sent_later  = take0 && take1;
 
-  // Turn a T-CONT's epoch over for each grant of its frames that is not sent
+  // Turn a T-CONT's epoch over for each grant of its frames that is not sent or is cut
   assign toggle_next  = (skip_now || drop_now || skip_next) && next_slot.gem && !next_stale;
   assign toggle_later = skip_later && later_slot.gem && !later_stale;
 
@@ -1016,7 +1090,8 @@ module us_burst #(
     end else begin
       for (int t = 0; t < NUM_TCONT; t++) begin
         epoch[t] <= epoch[t] ^ (toggle_next && next_slot.tcont == 5'(t))
-                             ^ (toggle_later && later_slot.tcont == 5'(t));
+                             ^ (toggle_later && later_slot.tcont == 5'(t))
+                             ^ (cut_grant && piece.tcont == 5'(t));
       end
     end
   end
@@ -1319,6 +1394,148 @@ module us_burst #(
     end
   end
 
+  // Follow the GEM frames of each grant that takes its T-CONT's frames
+  // Each data byte steps the place in the grant: PLOAMu and DBRu bytes, then GEM
+  // headers, each followed by its PLI bytes, and a tail under 5 bytes of zero
+  // fill. A header is sent XORed with B6 AB 31 E0 F0, so PLI comes from the first
+  // two bytes and PTI bit 0 from bit 5 of the fourth.
+  function automatic piece_step_t piece_step(piece_t state, logic [7:0] value);
+    piece_step_t result;
+    result.event_kind = EVENT_NONE;
+    result.piece      = state;
+    if (state.gem) begin
+      result.piece.left = state.left - 16'd1;
+      if (state.skip != 5'd0) begin
+        result.piece.skip = state.skip - 5'd1;
+      end else if (state.place == PLACE_PAYLOAD) begin
+        result.piece.count = state.count - 12'd1;
+        if (state.count == 12'd1) begin
+          result.piece.place = 3'd0;
+          if (state.last) begin
+            result.event_kind = EVENT_END;
+          end
+        end
+      end else if (state.place != 3'd0 || state.left >= 16'd5) begin
+        result.piece.place = state.place + 3'd1;
+        case (state.place)
+          3'd0: begin
+            result.piece.count = {value ^ 8'hB6, 4'h0};
+          end
+          3'd1: begin
+            result.piece.count = {state.count[11:4], value[7:4] ^ 4'hA};
+          end
+          3'd3: begin
+            result.piece.last = !value[5];
+          end
+          3'd4: begin
+            if (state.count != 12'd0) begin
+              result.piece.place = PLACE_PAYLOAD;
+              result.event_kind  = EVENT_BEGUN;
+            end else begin
+              result.piece.place = 3'd0;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+    return result;
+  endfunction
+
+  // Start the place of the grant that begins in this cycle or the next
+  assign piece_take0  = take0 && !take1;
+  assign piece_take1  = take1 || start_now;
+  assign piece_source = (take0 && take1) ? later_slot : next_slot;
+
+  us_grant_bytes u_piece_bytes (
+    .length(piece_source.len),
+    .fec   (piece_source.fec),
+    .bytes (piece_bytes)
+  );
+
+  us_grant_gem #(
+    .NUM_TCONT(NUM_TCONT)
+  ) u_piece_gem (
+    .tcont      (piece_source.tcont),
+    .data_bytes (piece_bytes),
+    .ploam      (piece_source.ploam),
+    .dbru       (piece_source.dbru),
+    .gem        (piece_gem),
+    .field_bytes(piece_fields)
+  );
+
+  always_comb begin
+    piece_fresh       = '0;
+    piece_fresh.gem   = piece_gem;
+    piece_fresh.tcont = piece_source.tcont;
+    piece_fresh.skip  = piece_fields;
+    piece_fresh.left  = piece_bytes;
+  end
+
+  // Step both bytes of the cycle, the second one in the grant that the first ends
+  assign piece_value1 = data0 ? byte_b : byte_a;
+  assign piece_step0  = piece_step(piece, byte_a);
+  assign event0       = (data0 && !underrun) ? piece_step0.event_kind : EVENT_NONE;
+
+  always_comb begin
+    if (take0) begin
+      piece_mid = piece_take0 ? piece_fresh : '0;
+    end else if (data0 && !underrun) begin
+      piece_mid = piece_step0.piece;
+    end else begin
+      piece_mid = piece;
+    end
+  end
+
+  assign piece_step1 = piece_step(piece_mid, piece_value1);
+  assign event1      = (data1 && !stop_early && !underrun) ? piece_step1.event_kind : EVENT_NONE;
+  assign piece_after = (data1 && !stop_early && !underrun) ? piece_step1.piece : piece_mid;
+
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      piece <= '0;
+    end else if (flush || underrun) begin
+      piece <= '0;
+    end else if (piece_take1) begin
+      piece <= piece_fresh;
+    end else begin
+      piece <= piece_after;
+    end
+  end
+
+  // Take one event a cycle. Pieces are at least 6 bytes long, so only the BEGUN
+  // and END of a piece of 1 byte fall in one cycle, and END stands for both.
+  always_comb begin
+    if (event1 != EVENT_NONE) begin
+      event_kind0  = event1;
+      event_tcont0 = piece_mid.tcont;
+      event_slot0  = 1'b1;
+    end else begin
+      event_kind0  = event0;
+      event_tcont0 = piece.tcont;
+      event_slot0  = 1'b0;
+    end
+  end
+
+  // Record a started grant of frames that a missing byte cuts
+  assign cut_grant = underrun && !flush && piece.gem;
+
+  gtc_clk_gate u_cut_gate (
+    .clk        (clk_ln),
+    .enable     (cut_grant),
+    .test_enable(scan_en),
+    .gclk       (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      cut_tcont <= '0;
+    end else begin
+      cut_tcont <= piece.tcont;
+    end
+  end
+
   // Report dropped and skipped grants
   assign burst_live = (phase != PHASE_IDLE) || word_valid1 || word_valid2;
 
@@ -1523,6 +1740,79 @@ module us_burst #(
       bip <= bip_end;
     end
   end
+
+  // Carry the events beside their bytes to the pins
+  // An event counts once the tx registers have taken the last bit of its byte.
+  // With a shift, the second byte of a word, and the first one past a shift of
+  // 8, spill into the next tx word, so their events wait one more cycle. A
+  // flush clears the pipeline, and with it the events of bytes still in it. A
+  // cut follows the events of the bytes sent before it.
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      event_kind1  <= EVENT_NONE;
+      event_tcont1 <= '0;
+      event_slot1  <= 1'b0;
+      cut1         <= 1'b0;
+      event_kind2  <= EVENT_NONE;
+      event_tcont2 <= '0;
+      event_slot2  <= 1'b0;
+      cut2         <= 1'b0;
+      event_kind3  <= EVENT_NONE;
+      event_tcont3 <= '0;
+      cut3         <= 1'b0;
+    end else if (flush) begin
+      event_kind1 <= EVENT_NONE;
+      cut1        <= 1'b0;
+      event_kind2 <= EVENT_NONE;
+      cut2        <= 1'b0;
+      event_kind3 <= EVENT_NONE;
+      cut3        <= 1'b0;
+    end else begin
+      event_kind1  <= underrun ? EVENT_NONE : event_kind0;
+      event_tcont1 <= event_tcont0;
+      event_slot1  <= event_slot0;
+      cut1         <= cut_grant;
+      event_kind2  <= event_kind1;
+      event_tcont2 <= event_tcont1;
+      event_slot2  <= event_slot1;
+      cut2         <= cut1;
+      event_kind3  <= late2 ? event_kind2 : EVENT_NONE;
+      event_tcont3 <= event_tcont2;
+      cut3         <= cut2 || (cut3 && (event_kind3 != EVENT_NONE || now2));
+    end
+  end
+
+  assign late2 = event_slot2 ? (word_shift2 != 4'd0) : (word_shift2 > 4'd8);
+  assign now2  = event_kind2 != EVENT_NONE && !late2;
+
+  always_comb begin
+    event_out       = EVENT_NONE;
+    event_out_tcont = cut_tcont;
+    if (event_kind3 != EVENT_NONE) begin
+      event_out       = now2 ? event_kind2 : event_kind3;
+      event_out_tcont = event_tcont3;
+    end else if (now2) begin
+      event_out       = event_kind2;
+      event_out_tcont = event_tcont2;
+    end else if (cut3) begin
+      event_out = EVENT_CUT;
+    end
+  end
+
+  always_ff @(posedge clk_ln or negedge rst_ln_n) begin
+    if (!rst_ln_n) begin
+      go_event       <= EVENT_NONE;
+      go_event_tcont <= '0;
+    end else begin
+      go_event       <= flush ? EVENT_NONE : event_out;
+      go_event_tcont <= event_out_tcont;
+    end
+  end
+
+  // Check that a late event meets only the END of its own piece of 1 byte
+  assert property (@(posedge clk_ln) disable iff (!rst_ln_n)
+                   event_kind3 != EVENT_NONE && now2 |-> event_kind3 == EVENT_BEGUN && event_kind2 == EVENT_END
+                   && event_tcont3 == event_tcont2);
 
   // Align to the line and drive the pins
   us_align_shifter u_shifter (

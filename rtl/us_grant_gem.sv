@@ -7,10 +7,9 @@ module us_grant_gem #(
   input  logic [15:0] data_bytes,
   input  logic        ploam,
   input  logic [1:0]  dbru,
-  output logic        gem
+  output logic        gem,
+  output logic [4:0]  field_bytes
 );
-
-  logic [4:0] field_bytes;
 
   // Count the PLOAMu and DBRu bytes ahead of the GEM frames
   always_comb begin

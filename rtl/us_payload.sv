@@ -25,12 +25,15 @@ module us_payload #(
   input  logic [7*NUM_TCONT-1:0] tcont_occ,
   input  logic [NUM_TCONT-1:0]   frame_ready,
   input  logic [NUM_TCONT-1:0]   frame_unread,
+  input  logic [NUM_TCONT-1:0]   head_held,
 
   // Grant outcomes from the line side
   input  logic                   oc_valid,
   input  logic                   oc_sent,
   input  logic                   oc_toggle,
   input  logic [7:0]             oc_seq,
+  input  logic [1:0]             oc_event,
+  input  logic [4:0]             oc_event_tcont,
   input  logic [7:0]             up_hurry_gray,
 
   // PLOAMu buffer
@@ -44,10 +47,11 @@ module us_payload #(
   // Queue commands and read data
   output logic                   qc_valid,
   input  logic                   qc_ready,
-  output logic [1:0]             qc_op,
+  output logic [2:0]             qc_op,
   output logic                   qc_end,
   output logic [4:0]             qc_tcont,
   output logic [3:0]             qc_word,
+  input  logic                   qc_head_last,
   input  logic                   qr_valid,
   input  logic [63:0]            qr_data,
 
@@ -59,7 +63,7 @@ module us_payload #(
   output logic [8:0]             stage_wr_gray,
   input  logic [8:0]             stage_rd_gray,
 
-  // Frames released by a flush
+  // Frames released by a flush or a cut
   output logic                   ev_flush_drop,
   output logic [4:0]             ev_flush_tcont
 );
@@ -71,10 +75,17 @@ module us_payload #(
   localparam int OQ_DEPTH = 32;
   localparam int OW       = $clog2(OQ_DEPTH);
 
-  localparam logic [1:0] OP_READ   = 2'd0;
-  localparam logic [1:0] OP_NEXT   = 2'd1;
-  localparam logic [1:0] OP_FREE   = 2'd2;
-  localparam logic [1:0] OP_REWIND = 2'd3;
+  localparam logic [2:0] OP_READ    = 3'd0;
+  localparam logic [2:0] OP_NEXT    = 3'd1;
+  localparam logic [2:0] OP_FREE    = 3'd2;
+  localparam logic [2:0] OP_REWIND  = 3'd3;
+  localparam logic [2:0] OP_STEP    = 3'd4;
+  localparam logic [2:0] OP_RELEASE = 3'd5;
+  localparam logic [2:0] OP_RESTART = 3'd6;
+
+  localparam logic [1:0] EV_BEGUN = 2'd1;
+  localparam logic [1:0] EV_END   = 2'd2;
+  localparam logic [1:0] EV_CUT   = 2'd3;
 
   typedef enum logic [4:0] {
     S_HOLD,
@@ -105,8 +116,10 @@ module us_payload #(
 
   typedef enum logic [2:0] {
     A_IDLE,
-    A_FREE,
+    A_STEP,
+    A_RELEASE,
     A_REWIND,
+    A_RESTART,
     A_TAKE,
     A_EXEC
   } apply_t;
@@ -176,9 +189,6 @@ module us_payload #(
   logic [11:0] ctx_pid_sel;
   logic [10:0] ctx_rem_sel;
   logic [6:0]  ctx_pos_sel;
-  logic [11:0] com_pid_sel;
-  logic [10:0] com_rem_sel;
-  logic [6:0]  com_pos_sel;
   logic [6:0]  occ_sel;
   logic        old_sel;
   logic [7:0]  grant_pages;
@@ -248,9 +258,9 @@ module us_payload #(
   apply_t      apply_state;
   logic [4:0]  apply_tcont;
   logic [7:0]  apply_pages;
-  logic        live_free;
+  logic        live_step;
   logic [7:0]  pages_next;
-  logic        head_free;
+  logic        head_step;
   logic        apply_ready;
   logic        apply_commit;
   logic        apply_rollback;
@@ -258,6 +268,27 @@ module us_payload #(
   logic        apply_issue;
   logic        writer_issue;
   logic        writer_due;
+  logic        port_window;
+
+  // Frames sent on the line, and grants cut for a missing byte
+  logic        event_in;
+  logic [NUM_TCONT-1:0] begun;
+  logic [6:0]  end_count [NUM_TCONT];
+  logic [NUM_TCONT-1:0] cut_wait;
+  logic        end_want;
+  logic [4:0]  end_tcont;
+  logic        end_issue;
+  logic        end_taken;
+  logic        qc_end_free;
+  logic        qc_taken;
+  logic        cut_want;
+  logic [4:0]  cut_tcont;
+  logic        cut_start;
+  logic        cut_begun;
+  logic        release_taken;
+  logic        release_last;
+  logic        idle_counts;
+  logic        scan_begun;
 
   // Byte sources
   logic [103:0] field;
@@ -317,7 +348,6 @@ module us_payload #(
 
   // Release after a flush
   logic [4:0]   scan_tcont;
-  logic [4:0]   scan_pages;
   logic         scan_last;
 
   // CRCs
@@ -376,17 +406,15 @@ module us_payload #(
     end
   end
 
-  // Select the stored contexts of the grant's T-CONT and of the one scanned
+  // Select the stored context of the grant's T-CONT and the state of the one scanned
   always_comb begin
+    scan_begun  = 1'b0;
     ctx_pid_sel = '0;
     ctx_rem_sel = '0;
     ctx_pos_sel = '0;
     occ_sel     = '0;
     old_sel     = 1'b0;
     epoch_sel   = 1'b0;
-    com_pid_sel = '0;
-    com_rem_sel = '0;
-    com_pos_sel = '0;
     for (int t = 0; t < NUM_TCONT; t++) begin
       if (grant_tcont == 5'(t)) begin
         ctx_pid_sel = ctx_pid[t];
@@ -397,9 +425,7 @@ module us_payload #(
         epoch_sel   = epoch[t];
       end
       if (scan_tcont == 5'(t)) begin
-        com_pid_sel = com_pid[t];
-        com_rem_sel = com_rem[t];
-        com_pos_sel = com_pos[t];
+        scan_begun = begun[t];
       end
     end
   end
@@ -707,15 +733,16 @@ module us_payload #(
   us_grant_gem #(
     .NUM_TCONT(NUM_TCONT)
   ) u_grant_gem (
-    .tcont     (grant_tcont),
-    .data_bytes(data_bytes),
-    .ploam     (grant_ploam),
-    .dbru      (grant_dbru),
-    .gem       (gem_wanted)
+    .tcont      (grant_tcont),
+    .data_bytes (data_bytes),
+    .ploam      (grant_ploam),
+    .dbru       (grant_dbru),
+    .gem        (gem_wanted),
+    .field_bytes()
   );
 
   assign claim_ok   = !(gem_wanted && ((old_sel && !hurry) || !cq_room
-                                       || (apply_state >= A_REWIND && apply_tcont == grant_tcont)
+                                       || (apply_state >= A_RELEASE && apply_tcont == grant_tcont)
                                        || (apply_rollback && cq_head.tcont == grant_tcont)))
                       && !(grant_ploam && msg_old && !hurry);
   assign claim      = state == S_CLAIM && claim_ok && !flush_start;
@@ -740,7 +767,6 @@ module us_payload #(
     logic [10:0] new_payload_left;
     logic [2:0]  new_idle_pos;
     logic [4:0]  new_scan_tcont;
-    logic [4:0]  new_scan_pages;
     logic [11:0] new_frame_pid;
     logic [10:0] new_frame_rem;
 
@@ -768,7 +794,6 @@ module us_payload #(
       scan_tcont     <= '0;
       idle_pos       <= '0;
       idle_tail      <= '0;
-      scan_pages     <= '0;
       scan_last      <= 1'b0;
     end else if (flush_start) begin
       state        <= S_DRAIN;
@@ -783,7 +808,6 @@ module us_payload #(
       new_payload_left = payload_left;
       new_idle_pos     = idle_pos;
       new_scan_tcont   = scan_tcont;
-      new_scan_pages   = scan_pages;
       new_frame_pid    = frame_pid;
       new_frame_rem    = frame_rem;
 
@@ -811,19 +835,20 @@ module us_payload #(
           end
         end
 
-        // Apply the outcomes still crossing, then roll back every grant left
+        // Apply the outcomes and events still crossing and free the frames sent,
+        // then restart every T-CONT
         S_SETTLE: begin
           if (drain_timer == 4'd15 && apply_state == A_IDLE && sq_decided == '0 && !qc_valid && qc_ready
-              && (oq_count == '0 || sq_decided == sq_count)) begin
+              && (oq_count == '0 || sq_decided == sq_count) && idle_counts) begin
             new_scan_tcont = '0;
             state          <= S_SCAN;
           end
         end
 
+        // Release a frame whose first bytes have left the line, up to its last page
         S_SCAN: begin
-          new_scan_pages = 5'(({1'b0, com_rem_sel} + {5'b0, com_pos_sel} + 12'd127) >> 7);
-          scan_last  <= scan_tcont == 5'(NUM_TCONT - 1);
-          if (com_rem_sel != 11'd0) begin
+          scan_last <= scan_tcont == 5'(NUM_TCONT - 1);
+          if (scan_begun) begin
             state <= S_SCAN_FREE;
           end else begin
             state <= S_SCAN_REWIND;
@@ -831,11 +856,8 @@ module us_payload #(
         end
 
         S_SCAN_FREE: begin
-          if (!qc_valid) begin
-            new_scan_pages = scan_pages - 5'd1;
-            if (scan_pages == 5'd1) begin
-              state <= S_SCAN_REWIND;
-            end
+          if (release_last) begin
+            state <= S_SCAN_REWIND;
           end
         end
 
@@ -1045,7 +1067,6 @@ module us_payload #(
       payload_left <= new_payload_left;
       idle_pos     <= new_idle_pos;
       scan_tcont   <= new_scan_tcont;
-      scan_pages   <= new_scan_pages;
       frame_pid    <= new_frame_pid;
       frame_rem    <= new_frame_rem;
     end
@@ -1077,6 +1098,7 @@ module us_payload #(
     logic        rollback_hit;
     logic        commit_hit;
     logic        scan_hit;
+    logic        clear_hit;
     logic        ctx_clk;
     logic        com_clk;
     logic [11:0] pid_q;
@@ -1090,23 +1112,24 @@ module us_payload #(
     assign rollback_hit = apply_rollback && cq_head.tcont == 5'(t);
     assign commit_hit   = apply_commit && sq_head_gem && cq_head.tcont == 5'(t);
     assign scan_hit     = state == S_SCAN_REWIND && !qc_valid && scan_tcont == 5'(t);
+    assign clear_hit    = scan_hit || (cut_start && cut_tcont == 5'(t));
 
     gtc_clk_gate u_ctx_gate (
       .clk        (clk_core),
-      .enable     (writer_hit || rollback_hit || scan_hit),
+      .enable     (writer_hit || rollback_hit || clear_hit),
       .test_enable(scan_en),
       .gclk       (ctx_clk)
     );
 
     gtc_clk_gate u_com_gate (
       .clk        (clk_core),
-      .enable     (commit_hit || scan_hit),
+      .enable     (commit_hit || clear_hit),
       .test_enable(scan_en),
       .gclk       (com_clk)
     );
 
-    // A flush ends every frame that a started grant had begun, so the scan
-    // leaves both copies without a current frame
+    // A flush or a cut restarts the T-CONT at its head, so both copies are left
+    // without a current frame
     always_ff @(posedge ctx_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         pid_q <= '0;
@@ -1116,7 +1139,7 @@ module us_payload #(
         pid_q <= com_pid_q;
         rem_q <= com_rem_q;
         pos_q <= com_pos_q;
-      end else if (scan_hit) begin
+      end else if (clear_hit) begin
         pid_q <= com_pid_q;
         rem_q <= '0;
         pos_q <= '0;
@@ -1132,7 +1155,7 @@ module us_payload #(
         com_pid_q <= '0;
         com_rem_q <= '0;
         com_pos_q <= '0;
-      end else if (scan_hit) begin
+      end else if (clear_hit) begin
         com_rem_q <= '0;
         com_pos_q <= '0;
       end else begin
@@ -1419,11 +1442,11 @@ module us_payload #(
     end
   end
 
-  // Apply the oldest outcome: a started grant commits its context and frees the
-  // pages it finished, a grant not sent rolls its T-CONT back. A rollback waits
-  // while the writer holds that T-CONT's context. A grant not sent whose outcome
-  // leaves the epoch as it was was written on frames that an earlier rollback
-  // has already given back, so it rolls nothing back.
+  // Apply the oldest outcome: a started grant commits its context and steps the
+  // commit page over the pages it finished, a grant not sent rolls its T-CONT
+  // back. A rollback waits while the writer holds that T-CONT's context. A grant
+  // not sent whose outcome leaves the epoch as it was was written on frames that
+  // an earlier rollback has already given back, so it rolls nothing back.
   assign apply_ready    = sq_decided != '0 && apply_state == A_IDLE && !scanning;
   assign apply_blocked  = ctx_loaded && grant_tcont == cq_head.tcont;
   assign apply_commit   = apply_ready && sq_head_sent;
@@ -1431,7 +1454,7 @@ module us_payload #(
   assign sq_pop         = apply_commit
                           || (apply_ready && !sq_head_sent && (!sq_head_gem || !sq_head_toggle || !apply_blocked));
 
-  // Turn the T-CONT's epoch over with each rollback, as the line side did
+  // Turn the T-CONT's epoch over with each rollback and cut, as the line side did
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       epoch <= '0;
@@ -1439,7 +1462,7 @@ module us_payload #(
       epoch <= '0;
     end else begin
       for (int t = 0; t < NUM_TCONT; t++) begin
-        if (apply_rollback && cq_head.tcont == 5'(t)) begin
+        if ((apply_rollback && cq_head.tcont == 5'(t)) || (cut_start && cut_tcont == 5'(t))) begin
           epoch[t] <= !epoch[t];
         end
       end
@@ -1447,29 +1470,31 @@ module us_payload #(
   end
 
   // Leave the queue port to the writer, which has the rate to keep. A command
-  // holds the port for two cycles, so a free or rewind also waits in the cycle
-  // before the writer's descriptor or payload read, and while the last words of
-  // a payload can still be written, since S_GEM_WAIT would then wait for it.
+  // holds the port for two cycles, so a step, free or rewind also waits in the
+  // cycle before the writer's descriptor or payload read, and while the last
+  // words of a payload can still be written, since S_GEM_WAIT would then wait
+  // for it.
   assign writer_issue = issue_fetch_free || issue_read;
   assign writer_due   = state == S_GEM || state == S_GEM_HEADER
                         || (state == S_PAYLOAD && fetch_bytes == 11'd0 && stage_room);
-  assign apply_issue  = (apply_state == A_FREE || apply_state == A_REWIND) && !qc_valid && !writer_issue
-                        && !writer_due && state != S_GEM_WAIT && state != S_DRAIN;
+  assign port_window  = !qc_valid && !writer_issue && !writer_due && state != S_GEM_WAIT && state != S_DRAIN;
+  assign apply_issue  = (apply_state == A_STEP || apply_state == A_RELEASE || apply_state == A_REWIND
+                         || apply_state == A_RESTART) && port_window;
 
-  // Count the frees still to issue
-  assign live_free = live_commit && grant_pages + 8'(issue_fetch_free) != 8'd0;
-  assign head_free = apply_commit && sq_head_gem && cq_head.pages != 8'd0;
+  // Count the steps still to issue
+  assign live_step = live_commit && grant_pages + 8'(issue_fetch_free) != 8'd0;
+  assign head_step = apply_commit && sq_head_gem && cq_head.pages != 8'd0;
 
   always_comb begin
     pages_next = apply_pages;
     if (!scanning) begin
       if (grant_started && issue_fetch_free) begin
         pages_next = apply_pages + 8'd1;
-      end else if (apply_state == A_IDLE && live_free) begin
+      end else if (apply_state == A_IDLE && live_step) begin
         pages_next = grant_pages + 8'(issue_fetch_free);
-      end else if (apply_state == A_IDLE && head_free) begin
+      end else if (apply_state == A_IDLE && head_step) begin
         pages_next = cq_head.pages;
-      end else if (apply_state == A_FREE && apply_issue) begin
+      end else if (apply_state == A_STEP && apply_issue) begin
         pages_next = apply_pages - 8'd1;
       end
     end
@@ -1490,28 +1515,36 @@ module us_payload #(
     end else if (scanning) begin
       apply_state <= A_IDLE;
     end else if (grant_started && issue_fetch_free) begin
-      apply_state <= A_FREE;
+      apply_state <= A_STEP;
       apply_tcont <= grant_tcont;
     end else begin
       case (apply_state)
         A_IDLE: begin
-          if (live_free) begin
-            apply_state <= A_FREE;
+          if (live_step) begin
+            apply_state <= A_STEP;
             apply_tcont <= grant_tcont;
-          end else if (head_free) begin
-            apply_state <= A_FREE;
+          end else if (head_step) begin
+            apply_state <= A_STEP;
             apply_tcont <= cq_head.tcont;
           end else if (apply_rollback) begin
             apply_state <= A_REWIND;
             apply_tcont <= cq_head.tcont;
+          end else if (cut_start) begin
+            apply_state <= cut_begun ? A_RELEASE : A_RESTART;
+            apply_tcont <= cut_tcont;
           end
         end
-        A_FREE: begin
+        A_STEP: begin
           if (apply_issue && apply_pages == 8'd1) begin
             apply_state <= A_IDLE;
           end
         end
-        A_REWIND: begin
+        A_RELEASE: begin
+          if (release_last) begin
+            apply_state <= A_RESTART;
+          end
+        end
+        A_REWIND, A_RESTART: begin
           if (apply_issue) begin
             apply_state <= A_TAKE;
           end
@@ -1531,15 +1564,103 @@ module us_payload #(
     end
   end
 
-  // Report each frame released by a flush
+  // Follow the frames on the line
+  // BEGUN marks the oldest frame not yet ended as begun, END counts it as sent
+  // and due to be freed, and CUT waits until the T-CONT can be restarted.
+  assign event_in = oc_event != 2'd0 && !scanning;
+
+  for (genvar t = 0; t < NUM_TCONT; t++) begin : g_sent
+    logic event_hit;
+    logic free_hit;
+
+    assign event_hit = event_in && oc_event_tcont == 5'(t);
+    assign free_hit  = end_taken && qc_tcont == 5'(t) && qc_head_last;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        begun[t]     <= 1'b0;
+        end_count[t] <= '0;
+        cut_wait[t]  <= 1'b0;
+      end else if (scanning) begin
+        if (state == S_SCAN_REWIND && scan_tcont == 5'(t)) begin
+          begun[t] <= 1'b0;
+        end
+        end_count[t] <= '0;
+        cut_wait[t]  <= 1'b0;
+      end else begin
+        if (event_hit && oc_event == EV_BEGUN) begin
+          begun[t] <= 1'b1;
+        end else if ((event_hit && oc_event == EV_END) || (cut_start && cut_tcont == 5'(t))) begin
+          begun[t] <= 1'b0;
+        end
+        end_count[t] <= end_count[t] + 7'(event_hit && oc_event == EV_END) - 7'(free_hit);
+        if (event_hit && oc_event == EV_CUT) begin
+          cut_wait[t] <= 1'b1;
+        end else if (cut_start && cut_tcont == 5'(t)) begin
+          cut_wait[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Pick a T-CONT with a sent frame to free whose head page the commit page has
+  // left, and a cut T-CONT that the writer does not hold
+  always_comb begin
+    end_want    = 1'b0;
+    end_tcont   = '0;
+    cut_want    = 1'b0;
+    cut_tcont   = '0;
+    cut_begun   = 1'b0;
+    idle_counts = 1'b1;
+    for (int t = NUM_TCONT - 1; t >= 0; t--) begin
+      if (end_count[t] != 7'd0) begin
+        idle_counts = 1'b0;
+      end
+      if (end_count[t] != 7'd0 && !head_held[t]) begin
+        end_want  = 1'b1;
+        end_tcont = 5'(t);
+      end
+      if (cut_wait[t] && end_count[t] == 7'd0 && !(ctx_loaded && grant_tcont == 5'(t))) begin
+        cut_want  = 1'b1;
+        cut_tcont = 5'(t);
+        cut_begun = begun[t];
+      end
+    end
+  end
+
+  // Free the pages of sent frames in cycles that the writer and the outcomes
+  // leave free. The head state is read only once the previous command has been
+  // carried out, so the command is issued neither while one is in the queue's
+  // stage nor in the cycle after one was taken.
+  assign end_issue = end_want && port_window && qc_ready && !qc_taken && apply_state == A_IDLE && !scanning;
+  assign end_taken = qc_valid && qc_ready && qc_end_free;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      qc_taken <= 1'b0;
+    end else begin
+      qc_taken <= qc_valid && qc_ready;
+    end
+  end
+
+  // Restart a cut T-CONT once every outcome that has crossed is applied, which
+  // includes the cut grant's, and the frames sent before the cut are freed
+  assign cut_start = cut_want && apply_state == A_IDLE && sq_decided == '0 && !oq_mark && !live_commit
+                     && !grant_started && !flushing && state != S_CLAIM;
+
+  // Release up to the head frame's last page
+  assign release_taken = qc_valid && qc_ready && qc_op == OP_RELEASE;
+  assign release_last  = release_taken && qc_head_last;
+
+  // Report each frame released by a flush or a cut
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ev_flush_drop  <= 1'b0;
       ev_flush_tcont <= '0;
     end else begin
-      ev_flush_drop <= state == S_SCAN_FREE && !qc_valid && scan_pages == 5'd1;
-      if (state == S_SCAN_FREE) begin
-        ev_flush_tcont <= scan_tcont;
+      ev_flush_drop <= release_last;
+      if (release_taken) begin
+        ev_flush_tcont <= qc_tcont;
       end
     end
   end
@@ -1602,20 +1723,22 @@ module us_payload #(
   // Drive the queue command register
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      qc_valid <= 1'b0;
-      qc_op    <= OP_READ;
-      qc_end   <= 1'b0;
-      qc_tcont <= '0;
-      qc_word  <= '0;
+      qc_valid    <= 1'b0;
+      qc_op       <= OP_READ;
+      qc_end      <= 1'b0;
+      qc_tcont    <= '0;
+      qc_word     <= '0;
+      qc_end_free <= 1'b0;
     end else if (!qc_valid) begin
+      qc_end_free <= 1'b0;
       if (state == S_SCAN_FREE) begin
         qc_valid <= 1'b1;
-        qc_op    <= OP_FREE;
+        qc_op    <= OP_RELEASE;
         qc_end   <= 1'b0;
         qc_tcont <= scan_tcont;
       end else if (state == S_SCAN_REWIND) begin
         qc_valid <= 1'b1;
-        qc_op    <= OP_REWIND;
+        qc_op    <= OP_RESTART;
         qc_end   <= 1'b0;
         qc_tcont <= scan_tcont;
       end else if (issue_fetch_free) begin
@@ -1631,9 +1754,20 @@ module us_payload #(
         qc_word  <= issue_desc ? 4'd0 : fetch_pos[6:3];
       end else if (apply_issue) begin
         qc_valid <= 1'b1;
-        qc_op    <= apply_state == A_FREE ? OP_FREE : OP_REWIND;
         qc_end   <= 1'b0;
         qc_tcont <= apply_tcont;
+        case (apply_state)
+          A_STEP:    qc_op <= OP_STEP;
+          A_RELEASE: qc_op <= OP_RELEASE;
+          A_RESTART: qc_op <= OP_RESTART;
+          default:   qc_op <= OP_REWIND;
+        endcase
+      end else if (end_issue) begin
+        qc_valid    <= 1'b1;
+        qc_op       <= OP_FREE;
+        qc_end      <= 1'b0;
+        qc_tcont    <= end_tcont;
+        qc_end_free <= 1'b1;
       end
     end else if (qc_ready) begin
       qc_valid <= 1'b0;

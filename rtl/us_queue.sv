@@ -20,16 +20,18 @@ module us_queue #(
   output logic [7*NUM_TCONT-1:0] tcont_occ,
   output logic [NUM_TCONT-1:0]   frame_ready,
   output logic [NUM_TCONT-1:0]   frame_unread,
+  output logic [NUM_TCONT-1:0]   head_held,
   output logic                   ev_tail_drop,
   output logic [4:0]             ev_tail_tcont,
 
   // Commands and read data for us_payload
   input  logic                   qc_valid,
   output logic                   qc_ready,
-  input  logic [1:0]             qc_op,
+  input  logic [2:0]             qc_op,
   input  logic                   qc_end,
   input  logic [4:0]             qc_tcont,
   input  logic [3:0]             qc_word,
+  output logic                   qc_head_last,
   output logic                   qr_valid,
   output logic [63:0]            qr_data,
 
@@ -45,10 +47,13 @@ module us_queue #(
   localparam int PAGES = 128;
   localparam int WB_DEPTH = 4;
 
-  localparam logic [1:0] OP_READ   = 2'd0;
-  localparam logic [1:0] OP_NEXT   = 2'd1;
-  localparam logic [1:0] OP_FREE   = 2'd2;
-  localparam logic [1:0] OP_REWIND = 2'd3;
+  localparam logic [2:0] OP_READ    = 3'd0;
+  localparam logic [2:0] OP_NEXT    = 3'd1;
+  localparam logic [2:0] OP_FREE    = 3'd2;
+  localparam logic [2:0] OP_REWIND  = 3'd3;
+  localparam logic [2:0] OP_STEP    = 3'd4;
+  localparam logic [2:0] OP_RELEASE = 3'd5;
+  localparam logic [2:0] OP_RESTART = 3'd6;
 
   logic running;
 
@@ -65,6 +70,10 @@ module us_queue #(
   logic [NUM_TCONT-1:0] filled;
   logic [6:0] rd_page [NUM_TCONT];
   logic [NUM_TCONT-1:0] rd_filled;
+  logic [6:0] commit_page [NUM_TCONT];
+  logic [NUM_TCONT-1:0] commit_filled;
+  logic [NUM_TCONT-1:0] head_last;
+  logic [PAGES-1:0] page_last;
   logic [6:0] occ [NUM_TCONT];
   logic [6:0] free_head;
   logic [7:0] free_count;
@@ -136,7 +145,7 @@ module us_queue #(
 
   // Command stage
   logic        x_valid;
-  logic [1:0]  x_op;
+  logic [2:0]  x_op;
   logic        x_free;
   logic        x_end;
   logic [4:0]  x_tcont;
@@ -147,12 +156,16 @@ module us_queue #(
   logic        r_free;
   logic        r_next;
   logic        r_rewind;
+  logic        r_step;
+  logic        r_restart;
+  logic        x_walk;
   logic        r_read;
   logic        w_write;
   logic        read_turn;
   logic        read_hazard;
   logic [6:0]  head_sel;
   logic [6:0]  rd_page_sel;
+  logic [6:0]  commit_sel;
 
   // Macro port
   logic [3:0]  q_men_r;
@@ -448,17 +461,21 @@ module us_queue #(
   assign qc_ready = running && !x_valid;
 
   always_comb begin
-    head_sel    = '0;
-    rd_page_sel = '0;
+    head_sel     = '0;
+    rd_page_sel  = '0;
+    commit_sel   = '0;
+    qc_head_last = 1'b0;
     for (int t = 0; t < NUM_TCONT; t++) begin
       if (qc_tcont == 5'(t)) begin
-        head_sel    = head[t];
-        rd_page_sel = rd_page[t];
+        head_sel     = head[t];
+        rd_page_sel  = rd_page[t];
+        commit_sel   = commit_page[t];
+        qc_head_last = head_last[t];
       end
     end
   end
 
-  // Reads and next steps address the read page, frees the head page
+  // Address the head page for frees, the commit page for steps and the read page otherwise
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       x_valid <= 1'b0;
@@ -471,11 +488,17 @@ module us_queue #(
     end else if (qc_ready) begin
       x_valid <= qc_valid;
       x_op    <= qc_op;
-      x_free  <= qc_valid && qc_op == OP_FREE;
+      x_free  <= qc_valid && (qc_op == OP_FREE || qc_op == OP_RELEASE);
       x_end   <= qc_end;
       x_tcont <= qc_tcont;
       x_word  <= qc_word;
-      x_page  <= qc_op == OP_FREE ? head_sel : rd_page_sel;
+      if (qc_op == OP_FREE || qc_op == OP_RELEASE) begin
+        x_page <= head_sel;
+      end else if (qc_op == OP_STEP) begin
+        x_page <= commit_sel;
+      end else begin
+        x_page <= rd_page_sel;
+      end
     end else if (x_fire) begin
       x_valid <= 1'b0;
       x_free  <= 1'b0;
@@ -499,11 +522,14 @@ module us_queue #(
   // link is written per cycle and the lists never see a command and an append
   // together. A next step also waits out a cycle that may allocate, because
   // the allocation needs the one link read.
-  assign x_list   = x_valid && !w_abort && !w_commit;
-  assign r_free   = x_list && x_op == OP_FREE;
-  assign r_next   = x_list && x_op == OP_NEXT && !alloc_possible;
-  assign r_rewind = x_list && x_op == OP_REWIND;
-  assign x_fire   = r_read || r_free || r_next || r_rewind;
+  assign x_list    = x_valid && !w_abort && !w_commit;
+  assign x_walk    = x_op == OP_NEXT || x_op == OP_STEP;
+  assign r_free    = x_list && x_free;
+  assign r_next    = x_list && x_op == OP_NEXT && !alloc_possible;
+  assign r_step    = x_list && x_op == OP_STEP && !alloc_possible;
+  assign r_rewind  = x_list && x_op == OP_REWIND;
+  assign r_restart = x_list && x_op == OP_RESTART;
+  assign x_fire    = r_read || r_free || r_next || r_step || r_rewind || r_restart;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -514,9 +540,9 @@ module us_queue #(
   end
 
   // Read one link per cycle: the successor of a page waiting to be freed or
-  // stepped past, else that of the free head. An allocation while a free waits
+  // stepped past by the read or commit page, else that of the free head. An allocation while a free waits
   // always takes the freed page, so it never needs the free head's link.
-  assign link_read = link[x_valid && (x_op == OP_FREE || (x_op == OP_NEXT && !alloc_possible)) ? x_page : free_head];
+  assign link_read = link[x_valid && (x_free || (x_walk && !alloc_possible)) ? x_page : free_head];
 
   // Update the free list and links
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -590,7 +616,7 @@ module us_queue #(
     end
   end
 
-  assign occ_admitted = occ_w2 + {2'b0, w2_need} - {6'b0, x_valid && x_op == OP_FREE && x_tcont == w2_tcont};
+  assign occ_admitted = occ_w2 + {2'b0, w2_need} - {6'b0, x_free && x_tcont == w2_tcont};
 
   // Update per-T-CONT lists
   for (genvar t = 0; t < NUM_TCONT; t++) begin : g_tcont
@@ -601,6 +627,9 @@ module us_queue #(
     logic       filled_q;
     logic [6:0] rd_page_q;
     logic       rd_filled_q;
+    logic [6:0] commit_q;
+    logic       commit_filled_q;
+    logic       head_last_q;
 
     assign write_side = wr_tcont == 5'(t);
     assign read_side  = r_free && x_tcont == 5'(t);
@@ -622,28 +651,39 @@ module us_queue #(
       logic       new_filled;
       logic [6:0] new_rd_page;
       logic       new_rd_filled;
+      logic [6:0] new_commit;
+      logic       new_commit_filled;
+      logic       new_head_last;
 
       if (!rst_core_n) begin
-        head_q      <= '0;
-        tail[t]     <= '0;
-        filled_q    <= 1'b0;
-        occ[t]      <= '0;
-        rd_page_q   <= '0;
-        rd_filled_q <= 1'b0;
+        head_q          <= '0;
+        tail[t]         <= '0;
+        filled_q        <= 1'b0;
+        occ[t]          <= '0;
+        rd_page_q       <= '0;
+        rd_filled_q     <= 1'b0;
+        commit_q        <= '0;
+        commit_filled_q <= 1'b0;
+        head_last_q     <= 1'b0;
       end else begin
-        new_head      = head_q;
-        new_filled    = filled_q;
-        new_rd_page   = rd_page_q;
-        new_rd_filled = rd_filled_q;
+        new_head          = head_q;
+        new_filled        = filled_q;
+        new_rd_page       = rd_page_q;
+        new_rd_filled     = rd_filled_q;
+        new_commit        = commit_q;
+        new_commit_filled = commit_filled_q;
+        new_head_last     = head_last_q;
         if (w_admit && w2_tcont == 5'(t)) begin
           occ[t] <= occ_admitted;
         end else begin
           occ[t] <= occ[t] - occ_sub;
         end
         if (w_commit && write_side && empty_after) begin
-          new_head = wr_first_page;
+          new_head      = wr_first_page;
+          new_head_last = wr_first_page == wr_page;
         end else if (read_side) begin
-          new_head = link_read;
+          new_head      = link_read;
+          new_head_last = page_last[link_read];
         end
         if (w_commit && write_side) begin
           tail[t] <= wr_page;
@@ -666,6 +706,9 @@ module us_queue #(
             new_rd_filled = 1'b0;
           end
         end else if (r_rewind && x_tcont == 5'(t)) begin
+          new_rd_page   = commit_q;
+          new_rd_filled = commit_filled_q;
+        end else if (r_restart && x_tcont == 5'(t)) begin
           new_rd_page   = head_q;
           new_rd_filled = filled_q;
         end else if (read_side && x_page == rd_page_q) begin
@@ -675,10 +718,34 @@ module us_queue #(
           end
         end
 
-        head_q      <= new_head;
-        filled_q    <= new_filled;
-        rd_page_q   <= new_rd_page;
-        rd_filled_q <= new_rd_filled;
+        // Move the commit page, which stays between the head and the read page
+        if (w_commit && write_side) begin
+          if (!commit_filled_q) begin
+            new_commit = wr_first_page;
+          end
+          new_commit_filled = 1'b1;
+        end else if (r_step && x_tcont == 5'(t)) begin
+          new_commit = link_read;
+          if (x_page == tail[t]) begin
+            new_commit_filled = 1'b0;
+          end
+        end else if (r_restart && x_tcont == 5'(t)) begin
+          new_commit        = head_q;
+          new_commit_filled = filled_q;
+        end else if (read_side && x_page == commit_q) begin
+          new_commit = link_read;
+          if (x_page == tail[t]) begin
+            new_commit_filled = 1'b0;
+          end
+        end
+
+        head_q          <= new_head;
+        filled_q        <= new_filled;
+        rd_page_q       <= new_rd_page;
+        rd_filled_q     <= new_rd_filled;
+        commit_q        <= new_commit;
+        commit_filled_q <= new_commit_filled;
+        head_last_q     <= new_head_last;
       end
     end
 
@@ -689,6 +756,21 @@ module us_queue #(
     assign tcont_occ[7*t +: 7] = occ[t];
     assign frame_ready[t]      = filled[t];
     assign frame_unread[t]     = rd_filled[t];
+    assign commit_page[t]      = commit_q;
+    assign commit_filled[t]    = commit_filled_q;
+    assign head_last[t]        = head_last_q;
+    assign head_held[t]        = commit_filled_q && commit_q == head_q;
+  end
+
+  // Mark the last page of each kept frame as the writer fills it
+  for (genvar page = 0; page < PAGES; page++) begin : g_last
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        page_last[page] <= 1'b0;
+      end else if ((w_chain || w_commit) && wr_page == 7'(page)) begin
+        page_last[page] <= w_commit;
+      end
+    end
   end
 
   // Drive the macros from registers
@@ -811,6 +893,26 @@ module us_queue #(
   assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) w_commit |-> link_value == wr_first_page);
 
   assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) w_abort || (r_free && !w_alloc) |-> link_value == free_head);
+
+  // Check that a free takes the commit or read page only in a release
+  function automatic logic free_held();
+    logic hit;
+    hit = 1'b0;
+    for (int t = 0; t < NUM_TCONT; t++) begin
+      if (x_tcont == 5'(t) && ((commit_filled[t] && x_page == commit_page[t]) || (rd_filled[t] && x_page == rd_page[t]))) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) r_free && x_op == OP_FREE |-> !free_held());
+
+  // Check that the commit page steps only over frames and never passes the read page
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) r_step |-> commit_filled[x_tcont]);
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !running)
+                   r_step && x_page == rd_page[x_tcont] |-> !rd_filled[x_tcont]);
 
   // Check that the writer takes the freed page only when the free goes ahead
   assert property (@(posedge clk_core) disable iff (!rst_core_n || !running) w_alloc && x_valid && x_op == OP_FREE |-> r_free);
