@@ -30,12 +30,21 @@ A frame of L bytes therefore takes ceil((L + 8) / 128) pages. A frame of
 1,518 or 1,522 bytes takes 12 pages, and one of 2,047 bytes takes 17.
 
 The pages of each T-CONT form a linked list of whole frames, in arrival
-order. The free pages form one more list. Each list has a head page, where
-the oldest page not yet sent lies, and a read page, where us_payload reads.
-The read page runs ahead of the head over the frames that grants have taken
-but that have not been sent yet. The links, the list heads, read pages and
-tails and the free list are registers, so a list operation takes one cycle.
-After a reset every page is free.
+order. The free pages form one more list. Each T-CONT's list has three
+places:
+
+* the head page, the first page of the oldest frame that has not fully left
+  the tx pins;
+* the commit page, where us_payload's committed frame context lies (Grant
+  outcomes). The frames between the head and the commit page have been taken
+  by grants that started, and are being sent or wait for the line;
+* the read page, where us_payload reads. It runs ahead of the commit page over
+  the frames that grants have taken but that have not started.
+
+A page also carries a flag that marks the last page of its frame, which the
+write side sets as it fills a kept frame. The links, the flags, the list
+heads, commit pages, read pages and tails and the free list are registers, so
+a list operation takes one cycle. After a reset every page is free.
 
 Admission
 ~~~~~~~~~
@@ -73,13 +82,15 @@ Occupancy
 tcont_occ gives, for each T-CONT, the pages of its list plus the whole
 reservation of a frame that is being written into it. It rises by the
 frame's page count at admission and falls by one for each page that
-us_payload frees. A page is freed only once the grant that read it has
-started, so the occupancy includes the pages of frames taken by grants that
-are written but not yet sent. The value feeds the TCONT_OCC registers and
-the DBRu. frame_ready[t] is 1 while the list of T-CONT t holds at least one
-complete frame, taken or not, and feeds the Ind byte. frame_unread[t] is 1
-while a complete frame lies at or after the read page, and tells us_payload
-whether the T-CONT has a frame left to take.
+us_payload frees. us_payload frees the pages of a frame only once its last
+byte has left the tx pins (Frames on the line), so the occupancy includes the
+frames that written grants have taken and the frames being sent. The value
+feeds the TCONT_OCC registers and the DBRu. frame_ready[t] is 1 while the
+list of T-CONT t holds at least one complete frame, taken, being sent or not,
+and feeds the Ind byte. frame_unread[t] is 1 while a complete frame lies at
+or after the read page, and tells us_payload whether the T-CONT has a frame
+left to take. head_held[t] is 1 while the commit page of T-CONT t lies on its
+head page, and tells us_payload that the head frame cannot be freed yet.
 
 Reading the queue
 ~~~~~~~~~~~~~~~~~
@@ -87,6 +98,9 @@ Reading the queue
 us_payload drives one command at a time on the qc port. A command is taken
 when qc_valid and qc_ready are both high, and qc_ready is low while the
 previous command waits, so at most one command is taken every two cycles.
+While a command is offered, qc_head_last tells whether the head page of
+T-CONT qc_tcont is the last page of its frame, so that us_payload knows when
+a free or release has taken a whole frame.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +113,15 @@ previous command waits, so at most one command is taken every two cycles.
    * - next (1)
      - moves the read page of T-CONT qc_tcont to the next page of its list. qc_end must be 1 when the page is the last of its frame. From the list's last page the read page passes the tail, and the first page of the next frame appended to the list becomes the read page.
    * - free (2)
-     - returns the head page of T-CONT qc_tcont to the free list, and the next page of the list becomes the head. A read page on the freed page moves with it.
+     - returns the head page of T-CONT qc_tcont to the free list, and the next page of the list becomes the head. The head page must lie behind the commit and read pages.
    * - rewind (3)
-     - sets the read page of T-CONT qc_tcont back to its head page.
+     - sets the read page of T-CONT qc_tcont back to its commit page.
+   * - step (4)
+     - moves the commit page of T-CONT qc_tcont to the next page of its list. From the list's last page it passes the tail like the read page, and the first page of the next frame appended becomes the commit page.
+   * - release (5)
+     - frees the head page like a free, but may take the commit or read page, which then moves on with the head. Only a cut or a flush releases pages, and it restarts the T-CONT afterwards.
+   * - restart (6)
+     - sets the read page and the commit page of T-CONT qc_tcont to its head page.
 
 The macros have one port. Queue writes go through a four-word write buffer,
 and a read and a buffered write take turns when both want the port. A read
@@ -150,18 +170,26 @@ us_queue ports
      - out
      - NT
      - a complete frame lies at or after the T-CONT's read page
+   * - head_held
+     - out
+     - NT
+     - the T-CONT's commit page lies on its head page
    * - ev_tail_drop, ev_tail_tcont
      - out
      - 1, 5
      - one-cycle strobe for each frame dropped at admission, with its T-CONT
    * - qc_valid, qc_op, qc_end, qc_tcont, qc_word
      - in
-     - 1, 2, 1, 5, 4
+     - 1, 3, 1, 5, 4
      - commands from us_payload
    * - qc_ready
      - out
      - 1
      - the command is taken
+   * - qc_head_last
+     - out
+     - 1
+     - the head page of T-CONT qc_tcont is the last page of its frame
    * - qr_valid, qr_data
      - out
      - 1, 64
@@ -267,46 +295,49 @@ Grant outcomes
 us_payload writes a grant before the line side knows whether it will be
 sent, so it takes the grant's frames speculatively and keeps two frame
 contexts for each T-CONT: the one it writes from, and a committed copy as of
-the end of the last grant of that T-CONT that started. The pages stay in the
-list until the grant that read them has started.
+the end of the last grant of that T-CONT that started. The committed copy
+lies at the T-CONT's commit page. The pages stay in the list until their
+frame has left the line (Frames on the line).
 
 Each written grant enters the staged-grant queue of 4 x NT + 4 entries, in
 grant order, with a flag for a frame context and one for a PLOAMu message.
 A grant that took its T-CONT's frame context also takes an entry of the
 context queue (2 x NT + 4 entries) with its T-CONT, its frame context at the
-end of the grant and the number of pages it stepped past. Grants with
+end of the grant and the number of pages its read page stepped past. Grants with
 neither, such as DBRu-only grants, cost one small entry, so two maps of
 2 x NT short grants can be written ahead as u_stage allows. us_payload takes
 no grant record while the staged-grant queue is full.
 
 us_burst gives every grant it takes one outcome, started or not sent, in
 grant order and at most one per ln_clk cycle (Line upstream, Grant
-outcomes). The outcomes cross to core_clk through ``u_outcome_fifo`` (10
-bits, 8 entries), which us_payload empties in every cycle, and wait in a
-32-entry queue until their grant is staged. That queue holds the outcomes of
+outcomes). The outcomes cross to core_clk through ``u_outcome_fifo`` (18
+bits, 8 entries), beside the frame events of Frames on the line. us_payload
+empties the FIFO in every cycle, and the outcomes wait in a 32-entry queue
+until their grant is staged. That queue holds the outcomes of
 every record in the grant record FIFO and of the grant being written. The
 oldest staged grant with an outcome is then applied:
 
 * started: the committed context of its T-CONT takes the grant's end
-  context, the pages it stepped past are freed, one free command each, and
-  its PLOAMu message is popped;
+  context, the commit page steps over the pages that the grant stepped past,
+  one step command each, and its PLOAMu message is popped;
 * not sent: its PLOAMu message goes back to the buffer (pu_return). When the
   outcome says that the line side turned the T-CONT's epoch over (oc_toggle),
   the T-CONT is rolled back. Its writing context takes the committed one, a
-  rewind command returns the read page to the head, and the T-CONT's epoch
-  turns over on this side too. The rollback waits while the writer holds that
-  T-CONT's context, that is while it writes a grant of the same T-CONT.
+  rewind command returns the read page to the commit page, and the T-CONT's
+  epoch turns over on this side too. The rollback waits while the writer
+  holds that T-CONT's context, that is while it writes a grant of the same
+  T-CONT.
 
 When the outcome of the grant being written arrives and says started, the
-grant is committed at once, and every page it has read or will read is freed
-as it goes. A long grant therefore never holds more than its own pages.
+grant is committed at once, and the commit page steps over every page that
+the grant has read or will read as it goes.
 
 The writer waits before a grant's header word, before it reads the PLOAMu
 message or the DBRu occupancy, in these cases:
 
 * the grant will carry GEM frames (5 or more bytes after its PLOAMu and
-  DBRu) and a rollback of its T-CONT is under way or the context queue is
-  full;
+  DBRu) and a rollback or the restart of a cut of its T-CONT is under way,
+  or the context queue is full;
 * the grant will carry GEM frames and a staged grant of its T-CONT from an
   earlier burst has not been applied, or the grant asks for a PLOAMu and a
   staged grant of an earlier burst that took a message has not been applied,
@@ -337,7 +368,47 @@ per T-CONT is therefore enough, and so is one read index, since every grant
 that holds a message was written after the earlier ones were applied or
 belongs to their burst. The frames of a grant
 that is not sent therefore stay queued, and later grants send them whole. A
-grant that starts and is then cut keeps what it took (Flush and resets).
+grant that starts and is then cut keeps only the frames that have fully left
+the line (Frames on the line).
+
+Frames on the line
+~~~~~~~~~~~~~~~~~~
+
+The line side follows the GEM frames of every grant that takes its T-CONT's
+frames to the tx pins and reports three events with the T-CONT (Line
+upstream, Frames on the line):
+
+* BEGUN, once the whole header of a fragment with PLI above 0 has left;
+* END, once the last byte of a frame's last fragment has left. It stands for
+  BEGUN as well when both fall in one cycle;
+* CUT, when a byte missing from u_stage cuts such a grant after it started.
+  The line side turns the T-CONT's epoch over at the cut.
+
+An entry of u_outcome_fifo holds an event, an outcome or both, and
+us_payload applies the event first. It keeps, for each T-CONT, a flag that
+the oldest frame not yet ended has begun, a count of ended frames still to
+free and a flag for a cut that waits. BEGUN sets the flag, and END clears it
+and adds one to the count.
+
+For each ended frame, us_payload frees the T-CONT's head pages up to the
+frame's last page, as qc_head_last shows, and then takes one off the count.
+A free waits while head_held shows the commit page on the head page, since
+the outcome that steps the commit page past the frame has then not been
+applied yet. Frees use the queue port only in cycles that the writer and the
+outcomes leave free (Rate), and one is issued only once the previous command
+has been carried out, so that head_held and qc_head_last are current.
+
+A CUT is applied once every outcome that has crossed is applied, which
+includes that of the cut grant, once the frees of the frames that ended
+before it are done, and while the writer holds neither that T-CONT's context
+nor a started grant. When the T-CONT's head frame has begun, it is released
+with release commands up to its last page and counted on ev_flush_drop, so
+TCONT_DROP counts it. A restart command then returns the read and commit
+pages to the head, both frame contexts are left without a current frame, and
+the T-CONT's epoch turns over. A header that the writer wrote for the
+T-CONT between the cut and this point carries the old epoch, so the line side
+refuses it and nothing is rolled back for it. The frames behind the released
+one stay queued, and the next grant of the T-CONT sends them whole.
 
 Staging FIFO
 ~~~~~~~~~~~~
@@ -367,14 +438,16 @@ descriptor read, one to set up the GEM header and two to write its five
 bytes, five while the payload word is read and written, and one in
 S_GEM_WAIT. Each further 4 payload bytes add about one cycle.
 
-Each page costs a next command as it is read and, once its grant has started,
-a free command. A command holds the queue port for two cycles, and queue
-reads can run at one word every two cycles. The writer's reads and next
-commands go first. Frees and rewinds take the port only in cycles that the
-writer leaves free, and never in the cycle before the writer's descriptor or
-payload read or while the last words of a payload can still be written. A
-frame therefore costs the same before and after its grant starts, also while
-the frees of the pages read before the start are still going out.
+Each page costs a next command as it is read, a step command once its grant
+has started and a free command once its frame has left the line. A command
+holds the queue port for two cycles, and queue reads can run at one word
+every two cycles. The writer's reads and next commands go first, then the
+steps, rewinds and releases of the outcomes, then the frees of sent frames.
+These take the port only in cycles that the writer leaves free, and never in
+the cycle before the writer's descriptor or payload read or while the last
+words of a payload can still be written. A frame therefore costs the writer
+the same before and after its grant starts, also while steps and frees are
+still going out.
 
 Run ``rate-probe`` counted the cycles of each state of us_payload over a
 grant of small frames in the testbench:
@@ -511,14 +584,18 @@ us_payload ports
      - in
      - 2 NT
      - type code of each T-CONT (0 to 3 for types 2 to 5)
-   * - tcont_occ, frame_ready, frame_unread
+   * - tcont_occ, frame_ready, frame_unread, head_held
      - in
-     - 7 NT, NT, NT
+     - 7 NT, NT, NT, NT
      - from us_queue
    * - oc_valid, oc_sent, oc_toggle, oc_seq
      - in
      - 1, 1, 1, 8
      - grant outcome from the read side of u_outcome_fifo, taken in every cycle: started (oc_sent = 1) or not sent, and whether us_burst turned the T-CONT's epoch over for it
+   * - oc_event, oc_event_tcont
+     - in
+     - 2, 5
+     - frame event of the same FIFO entry, applied before its outcome: 0 none, 1 BEGUN, 2 END, 3 CUT, with its T-CONT
    * - up_hurry_gray
      - in
      - 8
@@ -545,11 +622,11 @@ us_payload ports
      - sets the read index to zero during a flush
    * - qc_valid, qc_op, qc_end, qc_tcont, qc_word
      - out
-     - 1, 2, 1, 5, 4
+     - 1, 3, 1, 5, 4
      - commands to us_queue
-   * - qc_ready
+   * - qc_ready, qc_head_last
      - in
-     - 1
+     - 1, 1
      - from us_queue
    * - qr_valid, qr_data
      - in
@@ -570,7 +647,7 @@ us_payload ports
    * - ev_flush_drop, ev_flush_tcont
      - out
      - 1, 5
-     - one-cycle strobe for each frame released by a flush, with its T-CONT
+     - one-cycle strobe for each frame released by a flush or a cut, with its T-CONT
 
 Flush and resets
 ----------------
@@ -583,14 +660,15 @@ synchronizer, or when ln_reset_core is high. It then:
    written;
 2. lets the commands already issued to us_queue finish and discards the
    words that come back;
-3. applies the outcomes that are still crossing for 15 cycles, then rolls
-   every T-CONT back to its committed context, rewinds every read page, sets
-   the PLOAMu read index to zero, clears the epochs and empties the
-   staged-grant, context and outcome queues. Frames and messages taken only by grants that did not
-   start stay queued;
-4. releases every frame that a started grant has begun. For each such T-CONT
-   it frees the frame's remaining pages with free commands and raises
-   ev_flush_drop;
+3. applies the outcomes and frame events that are still crossing for 15
+   cycles, and frees every frame that they report sent;
+4. for every T-CONT whose head frame has begun, releases that frame up to its
+   last page and raises ev_flush_drop. It then restarts every T-CONT at its
+   head, leaves both frame contexts without a current frame, sets the PLOAMu
+   read index to zero, clears the epochs and empties the staged-grant,
+   context and outcome queues. Frames and messages taken by grants that did
+   not start stay queued, and so do frames of started grants whose first
+   header had not left the line;
 5. holds the write pointer and stage_wr_gray at 0 and up_flush_core high.
 
 It then raises up_flush_ack once the synchronized request is high and
@@ -609,7 +687,7 @@ accepting frames.
    * - core side (core_rst_n)
      - every register resets. The pool is empty and every queued frame is lost, every TCONT_OCC reads 0, and us_payload starts in the flush and waits for the line side's request and its release, which core_reset_ln brings. uq_ready and qc_ready are low during the reset and in the first cycle after it.
    * - line side alone (rx_rst_n)
-     - ln_reset_core starts a flush as above and clears u_outcome_fifo. Partly sent frames are released, and the queues keep every other frame and keep taking frames from e_up. A grant that started just before the reset and whose outcome had not crossed is rolled back, and its frames are sent again. us_payload stays in the flush until the line side has left reset and completed a flush.
+     - ln_reset_core starts a flush as above and clears u_outcome_fifo. Partly sent frames are released, and the queues keep every other frame and keep taking frames from e_up. A grant that started just before the reset and whose outcome had not crossed is rolled back, and its frames are sent again. Events lost with the FIFO change what is kept: a frame whose END was lost is released and counted when its BEGUN had crossed, and sent again otherwise, and a frame whose BEGUN was lost is kept whole and sent again. us_payload stays in the flush until the line side has left reset and completed a flush.
    * - loss of sync
      - us_burst raises the request, and the flush is the same as for a line reset without ln_reset_core.
 
@@ -622,6 +700,16 @@ Where requests meet
 
    * - requests
      - outcome
+   * - an event and an outcome in one entry of u_outcome_fifo
+     - the event is applied first
+   * - the free of a sent frame while the commit page lies on the head page
+     - the free waits until the step commands of the outcome before it have moved the commit page on
+   * - the frees of sent frames and the steps, rewinds and releases of outcomes and cuts
+     - the outcomes go first, and a free is issued only once the previous command has been carried out
+   * - a CUT and outcomes or frees that are not done, or the writer in a grant of the cut T-CONT or in a started grant
+     - the cut waits, and the writer does not wait for it. A header written meanwhile carries the old epoch and is refused by the line side
+   * - the writer about to take the context of a T-CONT that a cut restarts
+     - the writer waits before the header until the restart has been carried out
    * - an admission and a page free in the same cycle
      - the admission sees the pool and the occupancy without that free, so a frame that needs the freed page is dropped. Frees and discards of earlier cycles are always counted.
    * - a new page for a frame being written and a page free in the same cycle
@@ -654,7 +742,7 @@ Where requests meet
 Checks in the RTL
 -----------------
 
-Two assertions in us_queue hold in every cycle after reset:
+These assertions in us_queue hold in every cycle after reset:
 
 * the free pages, the occupancies of all T-CONTs less the part of a
   reservation not yet taken, and the pages of the frame being written add
@@ -664,7 +752,10 @@ Two assertions in us_queue hold in every cycle after reset:
   page that has passed the tail holds a stale link until the next append
   loads it with the new frame's first page;
 * the link value shared by the 128 links is the one that the chain, commit,
-  abort or free of the cycle needs.
+  abort or free of the cycle needs;
+* a free takes neither the commit page nor the read page, which only a
+  release may take;
+* a step finds a frame at the commit page and never passes the read page.
 
 east_rx checks that a pop or a return finds a read message, and never comes
 with the other in one cycle.

@@ -232,8 +232,8 @@ zero. DBRu mode 0 carries one DBA
 byte, mode 1 two and mode 2 four, then a CRC-8 over them. The first DBA byte
 is the T-CONT's occupancy in pages of 128 bytes, saturated at 255, and the
 others are zero. The occupancy counts the pages of every frame still queued,
-including frames that grants already written will carry but have not sent
-yet.
+including frames that grants already written will carry and frames that are
+being sent, until the last byte of the frame has left the tx pins.
 
 Timing of a burst. For a grant from the bandwidth map of downstream frame N,
 the start time in downstream bit times after frame N's Psync reached the rx
@@ -429,9 +429,9 @@ All counters are 16 bits, saturate, and read back at these addresses.
    * - 0x0074
      - status event packets dropped (event queue full on the line side, or while e_dn is held)
    * - 0x0200 + 4 t
-     - TCONT_OCC[t] (read only): occupancy in pages, counting frames until the grant that carries them has started
+     - TCONT_OCC[t] (read only): occupancy in pages, counting each frame until its last byte has left the tx pins
    * - 0x0300 + 4 t
-     - TCONT_DROP[t]: frames dropped at the tail of T-CONT t, or released by a flush after a started grant sent part of them
+     - TCONT_DROP[t]: frames dropped at the tail of T-CONT t, or released after the GEM header of their first fragment had left the tx pins and a flush or a byte missing from u_stage cut their grant
 
 Status events
 ~~~~~~~~~~~~~

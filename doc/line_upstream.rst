@@ -153,12 +153,17 @@ both high, on both outputs.
      - out
      - 1, 1, 1, 8
      - outcome of a grant taken from us_grant, 1 when it starts and 0 when it is not sent, whether it turned its T-CONT's epoch over, and its sequence number (Grant outcomes)
+   * - go_event, go_event_tcont
+     - out
+     - 2, 5
+     - frame event, 0 none, 1 BEGUN, 2 END, 3 CUT, with its T-CONT (Frames on the line)
    * - up_hurry_gray
      - out
      - 8
      - register, to us_payload: Gray count up to the sequence number after the last grant whose header is due soon (Grant outcomes)
 
-Both event strobes and the outcome are registers and last one cycle. ev_grant_drop carries
+Both event strobes, the outcome and the frame event are registers and last
+one cycle. ev_grant_drop carries
 the drops of us_grant as well, so the top connects only us_burst's strobes to
 ``ds_cdc`` (ev_strobe bits 8 and 9).
 
@@ -166,10 +171,12 @@ Sub-modules of us_burst, one per file: ``us_frame_counter``,
 ``us_start_compare`` (two instances, for the start of the oldest first grant
 not yet decided and for up_hurry_gray), ``us_stage_reader``, ``us_codeword_plan``
 (three instances, for the two grants at the head of the planned-grant queue
-and the next codeword of the grant being sent), ``us_grant_bytes`` (two
-instances, for the grant whose header is checked and for the grant taken
-from us_grant), ``us_grant_gem`` (whether the grant taken from us_grant takes
-its T-CONT's frames, the same module that us_payload uses), ``us_byte_step`` (two
+and the next codeword of the grant being sent), ``us_grant_bytes`` (three
+instances, for the grant whose header is checked, the grant taken from
+us_grant and the grant whose GEM frames are followed to the pins),
+``us_grant_gem`` (two instances, for whether the grant taken from us_grant
+takes its T-CONT's frames and for the PLOAMu and DBRu bytes of the grant
+followed to the pins, the same module that us_payload uses), ``us_byte_step`` (two
 instances, one for each byte of a cycle), ``us_rs_encoder``, ``us_scrambler``,
 ``us_align_shifter`` and ``us_flush``.
 
@@ -524,7 +531,7 @@ grant gets.
      - drop (skip if its own header is bad)
    * - a data byte missing from u_stage while the grant is sent
      - burst cut at once
-     - skip of that grant
+     - skip of that grant, and a CUT for a grant that takes its T-CONT's frames
    * - burst running when a flush starts
      - burst cut at once
      - drop of the grant being sent
@@ -534,7 +541,8 @@ for a grant that takes its T-CONT's frames (5 or more data bytes after its
 PLOAMu and DBRu, on a T-CONT below NUM_TCONT). us_burst works that out from
 hd_tcont, hd_ploam and hd_dbru as the grant enters, keeps an epoch for each
 T-CONT, and turns it over whenever such a grant is not sent, unless the grant
-was refused for its epoch. us_payload turns its own copy over as it rolls the
+was refused for its epoch, and when a missing byte cuts such a grant after it
+started. us_payload turns its own copy over as it rolls the
 T-CONT back (Core upstream, Grant outcomes), so a header with the old epoch
 was written on frames that go back to the queue, and its grant is handled
 like one whose header has not matched. Both sides clear the epochs in a
@@ -599,6 +607,48 @@ is given while up_flush_ln is high or at the edge that raises it, and a flush
 empties the queue, so the grants that it discards and the outcomes still
 waiting get none. The RTL checks that the grants taken equal the grants held
 plus the outcomes given, and that the outcomes follow the sequence numbers.
+
+Frames on the line
+------------------
+
+us_burst follows the data bytes of each grant that takes its T-CONT's frames
+as they leave the pins, and tells us_payload which frames have begun and
+which have left, so that their pages are freed only then (Core upstream,
+Frames on the line). After the grant's PLOAMu and DBRu bytes come GEM
+headers of 5 bytes, each followed by PLI payload bytes, and a tail under 5
+bytes is zero fill. The header is sent XORed with B6 AB 31 E0 F0. PLI is its
+first 12 bits, PTI the 3 bits after the 12-bit Port-ID, and PTI bit 0 is 1 on
+a frame's last fragment. A header with PLI 0 is an idle frame. FEC parity
+bytes and the zero bytes of a short FEC tail are not data bytes and are
+skipped.
+
+The place in the grant is stepped at the byte step, for both bytes of a
+cycle, and each event travels beside its byte through the pipeline to the tx
+registers. A byte counts as sent at the edge at which the tx registers take
+its last bit. With a burst shift above 0 the second byte of a word spills into
+the next tx word, and so does the first byte with a shift above 8, so their
+events go out a cycle later. A flush clears the pipeline, and with it the
+events of bytes still in it. Nothing is reported while up_flush_ln is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - event
+     - given when
+   * - BEGUN
+     - the whole header of a fragment with PLI above 0 has been sent
+   * - END
+     - the last byte of a fragment with PTI bit 0 set has been sent. An END stands for a BEGUN of the same cycle, which only a fragment of 1 byte gives
+   * - CUT
+     - a byte missing from u_stage cuts a started grant that takes its T-CONT's frames. It follows the events of every byte sent before the cut, and the T-CONT's epoch turns over at the cut
+
+A fragment is at least 6 bytes long, so one event a cycle is enough, and a
+CUT waits a cycle when an event is due in its cycle. The event is registered
+on go_event and go_event_tcont. It goes into the same entry of
+``u_outcome_fifo`` as the outcome of its cycle, so events and outcomes reach
+us_payload in the order in which they were given. An entry is written when
+either is valid.
 
 The laser stays off for every grant that is not sent. While sh_valid or UP_EN
 is low, grants still pass through the queue and their records go to
