@@ -1722,6 +1722,15 @@ module us_payload #(
 
   // Drive the queue command register
   always_ff @(posedge clk_core or negedge rst_core_n) begin
+    // Build next values in locals that start at the held value, so that no select
+    // of a state the register skips is left undefined.
+    logic       new_valid;
+    logic [2:0] new_op;
+    logic       new_end;
+    logic [4:0] new_tcont;
+    logic [3:0] new_word;
+    logic       new_end_free;
+
     if (!rst_core_n) begin
       qc_valid    <= 1'b0;
       qc_op       <= OP_READ;
@@ -1729,48 +1738,65 @@ module us_payload #(
       qc_tcont    <= '0;
       qc_word     <= '0;
       qc_end_free <= 1'b0;
-    end else if (!qc_valid) begin
-      qc_end_free <= 1'b0;
-      if (state == S_SCAN_FREE) begin
-        qc_valid <= 1'b1;
-        qc_op    <= OP_RELEASE;
-        qc_end   <= 1'b0;
-        qc_tcont <= scan_tcont;
-      end else if (state == S_SCAN_REWIND) begin
-        qc_valid <= 1'b1;
-        qc_op    <= OP_RESTART;
-        qc_end   <= 1'b0;
-        qc_tcont <= scan_tcont;
-      end else if (issue_fetch_free) begin
-        qc_valid <= 1'b1;
-        qc_op    <= OP_NEXT;
-        qc_end   <= fetch_free_end;
-        qc_tcont <= grant_tcont;
-      end else if (issue_read) begin
-        qc_valid <= 1'b1;
-        qc_op    <= OP_READ;
-        qc_end   <= 1'b0;
-        qc_tcont <= grant_tcont;
-        qc_word  <= issue_desc ? 4'd0 : fetch_pos[6:3];
-      end else if (apply_issue) begin
-        qc_valid <= 1'b1;
-        qc_end   <= 1'b0;
-        qc_tcont <= apply_tcont;
-        case (apply_state)
-          A_STEP:    qc_op <= OP_STEP;
-          A_RELEASE: qc_op <= OP_RELEASE;
-          A_RESTART: qc_op <= OP_RESTART;
-          default:   qc_op <= OP_REWIND;
-        endcase
-      end else if (end_issue) begin
-        qc_valid    <= 1'b1;
-        qc_op       <= OP_FREE;
-        qc_end      <= 1'b0;
-        qc_tcont    <= end_tcont;
-        qc_end_free <= 1'b1;
+    end else begin
+      new_valid    = qc_valid;
+      new_op       = qc_op;
+      new_end      = qc_end;
+      new_tcont    = qc_tcont;
+      new_word     = qc_word;
+      new_end_free = qc_end_free;
+      if (!qc_valid) begin
+        new_end_free = 1'b0;
+        if (state == S_SCAN_FREE) begin
+          new_valid = 1'b1;
+          new_op    = OP_RELEASE;
+          new_end   = 1'b0;
+          new_tcont = scan_tcont;
+        end else if (state == S_SCAN_REWIND) begin
+          new_valid = 1'b1;
+          new_op    = OP_RESTART;
+          new_end   = 1'b0;
+          new_tcont = scan_tcont;
+        end else if (issue_fetch_free) begin
+          new_valid = 1'b1;
+          new_op    = OP_NEXT;
+          new_end   = fetch_free_end;
+          new_tcont = grant_tcont;
+        end else if (issue_read) begin
+          new_valid = 1'b1;
+          new_op    = OP_READ;
+          new_end   = 1'b0;
+          new_tcont = grant_tcont;
+          new_word  = issue_desc ? 4'd0 : fetch_pos[6:3];
+        end else if (apply_issue) begin
+          new_valid = 1'b1;
+          new_end   = 1'b0;
+          new_tcont = apply_tcont;
+          if (apply_state == A_STEP) begin
+            new_op = OP_STEP;
+          end else if (apply_state == A_RELEASE) begin
+            new_op = OP_RELEASE;
+          end else if (apply_state == A_RESTART) begin
+            new_op = OP_RESTART;
+          end else begin
+            new_op = OP_REWIND;
+          end
+        end else if (end_issue) begin
+          new_valid    = 1'b1;
+          new_op       = OP_FREE;
+          new_end      = 1'b0;
+          new_tcont    = end_tcont;
+          new_end_free = 1'b1;
+        end
+      end else if (qc_ready) begin
+        new_valid = 1'b0;
       end
-    end else if (qc_ready) begin
-      qc_valid <= 1'b0;
+      qc_valid    <= new_valid;
+      qc_op       <= new_op;
+      qc_end      <= new_end;
+      qc_tcont    <= new_tcont;
+      qc_word     <= new_word;
+      qc_end_free <= new_end_free;
     end
   end
 
