@@ -648,7 +648,8 @@ CUT waits a cycle when an event is due in its cycle. The event is registered
 on go_event and go_event_tcont. It goes into the same entry of
 ``u_outcome_fifo`` as the outcome of its cycle, so events and outcomes reach
 us_payload in the order in which they were given. An entry is written when
-either is valid.
+either is valid. The RTL checks that an event held back a cycle meets only the
+END of its own fragment of 1 byte.
 
 The laser stays off for every grant that is not sent. While sh_valid or UP_EN
 is low, grants still pass through the queue and their records go to
@@ -789,3 +790,7 @@ planned-grant queue, 27 in the start queue, 35 in the word queue and one
 outcome flag), so the same build at NT = 32 gives 23,013 cells and 7,258
 registers. Its worst paths there fan out from the queue inputs to 64 entries,
 which synthesis leaves unbuffered, so its timing is left to placement.
+
+Following the frames to the pins added 135 registers and 1,256 cells to
+us_burst at NT = 8, in the synthesis of every unit kept apart, and widening
+u_outcome_fifo from 10 to 18 bits added 72 registers.
