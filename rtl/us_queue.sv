@@ -520,8 +520,8 @@ module us_queue #(
   assign w_write = wb_count != 3'd0 && !r_read;
   // Hold list commands while the writer commits or aborts, so that at most one
   // link is written per cycle and the lists never see a command and an append
-  // together. A next step also waits out a cycle that may allocate, because
-  // the allocation needs the one link read.
+  // together. A next or commit step also waits out a cycle that may allocate,
+  // because the allocation needs the one link read.
   assign x_list    = x_valid && !w_abort && !w_commit;
   assign x_walk    = x_op == OP_NEXT || x_op == OP_STEP;
   assign r_free    = x_list && x_free;
@@ -540,8 +540,9 @@ module us_queue #(
   end
 
   // Read one link per cycle: the successor of a page waiting to be freed or
-  // stepped past by the read or commit page, else that of the free head. An allocation while a free waits
-  // always takes the freed page, so it never needs the free head's link.
+  // stepped past by the read or commit page, else that of the free head. An
+  // allocation while a free waits always takes the freed page, so it never
+  // needs the free head's link.
   assign link_read = link[x_valid && (x_free || (x_walk && !alloc_possible)) ? x_page : free_head];
 
   // Update the free list and links
