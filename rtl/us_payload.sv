@@ -280,7 +280,6 @@ module us_payload #(
   logic        end_issue;
   logic        end_taken;
   logic        qc_end_free;
-  logic        qc_taken;
   logic        cut_want;
   logic [4:0]  cut_tcont;
   logic        cut_start;
@@ -1479,7 +1478,7 @@ module us_payload #(
                         || (state == S_PAYLOAD && fetch_bytes == 11'd0 && stage_room);
   assign port_window  = !qc_valid && !writer_issue && !writer_due && state != S_GEM_WAIT && state != S_DRAIN;
   assign apply_issue  = (apply_state == A_STEP || apply_state == A_RELEASE || apply_state == A_REWIND
-                         || apply_state == A_RESTART) && port_window;
+                         || apply_state == A_RESTART) && port_window && !end_issue;
 
   // Count the steps still to issue
   assign live_step = live_commit && grant_pages + 8'(issue_fetch_free) != 8'd0;
@@ -1628,20 +1627,11 @@ module us_payload #(
     end
   end
 
-  // Free the pages of sent frames in cycles that the writer and the outcomes
-  // leave free. The head state is read only once the previous command has been
-  // carried out, so the command is issued neither while one is in the queue's
-  // stage nor in the cycle after one was taken.
-  assign end_issue = end_want && port_window && qc_ready && !qc_taken && apply_state == A_IDLE && !scanning;
+  // Free the pages of sent frames in cycles that the writer leaves free, ahead
+  // of steps, which only a rollback or a free of the commit page waits for. A
+  // rollback or cut in progress keeps the port.
+  assign end_issue = end_want && port_window && (apply_state == A_IDLE || apply_state == A_STEP) && !scanning;
   assign end_taken = qc_valid && qc_ready && qc_end_free;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      qc_taken <= 1'b0;
-    end else begin
-      qc_taken <= qc_valid && qc_ready;
-    end
-  end
 
   // Restart a cut T-CONT once every outcome that has crossed is applied, which
   // includes the cut grant's, and the frames sent before the cut are freed

@@ -760,7 +760,10 @@ module us_queue #(
     assign commit_page[t]      = commit_q;
     assign commit_filled[t]    = commit_filled_q;
     assign head_last[t]        = head_last_q;
-    assign head_held[t]        = commit_filled_q && commit_q == head_q;
+
+    // Judge the head that a free in the command stage leaves, so that
+    // us_payload can issue the next free while that one is carried out
+    assign head_held[t] = commit_filled_q && commit_q == (x_free && x_tcont == 5'(t) ? link_read : head_q);
   end
 
   // Mark the last page of each kept frame as the writer fills it
