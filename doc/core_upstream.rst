@@ -90,7 +90,9 @@ list of T-CONT t holds at least one complete frame, taken, being sent or not,
 and feeds the Ind byte. frame_unread[t] is 1 while a complete frame lies at
 or after the read page, and tells us_payload whether the T-CONT has a frame
 left to take. head_held[t] is 1 while the commit page of T-CONT t lies on its
-head page, and tells us_payload that the head frame cannot be freed yet.
+head page, and tells us_payload that the head frame cannot be freed yet. It
+is judged on the head that a free waiting in the command stage leaves, so
+that the next free can be issued while that one is carried out.
 
 Reading the queue
 ~~~~~~~~~~~~~~~~~
@@ -394,9 +396,15 @@ For each ended frame, us_payload frees the T-CONT's head pages up to the
 frame's last page, as qc_head_last shows, and then takes one off the count.
 A free waits while head_held shows the commit page on the head page, since
 the outcome that steps the commit page past the frame has then not been
-applied yet. Frees use the queue port only in cycles that the writer and the
-outcomes leave free (Rate), and one is issued only once the previous command
-has been carried out, so that head_held and qc_head_last are current.
+applied yet. Frees use the queue port in cycles that the writer leaves free
+(Rate). They go ahead of step commands, which nothing waits for but a
+rollback and a free of the commit page, and wait while a rollback or a cut
+is carried out.
+
+An END reaches us_payload about 5 core_clk cycles after the tx registers
+took the frame's last bit. A frame of 12 pages was freed within 40 cycles of
+that in the testbench, with the writer busy, one page every two to four
+cycles.
 
 A CUT is applied once every outcome that has crossed is applied, which
 includes that of the cut grant, once the frees of the frames that ended
@@ -442,7 +450,7 @@ Each page costs a next command as it is read, a step command once its grant
 has started and a free command once its frame has left the line. A command
 holds the queue port for two cycles, and queue reads can run at one word
 every two cycles. The writer's reads and next commands go first, then the
-steps, rewinds and releases of the outcomes, then the frees of sent frames.
+frees of sent frames, then the steps, rewinds and releases of the outcomes.
 These take the port only in cycles that the writer leaves free, and never in
 the cycle before the writer's descriptor or payload read or while the last
 words of a payload can still be written. A frame therefore costs the writer
@@ -704,8 +712,10 @@ Where requests meet
      - the event is applied first
    * - the free of a sent frame while the commit page lies on the head page
      - the free waits until the step commands of the outcome before it have moved the commit page on
-   * - the frees of sent frames and the steps, rewinds and releases of outcomes and cuts
-     - the outcomes go first, and a free is issued only once the previous command has been carried out
+   * - the frees of sent frames and the steps of outcomes
+     - the frees go first
+   * - the frees of sent frames and a rollback or cut in progress
+     - the rollback or cut goes first
    * - a CUT and outcomes or frees that are not done, or the writer in a grant of the cut T-CONT or in a started grant
      - the cut waits, and the writer does not wait for it. A header written meanwhile carries the old epoch and is refused by the line side
    * - the writer about to take the context of a T-CONT that a cut restarts
