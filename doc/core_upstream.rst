@@ -809,7 +809,7 @@ per-T-CONT frame contexts take 480 registers at NT = 16. Each T-CONT costs
 about 160 cells in us_queue and 75 in us_payload (6,267 and 5,108 cells at
 NT = 8, 10,069 and 6,926 at NT = 32).
 
-Freeing pages as frames leave the line added 201 registers and 1,556 cells
-to us_queue and 70 registers and 456 cells to us_payload at NT = 8, in the
+Freeing pages as frames leave the line added 201 registers and 443 cells
+to us_queue and 69 registers and 549 cells to us_payload at NT = 8, in the
 synthesis of every unit kept apart. The last-page flags take 128 of the
 registers in us_queue, and the commit pages with their flags 64.

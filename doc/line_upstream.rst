@@ -791,6 +791,6 @@ outcome flag), so the same build at NT = 32 gives 23,013 cells and 7,258
 registers. Its worst paths there fan out from the queue inputs to 64 entries,
 which synthesis leaves unbuffered, so its timing is left to placement.
 
-Following the frames to the pins added 135 registers and 1,256 cells to
+Following the frames to the pins added 136 registers and 1,250 cells to
 us_burst at NT = 8, in the synthesis of every unit kept apart, and widening
 u_outcome_fifo from 10 to 18 bits added 72 registers.
