@@ -733,6 +733,10 @@ Where requests meet
      - each word is shifted by its own burst's shift and the two are ORed. The bits meet only when the two bursts overlap on the line
    * - two grants leave the next-grant slots in one cycle
      - both outcomes are given, the second one a cycle later (Grant outcomes)
+   * - a frame event and an outcome in one cycle
+     - both go into one entry of u_outcome_fifo, and us_payload applies the event first
+   * - a CUT and a frame event due in one cycle
+     - the event goes first and the CUT a cycle later (Frames on the line)
    * - u_stage read and write of one address
      - cannot happen, because the reader stays behind the synchronized write pointer and the writer behind the published read pointer
 
