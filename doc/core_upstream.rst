@@ -406,10 +406,12 @@ took the frame's last bit. A frame of 12 pages was freed within 40 cycles of
 that in the testbench, with the writer busy, one page every two to four
 cycles.
 
-A CUT is applied once every outcome that has crossed is applied, which
-includes that of the cut grant, once the frees of the frames that ended
-before it are done, and while the writer holds neither that T-CONT's context
-nor a started grant. When the T-CONT's head frame has begun, it is released
+A CUT is applied once every staged grant whose outcome has crossed has been
+applied, which includes the cut grant, once the frees of the frames that
+ended before it are done, and while the writer holds neither that T-CONT's
+context nor a started grant. Outcomes that wait for grants not yet written
+do not hold it up. Each T-CONT has room for one waiting cut, which is
+enough, since no grant of the T-CONT is sent before its cut is applied. When the T-CONT's head frame has begun, it is released
 with release commands up to its last page and counted on ev_flush_drop, so
 TCONT_DROP counts it. A restart command then returns the read and commit
 pages to the head, both frame contexts are left without a current frame, and
