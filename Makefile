@@ -21,6 +21,7 @@ help:
 	@echo "make sim-hurry      the hurry case, outside the sign-off's twelve runs"
 	@echo "make sim-held-runs  the held_runs case, and held_runs_nt32 on the block built with 32 T-CONTs"
 	@echo "make sim-cut-stage  the cut_stage case, written again for the cut that the run shows"
+	@echo "make sim-cut_grant  the cut_grant case, a line reset that cuts a started grant"
 	@echo "make flow-ci        synthesis, floorplan, scan, grid, placement, equivalence and early checks"
 	@echo "make ci             what continuous integration runs"
 	@echo "make signoff        every result from the RTL to GDS and views, the whole sign-off and the own checks"
@@ -78,7 +79,7 @@ sim-cut-stage:
 	  python3 model/gen_cases.py --out $(STAGE_CUT_DIR) --stage-cut-from $(SIM_DIR)/fragment.poppy.log cut_stage && \
 	  $(MAKE) --no-print-directory sim-fragment SIM_ARGS="+case=cut_stage +case_dir=$(STAGE_CUT_DIR)/cut_stage"; }
 
-ci: model cases-check sim-hurry sim-held-runs sim-cut-stage signoff-function flow-ci
+ci: model cases-check sim-hurry sim-held-runs sim-cut-stage sim-cut_grant signoff-function flow-ci
 
 # Whole sign-off
 # Both the sign-off command and the own checks run to the end even when one of them
