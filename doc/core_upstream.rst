@@ -351,13 +351,27 @@ The writer then takes the T-CONT's frame context with the occupancy. us_burst co
 on up_hurry_gray, as a Gray count of sequence numbers, the grants whose
 header it wants soon: a grant is counted once it is the oldest grant whose
 header has not been checked and its burst has been decided or has its start
-compare within 2,048 bit times (Line upstream, Grant outcomes). us_payload
-takes the count through a synchronizer for each bit and goes ahead with a
-grant whose sequence number the count has passed. A grant that goes ahead then is written on the frames that the
-earlier grant took, and a PLOAMu grant takes no message, so that it holds
-none that can come back. The wait lets the earlier outcome arrive first
-whenever the burst is due late enough, and goes no further, since a header
-must be in u_stage before its grant is due.
+compare within 65,536 bit times (26.3 us, Line upstream, Grant outcomes).
+us_payload takes the count through a synchronizer and goes ahead with a
+grant whose sequence number the count has passed. A grant that goes ahead
+then is written on the frames that the earlier grant took, and a PLOAMu grant
+takes no message, so that it holds none that can come back. The wait lets
+the earlier outcome arrive first whenever the burst is due late enough.
+
+The wait ends early enough for the writer to fill u_stage behind the held
+grant before that grant is due. Its slowest content, frames of 1 byte, fills
+the 255 words in about 2,900 core_clk cycles (24 us, Rate), so a grant that
+waited leaves the line as much lead as one that never waited, and a run of
+short grants behind it is sent whole. The wait has these bounds:
+
+* A PLOAMu grant whose burst begins less than about 65,340 bit times after
+  the start of an earlier burst that took a message sends Message-ID 0x04
+  and leaves the message for a later grant. From about 65,790 bit times on
+  it takes the message, and in between either can happen.
+* A GEM grant whose burst begins less than about 65,340 bit times after the
+  start of an earlier burst with a grant of its T-CONT that is not sent was
+  written on that grant's frames and is skipped for its old epoch. From
+  about 65,790 bit times on it waits for that outcome and is sent.
 
 Each grant that takes its T-CONT's frames writes the T-CONT's epoch into Ind
 bit 0 of its header. Both sides hold an epoch for each T-CONT, and both turn

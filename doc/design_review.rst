@@ -189,13 +189,13 @@ sign-off runs of the project.
    * - G1
      - A grant that has started and is then cut, by a flush or by a data byte missing from u_stage, has its frames taken. The frames after the cut in that grant never reach the line and are not counted, and after a missing byte the frame that was cut is continued by the T-CONT's next grant as a lone last fragment.
      - serious
-     - None. A grant is committed when it starts, because a long grant that held its pages until its last byte would hold most of the pool. A flush releases and counts the frame that the cut grant began. The missing byte arises only beyond the small-frame bound of the staging writer.
-     - listed in the README's known weaknesses with the small-frame bound (``signoff/pending``, own:rate:small_frames)
-     - open
+     - Pages are freed as frames leave the line. us_burst follows the GEM frames of each grant to the tx registers and reports BEGUN, END and a cut for a missing byte beside the outcomes. us_payload frees a frame's pages at its END, keeps its committed position in us_queue's commit page apart from the head, and at a cut or flush releases and counts only a frame whose header has left, restarting the T-CONT at its head (Core upstream, Grant outcomes and Flush and resets).
+     - cut_grant (a line reset inside a grant of 62-byte frames), cut_stage (a missing byte inside a grant of 7-byte frames), both outside the twelve runs and in make ci
+     - fixed
    * - G2
      - A grant starts while us_payload still writes it, or is dropped while its record still waits in the record FIFO, so its outcome arrives before its entry is complete or exists. The plan applied every outcome at once to the oldest entry.
      - serious
-     - Outcomes wait in a core-side queue of 32 until their grant is staged, and a started grant that is still being written is committed at once and frees its pages as they are read. An assertion compares each outcome's sequence number with its grant.
+     - Outcomes wait in a core-side queue of 32 until their grant is staged, and a started grant that is still being written is committed at once and steps its commit page as it reads. An assertion compares each outcome's sequence number with its grant.
      - all twelve testbench runs with the RTL's assertions; backpressure (a grant dropped with UP_EN low behind a grant of 99 frames of 1 byte)
      - fixed
    * - G3
@@ -237,6 +237,6 @@ sign-off runs of the project.
    * - G9
      - Pages stay in the queue until their grant starts, so the cap admits fewer frames and the DBRu reports pages that an earlier grant will already have carried.
      - minor
-     - Kept. TCONT_OCC, the DBRu and the cap count a frame's pages until its grant starts, and the Interface and Core upstream pages say so. The default cap was not derived again.
+     - Kept. TCONT_OCC, the DBRu and the cap count a frame's pages until its last byte has left the tx pins, and the Interface and Core upstream pages say so. The default cap was not derived again.
      - backpressure (frames kept behind a dropped grant of T-CONT 3)
      - accepted

@@ -226,7 +226,11 @@ ones at the first bit of BIP and running through all grants of the burst.
 
 PLOAMu is ONU-ID, the Message-ID and 10 data bytes taken from the oldest
 message written on e_up that no sent grant has carried, then a CRC-8. A
-grant that is not sent leaves its message for the next PLOAMu grant. With no
+PLOAMu grant whose burst begins less than about 65,340 bit times (26.3 us)
+after the start of an earlier burst that took a message sends Message-ID
+0x04 and leaves its message for a later grant. From about 65,790 bit times
+on it takes the message, and in between either can happen. A grant that is
+not sent leaves its message for the next PLOAMu grant. With no
 message waiting, Message-ID is 0x04 (no message) and the data bytes are
 zero. DBRu mode 0 carries one DBA
 byte, mode 1 two and mode 2 four, then a CRC-8 over them. The first DBA byte

@@ -556,15 +556,16 @@ counted.
 us_burst counts, on up_hurry_gray, the grants whose header it wants soon. The
 count runs up to the sequence number after the oldest grant whose header has
 not been checked once that grant's burst has been decided or has its start
-compare within 2,048 bit times, one step a cycle, so that it crosses to
+compare within 65,536 bit times, one step a cycle, so that it crosses to
 core_clk as a Gray count. A second us_start_compare judges that time, with
-the compare target of the grant's burst less 2,048 bit times, and its result
+the compare target of the grant's burst less 65,536 bit times, and its result
 counts only once it has seen that burst for two cycles. us_payload stops
 waiting for the outcome of an earlier burst before it writes the header of a
-grant that the count has passed (Core upstream, Grant outcomes). The 2,048
-bit times cover the crossing, the header and the first GEM frame of the
-grant, about 20 ln_clk cycles, with room to spare. The count starts at 0
-after a line reset, like the sequence numbers, and holds during a flush.
+grant that the count has passed (Core upstream, Grant outcomes). The 65,536
+bit times (26.3 us) cover the time in which us_payload fills u_stage with its
+slowest content, about 2,900 core_clk cycles, and the crossing. The count
+starts at 0 after a line reset, like the sequence numbers, and holds during
+a flush.
 
 Every grant that us_burst takes from us_grant gets exactly one outcome on
 go_valid, go_sent, go_toggle and go_seq, in grant order: go_sent is 1 when
