@@ -103,6 +103,12 @@ SHORT_DROPS = 1
 # pages a frame can then be sent on e_up only after us_payload needs it.
 FEC_TRAFFIC_CAP = 32
 
+# Cap of workload's four traffic T-CONTs
+# Its frames are sent on e_up as the burst frees room. With 32 pages and
+# frees counted FREE_BITS after each frame has left, T-CONT 2's frame of
+# 1,424 bytes could be sent only after us_payload needs it.
+WORKLOAD_CAP = 34
+
 # Burst of PLOAMu grants in idle_gem shorter than their PLOAMu and DBRu
 # The grant of 8 bytes cuts its PLOAMu, the FEC grant of 16 bytes carries no
 # data byte, the FEC grant of 20 bytes carries 4 and the grant of 14 bytes cuts
@@ -1044,7 +1050,7 @@ def case_workload(num_tcont, run=None, place="ploamu", odd=True, layout="full", 
     case = Case(name, 101, 0, num_tcont, [note])
     case.map_limit_lifted = not map_limit
     traffic = [0, 1, 2, 3]
-    tconts = case.tcont_set(num_tcont, caps=[32 if index in traffic else 8
+    tconts = case.tcont_set(num_tcont, caps=[WORKLOAD_CAP if index in traffic else 8
                                              for index in range(num_tcont)])
     ports = [0x010 + index for index in range(8)]
 

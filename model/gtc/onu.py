@@ -16,8 +16,9 @@ SETTLE_BITS = 16000
 
 # us_payload writes a grant's header no earlier than this many staged bytes
 # ahead of the line. It frees a frame's pages once the frame's last byte has
-# left the tx pins, within FREE_BITS of that time, so a queue list, TCONT_OCC
-# and the DBRu count a frame until then.
+# left the tx pins, within FREE_BITS of that time, so a queue list, TCONT_OCC,
+# the DBRu and the admission of later frames against the cap and the pool
+# count a frame until then.
 STAGE_LEAD_BYTES = spec.STAGE_BYTES + 128
 FREE_BITS = 2000
 

@@ -1,10 +1,12 @@
 """Send windows of the e_up packets.
 
 A frame may be sent once its T-CONT's queue and the page pool have room for
-it, counting each page of an earlier frame as held until its last byte has
-left the tx pins. It must have been taken before us_payload can reach it,
-which is never earlier than its grant's bandwidth map entry nor more than
-the staging FIFO's worth of bytes ahead of the line. A frame that the Ind
+it, counting each page of an earlier frame as held until FREE_BITS after its
+last byte has left the tx pins. us_payload frees a frame somewhere within
+that time, so a frame is never sent while its admission hangs on such a free.
+It must have been taken before us_payload can reach it, which is never
+earlier than its grant's bandwidth map entry nor more than the staging
+FIFO's worth of bytes ahead of the line. A frame that the Ind
 byte or a DBRu of an earlier grant counts must be there when that grant
 starts.
 """
@@ -12,6 +14,7 @@ starts.
 from dataclasses import dataclass
 
 from . import spec
+from .onu import FREE_BITS
 
 WORD_BITS = 16
 STAGE_LEAD = spec.STAGE_BYTES + 128
@@ -54,11 +57,12 @@ def _frame_spans(model):
 def _page_releases(frame, staged, times):
     """Line time by which each page of a frame has surely been freed.
 
-    Every page of a frame is freed once its last byte has left the tx pins. A
-    frame whose bytes are not all sent is never counted as freed.
+    Every page of a frame is freed within FREE_BITS of its last byte leaving
+    the tx pins. A frame whose bytes are not all sent is never counted as
+    freed.
     """
     last = len(frame.payload) - 1
-    release = times[staged[last]] + 64 if last in staged else 10 ** 15
+    release = times[staged[last]] + 8 + FREE_BITS if last in staged else 10 ** 15
     return [release] * frame.pages()
 
 
