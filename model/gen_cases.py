@@ -322,18 +322,23 @@ HELD_PACK_GAP = (3, 6)
 # its header waits for the anchor's outcome. Each later burst carries two
 # frames. A run is the anchor's SStart, the lead from there to the first
 # preamble byte, the first burst's frame sizes and, for each later burst, its
-# frame size and its distance in bytes from the burst before. The frame sizes
-# and steps were measured, with a lead of about 160 bytes, so that the writes
-# ended in the cycle that brought their own outcome. That timing held while a
-# header counted as due soon 2,048 bit times ahead, and the runs have not been
-# timed again for the longer lead.
+# frame size and its distance in bytes from the burst before.
+# From the fourth burst of a run on, the line side counts a burst due soon
+# only once it has taken the header three bursts ahead of it, and the writer
+# runs back to back. A burst of two frames of 4 bytes takes it 43 core cycles, the line
+# time of about 56 bytes. The three steps of 28 bytes in the second run bring
+# the writer up to the line, and from then on each write ends within a cycle
+# or two of its own outcome. Two cycles later the burst is cut, so the steps
+# stay at 56 bytes, which lets the writer gain a little on each burst. These
+# sizes and steps were measured in the simulator.
 OUTCOME_TCONT = 1
 OUTCOME_ANCHOR_FRAME = 3
 OUTCOME_RUNS = (
     (14100, 4200, (1, 1, 1, 1, 1, 5, 5), ((12, 64), (16, 72))),
-    (500, 4200, (1,) * 7, ((12, 62), (16, 64), (8, 58), (16, 64), (8, 58), (8, 58))),
+    (500, 4200, (1,) * 7, ((12, 62), (16, 64), (4, 52), (4, 28), (4, 28), (4, 28), (4, 52))
+     + ((4, 56),) * 6),
 )
-OUTCOME_CAP = 40
+OUTCOME_CAP = 48
 
 # Grants of small frames behind a grant that has used the staging lead, in pidmap
 # Each burst is a grant of 3,000 bytes that carries two frames of 1,495
