@@ -197,6 +197,7 @@ CONTEXT_LEAD_BYTES = 300
 CONTEXT_GRANT_BYTES = 8
 CONTEXT_ENTRY = 6
 CONTEXT_MARGIN_BITS = 10000
+CONTEXT_DRAIN_BYTES = 5000
 
 # Dropped grant ahead of a grant two frames out in eqd
 # The first map begins with a one-grant burst of T-CONT 0 that is dropped with
@@ -1230,6 +1231,13 @@ def case_errors(num_tcont):
                    ploam=downstream.ploam_message(0x33, 0x14, b"\x55" * 10),
                    ploam_error=0x08, edit=second_errors)
     case.lost_users.add(bad_user)
+
+    # Frame 3: one grant sends every frame left on T-CONT 0
+    # A commit that misses the late burst's first context leaves T-CONT 0's
+    # commit page behind, so the frees of the frames sent here wait and a
+    # later e_up frame is dropped at the tail.
+    case.feed(ports, 2000, 64, 400)
+    case.add_frame([Allocation(0x100, small, small + CONTEXT_DRAIN_BYTES - 1)], budget=2000)
     case.run()
     case.check_downstream()
     case.check_header_corrections()
@@ -1243,8 +1251,8 @@ def case_errors(num_tcont):
     check_full_contexts(case, late_start, early_start)
 
     # Read every T-CONT's occupancy at the end
-    # A commit that misses the late burst's first context leaves the pages
-    # that grant stepped past counted on T-CONT 0 to the end of the case.
+    if case.model.queues[0].frames:
+        raise ValueError(f"{case.name}: frame 3 leaves frames on T-CONT 0")
     for tcont in tconts:
         pages = held_pages(case.model.queues[tcont])
         case.meta.append(("COUNT", f"{0x0200 + 4 * tcont:04x}", f"{pages:04x}"))
