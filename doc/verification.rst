@@ -118,7 +118,7 @@ follows a rule of the documents, and the run fails when the block breaks it.
    * - ``errors``
      - a late burst of ten grants is outstanding when the next map arrives, and that map's first burst, on other T-CONTs, fills the context queue of 2 x NUM_TCONT + 4 entries while its eleventh grant waits, with the late burst's first grant in entry 6
      - Core upstream, Grant outcomes, and Interface, Counters (TCONT_OCC)
-     - TCONT_OCC of T-CONT 0 at the end, the burst of T-CONTs 0 and 1 after it, which must be sent whole, and 0x0058 and 0x005C
+     - the burst of T-CONTs 0 and 1 after it, which must be sent whole, a third frame's grant that sends every frame left on T-CONT 0, TCONT_OCC and TCONT_DROP of T-CONT 0 at the end, and 0x0058 and 0x005C
    * - ``eqd``
      - under the largest EQD, the first map opens with a one-grant burst of T-CONT 0 dropped with UP_EN low, and the grant of T-CONT 0 that opens the next burst 4,800 bytes later, which us_payload reaches more than two upstream frames ahead, must wait for that outcome
      - Core upstream and Line upstream, Grant outcomes (a grant goes ahead only once the line side counts it as due soon)
@@ -132,7 +132,7 @@ follows a rule of the documents, and the run fails when the block breaks it.
      - Line upstream, Grant outcomes (a header with the old epoch), and Core side, Downstream crossing
      - the bursts, 0x0058 and 0x005C, which must read 3 and 5, and the event sum
    * - ``pidmap``
-     - in two runs of one-grant bursts on T-CONT 1, the first burst waits for the outcome of an anchor burst 4,210 bytes ahead, and each later burst follows the one before it 58 to 72 bytes later
+     - in two runs of one-grant bursts on T-CONT 1, the first burst waits for the outcome of an anchor burst 4,210 bytes ahead, and each later burst follows the one before it 28 to 72 bytes later, so that in the second run the outcome of a grant often arrives in the cycle that stages it
      - Line upstream and Core upstream, Grant outcomes (each outcome is applied to its own grant, in grant order)
      - us_payload's assertion that each outcome carries the sequence number of the oldest staged grant still without one, every burst of the runs, and 0x005C
    * - ``pidmap``
@@ -199,7 +199,7 @@ bit times after the earlier one. A skipped burst's first grant counts in 0x005C 
 the rest of its burst in 0x0058, and its frames stay queued.
 
 In the runs of ``pidmap`` each burst follows one of the same T-CONT that is
-sent, 928 to 1,152 bit times after its first bit, 23,904 for the second
+sent, 448 to 1,152 bit times after its first bit, 23,904 for the second
 run's anchor and 67,360 for the first burst of each run, and the block sends
 every one of them.
 
@@ -354,14 +354,68 @@ and the case written from that log is the committed one.
 
 The page mend also changes what the model expects of two of the twelve
 runs, since a frame now counts in TCONT_OCC, the DBRu and Ind until its last
-byte has left the line. On the RTL of commit 584ade3 they fail::
+byte has left the line. On the RTL of commit 584ade3 they failed::
 
   [549073000] tb: ERROR counter 0200 reads 1, expected 3
   [354917000] tx: ERROR burst 1 (grant 29) differs from byte 9 of 3074: got 00, expected 02
 
-The first is ``errors``, whose T-CONT 0 ends with a frame partly sent, and
-the second ``backpressure``, whose burst of T-CONTs 0 to 2 has its header
-written while T-CONT 3's frames are still on the line.
+The first is ``errors``, whose T-CONT 0 then ended with a frame partly
+sent, and the second ``backpressure``, whose burst of T-CONTs 0 to 2 has its
+header written while T-CONT 3's frames are still on the line.
+
+The mend also holds a frame's pages against its T-CONT's cap and the pool
+until us_payload frees them, about 40 core_clk cycles after the frame's END
+event has crossed. The send windows of ``eup.hex`` opened 64 bit times after
+the last byte of the frames whose pages a packet needed had left the tx
+pins, so four runs sent frames that us_queue then dropped whole at the tail.
+On the RTL of commit 381cd6f the four-state simulator gave::
+
+  [287942000] tx: ERROR burst 0 (grant 0) differs from byte 3580 of 19376: got 8c, expected a3
+  [376526000] tb: ERROR counter 0300 reads 1, expected 0
+  [219302000] tx: ERROR burst 2 (grant 8) differs from byte 1985 of 3481: got 0a, expected 17
+  [279724000] tx: ERROR burst 0 (grant 0) differs from byte 12194 of 18347: got 68, expected 17
+  [393227000] tx: ERROR burst 1 (grant 0) differs from byte 202 of 5010: got e0, expected a5
+
+in ``workload``, ``fec``, ``frames1522`` and ``resets_rx``, with more
+counter errors in each. A monitor kept outside the project showed every drop
+12 or 13 core_clk cycles after the END of an earlier frame of the same
+T-CONT had crossed, while that frame's free was still waiting. Each
+dropped frame would have taken its T-CONT past its cap, so each drop
+follows Core upstream, Admission.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - T-CONT
+     - pages held
+     - frame
+     - cap
+   * - ``workload``
+     - 0, 1, 3
+     - 27, 25, 24
+     - 8, 9, 9
+     - 32
+   * - ``fec``
+     - 0
+     - 28
+     - 8
+     - 32
+   * - ``frames1522``
+     - 0, 1
+     - 9, 9
+     - 17, 17
+     - 24
+   * - ``resets_rx``
+     - 0
+     - 34
+     - 11
+     - 40
+
+The model now opens a window only 2,000 bit times (FREE_BITS) after that
+last byte, so no frame is sent while its admission hangs on a free that may
+not have been made. ``workload`` then needs a cap of 34 pages on T-CONTs 0
+to 3 (Testbench cases), and the four runs pass with no tail drop.
 
 Planted faults
 --------------
@@ -614,9 +668,13 @@ burst was due 2,592 bit times or more after its anchor burst, so its header
 waited for the anchor's outcome, and each later burst was written as the one
 before it started. The runs were timed on main's RTL of commit 25f10c3.
 Since us_burst counts a header as due soon 65,536 bit times ahead, a run's
-first burst follows its anchor by 4,210 bytes so that it still waits, and
-the writes of the runs end long before their outcomes. The runs have not
-been timed again for that.
+first burst follows its anchor by 4,210 bytes so that it still waits. The
+first three bursts of a run are then written long before their outcomes,
+and at the default line start the runs met the fault at none. From the
+fourth burst on, us_payload writes the bursts back to back, so the second
+run was laid out again (Testbench cases): three steps of 28 bytes bring the
+writer up to the line, and steps of 56 bytes then keep each write within
+about a cycle of its own outcome.
 
 The cycles that meet the fault were counted with a monitor kept outside the
 project. It counts the cycles in which sq_push is high while every other
@@ -665,6 +723,44 @@ same assertion, now at line 1711, in the second run. Verilator gives::
 and the four-state simulator fails it at 292910931 ps and then::
 
   [293639000] tx: ERROR burst 12 (grant 18) differs from byte 15 of 52: got 9c, expected 9d
+
+On the RTL that frees a frame's pages at its end (commit 381cd6f), the same
+monitor gives these counts with the second run laid out again. Every point
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - simulator
+     - points
+     - bursts that meet the fault
+   * - 381cd6f
+     - four-state
+     - line leads 430 to 439 rx words at divider phases 0 and 1 (20 points)
+     - 2 to 5 of 14
+   * - 381cd6f
+     - four-state
+     - default line start, divider phases 0 and 1
+     - 4 and 4
+   * - 381cd6f
+     - Verilator
+     - default line start, divider phases 0 and 1
+     - 3 and 5
+   * - 381cd6f
+     - Verilator
+     - line leads 430, 433, 436 and 439 rx words at divider phase 0
+     - 5, 5, 3 and 5
+
+The bursts that meet it are the eighth to the fourteenth of the second run,
+and the first run meets it at none. A copy of that RTL's us_payload without
+``!sq_push`` in live_commit fails the outcome assertion, now at line 1853,
+in the second run. Verilator stops there::
+
+  [322463000] %Error: us_payload.sv:1853: Assertion failed in bilimbi_gtc_tb.dut.u_us_payload: 'assert' failed.
+
+The four-state simulator reports it five times, the first at 321279867 ps,
+and the run fails on the failed assertions while every burst still matches.
 
 Status events of one map lost under GEM load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -865,8 +961,20 @@ passes in both simulators, and the mutant passes the case's earlier layout.
 
 Once a frame counts in TCONT_OCC until its last byte has left the line, the
 model counts T-CONT 0's partly sent frame whole, and T-CONT 0 must read 3.
-That is what the mutant read, so this catch has to be found again on the RTL
-that frees pages at a frame's end.
+That is what the mutant read, and on the RTL of commit 381cd6f the mutant
+passed all twelve runs of the function sign-off. There, a commit on the wrong
+entry leaves T-CONT 0's commit page 2 pages behind, and us_payload frees a
+sent frame only once the commit page has left its head page. ``errors``
+therefore ends with a third frame whose grant of 5,000 bytes sends every
+frame left on T-CONT 0, which must then read 0. With the mutant, frees of
+T-CONT 0 wait, a later e_up frame is dropped at the tail, and Verilator's
+mutant bench gives::
+
+  [695694000] tx: ERROR burst 11 (grant 39) differs from byte 1027 of 5010: got 73, expected 46
+  [697327000] tb: ERROR counter 0200 reads 2, expected 0
+  [697327000] tb: ERROR counter 0300 reads 1, expected 0
+
+The case passes on that RTL in both simulators.
 
 Far grants under the largest EQD
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
