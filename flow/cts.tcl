@@ -145,8 +145,9 @@ delay_to rx $rx_root rx_root_loads [expr {$ln_mean - $RX_LN_OFFSET}] slow [locat
 # Hang each SRAM clock pin on its tree
 # Hold into the SRAMs is 0.85 ns on address and 1.05 ns on data, so each clock pin
 # should see the edge 0.3 to 0.5 ns before the registers at its port. Each pin gets
-# a buffer of its own beside it, because its load would slow a shared tree net and
-# the registers on it. The buffer's input tries the buffered nets of the pin's own
+# a buffer of its own, because its load would slow a shared tree net and the
+# registers on it. The buffer stands where the tapped net comes nearest the pin and
+# drives the wire from there. The buffer's input tries the buffered nets of the pin's own
 # tree, best predicted lead first, and keeps the first one that gives a lead inside
 # SRAM_LEAD_WINDOW at the slow corner, with the first of SRAM_CLOCK_BUFFERS that
 # does. Each try corrects the predicted delay through the buffer and its wires,
@@ -154,11 +155,23 @@ delay_to rx $rx_root rx_root_loads [expr {$ln_mean - $RX_LN_OFFSET}] slow [locat
 # fanout limit of 8 is passed over. The window is narrower than the slow corner's
 # 0.3 to 0.5 ns and low in it, because extracted wires raised the leads by 0.01 to
 # 0.12 ns against this estimate, and every lead adds to the skew of its clock.
-set SRAM_CLOCK_BUFFERS {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16}
+set SRAM_CLOCK_BUFFERS {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_2}
 set SRAM_LEAD_TARGET 0.33
 set SRAM_LEAD_WINDOW {0.315 0.37}
 set SRAM_LEAD_PER_UM 0.0005
 set SRAM_LEAD_TRIES 30
+
+# Keep the taps off the registers' arrival
+# A tap loads the tree net, and every register below that net arrives later by what
+# the load adds there. The tree builder sizes its buffers for their own loads, and
+# with the buffers beside the macros the wires of two taps on a buf_2 of a balancing
+# chain delayed a whole branch of core_clk by 0.4 ns, past every other register,
+# which closed the lead windows. A try is kept only where the net's other loads,
+# taken at the next cell's output, arrive at most SRAM_TAP_COST later than without
+# the tap. The buffer's input is most of that load (about 16 ps for a buf_4 on a
+# buf_2 net, twice that for a buf_8), so buf_2 is tried last for the nets that
+# only it fits.
+set SRAM_TAP_COST 0.01
 
 # Collect a tree's buffered nets below its root, clock gates not crossed
 proc tree_nets {net} {
@@ -180,11 +193,42 @@ proc net_driver {net} {
   return ""
 }
 
+# List the outputs behind a net's loads, the tap's own input left out
+proc load_outputs {net input} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || $iterm eq $input} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+      lappend pins "[$inst getName]/X"
+    } elseif {[regexp {lgcp} $master]} {
+      lappend pins "[$inst getName]/GCLK"
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
 proc term_distance {first second} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$first getAvgXY] found x1 y1
   lassign [$second getAvgXY] found x2 y2
   expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}
+}
+
+# Find the pin of a net nearest to a term, in database units
+proc nearest_point {net term} {
+  lassign [$term getAvgXY] found x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pin_x $pin_y] }
+  }
+  lrange $best 1 2
 }
 
 # Hang the SRAM clock pins
@@ -195,14 +239,11 @@ foreach item $sram_clock_pins {
   set registers [sram_port_registers $term]
   set target [expr {[mean_arrival $registers slow] - $SRAM_LEAD_TARGET}]
 
-  # Place the pin's buffer at the pin
+  # Make the pin's buffer
   # The buffer and its net take different names, since a netlist can't give a cell
   # and a wire the same one.
   set label "[lindex [split [[$term getInst] getName] .] 0]_[string tolower [[$term getMTerm] getName]]"
   set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] ${label}_buffer]
-  lassign [$term getAvgXY] found pin_x pin_y
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
   set pin_net [odb::dbNet_create $block $label]
   $pin_net setSigType CLOCK
   [$buffer findITerm X] connect $pin_net
@@ -220,7 +261,8 @@ foreach item $sram_clock_pins {
     lappend candidates [list $net $arrival [term_distance $driver $term]]
   }
 
-  # Try the best ranked net until the lead falls in the window
+  # Try the best ranked net until the lead falls in the window at a small cost
+  # A try whose cost is over the bound loses to every try within it.
   set delay 0.2
   set best ""
   for {set try 0} {$try < $SRAM_LEAD_TRIES && [llength $candidates]} {incr try} {
@@ -230,6 +272,11 @@ foreach item $sram_clock_pins {
     }]]
     set candidates [lrange $ranked 1 end]
     lassign [lindex $ranked 0] net arrival distance
+    $buffer setLocation {*}[nearest_point $net $term]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set loads [load_outputs $net $input]
+    set untapped [lmap pin $loads { pin_arrival $pin slow }]
     $input connect $net
     set found 0
     foreach master $buffer_masters {
@@ -237,10 +284,17 @@ foreach item $sram_clock_pins {
       estimate_parasitics -placement
       set pin_time [pin_arrival $name slow]
       set lead [expr {[mean_arrival $registers slow] - $pin_time}]
-      if {$best eq "" || abs($lead - $SRAM_LEAD_TARGET) < abs([lindex $best 1] - $SRAM_LEAD_TARGET)} {
-        set best [list $net $lead $try $master]
+      set cost 0.0
+      foreach pin $loads before $untapped {
+        set after [pin_arrival $pin slow]
+        if {$before ne "" && $after ne ""} { set cost [expr {max($cost, $after - $before)}] }
       }
-      if {$lead >= [lindex $SRAM_LEAD_WINDOW 0] && $lead <= [lindex $SRAM_LEAD_WINDOW 1]} {
+      set cheap [expr {$cost <= $SRAM_TAP_COST}]
+      if {$best eq "" || $cheap > [lindex $best 4] ||
+          ($cheap == [lindex $best 4] && abs($lead - $SRAM_LEAD_TARGET) < abs([lindex $best 1] - $SRAM_LEAD_TARGET))} {
+        set best [list $net $lead $try $master $cheap $cost]
+      }
+      if {$cheap && $lead >= [lindex $SRAM_LEAD_WINDOW 0] && $lead <= [lindex $SRAM_LEAD_WINDOW 1]} {
         set found 1
         break
       }
@@ -252,11 +306,13 @@ foreach item $sram_clock_pins {
   if {$best eq ""} { error "tree: no net of $root_name can clock $name" }
   if {[$input getNet] eq "NULL"} {
     $buffer swapMaster [lindex $best 3]
+    $buffer setLocation {*}[nearest_point [lindex $best 0] $term]
     $input connect [lindex $best 0]
     estimate_parasitics -placement
   }
-  puts [format "tree hang %s through %s (%s) on %s, lead %.3f ns over %d registers, try %d" $name $label \
-    [[$buffer getMaster] getName] [[lindex $best 0] getName] [lindex $best 1] [llength $registers] [lindex $best 2]]
+  puts [format "tree hang %s through %s (%s) on %s, lead %.3f ns over %d registers, try %d, other loads %.3f ns later" \
+    $name $label [[$buffer getMaster] getName] [[lindex $best 0] getName] [lindex $best 1] [llength $registers] \
+    [lindex $best 2] [lindex $best 5]]
 }
 
 # Time the budgets against the built trees
@@ -265,24 +321,40 @@ foreach item $sram_clock_pins {
 read_sdc -mode func $SDC_FILE
 estimate_parasitics -placement
 
+# Find the latest register clock pin of a clock in a scene
+proc latest_register {clock scene} {
+  set latest 0.0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set time [pin_arrival [get_full_name $pin] $scene]
+    if {$time ne "" && $time > $latest} { set latest $time }
+  }
+  return $latest
+}
+
 # Report insertion and the macro offsets
+# Each SRAM pin's distance to the latest register of its clock is the figure that
+# the ECO rounds bound at the slow corner.
 proc report_tree {} {
   set means {}
   foreach scene {slow fast} {
     report_clock_latency -scenes $scene -digits 3
     foreach clock {rx_pclk ln_clk core_clk} {
       dict set means $scene $clock [mean_clock_arrival $clock $scene]
-      puts [format "tree %s %s mean %.3f" $scene $clock [dict get $means $scene $clock]]
+      dict set latest $scene $clock [latest_register $clock $scene]
+      puts [format "tree %s %s mean %.3f latest %.3f" $scene $clock [dict get $means $scene $clock] \
+        [dict get $latest $scene $clock]]
     }
   }
   report_clock_skew -digits 3
   foreach item $::sram_clock_pins {
     set term [lindex $item 0]
     set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    set clock [expr {[string match */A_CLK $name] ? "core_clk" : "ln_clk"}]
     set registers [sram_port_registers $term]
     foreach scene {slow fast} {
-      set lead [expr {[mean_arrival $registers $scene] - [pin_arrival $name $scene]}]
-      puts [format "tree %s %s ahead %.3f of its registers" $scene $name $lead]
+      set pin_time [pin_arrival $name $scene]
+      puts [format "tree %s %s ahead %.3f of its registers, %.3f of the latest %s register" $scene $name \
+        [expr {[mean_arrival $registers $scene] - $pin_time}] [expr {[dict get $latest $scene $clock] - $pin_time}] $clock]
     }
   }
 }
