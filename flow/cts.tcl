@@ -153,11 +153,14 @@ delay_to rx $rx_root rx_root_loads [expr {$ln_mean - $RX_LN_OFFSET}] slow [locat
 # does. Each try corrects the predicted delay through the buffer and its wires,
 # and a distant net costs SRAM_LEAD_PER_UM of lead in the ranking. A net at the
 # fanout limit of 8 is passed over. The window is narrower than the slow corner's
-# 0.3 to 0.5 ns and low in it, because extracted wires raised the leads by 0.01 to
-# 0.12 ns against this estimate, and every lead adds to the skew of its clock.
+# 0.3 to 0.5 ns and low in it, because every lead adds to the skew of its clock.
+# Its lower end lies 15 ps over the ECO rounds' 0.32 ns, which cannot raise a
+# lead: extracted wires raised most leads against this estimate, by up to 0.22 ns
+# where the buffer drives a long wire, but took the ln_clk lead of u_stage 15 to
+# 28 ps lower.
 set SRAM_CLOCK_BUFFERS {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_2}
-set SRAM_LEAD_TARGET 0.33
-set SRAM_LEAD_WINDOW {0.315 0.37}
+set SRAM_LEAD_TARGET 0.35
+set SRAM_LEAD_WINDOW {0.335 0.37}
 set SRAM_LEAD_PER_UM 0.0005
 set SRAM_LEAD_TRIES 30
 
