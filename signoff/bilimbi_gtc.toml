@@ -130,7 +130,9 @@ built = "build/flow/views/bilimbi_gtc.*.txt"
 # Planted faults
 # Each is a deliberate test bug that the faults check plants in a copy of the project.
 # Faults that only a layout shows damage the routed DEF and netlist of the copy instead
-# of remaking it. runs/planted_faults.rst gives the item or own check that catches each.
+# of remaking it, and name them in needs, since a build folder past 3 GB is copied
+# without its large files. runs/planted_faults.rst gives the item or own check that
+# catches each.
 [[fault]]
 name = "burst_latency"
 patch = "tests/faults/burst_latency.patch"
@@ -156,9 +158,10 @@ fails = "structure:listed"
 # timing item fails on it and the chain trace of the routed netlist catches it.
 [[fault]]
 name = "lockup_dropped"
-build = "FAULT_LOCKUPS=scan_lockup_3_1831 openroad -exit -no_splash -threads 2 tests/faults/drop_lockups.tcl"
+build = "FAULT_LOCKUPS=scan_lockup_3_2036 openroad -exit -no_splash -threads 2 tests/faults/drop_lockups.tcl"
 command = "make check-scan-clocks"
-says = "MISS chain_clocks chain 3 position 1831: core_clk to ln_clk without a lockup latch"
+says = "MISS chain_clocks chain 3 position 2036: core_clk to ln_clk without a lockup latch"
+needs = ["build/flow/11_eco.def", "build/flow/11_eco.v"]
 
 # Two inverters fit in the setup slack of tx_phase, so the port check catches them.
 [[fault]]
@@ -166,3 +169,4 @@ name = "tx_phase_logic"
 build = "openroad -exit -no_splash -threads 2 tests/faults/tx_phase_logic.tcl"
 command = "make check-port-flops"
 says = "MISS port_flops tx_phase is not driven by a flop through buffers only"
+needs = ["build/flow/11_eco.def", "build/flow/11_eco.v"]
