@@ -1401,20 +1401,22 @@ The hold cells on macro inputs take 0.30% of the standard-cell area at every
 corner, inside the 0.84% (func) and 1.41% (shift) of all hold cells, against
 the 8% budget. Each domain's skew is 75 ps or more under the 0.6 ns limit.
 
-Each SRAM clock pin has a buffer of its own beside the macro. The tree is built
-for the registers alone, and that buffer is then fed from the tree net that
-gives a lead of about 0.33 ns on placement estimates. The extracted wires raise
-the leads by 0.01 to 0.12 ns, so the ECO round on the routed layout measures
-them again and trims each one that falls outside 0.32 to 0.45 ns, or that would
-put its pin more than 0.52 ns ahead of the latest register of its clock. That
-bound keeps each domain's skew 50 ps or more under the 0.6 ns limit. A lead is
-trimmed by the size of the pin's buffer and, where that is not enough, by a
-second buffer beside the pin, worth 60 to 110 ps. A lead under the window
-cannot be raised again, so sizes that keep it over 0.305 ns win over nearer
-ones, and a second buffer that no size keeps over that floor is taken out again.
-The net between the two buffers has no parasitics until it is routed, so a
-second ECO round, on the first round's extracted wires, sizes both buffers of
-such a pin again.
+Each SRAM clock pin has a buffer of its own. The tree is built for the
+registers alone, and each buffer then taps the tree net that gives a lead of
+about 0.35 ns on placement estimates. It stands where that net comes nearest
+the pin and drives the long wire to the pin itself, and a net is tapped only
+where its other loads arrive at most 10 ps later, so that no tap delays a
+branch of registers. The extracted wires raise the leads by 0.01 to 0.22 ns,
+so the ECO round on the routed layout measures them again and trims each one
+that falls outside 0.32 to 0.45 ns, or that would put its pin more than 0.52
+ns ahead of the latest register of its clock. That bound keeps each domain's
+skew 50 ps or more under the 0.6 ns limit. A lead is trimmed by the size of
+the pin's buffer and, where that is not enough, by a second buffer beside the
+pin, worth 60 to 110 ps. A lead under the window cannot be raised again, so
+sizes that keep it over 0.305 ns win over nearer ones, and a second buffer
+that no size keeps over that floor is taken out again. The net between the two
+buffers has no parasitics until it is routed, so a second ECO round, on the
+first round's extracted wires, sizes both buffers of such a pin again.
 
 Clock gates are sg13g2_slgcp_1 behind a wrapper, with their test enable on
 scan_en. Every register bank with a common enable is gated.
