@@ -519,8 +519,9 @@ cycles) covers about 64 of them. Behind a grant of its burst that has used
 the lead, a grant with more small frames than the table below allows is
 written too late. The next grant's header is then missing, so that grant is
 skipped and the burst ends, and with a few more frames the small-frame grant
-itself is cut. The bound therefore applies to the burst and not only to the
-grant that carries the frames.
+itself is cut, which releases and counts the frame in which the cut falls and
+keeps the later ones queued (Grant outcomes). The bound therefore applies
+to the burst and not only to the grant that carries the frames.
 
 Run ``rate-probe`` found the largest number N of frames of S bytes that is
 sent with the burst whole, each point a case of its own in the testbench's

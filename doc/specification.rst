@@ -417,28 +417,28 @@ to reach a size.
 
    * - figure
      - estimate
-     - release 1.0, run ``release-1.0``
      - release 1.2, run ``release-1.2``
+     - release 1.3, run ``release-1.3``
    * - synthesized standard cells
      - 31,400 at NUM_TCONT = 16
-     - 51,219
      - 61,441
+     - 67,424
    * - registers
      - about 7,500
-     - 15,658
      - 18,317
+     - 19,390
    * - standard cells placed after scan stitch
      - about 31,000
-     - 60,339
      - 72,291
+     - 79,047
    * - standard cells in the routed layout
      - 34,500 to 36,100
-     - 68,982
      - 82,551 and 1,332 spare cells
+     - 89,825 and 1,332 spare cells
    * - standard-cell area of the routed layout
      - 790,000 um2
-     - 1,521,282 um2
      - 1,797,303 um2 and 15,105 um2 of spares
+     - 1,920,227 um2 and 15,105 um2 of spares
 
 Placed and routed counts leave out fill, tap and decap cells. Release 1.2
 carries the mends of eight defects found at the ports. Most of its growth
@@ -447,7 +447,10 @@ grant until the grant starts (about 1,400 registers in us_payload and the
 grant record FIFO of 16 entries), and in ds_cdc, whose queues of grant drops
 and skips hold the 2 x NUM_TCONT runs of one map. The outline stayed the one
 fixed at RTL freeze, so the routed layout fills 57.1% of the core against
-the 52% that the outline was sized for. The block is
+the 52% that the outline was sized for. Release 1.3 adds the later mends at
+the ports, among them frames freed only as they leave the line (a last-page
+flag for each page and a commit page for each T-CONT in us_queue, and the
+frame tracker in us_burst), and fills 59.5% of the core. The block is
 larger than estimated for two reasons. The units keep their queues, contexts,
 grant records, FIFOs and maps in registers, and the register files listed
 below held 10,158 of release 1.0's 15,658 registers, each with its write enable and a
@@ -1376,7 +1379,7 @@ macro input in both modes, with the hold cells spent on those inputs. A layout
 with one SRAM clock pin moved to the core_clk root, and one with a macro input's
 hold cells bypassed, each fail it.
 
-.. list-table:: SRAM clock pins in run ``release-1.0``
+.. list-table:: SRAM clock pins in run ``release-1.3``
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1385,21 +1388,21 @@ hold cells bypassed, each fail it.
      - typical
      - fast
    * - lead over the port's registers
-     - 0.313 to 0.372 ns
-     - 0.188 to 0.233 ns
-     - 0.106 to 0.157 ns
+     - 0.348 to 0.406 ns
+     - 0.221 to 0.272 ns
+     - 0.146 to 0.188 ns
    * - skew of core_clk, ln_clk and rx_pclk with ln_clk, macro pins counted
-     - 0.525, 0.456, 0.525 ns
-     - 0.319, 0.286, 0.307 ns
-     - 0.195, 0.192, 0.213 ns
+     - 0.500, 0.527, 0.527 ns
+     - 0.313, 0.331, 0.331 ns
+     - 0.211, 0.214, 0.214 ns
    * - worst hold slack into a macro input, both modes
-     - 0.201 ns
-     - 0.133 ns
-     - 0.059 ns
+     - 0.184 ns
+     - 0.123 ns
+     - 0.076 ns
 
-The hold cells on macro inputs take 0.30% of the standard-cell area at every
-corner, inside the 0.84% (func) and 1.41% (shift) of all hold cells, against
-the 8% budget. Each domain's skew is 75 ps or more under the 0.6 ns limit.
+The hold cells on macro inputs take 0.21% of the standard-cell area at every
+corner, inside the 0.72% (func) and 1.26% (shift) of all hold cells, against
+the 8% budget. Each domain's skew is 73 ps or more under the 0.6 ns limit.
 
 Each SRAM clock pin has a buffer of its own. The tree is built for the
 registers alone, and each buffer then taps the tree net that gives a lead of

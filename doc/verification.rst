@@ -283,14 +283,19 @@ Listed misses
 
 A listed miss is a case that follows the documents and fails on the RTL. It
 stays out of the twelve runs until the defect is mended, and you run it
-alone with ``make sim-NAME`` or ``make sim-verilator-NAME``.
+alone with ``make sim-NAME`` or ``make sim-verilator-NAME``. No case fails on
+the RTL of release 1.3.
 
-``cut_stage`` runs with ``make sim-cut-stage``, which ``make ci`` includes.
-Two cases show that a started grant that is cut loses the frames it had
-taken ahead of the line. The RTL that frees a frame's pages only once its
-last byte has left the tx pins, and at a cut releases and counts the frame
-in which the cut falls, mends both. Until that RTL is on your branch, both
-fail.
+Cut grants
+----------
+
+Two cases outside the twelve runs show that a started grant that is cut, by
+a line reset or by a data byte missing from u_stage, releases and counts
+only the frame in which the cut falls and keeps the frames behind it queued.
+``make sim-cut_grant`` and ``make sim-cut-stage`` run them, and ``make ci``
+includes both. Both fail on the RTL that freed a started grant's pages as
+the writer stepped past them (commit 584ade3) and pass on the RTL that frees
+a frame's pages only once its last byte has left the tx pins.
 
 .. list-table::
    :header-rows: 1

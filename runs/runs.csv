@@ -152,3 +152,7 @@ ci-2742ba6,.ci/run on a fresh clone of 2742ba6 with an empty HOME (passed in 5 m
 ci-14bab92,.ci/run on a fresh clone of 14bab92 with an empty HOME (failed: the equivalence reference left an x in two us_payload flags; mutants passed with two new survivors),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
 ci-0c9bdef,.ci/run on a fresh clone of 0c9bdef with an empty HOME (passed in 6 min 36 s; survivors context entry 6 and the hurry compare's frame difference; both since caught),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
 ci-5598c03,.ci/run on a fresh clone of 5598c03 with an empty HOME (passed in 6 min 29 s; bench 52 s; coverage 96.68/93.90; mutants 29/30 and 20/20),n/a,n/a,n/a,n/a,n/a,n/a,runs/since_release_1_2.rst
+tree-taps,make flow-gds at 8 threads of the tree stage that taps each SRAM buffer nearest its pin (RTL of 584ade3) and the own clock and hold checks,0.224,0.000,0.066,0,0,n/a,runs/release_1_3.rst
+ci-7d5d6c9,.ci/run on a fresh clone of 7d5d6c9 with an empty HOME (passed in 5 min 54 s; bench 32.7 s; coverage 96.29/93.26; mutants 29/30 and 20/20),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_3.rst
+release-1.3-outside,make signoff in a fresh clone of cbe5440 outside the workspace (no lock to compare; faults failed on two clean runs without the routed netlist; own checks missed utilization only),0.407,0.000,0.078,0,0,1935332,runs/release_1_3.rst
+release-1.3,make signoff SIGNOFF_FLAGS=--record in a fresh clone of 358cc58 in the workspace (SIGNOFF PASS with the lock compared and 31 checks; own checks missed utilization only; 59 min),0.407,0.000,0.078,0,0,1935332,runs/release_1_3.rst

@@ -1,20 +1,20 @@
 name,figure,value
-bilimbi_gtc,bench_cycles,58569
+bilimbi_gtc,bench_cycles,58575
 bilimbi_gtc,bench_dn_delivered_pct,100
 bilimbi_gtc,bench_up_fill_pct,100
-bilimbi_gtc,cell_area_um2,1.81241e+06
+bilimbi_gtc,cell_area_um2,1.93533e+06
 bilimbi_gtc,core_area_um2,4.9961e+06
 bilimbi_gtc,die_area_um2,5.09543e+06
-bilimbi_gtc,excepted_endpoints,748
+bilimbi_gtc,excepted_endpoints,780
 bilimbi_gtc,exceptions,13
-bilimbi_gtc,hold_slack_ns,0.071117
+bilimbi_gtc,hold_slack_ns,0.077636
 bilimbi_gtc,max_delays_ns,6
 bilimbi_gtc,period_ns,6.43
-bilimbi_gtc,power_mw,47.9078
-bilimbi_gtc,setup_slack_ns,0.48032
-bilimbi_gtc,synth_cells,61441
-bilimbi_gtc,timed_endpoints,108510
-bilimbi_gtc,wire_length_um,5.33583e+06
+bilimbi_gtc,power_mw,49.8704
+bilimbi_gtc,setup_slack_ns,0.406794
+bilimbi_gtc,synth_cells,67424
+bilimbi_gtc,timed_endpoints,114935
+bilimbi_gtc,wire_length_um,5.72939e+06
 bilimbi_gtc_eco1,bench_cycles,58569
 bilimbi_gtc_eco1,bench_dn_delivered_pct,100
 bilimbi_gtc_eco1,bench_up_fill_pct,100
