@@ -13,12 +13,60 @@ TopMetal2 is yours. You can route supply and signal wires over the block on
 TopMetal2, and the block expects its supply from TopMetal2 straps that cross
 its TopMetal1 straps.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the RTL with the mends found at the ports
+since release 1.2. Its views stand in ``views/``, and you use them in place of
+release 1.2's. The outline and the pin table equal release 1.2's, so a chip
+floorplan made for an earlier release takes release 1.3 unchanged. The
+abstract LEF differs from release 1.2's only in its title line and the
+antenna areas of the pins. These are the points that a user of the ports
+notices:
+
+- TCONT_OCC, the DBRu and the admission against each T-CONT's cap count the
+  pages of a frame until its last byte has left the tx pins.
+- A grant cut after it has started, by a flush or by a data byte missing from
+  u_stage, releases and counts in TCONT_DROP only the frame in which the cut
+  falls, and the frames behind it stay queued.
+- A PLOAMu grant whose burst begins less than about 65,340 bit times (26.3 us)
+  after the start of an earlier burst that took a message sends Message-ID
+  0x04 and leaves its message for a later grant (Interface, Burst contents).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - rx_pclk insertion at slow (max)
+     - 2.477 ns
+     - 2.361 ns
+   * - ln_clk insertion at slow (max, from the rx_pclk pin) and skew
+     - 2.588 and 0.419 ns
+     - 2.604 and 0.527 ns
+   * - core_clk insertion at slow (max) and skew
+     - 2.394 and 0.517 ns
+     - 2.182 and 0.500 ns
+   * - flops on the scan chains
+     - 18,317
+     - 19,390
+   * - chain lengths
+     - 2,289 and 2,290
+     - 2,423 and 2,424
+   * - lockup latches
+     - 2, on chains 3 and 7 (positions 1,831 and 1,999)
+     - 2, on chains 3 and 7 (positions 2,036 and 2,133)
+
+Release 1.3 places the same spare cells as release 1.2, by the same rule.
+
 Release 1.2
 -----------
 
 Release 1.2 is a new layout of the RTL with the mends of eight defects found
-at the ports. Its views stand in ``views/``, and you use them in place of
-release 1.0's and release 1.1's. The outline and the pin table
+at the ports. Its views are those of commit 64a7aac, which release 1.3's
+replace in ``views/``. The outline and the pin table
 (``views/bilimbi_gtc.pins.txt``) equal release 1.1's, so a chip floorplan
 made for release 1.0 or 1.1 takes release 1.2 unchanged. The abstract LEF
 differs from release 1.1's only in its title line and the antenna areas of
@@ -108,7 +156,7 @@ patterns, since the chains from 4 to 7 are longer.
 Spare cells
 ~~~~~~~~~~~
 
-Releases 1.1 and 1.2 place 111 groups of spare cells, 1,332 cells of 15,105 um2,
+Releases 1.1 to 1.3 place 111 groups of spare cells, 1,332 cells of 15,105 um2,
 about 1% of the standard-cell area (0.84% in release 1.2). They are named ``spare_G_KIND_N`` (group
 G, cell kind, copy N), and their tie cells ``spare_G_tieN``, on nets
 ``spare_G_lowN``. Every group holds the same cells:
