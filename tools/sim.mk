@@ -25,6 +25,9 @@ $(SIM_DIR)/files.f: $(SIM_RTL) $(SIM_TB) tools/sim.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps $(SIM_MODELS) $(SIM_RTL) $(SIM_TB) > $@
 
+# Log of one run, for targets outside this file that read it
+sim_log = $(SIM_DIR)/$(1).poppy.log
+
 # Poppy runs
 # Every run goes ahead after a failure, and the target fails at the end.
 sim: $(SIM_DIR)/files.f
