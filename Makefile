@@ -76,7 +76,7 @@ STAGE_CUT_DIR ?= build/cut_stage
 
 sim-cut-stage:
 	@$(MAKE) --no-print-directory sim-fragment SIM_ARGS=+case=cut_stage || { \
-	  python3 model/gen_cases.py --out $(STAGE_CUT_DIR) --stage-cut-from $(SIM_DIR)/fragment.poppy.log cut_stage && \
+	  python3 model/gen_cases.py --out $(STAGE_CUT_DIR) --stage-cut-from $(call sim_log,fragment) cut_stage && \
 	  $(MAKE) --no-print-directory sim-fragment SIM_ARGS="+case=cut_stage +case_dir=$(STAGE_CUT_DIR)/cut_stage"; }
 
 ci: model cases-check sim-hurry sim-held-runs sim-cut-stage sim-cut_grant signoff-function flow-ci
