@@ -1,4 +1,4 @@
-# bilimbi_gtc constraints of mode func, written by flow/views.tcl from the layout of commit fc7225f0f734, the last commit that changed its inputs (rtl constraints flow scripts tools design.json signoff/bilimbi_gtc.limits.toml)
+# bilimbi_gtc constraints of mode func, written by flow/views.tcl from the layout of commit 534da53c471f, the last commit that changed its inputs (rtl constraints flow scripts tools design.json signoff/bilimbi_gtc.limits.toml)
 # libraries: sg13g2_stdcell_slow_1p08V_125C.lib -corner slow, RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib -corner slow, RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib -corner slow, RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib -corner slow, sg13g2_stdcell_fast_1p32V_m40C.lib -corner fast, RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib -corner fast, RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib -corner fast, RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib -corner fast
 ###############################################################################
 # Created by write_sdc
