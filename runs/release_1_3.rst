@@ -185,7 +185,7 @@ Sign-off
      - 29 of 30, 20 of 20
    * - testbench time, twelve runs
      - 36.5 s
-     - 38.5 s
+     - 37.7 s
 
 The mutant that drops ds_pcbd's reset of ``frame_ref`` survives, since no
 input shows it (``doc/verification.rst``).
@@ -209,3 +209,13 @@ The utilization check missed:
 The outline is the one fixed at RTL freeze (die 5,095,429 um2 against the
 goal of 5,150,000 at most). Both figures stand open in ``signoff/pending``.
 The kit's extra DRC rules were not run on this GDS.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone with an empty HOME passed on commit 7d5d6c9
+(run ``ci-7d5d6c9``, the final RTL and tests before the layout, 5 min 54 s,
+bench 32.7 s), on commit 5238513 (run ``ci-5238513``, 7 min 13 s, bench 55 s
+while the views were rebuilt beside it) and on commit d31f436 (run
+``ci-d31f436``, 6 min 13 s, bench 33 s, coverage 96.29% and 93.26%, mutants 29
+of 30 and 20 of 20).

@@ -156,3 +156,5 @@ tree-taps,make flow-gds at 8 threads of the tree stage that taps each SRAM buffe
 ci-7d5d6c9,.ci/run on a fresh clone of 7d5d6c9 with an empty HOME (passed in 5 min 54 s; bench 32.7 s; coverage 96.29/93.26; mutants 29/30 and 20/20),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_3.rst
 release-1.3-outside,make signoff in a fresh clone of cbe5440 outside the workspace (no lock to compare; faults failed on two clean runs without the routed netlist; own checks missed utilization only),0.407,0.000,0.078,0,0,1935332,runs/release_1_3.rst
 release-1.3,make signoff SIGNOFF_FLAGS=--record in a fresh clone of 358cc58 in the workspace (SIGNOFF PASS with the lock compared and 31 checks; own checks missed utilization only; 59 min),0.407,0.000,0.078,0,0,1935332,runs/release_1_3.rst
+ci-d31f436,.ci/run on a fresh clone of d31f436 with an empty HOME (passed in 6 min 13 s; bench 33 s; coverage 96.29/93.26; mutants 29/30 and 20/20),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_3.rst
+ci-5238513,.ci/run on a fresh clone of 5238513 with an empty HOME while views were rebuilt beside it (passed in 7 min 13 s; bench 55 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_3.rst
