@@ -129,6 +129,11 @@ lead (run ``tree-taps``, on the RTL of commit 584ade3).
      - 9 kinds of violation left
      - none left
 
+Run ``layout-1.3-check`` then laid out the final RTL with the new tree stage
+(``make flow-gds``, 4 min 58 s at 8 threads) before the views were made. The
+ECO rounds left no violation, and the own clock and hold checks passed at
+every corner.
+
 Trials that kept taps within 150 um of the pin, upsized the tapped net's
 driver, or kept taps off nets across the macros were dropped: the nearby nets
 gave leads of about 0.5 or 0 ns, the driver search did not settle, and in the

@@ -158,3 +158,5 @@ release-1.3-outside,make signoff in a fresh clone of cbe5440 outside the workspa
 release-1.3,make signoff SIGNOFF_FLAGS=--record in a fresh clone of 358cc58 in the workspace (SIGNOFF PASS with the lock compared and 31 checks; own checks missed utilization only; 59 min),0.407,0.000,0.078,0,0,1935332,runs/release_1_3.rst
 ci-d31f436,.ci/run on a fresh clone of d31f436 with an empty HOME (passed in 6 min 13 s; bench 33 s; coverage 96.29/93.26; mutants 29/30 and 20/20),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_3.rst
 ci-5238513,.ci/run on a fresh clone of 5238513 with an empty HOME while views were rebuilt beside it (passed in 7 min 13 s; bench 55 s),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_3.rst
+layout-1.3-check,make flow-gds at 8 threads on main's final RTL with the tree-stage change (4 min 58 s; ECO left no violation) and the own clock/hold/utilization checks (clocks and hold pass; 59.54% and 89825 cells miss),n/a,n/a,n/a,0,0,n/a,runs/release_1_3.rst
+cut-sweep,scratch cases outside the repository: 11 line resets 230 to 2200 bytes into the cut grant and two missing-byte cuts behind a 3000-byte grant on the frees-at-END RTL (all release only the cut frame or keep a frame cut inside its header),n/a,n/a,n/a,n/a,n/a,n/a,runs/release_1_3.rst
